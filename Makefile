@@ -1,0 +1,15 @@
+# Upupa-SVU implementation
+
+BUILD ?= build
+NUM_BANKS ?= 16
+export BUILD NUM_BANKS
+
+.PHONY: all test sim model synth place route signoff handoff clean
+
+all: sim
+
+-include mk/*.mk
+-include tools/*.mk
+
+clean:
+	rm -rf $(BUILD)/*
