@@ -1,0 +1,248 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone. The reviewers worked concrete cases through it and reported only the
+faults they could show with a failing case. Each finding was accepted, and the
+plan now carries its fix.
+
+The last column is filled in once the named test has run and passed. Tests
+are named by their testbench arguments (``+test=...``), by ``make model`` for
+the Murphi models, or by the check that covers them. "Planned" marks a test
+that does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 32 27 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - confirmed
+   * - DR-1
+     - high
+     - A single context pushes 65 entries while some 500 pages are free. Its
+       ninth page needs ring slot 0, which still holds its first page, and
+       the free count is far above SPILL_LOW, so no spill starts. The first
+       page leaks or the pipe stalls for good.
+     - A context that reaches seven pages on chip spills its own oldest page
+       ahead of the round robin, whatever the thresholds. A push that needs
+       the slot before then holds its pipe.
+     - ``+test=directed`` (one context past 100 entries with thresholds
+       idle), ``make model`` (planned)
+     - not yet
+   * - DR-2
+     - high
+     - A pop crosses a boundary and queues the refill of slot 0, a push
+       crosses back in the next cycle, and the refill lands later as the
+       second page. Two more pops then return entry 7 of the first page where
+       entry 15 is due.
+     - A refill carries its context and page index and is dropped when the
+       stack has moved away. A refill landing with an operation on its
+       context is forwarded into stage C.
+     - ``+test=directed``, ``make model`` (planned)
+     - not yet
+   * - DR-3
+     - high
+     - A context with three pages is chosen as victim. A pop makes the victim
+       its second page, the OKAY frees the page, another context is given it,
+       and both write it.
+     - A spill is cancelled when a refill reads the victim's slot, and slot
+       clears and refills share one queue. Victims need four pages on chip.
+     - ``make model``, ``+test=spill +seed=1``, ``+test=spill +seed=2``
+       (planned)
+     - not yet
+   * - DR-4
+     - high
+     - The spare page of an emptied top page was kept only in the table, so a
+       push crossing took a new page. Each pop and push pair across one
+       boundary leaked a page, and all 512 were gone in about 256 cycles.
+     - The spare page and its valid bit are context flops, and a push
+       crossing takes the spare first.
+     - ``+test=disjoint`` (boundary oscillation, FREE_PAGES read back at
+       idle) (planned)
+     - not yet
+   * - DR-5
+     - medium
+     - Ring slots 0 to 3 were all in table 0. Shallow stacks moving across a
+       boundary sent every refill to one port and held the unit to 2.0
+       operations a cycle.
+     - Slots alternate between the tables by parity, and a refill is issued
+       only when the top page falls to four entries, so a stack moving across
+       one boundary makes no table traffic.
+     - ``+test=disjoint``, figure ``disjoint_ops_per_cycle`` at 4.0
+       (planned)
+     - not yet
+   * - DR-6
+     - high
+     - An AXI reset clears a Gray pointer from 5 to 0, three bits at once.
+       The core's synchronizer samples 6 or 7 before it sees the reset, and
+       stale staging pages go into banks as finished fills. A core reset
+       alone gives the mirror case.
+     - Either reset clears both ends of every crossing. A side ignores the
+       pointers while it sees the other side's reset, and the AXI channel
+       logic finishes its issued bursts before it reports its end empty.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_all`` (reset
+       in each cycle of a crossing transfer), ``make model`` (planned)
+     - not yet
+   * - DR-7
+     - medium
+     - Push 8,193 starts logical page 1,024, whose address is page 0 of the
+       next context's region, and overwrites another ray's spilled entries.
+     - A push at 8,192 entries is dropped and sets STATUS.OVERFLOW.
+     - ``+test=directed`` (planned)
+     - not yet
+   * - DR-8
+     - medium
+     - Victims needed three pages and fills started at two, so a three-page
+       context was spilled and filled back without end. A SPILL_HIGH of 512
+       never stops spilling, and with a SPILL_LOW of 0 a fill that needs a
+       page starts no spill.
+     - Victims need four pages on chip. A waiting fill starts spilling as a
+       waiting pipe does. Fills run only at or above SPILL_LOW, or for a
+       waiting pop. The thresholds are clamped on write.
+     - ``+test=spill +seed=1`` and ``+test=spill +seed=2`` at both threshold
+       extremes, with the port going quiet when the pipes idle (planned)
+     - not yet
+   * - DR-9
+     - high
+     - Context registers sit behind clock gates opened only by writes, and the
+       scan flops have no reset pin. An idle context keeps its depth and top
+       page through a core reset while its page goes to another context.
+     - The enable of each gate is the write enable or the synchronized reset.
+     - ``+test=reset_core`` with idle deep contexts, the four-state
+       simulation after reset (planned)
+     - not yet
+   * - DR-10
+     - high
+     - A cancelled spill's write (ID 3) is still unanswered when the same page
+       is spilled again (ID 5). The ID 5 OKAY frees the page, ID 3 lands
+       later, and memory keeps the old data.
+     - A cancelled spill stays in flight for its context until its response,
+       and a context has one spill or fill in flight at a time.
+     - ``make model`` with a fabric that reorders across IDs, ``+test=spill``
+       with a reordering memory model (planned)
+     - not yet
+   * - DR-11
+     - high
+     - The bottom arm (0.6 H, 84 to 87 um) must hold a 40 um south band, a
+       42 um bank and its halo, and the top arm four bank pairs (174 um) and
+       the staging column. With a 10 um halo neither fits, and a frozen
+       outline cannot grow.
+     - Bands are sized from the frozen H (south band about 36 um, 2 um halo
+       on the sides without pins), and the floorplan script checks that
+       every band fits before it writes the outline.
+     - floorplan check at freeze, placed run at the frozen outline (planned)
+     - not yet
+   * - DR-12
+     - medium
+     - A bound of one destination period (1.25 ns) on an AXI-to-core Gray
+       pointer is longer than the 1.0 ns source period, so two increments can
+       overlap and the core decodes a pointer that was never written.
+     - Multi-bit Gray crossings are bounded at 0.8 ns in both directions, and
+       single-bit levels at one destination period.
+     - sign-off timing of the crossing bounds in both modes (planned)
+     - not yet
+   * - DR-13
+     - high
+     - Seventeen AOI and OAI functions exist only at xp33, and some have no
+       AO or OA counterpart, so the kit update cannot be met by swapping
+       cells.
+     - The ECO remaps them by function-preserving decomposition, legalizes,
+       routes incrementally and proves the result equal to the frozen
+       netlist.
+     - ECO banned-cell check and equivalence run (planned, with the ECO)
+     - not yet
+   * - DR-14
+     - medium
+     - Eight credits cover a 7-cycle credit loop with one to spare. The extra
+       crossbar stage, or a receiver one cycle late with its credit, caps a
+       pop-only stream at 3.56 operations a cycle.
+     - 12 credits at reset, and the receiver returns each credit at most two
+       cycles after the response.
+     - ``+test=disjoint`` with pops only and credits returned two cycles late
+       (planned)
+     - not yet
+
+Smaller corrections taken into the plan: the home top-arm pairs are 145 to
+200 um of wire from their ports and a borrowed page up to 350 um, 3% of the
+supply is 21 mV at the typical corner where the drop is judged, and the feed
+pattern of the power grid is stated.
+
+Second review
+-------------
+
+The second review found six more cases. Each was accepted, and its fix is part
+of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 26 8
+
+   * - failing case
+     - outcome and fix
+     - covered by
+     - confirmed
+   * - A fill in flight held no ring slot, so a burst of pushes took its slot.
+       The context then deadlocked or lost a page.
+     - A fill reserves its ring slot and counts its page as on chip from its
+       start. A push that needs that slot waits for the fill, and then for the
+       context's own spill.
+     - ``make model``, ``+test=spill +seed=2`` (planned)
+     - not yet
+   * - The own spill was queued only as the seventh page arrived, so a deep
+       stack could hang with pages free, for example after an error
+       response.
+     - The own spill is a level condition (seven or more pages on chip and no
+       spill or fill in flight), checked again when it starts, so a spill
+       that failed is tried again.
+     - ``make model``, ``+test=spill +seed=2`` with error responses (planned)
+     - not yet
+   * - One domain's reset asserted asynchronously into crossing logic whose
+       consumers in the other domain kept running.
+     - The other domain's reset is synchronized on assertion as well as on
+       release. Consumers are disabled first and pointers cleared after, and
+       the minimum reset lengths cover both steps.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_all``,
+       ``make model`` (planned)
+     - not yet
+   * - A page lost by a failed fill could be spilled again, and its lost
+       entries then came back as good data.
+     - A loss watermark per context marks the lost positions, whatever later
+       happens to the page.
+     - ``+test=spill +seed=2`` with read errors, ``+test=directed``
+       (planned)
+     - not yet
+   * - At 12 banks three pages per context take every page and leave no
+       victim with four.
+     - When no page is free and no context has four pages on chip, a victim
+       with three is accepted.
+     - ``make model`` at the colliding size (planned). The testbench runs at
+       16 banks and cannot reach this case.
+     - not yet
+   * - A spare page could be reclaimed and written again before the pop that
+       emptied it was granted.
+     - A spare is reclaimed only when its pipe has no ungranted bank request
+       to that page.
+     - ``make model``, ``+test=spill +seed=1`` (planned)
+     - not yet
+
+Open points
+-----------
+
+Found while writing the specification, not yet reviewed.
+
+* At 12 banks with the pipes idle, the three-page victim rule can keep the
+  AXI port busy for good. With no page free, SPILL_LOW at 1 and no context at
+  four pages, a three-page victim is spilled, the free page goes to the fill
+  of a context at two pages, the free count falls below SPILL_LOW again, and
+  another three-page victim follows. Each step leaves a new context at two
+  pages with a page in memory. We propose to accept a three-page victim only
+  while a pipe waits for a page, directly or through a fill that one of its
+  pops waits for. The interface requires the port to go quiet when the pipes
+  idle, and ``make model`` at 12 banks should show it.
