@@ -1,0 +1,9 @@
+Stack virtualization unit
+=========================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

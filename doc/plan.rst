@@ -1,0 +1,799 @@
+Plan of the stack virtualization unit
+=====================================
+
+The stack virtualization unit ``svu`` keeps the traversal stacks of the 128
+rays in flight in one ray-tracing core of the GPU, which carries one unit per
+core (84 in the largest part). Four traversal pipes each push or pop one
+64-bit entry (node address and FP32 hit distance) per cycle. A stack is a
+chain of 8-entry pages in on-chip SRAM banks. Up to eight pages of a context
+stay on chip, and when free pages run low the oldest pages of deep stacks are
+written to L1 through an AXI4 master and read back when the stack shrinks to
+them.
+
+We build the unit on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as one flat level
+of about 50,000 placed cells and 21 SRAM macros. The critical paths (crossbar
+and same-context loop) would cross any partition boundary we could draw, and
+a flat level of this size lays out in well under an hour. A kit update after
+sign-off is taken as an ECO on the frozen database.
+
+The ports and registers are specified in the *Interface of the stack
+virtualization unit*.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - contexts
+     - 128, pipe ``p`` owns ``32p`` to ``32p+31``
+   * - page
+     - 8 entries of 64 bits, 64 bytes
+   * - page number
+     - 9 bits, ``{bank[3:0], index[4:0]}``, 32 pages per 256x64 bank
+   * - banks
+     - ``NUM_BANKS`` = 16, so 512 pages and a 512-bit free bitmap
+   * - pages on chip per context
+     - at most 8, in a ring of 8 translation slots
+   * - stack depth
+     - at most 8,192 entries, 1,024 logical pages
+   * - memory per context
+     - 64 KiB, and 2 MiB per pipe
+   * - staging
+     - 8 slots of one page in each direction
+
+``NUM_BANKS`` is 16, and the RTL accepts 12 to 16. The first synthesis is to
+confirm the choice against the measured cell count.
+
+Units
+-----
+
+Each unit is one module in a file of its own. The SRAMs, clock gates and
+synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - instance
+     - content
+   * - ``svu_ctrl``
+     - ``u_ctrl``
+     - the control group holding the four pipes, the translation tables,
+       the allocator and the spill/fill engine
+   * - ``svu_pipe`` (x4)
+     - ``u_ctrl.g_pipe[p].u_pipe``
+     - skid buffer, context state and forwarding, credits, response register
+   * - ``svu_xlate``
+     - ``u_ctrl.u_xlate``
+     - two ``fakeregfile_128x64`` translation tables, their queues and
+       forwarding
+   * - ``svu_allocator``
+     - ``u_ctrl.u_allocator``
+     - free bitmap, prefetch of free pages per pipe, free count
+   * - ``svu_spill``
+     - ``u_ctrl.u_spill``
+     - victim choice, spill reads, fill writes, spilled-depth table (one
+       ``fakeregfile_128x64``)
+   * - ``svu_arbiter``
+     - ``u_arbiter``
+     - per-bank arbitration of four pipes and the spill/fill engine
+   * - ``svu_crossbar``
+     - ``u_crossbar``
+     - request paths to the banks and the read-data return
+   * - ``svu_bank`` (x16)
+     - ``g_bank[b].u_bank``
+     - bank-side request register and the ``fakeram_256x64`` wrapper
+   * - ``svu_axi``
+     - ``u_axi``
+     - AXI4 master in ``clk_axi``, the two ``fakeregfile_64x64`` staging
+       macros and their pointers
+   * - ``svu_regs``
+     - ``u_regs``
+     - registers in ``clk_core`` and the handshake bridge from ``clk_reg``
+
+The translation and spilled-depth tables run both their clocks on
+``clk_core`` for one read and one masked write a cycle. The staging macros are
+written in one clock and read in the other.
+
+Pipe pipeline
+-------------
+
+Each pipe is a pipeline of seven stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - A
+     - the request is captured in the port register, with a two-entry skid
+       buffer so that ``req_ready`` comes from a register
+   * - C
+     - stack pointer, top, second and spare page are read from flops with
+       forwarding from the operation one cycle ahead; the boundary test picks
+       the page, and the new state is written back in the same cycle
+   * - R
+     - the bank request (bank, row, data, read or write) is registered
+   * - X
+     - arbitration on the R registers, and the granted request is registered
+       beside its bank
+   * - M
+     - the bank is accessed, with read data out about 220 ps after the edge
+   * - Y
+     - read data are registered at the pipe side
+   * - O
+     - the response is registered at the port
+
+A pop accepted at edge 0 enters C in the next cycle, its bank request is
+registered at edge 1, taken beside the bank at edge 2 and applied at edge 3.
+Its data reach Y at edge 4 and the response register at edge 5. The pop
+latency is therefore 5 cycles against the specification's bound of 7. The two
+spare cycles are kept for an extra crossbar stage to the far banks, if the
+first placed run needs it.
+
+In stage C a push into a full top page takes the context's spare page if it
+has one, else the pipe's prefetched free page. A pop of the last entry of the
+top page moves the second page up and keeps the emptied page as the spare. The
+second page keeps the translation table out of the one-cycle loop.
+
+Context state
+~~~~~~~~~~~~~
+
+The state of each context is held in flops behind one clock gate per context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - stack pointer (0 to 8,192)
+     - 14
+   * - top page
+     - 9
+   * - second page and its valid bit
+     - 10
+   * - spare page and its valid bit
+     - 10
+   * - pages on chip (0 to 8)
+     - 4
+   * - ring head
+     - 3
+   * - spill and fill in flight
+     - 2
+   * - total
+     - 52
+
+At 128 contexts this is 6,656 flops, above the earlier estimate of 44 bits
+(5,600 flops). The loss watermark of failed fills adds up to 14 bits more per
+context if it is kept in flops. The spilled depth of a context follows from
+its stack pointer and its count of pages on chip, and lives in the
+spilled-depth table.
+
+Second page and spare page
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a pop crossing the second page is invalid. Its refill from the table is
+issued when the new top page falls to four entries, so a stack that moves up
+and down across one boundary makes no table traffic. The refill carries the
+context and the page index it is for. It is dropped if the stack has moved
+away from that index when it returns, and forwarded into stage C if it
+returns in the same cycle as an operation on its context. A pop crossing that
+finds the second page still invalid holds its pipe.
+
+A page emptied by pops stays with its context as the spare, and the next push
+crossing takes it back. A pop crossing with a spare already held frees the
+older spare. Spilling reclaims spares first when pages are short, but only
+when the pipe has no ungranted bank request to that page.
+
+Credits
+~~~~~~~
+
+A pop takes its credit when it enters stage C and the credit comes back
+through the port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - loop
+   * - response out after edge 5, taken at edge 6, credit registered at edge 7
+     - 7 cycles
+   * - with the extra crossbar stage
+     - 8 cycles
+   * - with the extra stage and the receiver one cycle late (credit at edge 9)
+     - 9 cycles
+
+The receiver returns each credit at most two cycles after it takes the
+response, so the longest loop is 9 cycles. With 12 credits a pop-only stream
+keeps one pop a cycle with 3 credits to spare. With 8 credits the same stream
+would reach 8/9 of a pop a cycle per pipe, 3.56 operations a cycle over four
+pipes.
+
+Banks and throughput
+--------------------
+
+The allocator gives pipe ``p`` pages from its home banks while any is free
+(``bank[3:2]`` equal to ``p`` at 16 banks), and otherwise from the next group
+with a free page. Pipes meet in a bank only on borrowed pages. Each bank
+arbiter rotates priority among the pipes. The spill/fill engine takes idle
+bank cycles and wins once it has waited 16 cycles.
+
+With home pages the four pipes do not collide, so the unit accepts 4
+operations a cycle. The worst case is all pages borrowed at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - distinct banks of four random requests
+     - operations a cycle with losers held
+   * - 16
+     - 16 (1 − (15/16)^4) = 3.64
+     - 3.63
+   * - 12
+     - 12 (1 − (11/12)^4) = 3.53
+     - 3.51
+
+The middle column is the expected count of distinct banks in one cycle. A
+request that loses arbitration stays in its R register and blocks its pipe,
+so the sustained rate is a little lower. The right column comes from a
+Markov simulation of four held requests with rotating priority (400,000
+cycles). Both stay above the 3.0 required.
+
+Translation tables
+~~~~~~~~~~~~~~~~~~
+
+Ring slots are interleaved over the two tables by slot parity, 16 bits a
+slot, so consecutive pages of one stack use alternate tables. Random traffic
+crosses a page boundary on about one operation in eight, and each crossing
+costs about one table access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - demand at 4 operations a cycle
+     - 4 / 8 = 0.5 accesses a cycle
+   * - capacity, two tables of one read and one write
+     - 2 reads and 2 writes a cycle
+   * - load
+     - 0.25 accesses a cycle per table, an eighth of the capacity
+
+A four-entry queue per table port absorbs bursts, and reads are forwarded from
+queued writes. A full queue holds the pipe that needs it. Slot clears of the
+spill engine and refills of the same context go through the same queue.
+
+Allocator
+~~~~~~~~~
+
+Four search slices, one per home group, keep a two-page prefetch queue for
+their pipe and refill it at one page a cycle. A pipe takes at most one page a
+cycle (one push crossing), so the queue keeps up with any push stream once
+the refill latency is below two cycles. With random traffic, half pushes and
+one crossing in eight, a pipe takes about one page every 16 cycles. A fifth
+port serves fills, and pipe allocations win over it. Frees come from pops,
+from reclaimed spares and from completed spills, and update the free count.
+
+The prefetch queues hold 8 pages at full, so the free count reaches at most
+the page count less 8. SPILL_HIGH is clamped to that figure (504 at 16 banks,
+376 at 12) so that spilling can always stop.
+
+Spill and fill
+--------------
+
+* Spilling starts when free pages fall below SPILL_LOW, or while a pipe or a
+  fill waits for a page, and stops at SPILL_HIGH. Spares are reclaimed first.
+  Otherwise the victim is the next context, round robin, with at least four
+  pages on chip. When no page is free and no context has four, a victim with
+  three is accepted.
+* A context with seven or more pages on chip and no spill or fill in flight
+  spills its own oldest page ahead of the round robin, whatever the
+  thresholds. The condition is a level and is checked again when the spill
+  starts, so a spill that failed is tried again. A push that needs the ring
+  slot first holds its pipe.
+* The oldest page is read from its bank into the spill staging macro and sent
+  as one 64-byte write burst. The page is freed only after an OKAY write
+  response. An error response keeps the page on chip and sets
+  STATUS.SPILL_ERROR.
+* A spill is cancelled when a second-page refill reads the victim's slot. A
+  cancelled spill stays in flight for its context until its response, which
+  is then ignored.
+* A fill starts when a context with pages in memory has two or fewer pages on
+  chip, while free pages are at least SPILL_LOW or a pop waits on that page.
+  It reserves its ring slot and counts the page as on chip from its start. One
+  64-byte read burst is issued and the data are written from the fill staging
+  macro to the bank. A failed fill raises the context's loss watermark.
+* One spill or fill per context is in flight, cancelled spills included. A
+  read therefore does not pass a write to its address, and two writes to one
+  address are not outstanding together. The AXI ID is the staging slot.
+
+Victims need four pages and fills stop at three, so with the pipes idle a
+page moves at most once. The three-page victim taken when no page is free
+breaks that argument at 12 banks. The design review lists the case as open.
+
+The spill and fill protocol, with a fabric that reorders responses across IDs
+and both resets, and the pipe pipeline with its tables are to be model-checked
+in Murphi (``make model``) at the smallest size at which requests collide. The
+models check page ownership, entry data and order, reads passing writes, and
+deadlock.
+
+Spill and fill bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - rate
+   * - bank side, one spill/fill access a core cycle (8 B per 1.25 ns)
+     - 6.4 GB/s for spills and fills together, a page every 10 ns
+   * - staging macros, one 64-bit access a ``clk_axi`` cycle each
+     - 8 GB/s in each direction
+   * - AXI port, 128 bits at 1 GHz
+     - 16 GB/s in each direction
+
+The bank side limits spilling to one page every 8 core cycles, which the AXI
+port carries at 40% of its write bandwidth. Eight pages in flight cover a
+fabric round trip of 8 × 64 B / 6.4 GB/s = 80 ns at that rate.
+
+Pushes at 4 operations a cycle, one crossing in eight, take 0.5 pages a cycle,
+four times what spilling returns. A long push-only burst therefore uses up
+the SPILL_LOW reserve (32 pages at reset, about 85 cycles at the net rate of
+0.375 pages a cycle), after which the pipes run at the spill rate of about one
+push a cycle. The throughput requirement is stated without spills for this
+reason.
+
+Clocks and timing budgets
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk_core``
+     - 1.25 ns
+     - 37.5 ps (3%)
+     - 8 ps
+   * - ``clk_axi``
+     - 1.0 ns
+     - 30 ps
+     - 8 ps
+   * - ``clk_reg``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+   * - all three in ``shift``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% derates early and late on cells and nets. The SRAM models have
+a typical view only (0.7 V, 25 C), so their arcs take a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - outside
+     - inside
+     - inside, after uncertainty and 5% derate
+   * - register to register, ``clk_core``
+     - none
+     - 1,250 ps
+     - (1,250 − 37.5) / 1.05 = 1,155 ps
+   * - traversal ports, ``clk_core``
+     - 40%, 500 ps
+     - 750 ps
+     - (750 − 37.5) / 1.05 = 679 ps
+   * - AXI ports, ``clk_axi``
+     - 50%, 500 ps
+     - 500 ps
+     - (500 − 30) / 1.05 = 448 ps
+   * - register port, ``clk_reg``
+     - 55%, 5.5 ns
+     - 4.5 ns
+     - (4,500 − 300) / 1.05 = 4.0 ns
+
+The traversal and AXI ports are registered next to their pins, so their
+budgets carry only the pin-to-register wire and a buffer.
+
+The SRAM clock to output is 218 ps in the typical view and 240 ps with the
+10% derate. The input setup is 50 ps (55 ps derated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - M to Y: SRAM output, wire back to the pipe (up to about 350 um for a
+       borrowed page), 16:1 select, Y register
+     - 1,250 − 37.5 − 240 = 972 ps less the Y setup, or 926 ps of wire and
+       logic before derate
+   * - R to X: R register, wire to the far bank, arbitration, 5:1 select, X
+       register, and the grant back to the pipe in the same cycle
+     - 1,155 ps for the round trip
+   * - stage C: context mux, forwarding compare, boundary test, page
+       substitution, write back
+     - 1,155 ps, estimated at about 750 ps
+
+The grant returns to the requester in the cycle of the request, so R to X is
+a round trip across the floorplan and is the path to watch at the first
+placed run. The spare latency cycles allow a register on the outbound half if
+it fails.
+
+Clock-domain crossings
+----------------------
+
+Each crossing is constrained with ``set_max_delay -ignore_clock_latency``
+and ``set_false_path -hold``, and no clock groups. A multi-bit Gray pointer
+may skew by less than one source period, or the destination can decode a
+value that was never written. Its bound is 0.8 ns in both directions, below
+the 1.0 ns period of ``clk_axi`` and the 1.25 ns of ``clk_core``. A
+single-bit level takes one destination period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - kind
+     - bound
+   * - spill staging write pointer and spill command queue pointer
+     - ``clk_core``, ``clk_axi``
+     - Gray pointer
+     - 0.8 ns
+   * - spill done queue pointer (write responses)
+     - ``clk_axi``, ``clk_core``
+     - Gray pointer
+     - 0.8 ns
+   * - fill command queue pointer
+     - ``clk_core``, ``clk_axi``
+     - Gray pointer
+     - 0.8 ns
+   * - fill done queue pointer and fill staging write pointer
+     - ``clk_axi``, ``clk_core``
+     - Gray pointer
+     - 0.8 ns
+   * - descriptor words of the command and done queues
+     - writer to reader
+     - held stable while the pointer crosses
+     - 0.8 ns
+   * - ``reg_req``, and ``reg_write``, ``reg_addr``, ``reg_wdata`` held with it
+     - ``clk_reg``, ``clk_core``
+     - level and held data
+     - 1.25 ns
+   * - acknowledge level and the read data held with it
+     - ``clk_core``, ``clk_reg``
+     - level and held data
+     - 10 ns
+   * - core reset seen by the AXI and register ends
+     - ``clk_core``, ``clk_axi`` and ``clk_reg``
+     - level
+     - 1.0 ns, 10 ns
+   * - AXI reset seen by the core end (link down)
+     - ``clk_axi``, ``clk_core``
+     - level
+     - 1.25 ns
+   * - register reset seen by the core end
+     - ``clk_reg``, ``clk_core``
+     - level
+     - 1.25 ns
+
+Each pointer and level crosses through ``svu_sync`` (two flops, parameter
+``WIDTH``). The staging macros hold one page per slot, and a slot is read
+only after its pointer has crossed, so the macros need no timing path across
+their two clocks.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through ``svu_reset_sync``
+(two flops, bypassed in ``scan_mode``). Functional flops use the synchronized
+reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
+In the core the synchronized reset is ``reset``, active high. Each clock gate
+is opened by its write enable or by ``reset``, so a reset reaches each gated
+register at the first edge.
+
+Both ends of each crossing are cleared by either domain's reset. The other
+domain sees the reset through a two-flop synchronizer on assertion as well as
+release, disables its consumers at the next edge and clears its pointers at
+the edge after. While a side sees the other's reset it ignores the crossing's
+pointers, so a cleared pointer is never read as a jump. A core reset does not
+clear the AXI channel logic, which completes each burst already issued,
+discards the results and only then reports its end of the crossing empty.
+
+A level takes at most three destination edges to leave a two-flop
+synchronizer (up to one period to the first capture, then two edges). The
+minimum lengths follow from the slowest domain that must see each reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what must see it
+     - time needed
+     - minimum length
+   * - ``rst_core_n``
+     - core logic at its first edge (1.25 ns); AXI end: 3 edges to see it, 1
+       to disable consumers, 1 to clear pointers (5 ns); register end: 3
+       ``clk_reg`` edges to see it and 1 to hold ``reg_ack`` (40 ns)
+     - 40 ns
+     - 80 ns: 64 ``clk_core``, 80 ``clk_axi``, 8 ``clk_reg`` cycles
+   * - ``rst_axi_n``
+     - AXI logic at its first edge (1 ns); core end: 3 edges to see it, 1 to
+       disable consumers, 1 to clear pointers (6.25 ns)
+     - 6.25 ns
+     - 32 ns: 32 ``clk_axi``, 25.6 ``clk_core``, 3.2 ``clk_reg`` cycles
+   * - ``rst_reg_n``
+     - register-side logic at its first edge (10 ns); core end: 3 edges to
+       see it and 2 to clear (6.25 ns)
+     - 10 ns
+     - 80 ns: 8 ``clk_reg``, 64 ``clk_core``, 80 ``clk_axi`` cycles
+
+Each minimum keeps at least twice the time needed. A credit owed by a
+receiver is due within two core cycles, so it falls inside a core reset and
+is ignored. All clocks run during a reset. The testbench applies each reset
+at these lengths, alone and together.
+
+Scan
+----
+
+The design is full scan with clock gating. The flops are swapped to scan
+flops and stitched into 16 chains after synthesis, and ``scan_out`` is tied to
+0 in the RTL.
+
+* No chain mixes clocks, so the core, AXI and register domains have separate
+  chains. With about 11,000 core flops, 600 AXI flops and a few dozen
+  register-side flops, we plan 14 core chains of about 800 flops, one AXI
+  chain and one register chain. The split is fixed from the synthesized
+  counts.
+* Chains are balanced within a domain.
+* No chain ends on the first stage of a synchronizer, because that flop can
+  go metastable in functional mode and would drive ``scan_out`` directly.
+* The clock gates take ``scan_en`` as their test enable.
+* In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
+  analysis and all clocks run at 10 ns. A core chain of 800 flops then loads
+  in 8 us.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle (width ``W = 2H``) with its northeast corner,
+``W/4`` by ``2H/5``, taken out for the intersection unit. No cell, wire or
+strap of ours enters the notch. The core area is ``0.9 W H = 1.8 H^2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - small case
+   * - cells and macros
+     - 19,500 um2 (12,547 of macros)
+     - 18,080 um2
+   * - core area at 52%
+     - 37,500 um2
+     - 34,780 um2
+   * - height ``H``
+     - 144.3 um
+     - 139.0 um
+   * - width ``W``
+     - 288.7 um
+     - 278.0 um
+   * - notch
+     - 72.2 by 57.7 um
+     - 69.5 by 55.6 um
+   * - bottom arm, full width
+     - 288.7 by 86.6 um
+     - 278.0 by 83.4 um
+   * - top arm, west of the notch
+     - 216.5 by 57.7 um
+     - 208.5 by 55.6 um
+
+The macro areas come from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size
+     - count
+     - area
+   * - ``fakeram_256x64``
+     - 16.72 by 42.0 um
+     - 16
+     - 11,236 um2
+   * - ``fakeregfile_128x64``
+     - 8.36 by 33.6 um
+     - 3
+     - 843 um2
+   * - ``fakeregfile_64x64``
+     - 8.36 by 28.0 um
+     - 2
+     - 468 um2
+
+Each macro has all its signal pins on its west edge on M4, and blocks M1 to
+M4. Macros are placed R0 or MY only, so a pair faces across a channel of
+about 10 um that carries both macros' pins and the bank-side registers.
+
+The outline is fixed at RTL freeze from the measured placed area of cells and
+macros: ``H = sqrt(area / (0.52 × 1.8))``, rounded down to a whole row
+(0.27 um), with ``W`` rounded to the site grid. Rounding down keeps
+utilization between 52.0% and 52.2%. If a band does not fit at that height, the
+bank arrangement changes, not the utilization.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - south band, about 36 um
+     - the four pipe slices in port order, each under its ports
+   * - middle band of the bottom arm
+     - one facing pair of banks per pipe, near its slice
+   * - top arm, along the north edge
+     - the second pair of each pipe, pipes 0 to 3 from west to east, pipe 3's
+       beside the notch
+   * - between slices 1 and 2
+     - translation tables, spilled-depth table, allocator
+   * - west edge
+     - both staging macros, ``svu_axi`` and the spill/fill engine
+   * - north edge, west of the notch
+     - ``svu_regs``
+
+Each pipe's home banks stand north of its slice, so most traffic stays in one
+slice. Borrowed pages cross in the gaps between pairs. A pipe's top-arm pair
+is 145 to 200 um of wire from its ports, a borrowed page up to about 350 um,
+and pipe 3's second pair beside the notch is the farthest of the home pairs.
+
+Band fit
+~~~~~~~~
+
+A bank pair with its channel is 2 × 16.72 + 10 = 43.4 um wide, 47.4 um with a
+2 um halo on each outer side. A bank needs 42 + 2 × 2 = 46 um of height with
+its halos. The staging column is two 64x64 macros stacked against the west
+edge, about 15.4 um wide (macro, pin channel and halo) and 60 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - need
+     - estimate
+     - small case
+   * - bottom arm height: south band and bank row
+     - 36 + 46 = 82 um
+     - 86.6 um, 4.6 um spare
+     - 83.4 um, 1.4 um spare
+   * - top arm height: bank row
+     - 46 um
+     - 57.7 um, 11.7 um spare
+     - 55.6 um, 9.6 um spare
+   * - top arm width: four pairs and the staging column
+     - 4 × 47.4 + 15.4 = 205.2 um
+     - 216.5 um, 11.3 um spare
+     - 208.5 um, 3.3 um spare
+
+The top arm width is the tightest fit. The staging column reaches 2.3 um
+below the top arm at the estimate and 4.4 um at the small case, where it
+overlaps the top of the bank row at the west edge, so pipe 0's bottom pair
+must start east of it. The floorplan script checks each band at freeze,
+before it writes the outline.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - length
+     - layers
+     - tracks per pin
+   * - south
+     - 598: four pipes (4 × 149), ``clk_core`` in the middle, ``rst_core_n``
+     - 288.7 um
+     - M5 (48 nm), M7 (64 nm)
+     - (6,014 + 4,511) / 598 = 17.6
+   * - west
+     - 398: AXI (396), ``clk_axi``, ``rst_axi_n``
+     - 144.3 um, 84.3 um clear of the staging column
+     - M4 (48 nm), M6 (64 nm)
+     - 13.2, or 7.7 on the clear part
+   * - north, west of the notch
+     - 75: register port (73), ``clk_reg``, ``rst_reg_n``
+     - 216.5 um
+     - M5, M7
+     - 105
+   * - east, below the notch
+     - 34: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 86.6 um
+     - M4, M6
+     - 93
+
+The traversal pins of each pipe sit in the quarter of the south edge above its
+slice, 149 pins on 72 um. The AXI pins on the west edge keep to the part clear
+of the staging column where they can, because M4 is blocked over the macros.
+
+Power
+-----
+
+* Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
+  carries no signal. M5 straps over each macro join its M4 supply pins.
+* The macros take 16 × 3.5 + 5 × 2 = 66 mW at the specification's figures,
+  and the logic an estimated 30 to 50 mW at the typical corner. The total of
+  96 to 116 mW on 0.0375 mm2 is 2.6 to 3.1 W/mm2. The macros are the
+  densest spots, 5.0 W/mm2 for a bank (3.5 mW on 702 um2) and 7.1 to
+  8.5 W/mm2 for the small macros.
+* The static drop is judged at the typical corner. 3% of 0.7 V is 21 mV per
+  rail (18.9 mV if taken at 0.63 V). As a flat block we keep the whole 3%
+  from our feed points down.
+* The feed points are where the parent's grid lands: a 16 um landing on the
+  M9 straps of each rail every 40 um in x and y, about 23 per rail over the
+  core. At 116 mW each feeds about 7 mA (166 mA per rail in all), so the
+  M8/M9 mesh must be dense enough to spread that current over its 40 um cell.
+  The grid is drawn with that pattern, not fed over every strap.
+
+Vt mix and routing layers
+-------------------------
+
+* LVT cells are used without limit and SLVT cells for at most 25% of the
+  cells, on the critical paths. The clock gate is the kit's RVT integrated
+  clock gate.
+* Signals route on M1 to M7. M8 and M9 carry power only. Pins are on M4 to
+  M7.
+
+Cell estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - context state, 4 × 32 contexts of 52 bits
+     - 6,700 flops, about 19,000 cells with read muxes
+   * - crossbar and bank-side registers
+     - 9,000
+   * - allocator
+     - 3,500
+   * - spill/fill, AXI and staging pointers
+     - 4,000
+   * - front end, arbitration, responses
+     - 3,000
+   * - translation queues and registers
+     - 2,500
+   * - synthesized total
+     - about 41,000, and about 51,000 placed with scan, tree and repair
+
+The context state is larger than first planned, because its fields count 52
+bits and not 44. Macros take 12,547 um2 and placed cells about 7,000 um2.
+
+Kit update
+----------
+
+After sign-off the kit withdraws the xp33 drive of all AOI and OAI cells and
+all SLVT flops and latches, and raises wire capacitance by 10% on M1 to M3 and
+6% on M4 to M7. A script writes changed copies of the kit's Liberty files,
+technology LEF and extraction rules under ``build/``. The frozen RTL and
+scripts stay as they are. The ECO works on the routed database: it replaces
+each banned instance, by function-preserving decomposition where no xp5
+cell of the same function exists, turns SLVT flops and latches into LVT,
+recovers timing by sizing and buffering in place, and proves the result equal
+to the frozen netlist. Outline, pins and macro placement do not move, and the
+limits stay the same.
