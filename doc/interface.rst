@@ -324,7 +324,7 @@ the acceptance of the request.
 * A pipe accepts at most one request per cycle.
 
 The outcome of each request follows from the stack of its context at its
-acceptance, after all earlier requests of the same pipe has been applied.
+acceptance, after all earlier requests of the same pipe have been applied.
 
 .. list-table::
    :header-rows: 1
