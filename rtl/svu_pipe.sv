@@ -1,0 +1,587 @@
+// Traversal pipe: port buffer, context state of 32 stacks, bank request and response tracking.
+module svu_pipe
+  import svu_pkg::*;
+#(
+  parameter int PIPE = 0
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // TRAVERSAL PORT
+  input  logic                          req_valid,
+  output logic                          req_ready,
+  input  logic                          req_pop,
+  input  logic [CTX_W-1:0]              req_ctx,
+  input  logic [ENTRY_W-1:0]            req_entry,
+  output logic                          rsp_valid,
+  output logic [CTX_W-1:0]              rsp_ctx,
+  output logic [ENTRY_W-1:0]            rsp_entry,
+  output logic                          rsp_empty,
+  output logic                          rsp_error,
+  input  logic                          rsp_credit,
+
+  // BANK REQUEST
+  output logic                          breq_valid,
+  output logic [BANK_W-1:0]             breq_bank,
+  output logic                          breq_write,
+  output logic [ROW_W-1:0]              breq_row,
+  output logic [ENTRY_W-1:0]            breq_data,
+  input  logic                          breq_grant,
+  input  logic                          brsp_valid,
+  input  logic [ENTRY_W-1:0]            brsp_data,
+
+  // PAGES
+  input  logic                          alloc_valid,
+  input  logic [PAGE_W-1:0]             alloc_page,
+  output logic                          alloc_take,
+  output logic                          free_valid,
+  output logic [PAGE_W-1:0]             free_page,
+
+  // TRANSLATION QUEUE
+  output logic                          tq_valid,
+  output logic                          tq_write,
+  output logic [LOCAL_CTX_W-1:0]        tq_ctx,
+  output logic [LOGICAL_PAGE_W-1:0]     tq_index,
+  output logic [PAGE_W-1:0]             tq_page,
+  input  logic                          tq_room,
+  input  logic                          hold_refill,
+  input  logic                          land_valid,
+  input  logic [LOCAL_CTX_W-1:0]        land_ctx,
+  input  logic [LOGICAL_PAGE_W-1:0]     land_index,
+  input  logic [PAGE_W-1:0]             land_page,
+  input  logic                          land_page_valid,
+
+  // SPILL ENGINE
+  input  logic                          side_valid,
+  input  logic [LOCAL_CTX_W-1:0]        side_ctx,
+  input  logic [1:0]                    side_kind,
+  input  logic [LOGICAL_PAGE_W-1:0]     side_index,
+  output logic                          reclaim_valid,
+  output logic                          reclaim_done,
+  output logic [PAGE_W-1:0]             reclaim_page,
+  output logic [CTX_PER_PIPE-1:0]       resident_three,     // three or more pages on chip
+  output logic [CTX_PER_PIPE-1:0]       resident_four,
+  output logic [CTX_PER_PIPE-1:0]       resident_seven,
+  output logic [CTX_PER_PIPE-1:0]       resident_few,       // two or fewer
+  output logic [CTX_PER_PIPE-1:0]       spare_held,
+  output logic                          page_wait,
+  output logic                          fill_wait,
+  output logic [LOCAL_CTX_W-1:0]        fill_wait_ctx,
+
+  // EVENTS
+  output logic                          ev_overflow,
+  output logic                          ev_wrong_pipe
+);
+
+  localparam int CREDITS = 12;
+  localparam int POSITION_W = LOGICAL_PAGE_W + 3;
+
+  // Side events of the spill engine
+  localparam logic [1:0] SIDE_FILL_START = 2'd0;   // reserved page counts as resident
+  localparam logic [1:0] SIDE_SPILL_DONE = 2'd1;   // spilled page left the ring
+  localparam logic [1:0] SIDE_LOST       = 2'd2;   // failed fill raises the watermark
+  localparam logic [1:0] SIDE_RECLAIM    = 2'd3;   // spare page taken back
+
+  typedef struct packed {
+    logic                      empty;
+    logic [LOGICAL_PAGE_W-1:0] top_index;
+    logic [2:0]                fill;             // offset of the top entry
+    logic [PAGE_W-1:0]         top;
+    logic                      second_valid;
+    logic [PAGE_W-1:0]         second;
+    logic                      spare_valid;
+    logic [PAGE_W-1:0]         spare;
+    logic [3:0]                resident;
+    logic                      lost_valid;
+    logic [POSITION_W-1:0]     lost_top;         // highest lost position
+    logic                      refill_pending;
+  } context_t;
+
+  typedef struct packed {
+    logic                   bank_access;
+    logic                   write;
+    logic [PAGE_W-1:0]      page;
+    logic [2:0]             offset;
+    logic [ENTRY_W-1:0]     data;
+    logic                   respond;
+    logic [CTX_W-1:0]       ctx;
+    logic                   empty;
+    logic                   error;
+  } request_t;
+
+  typedef struct packed {
+    logic                   valid;
+    logic                   bank_read;
+    logic [CTX_W-1:0]       ctx;
+    logic                   empty;
+    logic                   error;
+  } track_t;
+
+  // STAGE A: PORT REGISTER AND SKID BUFFER
+  logic                     a_valid;
+  logic                     a_pop;
+  logic [CTX_W-1:0]         a_ctx;
+  logic [ENTRY_W-1:0]       a_entry;
+  logic [CTX_PER_PIPE-1:0]  a_select;   // one-hot context
+  logic                     a_wrong;
+  logic                     skid_valid;
+  logic                     skid_pop;
+  logic [CTX_W-1:0]         skid_ctx;
+  logic [ENTRY_W-1:0]       skid_entry;
+  logic                     ready_q;
+  logic                     c_fire;
+  logic                     accept;
+  logic                     a_load;
+  logic                     next_pop;
+  logic [CTX_W-1:0]         next_ctx;
+  logic [ENTRY_W-1:0]       next_entry;
+  logic                     skid_next;
+
+  assign req_ready = ready_q;
+  assign accept = req_valid && ready_q;
+  assign a_load = !a_valid || c_fire;
+
+  assign next_pop = skid_valid ? skid_pop : req_pop;
+  assign next_ctx = skid_valid ? skid_ctx : req_ctx;
+  assign next_entry = skid_valid ? skid_entry : req_entry;
+  assign skid_next = a_load ? 1'b0 : (skid_valid || accept);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (a_load) begin
+        a_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_next;
+      ready_q <= !skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_load) begin
+      a_pop <= next_pop;
+      a_ctx <= next_ctx;
+      a_entry <= next_entry;
+      a_wrong <= next_ctx[CTX_W-1:LOCAL_CTX_W] != 2'(PIPE);
+      for (int k = 0; k < CTX_PER_PIPE; k++) begin
+        a_select[k] <= next_ctx[LOCAL_CTX_W-1:0] == LOCAL_CTX_W'(k);
+      end
+    end
+    if (!a_load && accept) begin
+      skid_pop <= req_pop;
+      skid_ctx <= req_ctx;
+      skid_entry <= req_entry;
+    end
+  end
+
+  // CONTEXT STATE
+  context_t [CTX_PER_PIPE-1:0] context_q;
+  context_t                    current;
+
+  always_comb begin
+    current = '0;
+    for (int k = 0; k < CTX_PER_PIPE; k++) begin
+      current = current | ({$bits(context_t){a_select[k]}} & context_q[k]);
+    end
+  end
+
+  // LANDINGS OF REFILLS AND FILLS
+  logic [CTX_PER_PIPE-1:0] land_select;
+  context_t                land_current;
+  logic                    land_ok;        // the landing is the missing second page
+  logic                    land_hit;       // the landing is for the context in C
+
+  always_comb begin
+    land_current = '0;
+    for (int k = 0; k < CTX_PER_PIPE; k++) begin
+      land_select[k] = land_valid && (land_ctx == LOCAL_CTX_W'(k));
+      land_current = land_current | ({$bits(context_t){land_select[k]}} & context_q[k]);
+    end
+  end
+
+  assign land_ok = land_valid && land_page_valid && !land_current.empty && !land_current.second_valid &&
+                   (land_current.top_index == land_index + 1'b1);
+  assign land_hit = land_valid && (land_ctx == a_ctx[LOCAL_CTX_W-1:0]);
+
+  // SIDE EVENTS OF THE SPILL ENGINE
+  logic [CTX_PER_PIPE-1:0] side_select;
+  context_t                side_current;
+  logic                    side_hit;
+  logic                    reclaim_ok;
+  logic [3:0]              side_resident;
+  logic [POSITION_W-1:0]   side_lost_top;
+  logic                    spare_requested;
+  request_t                r_main;
+  request_t                r_skid;
+  logic                    r_main_valid;
+  logic                    r_skid_valid;
+
+  always_comb begin
+    side_current = '0;
+    for (int k = 0; k < CTX_PER_PIPE; k++) begin
+      side_select[k] = side_valid && (side_ctx == LOCAL_CTX_W'(k));
+      side_current = side_current | ({$bits(context_t){side_select[k]}} & context_q[k]);
+    end
+  end
+
+  assign side_hit = side_valid && (side_ctx == a_ctx[LOCAL_CTX_W-1:0]);
+
+  // A spare stays while a bank request to it waits for its grant
+  assign spare_requested = (r_main_valid && r_main.bank_access && (r_main.page == side_current.spare)) ||
+                           (r_skid_valid && r_skid.bank_access && (r_skid.page == side_current.spare));
+  assign reclaim_ok = side_current.spare_valid && !spare_requested;
+  assign side_resident = (side_kind == SIDE_FILL_START) ? side_current.resident + 4'd1 : side_current.resident - 4'd1;
+
+  always_comb begin
+    side_lost_top = {side_index, 3'b111};
+    if (side_current.lost_valid && (side_current.lost_top > side_lost_top)) begin
+      side_lost_top = side_current.lost_top;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reclaim_valid <= 1'b0;
+    end else begin
+      reclaim_valid <= side_valid && (side_kind == SIDE_RECLAIM);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reclaim_done <= reclaim_ok;
+    reclaim_page <= side_current.spare;
+  end
+
+  // STAGE C: OPERATION DECODE
+  logic                      push;
+  logic                      pop;
+  logic                      push_full;
+  logic                      push_cross;
+  logic                      push_plain;
+  logic                      pop_ok;
+  logic                      pop_cross;
+  logic                      pop_last;
+  logic                      pop_down;
+  logic                      pop_error;
+  logic                      second_valid;
+  logic [PAGE_W-1:0]         second;
+  logic [PAGE_W-1:0]         new_page;
+  logic [LOGICAL_PAGE_W-1:0] new_top_index;
+  logic                      refill_issue;
+  logic [3:0]                credit_count;
+  logic                      stall;
+
+  assign push = !a_pop && !a_wrong;
+  assign pop = a_pop && !a_wrong;
+  assign push_full = push && !current.empty && (&current.top_index) && (&current.fill);
+  assign push_cross = push && (current.empty || (&current.fill)) && !push_full;
+  assign push_plain = push && !current.empty && !(&current.fill);
+  assign pop_ok = pop && !current.empty;
+  assign pop_cross = pop_ok && (current.fill == 3'd0);
+  assign pop_last = pop_cross && (current.top_index == '0);
+  assign pop_down = pop_cross && (current.top_index != '0);
+  assign pop_error = pop_ok && current.lost_valid && (current.lost_top == {current.top_index, current.fill});
+
+  // A refill landing in this cycle stands in for the missing second page
+  assign second_valid = current.second_valid || (land_hit && land_ok);
+  assign second = current.second_valid ? current.second : land_page;
+
+  assign new_page = current.spare_valid ? current.spare : alloc_page;
+  assign new_top_index = current.empty ? '0 : current.top_index + 1'b1;
+
+  // The refill of the second page goes out once the top page is down to four entries
+  assign refill_issue = a_valid && pop_ok && !second_valid && (current.resident >= 4'd2) &&
+                        !current.refill_pending && (pop_down || (current.fill <= 3'd4)) &&
+                        !hold_refill && tq_room && !side_hit;
+
+  // STALLS
+  assign stall = side_hit || r_skid_valid ||
+                 (a_pop && (credit_count == '0)) ||
+                 (push_cross && ((!current.spare_valid && !alloc_valid) || current.resident[3] || !tq_room)) ||
+                 (pop_down && !second_valid);
+  assign c_fire = a_valid && !stall;
+
+  // STAGE C: NEW STATE
+  context_t held;       // state kept while the operation waits
+  context_t updated;
+  context_t written;
+
+  always_comb begin
+    held = current;
+    held.second_valid = second_valid;
+    held.second = second;
+    held.refill_pending = (current.refill_pending && !land_hit) || refill_issue;
+
+    updated = held;
+    if (push_plain) begin
+      updated.fill = current.fill + 3'd1;
+    end
+    if (push_cross) begin
+      updated.empty = 1'b0;
+      updated.top_index = new_top_index;
+      updated.fill = '0;
+      updated.top = new_page;
+      updated.second = current.top;
+      updated.second_valid = !current.empty;
+      updated.spare_valid = 1'b0;
+      updated.resident = current.resident + 4'd1;
+    end
+    if (pop_ok && !pop_cross) begin
+      updated.fill = current.fill - 3'd1;
+      if (pop_error) begin
+        updated.lost_top = {current.top_index, current.fill - 3'd1};
+      end
+    end
+    if (pop_last) begin
+      updated.empty = 1'b1;
+      updated.second_valid = 1'b0;
+      updated.spare = current.top;
+      updated.spare_valid = 1'b1;
+      updated.resident = current.resident - 4'd1;
+      updated.lost_valid = 1'b0;
+    end
+    if (pop_down) begin
+      updated.top_index = current.top_index - 1'b1;
+      updated.fill = 3'd7;
+      updated.top = second;
+      updated.second_valid = 1'b0;
+      updated.spare = current.top;
+      updated.spare_valid = 1'b1;
+      updated.resident = current.resident - 4'd1;
+      if (pop_error) begin
+        updated.lost_top = {current.top_index - 1'b1, 3'd7};
+      end
+    end
+
+    written = c_fire ? updated : held;
+  end
+
+  // CONTEXT REGISTERS, ONE CLOCK GATE PER CONTEXT
+  for (genvar k = 0; k < CTX_PER_PIPE; k++) begin : g_context
+    logic     context_clk;
+    logic     c_select;
+    logic     side_here;
+    logic     land_here;
+    context_t next;
+    context_t state_q;
+
+    assign c_select = a_valid && a_select[k];
+    assign side_here = side_select[k];
+    assign land_here = land_select[k];
+
+    svu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (c_select || side_here || land_here || reset),
+      .test_enable (scan_en),
+      .gclk        (context_clk)
+    );
+
+    // The spill engine's fields win over a stalled operation, which then reads them in the next cycle
+    always_comb begin
+      next = c_select ? written : context_q[k];
+      if (!c_select && land_here) begin
+        next.refill_pending = 1'b0;
+        if (land_ok) begin
+          next.second_valid = 1'b1;
+          next.second = land_page;
+        end
+      end
+      if (side_here) begin
+        case (side_kind)
+          SIDE_FILL_START, SIDE_SPILL_DONE: begin
+            next.resident = side_resident;
+          end
+          SIDE_LOST: begin
+            next.lost_valid = 1'b1;
+            next.lost_top = side_lost_top;
+          end
+          default: begin
+            next.spare_valid = context_q[k].spare_valid && !reclaim_ok;
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge context_clk) begin
+      if (reset) begin
+        state_q.empty <= 1'b1;
+        state_q.second_valid <= 1'b0;
+        state_q.spare_valid <= 1'b0;
+        state_q.resident <= '0;
+        state_q.lost_valid <= 1'b0;
+        state_q.refill_pending <= 1'b0;
+      end else begin
+        state_q.empty <= next.empty;
+        state_q.second_valid <= next.second_valid;
+        state_q.spare_valid <= next.spare_valid;
+        state_q.resident <= next.resident;
+        state_q.lost_valid <= next.lost_valid;
+        state_q.refill_pending <= next.refill_pending;
+      end
+    end
+
+    always_ff @(posedge context_clk) begin
+      state_q.top_index <= next.top_index;
+      state_q.fill <= next.fill;
+      state_q.top <= next.top;
+      state_q.second <= next.second;
+      state_q.spare <= next.spare;
+      state_q.lost_top <= next.lost_top;
+    end
+
+    assign context_q[k] = state_q;
+
+    assign resident_three[k] = state_q.resident >= 4'd3;
+    assign resident_four[k] = state_q.resident >= 4'd4;
+    assign resident_seven[k] = state_q.resident >= 4'd7;
+    assign resident_few[k] = state_q.resident <= 4'd2;
+    assign spare_held[k] = state_q.spare_valid;
+  end
+
+  // PAGES AND TABLE REQUESTS
+  assign alloc_take = c_fire && push_cross && !current.spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_valid <= 1'b0;
+      tq_valid <= 1'b0;
+      page_wait <= 1'b0;
+      fill_wait <= 1'b0;
+      ev_overflow <= 1'b0;
+      ev_wrong_pipe <= 1'b0;
+    end else begin
+      free_valid <= c_fire && pop_cross && current.spare_valid;
+      tq_valid <= (c_fire && push_cross) || refill_issue;
+      page_wait <= a_valid && push_cross && !current.spare_valid && !alloc_valid;
+      fill_wait <= a_valid && pop_down && !second_valid && (current.resident == 4'd1);
+      ev_overflow <= c_fire && push_full;
+      ev_wrong_pipe <= c_fire && a_wrong;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_page <= current.spare;
+    tq_write <= push_cross;
+    tq_ctx <= a_ctx[LOCAL_CTX_W-1:0];
+    tq_index <= push_cross ? new_top_index : current.top_index - 1'b1;
+    tq_page <= new_page;
+    fill_wait_ctx <= a_ctx[LOCAL_CTX_W-1:0];
+  end
+
+  // CREDITS
+  logic pop_taken;
+
+  assign pop_taken = c_fire && a_pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= 4'(CREDITS);
+    end else begin
+      credit_count <= credit_count - 4'(pop_taken) + 4'(rsp_credit);
+    end
+  end
+
+  // STAGE R: BANK REQUEST REGISTER AND ITS SKID
+  request_t c_request;
+  logic     c_enter;
+  logic     r_main_fire;
+  logic     r_main_free;
+
+  always_comb begin
+    c_request.bank_access = push_plain || push_cross || pop_ok;
+    c_request.write = !a_pop;
+    c_request.page = push_cross ? new_page : current.top;
+    c_request.offset = push_cross ? 3'd0 : (push_plain ? current.fill + 3'd1 : current.fill);
+    c_request.data = a_entry;
+    c_request.respond = a_pop;
+    c_request.ctx = a_ctx;
+    c_request.empty = pop && current.empty;
+    c_request.error = a_wrong || pop_error;
+  end
+
+  assign c_enter = c_fire && (c_request.bank_access || c_request.respond);
+  assign r_main_fire = r_main_valid && (!r_main.bank_access || breq_grant);
+  assign r_main_free = !r_main_valid || r_main_fire;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_main_valid <= 1'b0;
+      r_skid_valid <= 1'b0;
+    end else begin
+      if (r_main_free) begin
+        r_main_valid <= r_skid_valid || c_enter;
+        r_skid_valid <= 1'b0;
+      end else begin
+        r_skid_valid <= r_skid_valid || c_enter;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_main_free) begin
+      r_main <= r_skid_valid ? r_skid : c_request;
+    end
+    if (!r_main_free && !r_skid_valid) begin
+      r_skid <= c_request;
+    end
+  end
+
+  assign breq_valid = r_main_valid && r_main.bank_access;
+  assign breq_bank = r_main.page[PAGE_W-1:PAGE_INDEX_W];
+  assign breq_write = r_main.write;
+  assign breq_row = {r_main.page[PAGE_INDEX_W-1:0], r_main.offset};
+  assign breq_data = r_main.data;
+
+  // STAGES X, M AND Y: RESPONSE TRACKING
+  track_t track_x;
+  track_t track_m;
+  track_t track_y;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_x.valid <= 1'b0;
+      track_m.valid <= 1'b0;
+      track_y.valid <= 1'b0;
+    end else begin
+      track_x.valid <= r_main_fire && r_main.respond;
+      track_m.valid <= track_x.valid;
+      track_y.valid <= track_m.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_x.bank_read <= r_main.bank_access;
+    track_x.ctx <= r_main.ctx;
+    track_x.empty <= r_main.empty;
+    track_x.error <= r_main.error;
+    track_m.bank_read <= track_x.bank_read;
+    track_m.ctx <= track_x.ctx;
+    track_m.empty <= track_x.empty;
+    track_m.error <= track_x.error;
+    track_y.bank_read <= track_m.bank_read;
+    track_y.ctx <= track_m.ctx;
+    track_y.empty <= track_m.empty;
+    track_y.error <= track_m.error;
+  end
+
+  // STAGE O: RESPONSE REGISTER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_valid <= 1'b0;
+    end else begin
+      rsp_valid <= track_y.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rsp_ctx <= track_y.ctx;
+    rsp_entry <= (track_y.bank_read && brsp_valid) ? brsp_data : '0;
+    rsp_empty <= track_y.empty;
+    rsp_error <= track_y.error;
+  end
+
+endmodule
