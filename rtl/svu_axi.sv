@@ -188,16 +188,19 @@ module svu_axi
   always_ff @(posedge clk_axi) begin
     if (spill_cmd_take) begin
       axi_awid <= spill_cmd_head[CMD_W-1 -: SLOT_W];
-      axi_awaddr <= {spill_cmd_head[LINE_W-1:0], 6'b0};
+      axi_awaddr[AXI_ADDR_W-1:6] <= spill_cmd_head[LINE_W-1:0];
     end
   end
 
+  assign axi_awaddr[5:0] = 6'b0;
   assign axi_awlen = 8'd3;
 
   // WRITE DATA CHANNEL
   // Two staging reads form one beat. While the beat waits for the channel,
   // the odd entry is read again each cycle so that the macro output is never
-  // relied on to hold.
+  // relied on to hold. A beat is loaded only into an empty output register,
+  // which keeps WREADY off the wide enables and still gives a beat every two
+  // cycles, as fast as the staging reads.
   typedef enum logic [1:0] {
     READ_EVEN,
     READ_ODD,
@@ -209,7 +212,7 @@ module svu_axi
   logic [ENTRY_W-1:0]   even_entry;
   logic                 beat_load;
 
-  assign beat_load = write_active && (write_phase == LOAD_BEAT) && (!axi_wvalid || axi_wready);
+  assign beat_load = write_active && (write_phase == LOAD_BEAT) && !axi_wvalid;
   assign write_burst_end = beat_load && (write_beat == 2'd3);
 
   always_comb begin
@@ -275,14 +278,21 @@ module svu_axi
     end
   end
 
+  // The empty output register follows the staging output, so that the
+  // load decision reaches only the valid flop and the phase.
   always_ff @(posedge clk_axi) begin
-    if (beat_load) begin
+    if (!axi_wvalid) begin
       axi_wdata <= {spill_read_data, even_entry};
-      axi_wlast <= write_burst_end;
+      axi_wlast <= (write_beat == 2'd3);
     end
   end
 
   // WRITE RESPONSE CHANNEL
+  // Responses are registered at the port and counted a cycle later
+  logic              response_taken;
+  logic [SLOT_W-1:0] response_id;
+  logic              response_error;
+
   always_ff @(posedge clk_axi or posedge axi_reset) begin
     if (axi_reset) begin
       axi_bready <= 1'b0;
@@ -291,7 +301,20 @@ module svu_axi
     end
   end
 
-  assign write_response = axi_bvalid && axi_bready;
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      response_taken <= 1'b0;
+    end else begin
+      response_taken <= axi_bvalid && axi_bready;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    response_id <= axi_bid;
+    response_error <= (axi_bresp != 2'b00);
+  end
+
+  assign write_response = response_taken;
 
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
@@ -305,7 +328,7 @@ module svu_axi
   logic [PENDING_W-1:0] fill_pending;
   logic                 fill_complete;
 
-  assign fill_cmd_take = fill_cmd_available && (!axi_arvalid || axi_arready) && !discard;
+  assign fill_cmd_take = fill_cmd_available && !axi_arvalid && !discard;
 
   always_ff @(posedge clk_axi or posedge axi_reset) begin
     if (axi_reset) begin
@@ -320,9 +343,11 @@ module svu_axi
   always_ff @(posedge clk_axi) begin
     if (fill_cmd_take) begin
       axi_arid <= fill_cmd_head[CMD_W-1 -: SLOT_W];
-      axi_araddr <= {fill_cmd_head[LINE_W-1:0], 6'b0};
+      axi_araddr[AXI_ADDR_W-1:6] <= fill_cmd_head[LINE_W-1:0];
     end
   end
+
+  assign axi_araddr[5:0] = 6'b0;
 
   assign axi_arlen = 8'd3;
 
@@ -335,9 +360,10 @@ module svu_axi
   end
 
   // READ DATA CHANNEL
-  // A beat is held while its two entries are written to the fill staging
-  // macro, one a cycle. Beats of different bursts may interleave, so the
-  // beat count and the error are kept per staging slot.
+  // The beat register loads whenever RREADY is high, so that RVALID reaches
+  // only the phase and ready flops. A taken beat is then written to the fill
+  // staging macro, one entry a cycle. Beats of different bursts may
+  // interleave, so the beat count and the error are kept per staging slot.
   typedef enum logic [1:0] {
     HOLD_EMPTY,
     WRITE_LOW,
@@ -360,11 +386,13 @@ module svu_axi
   assign beat_accept = axi_rvalid && axi_rready;
 
   always_comb begin
-    read_phase_next = read_phase;
-    case (read_phase)
-      WRITE_LOW: read_phase_next = WRITE_HIGH;
-      default:   read_phase_next = beat_accept ? WRITE_LOW : HOLD_EMPTY;
-    endcase
+    if (beat_accept) begin
+      read_phase_next = WRITE_LOW;
+    end else if (read_phase == WRITE_LOW) begin
+      read_phase_next = WRITE_HIGH;
+    end else begin
+      read_phase_next = HOLD_EMPTY;
+    end
   end
 
   always_ff @(posedge clk_axi) begin
@@ -384,7 +412,7 @@ module svu_axi
   end
 
   always_ff @(posedge clk_axi) begin
-    if (beat_accept) begin
+    if (axi_rready) begin
       held_id <= axi_rid;
       held_data <= axi_rdata;
       held_error <= (axi_rresp != 2'b00);
@@ -444,7 +472,7 @@ module svu_axi
     .write_reset (axi_reset),
     .write_flush (!core_up_seen),
     .push        (write_response && !discard),
-    .push_data   ({axi_bid, axi_bresp != 2'b00}),
+    .push_data   ({response_id, response_error}),
     /* verilator lint_off PINCONNECTEMPTY */
     .write_ready (),
     /* verilator lint_on PINCONNECTEMPTY */
