@@ -114,7 +114,7 @@ module svu_spill
     SP_CMD,         // staging full, command to issue
     SP_ISSUE,       // command offered
     SP_WAIT,        // burst in flight
-    SP_REDO,        // abandoned by the AXI side
+    SP_REDO,        // abandoned by the AXI side, then copied again or finished as cancelled
     SP_CLEAR        // OKAY, slot clear and free to do
   } spill_phase_t;
 
@@ -914,11 +914,7 @@ module svu_spill
           end
           SP_REDO: begin
             if (!axi_link_down) begin
-              if (spill_q[j].cancelled) begin
-                spill_q[j].valid <= 1'b0;
-              end else begin
-                spill_q[j].phase <= SP_READ;
-              end
+              spill_q[j].phase <= spill_q[j].cancelled ? SP_CMD : SP_READ;
             end
           end
           default: begin
@@ -1014,26 +1010,18 @@ module svu_spill
     if (setup_abort) begin
       busy_clear[setup_ctx] = 1'b1;
     end
-    for (int j = 0; j < NUM_SLOTS; j++) begin
-      if (spill_q[j].valid) begin
-        if ((spill_q[j].phase == SP_CMD) && spill_drop && (spill_issue_slot == SLOT_W'(j))) begin
-          busy_clear[spill_q[j].ctx] = 1'b1;
-        end
-        if ((spill_q[j].phase == SP_WAIT) && spill_done_valid && (spill_done_slot == SLOT_W'(j)) &&
-            (spill_done_error || spill_q[j].cancelled)) begin
-          busy_clear[spill_q[j].ctx] = 1'b1;
-        end
-        if ((spill_q[j].phase == SP_REDO) && !axi_link_down && spill_q[j].cancelled) begin
-          busy_clear[spill_q[j].ctx] = 1'b1;
-        end
-        if ((spill_q[j].phase == SP_CLEAR) && clear_go && (clear_slot == SLOT_W'(j))) begin
-          busy_clear[spill_q[j].ctx] = 1'b1;
-        end
-      end
-      if (fill_q[j].valid && (fill_q[j].phase == FL_LAND) && land_go && (land_slot == SLOT_W'(j)) &&
-          !(fill_q[j].error && !fill_q[j].lost_sent)) begin
-        busy_clear[fill_q[j].ctx] = 1'b1;
-      end
+    if (spill_drop) begin
+      busy_clear[spill_q[spill_issue_slot].ctx] = 1'b1;
+    end
+    if (spill_done_valid && (spill_q[spill_done_slot].phase == SP_WAIT) &&
+        (spill_done_error || spill_q[spill_done_slot].cancelled)) begin
+      busy_clear[spill_q[spill_done_slot].ctx] = 1'b1;
+    end
+    if (clear_go) begin
+      busy_clear[spill_q[clear_slot].ctx] = 1'b1;
+    end
+    if (land_go && !(fill_q[land_slot].error && !fill_q[land_slot].lost_sent)) begin
+      busy_clear[fill_q[land_slot].ctx] = 1'b1;
     end
   end
 

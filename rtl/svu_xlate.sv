@@ -50,89 +50,103 @@ module svu_xlate
 
   typedef struct packed {
     op_t                       op;
+    logic                      read;
     logic [LOCAL_CTX_W-1:0]    ctx;
     logic [LOGICAL_PAGE_W-1:0] index;
     logic [PAGE_W-1:0]         page;
+    logic [SLOT_FIELD_W-1:0]   field;          // slot value to write
   } request_t;
 
-  function automatic logic is_read(op_t op);
-    return (op == OP_REFILL) || (op == OP_VICTIM);
+  // Slot field: valid, tag (logical page bits 5:0), page; a clear writes zero
+  function automatic request_t make_request(op_t op, logic [LOCAL_CTX_W-1:0] ctx,
+                                            logic [LOGICAL_PAGE_W-1:0] index, logic [PAGE_W-1:0] page);
+    request_t request;
+    request.op = op;
+    request.read = (op == OP_REFILL) || (op == OP_VICTIM);
+    request.ctx = ctx;
+    request.index = index;
+    request.page = page;
+    request.field = (op == OP_CLEAR) ? '0 : {1'b1, index[TAG_W-1:0], page};
+    return request;
   endfunction
 
   // REQUEST QUEUES
+  // Each queue shifts toward entry 0, so its head comes straight from flops.
   request_t [NUM_PIPES-1:0][QUEUE_DEPTH-1:0] queue;
   logic     [NUM_PIPES-1:0][QUEUE_DEPTH-1:0] queue_valid;
-  logic     [NUM_PIPES-1:0][1:0]             queue_head;
-  logic     [NUM_PIPES-1:0][1:0]             queue_tail;
   logic     [NUM_PIPES-1:0][2:0]             queue_count;
   logic     [NUM_PIPES-1:0]                  head_valid;
   request_t [NUM_PIPES-1:0]                  head;
   logic     [NUM_PIPES-1:0]                  head_pop;
   logic     [NUM_PIPES-1:0]                  spill_here;
 
-  request_t spill_request;
+  op_t spill_op;
 
   always_comb begin
-    spill_request.ctx = sq_ctx[LOCAL_CTX_W-1:0];
-    spill_request.index = sq_index;
-    spill_request.page = sq_page;
     case (sq_op)
-      2'd0:    spill_request.op = OP_VICTIM;
-      2'd1:    spill_request.op = OP_CLEAR;
-      default: spill_request.op = OP_FILL;
+      2'd0:    spill_op = OP_VICTIM;
+      2'd1:    spill_op = OP_CLEAR;
+      default: spill_op = OP_FILL;
     endcase
   end
 
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_queue
-    request_t pipe_request;
-    logic     [2:0] occupancy;
+    request_t                   spill_request;
+    request_t                   pipe_request;
+    logic [2:0]                 occupancy;
+    logic [2:0]                 kept;
+    request_t [QUEUE_DEPTH-1:0] shifted;
+    logic [QUEUE_DEPTH-1:0]     shifted_valid;
 
     assign spill_here[p] = sq_valid && (sq_ctx[CTX_W-1:LOCAL_CTX_W] == 2'(p));
-
-    always_comb begin
-      pipe_request.op = pq_write[p] ? OP_WRITE : OP_REFILL;
-      pipe_request.ctx = pq_ctx[p];
-      pipe_request.index = pq_index[p];
-      pipe_request.page = pq_page[p];
-    end
+    assign spill_request = make_request(spill_op, sq_ctx[LOCAL_CTX_W-1:0], sq_index, sq_page);
+    assign pipe_request = make_request(pq_write[p] ? OP_WRITE : OP_REFILL, pq_ctx[p], pq_index[p], pq_page[p]);
 
     // Requests already registered at both senders count against the room, so the
     // queue never overflows with one request from each sender per cycle.
     assign occupancy = queue_count[p] + 3'(pq_valid[p]) + 3'(spill_here[p]);
     assign pq_room[p] = occupancy <= 3'd2;
 
-    assign head_valid[p] = queue_count[p] != 3'd0;
-    assign head[p] = queue[p][queue_head[p]];
+    assign head_valid[p] = queue_valid[p][0];
+    assign head[p] = queue[p][0];
+    assign kept = queue_count[p] - 3'(head_pop[p]);
+
+    always_comb begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (head_pop[p] && (i < QUEUE_DEPTH - 1)) begin
+          shifted[i] = queue[p][i+1];
+          shifted_valid[i] = queue_valid[p][i+1];
+        end else begin
+          shifted[i] = queue[p][i];
+          shifted_valid[i] = queue_valid[p][i] && !(head_pop[p] && (i == QUEUE_DEPTH - 1));
+        end
+      end
+    end
 
     // The spill engine's request goes ahead of the pipe's in the same cycle
     always_ff @(posedge clk) begin
       if (reset) begin
         queue_valid[p] <= '0;
-        queue_head[p] <= '0;
-        queue_tail[p] <= '0;
         queue_count[p] <= '0;
       end else begin
-        if (head_pop[p]) begin
-          queue_valid[p][queue_head[p]] <= 1'b0;
-          queue_head[p] <= queue_head[p] + 2'd1;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          queue_valid[p][i] <= shifted_valid[i] ||
+                               (spill_here[p] && (kept == 3'(i))) ||
+                               (pq_valid[p] && ((kept + 3'(spill_here[p])) == 3'(i)));
         end
-        if (spill_here[p]) begin
-          queue_valid[p][queue_tail[p]] <= 1'b1;
-        end
-        if (pq_valid[p]) begin
-          queue_valid[p][queue_tail[p] + 2'(spill_here[p])] <= 1'b1;
-        end
-        queue_tail[p] <= queue_tail[p] + 2'(spill_here[p]) + 2'(pq_valid[p]);
-        queue_count[p] <= queue_count[p] + 3'(spill_here[p]) + 3'(pq_valid[p]) - 3'(head_pop[p]);
+        queue_count[p] <= kept + 3'(spill_here[p]) + 3'(pq_valid[p]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (spill_here[p]) begin
-        queue[p][queue_tail[p]] <= spill_request;
-      end
-      if (pq_valid[p]) begin
-        queue[p][queue_tail[p] + 2'(spill_here[p])] <= pipe_request;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        if (spill_here[p] && (kept == 3'(i))) begin
+          queue[p][i] <= spill_request;
+        end else if (pq_valid[p] && ((kept + 3'(spill_here[p])) == 3'(i))) begin
+          queue[p][i] <= pipe_request;
+        end else begin
+          queue[p][i] <= shifted[i];
+        end
       end
     end
   end
@@ -158,13 +172,12 @@ module svu_xlate
     logic [1:0]           write_pick;
     request_t             read_head;
     request_t             write_head;
-    logic [SLOT_FIELD_W-1:0] write_field;
     logic [63:0]          write_data;
     logic [63:0]          write_mask;
 
     for (genvar p = 0; p < NUM_PIPES; p++) begin : g_want
-      assign read_want[p] = head_valid[p] && is_read(head[p].op) && (head[p].index[0] == 1'(t));
-      assign write_want[p] = head_valid[p] && !is_read(head[p].op) && (head[p].index[0] == 1'(t));
+      assign read_want[p] = head_valid[p] && head[p].read && (head[p].index[0] == 1'(t));
+      assign write_want[p] = head_valid[p] && !head[p].read && (head[p].index[0] == 1'(t));
     end
 
     // Rotating priority per port
@@ -208,19 +221,14 @@ module svu_xlate
     assign read_head = head[read_pick];
     assign write_head = head[write_pick];
 
-    // Slot field: valid, tag (logical page bits 5:0), page; a clear writes zero
-    assign write_field = (write_head.op == OP_CLEAR) ? '0 : {1'b1, write_head.index[TAG_W-1:0], write_head.page};
-
     always_comb begin
-      write_data = '0;
       write_mask = '0;
       for (int field = 0; field < 4; field++) begin
-        if (write_head.index[2:1] == 2'(field)) begin
-          write_data[field*SLOT_FIELD_W +: SLOT_FIELD_W] = write_field;
-          write_mask[field*SLOT_FIELD_W +: SLOT_FIELD_W] = '1;
-        end
+        write_mask[field*SLOT_FIELD_W +: SLOT_FIELD_W] = {SLOT_FIELD_W{write_head.index[2:1] == 2'(field)}};
       end
     end
+
+    assign write_data = {4{write_head.field}};
 
     svu_ram_table u_ram (
       .rclk  (clk),
