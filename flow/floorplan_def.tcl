@@ -1,0 +1,1 @@
+write_def $::env(RESULTS_DIR)/floorplan.def

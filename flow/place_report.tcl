@@ -1,0 +1,61 @@
+write_def $::env(RESULTS_DIR)/placed.def
+
+# TIMING AT PLACEMENT
+# Slow corner, 5% on-chip variation both ways, the SDC's uncertainty.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/place_timing.rpt
+set file [open $report w]
+puts $file "worst setup slack [format %.1f [worst_slack -max]] ps"
+puts $file "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
+puts $file "worst hold slack [format %.1f [worst_slack -min]] ps (ideal clocks)"
+puts $file ""
+
+proc unit_of {name} {
+  set name [string map {\\ ""} $name]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    if {[regexp {^pipe(\d)_} $name -> pipe]} {
+      return "port pipe$pipe"
+    }
+    return "port [lindex [split $name _] 0]"
+  }
+  set path [split [string range $name 0 [expr {$slash - 1}]] .]
+  if {[llength $path] == 1} {
+    return svu
+  }
+  if {[lindex $path 0] eq "u_ctrl" && [llength $path] > 2} {
+    return "u_ctrl.[lindex $path 1]"
+  }
+  if {[string match {g_bank\[*} [lindex $path 0]]} {
+    return g_bank
+  }
+  return [lindex $path 0]
+}
+
+# FAILING ENDPOINTS BY START AND END UNIT
+set groups {}
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 100000 \
+                    -endpoint_path_count 1 -corner slow] {
+  set start [unit_of [get_full_name [get_property $path_end startpoint]]]
+  set end [unit_of [get_full_name [get_property $path_end endpoint]]]
+  set slack [get_property $path_end slack]
+  set key [list $start $end]
+  if {[dict exists $groups $key]} {
+    lassign [dict get $groups $key] count worst total
+    dict set groups $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+  } else {
+    dict set groups $key [list 1 $slack $slack]
+  }
+}
+puts $file [format "%-24s %-24s %9s %10s %12s" start end endpoints "worst ps" "total ps"]
+foreach key [lsort -real -index 1 [lmap {key value} $groups {list $key [lindex $value 1]}]] {
+  set key [lindex $key 0]
+  lassign [dict get $groups $key] count worst total
+  puts $file [format "%-24s %-24s %9d %10.1f %12.1f" {*}$key $count $worst $total]
+}
+close $file
+
+report_checks -path_delay max -group_path_count 10 -digits 1 -corner slow >> $report
