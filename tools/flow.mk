@@ -1,0 +1,75 @@
+# BUILD FOLDERS
+FLOW_BUILD = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/svu
+FLOW_REPORTS = $(FLOW_BUILD)/reports/svu
+FLOW_LOGS = $(FLOW_BUILD)/logs/svu
+FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan
+FLOW_THREADS ?= 8
+
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+NLDM = $(ASAP7)/lib/NLDM
+
+# SYNTHESIS INPUTS
+SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC ?= $(firstword $(wildcard constraints/svu_func.sdc) $(FLOW_BUILD)/stub/svu.sdc)
+SVU_MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+SYNTH_LVT = AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
+            SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz
+SYNTH_SLVT = AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz \
+             SIMPLE_SLVT_SS_nldm_211120.lib.gz
+SYNTH_RVT = $(subst LVT,RVT,$(SYNTH_LVT))
+SYNTH_LIBS = $(addprefix $(NLDM)/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH_RVT)) \
+             $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)
+
+# The platform's own bar list, with DFFHQx4 (no scan twin) and every RVT cell.
+# RVT is read for the instantiated clock gate and the port driver of the
+# constraints. SLVT flops and latches are barred because the kit update
+# withdraws them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
+
+# SYNTHESIS
+.PHONY: synth floorplan place flow-clean
+
+synth: $(FLOW_RESULTS)/synth.v
+
+$(FLOW_RESULTS)/synth.v: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	SYNTH_TOP=svu SYNTH_RTL="$(SYNTH_RTL)" SYNTH_INCLUDE="rtl" SYNTH_PARAMS="NUM_BANKS=$(NUM_BANKS)" \
+	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIRS="/opt/signoff" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_OUT=$(FLOW_RESULTS) SYNTH_REPORTS=$(FLOW_REPORTS) \
+	$(GATESYN) --run-record $(FLOW_LOGS)/synth.run.json tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1
+	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# LAYOUT
+# The layout steps run in the ORFS make flow with the router as its OpenROAD.
+# The synthesized netlist is marked old so that the flow never synthesizes.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+       WORK_HOME=$(abspath $(FLOW_BUILD)) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+       REPORTS_DIR=$(abspath $(FLOW_REPORTS)) LOG_DIR=$(abspath $(FLOW_LOGS)) \
+       OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects/svu) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       SVU_NETLIST=$(abspath $(FLOW_RESULTS)/synth.v) SVU_SDC=$(abspath $(FLOW_SDC)) \
+       SVU_FLOORPLAN_DIR=$(abspath $(FLOW_FLOORPLAN)) \
+       -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
+
+$(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_RESULTS)/synth.v flow/floorplan.py
+	mkdir -p $(FLOW_FLOORPLAN)
+	python3 flow/floorplan.py --netlist $< --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(SVU_MACROS),$(ASAP7)/lef/$(macro).lef) \
+	  $(if $(SVU_HEIGHT),--height $(SVU_HEIGHT)) --out $(FLOW_FLOORPLAN) | tee $(FLOW_REPORTS)/floorplan_plan.rpt
+
+floorplan: $(FLOW_FLOORPLAN)/floorplan.tcl
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) $(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+
+flow-clean:
+	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_FLOORPLAN) $(FLOW_BUILD)/objects
