@@ -150,6 +150,7 @@ module svu_spill
 
   typedef enum logic [3:0] {
     S_IDLE,
+    S_CHOOSE,
     S_DEPTH_READ,
     S_DEPTH_DATA,
     S_SPILL_START,
@@ -175,6 +176,17 @@ module svu_spill
     B_FILL_DATA,
     B_FILL_WRITE
   } bank_state_t;
+
+  function automatic logic [6:0] lowest_index(logic [NUM_CTX-1:0] bits);
+    logic [NUM_CTX-1:0] lowest;
+    logic [6:0]         index;
+    lowest = bits & (~bits + 1'b1);
+    index = '0;
+    for (int i = 0; i < NUM_CTX; i++) begin
+      index = index | ({7{lowest[i]}} & 7'(i));
+    end
+    return index;
+  endfunction
 
   function automatic logic [NUM_CTX-1:0] flatten(logic [NUM_PIPES-1:0][CTX_PER_PIPE-1:0] flags);
     return flags;
@@ -301,50 +313,85 @@ module svu_spill
   logic [PAGE_W-1:0] setup_page;
   logic              setup_cancel;
   logic [6:0]        round_robin;
-  logic [NUM_CTX-1:0] choice_candidates;
+  logic [NUM_CTX-1:0] offer_candidates;
+  setup_kind_t       offer_kind;
+  logic [2:0]        offer_source;
+  logic              offer_valid;
+  logic [NUM_CTX-1:0] choice_candidates;   // registered offer
   setup_kind_t       choice_kind;
-  logic              choice_valid;
-  logic              choose;
+  logic [2:0]        choice_source;
   logic [6:0]        choice;
+  logic              choice_live;
+  logic              choose;
+
+  // Sources of an offer, in priority order
+  localparam logic [2:0] FROM_OWN     = 3'd0;
+  localparam logic [2:0] FROM_WAITING = 3'd1;
+  localparam logic [2:0] FROM_SPARE   = 3'd2;
+  localparam logic [2:0] FROM_VICTIM  = 3'd3;
+  localparam logic [2:0] FROM_THREE   = 3'd4;
+  localparam logic [2:0] FROM_FILL    = 3'd5;
 
   always_comb begin
-    choice_valid = 1'b1;
-    choice_kind = KIND_SPILL;
-    choice_candidates = '0;
+    offer_valid = 1'b1;
+    offer_kind = KIND_SPILL;
+    offer_source = FROM_OWN;
+    offer_candidates = '0;
     if (spill_slot_free && |own_candidates) begin
-      choice_candidates = own_candidates;
+      offer_candidates = own_candidates;
     end else if (fill_page_held && fill_slot_free && |waiting_fill_candidates) begin
-      choice_kind = KIND_FILL;
-      choice_candidates = waiting_fill_candidates;
+      offer_kind = KIND_FILL;
+      offer_source = FROM_WAITING;
+      offer_candidates = waiting_fill_candidates;
     end else if (spill_wanted && |spare_q) begin
-      choice_kind = KIND_RECLAIM;
-      choice_candidates = spare_q;
+      offer_kind = KIND_RECLAIM;
+      offer_source = FROM_SPARE;
+      offer_candidates = spare_q;
     end else if (spill_wanted && spill_slot_free && |victim_candidates) begin
-      choice_candidates = victim_candidates;
+      offer_source = FROM_VICTIM;
+      offer_candidates = victim_candidates;
     end else if (spill_wanted && spill_slot_free && three_allowed && |three_candidates) begin
-      choice_candidates = three_candidates;
+      offer_source = FROM_THREE;
+      offer_candidates = three_candidates;
     end else if (fill_page_held && fill_slot_free && |fill_candidates && !below_low) begin
-      choice_kind = KIND_FILL;
-      choice_candidates = fill_candidates;
+      offer_kind = KIND_FILL;
+      offer_source = FROM_FILL;
+      offer_candidates = fill_candidates;
     end else begin
-      choice_valid = 1'b0;
+      offer_valid = 1'b0;
     end
   end
 
-  // Round robin from the context after the last choice
+  always_ff @(posedge clk) begin
+    if (setup_state == S_IDLE) begin
+      choice_candidates <= offer_candidates;
+      choice_kind <= offer_kind;
+      choice_source <= offer_source;
+    end
+  end
+
+  // Round robin from the context after the last choice: the lowest candidate at or
+  // above the pointer, else the lowest of all
+  logic [NUM_CTX-1:0] above_pointer;
+  logic [NUM_CTX-1:0] upper_candidates;
+
+  assign above_pointer = {NUM_CTX{1'b1}} << round_robin;
+  assign upper_candidates = choice_candidates & above_pointer;
+  assign choice = (|upper_candidates) ? lowest_index(upper_candidates) : lowest_index(choice_candidates);
+
+  // The offer is a cycle old when it is taken, so the choice must still be a candidate
   always_comb begin
-    logic found;
-    found = 1'b0;
-    choice = '0;
-    for (int step = 0; step < NUM_CTX; step++) begin
-      if (!found && choice_candidates[7'(round_robin + 7'(step))]) begin
-        choice = round_robin + 7'(step);
-        found = 1'b1;
-      end
-    end
+    case (choice_source)
+      FROM_OWN:     choice_live = own_candidates[choice];
+      FROM_WAITING: choice_live = waiting_fill_candidates[choice] && fill_page_held;
+      FROM_SPARE:   choice_live = spare_q[choice];
+      FROM_VICTIM:  choice_live = victim_candidates[choice];
+      FROM_THREE:   choice_live = three_candidates[choice];
+      default:      choice_live = fill_candidates[choice] && fill_page_held;
+    endcase
   end
 
-  assign choose = (setup_state == S_IDLE) && choice_valid;
+  assign choose = (setup_state == S_CHOOSE) && choice_live;
 
   // SHARED PORTS: ONE USER A CYCLE
   logic              clear_go;
@@ -587,11 +634,18 @@ module svu_spill
       end
       case (setup_state)
         S_IDLE: begin
+          if (offer_valid) begin
+            setup_state <= S_CHOOSE;
+          end else if (fill_page_held && !fill_possible) begin
+            setup_state <= S_RETURN;
+          end
+        end
+        S_CHOOSE: begin
           if (choose) begin
             round_robin <= choice + 7'd1;
             setup_state <= (choice_kind == KIND_RECLAIM) ? S_RECLAIM : S_DEPTH_READ;
-          end else if (fill_page_held && !fill_possible) begin
-            setup_state <= S_RETURN;
+          end else begin
+            setup_state <= S_IDLE;
           end
         end
         S_DEPTH_READ: begin
