@@ -133,7 +133,6 @@ module svu_spill
     logic [CTX_W-1:0]          ctx;
     logic [LOGICAL_PAGE_W-1:0] depth;        // logical page being spilled
     logic [PAGE_W-1:0]         page;
-    logic [SPILL_BASE_W-1:0]   base;
     logic                      cancelled;
   } spill_slot_t;
 
@@ -143,7 +142,6 @@ module svu_spill
     logic [CTX_W-1:0]          ctx;
     logic [LOGICAL_PAGE_W-1:0] index;        // logical page being filled
     logic [PAGE_W-1:0]         page;
-    logic [SPILL_BASE_W-1:0]   base;
     logic                      error;
     logic                      lost_sent;
   } fill_slot_t;
@@ -852,6 +850,8 @@ module svu_spill
   end
 
   // COMMANDS
+  // The spill base is read when a burst is offered. It may change only while its
+  // pipe has no page in memory or in flight, so this is the value the transfer started with.
   logic              spill_issue;
   logic [SLOT_W-1:0] spill_issue_slot;
   logic              spill_drop;        // cancelled before its burst, finished at once
@@ -902,12 +902,14 @@ module svu_spill
   always_ff @(posedge clk) begin
     if (spill_issue) begin
       spill_cmd_slot <= spill_issue_slot;
-      spill_cmd_addr <= {spill_q[spill_issue_slot].base, spill_q[spill_issue_slot].ctx[LOCAL_CTX_W-1:0],
+      spill_cmd_addr <= {cfg_spill_base[spill_q[spill_issue_slot].ctx[CTX_W-1:LOCAL_CTX_W]],
+                         spill_q[spill_issue_slot].ctx[LOCAL_CTX_W-1:0],
                          spill_q[spill_issue_slot].depth, 6'b0};
     end
     if (fill_issue) begin
       fill_cmd_slot <= fill_issue_slot;
-      fill_cmd_addr <= {fill_q[fill_issue_slot].base, fill_q[fill_issue_slot].ctx[LOCAL_CTX_W-1:0],
+      fill_cmd_addr <= {cfg_spill_base[fill_q[fill_issue_slot].ctx[CTX_W-1:LOCAL_CTX_W]],
+                        fill_q[fill_issue_slot].ctx[LOCAL_CTX_W-1:0],
                         fill_q[fill_issue_slot].index, 6'b0};
     end
   end
@@ -983,7 +985,6 @@ module svu_spill
           spill_q[j].phase <= SP_SETUP;
           spill_q[j].ctx <= setup_ctx;
           spill_q[j].depth <= setup_depth;
-          spill_q[j].base <= cfg_spill_base[setup_ctx[CTX_W-1:LOCAL_CTX_W]];
           spill_q[j].cancelled <= setup_cancel ||
                                   refill_seen(setup_ctx, '0, 1'b1, land_valid, land_refill, land_ctx, land_index,
                                               land_page_valid);
@@ -1046,7 +1047,6 @@ module svu_spill
           fill_q[j].ctx <= setup_ctx;
           fill_q[j].index <= setup_depth - 1'b1;
           fill_q[j].page <= fill_page_q;
-          fill_q[j].base <= cfg_spill_base[setup_ctx[CTX_W-1:LOCAL_CTX_W]];
           fill_q[j].error <= 1'b0;
           fill_q[j].lost_sent <= 1'b0;
         end
