@@ -1,4 +1,5 @@
 FLOW_SCRIPTS := $(dir $(DESIGN_CONFIG))
+export SVU_FLOW_SCRIPTS = $(FLOW_SCRIPTS)
 
 export DESIGN_NAME = svu
 export DESIGN_NICKNAME = svu
@@ -41,5 +42,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)place_report.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)detail_place_hook.tcl
 export SVU_SCAN_CHAINS = 16

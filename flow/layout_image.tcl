@@ -7,7 +7,13 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Supply wires hide the cells at this size, so the picture leaves them out.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Supply wires hide the cells at this size, so they are dropped from this
+# session's copy before the picture is drawn.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 save_image -resolution 0.25 $::env(LAYOUT_IMAGE)

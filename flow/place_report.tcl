@@ -1,12 +1,12 @@
-write_def $::env(RESULTS_DIR)/placed.def
-
 # TIMING AT PLACEMENT
-# Slow corner, 5% on-chip variation both ways, the SDC's uncertainty.
+# Slow corner, 5% on-chip variation both ways, the SDC's uncertainty. The
+# caller names the report.
+source $::env(LAYER_PARASITICS_FILE)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/place_timing.rpt
+set report $::env(REPORTS_DIR)/${::timing_report}_timing.rpt
 set file [open $report w]
 puts $file "worst setup slack [format %.1f [worst_slack -max]] ps"
 puts $file "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
@@ -37,12 +37,16 @@ proc unit_of {name} {
 
 # FAILING ENDPOINTS BY START AND END UNIT
 set groups {}
+set worst_paths {}
 foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 100000 \
                     -endpoint_path_count 1 -corner slow] {
   set start [unit_of [get_full_name [get_property $path_end startpoint]]]
   set end [unit_of [get_full_name [get_property $path_end endpoint]]]
   set slack [get_property $path_end slack]
   set key [list $start $end]
+  if {![dict exists $worst_paths $key]} {
+    dict set worst_paths $key [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
+  }
   if {[dict exists $groups $key]} {
     lassign [dict get $groups $key] count worst total
     dict set groups $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
@@ -58,4 +62,9 @@ foreach key [lsort -real -index 1 [lmap {key value} $groups {list $key [lindex $
 }
 close $file
 
-report_checks -path_delay max -group_path_count 10 -digits 1 -corner slow >> $report
+# WORST PATH OF EACH GROUP
+foreach {key pins} $worst_paths {
+  lassign $pins start_pin end_pin
+  report_checks -from $start_pin -to $end_pin -path_delay max -corner slow -fields {fanout capacitance} \
+    -digits 1 >> $report
+}

@@ -28,16 +28,11 @@ if {[llength $domains] > $chain_count} {
 }
 
 # CHAINS PER DOMAIN
-# Each domain gets chains in proportion to its flops, at least one, so that
-# chains of one domain differ in length by one flop at most.
-set shares {}
-set given 0
-foreach domain $domains {
-  set flops [lindex $domain 1]
-  set share [expr {max(1, int(double([llength $flops]) * $chain_count / $total))}]
-  lappend shares $share
-  incr given $share
-}
+# Each domain starts with one chain, and every further chain goes to the
+# domain whose chains are longest, so chains of one domain differ in length
+# by one flop at most.
+set shares [lrepeat [llength $domains] 1]
+set given [llength $domains]
 while {$given < $chain_count} {
   set best 0
   set best_length 0
