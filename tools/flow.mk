@@ -32,7 +32,7 @@ SYNTH_LIBS = $(addprefix $(NLDM)/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # SYNTHESIS
-.PHONY: synth floorplan place flow-clean
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad layout-image flow-clean
 
 synth: $(FLOW_RESULTS)/synth.v
 
@@ -43,6 +43,7 @@ $(FLOW_RESULTS)/synth.v: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
 	SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_THREADS=$(FLOW_THREADS) \
 	SYNTH_OUT=$(FLOW_RESULTS) SYNTH_REPORTS=$(FLOW_REPORTS) \
 	$(GATESYN) --run-record $(FLOW_LOGS)/synth.run.json tools/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1
+	{ git rev-parse --short HEAD; git status --short rtl constraints; } > $(FLOW_REPORTS)/synth_commit.txt
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
@@ -58,18 +59,34 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
        SVU_FLOORPLAN_DIR=$(abspath $(FLOW_FLOORPLAN)) \
        -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc)
 
+TECH_LEF = $(ASAP7)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,L SL R,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,$(SVU_MACROS),$(ASAP7)/lef/$(macro).lef)
+
 $(FLOW_FLOORPLAN)/floorplan.tcl: $(FLOW_RESULTS)/synth.v flow/floorplan.py
 	mkdir -p $(FLOW_FLOORPLAN)
-	python3 flow/floorplan.py --netlist $< --tech-lef $(ASAP7)/lef/asap7_tech_1x_201209.lef \
-	  --lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach macro,$(SVU_MACROS),$(ASAP7)/lef/$(macro).lef) \
+	python3 flow/floorplan.py --netlist $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
 	  $(if $(SVU_HEIGHT),--height $(SVU_HEIGHT)) --out $(FLOW_FLOORPLAN) | tee $(FLOW_REPORTS)/floorplan_plan.rpt
 
 floorplan: $(FLOW_FLOORPLAN)/floorplan.tcl
 	$(ORFS) floorplan
 
 place: floorplan
-	$(ORFS) $(abspath $(FLOW_RESULTS)/3_3_place_gp.odb)
+	$(ORFS) place
+
+# CHECKS AND PICTURE
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) --config flow/config.mk
+
+# The check must fail on this case, so the target passes only if it does.
+check-floorplan-bad:
+	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) --config flow/config.mk
+
+layout-image: $(FLOW_RESULTS)/placed.def
+	PLATFORM_DIR=$(ASAP7) LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_FLOORPLAN) $(FLOW_BUILD)/objects

@@ -11,7 +11,7 @@ set_thread_count $::env(SYNTH_THREADS)
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
-set_dont_use $::env(SYNTH_DONT_USE)
+set_dont_use -quiet $::env(SYNTH_DONT_USE)
 
 # DESIGN RULES AND REGISTERS
 # Registers keep their names and stay even where equal or constant, so that
