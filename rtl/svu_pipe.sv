@@ -290,6 +290,8 @@ module svu_pipe
   assign second_valid = current.second_valid || (land_hit && land_ok);
   assign second = current.second_valid ? current.second : land_page;
 
+  // The spare always belongs to logical page top_index + 1, whose slot still holds it,
+  // so a push crossing that takes the spare back writes no table slot.
   assign new_page = current.spare_valid ? current.spare : alloc_page;
   assign new_top_index = current.empty ? '0 : current.top_index + 1'b1;
 
@@ -301,7 +303,7 @@ module svu_pipe
   // STALLS
   assign stall = side_hit || r_skid_valid ||
                  (a_pop && (credit_count == '0)) ||
-                 (push_cross && ((!current.spare_valid && !alloc_valid) || current.resident[3] || !tq_room)) ||
+                 (push_cross && (current.resident[3] || (!current.spare_valid && (!alloc_valid || !tq_room)))) ||
                  (pop_down && !second_valid);
   assign c_fire = a_valid && !stall;
 
@@ -455,7 +457,7 @@ module svu_pipe
       ev_wrong_pipe <= 1'b0;
     end else begin
       free_valid <= c_fire && pop_cross && current.spare_valid;
-      tq_valid <= (c_fire && push_cross) || refill_issue;
+      tq_valid <= (c_fire && push_cross && !current.spare_valid) || refill_issue;
       page_wait <= a_valid && push_cross && !current.spare_valid && !alloc_valid;
       fill_wait <= a_valid && pop_down && !second_valid && (current.resident == 4'd1);
       ev_overflow <= c_fire && push_full;
