@@ -1,0 +1,86 @@
+include = "signoff/svu.limits.toml"
+design = "design.json"
+patience = 4                        # 86,000 synthesized cells, 21 macros
+
+[files]
+synth = "build/flow/results/svu/synth.v"
+def = "build/flow/results/svu/final.def"
+gds = "build/flow/results/svu/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# MODES
+# Sign-off holds scan_en and scan_mode at 0 in the functional mode. The flow
+# reads the same file without scan_controls and leaves them free.
+[[mode]]
+name = "func"
+sdc = ["constraints/svu_func.sdc"]
+vars = { scan_controls = "held" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svu_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.u_*_fifo.write_gray*", "u_axi.u_*_fifo.g_return.read_gray*"]
+reason = "Gray-coded pointers of the command and completion FIFOs between clk_core and clk_axi"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.core_up*", "u_axi.axi_up*"]
+reason = "link state levels that tell each AXI crossing end whether the other end is out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.port_req*", "u_regs.reset_level*", "u_regs.ack_level*"]
+reason = "register port request, port reset and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_*_fifo.storage*"]
+reason = "FIFO entries, read only once the write pointer that covers them has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.port_write*", "u_regs.port_addr*", "u_regs.port_wdata*"]
+reason = "register port fields, held by the requester from before reg_req rises until reg_ack rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every clock that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan mode the reset ports bypass their synchronizers and are driven by the tester, which holds them still while it shifts"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during placement, so the synthesized netlist has unconnected scan ports"
+
+# POWER
+# The parent's grid feeds each rail through a 16 um landing on our M9 straps
+# every 40 um in x and y. The landings follow the strap positions of the
+# frozen floorplan, so their coordinates are generated from it once the
+# outline is frozen. Until then no feed points are given here.
+[power]
+mode = "func"
