@@ -89,6 +89,23 @@ foreach domain $domains share $shares {
       lappend walk {*}[lmap member $in_row {lindex $member 0}]
       set forward [expr {!$forward}]
     }
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      utl::error FLW 113 "scan: no port scan_in\[$chain\] or scan_out\[$chain\]"
+    }
+
+    # The last flop drives its scan output in functional timing too, so the
+    # walk ends at the end nearer that port.
+    set port_box [$scan_out getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [flop_location [lindex $walk 0]] first_x first_y
+    lassign [flop_location [lindex $walk end]] last_x last_y
+    if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+      set walk [lreverse $walk]
+    }
+
     if {[is_sync_first [lindex $walk end]]} {
       set index [expr {[llength $walk] - 2}]
       while {$index >= 0 && [is_sync_first [lindex $walk $index]]} {
@@ -100,11 +117,6 @@ foreach domain $domains share $shares {
       set walk [concat [lreplace $walk $index $index] [list [lindex $walk $index]]]
     }
 
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-      utl::error FLW 113 "scan: no port scan_in\[$chain\] or scan_out\[$chain\]"
-    }
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
@@ -164,3 +176,10 @@ while {$removed} {
   }
 }
 utl::info FLW 114 "scan: $chain chains stitched over $total flops"
+
+# CONSTRAINTS OF THE STITCHED CHAINS
+# The constraints give each scan port the clock of the flop behind it, which
+# only the stitched netlist shows. They are read again and written where the
+# later placement stages load them.
+read_sdc $::env(SVU_SDC)
+write_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
