@@ -46,10 +46,12 @@ $(FLOW_RESULTS)/synth.v: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
 	{ git rev-parse --short HEAD; git status --short rtl constraints; } > $(FLOW_REPORTS)/synth_commit.txt
 	cp $@ $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	rm -f $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc
 
 # LAYOUT
 # The layout steps run in the ORFS make flow with the router as its OpenROAD.
-# The synthesized netlist is marked old so that the flow never synthesizes.
+# The synthesized netlist is marked old so that the flow never synthesizes;
+# the synthesis rule removes the flow's first database instead.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
        WORK_HOME=$(abspath $(FLOW_BUILD)) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
        REPORTS_DIR=$(abspath $(FLOW_REPORTS)) LOG_DIR=$(abspath $(FLOW_LOGS)) \
