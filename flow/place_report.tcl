@@ -35,10 +35,13 @@ proc unit_of {name} {
   return [lindex $path 0]
 }
 
-# FAILING ENDPOINTS BY START AND END UNIT
+# CRITICAL ENDPOINTS BY START AND END UNIT
+# Endpoints within a tenth of the core period of failing, worst path each
+set margin 125.0
+puts $file "endpoints with setup slack under $margin ps, by start and end unit"
 set groups {}
 set worst_paths {}
-foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max 0 -group_path_count 100000 \
+foreach path_end [find_timing_paths -path_delay max -sort_by_slack -slack_max $margin -group_path_count 100000 \
                     -endpoint_path_count 1 -corner slow] {
   set start [unit_of [get_full_name [get_property $path_end startpoint]]]
   set end [unit_of [get_full_name [get_property $path_end endpoint]]]
