@@ -30,6 +30,7 @@ class Layout:
         self.special_shapes = []   # (net, layer, x1, y1, x2, y2)
         self.nets = {}             # name -> [(component or PIN, pin)]
         self.wire_layers = defaultdict(set)
+        self.wire_points = []      # (net, x, y) of routed signal wires
 
 
 def statements(path):
@@ -143,10 +144,16 @@ def read_def(path):
                 connections.append((words[index + 1], words[index + 2]))
                 index += 4
             layout.nets[name] = connections
-            for key in ("ROUTED", "NEW", "FIXED"):
-                for position, word in enumerate(words):
-                    if word == key and position + 1 < len(words):
-                        layout.wire_layers[name].add(words[position + 1])
+            last = None
+            for position, word in enumerate(words[index:], index):
+                if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words):
+                    layout.wire_layers[name].add(words[position + 1])
+                    last = None
+                elif word == "(" and position + 3 < len(words) and words[position + 3] == ")":
+                    x = last[0] if words[position + 1] == "*" else int(words[position + 1])
+                    y = last[1] if words[position + 2] == "*" else int(words[position + 2])
+                    last = (x, y)
+                    layout.wire_points.append((name, x, y))
     return layout
 
 
@@ -216,6 +223,8 @@ def main():
                  or (shape[2] == shape[4] and notch[0] < shape[2] < notch[2] and notch[1] < shape[3] < notch[3])]
     report.check(not straps_in, f"no supply wire or via in the notch ({len(straps_in)} found)",
                  [f"{net} {layer} {box}" for net, layer, *box in straps_in])
+    wires_in = sorted({net for net, x, y in layout.wire_points if notch[0] < x < notch[2] and notch[1] < y < notch[3]})
+    report.check(not wires_in, f"no signal wire in the notch ({len(wires_in)} nets found)", wires_in)
     pins_in = [name for name, (layer, x, y, _) in layout.pins.items()
                if x is not None and notch[0] < x < notch[2] and notch[1] < y < notch[3]]
     report.check(not pins_in, f"no pin in the notch ({len(pins_in)} found)", pins_in)
@@ -401,11 +410,9 @@ def main():
                     found.append((component, pin))
                 elif pin == "SI":
                     found.append((component, pin))
-                elif is_repeater(component):
-                    output = next((p for (c, p) in [(component, "Y")] if (c, p) in net_of), None)
-                    if output and net_of[(component, output)] not in seen:
-                        seen.add(net_of[(component, output)])
-                        queue.append(net_of[(component, output)])
+                elif is_repeater(component) and net_of.get((component, "Y")) not in seen | {None}:
+                    seen.add(net_of[(component, "Y")])
+                    queue.append(net_of[(component, "Y")])
         return [item for item in found if item[0] != "PIN" or bare(item[1]).startswith("scan_out")]
 
     scan_flops = {name for name, (master, *_ ) in layout.components.items() if master.startswith("SDF")}

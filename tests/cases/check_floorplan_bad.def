@@ -44,11 +44,12 @@ SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M5 120 + SHAPE STRIPE ( 240000 1080 ) ( 240000 144720 ) ;
 END SPECIALNETS
-NETS 5 ;
+NETS 6 ;
     - clk_core ( PIN clk_core ) ( core_flop CLK ) + USE SIGNAL ;
     - clk_axi ( PIN clk_axi ) ( axi_flop CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( core_flop SI ) + USE SIGNAL ;
     - core_q ( core_flop QN ) ( axi_flop SI ) ( inverter_in_halo A ) + USE SIGNAL ;
     - scan_out[0] ( axi_flop QN ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - stray ( inverter_in_notch Y ) + ROUTED M3 ( 250000 110000 ) ( * 120000 ) + USE SIGNAL ;
 END NETS
 END DESIGN
