@@ -33,7 +33,7 @@ export MACRO_PLACEMENT_TCL = $(SVU_FLOORPLAN_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)scan_swap.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)pdn.tcl
-export POST_PDN_TCL = $(FLOW_SCRIPTS)floorplan_def.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)floorplan_hook.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
