@@ -81,10 +81,13 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --tech-lef $(TECH_LEF) \
 	  --lef $(CELL_LEFS) --config flow/config.mk
 
-# The check must fail on this case, so the target passes only if it does.
+# The check must reject this layout with exactly the failures listed beside it.
 check-floorplan-bad:
-	! python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --tech-lef $(TECH_LEF) \
-	  --lef $(CELL_LEFS) --config flow/config.mk
+	mkdir -p $(FLOW_REPORTS)
+	-python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --tech-lef $(TECH_LEF) \
+	  --lef $(CELL_LEFS) --config flow/config.mk > $(FLOW_REPORTS)/check_floorplan_bad.txt
+	cat $(FLOW_REPORTS)/check_floorplan_bad.txt
+	grep '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt | sed 's/ (.*//' | diff tests/cases/check_floorplan_bad.fails -
 
 layout-image: $(FLOW_RESULTS)/placed.def
 	PLATFORM_DIR=$(ASAP7) LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
