@@ -1,0 +1,805 @@
+
+  // SHARED SEQUENCES
+  task automatic grow_all(int depth);
+    fork
+      grow(0, 0, 32, depth);
+      grow(1, 0, 32, depth);
+      grow(2, 0, 32, depth);
+      grow(3, 0, 32, depth);
+    join
+  endtask
+
+  // Alternate pushes and pops on every context of a pipe, so each op crosses a page boundary
+  task automatic oscillate(int pipe, int first, int number, int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int index = 0; index < number; index++)
+        send(pipe, round % 2 == 1, pipe * 32 + first + index);
+  endtask
+
+  // Background traffic on contexts first to first + number - 1 of every pipe until traffic_stop
+  int background_running;
+
+  task automatic background(int first, int number, int low, int high, int push_percent);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      background_running++;
+      fork
+        automatic int p = pipe;
+        begin
+          while (!traffic_stop)
+            traffic(p, 16, first, number, low, high, push_percent, 1'b1);
+          background_running--;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic stop_background();
+    traffic_stop = 1'b1;
+    while (background_running != 0)
+      @(posedge clk_core);
+    traffic_stop = 1'b0;
+    wait_pipes_idle();
+  endtask
+
+  task automatic finish_spill_checks();
+    logic [31:0] status;
+    drain_all();
+    wait_axi_quiet(300);
+    check_counters_idle();
+    check_free_pages_idle();
+    reg_read_word(STATUS, status);
+  endtask
+
+  // Port quiet for good once the pipes idle (each page moves at most once)
+  task automatic check_port_stays_quiet(int cycles);
+    longint writes;
+    longint reads;
+    writes = u_memory.write_bursts;
+    reads = u_memory.read_bursts;
+    wait_core(cycles);
+    if (u_memory.write_bursts != writes || u_memory.read_bursts != reads)
+      fail($sformatf("AXI port busy with the pipes idle: %0d writes and %0d reads in %0d cycles",
+                     u_memory.write_bursts - writes, u_memory.read_bursts - reads, cycles));
+  endtask
+
+  // WORKLOAD
+  // Pipes 0 and 2 grow every context to five pages, which uses up their home banks at four pages, so their fifth
+  // pages are borrowed. The measured window keeps their depths at 33 to 40, all on the fifth page, while pipes 1 and
+  // 3 move across their home pages.
+  task automatic test_workload();
+    real ops_per_cycle;
+    watchdog_cycles = 20000;
+    credit_delay_min = 0;
+    credit_delay_max = 0;
+    start_up();
+    program_regions();
+    set_thresholds(0, 64);
+
+    // GROW
+    fork
+      grow(0, 0, 32, 36);
+      grow(1, 0, 32, 10);
+      grow(2, 0, 32, 36);
+      grow(3, 0, 32, 10);
+    join
+    wait_pipes_idle();
+
+    // MEASURE
+    marked_depth_low = '{32, 0, 32, 0};
+    open_window();
+    fork
+      traffic(0, 3000, 0, 32, 33, 40, 50);
+      traffic(1, 3000, 0, 32, 1, 20, 50);
+      traffic(2, 3000, 0, 32, 33, 40, 50);
+      traffic(3, 3000, 0, 32, 1, 20, 50);
+    join
+    wait_pipes_idle();
+    window_on = 1'b0;
+    ops_per_cycle = real'(window_ops) / real'(window_last - window_first + 1);
+    $display("FIGURE ops_per_cycle %0.3f", ops_per_cycle);
+    $display("FIGURE borrowed_op_share %0.3f", real'(window_marked_ops) / real'(window_ops));
+    report_window("workload");
+    $display("workload window: %0d ops on borrowed pages", window_marked_ops);
+    if (real'(window_marked_ops) < 0.25 * real'(window_ops))
+      fail("fewer than a quarter of the operations on borrowed pages");
+    check_no_spill_traffic();
+
+    drain_all();
+    check_no_spill_traffic();
+    check_free_pages_idle();
+  endtask
+
+  // DISJOINT
+  // Home pages only. A pops-only window takes every stack from three pages to one, then each context moves across the
+  // boundary at 8 entries. Credits come back two cycles free_after each response.
+  task automatic test_disjoint();
+    real ops_per_cycle;
+    logic [31:0] free_before;
+    logic [31:0] free_after;
+    watchdog_cycles = 20000;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    start_up();
+    program_regions();
+    set_thresholds(0, 64);
+    grow_all(24);
+    wait_pipes_idle();
+
+    // POPS ONLY, THEN BOUNDARY OSCILLATION IN ONE STREAM
+    open_window();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          shrink(p, 0, 32, 8);
+          oscillate(p, 0, 32, 16);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
+    window_on = 1'b0;
+    report_window("disjoint");
+    ops_per_cycle = real'(window_ops) / real'(window_last - window_first + 1);
+    $display("FIGURE disjoint_ops_per_cycle %0.3f", ops_per_cycle);
+    check_no_spill_traffic();
+
+    // DR-4: pages stay with their contexts through long oscillation
+    reg_read_word(FREE_PAGES, free_before);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          oscillate(p, 0, 32, 200);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
+    wait_core(50);
+    reg_read_word(FREE_PAGES, free_after);
+    if (free_after > free_before || free_after + 128 < free_before)
+      fail($sformatf("FREE_PAGES %0d free_after 25,600 boundary crossings, %0d free_before", free_after, free_before));
+    $display("disjoint oscillation: FREE_PAGES %0d free_before, %0d free_after", free_before, free_after);
+    drain_all();
+    check_free_pages_idle();
+  endtask
+
+  // LATENCY
+  // Pops without contention: home pages, credits free, each context visited at most once in 10 requests so its
+  // second page is always back.
+  task automatic test_latency();
+    watchdog_cycles = 20000;
+    credit_delay_min = 0;
+    credit_delay_max = 1;
+    start_up();
+    program_regions();
+    set_thresholds(0, 64);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          grow(p, 0, 8, 20);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
+
+    latency_on = 1'b1;
+    valid_percent = '{40, 40, 40, 40};
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          for (int index = 0; index < 400; index++) begin
+            int ctx;
+            ctx = p * 32 + index % 10;
+            send(p, planned_depth[ctx] >= 30 ? 1'b1 : chance(70), ctx);
+          end
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
+    latency_on = 1'b0;
+    valid_percent = '{100, 100, 100, 100};
+    $display("FIGURE pop_latency_cycles %0d", max_latency);
+    $display("latency: %0d pops measured", latency_count);
+    if (latency_count < 400)
+      fail("too few pops measured for the latency figure");
+    check_no_spill_traffic();
+    drain_all();
+  endtask
+
+  // SPILL
+  // Deep stacks against the memory model at three threshold settings: SPILL_LOW 0 with SPILL_HIGH at its clamp,
+  // both at the clamp, and both at 0.
+  task automatic test_spill();
+    int settings [3][2] = '{'{0, 1023}, '{1023, 1023}, '{0, 0}};
+    watchdog_cycles = 120000;
+    start_up();
+    program_regions();
+    u_memory.ready_percent = 70;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = seed == 2 ? 60 : 30;
+    u_memory.write_error_percent = seed == 2 ? 6 : 3;
+    u_memory.read_error_percent = seed == 2 ? 6 : 3;
+    u_memory.interleave = seed == 2;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      set_thresholds(settings[phase][0], settings[phase][1]);
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+        running++;
+        fork
+          automatic int p = pipe;
+          begin
+            fork
+              traffic(p, 800, 0, 4, 0, 200, 75);
+              traffic(p, 500, 4, 28, 0, 28, 55);
+            join
+            fork
+              traffic(p, 700, 0, 4, 0, 200, 25);
+              traffic(p, 400, 4, 28, 0, 28, 40);
+            join
+            running--;
+          end
+        join_none
+      end
+      join_running();
+      wait_pipes_idle();
+      $display("spill phase %0d: thresholds %0d/%0d, %0d writes, %0d reads so far", phase, spill_low, spill_high,
+               u_memory.write_bursts, u_memory.read_bursts);
+    end
+
+    // A waiting pop must still be answered with SPILL_LOW at the clamp
+    set_thresholds(1023, 1023);
+    drain_all();
+    wait_axi_quiet(300);
+    check_port_stays_quiet(1500);
+    check_counters_idle();
+    check_free_pages_idle();
+    reg_check(STATUS);
+    if (u_memory.write_bursts < 200 || u_memory.read_bursts < 100)
+      fail($sformatf("only %0d writes and %0d reads, too few to exercise spilling", u_memory.write_bursts, u_memory.read_bursts));
+  endtask
+
+  // RESETS
+  // Wait for a transfer at the AXI port of the given kind, then for offset_ns
+  task automatic wait_transfer(int kind, real offset_ns);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_axi);
+      waited++;
+      if (kind == 0 && axi_awvalid && axi_awready)
+        break;
+      if (kind == 1 && axi_bvalid && axi_bready)
+        break;
+      if (kind == 2 && axi_rvalid && axi_rready && axi_rlast)
+        break;
+      if (kind == 3 && axi_wvalid && axi_wready && axi_wlast)
+        break;
+      if (waited > 3000) begin
+        $display("no AXI transfer of kind %0d seen, resetting without one", kind);
+        break;
+      end
+    end
+    #(offset_ns);
+  endtask
+
+  task automatic pulse_core_reset();
+    rst_core_n = 1'b0;
+    traffic_paused = 1'b1;
+    #(CORE_RESET_CYCLES * core_period);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset();
+    rst_axi_n = 1'b0;
+    #(AXI_RESET_CYCLES * axi_period);
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset();
+    rst_reg_n = 1'b0;
+    #(REG_RESET_CYCLES * reg_period);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // Idle deep contexts (DR-9): context 31 of each pipe holds 40 entries and takes no traffic until the next reset
+  task automatic grow_idle_contexts();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          grow(p, 31, 1, 40);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+  endtask
+
+  task automatic pop_idle_contexts();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      send(pipe, 1'b1, pipe * 32 + 31);
+  endtask
+
+  // After a core reset: the registers read their reset values, then the bases and thresholds come back
+  task automatic after_core_reset(int low, int high);
+    logic [31:0] data;
+    reg_read_word(SPILL_LOW, data);
+    reg_read_word(STATUS, data);
+    restore_regions();
+    set_thresholds(low, high);
+    traffic_paused = 1'b0;
+    pop_idle_contexts();
+    grow_idle_contexts();
+  endtask
+
+  // Contexts 0 to 7 of each pipe grow to four pages, are spilled down to three and shrink back to half a page, so that
+  // spills and fills run when a reset falls. The caller waits for it with join_running.
+  task automatic churn();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          grow(p, 0, 8, 28);
+          wait_core(400);
+          shrink(p, 0, 8, 4);
+          running--;
+        end
+      join_none
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] waiting_read;
+    watchdog_cycles = 100000;
+    page_bound_on = 1'b0;
+    counters_strict = 1'b0;
+    start_up();
+    program_regions();
+    u_memory.ready_percent = 80;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 20;
+    set_thresholds(504, 504);
+    grow_idle_contexts();
+    background(0, 8, 0, 64, 50);
+
+    // Eight assertion points 0.6 ns apart after each kind of transfer cover four core cycles of each crossing
+    for (int iteration = 0; iteration < 24; iteration++) begin
+      churn();
+      wait_core(between(100, 600));
+      wait_transfer(iteration % 4 == 3 ? 3 : iteration % 4, 0.05 + 0.6 * (iteration / 3));
+      fork
+        pulse_core_reset();
+        begin
+          #(3.0);
+          reg_read_word(SPILL_HIGH, waiting_read);
+        end
+      join
+      after_core_reset(504, 504);
+      $display("reset_core %0d: released at cycle %0d, %0d writes and %0d reads so far", iteration, core_cycle,
+               u_memory.write_bursts, u_memory.read_bursts);
+    end
+    stop_background();
+    finish_spill_checks();
+  endtask
+
+  task automatic test_reset_axi();
+    watchdog_cycles = 80000;
+    loss_strict = 1'b0;
+    counters_strict = 1'b0;
+    start_up();
+    program_regions();
+    u_memory.ready_percent = 80;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 20;
+    set_thresholds(300, 400);
+    background(0, 32, 0, 90, 55);
+
+    // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps free_before a core edge
+    for (int iteration = 0; iteration < 28; iteration++) begin
+      wait_core(between(100, 240));
+      if (iteration % 2 == 0) begin
+        wait_transfer((iteration / 2) % 4, 0.05 + 0.45 * ((iteration / 2) % 7));
+      end
+      else begin
+        wait_transfer((iteration / 2) % 4, 0.0);
+        @(posedge clk_core);
+        #(core_period - 0.05);
+      end
+      pulse_axi_reset();
+      $display("reset_axi %0d: released at %0.3f ns", iteration, $realtime);
+    end
+    stop_background();
+    drain_all();
+    wait_axi_quiet(300);
+    check_port_stays_quiet(1000);
+    check_free_pages_idle();
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    bit done;
+    watchdog_cycles = 60000;
+    start_up();
+    program_regions();
+    u_memory.region_on = 1'b0;
+    set_thresholds(0, 64);
+    background(0, 32, 0, 30, 50);
+
+    // Register traffic with a reset swept over the handshake in 2.9 ns steps
+    for (int iteration = 0; iteration < 18; iteration++) begin
+      fork
+        begin
+          int addr;
+          addr = between(0, 10);
+          if (chance(50) && addr <= 5)
+            reg_call(1'b1, 6'(addr), addr == SPILL_LOW ? 32'(between(0, 20)) :
+                     addr == SPILL_HIGH ? 32'(between(64, 1023)) : 32'(random64()), data, done);
+          else
+            reg_call(1'b0, 6'(addr), '0, data, done);
+        end
+        begin
+          @(posedge reg_req);
+          #(0.3 + 2.9 * iteration);
+          pulse_reg_reset();
+        end
+      join
+      // First cycle free_after the release
+      reg_check(6'(between(0, 10)));
+      for (int addr = 0; addr <= 5; addr++)
+        reg_check(6'(addr));
+      wait_core(between(20, 80));
+    end
+    stop_background();
+    check_no_spill_traffic();
+    read_all_registers();
+  endtask
+
+  task automatic test_reset_all();
+    watchdog_cycles = 100000;
+    page_bound_on = 1'b0;
+    counters_strict = 1'b0;
+    loss_strict = 1'b0;
+    start_up();
+    program_regions();
+    u_memory.ready_percent = 75;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 25;
+    set_thresholds(504, 504);
+    grow_idle_contexts();
+    background(0, 8, 0, 64, 50);
+
+    // Every third pattern asserts and releases all three at once, the others start each reset within 60 ns
+    for (int iteration = 0; iteration < 10; iteration++) begin
+      real core_start;
+      real axi_start;
+      real reg_start;
+      churn();
+      wait_core(between(100, 700));
+      traffic_paused = 1'b1;
+      if (iteration % 3 == 0) begin
+        core_start = 0.0;
+        axi_start = 0.0;
+        reg_start = 0.0;
+      end
+      else begin
+        core_start = real'(below(60000)) / 1000.0;
+        axi_start = real'(below(60000)) / 1000.0;
+        reg_start = real'(below(60000)) / 1000.0;
+      end
+      $display("reset_all %0d: core, AXI and register resets fall %0.3f, %0.3f and %0.3f ns after %0.3f ns", iteration,
+               core_start, axi_start, reg_start, $realtime);
+      fork
+        begin
+          #(core_start);
+          pulse_core_reset();
+        end
+        begin
+          #(axi_start);
+          pulse_axi_reset();
+          if (iteration % 3 == 2) begin
+            #(real'(below(10)));
+            pulse_axi_reset();
+          end
+        end
+        begin
+          #(reg_start);
+          pulse_reg_reset();
+        end
+      join
+      for (int addr = 0; addr <= 12; addr++)
+        reg_check(6'(addr));
+      check_free_pages_idle();
+      after_core_reset(504, 504);
+    end
+    stop_background();
+    finish_spill_checks();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    watchdog_cycles = 60000;
+    start_up();
+
+    // RESET VALUES
+    read_all_registers();
+    check_free_pages_idle();
+    reg_read_word(FREE_PAGES, data);
+    if (data != PAGES - 8)
+      fail($sformatf("FREE_PAGES %0d free_after reset, expected %0d", data, PAGES - 8));
+
+    // BASES
+    for (int addr = 0; addr < 4; addr++) begin
+      reg_write_word(6'(addr), 32'(random64()) | 32'h8000_0000);
+      reg_check(6'(addr));
+    end
+
+    // THRESHOLD CLAMPS
+    for (int index = 0; index < 40; index++) begin
+      reg_write_word(chance(50) ? SPILL_LOW : SPILL_HIGH, {22'(random64()), 10'(chance(30) ? 1023 : below(600))});
+      reg_check(SPILL_LOW);
+      reg_check(SPILL_HIGH);
+    end
+
+    // READ-ONLY AND UNMAPPED ADDRESSES
+    for (int addr = 7; addr < 64; addr += (addr < 12 ? 1 : 7)) begin
+      reg_write_word(6'(addr), 32'(random64()));
+      reg_check(6'(addr));
+    end
+
+    // WRONG_PIPE, RW1C
+    program_regions();
+    send(0, 1'b0, 40);
+    send(1, 1'b1, 100);
+    wait_pipes_idle();
+    wait_core(40);
+    reg_check(STATUS);
+    reg_write_word(STATUS, 32'h0000_0000);
+    reg_check(STATUS);
+    reg_write_word(STATUS, 32'hffff_fffd);
+    reg_check(STATUS);
+    reg_write_word(STATUS, 32'h0000_0002);
+    reg_check(STATUS);
+
+    // SPILL_ERROR AND FILL_ERROR
+    set_thresholds(0, 504);
+    u_memory.fail_next_writes = 1;
+    u_memory.fail_next_reads = 1;
+    grow(0, 2, 1, 80);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+    reg_check(STATUS);
+    reg_check(SPILL_COUNT);
+    shrink(0, 2, 1, 0);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+    wait_core(40);
+    reg_check(STATUS);
+    check_counters_idle();
+    reg_write_word(STATUS, 32'h0000_000c);
+    reg_check(STATUS);
+
+    // READS DURING TRAFFIC, THRESHOLD WRITES DURING SPILLING
+    u_memory.ready_percent = 80;
+    u_memory.latency_max = 20;
+    set_thresholds(400, 450);
+    background(0, 32, 0, 48, 60);
+    for (int index = 0; index < 40; index++)
+      reg_check(6'(between(0, 11)));
+    set_thresholds(0, 0);
+    stop_background();
+    wait_axi_quiet(200);
+    check_port_stays_quiet(800);
+
+    // Raising SPILL_LOW with idle pipes starts spilling again
+    begin
+      longint writes;
+      writes = u_memory.write_bursts;
+      set_thresholds(504, 504);
+      wait_core(1500);
+      if (u_memory.write_bursts == writes)
+        fail("no spill free_after SPILL_LOW was raised above the free page count");
+    end
+    wait_axi_quiet(200);
+    check_counters_idle();
+    drain_all();
+    wait_axi_quiet(200);
+    check_counters_idle();
+    check_free_pages_idle();
+    read_all_registers();
+  endtask
+
+  // DIRECTED
+  task automatic test_directed();
+    logic [31:0] data;
+    watchdog_cycles = 80000;
+    start_up();
+    program_regions();
+    set_thresholds(0, 504);
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 3;
+
+    fork
+      // DR-7: push 8,193 entries, the last is dropped
+      begin
+        for (int index = 0; index < MAX_DEPTH + 1; index++)
+          send(2, 1'b0, 70);
+        for (int index = 0; index < 12; index++)
+          send(2, 1'b1, 70);
+      end
+
+      // Empty pops and wrong pipes
+      begin
+        for (int index = 0; index < 4; index++)
+          send(0, 1'b1, 5);
+        send(0, 1'b0, 40);
+        send(0, 1'b1, 100);
+        send(3, 1'b1, 0);
+        send(3, 1'b0, 1);
+        send(1, 1'b1, 60);
+        for (int index = 0; index < 3; index++)
+          send(0, 1'b1, 5);
+      end
+
+      // DR-2: pop to a refill, push across the boundary at once, then pop through it, and a hammer on one context
+      begin
+        grow(1, 1, 1, 17);
+        for (int index = 0; index < 5; index++)
+          send(1, 1'b1, 33);
+        send(1, 1'b0, 33);
+        for (int index = 0; index < 6; index++)
+          send(1, 1'b1, 33);
+        send(1, 1'b0, 33);
+        send(1, 1'b0, 33);
+        for (int index = 0; index < 6; index++)
+          send(1, 1'b1, 33);
+        traffic(1, 1500, 1, 1, 0, 40, 50);
+        traffic(1, 1500, 1, 2, 0, 24, 50);
+        shrink(1, 1, 2, 0);
+      end
+
+    join
+    wait_pipes_idle();
+    wait_core(40);
+    reg_check(STATUS);
+    reg_write_word(STATUS, 32'h0000_0003);
+    reg_check(STATUS);
+
+    // DR-4: boundary oscillation with FREE_PAGES read back, alone on the unit
+    begin
+      logic [31:0] free_before;
+      logic [31:0] free_after;
+      grow(3, 8, 8, 8);
+      wait_pipes_idle();
+      wait_axi_quiet(100);
+      wait_core(20);
+      reg_read_word(FREE_PAGES, free_before);
+      oscillate(3, 8, 8, 300);
+      wait_pipes_idle();
+      wait_core(40);
+      reg_read_word(FREE_PAGES, free_after);
+      if (free_after > free_before || free_after + 8 < free_before)
+        fail($sformatf("FREE_PAGES %0d after 2,400 boundary crossings, %0d before", free_after, free_before));
+      shrink(3, 8, 8, 0);
+      wait_pipes_idle();
+    end
+
+    // DR-1: one context past 100 entries with thresholds idle, then back
+    begin
+      longint writes;
+      writes = u_memory.write_bursts;
+      grow(0, 1, 1, 130);
+      wait_pipes_idle();
+      if (u_memory.write_bursts - writes < 8)
+        fail($sformatf("%0d own spills for a context of 17 pages", u_memory.write_bursts - writes));
+      shrink(0, 1, 1, 0);
+      wait_pipes_idle();
+    end
+
+    // DR-10: a slow spill is cancelled by pops and the page is spilled again; one burst per page at a time
+    u_memory.slow_write_block = context_block(3);
+    u_memory.slow_write_count = 1;
+    u_memory.slow_latency = 500;
+    begin
+      longint writes;
+      grow(0, 3, 1, 32);
+      wait_pipes_idle();
+      writes = u_memory.write_bursts;
+      set_thresholds(504, 504);
+      while (u_memory.slow_write_count != 0)
+        @(posedge clk_core);
+      shrink(0, 3, 1, 10);
+      grow(0, 3, 1, 40);
+      wait_pipes_idle();
+      wait_axi_quiet(100);
+      shrink(0, 3, 1, 0);
+      wait_pipes_idle();
+    end
+    set_thresholds(0, 504);
+    wait_axi_quiet(100);
+
+    // Case 1: a fill in flight with long latency against a push burst on the same context
+    grow(0, 4, 1, 64);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+    u_memory.slow_read_block = context_block(4);
+    u_memory.slow_read_count = 1;
+    shrink(0, 4, 1, 20);
+    for (int index = 0; index < 60; index++)
+      send(0, 1'b0, 4);
+    shrink(0, 4, 1, 0);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+
+    // Case 2: free pages above SPILL_LOW, the first own spill fails, the stack goes on past page 9
+    set_thresholds(32, 64);
+    u_memory.fail_write_block = context_block(35);
+    u_memory.fail_write_count = 1;
+    grow(1, 3, 1, 100);
+    wait_pipes_idle();
+    shrink(1, 3, 1, 0);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+
+    // Case 4: a failed fill, its page spilled and filled again, the entries still pop with rsp_error
+    set_thresholds(0, 504);
+    grow(2, 2, 1, 64);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+    u_memory.fail_read_block = context_block(66);
+    u_memory.fail_read_count = 1;
+    shrink(2, 2, 1, 30);
+    wait_pipes_idle();
+    grow(2, 2, 1, 80);
+    wait_pipes_idle();
+    wait_axi_quiet(100);
+    shrink(2, 2, 1, 0);
+    wait_pipes_idle();
+    if (u_memory.fail_read_count != 0 || model.lost_marks == 0)
+      fail("the failed fill sequence lost no entries");
+
+    // Case 6: spares reclaimed under bank contention; borrowed pages and spilling run while every pipe crosses
+    // boundaries on the same banks
+    set_thresholds(504, 504);
+    u_memory.latency_max = 12;
+    fork
+      grow(0, 8, 24, 40);
+      grow(2, 8, 24, 40);
+    join
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          traffic(p, 1500, 8, 24, 4, 44, 50);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      shrink(pipe, 8, 24, 0);
+    wait_pipes_idle();
+    set_thresholds(0, 504);
+    wait_axi_quiet(300);
+    check_port_stays_quiet(500);
+    check_counters_idle();
+    reg_check(STATUS);
+  endtask
