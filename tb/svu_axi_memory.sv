@@ -73,33 +73,33 @@ module svu_axi_memory (
   longint unsigned seed = 64'h2545_f491_4f6c_dd1d;
 
   // STATISTICS
-  longint cycle;
-  longint write_bursts;
-  longint read_bursts;
-  longint write_okay;
-  longint write_errors;
-  longint read_done;
-  longint read_errors;
-  longint resets;
-  longint last_activity;
-  real    last_write_error_time;
-  int     error_count;
-  bit     checks_on;
+  longint cycle = 0;
+  longint write_bursts = 0;
+  longint read_bursts = 0;
+  longint write_okay = 0;
+  longint write_errors = 0;
+  longint read_done = 0;
+  longint read_errors = 0;
+  longint resets = 0;
+  longint last_activity = 0;
+  real    last_write_error_time = 0.0;
+  int     error_count = 0;
+  bit     checks_on = 0;
 
   // STATE
   burst_t       aw_waiting [$];
   logic [127:0] w_beats [$];
-  int           w_count;
+  int           w_count = 0;
   burst_t       writes [$];
   burst_t       reads [$];
-  int           read_current;
+  int           read_current = 0;
   logic [127:0] memory [logic [47:0]];
   logic [47:0]  failed_reads [$];      // addresses of fills answered with an error, for the model
   real          write_okay_times [$];
   real          write_okay_issued [$];
   real          read_done_times [$];
   real          read_done_issued [$];
-  int           reset_edges;
+  int           reset_edges = 0;
   logic [47:0]  recent_addr [$];
   bit           recent_write [$];
   longint       recent_cycle [$];

@@ -110,11 +110,11 @@ class svu_model;
     limit = page * 8 + 8;
     pipe = ctx / 32;
     cut = next_seq + 1;
-    foreach (expected[pipe][index])
+    for (int index = 0; index < expected[pipe].size(); index++)
       if (expected[pipe][index].ctx == 7'(ctx) && expected[pipe][index].position >= 0
           && expected[pipe][index].position < limit && expected[pipe][index].seq < cut)
         cut = expected[pipe][index].seq;
-    foreach (expected[pipe][index])
+    for (int index = 0; index < expected[pipe].size(); index++)
       if (expected[pipe][index].ctx == 7'(ctx) && expected[pipe][index].position >= 0
           && expected[pipe][index].position < limit && expected[pipe][index].entry_seq < cut)
         mark(expected[pipe][index].entry);

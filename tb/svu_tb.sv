@@ -273,8 +273,8 @@ module svu_tb;
   // FAILURES
   string  test_name = "workload";
   int     seed = 1;
-  int     error_count;
-  bit     finished;
+  int     error_count = 0;
+  bit     finished = 0;
 
   function automatic void fail(string text);
     error_count++;
@@ -296,51 +296,51 @@ module svu_tb;
   } op_t;
 
   op_t    ops [NUM_PIPES][$];
-  int     planned_depth [NUM_CTX];
-  int     entry_sequence [NUM_CTX];
+  int     planned_depth [NUM_CTX] = '{default: 0};
+  int     entry_sequence [NUM_CTX] = '{default: 0};
   int     valid_percent [NUM_PIPES] = '{100, 100, 100, 100};
-  bit     drivers_on;
-  bit     traffic_paused;
-  bit     traffic_stop;
+  bit     drivers_on = 0;
+  bit     traffic_paused = 0;
+  bit     traffic_stop = 0;
   int     credit_delay_min = 0;        // 0: credit at the next edge, 1: at the one after
   int     credit_delay_max = 1;
 
   // CORE-SIDE STATE OF THE BENCH
-  longint core_cycle;
-  int     core_reset_edges;
-  bit     core_checks_on;
-  longint core_resets;
-  int     core_release_edges;
-  int     credits [NUM_PIPES];
+  longint core_cycle = 0;
+  int     core_reset_edges = 0;
+  bit     core_checks_on = 0;
+  longint core_resets = 0;
+  int     core_release_edges = 0;
+  int     credits [NUM_PIPES] = '{default: 0};
   longint credit_due [NUM_PIPES][$];
-  longint last_credit_due [NUM_PIPES];
-  longint stall_cycles [NUM_PIPES];
-  bit     stall_reported [NUM_PIPES];
-  bit     late_reported [NUM_PIPES];
+  longint last_credit_due [NUM_PIPES] = '{default: 0};
+  longint stall_cycles [NUM_PIPES] = '{default: 0};
+  bit     stall_reported [NUM_PIPES] = '{default: 0};
+  bit     late_reported [NUM_PIPES] = '{default: 0};
   int     pop_bound = 6000;
   int     stall_bound = 6000;
 
   // STATISTICS
-  longint accepted_ops;
-  longint accepted_pops;
-  longint responses;
-  longint error_responses;
-  bit     window_on;
-  longint window_ops;
+  longint accepted_ops = 0;
+  longint accepted_pops = 0;
+  longint responses = 0;
+  longint error_responses = 0;
+  bit     window_on = 0;
+  longint window_ops = 0;
   longint window_first = -1;
-  longint window_last;
-  longint window_marked_ops;
-  longint window_cycles_seen;
-  longint window_held [NUM_PIPES];     // cycles the unit held an offered request
-  longint window_held_pushes;          // of those, cycles on a push
-  longint window_idle [NUM_PIPES];     // cycles the bench offered nothing
-  bit     latency_on;
-  longint max_latency;
-  longint latency_count;
-  int     marked_depth_low [NUM_PIPES];
-  real    status_event_time [4];
-  real    status_clear_start [4];
-  real    status_clear_end [4];
+  longint window_last = 0;
+  longint window_marked_ops = 0;
+  longint window_cycles_seen = 0;
+  longint window_held [NUM_PIPES] = '{default: 0};     // cycles the unit held an offered request
+  longint window_held_pushes = 0;          // of those, cycles on a push
+  longint window_idle [NUM_PIPES] = '{default: 0};     // cycles the bench offered nothing
+  bit     latency_on = 0;
+  longint max_latency = 0;
+  longint latency_count = 0;
+  int     marked_depth_low [NUM_PIPES] = '{default: 0};
+  real    status_event_time [4] = '{default: 0.0};
+  real    status_clear_start [4] = '{default: 0.0};
+  real    status_clear_end [4] = '{default: 0.0};
   bit     loss_strict = 1'b1;
   bit     release_ready_check = 1'b1;
 
@@ -359,7 +359,7 @@ module svu_tb;
     for (int ctx = 0; ctx < NUM_CTX; ctx++)
       planned_depth[ctx] = model.depth(ctx);
     for (int pipe = 0; pipe < NUM_PIPES; pipe++)
-      foreach (ops[pipe][index])
+      for (int index = 0; index < ops[pipe].size(); index++)
         if (int'(ops[pipe][index].ctx[6:5]) == pipe)
           planned_depth[ops[pipe][index].ctx] = ops[pipe][index].pop
             ? (planned_depth[ops[pipe][index].ctx] > 0 ? planned_depth[ops[pipe][index].ctx] - 1 : 0)
@@ -652,7 +652,7 @@ module svu_tb;
         page_readable[addr] = 1'b0;
         page_writes[addr] = 0;
         if (ctx >= 0)
-          foreach (watched[ctx][index])
+          for (int index = 0; index < watched[ctx].size(); index++)
             if (watched[ctx][index] == addr) begin
               watched[ctx].delete(index);
               break;
@@ -665,7 +665,7 @@ module svu_tb;
   endfunction
 
   function automatic void pop_near_pages(int ctx, int depth_after);
-    foreach (watched[ctx][index])
+    for (int index = 0; index < watched[ctx].size(); index++)
       if (int'(watched[ctx][index][15:6]) * 8 + 16 >= depth_after)
         page_reached[watched[ctx][index]] = 1'b1;
   endfunction
@@ -693,18 +693,18 @@ module svu_tb;
 
   // AXI-SIDE CHECKS
   // Unknowns and the AXI rules are checked in the memory. Here only the core's view of the AXI reset is kept.
-  longint axi_resets;
+  longint axi_resets = 0;
   always @(negedge rst_axi_n)
     if (core_checks_on)
       axi_resets++;
 
   // REGISTER PORT MONITOR
-  longint reg_cycle;
-  int     reg_reset_edges;
-  int     core_reset_reg_edges;
-  int     core_release_reg_edges;
-  bit     reg_checks_on;
-  bit     reg_history;
+  longint reg_cycle = 0;
+  int     reg_reset_edges = 0;
+  int     core_reset_reg_edges = 0;
+  int     core_release_reg_edges = 0;
+  bit     reg_checks_on = 0;
+  bit     reg_history = 0;
   logic   reg_ack_seen;
   logic   reg_req_seen;
   logic [31:0] reg_rdata_seen;
@@ -745,17 +745,17 @@ module svu_tb;
 
   // REGISTER MODEL
   logic [26:0] spill_base [4];
-  int          spill_low;
-  int          spill_high;
-  bit          spill_base_either [4];
+  int          spill_low = 0;
+  int          spill_high = 0;
+  bit          spill_base_either [4] = '{default: 0};
   logic [26:0] spill_base_other [4];
-  bit          thresholds_either;
-  int          spill_low_other;
-  int          spill_high_other;
-  longint      spill_count_seen;
-  longint      fill_count_seen;
-  longint      write_okay_at_reset;
-  longint      read_done_at_reset;
+  bit          thresholds_either = 0;
+  int          spill_low_other = 0;
+  int          spill_high_other = 0;
+  longint      spill_count_seen = 0;
+  longint      fill_count_seen = 0;
+  longint      write_okay_at_reset = 0;
+  longint      read_done_at_reset = 0;
   bit          axi_errors_strict = 1'b1;
   bit          counters_strict = 1'b1;
 
@@ -983,10 +983,10 @@ module svu_tb;
   } reg_request_t;
 
   reg_request_t reg_requests [$];
-  longint       reg_requested;
-  longint       reg_completed;
+  longint       reg_requested = 0;
+  longint       reg_completed = 0;
   logic [31:0]  reg_result;
-  bit           reg_result_done;
+  bit           reg_result_done = 0;
 
   initial begin
     reg_request_t request;
@@ -1039,7 +1039,7 @@ module svu_tb;
   endtask
 
   // Processes started with fork and join_none count themselves in running
-  int running;
+  int running = 0;
 
   task automatic join_running();
     while (running != 0)
@@ -1047,7 +1047,7 @@ module svu_tb;
   endtask
 
   // Background traffic gives way to any other sender waiting on the same pipe
-  int senders_waiting [NUM_PIPES];
+  int senders_waiting [NUM_PIPES] = '{default: 0};
 
   task automatic send(int pipe, bit pop, int ctx, bit low_priority = 1'b0);
     op_t op;
@@ -1260,7 +1260,7 @@ module svu_tb;
       fail($sformatf("FILL_COUNT %0d at rest, expected %0d to %0d completed reads", count, low, high));
   endtask
 
-  real core_release_time;
+  real core_release_time = 0.0;
   always @(posedge rst_core_n)
     core_release_time = $realtime;
 

@@ -17,7 +17,7 @@
   endtask
 
   // Background traffic on contexts first to first + number - 1 of every pipe until traffic_stop
-  int background_running;
+  int background_running = 0;
 
   task automatic background(int first, int number, int low, int high, int push_percent);
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
