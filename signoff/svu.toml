@@ -70,6 +70,19 @@ from = ["rst_core_n", "rst_axi_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in scan mode the reset ports bypass their synchronizers and are driven by the tester, which holds them still while it shifts"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen", "axi_arlen", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]",
+         "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+         "axi_araddr[4]", "axi_araddr[5]"]
+reason = "every burst is four beats of one 64-byte line, so the burst length and the low six address bits are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 26"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
