@@ -175,6 +175,21 @@ module svu_spill
     B_FILL_WRITE
   } bank_state_t;
 
+  // First wanted slot at or after the pointer, as {found, slot}
+  function automatic logic [SLOT_W:0] rotating_pick(logic [NUM_SLOTS-1:0] want, logic [SLOT_W-1:0] first);
+    logic              found;
+    logic [SLOT_W-1:0] slot;
+    found = 1'b0;
+    slot = '0;
+    for (int step = 0; step < NUM_SLOTS; step++) begin
+      if (!found && want[SLOT_W'(first + SLOT_W'(step))]) begin
+        found = 1'b1;
+        slot = first + SLOT_W'(step);
+      end
+    end
+    return {found, slot};
+  endfunction
+
   function automatic logic [6:0] lowest_index(logic [NUM_CTX-1:0] bits);
     logic [NUM_CTX-1:0] lowest;
     logic [6:0]         index;
@@ -399,26 +414,36 @@ module svu_spill
   logic              setup_wants_ports;
   logic              setup_go;
 
+  // Slots are served round robin, so a busy slot never starves the others
+  logic [NUM_SLOTS-1:0] clear_want;
+  logic [NUM_SLOTS-1:0] land_want;
+  logic [SLOT_W-1:0]    clear_first;
+  logic [SLOT_W-1:0]    land_first;
+  logic                 land_found;
+
   always_comb begin
-    clear_go = 1'b0;
-    clear_slot = '0;
-    for (int j = NUM_SLOTS - 1; j >= 0; j--) begin
-      if (spill_q[j].valid && (spill_q[j].phase == SP_CLEAR) &&
-          refills_idle[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] && pq_room[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]]) begin
-        clear_go = 1'b1;
-        clear_slot = SLOT_W'(j);
-      end
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      clear_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_CLEAR) &&
+                      refills_idle[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] && pq_room[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]];
+      land_want[j] = fill_q[j].valid && (fill_q[j].phase == FL_LAND) &&
+                     ((fill_q[j].error && !fill_q[j].lost_sent) || pq_room[fill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]]);
     end
   end
 
-  always_comb begin
-    land_go = 1'b0;
-    land_slot = '0;
-    for (int j = NUM_SLOTS - 1; j >= 0; j--) begin
-      if (fill_q[j].valid && (fill_q[j].phase == FL_LAND) &&
-          ((fill_q[j].error && !fill_q[j].lost_sent) || pq_room[fill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]])) begin
-        land_go = !clear_go;
-        land_slot = SLOT_W'(j);
+  assign {clear_go, clear_slot} = rotating_pick(clear_want, clear_first);
+  assign {land_found, land_slot} = rotating_pick(land_want, land_first);
+  assign land_go = land_found && !clear_go;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_first <= '0;
+      land_first <= '0;
+    end else begin
+      if (clear_go) begin
+        clear_first <= clear_slot + 1'b1;
+      end
+      if (land_go) begin
+        land_first <= land_slot + 1'b1;
       end
     end
   end
@@ -744,19 +769,39 @@ module svu_spill
   logic              request_valid;
   logic              request_taken;
 
+  logic [NUM_SLOTS-1:0] fill_copy_want;
+  logic [NUM_SLOTS-1:0] spill_copy_want;
+  logic [SLOT_W-1:0]    fill_copy_first;
+  logic [SLOT_W-1:0]    spill_copy_first;
+  logic                 fill_copy_found;
+  logic                 spill_copy_found;
+  logic                 fill_turn;        // fills go first after a spill copy
+
   always_comb begin
-    pick_fill_copy = 1'b0;
-    pick_spill_copy = 1'b0;
-    fill_copy_slot = '0;
-    spill_copy_slot = '0;
-    for (int j = NUM_SLOTS - 1; j >= 0; j--) begin
-      if (fill_q[j].valid && (fill_q[j].phase == FL_WRITE)) begin
-        pick_fill_copy = 1'b1;
-        fill_copy_slot = SLOT_W'(j);
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      fill_copy_want[j] = fill_q[j].valid && (fill_q[j].phase == FL_WRITE);
+      spill_copy_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_READ);
+    end
+  end
+
+  assign {fill_copy_found, fill_copy_slot} = rotating_pick(fill_copy_want, fill_copy_first);
+  assign {spill_copy_found, spill_copy_slot} = rotating_pick(spill_copy_want, spill_copy_first);
+  assign pick_fill_copy = fill_copy_found && (fill_turn || !spill_copy_found);
+  assign pick_spill_copy = spill_copy_found && !pick_fill_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_copy_first <= '0;
+      spill_copy_first <= '0;
+      fill_turn <= 1'b1;
+    end else if (bank_state == B_IDLE) begin
+      if (pick_fill_copy) begin
+        fill_copy_first <= fill_copy_slot + 1'b1;
+        fill_turn <= 1'b0;
       end
-      if (spill_q[j].valid && (spill_q[j].phase == SP_READ)) begin
-        pick_spill_copy = 1'b1;
-        spill_copy_slot = SLOT_W'(j);
+      if (pick_spill_copy) begin
+        spill_copy_first <= spill_copy_slot + 1'b1;
+        fill_turn <= 1'b1;
       end
     end
   end
@@ -860,19 +905,35 @@ module svu_spill
   logic              spill_taken;
   logic              fill_taken;
 
+  logic [NUM_SLOTS-1:0] spill_issue_want;
+  logic [NUM_SLOTS-1:0] fill_issue_want;
+  logic [SLOT_W-1:0]    spill_issue_first;
+  logic [SLOT_W-1:0]    fill_issue_first;
+  logic                 spill_issue_found;
+  logic                 fill_issue_found;
+
   always_comb begin
-    spill_issue = 1'b0;
-    spill_issue_slot = '0;
-    fill_issue = 1'b0;
-    fill_issue_slot = '0;
-    for (int j = NUM_SLOTS - 1; j >= 0; j--) begin
-      if (spill_q[j].valid && (spill_q[j].phase == SP_CMD)) begin
-        spill_issue = !spill_cmd_valid;
-        spill_issue_slot = SLOT_W'(j);
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      spill_issue_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_CMD);
+      fill_issue_want[j] = fill_q[j].valid && (fill_q[j].phase == FL_CMD);
+    end
+  end
+
+  assign {spill_issue_found, spill_issue_slot} = rotating_pick(spill_issue_want, spill_issue_first);
+  assign {fill_issue_found, fill_issue_slot} = rotating_pick(fill_issue_want, fill_issue_first);
+  assign spill_issue = spill_issue_found && !spill_cmd_valid;
+  assign fill_issue = fill_issue_found && !fill_cmd_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spill_issue_first <= '0;
+      fill_issue_first <= '0;
+    end else begin
+      if (spill_issue) begin
+        spill_issue_first <= spill_issue_slot + 1'b1;
       end
-      if (fill_q[j].valid && (fill_q[j].phase == FL_CMD)) begin
-        fill_issue = !fill_cmd_valid;
-        fill_issue_slot = SLOT_W'(j);
+      if (fill_issue) begin
+        fill_issue_first <= fill_issue_slot + 1'b1;
       end
     end
   end
