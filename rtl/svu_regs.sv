@@ -185,7 +185,7 @@ module svu_regs
   always_ff @(posedge clk_core) begin
     if (reset) begin
       spill_count <= '0;
-    end else if (ev_spill_done && !ev_spill_error) begin
+    end else if (ev_spill_done) begin
       spill_count <= spill_count + 1'b1;
     end
   end
