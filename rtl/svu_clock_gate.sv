@@ -8,7 +8,7 @@ module svu_clock_gate (
 
   // The kit cell is instantiated directly because a behavioural latch takes
   // the new enable on the clock edge in the simulator.
-  ICGx1_ASAP7_75t_R u_cell (
+  ICGx1_ASAP7_75t_L u_cell (
     .GCLK (gclk),
     .ENA  (enable),
     .SE   (test_enable),
