@@ -12,7 +12,7 @@ export SDC_FILE = $(SVU_SDC)
 
 # LIBRARIES
 # LVT first, so flops and clock buffers are LVT. RVT is loaded only for the
-# instantiated clock gate cell, and the make include bars its other cells.
+# port driver that the constraints name, and the make include bars its cells.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -45,3 +45,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)detail_place_hook.tcl
 export SVU_SCAN_CHAINS = 16
+
+# STAGE INPUTS
+# The flow does not know these hooks as inputs of their stages.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_SCRIPTS)scan_swap.tcl $(FLOW_SCRIPTS)parasitics.tcl
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)floorplan_hook.tcl
+$(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)scan_stitch.tcl $(SVU_SDC)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SCRIPTS)global_place_hook.tcl $(FLOW_SCRIPTS)place_report.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SCRIPTS)detail_place_hook.tcl $(FLOW_SCRIPTS)place_report.tcl
