@@ -26,9 +26,8 @@ SYNTH_LIBS = $(addprefix $(NLDM)/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH
              $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)
 
 # The platform's own bar list, with DFFHQx4 (no scan twin) and every RVT cell.
-# RVT is read for the instantiated clock gate and the port driver of the
-# constraints. SLVT flops and latches are barred because the kit update
-# withdraws them.
+# RVT is read only for the port driver that the constraints name. SLVT flops
+# and latches are barred because the kit update withdraws them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # SYNTHESIS
