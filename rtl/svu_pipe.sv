@@ -138,7 +138,8 @@ module svu_pipe
   logic [ENTRY_W-1:0]       next_entry;
   logic                     skid_next;
 
-  assign req_ready = ready_q;
+  // The reset asserts asynchronously, so the port is closed from its first moment
+  assign req_ready = ready_q && !reset;
   assign accept = req_valid && ready_q;
   assign a_load = !a_valid || c_fire;
 
@@ -571,13 +572,17 @@ module svu_pipe
   end
 
   // STAGE O: RESPONSE REGISTER
+  logic rsp_valid_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
     end else begin
-      rsp_valid <= track_y.valid;
+      rsp_valid_q <= track_y.valid;
     end
   end
+
+  assign rsp_valid = rsp_valid_q && !reset;
 
   always_ff @(posedge clk) begin
     rsp_ctx <= track_y.ctx;

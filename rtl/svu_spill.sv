@@ -170,9 +170,7 @@ module svu_spill
   typedef enum logic [2:0] {
     B_IDLE,
     B_SPILL,
-    B_FILL_READ,
-    B_FILL_DATA,
-    B_FILL_WRITE
+    B_FILL
   } bank_state_t;
 
   // First wanted slot at or after the pointer, as {found, slot}
@@ -808,7 +806,7 @@ module svu_spill
 
   assign request_taken = request_valid && breq_grant;
   assign spill_copy_done = (bank_state == B_SPILL) && bank_issued_all && (bank_returned == 4'd8);
-  assign fill_copy_done = (bank_state == B_FILL_WRITE) && request_taken && (bank_entry == 3'd7);
+  assign fill_copy_done = (bank_state == B_FILL) && request_taken && (bank_entry == 3'd7);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -822,7 +820,7 @@ module svu_spill
           bank_issued_all <= 1'b0;
           bank_returned <= '0;
           if (pick_fill_copy) begin
-            bank_state <= B_FILL_READ;
+            bank_state <= B_FILL;
           end else if (pick_spill_copy) begin
             bank_state <= B_SPILL;
             request_valid <= 1'b1;
@@ -838,17 +836,12 @@ module svu_spill
             bank_state <= B_IDLE;
           end
         end
-        B_FILL_READ: begin
-          bank_state <= B_FILL_DATA;
-        end
-        B_FILL_DATA: begin
-          request_valid <= 1'b1;
-          bank_state <= B_FILL_WRITE;
-        end
-        B_FILL_WRITE: begin
-          if (request_taken) begin
-            request_valid <= 1'b0;
-            bank_state <= (bank_entry == 3'd7) ? B_IDLE : B_FILL_READ;
+        B_FILL: begin
+          if (request_free) begin
+            request_valid <= hold_valid || stage_pending;
+          end
+          if (fill_copy_done) begin
+            bank_state <= B_IDLE;
           end
         end
         default: begin
@@ -871,14 +864,50 @@ module svu_spill
       bank_entry <= bank_entry + 3'd1;
       breq_row[2:0] <= bank_entry + 3'd1;
     end
-    if (bank_state == B_FILL_DATA) begin
-      breq_data <= fill_stage_rdata;
+    if (request_free) begin
+      breq_data <= hold_valid ? hold_data : fill_stage_rdata;
     end
   end
 
   assign breq_valid = request_valid;
-  assign fill_stage_re = bank_state == B_FILL_READ;
-  assign fill_stage_addr = {bank_slot, bank_entry};
+
+  // Fill copy: staging reads run ahead of the bank writes, with one entry held while
+  // a write waits for its grant. A read goes out only while at most one entry is on its way.
+  logic [3:0]         stage_entry;     // next staging read
+  logic               stage_pending;   // data arrive from staging in this cycle
+  logic               hold_valid;
+  logic [ENTRY_W-1:0] hold_data;
+  logic               request_free;
+
+  assign request_free = !request_valid || request_taken;
+  assign fill_stage_re = (bank_state == B_FILL) && !stage_entry[3] &&
+                         ((2'(request_valid) + 2'(hold_valid) + 2'(stage_pending)) <= 2'd1);
+  assign fill_stage_addr = {bank_slot, stage_entry[2:0]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_pending <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      stage_pending <= fill_stage_re;
+      if (request_free) begin
+        hold_valid <= hold_valid && stage_pending;
+      end else begin
+        hold_valid <= hold_valid || stage_pending;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_state == B_IDLE) begin
+      stage_entry <= '0;
+    end else if (fill_stage_re) begin
+      stage_entry <= stage_entry + 4'd1;
+    end
+    if (stage_pending && (hold_valid || !request_free)) begin
+      hold_data <= fill_stage_rdata;
+    end
+  end
 
   // Read responses go to staging in the order they were taken
   always_ff @(posedge clk) begin
