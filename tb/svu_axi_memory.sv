@@ -217,6 +217,12 @@ module svu_axi_memory (
       fail($sformatf("write to %h while a read of it is outstanding", awaddr));
     if (outstanding_writes() >= STAGE_SLOTS)
       fail("more than 8 writes outstanding");
+    foreach (aw_waiting[index])
+      if (aw_waiting[index].id == awid)
+        fail($sformatf("AWID %0d issued again while outstanding", awid));
+    foreach (writes[index])
+      if (writes[index].id == awid)
+        fail($sformatf("AWID %0d issued again while outstanding", awid));
     page_event(PAGE_WRITE, awaddr);
     burst.id = awid;
     burst.addr = awaddr;
@@ -274,6 +280,9 @@ module svu_axi_memory (
       fail($sformatf("second read of %h while the first is outstanding", araddr));
     if (reads.size() >= STAGE_SLOTS)
       fail("more than 8 reads outstanding");
+    foreach (reads[index])
+      if (reads[index].id == arid)
+        fail($sformatf("ARID %0d issued again while outstanding", arid));
     page_event(PAGE_READ, araddr);
     burst.id = arid;
     burst.addr = araddr;

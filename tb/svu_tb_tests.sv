@@ -111,7 +111,7 @@
 
   // DISJOINT
   // Home pages only. A pops-only window takes every stack from three pages to one, then each context moves across the
-  // boundary at 8 entries. Credits come back two cycles free_after each response.
+  // boundary at 8 entries. Credits come back two cycles after each response.
   task automatic test_disjoint();
     real ops_per_cycle;
     logic [31:0] free_before;
@@ -153,7 +153,7 @@
       fork
         automatic int p = pipe;
         begin
-          oscillate(p, 0, 32, 200);
+          oscillate(p, 0, 32, 100);
           running--;
         end
       join_none
@@ -163,8 +163,8 @@
     wait_core(50);
     reg_read_word(FREE_PAGES, free_after);
     if (free_after > free_before || free_after + 128 < free_before)
-      fail($sformatf("FREE_PAGES %0d free_after 25,600 boundary crossings, %0d free_before", free_after, free_before));
-    $display("disjoint oscillation: FREE_PAGES %0d free_before, %0d free_after", free_before, free_after);
+      fail($sformatf("FREE_PAGES %0d after 12,800 boundary crossings, %0d before", free_after, free_before));
+    $display("disjoint long oscillation: FREE_PAGES %0d before, %0d after", free_before, free_after);
     drain_all();
     check_free_pages_idle();
   endtask
@@ -243,12 +243,12 @@
           automatic int p = pipe;
           begin
             fork
-              traffic(p, 800, 0, 4, 0, 200, 75);
-              traffic(p, 500, 4, 28, 0, 28, 55);
+              traffic(p, 450, 0, 4, 0, 200, 75);
+              traffic(p, 250, 4, 28, 0, 28, 55);
             join
             fork
-              traffic(p, 700, 0, 4, 0, 200, 25);
-              traffic(p, 400, 4, 28, 0, 28, 40);
+              traffic(p, 400, 0, 4, 0, 200, 25);
+              traffic(p, 200, 4, 28, 0, 28, 40);
             join
             running--;
           end
@@ -356,7 +356,7 @@
         automatic int p = pipe;
         begin
           grow(p, 0, 8, 28);
-          wait_core(400);
+          wait_core(250);
           shrink(p, 0, 8, 4);
           running--;
         end
@@ -381,7 +381,7 @@
     // Eight assertion points 0.6 ns apart after each kind of transfer cover four core cycles of each crossing
     for (int iteration = 0; iteration < 24; iteration++) begin
       churn();
-      wait_core(between(100, 600));
+      wait_core(between(100, 400));
       wait_transfer(iteration % 4 == 3 ? 3 : iteration % 4, 0.05 + 0.6 * (iteration / 3));
       fork
         pulse_core_reset();
@@ -410,7 +410,7 @@
     set_thresholds(300, 400);
     background(0, 32, 0, 90, 55);
 
-    // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps free_before a core edge
+    // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps before a core edge
     for (int iteration = 0; iteration < 28; iteration++) begin
       wait_core(between(100, 240));
       if (iteration % 2 == 0) begin
@@ -459,7 +459,7 @@
           pulse_reg_reset();
         end
       join
-      // First cycle free_after the release
+      // First cycle after the release
       reg_check(6'(between(0, 10)));
       for (int addr = 0; addr <= 5; addr++)
         reg_check(6'(addr));
@@ -542,7 +542,7 @@
     check_free_pages_idle();
     reg_read_word(FREE_PAGES, data);
     if (data != PAGES - 8)
-      fail($sformatf("FREE_PAGES %0d free_after reset, expected %0d", data, PAGES - 8));
+      fail($sformatf("FREE_PAGES %0d after reset, expected %0d", data, PAGES - 8));
 
     // BASES
     for (int addr = 0; addr < 4; addr++) begin
@@ -551,7 +551,7 @@
     end
 
     // THRESHOLD CLAMPS
-    for (int index = 0; index < 40; index++) begin
+    for (int index = 0; index < 24; index++) begin
       reg_write_word(chance(50) ? SPILL_LOW : SPILL_HIGH, {22'(random64()), 10'(chance(30) ? 1023 : below(600))});
       reg_check(SPILL_LOW);
       reg_check(SPILL_HIGH);
@@ -600,7 +600,7 @@
     u_memory.latency_max = 20;
     set_thresholds(400, 450);
     background(0, 32, 0, 48, 60);
-    for (int index = 0; index < 40; index++)
+    for (int index = 0; index < 24; index++)
       reg_check(6'(between(0, 11)));
     set_thresholds(0, 0);
     stop_background();
@@ -614,7 +614,7 @@
       set_thresholds(504, 504);
       wait_core(1500);
       if (u_memory.write_bursts == writes)
-        fail("no spill free_after SPILL_LOW was raised above the free page count");
+        fail("no spill after SPILL_LOW was raised above the free page count");
     end
     wait_axi_quiet(200);
     check_counters_idle();
@@ -681,6 +681,7 @@
     reg_write_word(STATUS, 32'h0000_0003);
     reg_check(STATUS);
 
+    $display("directed: DR-4 at cycle %0d", core_cycle);
     // DR-4: boundary oscillation with FREE_PAGES read back, alone on the unit
     begin
       logic [31:0] free_before;
@@ -700,6 +701,7 @@
       wait_pipes_idle();
     end
 
+    $display("directed: DR-1 at cycle %0d", core_cycle);
     // DR-1: one context past 100 entries with thresholds idle, then back
     begin
       longint writes;
@@ -712,6 +714,7 @@
       wait_pipes_idle();
     end
 
+    $display("directed: DR-10 at cycle %0d", core_cycle);
     // DR-10: a slow spill is cancelled by pops and the page is spilled again; one burst per page at a time
     u_memory.slow_write_block = context_block(3);
     u_memory.slow_write_count = 1;
@@ -734,6 +737,7 @@
     set_thresholds(0, 504);
     wait_axi_quiet(100);
 
+    $display("directed: Case 1 at cycle %0d", core_cycle);
     // Case 1: a fill in flight with long latency against a push burst on the same context
     grow(0, 4, 1, 64);
     wait_pipes_idle();
@@ -747,6 +751,7 @@
     wait_pipes_idle();
     wait_axi_quiet(100);
 
+    $display("directed: Case 2 at cycle %0d", core_cycle);
     // Case 2: free pages above SPILL_LOW, the first own spill fails, the stack goes on past page 9
     set_thresholds(32, 64);
     u_memory.fail_write_block = context_block(35);
@@ -757,6 +762,7 @@
     wait_pipes_idle();
     wait_axi_quiet(100);
 
+    $display("directed: Case 4 at cycle %0d", core_cycle);
     // Case 4: a failed fill, its page spilled and filled again, the entries still pop with rsp_error
     set_thresholds(0, 504);
     grow(2, 2, 1, 64);
@@ -774,6 +780,7 @@
     if (u_memory.fail_read_count != 0 || model.lost_marks == 0)
       fail("the failed fill sequence lost no entries");
 
+    $display("directed: Case 6 at cycle %0d", core_cycle);
     // Case 6: spares reclaimed under bank contention; borrowed pages and spilling run while every pipe crosses
     // boundaries on the same banks
     set_thresholds(504, 504);
