@@ -1,0 +1,310 @@
+Test plan
+=========
+
+The unit is verified by one self-checking testbench, ``svu_tb``, which drives
+every port of ``svu`` and judges only what it sees there. It is written from
+the *Interface of the stack virtualization unit* and not from the RTL. The
+design stands once as ``dut`` at its default of 16 banks. The bench has no
+DPI, writes no file and never looks inside ``dut``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - role
+   * - ``svu_tb``
+     - ``tb/svu_tb.sv``
+     - clocks, resets, pipe drivers with credit return, monitors and port
+       checks, register port driver and register model, run summary
+   * - test programs
+     - ``tb/svu_tb_tests.sv``
+     - one task per run, included in ``svu_tb``
+   * - ``svu_model``
+     - ``tb/svu_model.sv``
+     - reference model of the 128 stacks, the expected responses of each pipe
+       and the entries lost by failed fills
+   * - ``svu_axi_memory``
+     - ``tb/svu_axi_memory.sv``
+     - memory behind the AXI4 master, with the AXI rule checks
+
+The three clocks run at their periods (``clk_core`` 1.25 ns, ``clk_axi``
+1.0 ns, ``clk_reg`` 10 ns) from first edges at 0.31, 0.137 and 3.71 ns, so no
+two edges ever coincide. The core period is taken from ``+period_ns``. Each
+run starts with all three resets asserted for at least 64 core cycles. No
+port is judged before its reset has acted for two edges of its clock, so a
+gate-level run from a random start state is judged only after the reset.
+
+Pipe drivers
+~~~~~~~~~~~~
+
+Each pipe has a queue of requests that the test program fills. The driver
+offers the head of the queue and holds it, unchanged, until it is accepted.
+A request offered during a core reset stays offered, so it is accepted in the
+first cycle after the release. Test programs keep up to four requests queued,
+so a pipe can offer a request in every cycle. Pushes carry unique entries
+(context, a sequence number per context and random bits, with bit 56 clear),
+so every popped entry names its push.
+
+The receiver takes every response and returns its credit at the next edge or
+at the one after, as each run chooses. Credits owed when a core reset falls
+are dropped.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model applies each accepted request to the stack of its context, in the
+acceptance order of its pipe, following the outcome table of the
+*Interface*, section *Traversal requests*. Each pop adds the expected
+response to its pipe's queue, and each response is compared with the oldest
+one for ``rsp_ctx``, ``rsp_empty``, ``rsp_error`` and ``rsp_entry``. A core
+reset empties the stacks and the queues.
+
+A failed fill of logical page ``k`` marks every entry below position
+``8k + 8`` of its context as lost, which is the watermark rule of the
+*Interface*, section *Lost entries*. Pops that were accepted before the fill
+landed and wait for it still count the entries they return as present, and
+requests accepted after the first such pop count as later. A lost entry must
+be answered with ``rsp_error`` 1 and any other entry with its value and
+``rsp_error`` 0. The page address of the failed burst gives the context and
+page, so the bases must be set before a run spills.
+
+AXI memory
+~~~~~~~~~~
+
+The memory keeps every beat written with OKAY. Reads return what the last
+OKAY write of the page left, and a page never written reads as random data
+with bit 56 set, which no pushed entry has. Its settings per run:
+
+* AWREADY, WREADY and ARREADY high with a given probability each cycle;
+* a write response or read burst is due after a random delay;
+* any due burst may be answered next, the oldest of each ID first, and read
+  beats of different IDs may interleave;
+* a given share of write responses are SLVERR, which leaves memory unchanged,
+  and a given share of read bursts carry SLVERR on at least the last beat with
+  random data on every beat;
+* a burst to one context can be made slow or failed on purpose.
+
+The memory is reset with ``rst_axi_n`` and then forgets every burst issued
+before it.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - rule
+   * - traversal
+     - each response matches the model in order per pipe, no response without
+       a free credit, no response for a pop never accepted, no unknown ready
+       or response valid
+   * - traversal
+     - ``req_ready`` and ``rsp_valid`` low from the second edge of a core
+       reset, ``req_ready`` high 8 edges after the release
+   * - AXI
+     - a valid stays high with its payload stable until its ready, WLAST only
+       on beat 4, AWLEN and ARLEN 3, addresses 64-byte aligned and inside a
+       programmed spill region, at most 8 bursts and distinct IDs outstanding
+       in each direction
+   * - AXI
+     - no second write to a page while one is outstanding, no read of a page
+       with a write or read of it outstanding, no write with a read of the
+       page outstanding
+   * - AXI
+     - AWVALID, WVALID, ARVALID, BREADY and RREADY low from the second edge of
+       an AXI reset
+   * - AXI, per page
+     - a page is written again only after it came back by a fill, after a
+       failed write, or after a pop came within two pages of it (which may
+       cancel its spill), and it is read only after a write of it got OKAY
+       since its last fill
+   * - register
+     - ``reg_ack`` rises only after ``reg_req``, falls only after ``reg_req``
+       falls, each within 6 register edges (8 after a core reset that
+       overlapped the access), ``reg_rdata`` stable while ``reg_ack`` is high,
+       ``reg_ack`` low during a register reset and unchanged during a core
+       reset
+   * - register
+     - every read matches the register model (see below)
+   * - liveness
+     - each pop answered within 6,000 core cycles and each offered request
+       accepted within 6,000 cycles, while credits come back
+   * - run
+     - a watchdog per run ends a run that exceeds its cycle budget with
+       BENCH FAIL
+
+The register model holds SPILL_BASE, SPILL_LOW and SPILL_HIGH with the
+clamps of the *Interface*, section *Register map*. A write cut short by a
+register reset leaves either the old or the new value. STATUS bits are judged
+set when their event came 40 ns before the read request and after the last
+clearing write, judged clear when no event came within 40 ns before the
+clearing write, and left open otherwise. SPILL_COUNT and FILL_COUNT lie
+between the bursts completed 40 ns before the read and all completed bursts
+since the last core reset, and at rest they equal the completed bursts. In
+runs with a core reset the lower bound at rest counts only bursts issued
+200 ns after the release, because bursts issued before it complete after it
+and are not counted. FREE_PAGES reads 504 after a reset, and at rest with
+every stack empty it lies between 504 less the contexts that held entries
+(each may keep a spare page) and 504.
+
+Every run ends with a summary line and BENCH PASS or BENCH FAIL, and each
+failure prints one ``ERROR`` line with the time, the core cycle, the port and
+what was expected and seen.
+
+Runs
+----
+
+Each run is one plusargs entry of the bench in ``design.json``. Run 12 is
+kept free for the counterexamples of the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20
+
+   * - run
+     - what it does and checks
+     - covers
+   * - ``+test=workload``
+     - Pipes 0 and 2 grow all their contexts to five pages, which uses up
+       their home banks, so their fifth pages are borrowed from other groups.
+       Then 3,000 random pushes and pops per pipe, on all 128 contexts, with
+       pipes 0 and 2 between 33 and 40 entries (all on the borrowed page) and
+       pipes 1 and 3 between 1 and 20. SPILL_LOW is 0 and no AXI burst may
+       appear. Credits come back at the next edge. Prints
+       ``ops_per_cycle`` over the window and ``borrowed_op_share``, which
+       must be at least 0.25. The run is also the power workload.
+     - throughput requirement
+   * - ``+test=disjoint``
+     - Every context grows to three pages on home banks. Then one stream per
+       pipe: pops only down to 8 entries, then 16 rounds across the boundary
+       at 8 entries, with each credit returned two cycles after its response.
+       Prints ``disjoint_ops_per_cycle``. Then 100 more rounds across the
+       boundary, after which FREE_PAGES must not have fallen by more than one
+       page per context.
+     - DR-4, DR-5, DR-14
+   * - ``+test=latency``
+     - Eight contexts per pipe at 20 entries, then 400 requests per pipe at
+       40% of cycles, 70% pops, each context visited once in ten requests, so
+       no pop waits for a credit, a bank or a second page. Prints
+       ``pop_latency_cycles``, the largest latency counted as the
+       *Interface*, section *Latency*, defines it.
+     - latency requirement
+   * - ``+test=spill +seed=1``, ``+test=spill +seed=2``
+     - Four deep contexts per pipe (up to 200 entries) and 28 shallow ones, in
+       three phases of growth and shrinking with thresholds at 0 and 504,
+       504 and 504, and 0 and 0, then every stack popped empty. The memory
+       takes 70% of addresses and data, answers after up to 30 (seed 1) or 60
+       (seed 2) cycles, fails 3% (seed 1) or 6% (seed 2) of responses on each
+       channel, and interleaves read beats in seed 2. At the end the port must
+       stay quiet for 1,500 cycles and the counters must match the memory.
+     - DR-3, DR-8, DR-10, review cases 2 and 4
+   * - ``+test=reset_core``
+     - Traffic with spills and fills, 24 core resets of exactly 64 cycles,
+       each asserted 0.05 to 4.25 ns after an AW, B, R-last or W-last
+       handshake (eight points 0.6 ns apart for each kind). A register read
+       issued during each reset must wait and then return the reset value.
+       Context 31 of each pipe holds 40 entries and is left idle, and after
+       each reset it must pop empty. Requests held through the reset are
+       accepted in the first cycle after it.
+     - DR-6, DR-9
+   * - ``+test=reset_axi``
+     - Traffic with spills and fills, 28 AXI resets of exactly 32 ns. Half are
+       asserted 0.05 to 2.75 ns after an AW, B, R-last or W-last handshake,
+       the other half 50 ps before a core edge. Every stack is then popped
+       empty, so no entry may be lost, and the port must go quiet.
+     - DR-6, review case 3
+   * - ``+test=reset_reg``
+     - Pipe traffic without spills and random register accesses, with 18
+       register resets of exactly 80 ns swept in 2.9 ns steps from the rise of
+       ``reg_req``. An access starts in the first register cycle after each
+       release, and the registers must keep their contents.
+     - DR-6
+   * - ``+test=reset_all``
+     - Traffic with spills and fills, then 10 rounds of all three resets,
+       each at its minimum length: together at the same instant in every
+       third round, and starting at random points within 60 ns of each other
+       in the others, with a second AXI reset in some. Each round checks the
+       registers' reset values and FREE_PAGES.
+     - DR-6, DR-9
+   * - ``+test=registers``
+     - Reset values of all 64 addresses, SPILL_BASE masking, 24 random
+       threshold writes with their clamps, writes to read-only and unmapped
+       addresses, WRONG_PIPE set and cleared by writing 1, SPILL_ERROR and
+       FILL_ERROR from one failed write and one failed read, counters at rest,
+       reads during spilling traffic, thresholds lowered during spilling (the
+       port must go quiet) and raised with idle pipes (spilling must start).
+     - register map
+   * - ``+test=directed``
+     - Overflow at 8,192 entries (STATUS.OVERFLOW, the 8,193rd push dropped),
+       empty pops, wrong-pipe pushes and pops, and one sequence per finding
+       below.
+     - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 6
+
+The directed sequences of ``+test=directed``:
+
+* DR-1: one context pushed to 130 entries with SPILL_LOW 0, which needs at
+  least 8 own spills, then popped empty.
+* DR-2: a context at 17 entries popped to 12 (a second-page refill starts),
+  pushed once, popped across the boundary, pushed back across it, popped
+  again, then 1,500 back-to-back random requests on that context and 1,500
+  on it and one more.
+* DR-4: eight contexts at 8 entries make 2,400 boundary crossings alone on
+  the unit, and FREE_PAGES may fall by at most one spare page per context.
+* DR-7: the overflow sequence above.
+* DR-10: the write of a context's first spilled page is held 500 AXI cycles,
+  pops reach the page (which cancels the spill), and pushes make it a victim
+  again while the first write is outstanding. The memory reorders across IDs.
+* Review case 1: a fill held 500 AXI cycles while 60 pushes hit the same
+  context.
+* Review case 2: the first own spill of a context fails while free pages are
+  above SPILL_LOW, and the context grows to 100 entries.
+* Review case 4: a failed fill, the page spilled again by pushes and filled
+  again, and every entry below the watermark popped with ``rsp_error``.
+* Review case 6: SPILL_LOW at 504 (spares are reclaimed) while all pipes cross
+  boundaries on borrowed pages and spills compete for the banks. This raises
+  the chance of the case but cannot force it from the ports.
+
+Review case 5 needs 12 banks. The bench cannot override ``NUM_BANKS``, so it
+runs at 16 banks only, and that case is left to the Murphi model.
+
+Figures
+-------
+
+Throughput is counted from the first to the last acceptance of the window,
+over the four pipes, while every pipe offers a request in every cycle.
+``borrowed_op_share`` rests on the allocation rule of the *Interface*,
+section *Throughput*: a pipe uses its home banks while its contexts own
+fewer than 126 pages. The bench cannot see which bank a page is in.
+
+Pop latency is ``m - n - 1`` for a pop accepted at edge ``n`` whose
+``rsp_valid`` is sampled high at edge ``m``. Only ``+test=latency`` prints it.
+
+Limits of the bench
+-------------------
+
+* A receiver that returns each credit within two cycles never runs the pipe
+  out of its 12 credits, so a credit counter that starts too high cannot be
+  seen at the ports.
+* The moments of spills and fills are free, so the bench checks their data,
+  order and count, not their timing. Review case 6 is exercised by traffic,
+  not forced.
+* In the reset runs the per-page burst bound is off after a core reset,
+  because bursts issued before it may complete after it, and lost entries
+  are not judged strictly around an AXI reset, since an abandoned fill is
+  issued again.
+
+Running
+-------
+
+``make sim`` builds the bench in Verilator as the sign-off check does
+(``--binary --timing``, the files of ``design.json``, the macro and clock
+gate models of ``models/``, then the bench), runs every plusargs entry with
+``+period_ns=1.25`` added last, prints one line per run and ``N passed,
+N failed``, and fails if any run fails. Logs and ``failures.txt`` go to
+``$(BUILD)/sim``. ``SIM_ONLY=text`` narrows the runs. ``make sim-poppy``
+runs the same entries in the four-state simulator.
