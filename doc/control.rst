@@ -1,0 +1,450 @@
+Control units
+=============
+
+The control group ``svu_ctrl`` holds the four traversal pipes (``svu_pipe``),
+the translation tables (``svu_xlate``), the page allocator
+(``svu_allocator``) and the spill and fill engine (``svu_spill``). All of it
+runs on ``clk_core`` with the synchronized core reset. These notes describe
+how the units are built and how they talk to each other. What is seen at the
+ports is specified in the *Interface of the stack virtualization unit*, and
+the architecture is the one of the *Plan of the stack virtualization unit*.
+
+Pipe
+----
+
+Each pipe owns 32 contexts and runs the stages A, C, R, X, M, Y and O of the
+plan.
+
+* Stage A holds the request in the port register. A second register catches
+  a request while stage C holds, so ``req_ready`` is the registered inverse of
+  that register's valid bit. While the request enters A we decode its context
+  into a one-hot select and flag a wrong pipe.
+* Stage C reads the context state with the one-hot select (an AND-OR of 32),
+  decides the operation and writes the new state back at the end of the same
+  cycle. Because the write-back is in the same cycle, the next operation
+  reads the flops directly, and the only bypass into C is the landing of a
+  second page (below).
+* Stage R is the bank request register, with a skid register behind it.
+  Stage C may proceed whenever the skid register is empty, so the grant of
+  the arbiters never reaches stage C.
+* A pop leaves R with a tag (context, empty, error, bank read) that moves
+  through X, M and Y beside its bank access. At Y the tag meets ``brsp_data``
+  and the response register O is loaded. Pops that need no bank access
+  (empty stack, wrong pipe) go through R and the tag stages as well, so the
+  responses of a pipe leave in acceptance order.
+
+A pop accepted at edge 0 is in C during cycle 0, in R at edge 1, taken at
+edge 2 and answered from O after edge 5. Credits are counted in the pipe
+(12 at reset) and taken when a pop leaves stage C. ``req_ready`` and
+``rsp_valid`` are gated with the core reset, which asserts asynchronously, so
+the port is closed from the first moment of a reset and not only from the
+next edge.
+
+Context state
+~~~~~~~~~~~~~
+
+Each context keeps 62 bits in flops behind its own clock gate. The gate opens
+for the operation in C on that context, a side event of the spill engine, a
+page landing, or the reset, so a synchronous reset reaches every context
+(DR-9).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``empty``
+     - 1
+     - the stack holds no entry
+   * - ``top_index``
+     - 10
+     - logical page of the top entry
+   * - ``fill``
+     - 3
+     - offset of the top entry in its page
+   * - ``top``
+     - 9
+     - physical page of the top entry
+   * - ``second``, ``second_valid``
+     - 10
+     - physical page of logical page ``top_index - 1``
+   * - ``spare``, ``spare_valid``
+     - 10
+     - the last page emptied by pops
+   * - ``resident``
+     - 4
+     - pages on chip, 0 to 8, a fill in flight included
+   * - ``lost_top``, ``lost_valid``
+     - 14
+     - highest position lost by a failed fill (watermark less one)
+   * - ``refill_pending``
+     - 1
+     - a refill of the second page is queued
+
+The depth is ``8 * top_index + fill + 1``, so the boundary tests are tests of
+``fill`` alone. The ring slot of logical page ``k`` is ``k mod 8``. The
+spilled depth ``S`` (pages in memory) lives in the spilled-depth table of the
+spill engine, and the oldest page on chip is logical page ``S``. The spill and
+fill flags of the plan are kept in the spill engine, which is their only
+reader.
+
+Operations in stage C
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - test
+     - bank access
+     - state change
+   * - push
+     - ``fill`` below 7
+     - write ``top``, offset ``fill + 1``
+     - ``fill + 1``
+   * - push crossing
+     - stack empty or ``fill`` is 7
+     - write the new page, offset 0
+     - the spare (else the prefetched page) becomes ``top``, the old top
+       becomes ``second``, ``resident + 1``, and a prefetched page is written
+       to its table slot
+   * - pop
+     - ``fill`` above 0
+     - read ``top``, offset ``fill``
+     - ``fill - 1``
+   * - pop crossing
+     - ``fill`` is 0
+     - read ``top``, offset 0
+     - ``second`` becomes ``top``, the old top becomes the spare (an older
+       spare is freed), ``resident - 1``
+   * - push at 8,192 entries
+     - ``top_index`` 1023 and ``fill`` 7
+     - none
+     - none, STATUS.OVERFLOW
+   * - wrong pipe
+     - ``ctx[6:5]`` differs from the pipe
+     - none
+     - none, STATUS.WRONG_PIPE, a pop is answered with ``rsp_error``
+
+The spare always belongs to logical page ``top_index + 1``, and its slot still
+holds it, because no fill or push can write that slot while the spare is
+held. A push crossing that takes the spare back therefore writes no slot, and
+a stack moving across one boundary makes no table traffic at all.
+
+A pop is answered with ``rsp_error`` when ``lost_valid`` is set and
+``lost_top`` equals the position popped. Since the watermark never lies above
+the depth, this is the same as the specification's test of the position
+against the watermark, and the pop then lowers ``lost_top`` to the new top
+position.
+
+Stalls
+~~~~~~
+
+The operation in C holds the pipe, and keeps its credit and its place, when
+any of these hold.
+
+* A side event of the spill engine is for the same context in this cycle.
+  The side event is applied and the operation reads its result in the next
+  cycle.
+* The skid register of stage R is full.
+* A pop has no credit.
+* A push crossing finds no spare and no prefetched page, eight pages on chip
+  (the ring slot still holds the oldest page), or no room in its table queue.
+* A pop crossing finds no second page. With two or more pages on chip the
+  refill is issued, or already queued. With one page on chip the page is in
+  memory, and the pipe reports the context to the spill engine as waiting
+  for a fill.
+
+Second page refill and landings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A refill read of logical page ``top_index - 1`` is issued by a pop that leaves
+the top page with four entries or fewer, or by a pop crossing that waits,
+when the second page is invalid, two or more pages are on chip and no refill
+of the context is queued. The table answers with a landing that carries the
+context, the logical page and the page read (valid only if the slot holds
+that logical page). A fill also ends with a landing.
+
+A landing sets the second page if the context still has its top at that
+logical page plus one and no second page. Otherwise it is dropped (DR-2).
+Every landing clears ``refill_pending``. A landing for the context in C is
+applied by C itself, and a pop crossing in that cycle moves the landed page
+up at once.
+
+Translation tables
+------------------
+
+The two tables (``g_table[t].u_ram``) hold the ring slots of even and odd
+parity. A row is a context, and a 64-bit row holds four 16-bit slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot bits
+     - content
+   * - 15
+     - valid
+   * - 14:9
+     - bits 5:0 of the logical page held (tag)
+   * - 8:0
+     - physical page
+
+A read returns a valid page only if the valid bit is set and the tag matches
+the logical page asked for. Stale slots of pages popped or spilled therefore
+never come back as good, and the tables need no clearing at reset.
+
+Each pipe has one in-order queue of four requests in front of the tables,
+shared by the pipe and by the spill engine for that pipe's contexts. A
+request is a refill read, a page write of a push crossing, a victim read, a
+slot clear or a fill write. Each cycle every table serves one read and one
+write, chosen among the queue heads by rotating priority, and a queue sends
+at most one request a cycle. Since a context belongs to one pipe, all
+requests of a context pass through one queue in order, so a read always sees
+every earlier write of its context and no forwarding between queued writes
+and reads is needed. This replaces the plan's queue per table port. A queue
+has room when its entries plus the requests already registered toward it
+number two or fewer, because the pipe and the spill engine may each add one.
+
+Read results are registered and sent to the pipe as landings, or to the spill
+engine as the victim page. ``refills_idle`` tells the spill engine that a pipe
+has no refill queued, at the table or in the landing register.
+
+Allocator
+---------
+
+The free bitmap holds one flop per page (``NUM_BANKS * 32``), set at reset.
+Home group ``g`` holds banks ``floor(g * NUM_BANKS / 4)`` up to the first bank
+of group ``g + 1``. Each group finds its lowest free page, which goes to its
+own pipe, and its highest free page, which goes to one borrower or to the fill
+port.
+
+* A pipe whose two-page queue has room takes a page from its home group at
+  one page a cycle.
+* With its home group empty it borrows from the next group (``g + 1``,
+  ``g + 2``, ``g + 3``) whose highest free page is left over, and of several
+  borrowers of one group the lowest pipe goes first.
+* A fill request takes a leftover highest page only where no pipe borrows,
+  so pipe allocations win over fills. The granted page is held by the spill
+  engine until its fill starts.
+* Frees come from each pipe (an older spare dropped by a pop crossing) and
+  from the spill engine (spilled pages, reclaimed spares and unused fill
+  pages). The free count moves by the frees less the pages taken.
+
+Spill and fill engine
+---------------------
+
+The engine keeps a busy flag (a spill or fill in flight, cancelled spills
+included) and a spilled flag (pages in memory) per context, 8 spill slots and
+8 fill slots, and the spilled-depth table ``u_depth_ram``. Bits 9:0 of a
+table row hold ``S`` of the context. The table is read only while the
+spilled flag is set, so it needs no clearing at reset either.
+
+Choice
+~~~~~~
+
+One setup at a time picks the next action, in this order. The flags of the
+pipes are registered first, so they are at most one cycle old, and a count of
+pages on chip moves by at most one a cycle. The candidates of the first
+action that has any are registered as an offer, and in the next cycle the
+round robin picks one of them and checks it against the current flags before
+the choice is taken.
+
+1. Own spill: a context with seven or more pages on chip and not busy.
+2. Fill of a context whose pop waits for its page in memory.
+3. While spilling is wanted, reclaim of a spare page.
+4. While spilling is wanted, a victim with four or more pages on chip, round
+   robin.
+5. While spilling is wanted, a victim with three pages on chip, only when no
+   page is free, no context has four, and a pipe waits for a page directly or
+   through a waiting fill.
+6. Fill of a context with pages in memory and two or fewer on chip, while the
+   free count is at least SPILL_LOW.
+
+Spilling is wanted from the moment the free count falls below SPILL_LOW, a
+pipe waits for a page, or a fill waits for a page, until the free count plus
+the spills in flight that are not cancelled reaches SPILL_HIGH. A fill may
+start only when the engine holds a page from the allocator. A held page that
+no fill can use is returned.
+
+Spill
+~~~~~
+
+#. Setup marks the context busy, reads ``S`` from the depth table, opens a
+   spill slot with the context and ``S``, and queues a victim read of slot
+   ``S mod 8``.
+#. With a valid victim page the slot waits for the bank copy, which reads
+   the 8 entries through requester 4 and writes them to the spill staging
+   macro in the order the reads were taken.
+#. The write burst is offered as ``spill_cmd``, with the address built from
+   the current SPILL_BASE of the pipe. The specification lets SPILL_BASE
+   change only while the pipe has no page in memory or in flight, so this is
+   the base the spill started with. A cancelled spill is finished here
+   without a burst.
+#. An error response sets STATUS.SPILL_ERROR and finishes the spill with the
+   page kept on chip. The own-spill condition is a level, so the context is
+   spilled again later. An OKAY response to a cancelled spill finishes it.
+#. After an OKAY the slot clear waits until the pipe has no refill queued,
+   and new refills of that pipe are held meanwhile. The engine then queues
+   the slot clear, frees the page, tells the pipe that a page left the ring,
+   writes ``S + 1`` to the depth table and sets the spilled flag, all in one
+   cycle.
+
+Fill
+~~~~
+
+#. Setup marks the context busy, reads ``S``, writes ``S - 1`` to the depth
+   table, tells the pipe that a page is on chip (the ring slot is reserved),
+   and opens a fill slot with the held page and logical page ``S - 1``.
+#. The read burst is offered as ``fill_cmd``. Its done pulse moves the slot
+   to the bank copy, which reads each entry from the fill staging macro and
+   writes it to the bank through requester 4. Staging reads run ahead of the
+   bank writes, with one entry held while a write waits for its grant, so a
+   page takes 16 cycles when the bank is free.
+#. After the copy a failed fill first raises the context's watermark to
+   ``8 * (S - 1) + 8`` (side event), and then the fill write of the slot is
+   queued. Its landing gives the pipe its page.
+
+The bank copy, the burst commands, the slot clears and the landings each
+serve the slots round robin, and the bank copy alternates between fills and
+spills when both wait. A steady stream of new transfers therefore cannot
+starve an older one, which would hold a pop that waits for its fill.
+
+Side events
+~~~~~~~~~~~
+
+The engine sends one side event a cycle to one pipe, from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect in the pipe
+   * - fill start
+     - ``resident + 1``
+   * - spill done
+     - ``resident - 1``
+   * - lost
+     - ``lost_top`` raised to the last position of the failed page
+   * - reclaim
+     - the spare is dropped and returned if it has no bank request waiting
+       in R, and the answer comes back one cycle later
+
+Internal interfaces
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - signals
+     - protocol
+   * - allocator, pipe
+     - ``alloc_valid``, ``alloc_page``, ``alloc_take``
+     - head of the prefetch queue, taken by a push crossing
+   * - pipe, allocator
+     - ``free_valid``, ``free_page``
+     - registered pulse, one page
+   * - pipe, tables
+     - ``tq_valid``, ``tq_write``, ``tq_ctx``, ``tq_index``, ``tq_page``,
+       ``tq_room``
+     - registered request, sent only with ``tq_room``
+   * - tables, pipe
+     - ``land_valid``, ``land_ctx``, ``land_index``, ``land_page``,
+       ``land_page_valid``
+     - registered landing, one a cycle
+   * - engine, tables
+     - ``sq_valid``, ``sq_op``, ``sq_ctx``, ``sq_index``, ``sq_page``
+     - registered request into the owning pipe's queue, sent only with room
+   * - tables, engine
+     - ``victim_valid``, ``victim_page``, ``victim_page_valid``,
+       ``refills_idle``, the landings with ``land_refill``
+     - registered
+   * - engine, pipes
+     - ``side_valid``, ``side_ctx``, ``side_kind``, ``side_index``,
+       ``hold_refill``
+     - registered side event, one a cycle
+   * - pipe, engine
+     - ``reclaim_valid``, ``reclaim_done``, ``reclaim_page``
+     - answer to a reclaim, one cycle after it
+   * - pipe, engine
+     - ``resident_three``, ``resident_four``, ``resident_seven``,
+       ``resident_few``, ``spare_held``, ``page_wait``, ``fill_wait``,
+       ``fill_wait_ctx``
+     - levels per context, registered by the engine
+   * - allocator, engine
+     - ``fill_page_request``, ``fill_page_grant``, ``fill_page``,
+       ``free_count``
+     - level request, one-cycle grant
+
+Design review rows and second-review cases
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - how the control units handle it
+   * - DR-1
+     - A context with seven or more pages on chip spills its oldest page first
+       of all actions, and a push crossing with eight pages on chip holds.
+   * - DR-2
+     - A landing carries its logical page and is dropped unless the top is
+       one page above it and the second page is missing. A landing for the
+       context in C is applied by C.
+   * - DR-3
+     - A refill landing with a valid page for a spilled context and slot
+       cancels that spill, from the cycle it is chosen. The slot clear is
+       decided only when the pipe has no refill queued, with refills held,
+       so no refill can return a page whose free is decided. Victims need
+       four pages (three only as in case 5).
+   * - DR-4
+     - The spare page and its valid bit are context flops, and a push crossing
+       takes the spare first.
+   * - DR-5
+     - Slots alternate between the tables by parity, and a refill goes out
+       only when the top page is down to four entries.
+   * - DR-7
+     - A push at 8,192 entries is dropped and raises STATUS.OVERFLOW.
+   * - DR-8
+     - Victims need four pages and fills stop above two. A fill that waits for
+       a page makes spilling wanted. Fills start only at or above SPILL_LOW
+       or for a waiting pop.
+   * - DR-9
+     - Every context gate opens on the reset.
+   * - DR-10
+     - The busy flag of a context stays set until the response of its spill
+       arrives, cancelled or not, so it has one burst in flight at a time.
+   * - DR-14
+     - 12 credits per pipe at reset.
+   * - case 1
+     - A fill counts its page on chip from its start and reserves its slot. A
+       push that needs the slot holds until the fill lands and the own spill
+       (seven pages or more) frees the oldest page.
+   * - case 2
+     - The own spill is a level condition checked at each choice, so a spill
+       that got an error response is tried again.
+   * - case 3
+     - The engine acts only on ``axi_link_down`` and the done pulses, which
+       are synchronized by the AXI master. While the link is down, bursts in
+       flight are marked abandoned. After it rises again each unfinished
+       spill is copied again from its bank page and each unfinished fill is
+       issued again, except a cancelled spill, which is finished.
+   * - case 4
+     - A failed fill raises the watermark before its page lands, and pops
+       lower it. Spills and fills do not change it.
+   * - case 5
+     - The three-page victim of choice 5. Its oldest page is neither its top
+       nor its second page.
+   * - case 6
+     - A reclaim is refused while the R or skid register holds a bank request
+       to the spare, and a reclaim for the context in C holds that operation
+       for a cycle.
+
+Checks run
+----------
+
+The units were linted with Verilator (``-Wall``) and simulated with a private
+smoke bench of ``svu_ctrl`` with the real arbiter, crossbar and banks and a
+simple AXI stand-in. The smoke bench is not part of the repository, and the
+testbench of the unit is the one that counts.
