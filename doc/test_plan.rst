@@ -242,7 +242,9 @@ kept free for the counterexamples of the Murphi models.
    * - ``+test=directed``
      - Overflow at 8,192 entries (STATUS.OVERFLOW, the 8,193rd push dropped),
        empty pops, wrong-pipe pushes and pops, and one sequence per finding
-       below.
+       below. The overflow alone takes about 45,000 cycles, since a context
+       has one own spill in flight at a time, so the other sequences run
+       beside it on other pipes, after DR-4.
      - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 6
 
 The directed sequences of ``+test=directed``:
@@ -265,9 +267,9 @@ The directed sequences of ``+test=directed``:
   above SPILL_LOW, and the context grows to 100 entries.
 * Review case 4: a failed fill, the page spilled again by pushes and filled
   again, and every entry below the watermark popped with ``rsp_error``.
-* Review case 6: SPILL_LOW at 504 (spares are reclaimed) while all pipes cross
-  boundaries on borrowed pages and spills compete for the banks. This raises
-  the chance of the case but cannot force it from the ports.
+* Review case 6: SPILL_LOW at 504 (spares are reclaimed) while pipes 0, 1
+  and 3 cross boundaries on borrowed pages and spills compete for the banks.
+  This raises the chance of the case but cannot force it from the ports.
 
 Review case 5 needs 12 banks. The bench cannot override ``NUM_BANKS``, so it
 runs at 16 banks only, and that case is left to the Murphi model.

@@ -620,6 +620,7 @@ module svu_tb;
   bit          page_readable [logic [47:0]];
   bit          page_reached [logic [47:0]];
   logic [47:0] watched [NUM_CTX][$];
+  int          context_writes [NUM_CTX] = '{default: 0};
 
   function automatic int page_context(logic [47:0] addr);
     for (int pipe = 0; pipe < 4; pipe++)
@@ -637,8 +638,10 @@ module svu_tb;
           fail($sformatf("page %h of ctx %0d written again with no fill, failed write or pop near it since", addr, ctx));
         page_writes[addr] = page_writes.exists(addr) ? page_writes[addr] + 1 : 1;
         page_reached[addr] = 1'b0;
-        if (ctx >= 0)
+        if (ctx >= 0) begin
           watched[ctx].push_back(addr);
+          context_writes[ctx]++;
+        end
       end
       PAGE_WRITE_ERROR, PAGE_WRITE_RETRY: begin
         page_writes[addr] = 0;
@@ -1124,6 +1127,20 @@ module svu_tb;
         return 1'b0;
     return 1'b1;
   endfunction
+
+  // One pipe has nothing queued, offered or unanswered
+  task automatic wait_pipes_idle_on(int pipe);
+    int waited;
+    waited = 0;
+    while (ops[pipe].size() != 0 || req_valid[pipe] || model.has_expected(pipe)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("pipe%0d did not drain", pipe));
+        return;
+      end
+    end
+  endtask
 
   task automatic wait_pipes_idle(int limit = 20000);
     int waited;

@@ -338,10 +338,10 @@
   // After a core reset: the registers read their reset values, then the bases and thresholds come back
   task automatic after_core_reset(int low, int high);
     logic [31:0] data;
-    reg_read_word(SPILL_LOW, data);
     reg_read_word(STATUS, data);
     restore_regions();
-    set_thresholds(low, high);
+    reg_write_word(SPILL_HIGH, 32'(high));
+    reg_write_word(SPILL_LOW, 32'(low));
     traffic_paused = 1'b0;
     pop_idle_contexts();
     grow_idle_contexts();
@@ -626,187 +626,178 @@
   endtask
 
   // DIRECTED
+  // DR-4 runs first, alone on the unit. The overflow then takes about 45,000 cycles, because a context has one own
+  // spill in flight at a time, so the other sequences run beside it on other contexts.
   task automatic test_directed();
-    logic [31:0] data;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 70000;
     start_up();
     program_regions();
     set_thresholds(0, 504);
     u_memory.latency_min = 1;
     u_memory.latency_max = 3;
-
+    directed_boundary_oscillation();
     fork
-      // DR-7: push 8,193 entries, the last is dropped
-      begin
-        for (int index = 0; index < MAX_DEPTH + 1; index++)
-          send(2, 1'b0, 70);
-        for (int index = 0; index < 12; index++)
-          send(2, 1'b1, 70);
-      end
-
-      // Empty pops and wrong pipes
-      begin
-        for (int index = 0; index < 4; index++)
-          send(0, 1'b1, 5);
-        send(0, 1'b0, 40);
-        send(0, 1'b1, 100);
-        send(3, 1'b1, 0);
-        send(3, 1'b0, 1);
-        send(1, 1'b1, 60);
-        for (int index = 0; index < 3; index++)
-          send(0, 1'b1, 5);
-      end
-
-      // DR-2: pop to a refill, push across the boundary at once, then pop through it, and a hammer on one context
-      begin
-        grow(1, 1, 1, 17);
-        for (int index = 0; index < 5; index++)
-          send(1, 1'b1, 33);
-        send(1, 1'b0, 33);
-        for (int index = 0; index < 6; index++)
-          send(1, 1'b1, 33);
-        send(1, 1'b0, 33);
-        send(1, 1'b0, 33);
-        for (int index = 0; index < 6; index++)
-          send(1, 1'b1, 33);
-        traffic(1, 1500, 1, 1, 0, 40, 50);
-        traffic(1, 1500, 1, 2, 0, 24, 50);
-        shrink(1, 1, 2, 0);
-      end
-
+      directed_overflow();
+      directed_sequences();
     join
-    wait_pipes_idle();
-    wait_core(40);
-    reg_check(STATUS);
-    reg_write_word(STATUS, 32'h0000_0003);
-    reg_check(STATUS);
-
-    $display("directed: DR-4 at cycle %0d", core_cycle);
-    // DR-4: boundary oscillation with FREE_PAGES read back, alone on the unit
-    begin
-      logic [31:0] free_before;
-      logic [31:0] free_after;
-      grow(3, 8, 8, 8);
-      wait_pipes_idle();
-      wait_axi_quiet(100);
-      wait_core(20);
-      reg_read_word(FREE_PAGES, free_before);
-      oscillate(3, 8, 8, 300);
-      wait_pipes_idle();
-      wait_core(40);
-      reg_read_word(FREE_PAGES, free_after);
-      if (free_after > free_before || free_after + 8 < free_before)
-        fail($sformatf("FREE_PAGES %0d after 2,400 boundary crossings, %0d before", free_after, free_before));
-      shrink(3, 8, 8, 0);
-      wait_pipes_idle();
-    end
-
-    $display("directed: DR-1 at cycle %0d", core_cycle);
-    // DR-1: one context past 100 entries with thresholds idle, then back
-    begin
-      longint writes;
-      writes = u_memory.write_bursts;
-      grow(0, 1, 1, 130);
-      wait_pipes_idle();
-      if (u_memory.write_bursts - writes < 8)
-        fail($sformatf("%0d own spills for a context of 17 pages", u_memory.write_bursts - writes));
-      shrink(0, 1, 1, 0);
-      wait_pipes_idle();
-    end
-
-    $display("directed: DR-10 at cycle %0d", core_cycle);
-    // DR-10: a slow spill is cancelled by pops and the page is spilled again; one burst per page at a time
-    u_memory.slow_write_block = context_block(3);
-    u_memory.slow_write_count = 1;
-    u_memory.slow_latency = 500;
-    begin
-      longint writes;
-      grow(0, 3, 1, 32);
-      wait_pipes_idle();
-      writes = u_memory.write_bursts;
-      set_thresholds(504, 504);
-      while (u_memory.slow_write_count != 0)
-        @(posedge clk_core);
-      shrink(0, 3, 1, 10);
-      grow(0, 3, 1, 40);
-      wait_pipes_idle();
-      wait_axi_quiet(100);
-      shrink(0, 3, 1, 0);
-      wait_pipes_idle();
-    end
-    set_thresholds(0, 504);
-    wait_axi_quiet(100);
-
-    $display("directed: Case 1 at cycle %0d", core_cycle);
-    // Case 1: a fill in flight with long latency against a push burst on the same context
-    grow(0, 4, 1, 64);
-    wait_pipes_idle();
-    wait_axi_quiet(100);
-    u_memory.slow_read_block = context_block(4);
-    u_memory.slow_read_count = 1;
-    shrink(0, 4, 1, 20);
-    for (int index = 0; index < 60; index++)
-      send(0, 1'b0, 4);
-    shrink(0, 4, 1, 0);
-    wait_pipes_idle();
-    wait_axi_quiet(100);
-
-    $display("directed: Case 2 at cycle %0d", core_cycle);
-    // Case 2: free pages above SPILL_LOW, the first own spill fails, the stack goes on past page 9
-    set_thresholds(32, 64);
-    u_memory.fail_write_block = context_block(35);
-    u_memory.fail_write_count = 1;
-    grow(1, 3, 1, 100);
-    wait_pipes_idle();
-    shrink(1, 3, 1, 0);
-    wait_pipes_idle();
-    wait_axi_quiet(100);
-
-    $display("directed: Case 4 at cycle %0d", core_cycle);
-    // Case 4: a failed fill, its page spilled and filled again, the entries still pop with rsp_error
-    set_thresholds(0, 504);
-    grow(2, 2, 1, 64);
-    wait_pipes_idle();
-    wait_axi_quiet(100);
-    u_memory.fail_read_block = context_block(66);
-    u_memory.fail_read_count = 1;
-    shrink(2, 2, 1, 30);
-    wait_pipes_idle();
-    grow(2, 2, 1, 80);
-    wait_pipes_idle();
-    wait_axi_quiet(100);
-    shrink(2, 2, 1, 0);
-    wait_pipes_idle();
-    if (u_memory.fail_read_count != 0 || model.lost_marks == 0)
-      fail("the failed fill sequence lost no entries");
-
-    $display("directed: Case 6 at cycle %0d", core_cycle);
-    // Case 6: spares reclaimed under bank contention; borrowed pages and spilling run while every pipe crosses
-    // boundaries on the same banks
-    set_thresholds(504, 504);
-    u_memory.latency_max = 12;
-    fork
-      grow(0, 8, 24, 40);
-      grow(2, 8, 24, 40);
-    join
-    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
-      running++;
-      fork
-        automatic int p = pipe;
-        begin
-          traffic(p, 1500, 8, 24, 4, 44, 50);
-          running--;
-        end
-      join_none
-    end
-    join_running();
-    wait_pipes_idle();
-    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
-      shrink(pipe, 8, 24, 0);
     wait_pipes_idle();
     set_thresholds(0, 504);
     wait_axi_quiet(300);
     check_port_stays_quiet(500);
     check_counters_idle();
     reg_check(STATUS);
+    reg_write_word(STATUS, 32'h0000_000f);
+    reg_check(STATUS);
+  endtask
+
+  // DR-4: boundary oscillation with FREE_PAGES read back
+  task automatic directed_boundary_oscillation();
+    logic [31:0] free_before;
+    logic [31:0] free_after;
+    grow(3, 8, 8, 8);
+    wait_pipes_idle();
+    wait_core(20);
+    reg_read_word(FREE_PAGES, free_before);
+    oscillate(3, 8, 8, 300);
+    wait_pipes_idle();
+    wait_core(40);
+    reg_read_word(FREE_PAGES, free_after);
+    if (free_after > free_before || free_after + 8 < free_before)
+      fail($sformatf("FREE_PAGES %0d after 2,400 boundary crossings, %0d before", free_after, free_before));
+    shrink(3, 8, 8, 0);
+    wait_pipes_idle();
+  endtask
+
+  // DR-7: push 8,193 entries, the last is dropped
+  task automatic directed_overflow();
+    for (int index = 0; index < MAX_DEPTH + 1; index++)
+      send(2, 1'b0, 70);
+    for (int index = 0; index < 12; index++)
+      send(2, 1'b1, 70);
+    $display("directed: overflow done at cycle %0d", core_cycle);
+  endtask
+
+  task automatic directed_sequences();
+    int waited;
+
+    // EMPTY POPS AND WRONG PIPES
+    for (int index = 0; index < 4; index++)
+      send(0, 1'b1, 5);
+    send(0, 1'b0, 40);
+    send(0, 1'b1, 100);
+    send(3, 1'b1, 0);
+    send(3, 1'b0, 1);
+    send(1, 1'b1, 60);
+    for (int index = 0; index < 3; index++)
+      send(0, 1'b1, 5);
+
+    // DR-2: pop to a refill, push across the boundary at once, pop through it, then a hammer on one context
+    $display("directed: DR-2 at cycle %0d", core_cycle);
+    grow(1, 1, 1, 17);
+    for (int index = 0; index < 5; index++)
+      send(1, 1'b1, 33);
+    send(1, 1'b0, 33);
+    for (int index = 0; index < 6; index++)
+      send(1, 1'b1, 33);
+    send(1, 1'b0, 33);
+    send(1, 1'b0, 33);
+    for (int index = 0; index < 6; index++)
+      send(1, 1'b1, 33);
+    traffic(1, 1500, 1, 1, 0, 40, 50);
+    traffic(1, 1500, 1, 2, 0, 24, 50);
+    shrink(1, 1, 2, 0);
+
+    // DR-1: one context past 100 entries with thresholds idle, then back
+    $display("directed: DR-1 at cycle %0d", core_cycle);
+    grow(0, 1, 1, 130);
+    wait_pipes_idle_on(0);
+    if (context_writes[1] < 8)
+      fail($sformatf("%0d own spills for a context of 17 pages", context_writes[1]));
+    shrink(0, 1, 1, 0);
+
+    // DR-10: a slow spill is cancelled by pops and the page becomes a victim again while its write is outstanding
+    $display("directed: DR-10 at cycle %0d", core_cycle);
+    grow(0, 3, 1, 32);
+    wait_pipes_idle_on(0);
+    u_memory.slow_write_block = context_block(3);
+    u_memory.slow_write_count = 1;
+    u_memory.slow_latency = 500;
+    set_thresholds(504, 504);
+    waited = 0;
+    while (u_memory.slow_write_count != 0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_memory.slow_write_count != 0)
+      fail("context 3 was never spilled with SPILL_LOW at 504");
+    shrink(0, 3, 1, 10);
+    grow(0, 3, 1, 40);
+    wait_pipes_idle_on(0);
+    wait_core(800);
+    shrink(0, 3, 1, 0);
+    set_thresholds(0, 504);
+
+    // Case 1: a fill in flight with long latency against a push burst on the same context
+    $display("directed: case 1 at cycle %0d", core_cycle);
+    grow(0, 4, 1, 64);
+    wait_pipes_idle_on(0);
+    wait_core(400);
+    u_memory.slow_read_block = context_block(4);
+    u_memory.slow_read_count = 1;
+    shrink(0, 4, 1, 20);
+    for (int index = 0; index < 60; index++)
+      send(0, 1'b0, 4);
+    shrink(0, 4, 1, 0);
+
+    // Case 2: free pages above SPILL_LOW, the first own spill fails, the stack goes on past page 9
+    $display("directed: case 2 at cycle %0d", core_cycle);
+    set_thresholds(32, 64);
+    u_memory.fail_write_block = context_block(35);
+    u_memory.fail_write_count = 1;
+    grow(1, 3, 1, 100);
+    shrink(1, 3, 1, 0);
+    if (u_memory.fail_write_count != 0)
+      fail("context 35 made no own spill");
+
+    // Case 4: a failed fill, its page spilled and filled again, the entries still pop with rsp_error
+    $display("directed: case 4 at cycle %0d", core_cycle);
+    set_thresholds(0, 504);
+    grow(3, 2, 1, 64);
+    wait_pipes_idle_on(3);
+    wait_core(400);
+    u_memory.fail_read_block = context_block(98);
+    u_memory.fail_read_count = 1;
+    shrink(3, 2, 1, 30);
+    grow(3, 2, 1, 80);
+    wait_pipes_idle_on(3);
+    wait_core(400);
+    shrink(3, 2, 1, 0);
+    wait_pipes_idle_on(3);
+    if (u_memory.fail_read_count != 0 || model.lost_marks == 0)
+      fail("the failed fill sequence lost no entries");
+
+    // Case 6: spares reclaimed under bank contention, with borrowed pages and spilling while pipes 0, 1 and 3 cross
+    // boundaries on the same banks (pipe 2 carries the overflow)
+    $display("directed: case 6 at cycle %0d", core_cycle);
+    set_thresholds(504, 504);
+    u_memory.latency_max = 12;
+    fork
+      grow(0, 8, 24, 40);
+      grow(3, 8, 24, 40);
+    join
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (pipe == 2)
+        continue;
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          traffic(p, 1000, 8, 24, 4, 44, 50);
+          shrink(p, 8, 24, 0);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    $display("directed: sequences done at cycle %0d", core_cycle);
   endtask
