@@ -245,7 +245,7 @@ def main():
     core_area -= max(0, core[2] - notch[0]) * max(0, core[3] - notch[1]) / dbu ** 2
     cell_area = macro_area = 0.0
     cells = slvt = 0
-    for name, (master_name, *_ ) in layout.components.items():
+    for name, (master_name, *_) in layout.components.items():
         master = library.macros[master_name]
         area = master.width * master.height
         if master.cls == "BLOCK":
@@ -268,24 +268,31 @@ def main():
               if library.macros[value[0]].cls == "BLOCK"}
     wrong = [f"{name} {value[3]}" for name, value in macros.items() if value[3] not in ("N", "FN")]
     report.check(macros and not wrong, f"{len(macros)} macros, each R0 or MY", wrong)
-    halos = []
-    unpaired = []
-    for name, (master_name, x, y, orient) in macros.items():
-        master = library.macros[master_name]
+    def pin_side(name):
+        master_name, x, y, orient = macros[name]
         box = cell_box(layout, library, name)
-        pins_west = (plan.pin_edge(master) == "west") == (orient == "N")
+        if (plan.pin_edge(library.macros[master_name]) == "west") == (orient == "N"):
+            return "west", box[0]
+        return "east", box[2]
+
+    halos = []
+    for name in macros:
+        box = cell_box(layout, library, name)
         halo = round(plan.HALO * dbu)
         halos += [(name, (box[0], box[1] - halo, box[2], box[1])), (name, (box[0], box[3], box[2], box[3] + halo))]
-        halos.append((name, (box[2], box[1], box[2] + halo, box[3]) if pins_west else (box[0] - halo, box[1], box[0], box[3])))
-        if master_name == "fakeram_256x64":
-            pin_x = box[0] if pins_west else box[2]
-            partner = [other for other, (other_master, ox, oy, other_orient) in macros.items()
-                       if other != name and other_master == master_name and oy == y and
-                       abs((cell_box(layout, library, other)[2] if pins_west else cell_box(layout, library, other)[0])
-                           - pin_x) <= (plan.PAIR_CHANNEL + 1) * dbu
-                       and ((plan.pin_edge(library.macros[other_master]) == "west") == (other_orient == "N")) != pins_west]
-            if not partner:
-                unpaired.append(name)
+        if pin_side(name)[0] == "west":
+            halos.append((name, (box[2], box[1], box[2] + halo, box[3])))
+        else:
+            halos.append((name, (box[0] - halo, box[1], box[0], box[3])))
+    banks = [name for name, value in macros.items() if value[0] == "fakeram_256x64"]
+    unpaired = []
+    for name in banks:
+        side, pin_x = pin_side(name)
+        partners = [other for other in banks if other != name and macros[other][2] == macros[name][2]
+                    and pin_side(other)[0] != side
+                    and abs(pin_side(other)[1] - pin_x) <= (plan.PAIR_CHANNEL + 1) * dbu]
+        if not partners:
+            unpaired.append(name)
     report.check(not unpaired, "every bank faces its partner across a channel of about "
                  f"{plan.PAIR_CHANNEL:.0f} um", unpaired)
     intruders = []
@@ -356,7 +363,7 @@ def main():
     report.check(top is not None and top.group(1) == "M7", "the flow routes signals up to M7 "
                  f"(MAX_ROUTING_LAYER {top.group(1) if top else 'unset'})")
     high = sorted({layer for net, layers in layout.wire_layers.items() for layer in layers} - SIGNAL_LAYERS)
-    high_pins = [name for name, (layer, *_ ) in layout.pins.items() if layer not in SIGNAL_LAYERS]
+    high_pins = [name for name, (layer, *_) in layout.pins.items() if layer not in SIGNAL_LAYERS]
     report.check(not high and not high_pins, "no signal wire or pin above M7", high + high_pins)
     supplies = {shape[0] for shape in layout.special_shapes if shape[1] in ("M8", "M9")}
     report.check(supplies <= {"VDD", "VSS"}, "M8 and M9 carry supply nets only", sorted(supplies))
@@ -415,7 +422,7 @@ def main():
                     queue.append(net_of[(component, "Y")])
         return [item for item in found if item[0] != "PIN" or bare(item[1]).startswith("scan_out")]
 
-    scan_flops = {name for name, (master, *_ ) in layout.components.items() if master.startswith("SDF")}
+    scan_flops = {name for name, (master, *_) in layout.components.items() if master.startswith("SDF")}
     chains = []
     problems = []
     stitched = set()
