@@ -397,7 +397,7 @@ def main():
         area = master.width * master.height
         cell_area[units[name]] += area
         cell_count[units[name]] += 1
-        base, _, vt = master_name.partition("_ASAP7_75t_")
+        base = master_name.partition("_ASAP7_75t_")[0]
         if base in SCAN_MASTERS:
             scan = library.macros.get(f"{SCAN_MASTERS[base]}_ASAP7_75t_L")
             if scan is None:
