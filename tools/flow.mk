@@ -15,7 +15,7 @@ NLDM = $(ASAP7)/lib/NLDM
 
 # SYNTHESIS INPUTS
 SYNTH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC ?= $(firstword $(wildcard constraints/svu_func.sdc) $(FLOW_BUILD)/stub/svu.sdc)
+FLOW_SDC ?= constraints/svu_func.sdc
 SVU_MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 SYNTH_LVT = AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
             SEQ_LVT_SS_nldm_220123.lib SIMPLE_LVT_SS_nldm_211120.lib.gz
