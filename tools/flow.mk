@@ -35,7 +35,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_A
 
 synth: $(FLOW_RESULTS)/synth.v
 
-$(FLOW_RESULTS)/synth.v: $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
+$(FLOW_RESULTS)/synth.v: design.json $(SYNTH_RTL) $(FLOW_SDC) tools/synth.tcl
 	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	SYNTH_TOP=svu SYNTH_RTL="$(SYNTH_RTL)" SYNTH_INCLUDE="rtl" SYNTH_PARAMS="NUM_BANKS=$(NUM_BANKS)" \
 	SYNTH_SDC=$(FLOW_SDC) SYNTH_SDC_DIRS="/opt/signoff" SYNTH_LIBS="$(SYNTH_LIBS)" \
