@@ -30,11 +30,6 @@ module svu_allocator
   localparam int GROUP_MAX = 4 * BANK_PAGES;
   localparam int GROUP_W = $clog2(GROUP_MAX);
 
-  // Home group g holds banks floor(g * NUM_BANKS / 4) up to the next group's first bank
-  function automatic int group_first_page(int group);
-    return ((group * NUM_BANKS) / NUM_PIPES) * BANK_PAGES;
-  endfunction
-
   function automatic logic [GROUP_MAX-1:0] lowest_one(logic [GROUP_MAX-1:0] bits);
     return bits & (~bits + 1'b1);
   endfunction
@@ -67,9 +62,10 @@ module svu_allocator
   logic [NUM_PIPES-1:0]                any_free;
   logic [NUM_PIPES-1:0]                two_free;
 
+  // Home group g holds banks floor(g * NUM_BANKS / 4) up to the next group's first bank
   for (genvar g = 0; g < NUM_PIPES; g++) begin : g_group
-    localparam int FIRST = group_first_page(g);
-    localparam int SIZE = group_first_page(g + 1) - FIRST;
+    localparam int FIRST = ((g * NUM_BANKS) / NUM_PIPES) * BANK_PAGES;
+    localparam int SIZE = (((g + 1) * NUM_BANKS) / NUM_PIPES) * BANK_PAGES - FIRST;
 
     logic [GROUP_MAX-1:0] window;
 
@@ -177,12 +173,12 @@ module svu_allocator
   logic [NUM_PAGES-1:0] taken_map;
   logic [NUM_PAGES-1:0] freed_map;
 
-  always_comb begin
-    taken_map = '0;
-    for (int g = 0; g < NUM_PIPES; g++) begin
-      for (int i = 0; i < group_first_page(g + 1) - group_first_page(g); i++) begin
-        taken_map[group_first_page(g)+i] = (home_pick[g] && low_hot[g][i]) || (high_pick[g] && high_hot[g][i]);
-      end
+  for (genvar g = 0; g < NUM_PIPES; g++) begin : g_taken
+    localparam int FIRST = ((g * NUM_BANKS) / NUM_PIPES) * BANK_PAGES;
+    localparam int SIZE = (((g + 1) * NUM_BANKS) / NUM_PIPES) * BANK_PAGES - FIRST;
+
+    for (genvar i = 0; i < SIZE; i++) begin : g_page
+      assign taken_map[FIRST+i] = (home_pick[g] && low_hot[g][i]) || (high_pick[g] && high_hot[g][i]);
     end
   end
 

@@ -766,6 +766,11 @@ module svu_spill
   logic [SLOT_W-1:0] spill_copy_slot;
   logic              request_valid;
   logic              request_taken;
+  logic              request_free;
+  logic [3:0]        stage_entry;      // next staging read
+  logic              stage_pending;    // data arrive from staging in this cycle
+  logic              hold_valid;
+  logic [ENTRY_W-1:0] hold_data;
 
   logic [NUM_SLOTS-1:0] fill_copy_want;
   logic [NUM_SLOTS-1:0] spill_copy_want;
@@ -873,11 +878,6 @@ module svu_spill
 
   // Fill copy: staging reads run ahead of the bank writes, with one entry held while
   // a write waits for its grant. A read goes out only while at most one entry is on its way.
-  logic [3:0]         stage_entry;     // next staging read
-  logic               stage_pending;   // data arrive from staging in this cycle
-  logic               hold_valid;
-  logic [ENTRY_W-1:0] hold_data;
-  logic               request_free;
 
   assign request_free = !request_valid || request_taken;
   assign fill_stage_re = (bank_state == B_FILL) && !stage_entry[3] &&
