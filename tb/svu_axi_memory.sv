@@ -53,8 +53,6 @@ module svu_axi_memory (
   int unsigned write_error_percent = 0;
   int unsigned read_error_percent = 0;
   bit          interleave = 1'b0;
-  bit          hold_writes = 1'b0;      // no write response leaves while set
-  bit          hold_reads = 1'b0;       // no read data leaves while set
   int unsigned slow_latency = 400;
   int unsigned fail_next_writes = 0;    // the next writes taken get SLVERR
   int unsigned fail_next_reads = 0;
@@ -80,7 +78,6 @@ module svu_axi_memory (
   longint write_errors = 0;
   longint read_done = 0;
   longint read_errors = 0;
-  longint resets = 0;
   longint last_activity = 0;
   real    last_write_error_time = 0.0;
   int     error_count = 0;
@@ -395,8 +392,6 @@ module svu_axi_memory (
     // RESET
     if (!rst_n) begin
       reset_edges++;
-      if (reset_edges == 1 && checks_on)
-        resets++;
       if (reset_edges >= 3)
         checks_on = 1'b1;
       if (checks_on && reset_edges >= 2 && (awvalid || wvalid || arvalid || bready || rready))
@@ -480,7 +475,7 @@ module svu_axi_memory (
       end
       if (!bvalid || bready) begin
         int index;
-        index = hold_writes ? -1 : pick(writes, 1'b0);
+        index = pick(writes, 1'b0);
         bvalid <= index >= 0;
         if (index >= 0) begin
           bid <= writes[index].id;
@@ -510,7 +505,7 @@ module svu_axi_memory (
         last_activity = cycle;
       end
       if (!rvalid || rready) begin
-        if (read_current < 0 && !hold_reads)
+        if (read_current < 0)
           read_current = pick(reads, !interleave);
         rvalid <= read_current >= 0;
         if (read_current >= 0) begin

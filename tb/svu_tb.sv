@@ -330,10 +330,9 @@ module svu_tb;
   longint window_first = -1;
   longint window_last = 0;
   longint window_marked_ops = 0;
-  longint window_cycles_seen = 0;
-  longint window_held [NUM_PIPES] = '{default: 0};     // cycles the unit held an offered request
-  longint window_held_pushes = 0;          // of those, cycles on a push
-  longint window_idle [NUM_PIPES] = '{default: 0};     // cycles the bench offered nothing
+  longint window_held [NUM_PIPES] = '{default: 0};    // cycles the unit held an offered request
+  longint window_held_pushes = 0;                       // of those, cycles on a push
+  longint window_idle [NUM_PIPES] = '{default: 0};    // cycles the bench offered nothing
   bit     latency_on = 0;
   longint max_latency = 0;
   longint latency_count = 0;
@@ -342,7 +341,6 @@ module svu_tb;
   real    status_clear_start [4] = '{default: 0.0};
   real    status_clear_end [4] = '{default: 0.0};
   bit     loss_strict = 1'b1;
-  bit     release_ready_check = 1'b1;
 
   function automatic logic [63:0] new_entry(int ctx);
     logic [63:0] value;
@@ -529,7 +527,7 @@ module svu_tb;
       // REQUESTS
       if (core_reset_edges >= 2 && req_ready[pipe])
         fail($sformatf("pipe%0d ready during core reset", pipe));
-      if (core_release_edges == 9 && !req_ready[pipe] && release_ready_check)
+      if (core_release_edges == 9 && !req_ready[pipe])
         fail($sformatf("pipe%0d not ready 8 edges after the core reset", pipe));
       if (accepted[pipe] && core_reset_edges == 0)
         accept(pipe);
@@ -583,7 +581,6 @@ module svu_tb;
     end
 
     if (window_on) begin
-      window_cycles_seen++;
       for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
         if (req_valid[pipe] && !req_ready[pipe]) begin
           window_held[pipe]++;
@@ -694,8 +691,7 @@ module svu_tb;
     end
   end
 
-  // AXI-SIDE CHECKS
-  // Unknowns and the AXI rules are checked in the memory. Here only the core's view of the AXI reset is kept.
+  // AXI RESETS
   longint axi_resets = 0;
   always @(negedge rst_axi_n)
     if (core_checks_on)

@@ -16,7 +16,7 @@
         send(pipe, round % 2 == 1, pipe * 32 + first + index);
   endtask
 
-  // Background traffic on contexts first to first + number - 1 of every pipe until traffic_stop
+  // Background traffic on some contexts of every pipe until traffic_stop
   int background_running = 0;
 
   task automatic background(int first, int number, int low, int high, int push_percent);
