@@ -29,7 +29,7 @@ Figure          free pipes      held slices
 WNS at SS       +106.5 ps       -40.9 ps
 TNS at SS       0 ps            -1,919 ps
 placed cells    88,758          92,608
-SLVT share      2.6%            5.3%
+SLVT share      2.9%            5.3%
 ==============  ==============  ==============
 
 The slices cost 147 ps and 3,850 repair cells, so the flow leaves the pipes'
