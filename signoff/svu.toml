@@ -64,12 +64,6 @@ from = ["rst_core_n", "rst_axi_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every clock that it clears"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axi_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan mode the reset ports bypass their synchronizers and are driven by the tester, which holds them still while it shifts"
-
 # STRUCTURE
 [[allow]]
 what = "constant_output"
