@@ -9,8 +9,10 @@ arm. The timing-driven placer drew them towards the translation tables, the
 allocator and the spill engine, which every pipe reads in its context cycle.
 
 We tried holding each pipe's registers and clock gates to its slice with an
-inclusive region (x from p W/4 to (p+1) W/4, y up to 43.2 um), with the same
-netlist and outline. Their logic stayed free.
+inclusive region (x from p W/4 to (p+1) W/4, y up to 43.2 um). Their logic
+stayed free. The netlist of this trial came from commit cf510b1 with the RTL
+edits then open in the checkout, and the same netlist was placed with the
+pipes free for comparison, in the same outline.
 
 ::
 
@@ -26,13 +28,13 @@ into ``g_context[23].state_q``: 20 cells, half of them on nets of 13 to
 ==============  ==============  ==============
 Figure          free pipes      held slices
 ==============  ==============  ==============
-WNS at SS       +106.5 ps       -40.9 ps
+WNS at SS       +51.3 ps        -40.9 ps
 TNS at SS       0 ps            -1,919 ps
-placed cells    88,758          92,608
-SLVT share      2.9%            5.3%
+placed cells    89,722          92,608
+SLVT share      2.1%            5.3%
 ==============  ==============  ==============
 
-The slices cost 147 ps and 3,850 repair cells, so the flow leaves the pipes'
-logic free and keeps only the macro bands and pin edges of the plan. A soft
+The slices cost 92 ps and 2,900 repair cells, so the flow leaves the pipes
+free and keeps only the macro bands and pin edges of the plan. A soft
 guide in place of the region was not tried. Hold, routing, DRC and IR drop
 were not run.
