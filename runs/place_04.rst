@@ -2,8 +2,8 @@ Pipe slices held in the south band
 ==================================
 
 The plan puts each pipe in its own slice of the south band, under its ports.
-The placement of commit e51fa9d (``place_03``) did not follow it: the
-registers of pipes 1 and 3 sat north of the band, pipe 3's between x 150 and
+The free placement of the netlist below did not follow it: the registers of
+pipes 1 and 3 sat north of the band, pipe 3's between x 150 and
 257 um and up to y 128 um, and the spill engine in the middle of the bottom
 arm. The timing-driven placer drew them towards the translation tables, the
 allocator and the spill engine, which every pipe reads in its context cycle.
