@@ -99,6 +99,18 @@ module svu_pipe
   } context_t;
 
   typedef struct packed {
+    logic                      empty;
+    logic [LOGICAL_PAGE_W-1:0] top_index;
+    logic [2:0]                fill;
+    logic [PAGE_W-1:0]         top;
+    logic                      spare_valid;
+    logic [PAGE_W-1:0]         spare;
+    logic [3:0]                resident;
+    logic                      lost_valid;
+    logic [POSITION_W-1:0]     lost_top;
+  } stack_t;
+
+  typedef struct packed {
     logic                   bank_access;
     logic                   write;
     logic [PAGE_W-1:0]      page;
@@ -211,7 +223,6 @@ module svu_pipe
   // SIDE EVENTS OF THE SPILL ENGINE
   logic [CTX_PER_PIPE-1:0] side_select;
   context_t                side_current;
-  logic                    side_hit;
   logic                    reclaim_ok;
   logic [3:0]              side_resident;
   logic [POSITION_W-1:0]   side_lost_top;
@@ -229,7 +240,6 @@ module svu_pipe
     end
   end
 
-  assign side_hit = side_valid && (side_ctx == a_ctx[LOCAL_CTX_W-1:0]);
 
   // A spare stays while a bank request to it waits for its grant
   assign spare_requested = (r_main_valid && r_main.bank_access && (r_main.page == side_current.spare)) ||
@@ -299,10 +309,11 @@ module svu_pipe
   // The refill of the second page goes out once the top page is down to four entries
   assign refill_issue = a_valid && pop_ok && !second_valid && (current.resident >= 4'd2) &&
                         !current.refill_pending && (pop_down || (current.fill <= 3'd4)) &&
-                        !hold_refill && tq_room && !side_hit;
+                        !hold_refill && tq_room && !side_valid;
 
   // STALLS
-  assign stall = side_hit || r_skid_valid ||
+  // A side event takes the context write bus, so it holds the operation in C for a cycle
+  assign stall = side_valid || r_skid_valid ||
                  (a_pop && (credit_count == '0)) ||
                  (push_cross && (current.resident[3] || (!current.spare_valid && (!alloc_valid || !tq_room)))) ||
                  (pop_down && !second_valid);
@@ -363,86 +374,136 @@ module svu_pipe
     written = c_fire ? updated : held;
   end
 
-  // CONTEXT REGISTERS, ONE CLOCK GATE PER CONTEXT
+  // CONTEXT REGISTERS
+  // Each context has two register groups behind their own clock gates. The stack group is written
+  // from one bus, by stage C or by a side event, so its flops need no hold path. The second-page
+  // group is also written by landings, which arrive for any context in any cycle.
+  stack_t   side_updated;
+  stack_t   stack_bus;
+
+  always_comb begin
+    side_updated.empty = side_current.empty;
+    side_updated.top_index = side_current.top_index;
+    side_updated.fill = side_current.fill;
+    side_updated.top = side_current.top;
+    side_updated.spare_valid = side_current.spare_valid;
+    side_updated.spare = side_current.spare;
+    side_updated.resident = side_current.resident;
+    side_updated.lost_valid = side_current.lost_valid;
+    side_updated.lost_top = side_current.lost_top;
+    case (side_kind)
+      SIDE_FILL_START, SIDE_SPILL_DONE: begin
+        side_updated.resident = side_resident;
+      end
+      SIDE_LOST: begin
+        side_updated.lost_valid = 1'b1;
+        side_updated.lost_top = side_lost_top;
+      end
+      default: begin
+        side_updated.spare_valid = side_current.spare_valid && !reclaim_ok;
+      end
+    endcase
+    stack_bus.empty = side_valid ? side_updated.empty : written.empty;
+    stack_bus.top_index = side_valid ? side_updated.top_index : written.top_index;
+    stack_bus.fill = side_valid ? side_updated.fill : written.fill;
+    stack_bus.top = side_valid ? side_updated.top : written.top;
+    stack_bus.spare_valid = side_valid ? side_updated.spare_valid : written.spare_valid;
+    stack_bus.spare = side_valid ? side_updated.spare : written.spare;
+    stack_bus.resident = side_valid ? side_updated.resident : written.resident;
+    stack_bus.lost_valid = side_valid ? side_updated.lost_valid : written.lost_valid;
+    stack_bus.lost_top = side_valid ? side_updated.lost_top : written.lost_top;
+  end
+
   for (genvar k = 0; k < CTX_PER_PIPE; k++) begin : g_context
-    logic     context_clk;
-    logic     c_select;
-    logic     side_here;
-    logic     land_here;
-    context_t next;
-    context_t state_q;
+    logic              stack_clk;
+    logic              second_clk;
+    logic              c_select;
+    stack_t            stack_q;
+    logic              second_valid_q;
+    logic [PAGE_W-1:0] second_q;
+    logic              refill_pending_q;
 
     assign c_select = a_valid && a_select[k];
-    assign side_here = side_select[k];
-    assign land_here = land_select[k];
 
     svu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (c_select || side_here || land_here || reset),
+      .enable      ((c_select && !side_valid) || side_select[k] || reset),
       .test_enable (scan_en),
-      .gclk        (context_clk)
+      .gclk        (stack_clk)
     );
 
-    // The spill engine's fields win over a stalled operation, which then reads them in the next cycle
-    always_comb begin
-      next = c_select ? written : context_q[k];
-      if (!c_select && land_here) begin
-        next.refill_pending = 1'b0;
-        if (land_ok) begin
-          next.second_valid = 1'b1;
-          next.second = land_page;
-        end
-      end
-      if (side_here) begin
-        case (side_kind)
-          SIDE_FILL_START, SIDE_SPILL_DONE: begin
-            next.resident = side_resident;
-          end
-          SIDE_LOST: begin
-            next.lost_valid = 1'b1;
-            next.lost_top = side_lost_top;
-          end
-          default: begin
-            next.spare_valid = context_q[k].spare_valid && !reclaim_ok;
-          end
-        endcase
-      end
-    end
+    svu_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (c_select || land_select[k] || reset),
+      .test_enable (scan_en),
+      .gclk        (second_clk)
+    );
 
-    always_ff @(posedge context_clk) begin
+    // STACK GROUP
+    always_ff @(posedge stack_clk) begin
       if (reset) begin
-        state_q.empty <= 1'b1;
-        state_q.second_valid <= 1'b0;
-        state_q.spare_valid <= 1'b0;
-        state_q.resident <= '0;
-        state_q.lost_valid <= 1'b0;
-        state_q.refill_pending <= 1'b0;
+        stack_q.empty <= 1'b1;
+        stack_q.spare_valid <= 1'b0;
+        stack_q.resident <= '0;
+        stack_q.lost_valid <= 1'b0;
       end else begin
-        state_q.empty <= next.empty;
-        state_q.second_valid <= next.second_valid;
-        state_q.spare_valid <= next.spare_valid;
-        state_q.resident <= next.resident;
-        state_q.lost_valid <= next.lost_valid;
-        state_q.refill_pending <= next.refill_pending;
+        stack_q.empty <= stack_bus.empty;
+        stack_q.spare_valid <= stack_bus.spare_valid;
+        stack_q.resident <= stack_bus.resident;
+        stack_q.lost_valid <= stack_bus.lost_valid;
       end
     end
 
-    always_ff @(posedge context_clk) begin
-      state_q.top_index <= next.top_index;
-      state_q.fill <= next.fill;
-      state_q.top <= next.top;
-      state_q.second <= next.second;
-      state_q.spare <= next.spare;
-      state_q.lost_top <= next.lost_top;
+    always_ff @(posedge stack_clk) begin
+      stack_q.top_index <= stack_bus.top_index;
+      stack_q.fill <= stack_bus.fill;
+      stack_q.top <= stack_bus.top;
+      stack_q.spare <= stack_bus.spare;
+      stack_q.lost_top <= stack_bus.lost_top;
     end
 
-    assign context_q[k] = state_q;
+    // SECOND-PAGE GROUP
+    always_ff @(posedge second_clk) begin
+      if (reset) begin
+        second_valid_q <= 1'b0;
+        refill_pending_q <= 1'b0;
+      end else if (c_select) begin
+        second_valid_q <= written.second_valid;
+        refill_pending_q <= written.refill_pending;
+      end else begin
+        second_valid_q <= second_valid_q || land_ok;
+        refill_pending_q <= 1'b0;
+      end
+    end
 
-    assign resident_three[k] = state_q.resident >= 4'd3;
-    assign resident_four[k] = state_q.resident >= 4'd4;
-    assign resident_seven[k] = state_q.resident >= 4'd7;
-    assign resident_few[k] = state_q.resident <= 4'd2;
-    assign spare_held[k] = state_q.spare_valid;
+    always_ff @(posedge second_clk) begin
+      if (c_select) begin
+        second_q <= written.second;
+      end else if (land_ok) begin
+        second_q <= land_page;
+      end
+    end
+
+    always_comb begin
+      context_q[k].empty = stack_q.empty;
+      context_q[k].top_index = stack_q.top_index;
+      context_q[k].fill = stack_q.fill;
+      context_q[k].top = stack_q.top;
+      context_q[k].second_valid = second_valid_q;
+      context_q[k].second = second_q;
+      context_q[k].spare_valid = stack_q.spare_valid;
+      context_q[k].spare = stack_q.spare;
+      context_q[k].resident = stack_q.resident;
+      context_q[k].lost_valid = stack_q.lost_valid;
+      context_q[k].lost_top = stack_q.lost_top;
+      context_q[k].refill_pending = refill_pending_q;
+    end
+
+    assign resident_three[k] = stack_q.resident >= 4'd3;
+    assign resident_four[k] = stack_q.resident >= 4'd4;
+    assign resident_seven[k] = stack_q.resident >= 4'd7;
+    assign resident_few[k] = stack_q.resident <= 4'd2;
+    assign spare_held[k] = stack_q.spare_valid;
   end
 
   // PAGES AND TABLE REQUESTS
