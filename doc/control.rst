@@ -43,10 +43,14 @@ next edge.
 Context state
 ~~~~~~~~~~~~~
 
-Each context keeps 62 bits in flops behind its own clock gate. The gate opens
-for the operation in C on that context, a side event of the spill engine, a
-page landing, or the reset, so a synchronous reset reaches every context
-(DR-9).
+Each context keeps 62 bits in flops, in two register groups with a clock gate
+each. The second-page group (``second``, ``second_valid``,
+``refill_pending``) is written by the operation in C on that context or by a
+page landing. The stack group holds every other field and is written from one
+bus, which carries the new state of stage C or, in a cycle with a side event
+of the spill engine, the side event's result. The stack flops therefore need
+no hold multiplexer, and only the small second-page group has one. Each gate
+also opens on the reset, so a synchronous reset reaches every context (DR-9).
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +148,10 @@ Stalls
 The operation in C holds the pipe, and keeps its credit and its place, when
 any of these hold.
 
-* A side event of the spill engine is for the same context in this cycle.
-  The side event is applied and the operation reads its result in the next
-  cycle.
+* A side event of the spill engine arrives for the pipe in this cycle. The
+  side event takes the stack bus, and the operation reads its result in the
+  next cycle. Side events come two or three per spilled or filled page, so
+  this costs little.
 * The skid register of stage R is full.
 * A pop has no credit.
 * A push crossing finds no spare and no prefetched page, eight pages on chip
@@ -438,8 +443,8 @@ Design review rows and second-review cases
        nor its second page.
    * - case 6
      - A reclaim is refused while the R or skid register holds a bank request
-       to the spare, and a reclaim for the context in C holds that operation
-       for a cycle.
+       to the spare, and the operation in C waits for a cycle while the
+       reclaim is applied.
 
 Checks run
 ----------
