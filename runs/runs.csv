@@ -3,3 +3,4 @@ place_01,f255760,detailed placement,-409.7,-23704.2,-14.7,0.100,,13941,96969,50.
 place_02,98a4800,detailed placement,65.2,0.0,-15.4,0.099,,13063,88080,49.0,place_02.rst
 place_03,e51fa9d,detailed placement,106.5,0.0,-15.1,0.100,,13141,88758,49.2,
 place_04,cf510b1 with uncommitted RTL edits,detailed placement,-40.9,-1919.0,-15.6,0.098,,13366,92608,49.6,place_04.rst
+place_05,0fc370a,detailed placement,30.0,0.0,-15.3,0.099,,12162,75697,50.4,place_05.rst
