@@ -36,7 +36,7 @@ met with 30 ps to spare at SS with 5% OCV.
    u_ctrl.u_spill           u_ctrl.u_spill                  46       60.4       4815.3
 
 The worst path runs from pipe 0's ``tq_valid`` through an adder bit and a
-select of 28 loads into the spill engine's ``busy`` flags, 22 cells in all.
+select of 28 loads into the spill engine's ``busy`` flags, about 30 cells in all.
 The spill engine is now the end of most critical paths, and it holds the
 most cells of any unit.
 
