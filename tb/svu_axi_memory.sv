@@ -412,6 +412,9 @@ module svu_axi_memory (
       reset_edges = 0;
       if ($isunknown({awvalid, wvalid, arvalid, bready, rready}))
         fail("unknown valid or ready");
+      if ((awvalid && $isunknown({awid, awaddr, awlen})) || (wvalid && $isunknown({wdata, wlast}))
+          || (arvalid && $isunknown({arid, araddr, arlen})))
+        fail("unknown payload under a valid");
 
       // STABLE UNTIL TAKEN
       if (aw_pending && !(awvalid && aw_id_seen == awid && aw_addr_seen == awaddr && aw_len_seen == awlen))

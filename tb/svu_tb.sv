@@ -247,27 +247,34 @@ module svu_tb;
   );
 
   // RANDOM NUMBERS
-  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+  // Each pipe's generator, driver and credit return draws from a stream of its own, so the stimulus does not depend on
+  // the order in which the simulator runs the processes. Stream 0 serves the test program.
+  localparam int STREAMS = 13;
+  localparam int GENERATOR_STREAM = 1;
+  localparam int DRIVER_STREAM = 5;
+  localparam int CREDIT_STREAM = 9;
 
-  function automatic longint unsigned random64();
-    random_state ^= random_state >> 12;
-    random_state ^= random_state << 25;
-    random_state ^= random_state >> 27;
-    return random_state * 64'h2545_f491_4f6c_dd1d;
+  longint unsigned random_state [STREAMS];
+
+  function automatic longint unsigned random64(int stream = 0);
+    random_state[stream] ^= random_state[stream] >> 12;
+    random_state[stream] ^= random_state[stream] << 25;
+    random_state[stream] ^= random_state[stream] >> 27;
+    return random_state[stream] * 64'h2545_f491_4f6c_dd1d;
   endfunction
 
-  function automatic int below(int limit);
+  function automatic int below(int limit, int stream = 0);
     if (limit <= 0)
       return 0;
-    return int'((random64() >> 33) % longint'(limit));
+    return int'((random64(stream) >> 33) % longint'(limit));
   endfunction
 
-  function automatic int between(int low, int high);
-    return low + below(high - low + 1);
+  function automatic int between(int low, int high, int stream = 0);
+    return low + below(high - low + 1, stream);
   endfunction
 
-  function automatic bit chance(int percent);
-    return below(100) < percent;
+  function automatic bit chance(int percent, int stream = 0);
+    return below(100, stream) < percent;
   endfunction
 
   // FAILURES
@@ -342,10 +349,10 @@ module svu_tb;
   real    status_clear_end [4] = '{default: 0.0};
   bit     loss_strict = 1'b1;
 
-  function automatic logic [63:0] new_entry(int ctx);
+  function automatic logic [63:0] new_entry(int ctx, int stream);
     logic [63:0] value;
     entry_sequence[ctx]++;
-    value = random64();
+    value = random64(stream);
     value[63:57] = 7'(ctx);
     value[56] = 1'b0;
     value[55:32] = 24'(entry_sequence[ctx]);
@@ -396,6 +403,7 @@ module svu_tb;
   function automatic void check_response(int pipe);
     svu_model::response_t expected;
     longint latency;
+    int delay;
     bit lost;
     responses++;
     if (rsp_error[pipe])
@@ -403,10 +411,10 @@ module svu_tb;
     if (credits[pipe] <= 0)
       fail($sformatf("pipe%0d response without a credit", pipe));
     credits[pipe]--;
-    last_credit_due[pipe] = (last_credit_due[pipe] + 1 > core_cycle + between(credit_delay_min, credit_delay_max))
-      ? last_credit_due[pipe] + 1 : core_cycle + between(credit_delay_min, credit_delay_max);
+    delay = between(credit_delay_min, credit_delay_max, CREDIT_STREAM + pipe);
+    last_credit_due[pipe] = last_credit_due[pipe] + 1 > core_cycle + delay ? last_credit_due[pipe] + 1 : core_cycle + delay;
     credit_due[pipe].push_back(last_credit_due[pipe]);
-    if ($isunknown({rsp_ctx[pipe], rsp_empty[pipe], rsp_error[pipe]})) begin
+    if ($isunknown({rsp_ctx[pipe], rsp_empty[pipe], rsp_error[pipe]}) || ($isunknown(rsp_entry[pipe]) && !rsp_error[pipe])) begin
       fail($sformatf("pipe%0d response with unknown fields", pipe));
       return;
     end
@@ -561,7 +569,7 @@ module svu_tb;
         continue;
       end
       if (!req_valid[pipe] || accepted[pipe]) begin
-        if (ops[pipe].size() != 0 && chance(valid_percent[pipe])) begin
+        if (ops[pipe].size() != 0 && chance(valid_percent[pipe], DRIVER_STREAM + pipe)) begin
           req_valid[pipe] <= 1'b1;
           req_pop[pipe] <= ops[pipe][0].pop;
           req_ctx[pipe] <= ops[pipe][0].ctx;
@@ -725,7 +733,7 @@ module svu_tb;
           fail("reg_ack rose with no request");
         if (!reg_ack && reg_ack_seen && reg_req_seen)
           fail("reg_ack fell while reg_req was high");
-        if (reg_ack && reg_ack_seen && reg_rdata != reg_rdata_seen)
+        if (reg_ack && reg_ack_seen && reg_rdata !== reg_rdata_seen)
           fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_rdata_seen, reg_rdata));
         // The acknowledge level needs up to three register cycles to cross, so the core reset is judged from the fourth.
         if (core_reset_reg_edges >= 4 && reg_ack != reg_ack_seen)
@@ -811,6 +819,10 @@ module svu_tb;
 
   function automatic void check_read(logic [5:0] addr, logic [31:0] data, real request_time);
     logic [31:0] expected;
+    if ($isunknown(data)) begin
+      fail($sformatf("register %h read %h with unknown bits", addr, data));
+      return;
+    end
     if (addr <= 6'h03) begin
       expected = {5'd0, spill_base[addr]};
       if (data != expected && !(spill_base_either[addr] && data == {5'd0, spill_base_other[addr]}))
@@ -1058,7 +1070,7 @@ module svu_tb;
       senders_waiting[pipe]--;
     op.pop = pop;
     op.ctx = 7'(ctx);
-    op.entry = pop ? random64() : new_entry(ctx);
+    op.entry = pop ? random64(GENERATOR_STREAM + pipe) : new_entry(ctx, GENERATOR_STREAM + pipe);
     ops[pipe].push_back(op);
     if (int'(op.ctx[6:5]) == pipe) begin
       if (pop && planned_depth[ctx] > 0)
@@ -1074,13 +1086,13 @@ module svu_tb;
     for (int index = 0; index < count && !traffic_stop; index++) begin
       int ctx;
       bit pop;
-      ctx = pipe * 32 + first + below(number);
+      ctx = pipe * 32 + first + below(number, GENERATOR_STREAM + pipe);
       if (planned_depth[ctx] <= low)
         pop = 1'b0;
       else if (planned_depth[ctx] >= high)
         pop = 1'b1;
       else
-        pop = !chance(push_percent);
+        pop = !chance(push_percent, GENERATOR_STREAM + pipe);
       send(pipe, pop, ctx, low_priority);
     end
   endtask
@@ -1323,7 +1335,8 @@ module svu_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state ^= 64'(seed) * 64'h1000_0000_01b3;
+    for (int stream = 0; stream < STREAMS; stream++)
+      random_state[stream] = 64'h9e37_79b9_7f4a_7c15 * 64'(stream + 1) ^ 64'(seed) * 64'h1000_0000_01b3;
     u_memory.seed ^= 64'(seed) * 64'h0100_0193;
     for (int index = 0; index < 4; index++) begin
       status_event_time[index] = 0;

@@ -202,7 +202,7 @@
           for (int index = 0; index < 400; index++) begin
             int ctx;
             ctx = p * 32 + index % 10;
-            send(p, planned_depth[ctx] >= 30 ? 1'b1 : chance(70), ctx);
+            send(p, planned_depth[ctx] >= 30 ? 1'b1 : chance(70, GENERATOR_STREAM + p), ctx);
           end
           running--;
         end
@@ -221,6 +221,17 @@
   endtask
 
   // SPILL
+  // Steps 0 and 1 grow the deep and the shallow contexts of a pipe side by side, steps 2 and 3 shrink them. A fork
+  // inside a join_none branch is avoided, because Verilator then gives every branch the last loop value.
+  task automatic spill_traffic(int pipe, int step);
+    case (step)
+      0: traffic(pipe, 700, 0, 4, 0, 200, 85);
+      1: traffic(pipe, 250, 4, 28, 0, 28, 55);
+      2: traffic(pipe, 600, 0, 4, 0, 200, 20);
+      default: traffic(pipe, 200, 4, 28, 0, 28, 40);
+    endcase
+  endtask
+
   // Deep stacks against the memory model at three threshold settings: SPILL_LOW 0 with SPILL_HIGH at its clamp,
   // both at the clamp, and both at 0.
   task automatic test_spill();
@@ -237,27 +248,27 @@
 
     for (int phase = 0; phase < 3; phase++) begin
       set_thresholds(settings[phase][0], settings[phase][1]);
-      for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
-        running++;
-        fork
-          automatic int p = pipe;
-          begin
-            fork
-              traffic(p, 450, 0, 4, 0, 200, 75);
-              traffic(p, 250, 4, 28, 0, 28, 55);
-            join
-            fork
-              traffic(p, 400, 0, 4, 0, 200, 25);
-              traffic(p, 200, 4, 28, 0, 28, 40);
-            join
-            running--;
-          end
-        join_none
+      open_window();
+      for (int step = 0; step < 4; step++) begin
+        for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+          running++;
+          fork
+            automatic int p = pipe;
+            automatic int s = step;
+            begin
+              spill_traffic(p, s);
+              running--;
+            end
+          join_none
+        end
+        if (step % 2 == 1)
+          join_running();
       end
-      join_running();
       wait_pipes_idle();
-      $display("spill phase %0d: thresholds %0d/%0d, %0d writes, %0d reads so far", phase, spill_low, spill_high,
-               u_memory.write_bursts, u_memory.read_bursts);
+      window_on = 1'b0;
+      report_window("spill phase");
+      $display("spill phase %0d: thresholds %0d/%0d, %0d writes and %0d reads by cycle %0d", phase, spill_low, spill_high,
+               u_memory.write_bursts, u_memory.read_bursts, core_cycle);
     end
 
     // A waiting pop must still be answered with SPILL_LOW at the clamp
