@@ -35,7 +35,7 @@ module svu_xlate
   output logic                                      victim_page_valid
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
   localparam int TABLES = 2;
   localparam int SLOT_FIELD_W = 16;
   localparam int TAG_W = 6;
@@ -93,7 +93,7 @@ module svu_xlate
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_queue
     request_t                   spill_request;
     request_t                   pipe_request;
-    logic [2:0]                 occupancy;
+    logic [3:0]                 occupancy;
     logic [2:0]                 kept;
     request_t [QUEUE_DEPTH-1:0] shifted;
     logic [QUEUE_DEPTH-1:0]     shifted_valid;
@@ -102,10 +102,19 @@ module svu_xlate
     assign spill_request = make_request(spill_op, sq_ctx[LOCAL_CTX_W-1:0], sq_index, sq_page);
     assign pipe_request = make_request(pq_write[p] ? OP_WRITE : OP_REFILL, pq_ctx[p], pq_index[p], pq_page[p]);
 
-    // Requests already registered at both senders count against the room, so the
-    // queue never overflows with one request from each sender per cycle.
-    assign occupancy = queue_count[p] + 3'(pq_valid[p]) + 3'(spill_here[p]);
-    assign pq_room[p] = occupancy <= 3'd2;
+    // The room is registered, so it cannot see the requests that the pipe and the spill engine
+    // decide in the same cycle. While it is given, each sender may add one request a cycle, so
+    // the next room counts two more entries than the queue will then hold. With six entries a
+    // single request does not close the room.
+    assign occupancy = 4'(kept) + 4'(spill_here[p]) + 4'(pq_valid[p]) + (pq_room[p] ? 4'd2 : 4'd0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        pq_room[p] <= 1'b1;
+      end else begin
+        pq_room[p] <= occupancy <= 4'(QUEUE_DEPTH - 2);
+      end
+    end
 
     assign head_valid[p] = queue_valid[p][0];
     assign head[p] = queue[p][0];
