@@ -199,7 +199,7 @@ A read returns a valid page only if the valid bit is set and the tag matches
 the logical page asked for. Stale slots of pages popped or spilled therefore
 never come back as good, and the tables need no clearing at reset.
 
-Each pipe has one in-order queue of four requests in front of the tables,
+Each pipe has one in-order queue of six requests in front of the tables,
 shared by the pipe and by the spill engine for that pipe's contexts. A
 request is a refill read, a page write of a push crossing, a victim read, a
 slot clear or a fill write. Each cycle every table serves one read and one
@@ -207,9 +207,15 @@ write, chosen among the queue heads by rotating priority, and a queue sends
 at most one request a cycle. Since a context belongs to one pipe, all
 requests of a context pass through one queue in order, so a read always sees
 every earlier write of its context and no forwarding between queued writes
-and reads is needed. This replaces the plan's queue per table port. A queue
-has room when its entries plus the requests already registered toward it
-number two or fewer, because the pipe and the spill engine may each add one.
+and reads is needed. This replaces the plan's queue of four per table port.
+
+The room signal of a queue is a register, so that the queue's adder stays out
+of stage C and of the spill engine. It cannot see the requests that the pipe
+and the spill engine decide in the same cycle, so while it is given it counts
+one more request from each of them. The room for the next cycle is given when
+the entries then queued, plus two if the room is given now, number four or
+fewer. With six entries a single request does not close the room, and the
+queue never overflows.
 
 Read results are registered and sent to the pipe as landings, or to the spill
 engine as the victim page. ``refills_idle`` tells the spill engine that a pipe
