@@ -1222,6 +1222,7 @@ module svu_tb;
       if (req_ready[pipe] !== 1'b1)
         fail($sformatf("pipe%0d not ready after reset", pipe));
     end
+    empty_sweep();
   endtask
 
   task automatic program_regions();

@@ -9,6 +9,22 @@
     join
   endtask
 
+  // One pop of every context, which right after a core reset must find each stack empty (DR-9)
+  task automatic empty_sweep();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          for (int index = 0; index < 32; index++)
+            send(p, 1'b1, p * 32 + index);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+  endtask
+
   // Alternate pushes and pops on every context of a pipe, so each op crosses a page boundary
   task automatic oscillate(int pipe, int first, int number, int rounds);
     for (int round = 0; round < rounds; round++)
@@ -286,6 +302,7 @@
   // RESETS
   // Wait for a transfer at the AXI port of the given kind, then for offset_ns
   task automatic wait_transfer(int kind, real offset_ns);
+    string names [4] = '{"AW", "B", "R-last", "W-last"};
     int waited;
     waited = 0;
     forever begin
@@ -305,6 +322,8 @@
       end
     end
     #(offset_ns);
+    $display("reset at %0.3f ns, %0.2f ns after the %s handshake at AXI cycle %0d", $realtime, offset_ns, names[kind],
+             u_memory.cycle);
   endtask
 
   task automatic pulse_core_reset();
@@ -355,6 +374,7 @@
     reg_write_word(SPILL_LOW, 32'(low));
     traffic_paused = 1'b0;
     pop_idle_contexts();
+    empty_sweep();
     grow_idle_contexts();
   endtask
 
@@ -683,7 +703,7 @@
   task automatic directed_overflow();
     for (int index = 0; index < MAX_DEPTH + 1; index++)
       send(2, 1'b0, 70);
-    for (int index = 0; index < 12; index++)
+    for (int index = 0; index < 40; index++)
       send(2, 1'b1, 70);
     $display("directed: overflow done at cycle %0d", core_cycle);
   endtask
@@ -726,27 +746,48 @@
       fail($sformatf("%0d own spills for a context of 17 pages", context_writes[1]));
     shrink(0, 1, 1, 0);
 
-    // DR-10: a slow spill is cancelled by pops and the page becomes a victim again while its write is outstanding
+    // DR-10: the own spill of context 19's oldest page is held 500 AXI cycles and cancelled by pops. The other pipe 0
+    // contexts fill the home group, so a page freed by the late OKAY would go to the next push crossing at once.
     $display("directed: DR-10 at cycle %0d", core_cycle);
-    grow(0, 3, 1, 32);
+    for (int index = 0; index < 16; index++)
+      grow(0, index, 1, 40);
+    for (int index = 20; index < 28; index++)
+      grow(0, index, 1, 40);
     wait_pipes_idle_on(0);
-    u_memory.slow_write_block = context_block(3);
+    u_memory.slow_write_block = context_block(19);
     u_memory.slow_write_count = 1;
     u_memory.slow_latency = 500;
-    set_thresholds(504, 504);
+    grow(0, 19, 1, 50);
     waited = 0;
     while (u_memory.slow_write_count != 0 && waited < 20000) begin
       @(posedge clk_core);
       waited++;
     end
     if (u_memory.slow_write_count != 0)
-      fail("context 3 was never spilled with SPILL_LOW at 504");
-    shrink(0, 3, 1, 10);
-    grow(0, 3, 1, 40);
+      fail("context 19 made no own spill at seven pages");
+    shrink(0, 19, 1, 10);
     wait_pipes_idle_on(0);
+    wait_core(600);
+    for (int index = 20; index < 28; index++)
+      grow(0, index, 1, 48);
+    shrink(0, 19, 1, 0);
+
+    // The same page becomes an own victim again while its first write is still outstanding
+    u_memory.slow_write_block = context_block(36);
+    u_memory.slow_write_count = 1;
+    grow(1, 4, 1, 50);
+    waited = 0;
+    while (u_memory.slow_write_count != 0 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    shrink(1, 4, 1, 10);
+    grow(1, 4, 1, 56);
+    wait_pipes_idle_on(1);
     wait_core(800);
-    shrink(0, 3, 1, 0);
-    set_thresholds(0, 504);
+    shrink(1, 4, 1, 0);
+    for (int index = 0; index < 28; index++)
+      shrink(0, index, 1, 0);
 
     // Case 1: a fill in flight with long latency against a push burst on the same context
     $display("directed: case 1 at cycle %0d", core_cycle);
