@@ -37,8 +37,8 @@ $(SIM_BIN): $(SIM_SOURCES) $(wildcard tb/*.sv) design.json
 	verilator $(SIM_FLAGS) $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
 		|| { grep -m 20 '%Error' $(SIM_DIR)/build.log; echo "bench build failed, see $(SIM_DIR)/build.log"; exit 1; }
 
-# A run passes when it exits cleanly, prints no failure and ends with BENCH PASS. The ERROR lines of every failed
-# run are collected in failures.txt.
+# A run passes when it exits cleanly, prints no failure and ends with BENCH PASS. For every failed run, failures.txt
+# gets the lines before its first failure, its ERROR lines and its summary.
 sim: $(SIM_BIN)
 	@: > $(SIM_DIR)/failures.txt; \
 	python3 -c "import json; [print(a) for a in json.load(open('design.json'))['bench']['plusargs']]" | { \
@@ -60,7 +60,8 @@ sim: $(SIM_BIN)
 		else \
 			failed=$$((failed + 1)); \
 			printf 'FAIL  %-24s %6s s  %s\n' "$$name" "$$seconds" "$$(grep -m 1 -e '^ERROR' -e '%Error' $$log | cut -c 1-160)"; \
-			{ echo "== $$name (exit $$code, last line: $$last)"; grep -m 40 -e '^ERROR' -e '%Error' -e '%Fatal' $$log; } >> $(SIM_DIR)/failures.txt; \
+			{ echo "== $$name (exit $$code, last line: $$last)"; grep -m 1 -B 6 -e '^ERROR' -e '%Error' $$log | grep -v '^ERROR'; \
+			  grep -m 40 -e '^ERROR' -e '%Error' -e '%Fatal' $$log; grep '^SUMMARY' $$log; } >> $(SIM_DIR)/failures.txt; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
