@@ -37,6 +37,13 @@ two edges ever coincide. The core period is taken from ``+period_ns``. Each
 run starts with all three resets asserted for at least 64 core cycles. No
 port is judged before its reset has acted for two edges of its clock, so a
 gate-level run from a random start state is judged only after the reset.
+Every bench variable has a start value. After the first reset, and after
+every later core reset, each of the 128 contexts is popped once, which must
+find its stack empty (DR-9).
+
+Random numbers come from separate streams for the test program and for each
+pipe's generator, driver and credit return, so the stimulus of a pipe does
+not depend on the order in which a simulator runs the processes.
 
 Pipe drivers
 ~~~~~~~~~~~~
@@ -195,9 +202,10 @@ kept free for the counterexamples of the Murphi models.
        *Interface*, section *Latency*, defines it.
      - latency requirement
    * - ``+test=spill +seed=1``, ``+test=spill +seed=2``
-     - Four deep contexts per pipe (up to 200 entries) and 28 shallow ones, in
-       three phases of growth and shrinking with thresholds at 0 and 504,
-       504 and 504, and 0 and 0, then every stack popped empty. The memory
+     - Four deep contexts per pipe (700 requests at 85% pushes, then 600 at
+       20%, up to 200 entries) and 28 shallow ones (up to 28 entries), in
+       three phases with thresholds at 0 and 504, 504 and 504, and 0 and 0,
+       then every stack popped empty. The memory
        takes 70% of addresses and data, answers after up to 30 (seed 1) or 60
        (seed 2) cycles, fails 3% (seed 1) or 6% (seed 2) of responses on each
        channel, and interleaves read beats in seed 2. At the end the port must
@@ -257,10 +265,16 @@ The directed sequences of ``+test=directed``:
   on it and one more.
 * DR-4: eight contexts at 8 entries make 2,400 boundary crossings alone on
   the unit, and FREE_PAGES may fall by at most one spare page per context.
-* DR-7: the overflow sequence above.
-* DR-10: the write of a context's first spilled page is held 500 AXI cycles,
-  pops reach the page (which cancels the spill), and pushes make it a victim
-  again while the first write is outstanding. The memory reorders across IDs.
+* DR-7: the overflow sequence above, then 40 pops, which refill second pages
+  at logical page indices above 1,000.
+* DR-10: context 19 reaches seven pages while the other contexts of pipe 0
+  fill its home group. The write of its own spill is held 500 AXI cycles,
+  pops reach the page (which cancels the spill), and after the late OKAY
+  other contexts take new pages, so a page freed by a cancelled spill would
+  be overwritten before context 19 pops it. Then context 36 is spilled, cut
+  back and pushed to seven pages again while its first write is outstanding,
+  so its oldest page becomes an own victim a second time. The memory reorders
+  across IDs.
 * Review case 1: a fill held 500 AXI cycles while 60 pushes hit the same
   context.
 * Review case 2: the first own spill of a context fails while free pages are
