@@ -96,7 +96,6 @@ module svu_xlate
     logic [3:0]                 occupancy;
     logic [2:0]                 kept;
     request_t [QUEUE_DEPTH-1:0] shifted;
-    logic [QUEUE_DEPTH-1:0]     shifted_valid;
 
     assign spill_here[p] = sq_valid && (sq_ctx[CTX_W-1:LOCAL_CTX_W] == 2'(p));
     assign spill_request = make_request(spill_op, sq_ctx[LOCAL_CTX_W-1:0], sq_index, sq_page);
@@ -116,33 +115,22 @@ module svu_xlate
       end
     end
 
-    assign head_valid[p] = queue_valid[p][0];
+    assign head_valid[p] = queue_count[p] != '0;
     assign head[p] = queue[p][0];
     assign kept = queue_count[p] - 3'(head_pop[p]);
 
     always_comb begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        if (head_pop[p] && (i < QUEUE_DEPTH - 1)) begin
-          shifted[i] = queue[p][i+1];
-          shifted_valid[i] = queue_valid[p][i+1];
-        end else begin
-          shifted[i] = queue[p][i];
-          shifted_valid[i] = queue_valid[p][i] && !(head_pop[p] && (i == QUEUE_DEPTH - 1));
-        end
+        queue_valid[p][i] = queue_count[p] > 3'(i);
+        shifted[i] = (head_pop[p] && (i < QUEUE_DEPTH - 1)) ? queue[p][i+1] : queue[p][i];
       end
     end
 
     // The spill engine's request goes ahead of the pipe's in the same cycle
     always_ff @(posedge clk) begin
       if (reset) begin
-        queue_valid[p] <= '0;
         queue_count[p] <= '0;
       end else begin
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          queue_valid[p][i] <= shifted_valid[i] ||
-                               (spill_here[p] && (kept == 3'(i))) ||
-                               (pq_valid[p] && ((kept + 3'(spill_here[p])) == 3'(i)));
-        end
         queue_count[p] <= kept + 3'(spill_here[p]) + 3'(pq_valid[p]);
       end
     end
@@ -338,9 +326,9 @@ module svu_xlate
       land_page_valid[p] <= next_page_valid;
     end
 
-    // No refill queued, at the table or in the landing register
+    // No refill on its way: registered at the pipe, queued, at the table or in the landing register
     always_comb begin
-      refill_queued = 1'b0;
+      refill_queued = pq_valid[p] && !pq_write[p];
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         refill_queued = refill_queued || (queue_valid[p][i] && (queue[p][i].op == OP_REFILL));
       end
