@@ -219,7 +219,8 @@ queue never overflows.
 
 Read results are registered and sent to the pipe as landings, or to the spill
 engine as the victim page. ``refills_idle`` tells the spill engine that a pipe
-has no refill queued, at the table or in the landing register.
+has no refill on its way: none in the pipe's request register, in the queue,
+at the table or in the landing register.
 
 Allocator
 ---------
