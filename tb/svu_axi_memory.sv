@@ -79,6 +79,7 @@ module svu_axi_memory (
   longint read_done = 0;
   longint read_errors = 0;
   longint last_activity = 0;
+  logic [47:0] last_address;
   real    last_write_error_time = 0.0;
   int     error_count = 0;
   bit     checks_on = 0;
@@ -221,6 +222,7 @@ module svu_axi_memory (
       if (writes[index].id == awid)
         fail($sformatf("AWID %0d issued again while outstanding", awid));
     page_event(PAGE_WRITE, awaddr);
+    last_address = awaddr;
     burst.id = awid;
     burst.addr = awaddr;
     burst.issued = $realtime;
@@ -281,6 +283,7 @@ module svu_axi_memory (
       if (reads[index].id == arid)
         fail($sformatf("ARID %0d issued again while outstanding", arid));
     page_event(PAGE_READ, araddr);
+    last_address = araddr;
     burst.id = arid;
     burst.addr = araddr;
     burst.issued = $realtime;

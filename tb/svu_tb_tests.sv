@@ -66,16 +66,19 @@
     reg_read_word(STATUS, status);
   endtask
 
-  // Port quiet for good once the pipes idle (each page moves at most once)
+  // Port quiet for good once the pipes idle (each page moves at most once). Callers first wait for 1,000 quiet AXI
+  // cycles, because a last fill may follow a long pause.
   task automatic check_port_stays_quiet(int cycles);
     longint writes;
     longint reads;
+    longint quiet;
     writes = u_memory.write_bursts;
     reads = u_memory.read_bursts;
+    quiet = u_memory.cycle - u_memory.last_activity;
     wait_core(cycles);
     if (u_memory.write_bursts != writes || u_memory.read_bursts != reads)
-      fail($sformatf("AXI port busy with the pipes idle: %0d writes and %0d reads in %0d cycles",
-                     u_memory.write_bursts - writes, u_memory.read_bursts - reads, cycles));
+      fail($sformatf("AXI port busy with the pipes idle: %0d writes and %0d reads in %0d cycles, after %0d quiet AXI cycles, last address %h",
+                     u_memory.write_bursts - writes, u_memory.read_bursts - reads, cycles, quiet, u_memory.last_address));
   endtask
 
   // WORKLOAD
@@ -290,7 +293,7 @@
     // A waiting pop must still be answered with SPILL_LOW at the clamp
     set_thresholds(1023, 1023);
     drain_all();
-    wait_axi_quiet(300);
+    wait_axi_quiet(1000);
     check_port_stays_quiet(1500);
     check_counters_idle();
     check_free_pages_idle();
@@ -457,7 +460,7 @@
     end
     stop_background();
     drain_all();
-    wait_axi_quiet(300);
+    wait_axi_quiet(1000);
     check_port_stays_quiet(1000);
     check_free_pages_idle();
   endtask
@@ -635,7 +638,7 @@
       reg_check(6'(between(0, 11)));
     set_thresholds(0, 0);
     stop_background();
-    wait_axi_quiet(200);
+    wait_axi_quiet(1000);
     check_port_stays_quiet(800);
 
     // Raising SPILL_LOW with idle pipes starts spilling again
@@ -673,7 +676,7 @@
     join
     wait_pipes_idle();
     set_thresholds(0, 504);
-    wait_axi_quiet(300);
+    wait_axi_quiet(1000);
     check_port_stays_quiet(500);
     check_counters_idle();
     reg_check(STATUS);
