@@ -255,12 +255,10 @@ spilled flag is set, so it needs no clearing at reset either.
 Choice
 ~~~~~~
 
-One setup at a time picks the next action, in this order. The flags of the
-pipes are registered first, so they are at most one cycle old, and a count of
-pages on chip moves by at most one a cycle. The candidates of the first
-action that has any are registered as an offer, and in the next cycle the
-round robin picks one of them and checks it against the current flags before
-the choice is taken.
+One setup at a time picks the next action, in this order. The candidates of
+the first action that has any are registered as an offer, and in the next
+cycle the round robin picks one of them and checks it against the current
+flags of the pipes before the choice is taken.
 
 1. Own spill: a context with seven or more pages on chip and not busy.
 2. Fill of a context whose pop waits for its page in memory.

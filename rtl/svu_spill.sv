@@ -209,26 +209,26 @@ module svu_spill
   logic [NUM_CTX-1:0]          busy;          // a spill or fill of the context is in flight
   logic [NUM_CTX-1:0]          spilled;       // the context has pages in memory
 
-  // FLAGS OF THE PIPES, REGISTERED
-  // A flag is at most one cycle old, and a resident count moves by at most one a cycle.
-  logic [NUM_CTX-1:0] three_q;
-  logic [NUM_CTX-1:0] four_q;
-  logic [NUM_CTX-1:0] seven_q;
-  logic [NUM_CTX-1:0] few_q;
-  logic [NUM_CTX-1:0] spare_q;
-  logic [NUM_CTX-1:0] fill_wait_q;
-  logic               page_wait_q;
+  // FLAGS OF THE PIPES
+  logic [NUM_CTX-1:0] ctx_three;
+  logic [NUM_CTX-1:0] ctx_four;
+  logic [NUM_CTX-1:0] ctx_seven;
+  logic [NUM_CTX-1:0] ctx_few;
+  logic [NUM_CTX-1:0] ctx_spare;
+  logic [NUM_CTX-1:0] ctx_fill_wait;
+  logic               page_waiting;
 
-  always_ff @(posedge clk) begin
-    three_q <= flatten(resident_three);
-    four_q <= flatten(resident_four);
-    seven_q <= flatten(resident_seven);
-    few_q <= flatten(resident_few);
-    spare_q <= flatten(spare_held);
+  assign ctx_three = flatten(resident_three);
+  assign ctx_four = flatten(resident_four);
+  assign ctx_seven = flatten(resident_seven);
+  assign ctx_few = flatten(resident_few);
+  assign ctx_spare = flatten(spare_held);
+  assign page_waiting = |page_wait;
+
+  always_comb begin
     for (int c = 0; c < NUM_CTX; c++) begin
-      fill_wait_q[c] <= fill_wait[c / CTX_PER_PIPE] && (fill_wait_ctx[c / CTX_PER_PIPE] == LOCAL_CTX_W'(c % CTX_PER_PIPE));
+      ctx_fill_wait[c] = fill_wait[c / CTX_PER_PIPE] && (fill_wait_ctx[c / CTX_PER_PIPE] == LOCAL_CTX_W'(c % CTX_PER_PIPE));
     end
-    page_wait_q <= |page_wait;
   end
 
   // SPILLING THRESHOLDS
@@ -257,11 +257,11 @@ module svu_spill
     if (reset) begin
       spill_active <= 1'b0;
     end else begin
-      spill_active <= below_low || page_wait_q || fill_page_short || (spill_active && below_high);
+      spill_active <= below_low || page_waiting || fill_page_short || (spill_active && below_high);
     end
   end
 
-  assign spill_wanted = spill_active && (below_high || page_wait_q || fill_page_short);
+  assign spill_wanted = spill_active && (below_high || page_waiting || fill_page_short);
 
   // CANDIDATES
   logic [NUM_CTX-1:0] own_candidates;
@@ -275,15 +275,15 @@ module svu_spill
   logic [SLOT_W-1:0]  fill_slot_next;
   logic               three_allowed;
 
-  assign own_candidates = seven_q & ~busy;
-  assign waiting_fill_candidates = fill_wait_q & spilled & ~busy;
-  assign victim_candidates = four_q & ~busy;
-  assign three_candidates = three_q & ~busy;
-  assign fill_candidates = few_q & spilled & ~busy;
+  assign own_candidates = ctx_seven & ~busy;
+  assign waiting_fill_candidates = ctx_fill_wait & spilled & ~busy;
+  assign victim_candidates = ctx_four & ~busy;
+  assign three_candidates = ctx_three & ~busy;
+  assign fill_candidates = ctx_few & spilled & ~busy;
 
   // A victim with three pages only while a pipe waits for a page, directly or through a fill
   assign three_allowed = (free_count == '0) && !(|victim_candidates) &&
-                         (page_wait_q || (|waiting_fill_candidates && !fill_page_held));
+                         (page_waiting || (|waiting_fill_candidates && !fill_page_held));
 
   always_comb begin
     spill_slot_free = 1'b0;
@@ -354,10 +354,10 @@ module svu_spill
       offer_kind = KIND_FILL;
       offer_source = FROM_WAITING;
       offer_candidates = waiting_fill_candidates;
-    end else if (spill_wanted && |spare_q) begin
+    end else if (spill_wanted && |ctx_spare) begin
       offer_kind = KIND_RECLAIM;
       offer_source = FROM_SPARE;
-      offer_candidates = spare_q;
+      offer_candidates = ctx_spare;
     end else if (spill_wanted && spill_slot_free && |victim_candidates) begin
       offer_source = FROM_VICTIM;
       offer_candidates = victim_candidates;
@@ -395,7 +395,7 @@ module svu_spill
     case (choice_source)
       FROM_OWN:     choice_live = own_candidates[choice];
       FROM_WAITING: choice_live = waiting_fill_candidates[choice] && fill_page_held;
-      FROM_SPARE:   choice_live = spare_q[choice];
+      FROM_SPARE:   choice_live = ctx_spare[choice];
       FROM_VICTIM:  choice_live = victim_candidates[choice];
       FROM_THREE:   choice_live = three_candidates[choice];
       default:      choice_live = fill_candidates[choice] && fill_page_held;
