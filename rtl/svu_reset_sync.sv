@@ -19,7 +19,25 @@ module svu_reset_sync (
     end
   end
 
-  // Scan capture must control the reset from the port, so the synchronizer is bypassed
-  assign reset = scan_mode ? !rst_n : !release_stage2;
+  // SCAN BYPASS
+  // Scan capture must control the reset from the port. The select is a kit
+  // cell because synthesis builds a written multiplexer with a consensus
+  // term, through which the raw reset would reach the functional flops with
+  // scan_mode low.
+  logic port_reset;
+  logic synchronized_reset;
+  logic functional_mode;
+
+  assign port_reset = !rst_n;
+  assign synchronized_reset = !release_stage2;
+  assign functional_mode = !scan_mode;
+
+  AO22x2_ASAP7_75t_L u_bypass (
+    .Y  (reset),
+    .A1 (scan_mode),
+    .A2 (port_reset),
+    .B1 (functional_mode),
+    .B2 (synchronized_reset)
+  );
 
 endmodule
