@@ -301,9 +301,10 @@ def legalize(items, gaps, low, high):
             items[index].left = shift + offsets[index]
     previous_end = None
     for index, item in enumerate(items):
-        item.left = math.ceil(round(item.left / X_GRID, 6)) * X_GRID
-        if previous_end is not None and item.left < previous_end:
-            item.left = math.ceil(round(previous_end / X_GRID, 6)) * X_GRID
+        lowest = low if previous_end is None else math.ceil(round(previous_end / X_GRID, 6)) * X_GRID
+        item.left = max(math.ceil(round(item.left / X_GRID, 6)) * X_GRID, lowest)
+        if item.left + item.width > high + 1e-6:
+            item.left = max(math.floor(round((high - item.width) / X_GRID, 6)) * X_GRID, lowest)
         previous_end = item.left + item.width + (gaps[index] if index < len(gaps) else 0.0)
     overrun = items[-1].left + items[-1].width - high
     return overrun if overrun > 1e-6 else 0.0
@@ -468,39 +469,9 @@ def main():
 
     slice_width = width / pipes
     left, right = facing_orients(bank_master)
-    middle_items, top_items = [], []
     fill_name, fill_master = stages["fill"]
     spill_name, spill_master = stages["spill"]
     axi_edge = core[0] + AXI_COLUMN
-    middle_items.append(Item([fill_name], [fill_master.width], [single_orient(fill_master, "west")], [],
-                             axi_edge, fill_master.height))
-    top_items.append(Item([spill_name], [spill_master.width], [single_orient(spill_master, "west")], [],
-                          axi_edge, spill_master.height))
-    top_span = notch_x - HALO - (axi_edge + spill_master.width + HALO)
-    for pipe in range(pipes):
-        members = [banks[pipe * group + index] for index in range(group)]
-        middle_pair, top_pair = members[:2], members[2:]
-        for pair, items, centre in (
-                (middle_pair, middle_items, (pipe + 0.5) * slice_width),
-                (top_pair, top_items, axi_edge + spill_master.width + HALO + (pipe + 0.5) * top_span / pipes)):
-            if not pair:
-                continue
-            names = [name for name, _ in pair]
-            widths = [master.width for _, master in pair]
-            orients = [left, right][:len(pair)]
-            items.append(Item(names, widths, orients, [PAIR_CHANNEL], centre, bank_master.height))
-        if pipe == 1:
-            # depth table, then the facing pair of translation tables, centred between slices 1 and 2
-            depth_name, depth_master = depth
-            table_master = tables[0][1]
-            table_left, table_right = facing_orients(table_master)
-            pair_width = 2 * table_master.width + PAIR_CHANNEL
-            cluster_left = width / 2 - (depth_master.width + HALO + pair_width) / 2
-            middle_items.append(Item([depth_name], [depth_master.width], [single_orient(depth_master, "west")], [],
-                                     cluster_left + depth_master.width / 2, depth_master.height))
-            middle_items.append(Item([tables[0][0], tables[1][0]], [table_master.width] * 2,
-                                     [table_left, table_right], [PAIR_CHANNEL],
-                                     cluster_left + depth_master.width + HALO + pair_width / 2, table_master.height))
 
     def facing(name, orient):
         edge = pin_edge(library.macros[netlist.instances[name]])
@@ -514,12 +485,82 @@ def main():
             gaps.append(max(right_side, left_side))
         return gaps
 
-    overrun = legalize(middle_items, row_gaps(middle_items), axi_edge, core[2])
+    def end_gap(items):
+        return PIN_CHANNEL if facing(items[-1].names[-1], items[-1].orients[-1]) == "east" else HALO
+
+    # MIDDLE BAND
+    # One facing pair per pipe, centred on its slice, with the fill staging
+    # macro at the AXI column and the tables between slices 1 and 2.
+    middle_items = [Item([fill_name], [fill_master.width], [single_orient(fill_master, "west")], [],
+                         axi_edge, fill_master.height)]
+    middle_pairs = []
+    for pipe in range(pipes):
+        pair = [banks[pipe * group + index] for index in range(2)]
+        item = Item([name for name, _ in pair], [bank_master.width] * 2, [left, right], [PAIR_CHANNEL],
+                    (pipe + 0.5) * slice_width, bank_master.height)
+        middle_items.append(item)
+        middle_pairs.append(item)
+        if pipe == 1:
+            depth_name, depth_master = depth
+            table_master = tables[0][1]
+            table_left, table_right = facing_orients(table_master)
+            pair_width = 2 * table_master.width + PAIR_CHANNEL
+            cluster_left = width / 2 - (depth_master.width + HALO + pair_width) / 2
+            middle_items.append(Item([depth_name], [depth_master.width], [single_orient(depth_master, "west")], [],
+                                     cluster_left + depth_master.width / 2, depth_master.height))
+            middle_items.append(Item([tables[0][0], tables[1][0]], [table_master.width] * 2,
+                                     [table_left, table_right], [PAIR_CHANNEL],
+                                     cluster_left + depth_master.width + HALO + pair_width / 2, table_master.height))
+    overrun = legalize(middle_items, row_gaps(middle_items), axi_edge, core[2] - end_gap(middle_items))
     if overrun:
         failures.append(f"middle band is {overrun:.2f} um too narrow for its macros")
-    overrun = legalize(top_items, row_gaps(top_items), axi_edge, notch_x - HALO)
+
+    # TOP ARM
+    # With four banks a pipe, the second pair of each pipe is spread over the
+    # arm. With three, the third bank stands alone with its pins east, and
+    # its pin channel continues the channel of the pipe's own pair, so its
+    # wires and bank-side registers run straight south to the slice. Pipe 3's
+    # pair lies under the notch, so its bank stands against the notch, where
+    # its channel leads into the gap west of that pair.
+    top_items = [Item([spill_name], [spill_master.width], [single_orient(spill_master, "west")], [],
+                      axi_edge, spill_master.height)]
+    top_left = axi_edge + spill_master.width + HALO
+    top_span = notch_x - HALO - top_left
+    for pipe in range(pipes):
+        members = [banks[pipe * group + index] for index in range(2, group)]
+        names = [name for name, _ in members]
+        if len(members) == 2:
+            top_items.append(Item(names, [bank_master.width] * 2, [left, right], [PAIR_CHANNEL],
+                                  top_left + (pipe + 0.5) * top_span / pipes, bank_master.height))
+        elif members:
+            pair = middle_pairs[pipe]
+            channel = pair.left + pair.offsets[1] - PAIR_CHANNEL / 2
+            channel = min(channel, notch_x - PIN_CHANNEL / 2)
+            centre = channel - PIN_CHANNEL / 2 - bank_master.width / 2
+            if facing(names[0], left) == "west":
+                centre = channel + PIN_CHANNEL / 2 + bank_master.width / 2
+            top_items.append(Item(names, [bank_master.width], [left], [], centre, bank_master.height))
+    overrun = legalize(top_items, row_gaps(top_items), axi_edge, notch_x - end_gap(top_items))
     if overrun:
         failures.append(f"top arm is {overrun:.2f} um too narrow for its macros")
+
+    # A lone bank's pin channel must run south past the middle band.
+    middle_spans = []
+    for item in middle_items:
+        for name, offset in zip(item.names, item.offsets):
+            master = library.macros[netlist.instances[name]]
+            middle_spans.append((name, item.left + offset, item.left + offset + master.width))
+    for item in top_items:
+        if len(item.names) != 1 or not item.names[0].startswith("g_bank"):
+            continue
+        if facing(item.names[0], item.orients[0]) == "east":
+            channel = (item.left + item.width, item.left + item.width + PIN_CHANNEL)
+        else:
+            channel = (item.left - PIN_CHANNEL, item.left)
+        blocked = [name for name, x1, x2 in middle_spans if x1 < channel[1] and channel[0] < x2]
+        if blocked:
+            failures.append(f"the pin channel of {item.names[0]} at x {channel[0]:.2f} to {channel[1]:.2f} "
+                            f"is closed to the south by {blocked[0]}")
 
     south_area = (south_top - core[1]) * (core[2] - core[0])
     pipe_area = sum(area for unit, area in cell_area.items() if is_pipe(unit))

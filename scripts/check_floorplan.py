@@ -12,6 +12,7 @@ EDGE_LAYERS = {edge: set(layers) for edge, layers in plan.PIN_LAYERS.items()}
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SLVT_SHARE = 0.25
 CHAIN_COUNT = 16
+PIPE_COUNT = 4
 CLOCK_PORTS = {"clk_core", "clk_axi", "clk_reg"}
 UTILIZATION_FLOOR = 0.45     # below this the outline is larger than the cells need
 EDGE_TOLERANCE = 0.5         # um, pins within this of their edge
@@ -284,17 +285,36 @@ def main():
             halos.append((name, (box[2], box[1], box[2] + halo, box[3])))
         else:
             halos.append((name, (box[0] - halo, box[1], box[0], box[3])))
+    # A bank faces its partner across a pair channel. With an odd number of
+    # banks a pipe, each pipe's last bank stands alone in the top arm, and its
+    # pin channel must run south with no macro in the way.
     banks = [name for name, value in macros.items() if value[0] == "fakeram_256x64"]
+    lone_expected = PIPE_COUNT * (len(banks) // PIPE_COUNT % 2)
     unpaired = []
+    lone = 0
     for name in banks:
         side, pin_x = pin_side(name)
         partners = [other for other in banks if other != name and macros[other][2] == macros[name][2]
                     and pin_side(other)[0] != side
                     and abs(pin_side(other)[1] - pin_x) <= (plan.PAIR_CHANNEL + 1) * dbu]
-        if not partners:
-            unpaired.append(name)
+        if partners:
+            continue
+        lone += 1
+        box = cell_box(layout, library, name)
+        if box[1] < notch[1]:
+            unpaired.append(f"{name} has no partner and stands below the top arm")
+            continue
+        width = round(plan.PIN_CHANNEL * dbu)
+        channel = (pin_x, y0, pin_x + width, box[3]) if side == "east" else (pin_x - width, y0, pin_x, box[3])
+        blockers = [other for other in macros if other != name
+                    and overlaps(channel, cell_box(layout, library, other))]
+        if blockers:
+            unpaired.append(f"{name} has no partner and its pin channel is closed to the south by {blockers[0]}")
+    if lone != lone_expected:
+        unpaired.append(f"{lone} banks stand alone where {len(banks)} banks leave {lone_expected}")
     report.check(not unpaired, "every bank faces its partner across a channel of about "
-                 f"{plan.PAIR_CHANNEL:.0f} um", unpaired)
+                 f"{plan.PAIR_CHANNEL:.0f} um, or stands alone in the top arm before a channel open to the south",
+                 unpaired)
     intruders = []
     for name, (master_name, x, y, orient) in layout.components.items():
         master = library.macros[master_name]

@@ -6,9 +6,11 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 291600 145800 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 FS DO 5360 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 100440 N DO 5360 BY 1 STEP 54 0 ;
-COMPONENTS 6 ;
+COMPONENTS 8 ;
     - bank_turned fakeram_256x64 + FIXED ( 40000 40000 ) S ;
     - bank_alone fakeram_256x64 + FIXED ( 100000 40000 ) N ;
+    - bank_blocked fakeram_256x64 + FIXED ( 150000 100000 ) FN ;
+    - table_below fakeregfile_128x64 + FIXED ( 168000 40000 ) N ;
     - inverter_in_notch INVx1_ASAP7_75t_L + PLACED ( 250000 120000 ) N ;
     - inverter_in_halo INVx1_ASAP7_75t_L + PLACED ( 110000 39000 ) N ;
     - core_flop SDFHx1_ASAP7_75t_L + PLACED ( 60000 10000 ) N ;
