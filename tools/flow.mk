@@ -5,10 +5,13 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/svu
 FLOW_LOGS = $(FLOW_BUILD)/logs/svu
 FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan
 FLOW_THREADS ?= 8
+comma = ,
 
 # TOOLS
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+CI_FLOW_TOOLS = gatesyn laypnr eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 NLDM = $(ASAP7)/lib/NLDM
@@ -31,7 +34,7 @@ SYNTH_LIBS = $(addprefix $(NLDM)/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # SYNTHESIS
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad layout-image flow-clean
+.PHONY: synth floorplan place equiv check-floorplan check-floorplan-bad layout-image flow-clean
 
 synth: $(FLOW_RESULTS)/synth.v
 
@@ -75,18 +78,54 @@ floorplan: $(FLOW_FLOORPLAN)/floorplan.tcl
 place: floorplan
 	$(ORFS) place
 
+# EQUIVALENCE
+# eqcheck proves the placed netlist, scan chains stitched, against the RTL
+# with scan_en held low. The scan outputs are taken off both sides, since the
+# RTL ties them low. eqcheck refuses a path through a link and inputs in its
+# working folder, so it runs in the real build folder with its inputs in in/.
+EQUIV_DIR = $(FLOW_BUILD)/equiv
+EQUIV_WALL ?= 600
+
+equiv: $(FLOW_RESULTS)/placed.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top svu $(addprefix --lib ,$(SYNTH_LIBS)) -G NUM_BANKS=$(NUM_BANKS) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	python3 tools/remove_ports.py $< --top svu --port scan_out -o $(EQUIV_DIR)/in/placed.v
+	cp -r $(FLOW_RESULTS)/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: svu"; \
+	  echo "verilog_design2_top: svu"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_axi, clk_reg]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL)"; \
+	  echo "report_json: report.json"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; exit $$status
+
 # CHECKS AND PICTURE
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --tech-lef $(TECH_LEF) \
 	  --lef $(CELL_LEFS) --config flow/config.mk
 
-# The check must reject this layout with exactly the failures listed beside it.
+# The check must reject this layout with exactly the failures and details
+# listed beside it.
 check-floorplan-bad:
 	mkdir -p $(FLOW_REPORTS)
 	-python3 scripts/check_floorplan.py --def tests/cases/check_floorplan_bad.def --tech-lef $(TECH_LEF) \
 	  --lef $(CELL_LEFS) --config flow/config.mk > $(FLOW_REPORTS)/check_floorplan_bad.txt
 	cat $(FLOW_REPORTS)/check_floorplan_bad.txt
-	grep '^FAIL' $(FLOW_REPORTS)/check_floorplan_bad.txt | sed 's/ (.*//' | diff tests/cases/check_floorplan_bad.fails -
+	grep -v '^PASS' $(FLOW_REPORTS)/check_floorplan_bad.txt | sed '/^FAIL /s/ (.*//' \
+	  | diff tests/cases/check_floorplan_bad.fails -
 
 layout-image: $(FLOW_RESULTS)/placed.def
 	PLATFORM_DIR=$(ASAP7) LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
