@@ -128,8 +128,7 @@ check-floorplan-bad:
 	  | diff tests/cases/check_floorplan_bad.fails -
 
 layout-image: $(FLOW_RESULTS)/placed.def
-	PLATFORM_DIR=$(ASAP7) LAYOUT_DEF=$< LAYOUT_IMAGE=$(abspath doc/layout.png) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/layout_image.tcl > $(FLOW_LOGS)/layout_image.log 2>&1
+	python3 flow/layout_image.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) --out doc/layout.png
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) $(FLOW_FLOORPLAN) $(FLOW_BUILD)/objects
