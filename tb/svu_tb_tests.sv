@@ -501,7 +501,8 @@
     end
     stop_background();
     check_no_spill_traffic();
-    read_all_registers();
+    for (int addr = 0; addr <= 12; addr++)
+      reg_check(6'(addr));
   endtask
 
   task automatic test_reset_all();
@@ -656,7 +657,8 @@
     wait_axi_quiet(200);
     check_counters_idle();
     check_free_pages_idle();
-    read_all_registers();
+    for (int addr = 0; addr <= 12; addr++)
+      reg_check(6'(addr));
   endtask
 
   // DIRECTED
