@@ -1,11 +1,9 @@
 # BENCH IN VERILATOR
-# Builds the bench as the sign-off check does (design files, macro models, then the bench) and runs every
-# plusargs entry of design.json with the first clock's period added last. SIM_ONLY narrows the runs to those
-# whose name contains it, for example SIM_ONLY=test=spill.
-
 SIM_DIR := $(BUILD)/sim
 SIM_OBJ := $(SIM_DIR)/obj
 SIM_JOBS ?= 4
+
+# Only runs whose name contains SIM_ONLY, such as test=spill
 SIM_ONLY ?=
 SIM_TIMEOUT ?= 600
 
@@ -37,8 +35,8 @@ $(SIM_BIN): $(SIM_SOURCES) $(wildcard tb/*.sv) design.json
 	verilator $(SIM_FLAGS) $(SIM_SOURCES) > $(SIM_DIR)/build.log 2>&1 \
 		|| { grep -m 20 '%Error' $(SIM_DIR)/build.log; echo "bench build failed, see $(SIM_DIR)/build.log"; exit 1; }
 
-# A run passes when it exits cleanly, prints no failure and ends with BENCH PASS. For every failed run, failures.txt
-# gets the lines before its first failure, its ERROR lines and its summary.
+# A run passes when it exits cleanly, prints no failure and ends with BENCH PASS, as in the sign-off check. For every
+# failed run, failures.txt gets the lines before its first failure, its ERROR lines and its summary.
 sim: $(SIM_BIN)
 	@: > $(SIM_DIR)/failures.txt; \
 	python3 -c "import json; [print(a) for a in json.load(open('design.json'))['bench']['plusargs']]" | { \
