@@ -1,6 +1,4 @@
 # BENCH IN POPPY
-# The same runs as make sim, in the four-state simulator. Each run compiles and runs at once, with a shared cache.
-
 POPPY_DIR := $(BUILD)/sim/poppy
 POPPY_TIMEOUT ?= 1800
 
