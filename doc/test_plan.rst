@@ -322,5 +322,5 @@ Running
 gate models of ``models/``, then the bench), runs every plusargs entry with
 ``+period_ns=1.25`` added last, prints one line per run and ``N passed,
 N failed``, and fails if any run fails. Logs and ``failures.txt`` go to
-``$(BUILD)/sim``. ``SIM_ONLY=text`` narrows the runs. ``make sim-poppy``
-runs the same entries in the four-state simulator.
+``$(BUILD)/sim``. ``SIM_ONLY=text`` narrows the runs. A target of the
+simulator's make include in ``tools/`` runs the same entries in four states.
