@@ -6,8 +6,6 @@ module svu_tb;
 
   localparam int NUM_PIPES = 4;
   localparam int NUM_CTX = 128;
-  localparam int PAGES = 512;
-  localparam int SPILL_HIGH_CLAMP = PAGES - 8;
   localparam int CREDITS = 12;
   localparam int MAX_DEPTH = 8192;
   localparam int QUEUE_AHEAD = 4;
@@ -30,6 +28,26 @@ module svu_tb;
   localparam int WRONG_PIPE_BIT = 1;
   localparam int SPILL_ERROR_BIT = 2;
   localparam int FILL_ERROR_BIT = 3;
+
+  // UNIT SIZE
+  // Read from CONFIG at the start of every run, since the bench cannot see the parameter. Until then the sizes of
+  // 16 banks stand.
+  int num_banks = 16;
+  int pages = 512;
+  int free_limit = 504;                 // free pages at rest and the SPILL_HIGH clamp
+  int home_first_bank [NUM_PIPES] = '{0, 4, 8, 12};
+  int home_pages [NUM_PIPES] = '{128, 128, 128, 128};
+  bit config_known = 1'b0;
+
+  function automatic void set_size(int banks);
+    num_banks = banks;
+    pages = 32 * banks;
+    free_limit = pages - 8;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      home_first_bank[pipe] = pipe * banks / 4;
+      home_pages[pipe] = 32 * ((pipe + 1) * banks / 4 - pipe * banks / 4);
+    end
+  endfunction
 
   // CLOCKS
   // The three clocks start at unrelated phases so that no two edges ever coincide.
@@ -788,7 +806,7 @@ module svu_tb;
       spill_low = int'(data[9:0]) > spill_high ? spill_high : int'(data[9:0]);
     end
     else if (addr == SPILL_HIGH) begin
-      spill_high = int'(data[9:0]) > SPILL_HIGH_CLAMP ? SPILL_HIGH_CLAMP : int'(data[9:0]);
+      spill_high = int'(data[9:0]) > free_limit ? free_limit : int'(data[9:0]);
       if (spill_low > spill_high)
         spill_low = spill_high;
     end
@@ -851,7 +869,7 @@ module svu_tb;
       end
     end
     else if (addr == FREE_PAGES) begin
-      if (data > PAGES)
+      if (data > pages)
         fail($sformatf("FREE_PAGES read %0d, above the page count", data));
     end
     else if (addr == SPILL_COUNT) begin
@@ -875,8 +893,18 @@ module svu_tb;
       fill_count_seen = longint'(data);
     end
     else if (addr == CONFIG) begin
-      if (data != {6'd0, 10'(PAGES), 11'd0, 5'd16})
-        fail($sformatf("CONFIG read %h, expected %h", data, {6'd0, 10'(PAGES), 11'd0, 5'd16}));
+      if (config_known) begin
+        if (data != {6'd0, 10'(pages), 11'd0, 5'(num_banks)})
+          fail($sformatf("CONFIG read %h, expected %h", data, {6'd0, 10'(pages), 11'd0, 5'(num_banks)}));
+      end
+      else if (data[31:26] != 0 || data[15:5] != 0 || data[4:0] < 5'd12 || data[4:0] > 5'd16
+               || int'(data[25:16]) != 32 * int'(data[4:0])) begin
+        fail($sformatf("CONFIG read %h, expected 12 to 16 banks in bits 4:0 and 32 pages a bank in bits 25:16", data));
+      end
+      else begin
+        set_size(int'(data[4:0]));
+        config_known = 1'b1;
+      end
     end
     else if (data != 32'd0) begin
       fail($sformatf("unmapped register %h read %h", addr, data));
@@ -1222,7 +1250,15 @@ module svu_tb;
       if (req_ready[pipe] !== 1'b1)
         fail($sformatf("pipe%0d not ready after reset", pipe));
     end
+    read_config();
     empty_sweep();
+  endtask
+
+  task automatic read_config();
+    logic [31:0] data;
+    reg_read_word(CONFIG, data);
+    $display("CONFIG %h: %0d banks, %0d pages, home pages %0d %0d %0d %0d", data, num_banks, pages, home_pages[0],
+             home_pages[1], home_pages[2], home_pages[3]);
   endtask
 
   task automatic program_regions();
@@ -1260,10 +1296,10 @@ module svu_tb;
   task automatic check_free_pages_idle();
     logic [31:0] free;
     int low;
-    low = PAGES - 8 - model.touched_count();
+    low = free_limit - model.touched_count();
     reg_read_word(FREE_PAGES, free);
-    if (free < low || free > PAGES - 8)
-      fail($sformatf("FREE_PAGES %0d with every stack empty, expected %0d to %0d", free, low, PAGES - 8));
+    if (free < low || free > free_limit)
+      fail($sformatf("FREE_PAGES %0d with every stack empty, expected %0d to %0d", free, low, free_limit));
   endtask
 
   // At rest the counters equal the completed bursts since the last core reset. After a core reset, bursts issued

@@ -1,11 +1,16 @@
 
   // SHARED SEQUENCES
-  task automatic grow_all(int depth);
+  // Deepest whole page at which all 32 contexts of a pipe stay on its home banks, beside its two prefetched pages
+  function automatic int home_depth(int pipe);
+    return 8 * ((home_pages[pipe] - 2) / 32);
+  endfunction
+
+  task automatic grow_home();
     fork
-      grow(0, 0, 32, depth);
-      grow(1, 0, 32, depth);
-      grow(2, 0, 32, depth);
-      grow(3, 0, 32, depth);
+      grow(0, 0, 32, home_depth(0));
+      grow(1, 0, 32, home_depth(1));
+      grow(2, 0, 32, home_depth(2));
+      grow(3, 0, 32, home_depth(3));
     join
   endtask
 
@@ -129,8 +134,8 @@
   endtask
 
   // DISJOINT
-  // Home pages only. A pops-only window takes every stack from three pages to one, then each context moves across the
-  // boundary at 8 entries. Credits come back two cycles after each response.
+  // Home pages only. A pops-only window takes every stack from its deepest home page (three pages at 16 banks) to one,
+  // then each context moves across the boundary at 8 entries. Credits come back two cycles after each response.
   task automatic test_disjoint();
     real ops_per_cycle;
     logic [31:0] free_before;
@@ -141,7 +146,7 @@
     start_up();
     program_regions();
     set_thresholds(0, 64);
-    grow_all(24);
+    grow_home();
     wait_pipes_idle();
 
     // POPS ONLY, THEN BOUNDARY OSCILLATION IN ONE STREAM
@@ -408,7 +413,7 @@
     u_memory.ready_percent = 80;
     u_memory.latency_min = 1;
     u_memory.latency_max = 20;
-    set_thresholds(504, 504);
+    set_thresholds(free_limit, free_limit);
     grow_idle_contexts();
     background(0, 8, 0, 64, 50);
 
@@ -424,7 +429,7 @@
           reg_read_word(SPILL_HIGH, waiting_read);
         end
       join
-      after_core_reset(504, 504);
+      after_core_reset(free_limit, free_limit);
       $display("reset_core %0d: released at cycle %0d, %0d writes and %0d reads so far", iteration, core_cycle,
                u_memory.write_bursts, u_memory.read_bursts);
     end
@@ -441,7 +446,7 @@
     u_memory.ready_percent = 80;
     u_memory.latency_min = 1;
     u_memory.latency_max = 20;
-    set_thresholds(300, 400);
+    set_thresholds(free_limit - 204, free_limit - 104);
     background(0, 32, 0, 90, 55);
 
     // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps before a core edge
@@ -515,7 +520,7 @@
     u_memory.ready_percent = 75;
     u_memory.latency_min = 1;
     u_memory.latency_max = 25;
-    set_thresholds(504, 504);
+    set_thresholds(free_limit, free_limit);
     grow_idle_contexts();
     background(0, 8, 0, 64, 50);
 
@@ -560,7 +565,7 @@
       for (int addr = 0; addr <= 12; addr++)
         reg_check(6'(addr));
       check_free_pages_idle();
-      after_core_reset(504, 504);
+      after_core_reset(free_limit, free_limit);
     end
     stop_background();
     finish_spill_checks();
@@ -576,8 +581,8 @@
     read_all_registers();
     check_free_pages_idle();
     reg_read_word(FREE_PAGES, data);
-    if (data != PAGES - 8)
-      fail($sformatf("FREE_PAGES %0d after reset, expected %0d", data, PAGES - 8));
+    if (data != free_limit)
+      fail($sformatf("FREE_PAGES %0d after reset, expected %0d", data, free_limit));
 
     // BASES
     for (int addr = 0; addr < 4; addr++) begin
@@ -613,7 +618,7 @@
     reg_check(STATUS);
 
     // SPILL_ERROR AND FILL_ERROR
-    set_thresholds(0, 504);
+    set_thresholds(0, free_limit);
     u_memory.fail_next_writes = 1;
     u_memory.fail_next_reads = 1;
     grow(0, 2, 1, 80);
@@ -633,7 +638,7 @@
     // READS DURING TRAFFIC, THRESHOLD WRITES DURING SPILLING
     u_memory.ready_percent = 80;
     u_memory.latency_max = 20;
-    set_thresholds(400, 450);
+    set_thresholds(free_limit - 104, free_limit - 54);
     background(0, 32, 0, 48, 60);
     for (int index = 0; index < 24; index++)
       reg_check(6'(between(0, 11)));
@@ -646,7 +651,7 @@
     begin
       longint writes;
       writes = u_memory.write_bursts;
-      set_thresholds(504, 504);
+      set_thresholds(free_limit, free_limit);
       wait_core(1500);
       if (u_memory.write_bursts == writes)
         fail("no spill after SPILL_LOW was raised above the free page count");
@@ -668,7 +673,7 @@
     watchdog_cycles = 70000;
     start_up();
     program_regions();
-    set_thresholds(0, 504);
+    set_thresholds(0, free_limit);
     u_memory.latency_min = 1;
     u_memory.latency_max = 3;
     directed_boundary_oscillation();
@@ -677,7 +682,7 @@
       directed_sequences();
     join
     wait_pipes_idle();
-    set_thresholds(0, 504);
+    set_thresholds(0, free_limit);
     wait_axi_quiet(1000);
     check_port_stays_quiet(500);
     check_counters_idle();
@@ -818,7 +823,7 @@
 
     // Case 4: a failed fill, its page spilled and filled again, the entries still pop with rsp_error
     $display("directed: case 4 at cycle %0d", core_cycle);
-    set_thresholds(0, 504);
+    set_thresholds(0, free_limit);
     grow(3, 2, 1, 64);
     wait_pipes_idle_on(3);
     wait_core(400);
@@ -836,7 +841,7 @@
     // Case 6: spares reclaimed under bank contention, with borrowed pages and spilling while pipes 0, 1 and 3 cross
     // boundaries on the same banks (pipe 2 carries the overflow)
     $display("directed: case 6 at cycle %0d", core_cycle);
-    set_thresholds(504, 504);
+    set_thresholds(free_limit, free_limit);
     u_memory.latency_max = 12;
     fork
       grow(0, 8, 24, 40);
