@@ -357,6 +357,7 @@ module svu_tb;
   longint window_marked_ops = 0;
   longint window_held [NUM_PIPES] = '{default: 0};    // cycles the unit held an offered request
   longint window_held_pushes = 0;                       // of those, cycles on a push
+  longint window_conflicts = 0;                         // held cycles in which another pipe was accepted
   longint window_idle [NUM_PIPES] = '{default: 0};    // cycles the bench offered nothing
   bit     latency_on = 0;
   longint max_latency = 0;
@@ -607,10 +608,15 @@ module svu_tb;
     end
 
     if (window_on) begin
+      int taken;
+      taken = 0;
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        taken += accepted[pipe];
       for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
         if (req_valid[pipe] && !req_ready[pipe]) begin
           window_held[pipe]++;
           window_held_pushes += !req_pop[pipe];
+          window_conflicts += taken != 0;
         end
         if (!req_valid[pipe])
           window_idle[pipe]++;
@@ -623,6 +629,7 @@ module svu_tb;
     window_ops = 0;
     window_first = -1;
     window_held_pushes = 0;
+    window_conflicts = 0;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
       window_held[pipe] = 0;
       window_idle[pipe] = 0;

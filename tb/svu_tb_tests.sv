@@ -87,11 +87,71 @@
   endtask
 
   // WORKLOAD
-  // Pipes 0 and 2 grow every context to five pages, which uses up their home banks at four pages, so their fifth
-  // pages are borrowed. The measured window keeps their depths at 33 to 40, all on the fifth page, while pipes 1 and
-  // 3 move across their home pages.
+  // Pipes 0 and 2 first fill their home groups exactly, so every later page they take is borrowed from the next group,
+  // the home group of pipe 1 or 3. That owner then takes nearly all of its group for two kinds of contexts, taken in
+  // turns: the even ones (kept) get two pages each, spread evenly over the allocations, and the odd ones (fillers) take
+  // the rest. The fillers are popped empty again, which leaves holes spread over the whole group beside the pages of
+  // the kept contexts, and the borrower's pages then land in these holes. The allocator's search order within a group
+  // is not specified, so this layout meets in every bank under any order that follows the allocation sequence.
+  int range_low [NUM_CTX];
+  int range_high [NUM_CTX];
+
+  // Random walk of the active contexts of a pipe, each within its own depth range
+  task automatic ranged_traffic(int pipe, int count, bit even_only);
+    for (int index = 0; index < count; index++) begin
+      int ctx;
+      bit pop;
+      ctx = pipe * 32 + below(32, GENERATOR_STREAM + pipe);
+      if (even_only)
+        ctx &= ~1;
+      if (planned_depth[ctx] <= range_low[ctx])
+        pop = 1'b0;
+      else if (planned_depth[ctx] >= range_high[ctx])
+        pop = 1'b1;
+      else
+        pop = chance(50, GENERATOR_STREAM + pipe);
+      send(pipe, pop, ctx);
+    end
+  endtask
+
+  task automatic push_page(int pipe, int ctx);
+    for (int entry = 0; entry < 8; entry++)
+      send(pipe, 1'b0, ctx);
+  endtask
+
+  // The owner's allocation sequence: 32 pages of the kept contexts placed evenly among the filler pages
+  task automatic grow_owner(int pipe, int total);
+    int kept;
+    int filler;
+    kept = 0;
+    filler = 0;
+    for (int step = 0; step < total; step++) begin
+      if (kept < 32 && step >= kept * total / 32) begin
+        push_page(pipe, pipe * 32 + 2 * (kept % 16));
+        kept++;
+      end
+      else begin
+        push_page(pipe, pipe * 32 + 2 * (filler % 16) + 1);
+        filler++;
+      end
+    end
+  endtask
+
+  // One borrowed page for every context, then a second one for the first wide contexts
+  task automatic grow_borrower(int pipe, int wide);
+    for (int round = 0; round < 2; round++)
+      for (int index = 0; index < 32; index++)
+        if (round == 0 || index < wide)
+          push_page(pipe, pipe * 32 + index);
+  endtask
+
   task automatic test_workload();
     real ops_per_cycle;
+    real stall_share;
+    int  base [NUM_PIPES];
+    int  wide [NUM_PIPES];
+    int  owner_pages [NUM_PIPES];
+    int  cycles;
     watchdog_cycles = 20000;
     credit_delay_min = 0;
     credit_delay_max = 0;
@@ -99,33 +159,88 @@
     program_regions();
     set_thresholds(0, 64);
 
-    // GROW
+    // Page budget per pair. The owner leaves both prefetch queues and four pages of its group. The fillers keep one
+    // spare page each, and the borrower takes at most the holes and two of those four pages.
+    for (int pipe = 0; pipe < NUM_PIPES; pipe += 2) begin
+      base[pipe] = 8 * home_pages[pipe] / 32;
+      owner_pages[pipe + 1] = home_pages[pipe + 1] - 8;
+      wide[pipe] = owner_pages[pipe + 1] - 16 - 32 + 2 - 32;
+      if (wide[pipe] > 32)
+        wide[pipe] = 32;
+      if (wide[pipe] < 0)
+        wide[pipe] = 0;
+      for (int index = 0; index < 32; index++) begin
+        range_low[pipe * 32 + index] = base[pipe] + 1;
+        range_high[pipe * 32 + index] = base[pipe] + (index < wide[pipe] ? 16 : 8);
+        range_low[pipe * 32 + 32 + index] = 1;
+        range_high[pipe * 32 + 32 + index] = 16;
+      end
+    end
+
+    // FILL THE BORROWERS' HOME GROUPS
     fork
-      grow(0, 0, 32, 36);
-      grow(1, 0, 32, 10);
-      grow(2, 0, 32, 36);
-      grow(3, 0, 32, 10);
+      grow(0, 0, 32, base[0]);
+      grow(2, 0, 32, base[2]);
+    join
+    wait_pipes_idle();
+
+    // OWNERS: KEPT CONTEXTS AND FILLERS, THEN HOLES
+    fork
+      grow_owner(1, owner_pages[1]);
+      grow_owner(3, owner_pages[3]);
+    join
+    wait_pipes_idle();
+    for (int index = 1; index < 32; index += 2) begin
+      shrink(1, index, 1, 0);
+      shrink(3, index, 1, 0);
+    end
+    wait_pipes_idle();
+
+    // BORROWED PAGES
+    fork
+      grow_borrower(0, wide[0]);
+      grow_borrower(2, wide[2]);
     join
     wait_pipes_idle();
 
     // MEASURE
-    marked_depth_low = '{32, 0, 32, 0};
+    // The window is a fixed stretch of 3,000 cycles inside the traffic, so every pipe offers a request in each of its
+    // cycles and no pipe that finishes early leaves a tail with fewer pipes.
+    marked_depth_low = '{base[0], 0, base[2], 0};
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          while (!traffic_stop)
+            ranged_traffic(p, 16, p % 2 == 1);
+          running--;
+        end
+      join_none
+    end
+    wait_core(50);
     open_window();
-    fork
-      traffic(0, 3000, 0, 32, 33, 40, 50);
-      traffic(1, 3000, 0, 32, 1, 20, 50);
-      traffic(2, 3000, 0, 32, 33, 40, 50);
-      traffic(3, 3000, 0, 32, 1, 20, 50);
-    join
-    wait_pipes_idle();
+    wait_core(3000);
     window_on = 1'b0;
-    ops_per_cycle = real'(window_ops) / real'(window_last - window_first + 1);
+    traffic_stop = 1'b1;
+    join_running();
+    traffic_stop = 1'b0;
+    wait_pipes_idle();
+    cycles = int'(window_last - window_first + 1);
+    ops_per_cycle = real'(window_ops) / real'(cycles);
+    stall_share = real'(window_conflicts) / real'(NUM_PIPES * cycles);
     $display("FIGURE ops_per_cycle %0.3f", ops_per_cycle);
     $display("FIGURE borrowed_op_share %0.3f", real'(window_marked_ops) / real'(window_ops));
+    $display("FIGURE workload_stall_share %0.4f", stall_share);
     report_window("workload");
-    $display("workload window: %0d ops on borrowed pages", window_marked_ops);
+    $display("workload window: %0d ops on borrowed pages, %0d pipe cycles held while another pipe was accepted",
+             window_marked_ops, window_conflicts);
     if (real'(window_marked_ops) < 0.25 * real'(window_ops))
       fail("fewer than a quarter of the operations on borrowed pages");
+    if (window_conflicts == 0)
+      fail("no pipe was held while another was accepted, so borrowed and home pages never met in a bank");
+    if (ops_per_cycle < 3.0)
+      fail($sformatf("ops_per_cycle %0.3f, below the bound of 3.0", ops_per_cycle));
     check_no_spill_traffic();
 
     drain_all();
