@@ -283,6 +283,9 @@
     report_window("disjoint");
     ops_per_cycle = real'(window_ops) / real'(window_last - window_first + 1);
     $display("FIGURE disjoint_ops_per_cycle %0.3f", ops_per_cycle);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (window_held[pipe] != 0)
+        fail($sformatf("pipe%0d held an offered request for %0d cycles on disjoint banks", pipe, window_held[pipe]));
     check_no_spill_traffic();
 
     // DR-4: pages stay with their contexts through long oscillation
@@ -355,6 +358,8 @@
     $display("latency: %0d pops measured", latency_count);
     if (latency_count < 400)
       fail("too few pops measured for the latency figure");
+    if (max_latency > 7)
+      fail($sformatf("pop latency of %0d cycles without contention, above the bound of 7", max_latency));
     check_no_spill_traffic();
     drain_all();
   endtask
@@ -785,12 +790,16 @@
   // DR-4 runs first, alone on the unit. The overflow then takes about 45,000 cycles, because a context has one own
   // spill in flight at a time, so the other sequences run beside it on other contexts.
   task automatic test_directed();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 110000;
     start_up();
     program_regions();
-    set_thresholds(0, free_limit);
     u_memory.latency_min = 1;
     u_memory.latency_max = 3;
+    directed_all_pages_taken(free_limit, free_limit);
+    directed_all_pages_taken(32, 64);
+    directed_all_pages_taken(1, 64);
+    directed_all_pages_taken(0, 0);
+    set_thresholds(0, free_limit);
     directed_boundary_oscillation();
     fork
       directed_overflow();
@@ -804,6 +813,57 @@
     reg_check(STATUS);
     reg_write_word(STATUS, 32'h0000_000f);
     reg_check(STATUS);
+  endtask
+
+  // Review case 5: every page taken by contexts of equal depth (three pages at 12 banks, four at 16), then one push
+  // more on one context of each pipe. Those pushes need four pages beyond the page count, so they complete only
+  // through at least four OKAY spills. With the pipes idle the port must then go quiet, and every stack pops back.
+  task automatic directed_all_pages_taken(int low, int high);
+    int     each;
+    int     wider;
+    int     waited;
+    longint okay_before;
+    $display("directed: case 5 with thresholds %0d/%0d at cycle %0d", low, high, core_cycle);
+    set_thresholds(low, high);
+    each = pages / NUM_CTX;
+    wider = (pages % NUM_CTX) / NUM_PIPES;
+    okay_before = u_memory.write_okay;
+    fork
+      begin
+        grow(0, 0, wider, 8 * each + 8);
+        grow(0, wider, 32 - wider, 8 * each);
+      end
+      begin
+        grow(1, 0, wider, 8 * each + 8);
+        grow(1, wider, 32 - wider, 8 * each);
+      end
+      begin
+        grow(2, 0, wider, 8 * each + 8);
+        grow(2, wider, 32 - wider, 8 * each);
+      end
+      begin
+        grow(3, 0, wider, 8 * each + 8);
+        grow(3, wider, 32 - wider, 8 * each);
+      end
+    join
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      send(pipe, 1'b0, pipe * 32 + 31);
+    wait_pipes_idle();
+    waited = 0;
+    while (u_memory.write_okay - okay_before < 4 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_memory.write_okay - okay_before < 4)
+      fail($sformatf("%0d OKAY spills in 20,000 cycles for pushes that need four pages beyond the page count",
+                     u_memory.write_okay - okay_before));
+    wait_axi_quiet(1000, 20000);
+    check_port_stays_quiet(1500);
+    $display("directed: case 5 with thresholds %0d/%0d: %0d OKAY spills by cycle %0d", low, high,
+             u_memory.write_okay - okay_before, core_cycle);
+    drain_all();
+    wait_axi_quiet(300);
+    check_free_pages_idle();
   endtask
 
   // DR-4: boundary oscillation with FREE_PAGES read back
