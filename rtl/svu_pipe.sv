@@ -53,10 +53,10 @@ module svu_pipe
   input  logic                          land_page_valid,
 
   // SPILL ENGINE
-  input  logic                          side_valid,
-  input  logic [LOCAL_CTX_W-1:0]        side_ctx,
-  input  logic [1:0]                    side_kind,
-  input  logic [LOGICAL_PAGE_W-1:0]     side_index,
+  input  logic                          side_event,
+  input  logic [LOCAL_CTX_W-1:0]        side_event_ctx,
+  input  logic [1:0]                    side_event_kind,
+  input  logic [LOGICAL_PAGE_W-1:0]     side_event_index,
   output logic                          reclaim_valid,
   output logic                          reclaim_done,
   output logic [PAGE_W-1:0]             reclaim_page,
@@ -221,6 +221,27 @@ module svu_pipe
   assign land_hit = land_valid && (land_ctx == a_ctx[LOCAL_CTX_W-1:0]);
 
   // SIDE EVENTS OF THE SPILL ENGINE
+  // A side event is registered here first, because its valid bit selects the context write bus
+  // of all 32 contexts and the engine sits far from the pipes.
+  logic                      side_valid;
+  logic [LOCAL_CTX_W-1:0]    side_ctx;
+  logic [1:0]                side_kind;
+  logic [LOGICAL_PAGE_W-1:0] side_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_valid <= 1'b0;
+    end else begin
+      side_valid <= side_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_ctx <= side_event_ctx;
+    side_kind <= side_event_kind;
+    side_index <= side_event_index;
+  end
+
   logic [CTX_PER_PIPE-1:0] side_select;
   context_t                side_current;
   logic                    reclaim_ok;
@@ -320,9 +341,38 @@ module svu_pipe
   assign c_fire = a_valid && !stall;
 
   // STAGE C: NEW STATE
-  context_t held;       // state kept while the operation waits
-  context_t updated;
-  context_t written;
+  // The operations are exclusive, and the late fire signal only gates their one-hot selects,
+  // so each field is a short select of values computed beside the stall logic.
+  context_t                  held;       // state kept while the operation waits
+  context_t                  written;
+  logic                      do_push_plain;
+  logic                      do_push_cross;
+  logic                      do_pop_plain;
+  logic                      do_pop_last;
+  logic                      do_pop_down;
+  logic                      do_pop_cross;
+  logic [2:0]                fill_up;
+  logic [2:0]                fill_down;
+  logic [LOGICAL_PAGE_W-1:0] top_index_down;
+  logic [3:0]                resident_up;
+  logic [3:0]                resident_down;
+  logic [POSITION_W-1:0]     lost_plain;
+  logic [POSITION_W-1:0]     lost_down;
+
+  assign do_push_plain = c_fire && push_plain;
+  assign do_push_cross = c_fire && push_cross;
+  assign do_pop_plain = c_fire && pop_ok && !pop_cross;
+  assign do_pop_last = c_fire && pop_last;
+  assign do_pop_down = c_fire && pop_down;
+  assign do_pop_cross = do_pop_last || do_pop_down;
+
+  assign fill_up = current.fill + 3'd1;
+  assign fill_down = current.fill - 3'd1;
+  assign top_index_down = current.top_index - 1'b1;
+  assign resident_up = current.resident + 4'd1;
+  assign resident_down = current.resident - 4'd1;
+  assign lost_plain = pop_error ? {current.top_index, fill_down} : current.lost_top;
+  assign lost_down = pop_error ? {top_index_down, 3'd7} : current.lost_top;
 
   always_comb begin
     held = current;
@@ -330,48 +380,21 @@ module svu_pipe
     held.second = second;
     held.refill_pending = (current.refill_pending && !land_hit) || refill_issue;
 
-    updated = held;
-    if (push_plain) begin
-      updated.fill = current.fill + 3'd1;
-    end
-    if (push_cross) begin
-      updated.empty = 1'b0;
-      updated.top_index = new_top_index;
-      updated.fill = '0;
-      updated.top = new_page;
-      updated.second = current.top;
-      updated.second_valid = !current.empty;
-      updated.spare_valid = 1'b0;
-      updated.resident = current.resident + 4'd1;
-    end
-    if (pop_ok && !pop_cross) begin
-      updated.fill = current.fill - 3'd1;
-      if (pop_error) begin
-        updated.lost_top = {current.top_index, current.fill - 3'd1};
-      end
-    end
-    if (pop_last) begin
-      updated.empty = 1'b1;
-      updated.second_valid = 1'b0;
-      updated.spare = current.top;
-      updated.spare_valid = 1'b1;
-      updated.resident = current.resident - 4'd1;
-      updated.lost_valid = 1'b0;
-    end
-    if (pop_down) begin
-      updated.top_index = current.top_index - 1'b1;
-      updated.fill = 3'd7;
-      updated.top = second;
-      updated.second_valid = 1'b0;
-      updated.spare = current.top;
-      updated.spare_valid = 1'b1;
-      updated.resident = current.resident - 4'd1;
-      if (pop_error) begin
-        updated.lost_top = {current.top_index - 1'b1, 3'd7};
-      end
-    end
-
-    written = c_fire ? updated : held;
+    written = held;
+    written.empty = (current.empty && !do_push_cross) || do_pop_last;
+    written.top_index = do_push_cross ? new_top_index : (do_pop_down ? top_index_down : current.top_index);
+    written.fill = do_push_plain ? fill_up :
+                   do_push_cross ? 3'd0 :
+                   do_pop_plain  ? fill_down :
+                   do_pop_down   ? 3'd7 : current.fill;
+    written.top = do_push_cross ? new_page : (do_pop_down ? second : current.top);
+    written.second_valid = do_push_cross ? !current.empty : (second_valid && !do_pop_cross);
+    written.second = do_push_cross ? current.top : second;
+    written.spare_valid = (current.spare_valid && !do_push_cross) || do_pop_cross;
+    written.spare = do_pop_cross ? current.top : current.spare;
+    written.resident = do_push_cross ? resident_up : (do_pop_cross ? resident_down : current.resident);
+    written.lost_valid = current.lost_valid && !do_pop_last;
+    written.lost_top = do_pop_plain ? lost_plain : (do_pop_down ? lost_down : current.lost_top);
   end
 
   // CONTEXT REGISTERS

@@ -1145,6 +1145,23 @@ module svu_spill
   end
 
   // CONTEXT FLAGS
+  // A spill that freed its page stays busy until the pipe has counted the page out, two
+  // cycles after the side event leaves, so no choice can see the old count on a free context.
+  logic [1:0]              clear_finish_valid;
+  logic [1:0][CTX_W-1:0]   clear_finish_ctx;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_finish_valid <= '0;
+    end else begin
+      clear_finish_valid <= {clear_finish_valid[0], clear_go && !spill_q[clear_slot].cancelled};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_finish_ctx <= {clear_finish_ctx[0], spill_q[clear_slot].ctx};
+  end
+
   always_comb begin
     busy_set = '0;
     busy_clear = '0;
@@ -1161,8 +1178,11 @@ module svu_spill
         (spill_done_error || spill_q[spill_done_slot].cancelled)) begin
       busy_clear[spill_q[spill_done_slot].ctx] = 1'b1;
     end
-    if (clear_go) begin
+    if (clear_go && spill_q[clear_slot].cancelled) begin
       busy_clear[spill_q[clear_slot].ctx] = 1'b1;
+    end
+    if (clear_finish_valid[1]) begin
+      busy_clear[clear_finish_ctx[1]] = 1'b1;
     end
     if (land_go && !(fill_q[land_slot].error && !fill_q[land_slot].lost_sent)) begin
       busy_clear[fill_q[land_slot].ctx] = 1'b1;
