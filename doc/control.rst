@@ -323,7 +323,12 @@ starve an older one, which would hold a pop that waits for its fill.
 Side events
 ~~~~~~~~~~~
 
-The engine sends one side event a cycle to one pipe, from a register.
+The engine sends one side event a cycle to one pipe, from a register, and
+the pipe registers it again before use, because its valid bit selects the
+stack bus of all 32 contexts. A spilled page therefore leaves the pipe's count
+three cycles after the clear is decided, and the engine keeps the context busy
+until then. Without that, a choice in between could see the old count and take
+a three-page victim whose oldest page is already the second page.
 
 .. list-table::
    :header-rows: 1
