@@ -557,6 +557,44 @@
     finish_spill_checks();
   endtask
 
+  // Contexts 9 and 10 reach seven pages, and the write responses of their own spills are held back. Context 9 pops
+  // into its oldest page, which cancels its spill, and then an AXI reset abandons both writes. The cancelled spill is
+  // finished without a new write, while the spill of context 10 is issued again.
+  task automatic axi_reset_cancelled_spill();
+    int     waited;
+    longint writes_cancelled;
+    longint writes_unfinished;
+    u_memory.latency_min = 2500;
+    u_memory.latency_max = 2500;
+    grow(0, 9, 1, 50);
+    grow(0, 10, 1, 50);
+    waited = 0;
+    while ((context_writes[9] == 0 || context_writes[10] == 0) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (context_writes[9] == 0 || context_writes[10] == 0)
+      fail($sformatf("no own spill of contexts 9 and 10 at seven pages (%0d and %0d writes)", context_writes[9],
+                     context_writes[10]));
+    shrink(0, 9, 1, 6);
+    wait_pipes_idle();
+    wait_core(50);
+    writes_cancelled = context_writes[9];
+    writes_unfinished = context_writes[10];
+    pulse_axi_reset();
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 20;
+    wait_core(1500);
+    if (context_writes[9] != writes_cancelled)
+      fail("the cancelled spill of context 9 was written again after the AXI reset");
+    if (context_writes[10] == writes_unfinished)
+      fail("the unfinished spill of context 10 was not issued again after the AXI reset");
+    shrink(0, 9, 1, 0);
+    shrink(0, 10, 1, 0);
+    wait_pipes_idle();
+    $display("reset_axi: cancelled spill finished and unfinished spill issued again by cycle %0d", core_cycle);
+  endtask
+
   task automatic test_reset_axi();
     watchdog_cycles = 80000;
     loss_strict = 1'b0;
@@ -567,6 +605,7 @@
     u_memory.latency_min = 1;
     u_memory.latency_max = 20;
     set_thresholds(free_limit - 204, free_limit - 104);
+    axi_reset_cancelled_spill();
     background(0, 32, 0, 90, 55);
 
     // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps before a core edge
