@@ -218,11 +218,19 @@ module svu_allocator
     freed_count = freed_count + 4'(spill_free_valid);
   end
 
+  // The count follows the bitmap one cycle late, which keeps the search out of its adder
+  logic [3:0] taken_count_q;
+  logic [3:0] freed_count_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      taken_count_q <= '0;
+      freed_count_q <= '0;
       free_count <= FREE_COUNT_W'(NUM_PAGES);
     end else begin
-      free_count <= free_count + FREE_COUNT_W'(freed_count) - FREE_COUNT_W'(taken_count);
+      taken_count_q <= taken_count;
+      freed_count_q <= freed_count;
+      free_count <= free_count + FREE_COUNT_W'(freed_count_q) - FREE_COUNT_W'(taken_count_q);
     end
   end
 
