@@ -241,7 +241,8 @@ port.
   engine until its fill starts.
 * Frees come from each pipe (an older spare dropped by a pop crossing) and
   from the spill engine (spilled pages, reclaimed spares and unused fill
-  pages). The free count moves by the frees less the pages taken.
+  pages). The free count moves by the frees less the pages taken, one cycle
+  after the bitmap.
 
 Spill and fill engine
 ---------------------
