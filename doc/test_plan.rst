@@ -4,8 +4,40 @@ Test plan
 The unit is verified by one self-checking testbench, ``svu_tb``, which drives
 every port of ``svu`` and judges only what it sees there. It is written from
 the *Interface of the stack virtualization unit* and not from the RTL. The
-design stands once as ``dut`` at its default of 16 banks. The bench has no
+design stands once as ``dut`` with its default bank count. The bench has no
 DPI, writes no file and never looks inside ``dut``.
+
+The bench cannot set ``NUM_BANKS``, so every run reads CONFIG first, right
+after its first reset, and fails unless the register holds 12 to 16 banks and
+32 pages a bank. All sizes that the runs use follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - rule
+     - 16 banks
+     - 12 banks
+   * - pages
+     - 32 per bank
+     - 512
+     - 384
+   * - SPILL_HIGH clamp and FREE_PAGES at rest
+     - pages less 8
+     - 504
+     - 376
+   * - home banks of pipe ``p``
+     - ``floor(p * banks / 4)`` up to the next pipe's first bank
+     - 4 per pipe
+     - 3 per pipe
+   * - home depth
+     - deepest whole page at which 32 contexts stay on home pages beside the
+       two prefetched pages
+     - 24 entries
+     - 16 entries
+
+The bench passes at 16 and at 12 banks. The 12-bank runs were made on a copy
+whose only change is the default of ``NUM_BANKS``.
 
 Testbench
 ---------
@@ -155,9 +187,9 @@ between the bursts completed 40 ns before the read and all completed bursts
 since the last core reset, and at rest they equal the completed bursts. In
 runs with a core reset the lower bound at rest counts only bursts issued
 200 ns after the release, because bursts issued before it complete after it
-and are not counted. FREE_PAGES reads 504 after a reset, and at rest with
-every stack empty it lies between 504 less the contexts that held entries
-(each may keep a spare page) and 504.
+and are not counted. FREE_PAGES reads the page count less 8 after a reset,
+and at rest with every stack empty it lies between that figure less the
+contexts that held entries (each may keep a spare page) and that figure.
 
 Every run ends with a summary line and BENCH PASS or BENCH FAIL, and each
 failure prints one ``ERROR`` line with the time, the core cycle, the port and
@@ -177,20 +209,26 @@ kept free for the counterexamples of the Murphi models.
      - what it does and checks
      - covers
    * - ``+test=workload``
-     - Pipes 0 and 2 grow all their contexts to five pages, which uses up
-       their home banks, so their fifth pages are borrowed from other groups.
-       Then 3,000 random pushes and pops per pipe, on all 128 contexts, with
-       pipes 0 and 2 between 33 and 40 entries (all on the borrowed page) and
-       pipes 1 and 3 between 1 and 20. SPILL_LOW is 0 and no AXI burst may
-       appear. Credits come back at the next edge. Prints
-       ``ops_per_cycle`` over the window and ``borrowed_op_share``, which
-       must be at least 0.25. The run is also the power workload.
+     - Pipes 0 and 2 fill their home groups exactly, so their later pages are
+       borrowed from the home groups of pipes 1 and 3. Each of these owners
+       then takes all of its group but eight pages, in one sequence that
+       gives its even contexts two pages each, spread evenly over the
+       sequence, and its odd contexts the rest. The odd contexts are popped
+       empty, and the borrower's pages fill the holes they leave. Random
+       pushes and pops then run on the even contexts of the owners and on the
+       borrowed pages of every borrower context, and 3,000 cycles in the
+       middle of that traffic are measured. Credits come back at the next
+       edge, and no AXI burst may appear. Prints ``ops_per_cycle``, which
+       must be at least 3.0, ``borrowed_op_share``, which must be at least
+       0.25, and ``workload_stall_share``, which must be above zero. The run
+       is also the power workload.
      - throughput requirement
    * - ``+test=disjoint``
-     - Every context grows to three pages on home banks. Then one stream per
+     - Every context grows to the home depth. Then one stream per
        pipe: pops only down to 8 entries, then 16 rounds across the boundary
        at 8 entries, with each credit returned two cycles after its response.
-       Prints ``disjoint_ops_per_cycle``. Then 100 more rounds across the
+       Prints ``disjoint_ops_per_cycle``, and fails if any pipe was held in
+       the window. Then 100 more rounds across the
        boundary, after which FREE_PAGES must not have fallen by more than one
        page per context.
      - DR-4, DR-5, DR-14
@@ -199,12 +237,13 @@ kept free for the counterexamples of the Murphi models.
        40% of cycles, 70% pops, each context visited once in ten requests, so
        no pop waits for a credit, a bank or a second page. Prints
        ``pop_latency_cycles``, the largest latency counted as the
-       *Interface*, section *Latency*, defines it.
+       *Interface*, section *Latency*, defines it, which must be at most 7.
      - latency requirement
    * - ``+test=spill +seed=1``, ``+test=spill +seed=2``
      - Four deep contexts per pipe (700 requests at 85% pushes, then 600 at
        20%, up to 200 entries) and 28 shallow ones (up to 28 entries), in
-       three phases with thresholds at 0 and 504, 504 and 504, and 0 and 0,
+       three phases with thresholds at 0 and the clamp, both at the clamp,
+       and both at 0,
        then every stack popped empty. The memory
        takes 70% of addresses and data, answers after up to 30 (seed 1) or 60
        (seed 2) cycles, fails 3% (seed 1) or 6% (seed 2) of responses on each
@@ -221,10 +260,15 @@ kept free for the counterexamples of the Murphi models.
        accepted in the first cycle after it.
      - DR-6, DR-9
    * - ``+test=reset_axi``
-     - Traffic with spills and fills, 28 AXI resets of exactly 32 ns. Half are
-       asserted 0.05 to 2.75 ns after an AW, B, R-last or W-last handshake,
-       the other half 50 ps before a core edge. Every stack is then popped
-       empty, so no entry may be lost, and the port must go quiet.
+     - First, contexts 9 and 10 reach seven pages and the write responses of
+       their own spills are held back. Pops take context 9 into its oldest
+       page, which cancels its spill, and an AXI reset then abandons both
+       writes. Context 9 must see no new write and context 10 must see its
+       spill issued again. Then traffic with spills and fills and 28 AXI
+       resets of exactly 32 ns. Half are asserted 0.05 to 2.75 ns after an
+       AW, B, R-last or W-last handshake, the other half 50 ps before a core
+       edge. Every stack is then popped empty, so no entry may be lost, and
+       the port must go quiet.
      - DR-6, review case 3
    * - ``+test=reset_reg``
      - Pipe traffic without spills and random register accesses, with 18
@@ -248,12 +292,13 @@ kept free for the counterexamples of the Murphi models.
        port must go quiet) and raised with idle pipes (spilling must start).
      - register map
    * - ``+test=directed``
-     - Overflow at 8,192 entries (STATUS.OVERFLOW, the 8,193rd push dropped),
-       empty pops, wrong-pipe pushes and pops, and one sequence per finding
-       below. The overflow alone takes about 45,000 cycles, since a context
-       has one own spill in flight at a time, so the other sequences run
-       beside it on other pipes, after DR-4.
-     - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 6
+     - Review case 5 alone on the unit, then overflow at 8,192 entries
+       (STATUS.OVERFLOW, the 8,193rd push dropped), empty pops, wrong-pipe
+       pushes and pops, and one sequence per finding below. The overflow
+       alone takes about 45,000 cycles, since a context has one own spill in
+       flight at a time, so the other sequences run beside it on other pipes,
+       after DR-4.
+     - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6
 
 The directed sequences of ``+test=directed``:
 
@@ -281,12 +326,20 @@ The directed sequences of ``+test=directed``:
   above SPILL_LOW, and the context grows to 100 entries.
 * Review case 4: a failed fill, the page spilled again by pushes and filled
   again, and every entry below the watermark popped with ``rsp_error``.
-* Review case 6: SPILL_LOW at 504 (spares are reclaimed) while pipes 0, 1
-  and 3 cross boundaries on borrowed pages and spills compete for the banks.
-  This raises the chance of the case but cannot force it from the ports.
-
-Review case 5 needs 12 banks. The bench cannot override ``NUM_BANKS``, so it
-runs at 16 banks only, and that case is left to the Murphi model.
+* Review case 5: every context grows to the same depth, the page count over
+  128 pages (three at 12 banks), so the contexts take every page. Then one
+  context of each pipe is pushed once more. These four pushes need pages
+  beyond the page count, so at least four spills must get OKAY within
+  20,000 cycles, every request must be accepted, the port must go quiet with
+  the pipes idle, and every stack pops back. This runs at four threshold
+  settings: both at the clamp, 32 and 64, 1 and 64, and 0 and 0. At 16 banks
+  every context holds four pages, so ordinary four-page victims exist and
+  the three-page victim of the case is not needed. The sequence then tests
+  only spilling with no page free.
+* Review case 6: SPILL_LOW at the clamp (spares are reclaimed) while pipes
+  0, 1 and 3 cross boundaries on borrowed pages and spills compete for the
+  banks. This raises the chance of the case but cannot force it from the
+  ports.
 
 Figures
 -------
@@ -295,7 +348,46 @@ Throughput is counted from the first to the last acceptance of the window,
 over the four pipes, while every pipe offers a request in every cycle.
 ``borrowed_op_share`` rests on the allocation rule of the *Interface*,
 section *Throughput*: a pipe uses its home banks while its contexts own
-fewer than 126 pages. The bench cannot see which bank a page is in.
+fewer pages than its home banks hold less two. The bench cannot see which
+bank a page is in.
+
+``workload_stall_share`` is the share of pipe cycles in the window in which a
+pipe offered a request, saw ``req_ready`` low, and another pipe had a request
+accepted. In the workload nothing else holds a pipe (no spill, fill, table
+miss or credit wait), so these cycles are the bank conflicts seen at the
+ports. The order in which the unit searches a group for a free page is not
+specified, so the workload does not rely on it: the owner's kept pages and
+the holes that the borrower fills are spread over the whole allocation
+sequence of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16 banks
+     - 12 banks
+   * - ``ops_per_cycle``
+     - 3.39
+     - 3.11
+   * - ``borrowed_op_share``
+     - 0.49
+     - 0.49
+   * - ``workload_stall_share``
+     - 0.15
+     - 0.22
+   * - ``disjoint_ops_per_cycle``
+     - 4.00
+     - 4.00
+   * - ``pop_latency_cycles``
+     - 5
+     - 5
+
+The workload puts half of all operations into two pairs of pipes that share
+one group each (four banks at 16, three at 12), which is harder than the
+random borrowing of the *Plan*, section *Banks and throughput* (3.63 and
+3.51). At 12 banks the measured loss is also larger than one held cycle per
+conflict of two requests on three banks would give (about 0.17 of pipe
+cycles against 0.22 measured), so the margin above 3.0 is small there.
 
 Pop latency is ``m - n - 1`` for a pop accepted at edge ``n`` whose
 ``rsp_valid`` is sampled high at edge ``m``. Only ``+test=latency`` prints it.
@@ -309,6 +401,9 @@ Limits of the bench
 * The moments of spills and fills are free, so the bench checks their data,
   order and count, not their timing. Review case 6 is exercised by traffic,
   not forced.
+* The three-page victim of review case 5 is needed only at 12 banks. At 16
+  banks no run reaches it, because 128 contexts of three pages and the
+  prefetched pages always leave a page free.
 * In the reset runs the per-page burst bound is off after a core reset,
   because bursts issued before it may complete after it, and lost entries
   are not judged strictly around an AXI reset, since an abandoned fill is
