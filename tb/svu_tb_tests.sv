@@ -159,12 +159,15 @@
     program_regions();
     set_thresholds(0, 64);
 
-    // Page budget per pair. The owner leaves both prefetch queues and four pages of its group. The fillers keep one
-    // spare page each, and the borrower takes at most the holes and two of those four pages.
+    // Page budget per pair. The owner leaves both prefetch queues and four pages of its group. Its kept contexts hold
+    // 32 pages and each of its 16 fillers keeps one spare, so the rest become holes. The borrower takes one page for
+    // every context and a second one for the first wide contexts, at most the holes and two of the four pages left.
     for (int pipe = 0; pipe < NUM_PIPES; pipe += 2) begin
+      int holes;
       base[pipe] = 8 * home_pages[pipe] / 32;
       owner_pages[pipe + 1] = home_pages[pipe + 1] - 8;
-      wide[pipe] = owner_pages[pipe + 1] - 16 - 32 + 2 - 32;
+      holes = owner_pages[pipe + 1] - 32 - 16;
+      wide[pipe] = holes + 2 - 32;
       if (wide[pipe] > 32)
         wide[pipe] = 32;
       if (wide[pipe] < 0)
