@@ -209,8 +209,9 @@ kept free for the counterexamples of the Murphi models.
      - what it does and checks
      - covers
    * - ``+test=workload``
-     - Pipes 0 and 2 fill their home groups exactly, so their later pages are
-       borrowed from the home groups of pipes 1 and 3. Each of these owners
+     - Pipes 1 and 3 fill their home groups exactly, so their later pages are
+       borrowed from the next groups, the home groups of pipes 2 and 0 (the
+       search wraps round). Each of these owners
        then takes all of its group but eight pages, in one sequence that
        gives its even contexts two pages each, spread evenly over the
        sequence, and its odd contexts the rest. The odd contexts are popped
@@ -294,7 +295,7 @@ kept free for the counterexamples of the Murphi models.
    * - ``+test=directed``
      - Review case 5 alone on the unit, then overflow at 8,192 entries
        (STATUS.OVERFLOW, the 8,193rd push dropped), empty pops, wrong-pipe
-       pushes and pops, and one sequence per finding below. The overflow
+       pushes and pops on every pipe, and one sequence per finding below. The overflow
        alone takes about 45,000 cycles, since a context has one own spill in
        flight at a time, so the other sequences run beside it on other pipes,
        after DR-4.
@@ -302,6 +303,9 @@ kept free for the counterexamples of the Murphi models.
 
 The directed sequences of ``+test=directed``:
 
+* Wrong pipe: each pipe takes a wrong-pipe push and pop whose context has
+  the local index of a context of that pipe holding three entries, which
+  then pop back unchanged.
 * DR-1: one context pushed to 130 entries with SPILL_LOW 0, which needs at
   least 8 own spills, then popped empty.
 * DR-2: a context at 17 entries popped to 12 (a second-page refill starts),
@@ -367,13 +371,13 @@ sequence of the group.
      - 16 banks
      - 12 banks
    * - ``ops_per_cycle``
-     - 3.39
-     - 3.11
+     - 3.36
+     - 3.10
    * - ``borrowed_op_share``
      - 0.49
      - 0.49
    * - ``workload_stall_share``
-     - 0.15
+     - 0.16
      - 0.22
    * - ``disjoint_ops_per_cycle``
      - 4.00

@@ -87,12 +87,13 @@
   endtask
 
   // WORKLOAD
-  // Pipes 0 and 2 first fill their home groups exactly, so every later page they take is borrowed from the next group,
-  // the home group of pipe 1 or 3. That owner then takes nearly all of its group for two kinds of contexts, taken in
-  // turns: the even ones (kept) get two pages each, spread evenly over the allocations, and the odd ones (fillers) take
-  // the rest. The fillers are popped empty again, which leaves holes spread over the whole group beside the pages of
-  // the kept contexts, and the borrower's pages then land in these holes. The allocator's search order within a group
-  // is not specified, so this layout meets in every bank under any order that follows the allocation sequence.
+  // Pipes 1 and 3 first fill their home groups exactly, so every later page they take is borrowed from the next
+  // group, the home group of pipe 2 or, wrapping round, of pipe 0. That owner then takes nearly all of its group for
+  // two kinds of contexts, taken in turns: the even ones (kept) get two pages each, spread evenly over the
+  // allocations, and the odd ones (fillers) take the rest. The fillers are popped empty again, which leaves holes
+  // spread over the whole group beside the pages of the kept contexts, and the borrower's pages then land in these
+  // holes. The allocator's search order within a group is not specified, so this layout meets in every bank under
+  // any order that follows the allocation sequence.
   int range_low [NUM_CTX];
   int range_high [NUM_CTX];
 
@@ -162,11 +163,13 @@
     // Page budget per pair. The owner leaves both prefetch queues and four pages of its group. Its kept contexts hold
     // 32 pages and each of its 16 fillers keeps one spare, so the rest become holes. The borrower takes one page for
     // every context and a second one for the first wide contexts, at most the holes and two of the four pages left.
-    for (int pipe = 0; pipe < NUM_PIPES; pipe += 2) begin
+    for (int pipe = 1; pipe < NUM_PIPES; pipe += 2) begin
+      int owner;
       int holes;
+      owner = (pipe + 1) % NUM_PIPES;
       base[pipe] = 8 * home_pages[pipe] / 32;
-      owner_pages[pipe + 1] = home_pages[pipe + 1] - 8;
-      holes = owner_pages[pipe + 1] - 32 - 16;
+      owner_pages[owner] = home_pages[owner] - 8;
+      holes = owner_pages[owner] - 32 - 16;
       wide[pipe] = holes + 2 - 32;
       if (wide[pipe] > 32)
         wide[pipe] = 32;
@@ -175,48 +178,48 @@
       for (int index = 0; index < 32; index++) begin
         range_low[pipe * 32 + index] = base[pipe] + 1;
         range_high[pipe * 32 + index] = base[pipe] + (index < wide[pipe] ? 16 : 8);
-        range_low[pipe * 32 + 32 + index] = 1;
-        range_high[pipe * 32 + 32 + index] = 16;
+        range_low[owner * 32 + index] = 1;
+        range_high[owner * 32 + index] = 16;
       end
     end
 
     // FILL THE BORROWERS' HOME GROUPS
     fork
-      grow(0, 0, 32, base[0]);
-      grow(2, 0, 32, base[2]);
+      grow(1, 0, 32, base[1]);
+      grow(3, 0, 32, base[3]);
     join
     wait_pipes_idle();
 
     // OWNERS: KEPT CONTEXTS AND FILLERS, THEN HOLES
     fork
-      grow_owner(1, owner_pages[1]);
-      grow_owner(3, owner_pages[3]);
+      grow_owner(2, owner_pages[2]);
+      grow_owner(0, owner_pages[0]);
     join
     wait_pipes_idle();
     for (int index = 1; index < 32; index += 2) begin
-      shrink(1, index, 1, 0);
-      shrink(3, index, 1, 0);
+      shrink(2, index, 1, 0);
+      shrink(0, index, 1, 0);
     end
     wait_pipes_idle();
 
     // BORROWED PAGES
     fork
-      grow_borrower(0, wide[0]);
-      grow_borrower(2, wide[2]);
+      grow_borrower(1, wide[1]);
+      grow_borrower(3, wide[3]);
     join
     wait_pipes_idle();
 
     // MEASURE
     // The window is a fixed stretch of 3,000 cycles inside the traffic, so every pipe offers a request in each of its
     // cycles and no pipe that finishes early leaves a tail with fewer pipes.
-    marked_depth_low = '{base[0], 0, base[2], 0};
+    marked_depth_low = '{0, base[1], 0, base[3]};
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
       running++;
       fork
         automatic int p = pipe;
         begin
           while (!traffic_stop)
-            ranged_traffic(p, 16, p % 2 == 1);
+            ranged_traffic(p, 16, p % 2 == 0);
           running--;
         end
       join_none
@@ -843,6 +846,7 @@
     directed_all_pages_taken(0, 0);
     set_thresholds(0, free_limit);
     directed_boundary_oscillation();
+    directed_wrong_pipes();
     fork
       directed_overflow();
       directed_sequences();
@@ -923,6 +927,20 @@
     if (free_after > free_before || free_after + 8 < free_before)
       fail($sformatf("FREE_PAGES %0d after 2,400 boundary crossings, %0d before", free_after, free_before));
     shrink(3, 8, 8, 0);
+    wait_pipes_idle();
+  endtask
+
+  // A wrong-pipe push and pop on every pipe, whose local context index is that of a context of the pipe with entries,
+  // so a stray access to that context shows in its pops. It runs before the overflow, which fills the queue of pipe 2.
+  task automatic directed_wrong_pipes();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      grow(pipe, 12, 1, 3);
+      send(pipe, 1'b0, (pipe + 1) % 4 * 32 + 12);
+      send(pipe, 1'b1, (pipe + 2) % 4 * 32 + 12);
+      send(pipe, 1'b0, (pipe + 3) % 4 * 32 + 12);
+      shrink(pipe, 12, 1, 0);
+      send(pipe, 1'b1, pipe * 32 + 12);
+    end
     wait_pipes_idle();
   endtask
 
