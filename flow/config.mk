@@ -46,10 +46,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)detail_place_hook.tcl
 export SVU_SCAN_CHAINS = 16
 
+# CLOCK TREE
+# The SRAMs hang on the register tree (macro_clocks.tcl, cts_hook.tcl). Timing
+# is repaired in the hook, after the constraints are read again on the built
+# tree, since port budgets count from its mean arrival. The tree builder
+# trades skew for slack unless bounded. Sign-off allows 60 ps of clock slew
+# at the typical corner, and the tree is built at the slow one.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)macro_clocks.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)cts_hook.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -max_skew 40 -max_slew 70
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_hook.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_hook.tcl
+
 # STAGE INPUTS
 # The flow does not know these hooks as inputs of their stages.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_SCRIPTS)scan_swap.tcl $(FLOW_SCRIPTS)parasitics.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)floorplan_hook.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)scan_stitch.tcl $(SVU_SDC)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SCRIPTS)global_place_hook.tcl $(FLOW_SCRIPTS)place_report.tcl
-$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SCRIPTS)detail_place_hook.tcl $(FLOW_SCRIPTS)place_report.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SCRIPTS)global_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SCRIPTS)detail_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_SCRIPTS)macro_clocks.tcl $(FLOW_SCRIPTS)cts_hook.tcl $(SVU_SDC) \
+  $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_SCRIPTS)global_route_layers.tcl $(FLOW_SCRIPTS)global_route_hook.tcl \
+  $(FLOW_SCRIPTS)timing_report.tcl

@@ -5,4 +5,4 @@ write_def $::env(RESULTS_DIR)/placed.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $::env(RESULTS_DIR)/placed.v
 
 set ::timing_report placed
-source $::env(SVU_FLOW_SCRIPTS)/place_report.tcl
+source $::env(SVU_FLOW_SCRIPTS)/timing_report.tcl

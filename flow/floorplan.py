@@ -21,8 +21,9 @@ REPAIR_ALLOWANCE = 0.15
 
 # MACRO SPACING
 HALO = 2.0                   # sides without pins
+PIN_GAP = 1.08               # rows before the pins, twenty sites
 PAIR_CHANNEL = 10.0          # between the pin edges of a facing pair
-PIN_CHANNEL = 6.0            # in front of a single macro's pins
+PIN_CHANNEL = 6.0            # in front of a single bank's pins
 AXI_COLUMN = 14.0            # logic between the west edge and the staging macros
 MAX_LOGIC_DENSITY = 0.70
 
@@ -31,6 +32,7 @@ PIN_LAYERS = {"south": ("M5", "M7"), "north": ("M5", "M7"), "west": ("M4", "M6")
 PIN_LENGTH = 0.6
 
 X_GRID = 0.054               # placement site width
+M5_TRACKS = (0.012, 0.048)   # offset and pitch of the platform's M5 tracks
 Y_GRID = 2.16                # rows (0.27) and M4 tracks (0.048) together
 
 
@@ -477,11 +479,18 @@ def main():
         edge = pin_edge(library.macros[netlist.instances[name]])
         return edge if orient == "R0" else {"west": "east", "east": "west"}[edge]
 
+    # A lone register file puts over 200 pins on a 34 um edge, and at the
+    # bank's channel width its pins were hemmed in at detailed routing, so
+    # it gets the width of a pair channel.
+    def channel_before(name):
+        return PAIR_CHANNEL if netlist.instances[name].startswith("fakeregfile") else PIN_CHANNEL
+
     def row_gaps(items):
         gaps = []
         for before, after in zip(items, items[1:]):
-            right_side = PIN_CHANNEL if facing(before.names[-1], before.orients[-1]) == "east" else HALO
-            left_side = PIN_CHANNEL if facing(after.names[0], after.orients[0]) == "west" else HALO
+            last, first = before.names[-1], after.names[0]
+            right_side = channel_before(last) if facing(last, before.orients[-1]) == "east" else HALO
+            left_side = channel_before(first) if facing(first, after.orients[0]) == "west" else HALO
             gaps.append(max(right_side, left_side))
         return gaps
 
@@ -599,6 +608,31 @@ def main():
         for name, offset, orient in zip(item.names, item.offsets, item.orients):
             places.append((name, item.left + offset, y, orient))
 
+    # Where an M5 track crosses the pins of a register file, the router
+    # reached them by stacked vias from M5, which collided at their pitch.
+    # Each macro moves up to five sites towards its side without pins until
+    # no M5 track crosses its pin edge, so its pins are reached on M4.
+    def clear_of_tracks(name, x, orient):
+        master = library.macros[netlist.instances[name]]
+        pins = [rect for pin, rects in master.pin_rects.items()
+                if master.pins.get(pin) in ("INPUT", "OUTPUT") for rect in rects]
+        low, high = min(rect[1] for rect in pins), max(rect[3] for rect in pins)
+        if orient == "MY":
+            low, high = master.width - high, master.width - low
+        offset, pitch = M5_TRACKS
+        track = offset + math.ceil(round((x + low - 0.003 - offset) / pitch, 6)) * pitch
+        return track > x + high + 0.003
+
+    for index, (name, x, y, orient) in enumerate(places):
+        step = X_GRID if facing(name, orient) == "west" else -X_GRID
+        for _ in range(6):
+            if clear_of_tracks(name, x, orient):
+                break
+            x = round(x + step, 4)
+        else:
+            sys.exit(f"floorplan: no place of {name} keeps its pins clear of M5 tracks")
+        places[index] = (name, x, y, orient)
+
     # PIN PLACES
     groups = pin_order(netlist)
     placements = []
@@ -628,10 +662,13 @@ def main():
         master = library.macros[netlist.instances[name]]
         x2, y2 = x + master.width, y + master.height
         keepouts += [(x, y - HALO, x2, y), (x, y2, x2, y2 + HALO)]
+        # Rows stop short of the pin edge too, and the side cuts reach past
+        # the corners. Where rows met an edge or a corner, their M1 and M2
+        # rails touched the macro's obstructions.
         if facing(name, orient) == "west":
-            keepouts.append((x2, y, x2 + HALO, y2))
+            keepouts += [(x2, y - HALO, x2 + HALO, y2 + HALO), (x - PIN_GAP, y - HALO, x, y2 + HALO)]
         else:
-            keepouts.append((x - HALO, y, x, y2))
+            keepouts += [(x - HALO, y - HALO, x, y2 + HALO), (x2, y - HALO, x2 + PIN_GAP, y2 + HALO)]
 
     lines = ["# NOTCH",
              "# Cells, wires and straps stay out of the intersection unit's corner.",

@@ -1,3 +1,3 @@
 write_def $::env(RESULTS_DIR)/global_place.def
 set ::timing_report global_place
-source $::env(SVU_FLOW_SCRIPTS)/place_report.tcl
+source $::env(SVU_FLOW_SCRIPTS)/timing_report.tcl

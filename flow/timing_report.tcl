@@ -1,16 +1,27 @@
-# TIMING AT PLACEMENT
-# Slow corner, 5% on-chip variation both ways, the SDC's uncertainty. The
-# caller names the report.
+# TIMING OF A STAGE
+# 5% on-chip variation both ways and the SDC's uncertainty, on wires
+# estimated from the placement or, once it is routed, from the global
+# routes. The caller names the report and may name the estimate.
 source $::env(LAYER_PARASITICS_FILE)
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-estimate_parasitics -placement
+if {![info exists ::timing_parasitics]} {
+  set ::timing_parasitics placement
+}
+if {$::timing_parasitics ne "extraction"} {
+  estimate_parasitics -$::timing_parasitics
+}
 
 set report $::env(REPORTS_DIR)/${::timing_report}_timing.rpt
 set file [open $report w]
-puts $file "worst setup slack [format %.1f [worst_slack -max]] ps"
-puts $file "total negative setup slack [format %.1f [total_negative_slack -max]] ps"
-puts $file "worst hold slack [format %.1f [worst_slack -min]] ps (ideal clocks)"
+set clocks [expr {[get_property [lindex [all_clocks] 0] is_propagated] ? "propagated" : "ideal"}]
+puts $file "worst setup slack [format %.1f [worst_slack -max -corner slow]] ps at the slow corner"
+puts $file "total negative setup slack [format %.1f [total_negative_slack -max -corner slow]] ps at the slow corner"
+foreach corner {slow fast} {
+  puts $file "worst hold slack [format %.1f [worst_slack -min -corner $corner]] ps at the $corner corner ($clocks clocks)"
+  puts $file "total negative hold slack [format %.1f [total_negative_slack -min -corner $corner]] ps at the $corner corner"
+}
+puts $file "cells [llength [get_cells *]], wires estimated from $::timing_parasitics"
 puts $file ""
 
 proc unit_of {name} {

@@ -1,0 +1,81 @@
+# MACROS ON THE REGISTER TREE
+# Each macro clock pin joins the leaf net of its own clock whose nearest sink
+# is closest to the pin, so the macro is clocked with the registers beside it.
+set block [ord::get_db_block]
+
+proc tree_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc leaf_sinks {root} {
+  set sinks {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend sinks [list $net $x $y]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set sinks [leaf_sinks [$block findNet $root_name]]
+  if {[llength $sinks] == 0} {
+    utl::error FLW 132 "clock tree: no sink on the tree of $root_name for $inst_name/$pin_name"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach sink $sinks {
+    lassign $sink net sink_x sink_y
+    set distance [expr {abs($sink_x - $pin_x) + abs($sink_y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  utl::info FLW 133 [format "clock tree: %s/%s on %s, %.1f um from its nearest sink" $inst_name $pin_name \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival of the registers, which
+# only the built tree gives, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SVU_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# A leaf that took a macro's clock pin runs late, by over 100 ps where two
+# banks share one, so the trees are evened out again with the macros on.
+repair_clock_tree
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+set ::timing_report cts
+source $::env(SVU_FLOW_SCRIPTS)/timing_report.tcl
