@@ -4,3 +4,13 @@ place_02,98a4800,detailed placement,65.2,0.0,-15.4,0.099,,13063,88080,49.0,place
 place_03,e51fa9d,detailed placement,106.5,0.0,-15.1,0.100,,13141,88758,49.2,
 place_04,cf510b1 with uncommitted RTL edits,detailed placement,-40.9,-1919.0,-15.6,0.098,,13366,92608,49.6,place_04.rst
 place_05,0fc370a,detailed placement,30.0,0.0,-15.3,0.099,,12162,75697,50.4,place_05.rst
+place_06,f211e98 with the reset synchronizer of f67b4a6,detailed placement,94.5,0.0,-15.2,,,11709,77213,49.6,place_06.rst
+place_07,f211e98 with the reset synchronizer of f67b4a6,detailed placement,30.7,0.0,-15.0,0.100,,11725,77400,49.6,route_01.rst
+grt_01,f211e98 with the reset synchronizer of f67b4a6,global route,62.7,0.0,10.1,436,,,92133,,route_01.rst
+route_01,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,8,2964,,,,route_01.rst
+route_02,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,4,390,,,,route_01.rst
+route_03,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,11,763,,,,route_01.rst
+route_04,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,2,691,,,,route_01.rst
+route_05,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,6,55,,,,route_01.rst
+route_06,f211e98 with the reset synchronizer of f67b4a6,final,40.8,0.0,-2.7,5,0,,,,route_01.rst
+route_07,f211e98 with the reset synchronizer of f67b4a6,final,49.4,0.0,5.0,2,0,12894,83063,47,route_01.rst
