@@ -24,9 +24,10 @@ repaired with a hold margin of 10 ps.
    [INFO CTS-0901]  Latency 85.3 - 86.2 ps, skew 0.9 ps, largest slew at a register 18.3 ps
 
 Hold repair adds 9,115 buffers after the tree and 2,862 at global routing.
-Before repair 4,301 of the endpoints within 10 ps of a hold miss are scan
-inputs, since the chains link neighbouring flops directly and the flow
-leaves ``scan_en`` free so that shift paths are repaired.
+On the first tree, 4,301 of the endpoints within 10 ps of a hold miss
+before repair were scan inputs, since the chains link neighbouring flops
+directly and the flow leaves ``scan_en`` free so that shift paths are
+repaired.
 
 Global routing
 --------------
@@ -88,9 +89,13 @@ Not run or still open
 ---------------------
 
 - The SRAM clock pins sit on leaf nets, and their slew reaches 137 ps at SS
-  (84 ps at FF), above what sign-off allows at the typical corner. A buffer
-  of their own, fed from the leaf's parent net, would keep the leaves as
-  built.
+  (84 ps at FF), above what sign-off allows at the typical corner. One trial
+  (route_08) gave each macro clock pin a BUFx4f of its own, fed from the
+  net above the chosen leaf. The tree's skew fell from 111 to 84 ps and its
+  worst slew from 238 to 115 ps, with about 2,000 fewer cells at global
+  routing and +55.4 ps of setup there, but detailed routing left 36
+  violations and an open at the corner of the notch, so the trial was not
+  kept.
 - Sign-off has not read ``final.def``: slack, clocks, electrical, routing,
   drc, lvs and ir were not run. The timing above is the flow's.
 - The floorplan check passes on ``placed.def``. On ``final.def`` it
