@@ -1,7 +1,7 @@
 # Upupa-SVU implementation
 
 BUILD ?= build
-NUM_BANKS ?= 16
+NUM_BANKS ?= 12
 export BUILD NUM_BANKS
 
 .PHONY: all test sim model synth place route signoff handoff clean

@@ -1,6 +1,6 @@
 // Ray-stack virtualization unit: top level.
 module svu #(
-  parameter int NUM_BANKS = 16
+  parameter int NUM_BANKS = 12
 ) (
   // CLOCKS AND RESETS
   input  logic        clk_core,
