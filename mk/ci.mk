@@ -1,0 +1,36 @@
+# LANDING CHECKS
+# Each target is one step of .ci/run. The sign-off runs write to folders of
+# their own, since a run empties its folder first.
+
+SIGNOFF_CONFIG = signoff/svu.toml
+CI_OUT = $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CI_TOOLS = make python3 verilator signoff openroad yosys
+
+.PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan
+
+ci:
+	bash .ci/run
+
+ci-install:
+	@missing=""; \
+	for tool in $(CI_TOOLS) $(CI_FLOW_TOOLS); do \
+	  command -v $$tool > /dev/null || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; \
+	echo "tools present: $(CI_TOOLS) $(CI_FLOW_TOOLS)"
+
+ci-function:
+	mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
+
+ci-place: place
+
+ci-equivalence: equiv
+
+ci-early: place
+	mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/placed.def --out $(CI_OUT)/early
+
+ci-floorplan: place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
