@@ -446,73 +446,103 @@ single-bit level takes one destination period.
      - from, to
      - kind
      - bound
-   * - spill staging write pointer and spill command queue pointer
+   * - write pointers of the spill and fill command queues
      - ``clk_core``, ``clk_axi``
      - Gray pointer
      - 0.8 ns
-   * - spill done queue pointer (write responses)
+   * - read pointers of the command queues, returned to the core
      - ``clk_axi``, ``clk_core``
      - Gray pointer
      - 0.8 ns
-   * - fill command queue pointer
-     - ``clk_core``, ``clk_axi``
-     - Gray pointer
-     - 0.8 ns
-   * - fill done queue pointer and fill staging write pointer
+   * - write pointers of the spill and fill completion queues
      - ``clk_axi``, ``clk_core``
      - Gray pointer
      - 0.8 ns
-   * - descriptor words of the command and done queues
+   * - entries of the command and completion queues
      - writer to reader
      - held stable while the pointer crosses
      - 0.8 ns
+   * - core link level (core reset seen by the AXI end)
+     - ``clk_core``, ``clk_axi``
+     - level
+     - 1.0 ns
+   * - AXI link level (AXI reset or drain seen by the core end)
+     - ``clk_axi``, ``clk_core``
+     - level
+     - 1.25 ns
    * - ``reg_req``, and ``reg_write``, ``reg_addr``, ``reg_wdata`` held with it
      - ``clk_reg``, ``clk_core``
      - level and held data
+     - 1.25 ns
+   * - register reset level
+     - ``clk_reg``, ``clk_core``
+     - level
      - 1.25 ns
    * - acknowledge level and the read data held with it
      - ``clk_core``, ``clk_reg``
      - level and held data
      - 10 ns
-   * - core reset seen by the AXI and register ends
-     - ``clk_core``, ``clk_axi`` and ``clk_reg``
-     - level
-     - 1.0 ns, 10 ns
-   * - AXI reset seen by the core end (link down)
-     - ``clk_axi``, ``clk_core``
-     - level
-     - 1.25 ns
-   * - register reset seen by the core end
-     - ``clk_reg``, ``clk_core``
-     - level
-     - 1.25 ns
+   * - ``rst_core_n`` into the register side's own reset synchronizer
+     - port, ``clk_reg``
+     - reset
+     - 10 ns
 
 Each pointer and level crosses through ``svu_sync`` (two flops, parameter
-``WIDTH``). The staging macros hold one page per slot, and a slot is read
-only after its pointer has crossed, so the macros need no timing path across
-their two clocks.
+``WIDTH``). The command and completion queues are small flop FIFOs. The
+completion queues hold 8 entries, one per staging slot, so they never hold a
+response back and return no read pointer. The spill engine issues a command
+only after all 8 staging writes of its slot, and the core reads a fill slot
+only after its completion has crossed, so the staging macros need no timing
+path across their two clocks.
 
 Resets
 ------
 
-Each reset asserts asynchronously and is released through ``svu_reset_sync``
-(two flops, bypassed in ``scan_mode``). Functional flops use the synchronized
-reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
-In the core the synchronized reset is ``reset``, active high. Each clock gate
-is opened by its write enable or by ``reset``, so a reset reaches each gated
-register at the first edge.
+Each reset port asserts asynchronously and is released through
+``svu_reset_sync`` (two flops with an asynchronous clear). A release must
+reach these flops within one period of their clock, and every reset port
+gets one shift period (10 ns) to the rest of the design. Functional flops
+use the synchronized reset synchronously, because the ASAP7 scan flops have
+no asynchronous reset. In the core the synchronized reset is ``reset``,
+active high. Each clock gate is opened by its write enable or by ``reset``,
+so a reset reaches each gated register at the first edge.
 
-Both ends of each crossing are cleared by either domain's reset. The other
-domain sees the reset through a two-flop synchronizer on assertion as well as
-release, disables its consumers at the next edge and clears its pointers at
-the edge after. While a side sees the other's reset it ignores the crossing's
-pointers, so a cleared pointer is never read as a jump. A core reset does not
-clear the AXI channel logic, which completes each burst already issued,
-discards the results and only then reports its end of the crossing empty.
+In ``scan_mode`` the reset port bypasses the synchronizer. The bypass is the
+kit's AO22 cell (``scan_mode`` with the port reset, or functional mode with
+the synchronized reset), instantiated in the synchronizer. Synthesis had
+built the written multiplexer with a consensus term, which passed the raw
+reset to every functional flop with ``scan_mode`` low (place_06).
+
+Each end of a crossing is cleared asynchronously by the synchronized reset
+of its own domain. The other domain learns of that reset only through a
+synchronized level.
+
+* The core link level, a ``clk_core`` flop cleared by the core reset, crosses
+  into ``clk_axi``.
+* The AXI link level, a ``clk_axi`` flop cleared by the AXI reset and held
+  low while the AXI side drains after a core reset, crosses into
+  ``clk_core`` and drives ``axi_link_down``.
+* The register reset is registered in ``clk_reg`` and crosses into
+  ``clk_core``, where it returns the handshake to idle.
+* ``rst_core_n`` reaches the register side through a reset synchronizer of
+  its own on ``clk_reg``, which holds ``reg_ack`` from the assertion until
+  two ``clk_reg`` edges after the release.
+
+While a side sees the other side down, its reading end shows no entry at once
+and its pointers are cleared at every edge. The synchronized pointer passes
+one register more than the level, so a pointer cleared by the other domain's
+reset reaches the reader only after the reader has started to clear.
+
+A core reset does not clear the AXI channel logic. When the AXI side sees the
+core link down, it finishes each burst already issued, discards the results,
+and keeps its own link level low until no burst is pending, so
+``spill_cmd_ready`` and ``fill_cmd_ready`` stay low until then. The register
+handshake in ``clk_core`` is cleared only by the register reset, so a
+handshake that a core reset interrupts finishes after it.
 
 A level takes at most three destination edges to leave a two-flop
 synchronizer (up to one period to the first capture, then two edges). The
-minimum lengths follow from the slowest domain that must see each reset.
+minimum lengths follow from what must see each reset before it ends.
 
 .. list-table::
    :header-rows: 1
@@ -522,26 +552,28 @@ minimum lengths follow from the slowest domain that must see each reset.
      - time needed
      - minimum length
    * - ``rst_core_n``
-     - core logic at its first edge (1.25 ns); AXI end: 3 edges to see it, 1
-       to disable consumers, 1 to clear pointers (5 ns); register end: 3
-       ``clk_reg`` edges to see it and 1 to hold ``reg_ack`` (40 ns)
-     - 40 ns
+     - core logic at its first edge (1.25 ns). AXI end: 3 ``clk_axi`` edges
+       to see the core link level and 1 to clear and drop its own link
+       level (4 ns), which the core sees after 3 more ``clk_core`` edges
+       (7.75 ns). Register end: at once, through its own synchronizer
+     - 7.75 ns
      - 80 ns: 64 ``clk_core``, 80 ``clk_axi``, 8 ``clk_reg`` cycles
    * - ``rst_axi_n``
-     - AXI logic at its first edge (1 ns); core end: 3 edges to see it, 1 to
-       disable consumers, 1 to clear pointers (6.25 ns)
-     - 6.25 ns
+     - AXI logic at its first edge (1 ns). Core end: 3 ``clk_core`` edges to
+       see the AXI link level and 1 to clear its pointers (5 ns)
+     - 5 ns
      - 32 ns: 32 ``clk_axi``, 25.6 ``clk_core``, 3.2 ``clk_reg`` cycles
    * - ``rst_reg_n``
-     - register-side logic at its first edge (10 ns); core end: 3 edges to
-       see it and 2 to clear (6.25 ns)
-     - 10 ns
+     - register-side logic at its first edge (10 ns). Core end: the level
+       registered at that edge, 3 ``clk_core`` edges to see it and 1 to clear
+       the handshake (15 ns)
+     - 15 ns
      - 80 ns: 8 ``clk_reg``, 64 ``clk_core``, 80 ``clk_axi`` cycles
 
-Each minimum keeps at least twice the time needed. A credit owed by a
+Each minimum keeps at least five times the time needed. A credit owed by a
 receiver is due within two core cycles, so it falls inside a core reset and
 is ignored. All clocks run during a reset. The testbench applies each reset
-at these lengths, alone and together.
+at exactly these lengths, alone and together.
 
 Scan
 ----
