@@ -11,10 +11,12 @@ written to L1 through an AXI4 master and read back when the stack shrinks to
 them.
 
 We build the unit on ASAP7 at 800 MHz (SS, 0.63 V, 100 C) as one flat level
-of about 50,000 placed cells and 21 SRAM macros. The critical paths (crossbar
-and same-context loop) would cross any partition boundary we could draw, and
-a flat level of this size lays out in well under an hour. A kit update after
-sign-off is taken as an ECO on the frozen database.
+with 12 page banks and 17 SRAM macros. The specification estimated about
+50,000 placed cells with 16 banks and 21 macros, and the measured counts are
+given under *Cell estimate*. The critical paths (crossbar and same-context
+loop) would cross any partition boundary we could draw, and a flat level of
+this size lays out in well under an hour. A kit update after sign-off is
+taken as an ECO on the frozen database.
 
 The ports and registers are specified in the *Interface of the stack
 virtualization unit*.
@@ -34,7 +36,7 @@ Sizes
    * - page number
      - 9 bits, ``{bank[3:0], index[4:0]}``, 32 pages per 256x64 bank
    * - banks
-     - ``NUM_BANKS`` = 16, so 512 pages and a 512-bit free bitmap
+     - ``NUM_BANKS`` = 12, so 384 pages and a 384-bit free bitmap
    * - pages on chip per context
      - at most 8, in a ring of 8 translation slots
    * - stack depth
@@ -44,8 +46,14 @@ Sizes
    * - staging
      - 8 slots of one page in each direction
 
-``NUM_BANKS`` is 16, and the RTL accepts 12 to 16. The first synthesis is to
-confirm the choice against the measured cell count.
+The specification planned 16 banks and accepts 12 to 16 after trial
+synthesis, and the RTL accepts the same range. We take the bank count whose
+cell count comes nearest the estimate. Synthesis gave 66,811 cells at 16
+banks (place_05) and 62,681 at 12 banks (place_06), both far above the
+estimate of about 41,000 synthesized and 51,000 placed cells, so
+``NUM_BANKS`` is 12. The two netlists differ only in the bank count and in
+the scan bypass of the reset synchronizer. Why the counts exceed the estimate
+is given under *Cell estimate*.
 
 Units
 -----
@@ -83,7 +91,7 @@ synchronizers sit behind wrappers.
    * - ``svu_crossbar``
      - ``u_crossbar``
      - request paths to the banks and the read-data return
-   * - ``svu_bank`` (x16)
+   * - ``svu_bank`` (x12)
      - ``g_bank[b].u_bank``
      - bank-side request register and the ``fakeram_256x64`` wrapper
    * - ``svu_axi``
@@ -131,8 +139,8 @@ A pop accepted at edge 0 enters C in the next cycle, its bank request is
 registered at edge 1, taken beside the bank at edge 2 and applied at edge 3.
 Its data reach Y at edge 4 and the response register at edge 5. The pop
 latency is therefore 5 cycles against the specification's bound of 7. The two
-spare cycles are kept for an extra crossbar stage to the far banks, if the
-first placed run needs it.
+spare cycles were kept for an extra crossbar stage to the far banks. The
+routed layout at 12 banks meets setup without it (route_07).
 
 In stage C a push into a full top page takes the context's spare page if it
 has one, else the pipe's prefetched free page. A pop of the last entry of the
@@ -170,7 +178,9 @@ At 128 contexts this is 6,656 flops, above the earlier estimate of 44 bits
 (5,600 flops). The loss watermark of failed fills adds up to 14 bits more per
 context if it is kept in flops. The spilled depth of a context follows from
 its stack pointer and its count of pages on chip, and lives in the
-spilled-depth table.
+spilled-depth table. The control units keep 62 bits a context in two
+register groups, the watermark included (*Control units*, section *Context
+state*).
 
 Second page and spare page
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,7 +226,8 @@ Banks and throughput
 --------------------
 
 The allocator gives pipe ``p`` pages from its home banks while any is free
-(``bank[3:2]`` equal to ``p`` at 16 banks), and otherwise from the next group
+(banks ``3p`` to ``3p+2`` at 12 banks, ``floor(p * NUM_BANKS / 4)`` up to the
+first bank of the next pipe in general), and otherwise from the next group
 with a free page. Pipes meet in a bank only on borrowed pages. Each bank
 arbiter rotates priority among the pipes. The spill/fill engine takes idle
 bank cycles and wins once it has waited 16 cycles.
@@ -230,18 +241,20 @@ operations a cycle. The worst case is all pages borrowed at random.
    * - banks
      - distinct banks of four random requests
      - operations a cycle with losers held
-   * - 16
-     - 16 (1 − (15/16)^4) = 3.64
-     - 3.63
    * - 12
      - 12 (1 − (11/12)^4) = 3.53
      - 3.51
+   * - 16
+     - 16 (1 − (15/16)^4) = 3.64
+     - 3.63
 
 The middle column is the expected count of distinct banks in one cycle. A
 request that loses arbitration stays in its R register and blocks its pipe,
 so the sustained rate is a little lower. The right column comes from a
 Markov simulation of four held requests with rotating priority (400,000
-cycles). Both stay above the 3.0 required.
+cycles). Both stay above the 3.0 required. The bench workload, in which two
+pairs of pipes share one group each, is harder than random borrowing and
+measures 3.10 operations a cycle at 12 banks (``+test=workload``).
 
 Translation tables
 ~~~~~~~~~~~~~~~~~~
@@ -265,7 +278,9 @@ costs about one table access.
 
 A four-entry queue per table port absorbs bursts, and reads are forwarded from
 queued writes. A full queue holds the pipe that needs it. Slot clears of the
-spill engine and refills of the same context go through the same queue.
+spill engine and refills of the same context go through the same queue. The
+control units build this as one in-order queue of six entries per pipe,
+which needs no forwarding (*Control units*, section *Translation tables*).
 
 Allocator
 ~~~~~~~~~
@@ -279,8 +294,8 @@ port serves fills, and pipe allocations win over it. Frees come from pops,
 from reclaimed spares and from completed spills, and update the free count.
 
 The prefetch queues hold 8 pages at full, so the free count reaches at most
-the page count less 8. SPILL_HIGH is clamped to that figure (504 at 16 banks,
-376 at 12) so that spilling can always stop.
+the page count less 8. SPILL_HIGH is clamped to that figure (376 at 12 banks,
+504 at 16) so that spilling can always stop.
 
 Spill and fill
 --------------
@@ -288,8 +303,9 @@ Spill and fill
 * Spilling starts when free pages fall below SPILL_LOW, or while a pipe or a
   fill waits for a page, and stops at SPILL_HIGH. Spares are reclaimed first.
   Otherwise the victim is the next context, round robin, with at least four
-  pages on chip. When no page is free and no context has four, a victim with
-  three is accepted.
+  pages on chip. A victim with three is accepted only when no page is free, no
+  context has four, and a pipe waits for a page, directly or through a fill
+  that one of its pops waits for.
 * A context with seven or more pages on chip and no spill or fill in flight
   spills its own oldest page ahead of the round robin, whatever the
   thresholds. The condition is a level and is checked again when the spill
@@ -312,8 +328,8 @@ Spill and fill
   address are not outstanding together. The AXI ID is the staging slot.
 
 Victims need four pages and fills stop at three, so with the pipes idle a
-page moves at most once. The three-page victim taken when no page is free
-breaks that argument at 12 banks. The design review lists the case as open.
+page moves at most once. A three-page victim is taken only while a pipe
+waits, so the argument holds at 12 banks as well.
 
 The spill and fill protocol, with a fabric that reorders responses across IDs
 and both resets, and the pipe pipeline with its tables are to be model-checked
@@ -413,8 +429,8 @@ The SRAM clock to output is 218 ps in the typical view and 240 ps with the
 
    * - path
      - budget
-   * - M to Y: SRAM output, wire back to the pipe (up to about 350 um for a
-       borrowed page), 16:1 select, Y register
+   * - M to Y: SRAM output, wire back to the pipe (up to about 360 um for a
+       borrowed page), 12:1 select, Y register
      - 1,250 − 37.5 − 240 = 972 ps less the Y setup, or 926 ps of wire and
        logic before derate
    * - R to X: R register, wire to the far bank, arbitration, 5:1 select, X
@@ -425,9 +441,10 @@ The SRAM clock to output is 218 ps in the typical view and 240 ps with the
      - 1,155 ps, estimated at about 750 ps
 
 The grant returns to the requester in the cycle of the request, so R to X is
-a round trip across the floorplan and is the path to watch at the first
-placed run. The spare latency cycles allow a register on the outbound half if
-it fails.
+a round trip across the floorplan and was the path to watch. The spare
+latency cycles allow a register on the outbound half if it fails. In the
+routed layout (route_07) setup is met by 49.4 ps on the flow's extraction,
+and the worst path lies in the spill engine's victim choice, by logic depth.
 
 Clock-domain crossings
 ----------------------
@@ -583,17 +600,20 @@ flops and stitched into 16 chains after synthesis, and ``scan_out`` is tied to
 0 in the RTL.
 
 * No chain mixes clocks, so the core, AXI and register domains have separate
-  chains. With about 11,000 core flops, 600 AXI flops and a few dozen
-  register-side flops, we plan 14 core chains of about 800 flops, one AXI
-  chain and one register chain. The split is fixed from the synthesized
-  counts.
+  chains: 14 core chains, one AXI chain and one register chain. The split is
+  fixed from the synthesized counts. The routed layout (route_07) has core
+  chains of 1,114 or 1,115 flops, an AXI chain of 548 and a register chain
+  of 39, 16,185 scan flops in all.
 * Chains are balanced within a domain.
+* The flops with an asynchronous clear (reset synchronizers, link levels,
+  queue pointers, the AXI valids and readies and the done pulses, 67 in
+  place_06) are not scan flops and stay out of the chains.
 * No chain ends on the first stage of a synchronizer, because that flop can
   go metastable in functional mode and would drive ``scan_out`` directly.
 * The clock gates take ``scan_en`` as their test enable.
 * In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
-  analysis and all clocks run at 10 ns. A core chain of 800 flops then loads
-  in 8 us.
+  analysis and all clocks run at 10 ns. A core chain of 1,115 flops then
+  loads in 11.2 us.
 
 Floorplan
 ---------
@@ -603,35 +623,48 @@ Outline
 
 The outline is a 2:1 rectangle (width ``W = 2H``) with its northeast corner,
 ``W/4`` by ``2H/5``, taken out for the intersection unit. No cell, wire or
-strap of ours enters the notch. The core area is ``0.9 W H = 1.8 H^2``.
+strap of ours enters the notch. The core lies four rows (1.08 um) inside the
+outline, so the L-shaped core is a little under ``0.9 W H``.
+
+The floorplan script sizes the outline from the synthesized netlist. It
+estimates the placed cell area from the synthesized cells, the growth of the
+flops into scan flops and 15% for repair and clock trees, adds the macros,
+and takes the smallest ``H``, in steps of 2.7 um, at which that area is at
+most 52% of the L-shaped core. The step keeps ``0.6 H`` on whole rows and
+``0.75 W`` on whole sites.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
-     - small case
+     - plan estimate, 16 banks
+     - latest run, 12 banks (place_06)
    * - cells and macros
      - 19,500 um2 (12,547 of macros)
-     - 18,080 um2
-   * - core area at 52%
-     - 37,500 um2
-     - 34,780 um2
+     - 22,203 um2 (9,738 of macros)
+   * - L-shaped core
+     - 37,500 um2 at 52%
+     - 43,283 um2, 51.3% by the estimate
    * - height ``H``
      - 144.3 um
-     - 139.0 um
+     - 156.6 um
    * - width ``W``
      - 288.7 um
-     - 278.0 um
+     - 313.2 um
    * - notch
      - 72.2 by 57.7 um
-     - 69.5 by 55.6 um
+     - 78.3 by 62.6 um
    * - bottom arm, full width
      - 288.7 by 86.6 um
-     - 278.0 by 83.4 um
+     - 313.2 by 94.0 um
    * - top arm, west of the notch
      - 216.5 by 57.7 um
-     - 208.5 by 55.6 um
+     - 234.9 by 62.6 um
+
+The outline of the latest run is not frozen. It will be fixed at RTL freeze
+from the netlist of that time, and if a band does not fit at that height, the
+bank arrangement changes, not the utilization. After placement the latest
+outline is 49.6% full (place_07).
 
 The macro areas come from the kit's LEF.
 
@@ -644,8 +677,8 @@ The macro areas come from the kit's LEF.
      - area
    * - ``fakeram_256x64``
      - 16.72 by 42.0 um
-     - 16
-     - 11,236 um2
+     - 12
+     - 8,427 um2
    * - ``fakeregfile_128x64``
      - 8.36 by 33.6 um
      - 3
@@ -656,14 +689,11 @@ The macro areas come from the kit's LEF.
      - 468 um2
 
 Each macro has all its signal pins on its west edge on M4, and blocks M1 to
-M4. Macros are placed R0 or MY only, so a pair faces across a channel of
-about 10 um that carries both macros' pins and the bank-side registers.
-
-The outline is fixed at RTL freeze from the measured placed area of cells and
-macros: ``H = sqrt(area / (0.52 × 1.8))``, rounded down to a whole row
-(0.27 um), with ``W`` rounded to the site grid. Rounding down keeps
-utilization between 52.0% and 52.2%. If a band does not fit at that height, the
-bank arrangement changes, not the utilization.
+M4. Macros are placed R0 or MY only. A facing pair has a channel of 10 um
+between its pin edges, which carries both macros' pins and the bank-side
+registers. A bank alone has a pin channel of 6 um. A register file alone
+has 10 um, because it puts over 200 pins on a 34 um edge. Sides without pins
+keep a 2 um halo.
 
 Regions
 ~~~~~~~
@@ -673,58 +703,62 @@ Regions
 
    * - region
      - content
-   * - south band, about 36 um
+   * - south band, up to about ``H/4`` (38.9 um)
      - the four pipe slices in port order, each under its ports
-   * - middle band of the bottom arm
-     - one facing pair of banks per pipe, near its slice
-   * - top arm, along the north edge
-     - the second pair of each pipe, pipes 0 to 3 from west to east, pipe 3's
-       beside the notch
-   * - between slices 1 and 2
-     - translation tables, spilled-depth table, allocator
+   * - middle band, from 38.9 um to the notch (94.0 um)
+     - banks ``3p`` and ``3p+1`` of each pipe as a facing pair near its slice,
+       the spilled-depth table and the two translation tables between slices
+       1 and 2, the fill staging macro at the west
+   * - top arm, from 94.0 um to the north edge
+     - bank ``3p+2`` of each pipe alone, pipes 0 to 3 from west to east,
+       pipe 3's against the notch, and the spill staging macro at the west
    * - west edge
-     - both staging macros, ``svu_axi`` and the spill/fill engine
-   * - north edge, west of the notch
-     - ``svu_regs``
+     - a 14 um column for the AXI logic between the edge and the staging
+       macros
+   * - north edge, west end
+     - the register port pins
 
-Each pipe's home banks stand north of its slice, so most traffic stays in one
-slice. Borrowed pages cross in the gaps between pairs. A pipe's top-arm pair
-is 145 to 200 um of wire from its ports, a borrowed page up to about 350 um,
-and pipe 3's second pair beside the notch is the farthest of the home pairs.
+A bank in the top arm stands with its pins east, and its pin channel
+continues the channel of its own pipe's pair, so its wires and bank-side
+registers run straight south to the slice. Pipe 3's pair lies under the
+notch, so its third bank stands against the notch, and its channel leads into
+the gap between the pairs of pipes 2 and 3. The floorplan script refuses a
+lone bank whose pin channel a middle-band macro closes, and the placed-layout
+check (``make check-floorplan``) asks every bank to face its partner or such
+an open channel.
+
+Most traffic stays inside one slice, and borrowed pages cross the gaps
+between pairs. At the macro places of route_07, the distance in x plus y
+from the middle of a pipe's ports to the middle of a bank's pin edge is
+about 70 to 80 um for its pair and 136 to 146 um for its bank in the top arm,
+except pipe 3's, at 179 um. A borrowed page is up to about 360 um away.
 
 Band fit
 ~~~~~~~~
 
-A bank pair with its channel is 2 × 16.72 + 10 = 43.4 um wide, 47.4 um with a
-2 um halo on each outer side. A bank needs 42 + 2 × 2 = 46 um of height with
-its halos. The staging column is two 64x64 macros stacked against the west
-edge, about 15.4 um wide (macro, pin channel and halo) and 60 um tall.
+The floorplan script checks each band before it writes the outline.
 
 .. list-table::
    :header-rows: 1
 
    * - band
      - need
-     - estimate
-     - small case
-   * - bottom arm height: south band and bank row
-     - 36 + 46 = 82 um
-     - 86.6 um, 4.6 um spare
-     - 83.4 um, 1.4 um spare
-   * - top arm height: bank row
-     - 46 um
-     - 57.7 um, 11.7 um spare
-     - 55.6 um, 9.6 um spare
-   * - top arm width: four pairs and the staging column
-     - 4 × 47.4 + 15.4 = 205.2 um
-     - 216.5 um, 11.3 um spare
-     - 208.5 um, 3.3 um spare
+     - latest run (``H`` = 156.6 um)
+   * - middle band height: a bank and its two halos
+     - 42 + 2 × 2 = 46 um
+     - 55.1 um, 9.1 um spare
+   * - top arm height: a bank and one halo
+     - 44 um
+     - 61.6 um, 17.6 um spare
+   * - south band: pipe logic with repair at most 70% of its area
+     - 5,833 um2
+     - 11,757 um2, 50% used
+   * - middle band and top arm widths: each row of macros with its channels
+     - legal positions near the slices
+     - both fit
 
-The top arm width is the tightest fit. The staging column reaches 2.3 um
-below the top arm at the estimate and 4.4 um at the small case, where it
-overlaps the top of the bank row at the west edge, so pipe 0's bottom pair
-must start east of it. The floorplan script checks each band at freeze,
-before it writes the outline.
+At 12 banks the top arm holds four single banks in place of four pairs, so
+its width is no longer the tightest fit. The heights now decide.
 
 Pins
 ~~~~
@@ -738,55 +772,61 @@ Pins
      - layers
      - tracks per pin
    * - south
-     - 598: four pipes (4 × 149), ``clk_core`` in the middle, ``rst_core_n``
-     - 288.7 um
+     - 598: four pipes (4 × 149), ``clk_core`` and ``rst_core_n`` in the
+       middle
+     - 313.2 um
      - M5 (48 nm), M7 (64 nm)
-     - (6,014 + 4,511) / 598 = 17.6
+     - (6,525 + 4,894) / 598 = 19.1
    * - west
      - 398: AXI (396), ``clk_axi``, ``rst_axi_n``
-     - 144.3 um, 84.3 um clear of the staging column
+     - 115.6 um, from the top of the south band to the north edge
      - M4 (48 nm), M6 (64 nm)
-     - 13.2, or 7.7 on the clear part
-   * - north, west of the notch
+     - 10.6
+   * - north, west end
      - 75: register port (73), ``clk_reg``, ``rst_reg_n``
-     - 216.5 um
+     - 48.3 um
      - M5, M7
-     - 105
+     - 23.5
    * - east, below the notch
      - 34: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
-     - 86.6 um
+     - 90.9 um
      - M4, M6
-     - 93
+     - 97
 
 The traversal pins of each pipe sit in the quarter of the south edge above its
-slice, 149 pins on 72 um. The AXI pins on the west edge keep to the part clear
-of the staging column where they can, because M4 is blocked over the macros.
+slice, 149 pins on 72 to 74 um. The staging macros stand 14 um in from the
+west edge, so M4 is free along the AXI pins.
 
 Power
 -----
 
-* Rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 that
-  carries no signal. M5 straps over each macro join its M4 supply pins.
-* The macros take 16 × 3.5 + 5 × 2 = 66 mW at the specification's figures,
-  and the logic an estimated 30 to 50 mW at the typical corner. The total of
-  96 to 116 mW on 0.0375 mm2 is 2.6 to 3.1 W/mm2. The macros are the
-  densest spots, 5.0 W/mm2 for a bank (3.5 mW on 702 um2) and 7.1 to
-  8.5 W/mm2 for the small macros.
+* Rails on M1 and M2, straps on M5 and M6, sparse M7 straps that join M6 to
+  M8, and a mesh on M8 and M9 that carries no signal. M5 straps over each
+  macro join its M4 supply pins.
+* The macros take 12 × 3.5 + 5 × 2 = 52 mW at the specification's figures,
+  and the logic an estimated 30 to 50 mW at the typical corner. The logic
+  figure was estimated for the planned cell count, and no power analysis has
+  run on the layout yet. The total of 82 to 102 mW on the latest outline
+  (0.0441 mm2) is 1.9 to 2.3 W/mm2. The macros are the densest spots,
+  5.0 W/mm2 for a bank (3.5 mW on 702 um2) and 7.1 to 8.5 W/mm2 for the
+  small macros.
 * The static drop is judged at the typical corner. 3% of 0.7 V is 21 mV per
   rail (18.9 mV if taken at 0.63 V). As a flat block we keep the whole 3%
   from our feed points down.
 * The feed points are where the parent's grid lands: a 16 um landing on the
-  M9 straps of each rail every 40 um in x and y, about 23 per rail over the
-  core. At 116 mW each feeds about 7 mA (166 mA per rail in all), so the
-  M8/M9 mesh must be dense enough to spread that current over its 40 um cell.
-  The grid is drawn with that pattern, not fed over every strap.
+  M9 straps of each rail every 40 um in x and y, about 27 per rail over the
+  latest outline. At 102 mW each feeds about 5.4 mA (146 mA per rail in
+  all), so the M8/M9 mesh must be dense enough to spread that current over
+  its 40 um cell. The grid is drawn with that pattern, not fed over every
+  strap.
 
 Vt mix and routing layers
 -------------------------
 
 * LVT cells are used without limit and SLVT cells for at most 25% of the
-  cells, on the critical paths. The clock gate is the kit's RVT integrated
-  clock gate.
+  cells, on the critical paths. The clock gate is the kit's LVT integrated
+  clock gate, like the flops and the clock trees. The placed layout has 3.7%
+  SLVT cells (place_06).
 * Signals route on M1 to M7. M8 and M9 carry power only. Pins are on M4 to
   M7.
 
@@ -815,6 +855,52 @@ Cell estimate
 
 The context state is larger than first planned, because its fields count 52
 bits and not 44. Macros take 12,547 um2 and placed cells about 7,000 um2.
+
+Measured counts
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 16 banks (place_05)
+     - 12 banks
+   * - synthesized cells
+     - 66,811
+     - 62,681 (place_06)
+   * - registers
+     - 16,712
+     - 16,252 (place_06)
+   * - synthesized cell area
+     - 10,356 um2
+     - 9,813 um2 (place_06)
+   * - placed cells
+     - 75,697
+     - 77,400 (place_07)
+   * - cells after routing
+     - not run
+     - 83,063 (route_07)
+   * - macros
+     - 21, 12,547 um2
+     - 17, 9,738 um2
+
+The counts are far above the estimate for three reasons.
+
+* Registers. The netlists hold about 16,300 to 16,700 registers, where the
+  estimate was built around some 6,700 flops of context state. The context
+  state alone takes 62 bits a context in the control units, and the pipeline,
+  crossbar, bank-side and queue registers come on top.
+* Inverters. Every ASAP7 flop with a scan twin drives only QN, and the
+  registers keep their polarity for the equivalence check, so most registers
+  carry an inverter (18,100 inverters beside 16,922 registers at the first
+  synthesis, place_01).
+* Hold buffers. Repair added 11,977 hold buffers at the clock trees and at
+  global routing (route_07). Many sit on scan paths, because the chains link
+  neighbouring flops directly and the flow leaves ``scan_en`` free so that
+  shift paths are repaired too.
+
+The 12-bank runs were made on the RTL named in their records. The control
+units have changed since, and the counts have not been measured again.
 
 Kit update
 ----------
