@@ -58,8 +58,9 @@ The unit has two modes. In the functional mode ``func``, ``scan_en`` and
 ``scan_mode`` are 0. In the scan shift mode ``shift``, both are 1 and all
 clocks run at 10 ns. Everything below describes the functional mode.
 
-The module parameter ``NUM_BANKS`` is 16. Values from 12 to 16 are accepted,
-and the page count is ``32 * NUM_BANKS`` (512 at 16 banks, 384 at 12).
+The module parameter ``NUM_BANKS`` is 12. Values from 12 to 16 are accepted,
+and the page count is ``32 * NUM_BANKS`` (384 at 12 banks, 512 at 16).
+Figures that depend on the bank count are given at 12 banks.
 
 Ports
 -----
@@ -472,8 +473,8 @@ every cycle and the receivers return each credit one cycle after its response.
 The pipes address different banks when each pipe keeps to its home banks,
 which the unit allocates first. The home banks of pipe ``p`` are banks
 ``floor(p * NUM_BANKS / 4)`` to ``floor((p+1) * NUM_BANKS / 4) − 1``
-(``4p`` to ``4p+3`` at 16 banks). A pipe keeps to them while its contexts own
-fewer pages than its home banks hold (128 at 16 banks) less its two prefetched
+(``3p`` to ``3p+2`` at 12 banks). A pipe keeps to them while its contexts own
+fewer pages than its home banks hold (96 at 12 banks) less its two prefetched
 pages. A window has no spill or fill while the free page count stays at or
 above SPILL_LOW and no context holds seven or more pages on chip.
 
@@ -633,7 +634,7 @@ on a write.
      - RO
      - 25:16, 4:0
      - page count in bits 25:16, NUM_BANKS in bits 4:0
-     - 0x0200_0010 at 16 banks
+     - 0x0180_000C at 12 banks
    * - 0x0B to 0x3F
      - none
      - none
@@ -644,8 +645,8 @@ on a write.
 Thresholds are clamped on write.
 
 * A write of ``v`` to SPILL_LOW stores ``min(v[9:0], SPILL_HIGH)``.
-* A write of ``v`` to SPILL_HIGH stores ``h = min(v[9:0], pages − 8)`` (504 at
-  16 banks, 376 at 12). If SPILL_LOW is then above ``h``, it becomes ``h``.
+* A write of ``v`` to SPILL_HIGH stores ``h = min(v[9:0], pages − 8)`` (376 at
+  12 banks). If SPILL_LOW is then above ``h``, it becomes ``h``.
 
 STATUS bits are sticky. Writing 1 to a bit clears it, and writing 0 leaves it.
 An event in the same core cycle as the clearing write leaves the bit set.
@@ -657,7 +658,7 @@ An event in the same core cycle as the clearing write leaves the bit set.
 
 FREE_PAGES counts the pages that belong to no context and are not held in a
 pipe's prefetch queue. After a core reset, once the four prefetch queues are
-full and before the first push, it reads the page count less 8 (504 at 16
+full and before the first push, it reads the page count less 8 (376 at 12
 banks). Pages on chip, spare pages, pages of spills in flight and pages being
 filled are not free.
 
