@@ -6,24 +6,26 @@ alone. The reviewers worked concrete cases through it and reported only the
 faults they could show with a failing case. Each finding was accepted, and the
 plan now carries its fix.
 
-The last column is filled in once the named test has run and passed. Tests
-are named by their testbench arguments (``+test=...``), by ``make model`` for
-the Murphi models, or by the check that covers them. "Planned" marks a test
-that does not exist yet.
+The column "covered by" names where each case is tested: a bench run by its
+testbench arguments (``+test=...``), or a check by its make target or
+sign-off check. A bench run counts as passing when it passes at 12 banks, the
+design's default, both in ``make sim`` (Verilator) and in the four-state
+simulator. The Murphi models are not yet run by ``make model``, and no row
+rests on them.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 7 32 27 20 8
+   :widths: 6 7 28 24 25 10
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
-     - confirmed
+     - result
    * - DR-1
      - high
      - A single context pushes 65 entries while some 500 pages are free. Its
@@ -33,9 +35,9 @@ First review
      - A context that reaches seven pages on chip spills its own oldest page
        ahead of the round robin, whatever the thresholds. A push that needs
        the slot before then holds its pipe.
-     - ``+test=directed`` (one context past 100 entries with thresholds
-       idle), ``make model`` (planned)
-     - not yet
+     - ``+test=directed`` (one context pushed to 130 entries with SPILL_LOW
+       at 0)
+     - passes
    * - DR-2
      - high
      - A pop crosses a boundary and queues the refill of slot 0, a push
@@ -45,8 +47,9 @@ First review
      - A refill carries its context and page index and is dropped when the
        stack has moved away. A refill landing with an operation on its
        context is forwarded into stage C.
-     - ``+test=directed``, ``make model`` (planned)
-     - not yet
+     - ``+test=directed`` (the sequence of the case, then back-to-back
+       requests on that context)
+     - passes
    * - DR-3
      - high
      - A context with three pages is chosen as victim. A pop makes the victim
@@ -54,9 +57,9 @@ First review
        and both write it.
      - A spill is cancelled when a refill reads the victim's slot, and slot
        clears and refills share one queue. Victims need four pages on chip.
-     - ``make model``, ``+test=spill +seed=1``, ``+test=spill +seed=2``
-       (planned)
-     - not yet
+     - ``+test=spill +seed=1``, ``+test=spill +seed=2`` (spills under pops,
+       with the per-page write and read rules at the AXI port)
+     - passes
    * - DR-4
      - high
      - The spare page of an emptied top page was kept only in the table, so a
@@ -64,9 +67,9 @@ First review
        boundary leaked a page, and all 512 were gone in about 256 cycles.
      - The spare page and its valid bit are context flops, and a push
        crossing takes the spare first.
-     - ``+test=disjoint`` (boundary oscillation, FREE_PAGES read back at
-       idle) (planned)
-     - not yet
+     - ``+test=disjoint`` and ``+test=directed`` (boundary crossings, then a
+       bound on the fall of FREE_PAGES)
+     - passes
    * - DR-5
      - medium
      - Ring slots 0 to 3 were all in table 0. Shallow stacks moving across a
@@ -75,9 +78,8 @@ First review
      - Slots alternate between the tables by parity, and a refill is issued
        only when the top page falls to four entries, so a stack moving across
        one boundary makes no table traffic.
-     - ``+test=disjoint``, figure ``disjoint_ops_per_cycle`` at 4.0
-       (planned)
-     - not yet
+     - ``+test=disjoint``, ``disjoint_ops_per_cycle`` at least 4.0
+     - passes, 4.00
    * - DR-6
      - high
      - An AXI reset clears a Gray pointer from 5 to 0, three bits at once.
@@ -87,16 +89,17 @@ First review
      - Either reset clears both ends of every crossing. A side ignores the
        pointers while it sees the other side's reset, and the AXI channel
        logic finishes its issued bursts before it reports its end empty.
-     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_all`` (reset
-       in each cycle of a crossing transfer), ``make model`` (planned)
-     - not yet
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_reg``,
+       ``+test=reset_all`` (each reset alone and together at its minimum
+       length, asserted at points across crossing transfers)
+     - passes
    * - DR-7
      - medium
      - Push 8,193 starts logical page 1,024, whose address is page 0 of the
        next context's region, and overwrites another ray's spilled entries.
      - A push at 8,192 entries is dropped and sets STATUS.OVERFLOW.
-     - ``+test=directed`` (planned)
-     - not yet
+     - ``+test=directed`` (overflow, then pops at page indices above 1,000)
+     - passes
    * - DR-8
      - medium
      - Victims needed three pages and fills started at two, so a three-page
@@ -106,18 +109,20 @@ First review
      - Victims need four pages on chip. A waiting fill starts spilling as a
        waiting pipe does. Fills run only at or above SPILL_LOW, or for a
        waiting pop. The thresholds are clamped on write.
-     - ``+test=spill +seed=1`` and ``+test=spill +seed=2`` at both threshold
-       extremes, with the port going quiet when the pipes idle (planned)
-     - not yet
+     - ``+test=spill +seed=1`` and ``+test=spill +seed=2`` (thresholds at 0
+       and at the clamp, the port quiet once the pipes idle),
+       ``+test=directed`` (review case 5 at four threshold settings)
+     - passes
    * - DR-9
      - high
      - Context registers sit behind clock gates opened only by writes, and the
        scan flops have no reset pin. An idle context keeps its depth and top
        page through a core reset while its page goes to another context.
      - The enable of each gate is the write enable or the synchronized reset.
-     - ``+test=reset_core`` with idle deep contexts, the four-state
-       simulation after reset (planned)
-     - not yet
+     - ``+test=reset_core`` (idle deep contexts popped after each reset),
+       ``+test=reset_all``, and the pop of every context after each core
+       reset in every run, also in the four-state simulator
+     - passes
    * - DR-10
      - high
      - A cancelled spill's write (ID 3) is still unanswered when the same page
@@ -125,9 +130,10 @@ First review
        later, and memory keeps the old data.
      - A cancelled spill stays in flight for its context until its response,
        and a context has one spill or fill in flight at a time.
-     - ``make model`` with a fabric that reorders across IDs, ``+test=spill``
-       with a reordering memory model (planned)
-     - not yet
+     - ``+test=directed`` (a cancelled own spill answered late, with the
+       memory reordering across IDs), ``+test=spill +seed=1``,
+       ``+test=spill +seed=2``
+     - passes
    * - DR-11
      - high
      - The bottom arm (0.6 H, 84 to 87 um) must hold a 40 um south band, a
@@ -137,8 +143,9 @@ First review
      - Bands are sized from the frozen H (south band about 36 um, 2 um halo
        on the sides without pins), and the floorplan script checks that
        every band fits before it writes the outline.
-     - floorplan check at freeze, placed run at the frozen outline (planned)
-     - not yet
+     - band check of the floorplan script, ``make check-floorplan``
+     - passes on the placed layout at H = 156.6 um (place_07), not usable yet
+       on the routed DEF (route_01). The outline is not frozen
    * - DR-12
      - medium
      - A bound of one destination period (1.25 ns) on an AXI-to-core Gray
@@ -146,8 +153,8 @@ First review
        overlap and the core decodes a pointer that was never written.
      - Multi-bit Gray crossings are bounded at 0.8 ns in both directions, and
        single-bit levels at one destination period.
-     - sign-off timing of the crossing bounds in both modes (planned)
-     - not yet
+     - sign-off timing (``slack``) of the crossing bounds in both modes
+     - not yet run on a routed layout
    * - DR-13
      - high
      - Seventeen AOI and OAI functions exist only at xp33, and some have no
@@ -156,8 +163,8 @@ First review
      - The ECO remaps them by function-preserving decomposition, legalizes,
        routes incrementally and proves the result equal to the frozen
        netlist.
-     - ECO banned-cell check and equivalence run (planned, with the ECO)
-     - not yet
+     - ECO banned-cell check and equivalence run
+     - not built yet
    * - DR-14
      - medium
      - Eight credits cover a 7-cycle credit loop with one to spare. The extra
@@ -165,9 +172,9 @@ First review
        pop-only stream at 3.56 operations a cycle.
      - 12 credits at reset, and the receiver returns each credit at most two
        cycles after the response.
-     - ``+test=disjoint`` with pops only and credits returned two cycles late
-       (planned)
-     - not yet
+     - ``+test=disjoint`` (pops only, each credit returned two cycles late,
+       no pipe held)
+     - passes
 
 Smaller corrections taken into the plan: the home top-arm pairs are 145 to
 200 um of wire from their ports and a borrowed page up to 350 um, 3% of the
@@ -182,67 +189,82 @@ of the plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 26 8
+   :widths: 5 25 29 29 12
 
-   * - failing case
+   * - case
+     - failing case
      - outcome and fix
      - covered by
-     - confirmed
-   * - A fill in flight held no ring slot, so a burst of pushes took its slot.
-       The context then deadlocked or lost a page.
+     - result
+   * - 1
+     - A fill in flight held no ring slot, so a burst of pushes took its
+       slot. The context then deadlocked or lost a page.
      - A fill reserves its ring slot and counts its page as on chip from its
        start. A push that needs that slot waits for the fill, and then for the
        context's own spill.
-     - ``make model``, ``+test=spill +seed=2`` (planned)
-     - not yet
-   * - The own spill was queued only as the seventh page arrived, so a deep
+     - ``+test=directed`` (a fill held back while 60 pushes hit its context)
+     - passes
+   * - 2
+     - The own spill was queued only as the seventh page arrived, so a deep
        stack could hang with pages free, for example after an error
        response.
      - The own spill is a level condition (seven or more pages on chip and no
        spill or fill in flight), checked again when it starts, so a spill
        that failed is tried again.
-     - ``make model``, ``+test=spill +seed=2`` with error responses (planned)
-     - not yet
-   * - One domain's reset asserted asynchronously into crossing logic whose
+     - ``+test=directed`` (a failed first own spill above SPILL_LOW),
+       ``+test=spill +seed=1``, ``+test=spill +seed=2`` (failed write
+       responses)
+     - passes
+   * - 3
+     - One domain's reset asserted asynchronously into crossing logic whose
        consumers in the other domain kept running.
-     - The other domain's reset is synchronized on assertion as well as on
-       release. Consumers are disabled first and pointers cleared after, and
-       the minimum reset lengths cover both steps.
-     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_all``,
-       ``make model`` (planned)
-     - not yet
-   * - A page lost by a failed fill could be spilled again, and its lost
+     - The other domain learns of the reset through a synchronized level.
+       While it is low, that side shows no entry and clears its pointers, and
+       its synchronized pointer passes one register more than the level. The
+       minimum reset lengths cover both steps.
+     - ``+test=reset_axi`` (including a cancelled spill across an AXI reset),
+       ``+test=reset_core``, ``+test=reset_all``
+     - passes
+   * - 4
+     - A page lost by a failed fill could be spilled again, and its lost
        entries then came back as good data.
      - A loss watermark per context marks the lost positions, whatever later
        happens to the page.
-     - ``+test=spill +seed=2`` with read errors, ``+test=directed``
-       (planned)
-     - not yet
-   * - At 12 banks three pages per context take every page and leave no
+     - ``+test=directed`` (the page spilled and filled again after a failed
+       fill), ``+test=spill +seed=1``, ``+test=spill +seed=2``
+     - passes
+   * - 5
+     - At 12 banks three pages per context take every page and leave no
        victim with four.
      - When no page is free and no context has four pages on chip, a victim
        with three is accepted.
-     - ``make model`` at the colliding size (planned). The testbench runs at
-       16 banks and cannot reach this case.
-     - not yet
-   * - A spare page could be reclaimed and written again before the pop that
+     - ``+test=directed`` (every page taken by contexts of three pages, then
+       one push more on each pipe, at four threshold settings)
+     - passes at 12 banks
+   * - 6
+     - A spare page could be reclaimed and written again before the pop that
        emptied it was granted.
      - A spare is reclaimed only when its pipe has no ungranted bank request
        to that page.
-     - ``make model``, ``+test=spill +seed=1`` (planned)
-     - not yet
+     - ``+test=directed`` (reclaims during boundary crossings on borrowed
+       pages, which raises the chance of the case but cannot force it)
+     - passes
 
 Open points
 -----------
 
-Found while writing the specification, not yet reviewed.
+Found while writing the specification, and not reviewed.
 
-* At 12 banks with the pipes idle, the three-page victim rule can keep the
-  AXI port busy for good. With no page free, SPILL_LOW at 1 and no context at
-  four pages, a three-page victim is spilled, the free page goes to the fill
-  of a context at two pages, the free count falls below SPILL_LOW again, and
-  another three-page victim follows. Each step leaves a new context at two
-  pages with a page in memory. We propose to accept a three-page victim only
-  while a pipe waits for a page, directly or through a fill that one of its
-  pops waits for. The interface requires the port to go quiet when the pipes
-  idle, and ``make model`` at 12 banks should show it.
+* At 12 banks with the pipes idle, a three-page victim rule that acts
+  whenever no page is free can keep the AXI port busy for good. With no page
+  free, SPILL_LOW at 1 and no context at four pages, a three-page victim is
+  spilled, the free page goes to the fill of a context at two pages, the
+  free count falls below SPILL_LOW again, and another three-page victim
+  follows. The design takes the rule proposed for it: a three-page victim is
+  accepted only while a pipe waits for a page, directly or through a fill
+  that one of its pops waits for (*Control units*, section *Choice*). With
+  the pipes idle no pipe waits, so victims need four pages and each page
+  moves at most once. ``+test=directed`` runs review case 5 at 12 banks with
+  SPILL_LOW at 1 and at 0 and requires the port to go quiet once the pipes
+  idle. It passes, and endless spilling was not seen. The rule has been
+  neither reviewed nor model-checked, so the point stays open.
