@@ -6,4 +6,6 @@ Stack virtualization unit
 
    plan
    interface
+   control
+   test_plan
    design_review
