@@ -462,14 +462,15 @@ Checks run
 
 * Verilator lint (``-Wall``) of the five units gives one warning, for the
   54 bits of the spilled-depth table that hold nothing.
-* The unit testbench passes all eleven runs in Verilator and in the
-  four-state simulator. It runs at 16 banks only.
+* The unit testbench passes all eleven runs in Verilator at 12 and at 16
+  banks, and in the four-state simulator.
 * A smoke bench of ``svu_ctrl`` alone, with the real arbiter, crossbar and
   banks and a simple AXI model with error responses and link drops, passes
   at 16 and 12 banks. At 12 banks it reaches the three-page victims of
   case 5. The smoke bench is not kept in the repository.
-* Synthesis of ``svu_ctrl`` alone, with the table macros, gives about 54,000
-  cells, of which 13,300 are registers (four pipes of about 7,200 cells, the
-  spill engine 11,000, the allocator 8,400, the tables and queues 5,800).
+* Synthesis of ``svu_ctrl`` alone, with the table macros, gives about 51,800
+  cells at 12 banks, of which 13,200 are registers (four pipes of about 7,100
+  cells, the spill engine 10,900, the allocator 6,700, the tables and queues
+  5,600), and about 54,700 at 16 banks.
 
 The Murphi models of the plan were not run against these units.
