@@ -15,3 +15,4 @@ route_05,f211e98 with the reset synchronizer of f67b4a6,detailed route,,,,6,55,,
 route_06,f211e98 with the reset synchronizer of f67b4a6,final,40.8,0.0,-2.7,5,0,,,,route_01.rst
 route_07,f211e98 with the reset synchronizer of f67b4a6,final,49.4,0.0,5.0,2,0,12894,83063,47,route_01.rst
 route_08,f211e98 with the reset synchronizer of f67b4a6,detailed route,55.4,0.0,10.0,1,36,,88205,,route_01.rst
+signoff_01,3ed8fa8,whole sign-off,109.6,0.0,4.9,,0,12606,82382,47.0,signoff_01.rst

@@ -1,6 +1,6 @@
 include = "signoff/svu.limits.toml"
 design = "design.json"
-patience = 4                        # 86,000 synthesized cells, 21 macros
+patience = 4                        # 63,000 synthesized cells, 17 macros
 
 [files]
 synth = "build/flow/results/svu/synth.v"
