@@ -34,7 +34,7 @@ SYNTH_LIBS = $(addprefix $(NLDM)/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # SYNTHESIS
-.PHONY: synth floorplan place cts grt route final equiv check-floorplan check-floorplan-bad layout-image flow-clean
+.PHONY: synth floorplan place cts grt route final feed-points equiv check-floorplan check-floorplan-bad layout-image flow-clean
 
 synth: $(FLOW_RESULTS)/synth.v
 
@@ -92,6 +92,10 @@ final: route
 	$(ORFS) finish
 	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/final.gds
+
+# The sign-off configuration holds these points under [power].
+feed-points: $(FLOW_RESULTS)/final.def
+	python3 flow/feed_points.py --def $< --out $(FLOW_RESULTS)/feed_points.toml
 
 # EQUIVALENCE
 # eqcheck proves the placed netlist, scan chains stitched, against the RTL
