@@ -1,7 +1,11 @@
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of its own clock whose nearest sink
-# is closest to the pin, so the macro is clocked with the registers beside it.
+# Each macro clock pin is driven by a buffer of its own, fed from the leaf
+# net of its own clock whose nearest sink is closest to the pin, so the
+# macro is clocked one buffer after the registers beside it. A macro clock
+# pin loads about 25 fF, as much as 55 flops, and hung on the leaf directly
+# it slowed that leaf's edge to 190 ps at the typical corner.
 set block [ord::get_db_block]
+set macro_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 
 proc tree_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -35,6 +39,7 @@ proc leaf_sinks {root} {
   return $sinks
 }
 
+set index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -53,10 +58,20 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 133 [format "clock tree: %s/%s on %s, %.1f um from its nearest sink" $inst_name $pin_name \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  incr index
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}]
+  set net [odb::dbNet_create $block clknet_macro_${index}]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 133 [format "clock tree: %s/%s on %s through %s, %.1f um from its nearest sink" $inst_name \
+    $pin_name [$best getName] [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+global_connect
 
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean clock arrival of the registers, which
@@ -64,6 +79,16 @@ foreach entry $::macro_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SVU_SDC)
 set_propagated_clock [all_clocks]
+
+# HOLD MARGIN AT THE MACROS
+# Data into a macro needs 50 ps of hold and runs on long wires, which lost
+# up to 15 ps of hold slack from global to detailed routing. The macro
+# clock pins get 18 ps of hold uncertainty, 10 ps above the clocks', so
+# only those paths are repaired with the extra margin. The later stages
+# read it back from the constraints that the flow writes.
+set macro_clock_pins [lmap entry $::macro_clock_pins {get_pins [lindex $entry 0]/[lindex $entry 1]}]
+set_clock_uncertainty -hold 18 $macro_clock_pins
+
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
