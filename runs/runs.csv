@@ -16,3 +16,6 @@ route_06,f211e98 with the reset synchronizer of f67b4a6,final,40.8,0.0,-2.7,5,0,
 route_07,f211e98 with the reset synchronizer of f67b4a6,final,49.4,0.0,5.0,2,0,12894,83063,47,route_01.rst
 route_08,f211e98 with the reset synchronizer of f67b4a6,detailed route,55.4,0.0,10.0,1,36,,88205,,route_01.rst
 signoff_01,3ed8fa8,whole sign-off,109.6,0.0,4.9,,0,12606,82382,47.0,signoff_01.rst
+route_09,3ed8fa8 with a clock buffer at each macro,sign-off of clocks slack and electrical,83.9,0.0,-6.4,1,0,12830,82481,47.0,route_09.rst
+route_10,3ed8fa8 with a clock buffer at each macro and a hold margin of 20 ps,sign-off of clocks slack and electrical,101.0,0.0,12.6,1,0,13545,91084,48.5,route_09.rst
+route_11,0d13e86,sign-off of clocks slack and electrical,95.6,0.0,3.5,1,0,12913,83444,47.2,route_09.rst
