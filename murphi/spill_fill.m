@@ -142,6 +142,12 @@ begin
        | exists c : context_t do push_waits_page(c) | (free = 0 & fill_wanted(c)) end;
 end;
 
+-- A victim one page short is taken only while a pipe waits.
+function pipe_waits() : boolean;
+begin
+  return exists c : context_t do push_waits_page(c) | (free = 0 & pop_waits_fill(c)) end;
+end;
+
 function any_spare() : boolean;
 begin
   return exists c : context_t do ctx[c].spare_valid end;
@@ -198,7 +204,7 @@ begin
            (ctx[c].spare_valid & spill_wanted())
          | (write_slot & may_start(c) & resident(c) >= VICTIM_MIN & !any_spare() & spill_wanted())
          | (VICTIM_ONE_SHORT & write_slot & may_start(c) & resident(c) = VICTIM_MIN - 1
-            & free = 0 & !any_spare() & !victim_with_min() & spill_wanted())
+            & free = 0 & !any_spare() & !victim_with_min() & pipe_waits())
          | (OWN_SPILL & write_slot & may_start(c) & own_spill_due(c))
          | (read_slot & free > 0 & fill_wanted(c))
          end;
@@ -569,7 +575,7 @@ ruleset c : context_t do
 
     rule "victim spill one page short"
       VICTIM_ONE_SHORT & resident(c) = VICTIM_MIN - 1 & free = 0 & may_start(c)
-      & write_slot_free(s) & !any_spare() & !victim_with_min() & spill_wanted()
+      & write_slot_free(s) & !any_spare() & !victim_with_min() & pipe_waits()
     ==>
     begin
       start_spill(c, s);
