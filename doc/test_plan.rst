@@ -396,6 +396,51 @@ cycles against 0.22 measured), so the margin above 3.0 is small there.
 Pop latency is ``m - n - 1`` for a pop accepted at edge ``n`` whose
 ``rsp_valid`` is sampled high at edge ``m``. Only ``+test=latency`` prints it.
 
+Model-check counterexamples
+---------------------------
+
+Each counterexample of the protocol models (*Protocol models*, section
+*Counterexamples*) is listed here with the run that drives the same case.
+Where the case is also a review row, the directed sequence of that row
+serves. The five without a row of their own are reached only by the random
+traffic of the spill and reset runs, and have no directed sequence yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - run
+   * - one transfer per context (DR-10)
+     - ``+test=directed`` (DR-10 sequence), ``+test=spill``
+   * - refill cancels the spill (DR-3)
+     - ``+test=directed``, ``+test=spill``
+   * - own spill (DR-1)
+     - ``+test=directed`` (DR-1 sequence)
+   * - own spill as a level (review case 2)
+     - ``+test=directed``, ``+test=spill``
+   * - fill reserves its slot (review case 1)
+     - ``+test=directed``
+   * - victim one page short (review case 5)
+     - ``+test=directed`` at 12 banks
+   * - victims above the fill limit (DR-8)
+     - ``+test=spill`` (bursts per page bound)
+   * - refill forwarded into stage C (DR-2)
+     - ``+test=directed`` (DR-2 sequence)
+   * - refill order against the slot clear (DR-3)
+     - ``+test=directed``, ``+test=spill``
+   * - spare reclaim waits for the grant (review case 6)
+     - ``+test=directed`` (raised in likelihood, not forced)
+   * - refill waits for the fill
+     - ``+test=spill`` by traffic only, no directed sequence yet
+   * - fill staging held to the bank copy
+     - ``+test=spill`` by traffic only, no directed sequence yet
+   * - free only after OKAY
+     - ``+test=spill`` by traffic only, no directed sequence yet
+   * - core reset drains the AXI side
+     - ``+test=reset_core`` by traffic only, no directed sequence yet
+   * - AXI reset clears both ends
+     - ``+test=reset_axi`` by traffic only, no directed sequence yet
+
 Limits of the bench
 -------------------
 
