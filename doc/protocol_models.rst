@@ -37,7 +37,8 @@ Results
 
 The times were taken on the shared build machine with four threads. About
 half of each run is the liveness pass that follows the search. Each of the
-16 probes below ends in its expected counterexample.
+16 probes below ends in its expected counterexample; the probes take about
+20 minutes in all, most of it in the five that fail on progress.
 
 Spill and fill model
 --------------------
@@ -137,7 +138,9 @@ What it leaves out
   the error bit of later pops, so the testbench checks it.
 * Thresholds do not change within a run. A register write during spilling is
   left to the testbench.
-* The victim choice is free among the candidates rather than round robin.
+* The victim choice is free among the candidates rather than round robin,
+  and a freed page may go to a fill ahead of a waiting pipe. Both only add
+  orders that the design does not take.
 * The crossings between clocks are atomic: a done pulse reaches the engine in
   the step that answers the burst, and the AXI reset takes the core side's end
   of the crossings with it.
