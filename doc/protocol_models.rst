@@ -37,7 +37,7 @@ Results
 
 The times were taken on the shared build machine with four threads. About
 half of each run is the liveness pass that follows the search. Each of the
-16 probes below ends in its expected counterexample; the probes take about
+16 probes below ends in its expected counterexample. The probes take about
 20 minutes in all, most of it in the five that fail on progress.
 
 Spill and fill model
@@ -273,7 +273,7 @@ specification takes them over.
    and at 384 pages and 128 contexts the condition holds.
 #. A push crossing that finds its ring slot still held, by its own oldest
    page or by a fill, waits for that transfer and does not count as waiting
-   for a page. It therefore starts no spilling on its own; the own spill
+   for a page. It therefore starts no spilling on its own, and the own spill
    clears the slot.
 #. Spilling is wanted while free pages are below SPILL_LOW, until they reach
    SPILL_HIGH, and also while a push crossing or a fill waits for a page,
@@ -295,7 +295,7 @@ Counterexamples
 
 Each case below is what a model finds when one rule is turned off, written
 as the sequence that the testbench can drive. Steps of the spill and fill
-model are events; steps of the pipe model are clock cycles.
+model are events, and steps of the pipe model are clock cycles.
 
 One transfer per context (DR-10)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
