@@ -10,8 +10,10 @@ The column "covered by" names where each case is tested: a bench run by its
 testbench arguments (``+test=...``), or a check by its make target or
 sign-off check. A bench run counts as passing when it passes at 12 banks, the
 design's default, both in ``make sim`` (Verilator) and in the four-state
-simulator. The Murphi models are not yet run by ``make model``, and no row
-rests on them.
+simulator. ``make model`` runs the two Murphi models (*Protocol models*),
+which pass and, with each rule turned off, fail as expected. They also hold
+DR-1, DR-3, DR-8, DR-10, the forwarding part of DR-2 and second-review cases
+1, 2, 5 and 6, at the small sizes that the models state.
 
 First review
 ------------
@@ -267,4 +269,5 @@ Found while writing the specification, and not reviewed.
   moves at most once. ``+test=directed`` runs review case 5 at 12 banks with
   SPILL_LOW at 1 and at 0 and requires the port to go quiet once the pipes
   idle. It passes, and endless spilling was not seen. The rule has been
-  neither reviewed nor model-checked, so the point stays open.
+  not reviewed, so the point stays open. The spill and fill model holds it at
+  its small size (a victim one page short only while a pipe waits).

@@ -7,5 +7,6 @@ Stack virtualization unit
    plan
    interface
    control
+   protocol_models
    test_plan
    design_review
