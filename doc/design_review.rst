@@ -268,6 +268,6 @@ Found while writing the specification, and not reviewed.
   the pipes idle no pipe waits, so victims need four pages and each page
   moves at most once. ``+test=directed`` runs review case 5 at 12 banks with
   SPILL_LOW at 1 and at 0 and requires the port to go quiet once the pipes
-  idle. It passes, and endless spilling was not seen. The rule has been
-  not reviewed, so the point stays open. The spill and fill model holds it at
+  idle. It passes, and endless spilling was not seen. The rule has
+  not been reviewed, so the point stays open. The spill and fill model holds it at
   its small size (a victim one page short only while a pipe waits).
