@@ -12,7 +12,7 @@ COMPONENTS 8 ;
     - bank_blocked fakeram_256x64 + FIXED ( 150000 100000 ) FN ;
     - table_below fakeregfile_128x64 + FIXED ( 168000 40000 ) N ;
     - inverter_in_notch INVx1_ASAP7_75t_L + PLACED ( 250000 120000 ) N ;
-    - inverter_in_halo INVx1_ASAP7_75t_L + PLACED ( 110000 39000 ) N ;
+    - inverter_in_halo INVx1_ASAP7_75t_SL + PLACED ( 110000 39000 ) N ;
     - core_flop SDFHx1_ASAP7_75t_L + PLACED ( 60000 10000 ) N ;
     - axi_flop SDFHx1_ASAP7_75t_SL + PLACED ( 61000 10000 ) N ;
 END COMPONENTS
