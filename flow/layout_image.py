@@ -39,7 +39,7 @@ def write_png(path, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draws a placed svu from its DEF")
+    parser = argparse.ArgumentParser(description="Draws a placed or routed svu from its DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -92,7 +92,7 @@ def main():
     macros = []
     for name, (master_name, x, y, orient) in layout.components.items():
         master = library.macros[master_name]
-        if x is None or master_name.startswith("TAPCELL"):
+        if x is None or master_name.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         if master.cls == "BLOCK":
             macros.append(name)

@@ -17,11 +17,15 @@ the leaf net whose nearest sink is closest. The constraints are then read
 again on the built tree, the trees are evened out once more, and timing is
 repaired with a hold margin of 10 ps.
 
-::
+The tree builder reported these trees at SS, in the order it built them.
 
-   [INFO CTS-0901]  Latency 256.7 - 286.3 ps, skew 29.6 ps, largest slew at a register 67.5 ps
-   [INFO CTS-0901]  Latency 133.1 - 134.7 ps, skew 1.5 ps, largest slew at a register 37.7 ps
-   [INFO CTS-0901]  Latency 85.3 - 86.2 ps, skew 0.9 ps, largest slew at a register 18.3 ps
+========  =================  ========  ===========================
+tree      latency            skew      largest slew at a register
+========  =================  ========  ===========================
+first     256.7 to 286.3 ps  29.6 ps   67.5 ps
+second    133.1 to 134.7 ps  1.5 ps    37.7 ps
+third     85.3 to 86.2 ps    0.9 ps    18.3 ps
+========  =================  ========  ===========================
 
 Hold repair adds 9,115 buffers after the tree and 2,862 at global routing.
 On the first tree, 4,301 of the endpoints within 10 ps of a hold miss
