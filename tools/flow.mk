@@ -146,7 +146,7 @@ check-floorplan-bad:
 	grep -v '^PASS' $(FLOW_REPORTS)/check_floorplan_bad.txt | sed '/^FAIL /s/ (.*//' \
 	  | diff tests/cases/check_floorplan_bad.fails -
 
-layout-image: $(FLOW_RESULTS)/placed.def
+layout-image: $(FLOW_RESULTS)/final.def
 	python3 flow/layout_image.py --def $< --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) --out doc/layout.png
 
 flow-clean:
