@@ -28,3 +28,81 @@ sim-poppy:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]; }
+
+# RESET CHECK IN POPPY
+# Every register and memory starts at X, and a run passes only when it exits
+# cleanly, prints no error and ends with its pass line.
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_TB := tb/svu_reset_x_tb.sv
+RESET_X_TIMEOUT ?= 300
+RESET_X_SIM = timeout $(RESET_X_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 1 --seed 1 --top svu_reset_x_tb
+RESET_X_BAD_PATCH := tests/cases/reset_x_bad.patch
+RESET_X_BAD_OUTPUTS := tests/cases/reset_x_bad.outputs
+RESET_X_NETLIST ?= $(FLOW_RESULTS)/synth.v
+RESET_X_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# Run $(1) on the sources $(2) with the options $(3), leaving the exit code in
+# code. The bench comes first, so that the cell models' timescale does not
+# reach its clocks.
+define reset_x_run
+	mkdir -p $(RESET_X_DIR)/$(1); \
+	printf '%s\n' $(RESET_X_TB) $(2) > $(RESET_X_DIR)/$(1)/files.f; \
+	$(RESET_X_SIM) $(3) --cache $(RESET_X_DIR)/$(1)/cache -f $(RESET_X_DIR)/$(1)/files.f \
+		> $(RESET_X_DIR)/$(1).log 2>&1; \
+	code=$$?; \
+	{ grep -e '^CASE ' -e '^RESET-X ' -e '^ERROR' -e '^FATAL' -e ': error:' $(RESET_X_DIR)/$(1).log; \
+	  echo "exit $$code"; } > $(RESET_X_DIR)/$(1).parse; \
+	grep -e '^CASE ' -e '^RESET-X ' $(RESET_X_DIR)/$(1).parse
+endef
+
+define reset_x_verdict
+	if [ $$code -eq 0 ] && grep -q '^RESET-X PASS' $(RESET_X_DIR)/$(1).parse \
+		&& ! grep -q -e '^ERROR' -e '^FATAL' -e ': error:' $(RESET_X_DIR)/$(1).parse; then \
+		echo "$(1): PASS"; \
+	else \
+		echo "$(1): FAIL, exit $$code, see $(RESET_X_DIR)/$(1).log"; \
+		exit 1; \
+	fi
+endef
+
+.PHONY: reset-x reset-x-bad reset-x-netlist
+
+reset-x:
+	@$(call reset_x_run,rtl,$(SIM_RTL) $(SIM_MODELS),); \
+	$(call reset_x_verdict,rtl)
+
+# The patch takes a reset off a copy of the RTL. The bench must fail and name
+# every output listed for the fault.
+reset-x-bad:
+	@rm -rf $(RESET_X_DIR)/bad/rtl; mkdir -p $(RESET_X_DIR)/bad; \
+	cp -r rtl $(RESET_X_DIR)/bad/; \
+	patch -d $(RESET_X_DIR)/bad -p1 --quiet --forward < $(RESET_X_BAD_PATCH) \
+		|| { echo "bad: FAIL, $(RESET_X_BAD_PATCH) does not apply"; exit 1; }; \
+	$(call reset_x_run,bad,$(addprefix $(RESET_X_DIR)/bad/,$(SIM_RTL)) $(SIM_MODELS),); \
+	missing=$$(grep -v '^ *$$' $(RESET_X_BAD_OUTPUTS) | while read -r name; do \
+		grep -q "^ERROR: .* X on $$name at " $(RESET_X_DIR)/bad.parse || echo "$$name"; done); \
+	if [ $$code -ne 0 ] && grep -q '^RESET-X FAIL' $(RESET_X_DIR)/bad.parse \
+		&& ! grep -q ': error:' $(RESET_X_DIR)/bad.parse \
+		&& [ -s $(RESET_X_BAD_OUTPUTS) ] && [ -z "$$missing" ]; then \
+		echo "bad: PASS, the fault is found on $$(grep -v '^ *$$' $(RESET_X_BAD_OUTPUTS) | tr '\n' ' ')"; \
+	else \
+		echo "bad: FAIL, exit $$code, not named: $$(echo $$missing | tr '\n' ' ')"; \
+		exit 1; \
+	fi
+
+# The kit ships cell models in RVT only, so each threshold gets a renamed
+# copy, with the shared primitives written once. These replace the models of
+# kit cells in models/.
+reset-x-netlist: $(RESET_X_NETLIST)
+	@[ -n "$(RESET_X_KIT_MODELS)" ] || { echo "netlist: FAIL, no cell models in $(FLOW_HOME)"; exit 1; }; \
+	cells=$(RESET_X_DIR)/netlist/cells; \
+	rm -rf $$cells; mkdir -p $$cells; \
+	awk '/^primitive /{inside=1; keep=!seen[$$2]++} inside && keep {print} /^endprimitive/{inside=0}' \
+		$(RESET_X_KIT_MODELS) > $$cells/primitives.v; \
+	for vt in R L SL; do \
+		awk '/^primitive /{inside=1} !inside {print} /^endprimitive/{inside=0}' $(RESET_X_KIT_MODELS) \
+			| sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $$cells/cells_$$vt.v; \
+	done; \
+	$(call reset_x_run,netlist,$$cells/primitives.v $$cells/cells_R.v $$cells/cells_L.v $$cells/cells_SL.v \
+		$(filter-out %_ASAP7_75t_L.sv,$(SIM_MODELS)) $(RESET_X_NETLIST),-nospecify); \
+	$(call reset_x_verdict,netlist)
