@@ -694,10 +694,6 @@ def prepare(arguments):
     results, scan_flops, unchained = trace_all(netlist, chains, clocks, clock_ports)
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
-    for name in ("scan_in", "scan_out"):
-        if name not in netlist.ports:
-            problems.append(f"no port {name}")
-
     cell_path, models = write_cell_models(netlist, arguments.kit_models, arguments.models, out)
     bench_path, cycles = write_testbench(netlist, results, clock_periods, cases, arguments.seed, out)
     files = [str(cell_path), *(str(path) for path in models), str(netlist_path), str(bench_path)]
