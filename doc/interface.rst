@@ -846,6 +846,9 @@ After the release
   and fills, once the release of ``rst_axi_n`` has reached the core. This
   takes at most 8 ``clk_core`` cycles.
 
-No output is unknown after a reset has acted. ``req_ready``, ``rsp_valid``,
-the AXI valids and readies and ``reg_ack`` are low or driven from cleared
-registers from the first edge of their clock in reset.
+No control output is unknown after a reset has acted. ``req_ready``,
+``rsp_valid``, ``rsp_empty``, ``rsp_error``, the AXI valids, readies and
+``axi_wlast``, and ``reg_ack`` are low or driven from cleared registers from
+the first edge of their clock in reset. ``rsp_empty`` and ``rsp_error`` are 0
+whenever ``rsp_valid`` is 0. Data outputs (entries, addresses, write data)
+and the IDs and lengths are defined only while their valid is 1.

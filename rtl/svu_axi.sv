@@ -283,6 +283,13 @@ module svu_axi
   always_ff @(posedge clk_axi) begin
     if (!axi_wvalid) begin
       axi_wdata <= {spill_read_data, even_entry};
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      axi_wlast <= 1'b0;
+    end else if (!axi_wvalid) begin
       axi_wlast <= (write_beat == 2'd3);
     end
   end

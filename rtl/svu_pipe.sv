@@ -671,8 +671,18 @@ module svu_pipe
   always_ff @(posedge clk) begin
     rsp_ctx <= track_y.ctx;
     rsp_entry <= (track_y.bank_read && brsp_valid) ? brsp_data : '0;
-    rsp_empty <= track_y.empty;
-    rsp_error <= track_y.error;
+  end
+
+  // The flags come from request fields without reset, so they are
+  // qualified here to stay known while no response is out.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rsp_empty <= 1'b0;
+      rsp_error <= 1'b0;
+    end else begin
+      rsp_empty <= track_y.valid && track_y.empty;
+      rsp_error <= track_y.valid && track_y.error;
+    end
   end
 
 endmodule
