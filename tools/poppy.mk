@@ -1,4 +1,5 @@
 # BENCH IN POPPY
+CI_FLOW_TOOLS += poppy
 POPPY_DIR := $(BUILD)/sim/poppy
 POPPY_TIMEOUT ?= 1800
 
