@@ -5,14 +5,16 @@
 SIGNOFF_CONFIG = signoff/svu.toml
 CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-CI_TOOLS = make python3 verilator signoff openroad yosys
+CI_TOOLS = make python3 verilator signoff openroad yosys patch
 
-.PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan ci-reset
 
 ci:
 	bash .ci/run
 
+# patch comes from Debian, the rest with the machine.
 ci-install:
+	@command -v patch > /dev/null || { apt-get update && apt-get install -y patch; }
 	@missing=""; \
 	for tool in $(CI_TOOLS) $(CI_FLOW_TOOLS); do \
 	  command -v $$tool > /dev/null || missing="$$missing $$tool"; \
@@ -34,3 +36,6 @@ ci-early: place
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+
+ci-reset: place
+	$(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist
