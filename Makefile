@@ -2,7 +2,10 @@
 
 BUILD ?= build
 NUM_BANKS ?= 12
-export BUILD NUM_BANKS
+
+# Outline height in um, fixed at RTL freeze (doc/plan.rst, Outline).
+SVU_HEIGHT ?= 156.6
+export BUILD NUM_BANKS SVU_HEIGHT
 
 .PHONY: all test sim model synth place route signoff handoff clean
 

@@ -626,25 +626,46 @@ The outline is a 2:1 rectangle (width ``W = 2H``) with its northeast corner,
 strap of ours enters the notch. The core lies four rows (1.08 um) inside the
 outline, so the L-shaped core is a little under ``0.9 W H``.
 
-The floorplan script sizes the outline from the synthesized netlist. It
-estimates the placed cell area from the synthesized cells, the growth of the
-flops into scan flops and 15% for repair and clock trees, adds the macros,
-and takes the smallest ``H``, in steps of 2.7 um, at which that area is at
-most 52% of the L-shaped core. The step keeps ``0.6 H`` on whole rows and
-``0.75 W`` on whole sites.
+The RTL is frozen (see *RTL freeze* below), and the outline is fixed from the
+measured placed area of the frozen RTL. In the routed layout of signoff_02
+(commit e57b9a9) the cells take 12,703 um2 and the macros 9,738 um2, 22,441
+um2 in all. We take the smallest ``H``, in steps of 2.7 um, at which that area
+is at most 52% of the L-shaped core. The step keeps ``0.6 H`` on whole rows
+and ``0.75 W`` on whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``H``
+     - L-shaped core
+     - measured area as a share of it
+   * - 153.9 um
+     - 41,790 um2
+     - 53.7%, over the specification's 52%
+   * - 156.6 um
+     - 43,283 um2
+     - 51.8%
+
+The outline is therefore 313.2 by 156.6 um, a bounding box of 49,047 um2 and
+44,142 um2 without the notch. The make file passes this height to the
+floorplan script (``SVU_HEIGHT``), and the sign-off configuration holds the
+die at this size. The floorplan script still estimates the placed area from
+the synthesized netlist (scan growth and 15% for repair and clock trees) and
+prints the utilization that estimate gives, but it no longer chooses the
+height.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - plan estimate, 16 banks
-     - latest run, 12 banks (place_06)
+     - frozen, 12 banks
    * - cells and macros
      - 19,500 um2 (12,547 of macros)
-     - 22,203 um2 (9,738 of macros)
+     - 22,441 um2 (9,738 of macros), measured after routing
    * - L-shaped core
      - 37,500 um2 at 52%
-     - 43,283 um2, 51.3% by the estimate
+     - 43,283 um2 at 51.8%
    * - height ``H``
      - 144.3 um
      - 156.6 um
@@ -661,10 +682,8 @@ most 52% of the L-shaped core. The step keeps ``0.6 H`` on whole rows and
      - 216.5 by 57.7 um
      - 234.9 by 62.6 um
 
-The outline of the latest run is not frozen. It will be fixed at RTL freeze
-from the netlist of that time, and if a band does not fit at that height, the
-bank arrangement changes, not the utilization. After placement the latest
-outline is 49.6% full (place_07).
+Every band fits at the frozen height (*Band fit*), so the bank arrangement
+stays as it is.
 
 The macro areas come from the kit's LEF.
 
@@ -743,7 +762,7 @@ The floorplan script checks each band before it writes the outline.
 
    * - band
      - need
-     - latest run (``H`` = 156.6 um)
+     - frozen outline (``H`` = 156.6 um)
    * - middle band height: a bank and its two halos
      - 42 + 2 × 2 = 46 um
      - 55.1 um, 9.1 um spare
@@ -901,6 +920,24 @@ The counts are far above the estimate for three reasons.
 
 The 12-bank runs were made on the RTL named in their records. The control
 units have changed since, and the counts have not been measured again.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 1655eb2 on. Its last changes came from the
+four-state reset check, which found ``rsp_empty`` and ``rsp_error`` unknown
+whenever no response was out and ``axi_wlast`` unknown for one edge at
+power-up. Both now come from cleared registers, and the bench and the reset
+check pass.
+
+From the freeze on:
+
+* Any RTL change needs a reason from a sign-off report, a review finding or
+  a failing test, and is listed here with it. None has been made yet.
+* CI runs coverage with the other function checks of the sign-off command,
+  against the specification's 90% of lines and of branches. No exclusion is
+  used.
+* The outline is fixed at 313.2 by 156.6 um (*Outline*).
 
 Kit update
 ----------

@@ -84,6 +84,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched during placement, so the synthesized netlist has unconnected scan ports"
 
+# OUTLINE
+# Fixed at RTL freeze from the measured placed area (doc/plan.rst, Outline).
+[[goal]]
+figure = "die_width_um"
+min = 313.2
+max = 313.2
+
+[[goal]]
+figure = "die_height_um"
+min = 156.6
+max = 156.6
+
 # POWER
 # The parent's grid feeds each rail through a 16 um landing on our M9 straps
 # every 40 um in x and y, with the VSS landings half a pitch off the VDD
