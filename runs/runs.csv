@@ -20,3 +20,4 @@ route_09,3ed8fa8 with a clock buffer at each macro,sign-off of clocks slack and 
 route_10,3ed8fa8 with a clock buffer at each macro and a hold margin of 20 ps,sign-off of clocks slack and electrical,101.0,0.0,12.6,1,0,13545,91084,48.5,route_09.rst
 route_11,0d13e86,sign-off of clocks slack and electrical,95.6,0.0,3.5,1,0,12913,83444,47.2,route_09.rst
 signoff_02,e57b9a9,whole sign-off,95.6,0.0,3.5,,0,12703,83444,47.2,signoff_02.rst
+grid_01,9649e8d with M8 and M9 straps every 5.4 um,sign-off of ir grid and drc,65.8,0.0,3.4,,0,,,,grid_01.rst
