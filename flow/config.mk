@@ -42,7 +42,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)global_place_hook.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)detail_place_hook.tcl
 export SVU_SCAN_CHAINS = 16
 
@@ -63,6 +65,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)global_route_hook.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)detail_route_hook.tcl
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_hook.tcl
@@ -72,9 +75,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)final_hook.tcl
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_SCRIPTS)scan_swap.tcl $(FLOW_SCRIPTS)parasitics.tcl
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_SCRIPTS)floorplan_hook.tcl
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_SCRIPTS)scan_stitch.tcl $(SVU_SDC)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SCRIPTS)global_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
-$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SCRIPTS)detail_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_SCRIPTS)macro_clocks.tcl $(FLOW_SCRIPTS)cts_hook.tcl $(SVU_SDC) \
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SCRIPTS)padding.tcl $(FLOW_SCRIPTS)global_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SCRIPTS)padding.tcl $(FLOW_SCRIPTS)detail_place_hook.tcl $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_SCRIPTS)padding.tcl $(FLOW_SCRIPTS)macro_clocks.tcl $(FLOW_SCRIPTS)cts_hook.tcl $(SVU_SDC) \
   $(FLOW_SCRIPTS)timing_report.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_SCRIPTS)global_route_layers.tcl $(FLOW_SCRIPTS)global_route_hook.tcl \
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_SCRIPTS)padding.tcl $(FLOW_SCRIPTS)global_route_layers.tcl $(FLOW_SCRIPTS)global_route_hook.tcl \
   $(FLOW_SCRIPTS)timing_report.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(FLOW_SCRIPTS)detail_route_hook.tcl

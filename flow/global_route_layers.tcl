@@ -6,3 +6,5 @@
 # placer keeps the platform's figure, so it still spreads cells as before.
 set_global_routing_layer_adjustment M2-M3 0.20
 set_global_routing_layer_adjustment M4-M7 0.10
+
+source $::env(SVU_FLOW_SCRIPTS)padding.tcl

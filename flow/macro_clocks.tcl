@@ -23,3 +23,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 131 "clock tree: [llength $::macro_clock_pins] macro clock pins taken off their clock nets"
+
+source $::env(SVU_FLOW_SCRIPTS)padding.tcl
