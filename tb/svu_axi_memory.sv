@@ -42,9 +42,18 @@ module svu_axi_memory (
     longint       due;
     real          issued;               // time of the address handshake
     bit           error;
+    bit           held;                 // not answered until released
     int           beat;
     logic [127:0] data [BEATS];
   } burst_t;
+
+  typedef struct {
+    logic [2:0]   id;
+    logic [47:0]  addr;
+    real          issued;
+    real          done;                 // time of the response or last read beat
+    bit           error;
+  } done_burst_t;
 
   // SETTINGS
   int unsigned ready_percent = 100;
@@ -68,6 +77,15 @@ module svu_axi_memory (
   int unsigned fail_read_count = 0;
   logic [26:0] region [4];
   bit          region_on = 1'b0;
+
+  // Bursts taken while a hold is set wait for release_page or release_all
+  bit          hold_writes = 1'b0;
+  bit          hold_reads = 1'b0;
+
+  // During an AXI reset, offer a response for a write and a read that the reset abandoned, which the unit must not
+  // take. The offer ends 12 cycles before the shortest AXI reset does, so that no valid is left at the release.
+  bit          answer_in_reset = 1'b0;
+  localparam int STRAY_EDGES = 20;
   longint unsigned seed = 64'h2545_f491_4f6c_dd1d;
 
   // STATISTICS
@@ -79,6 +97,7 @@ module svu_axi_memory (
   longint read_done = 0;
   longint read_errors = 0;
   longint last_activity = 0;
+  longint stray_cycles = 0;             // reset cycles with a response offered
   logic [47:0] last_address;
   real    last_write_error_time = 0.0;
   int     error_count = 0;
@@ -97,6 +116,12 @@ module svu_axi_memory (
   real          write_okay_issued [$];
   real          read_done_times [$];
   real          read_done_issued [$];
+  done_burst_t  writes_done [$];
+  done_burst_t  reads_done [$];
+  bit           stray_write = 1'b0;
+  bit           stray_read = 1'b0;
+  logic [2:0]   stray_bid = '0;
+  logic [2:0]   stray_rid = '0;
   int           reset_edges = 0;
   logic [47:0]  recent_addr [$];
   bit           recent_write [$];
@@ -195,6 +220,45 @@ module svu_axi_memory (
     return 1'b0;
   endfunction
 
+  // A write to the page has all its data and waits for its response
+  function automatic bit write_joined(logic [47:0] addr);
+    foreach (writes[index])
+      if (writes[index].addr == addr)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void release_page(logic [47:0] addr);
+    foreach (aw_waiting[index])
+      if (aw_waiting[index].addr == addr)
+        aw_waiting[index].held = 1'b0;
+    foreach (writes[index])
+      if (writes[index].addr == addr)
+        writes[index].held = 1'b0;
+    foreach (reads[index])
+      if (reads[index].addr == addr)
+        reads[index].held = 1'b0;
+  endfunction
+
+  function automatic void release_all();
+    foreach (aw_waiting[index])
+      aw_waiting[index].held = 1'b0;
+    foreach (writes[index])
+      writes[index].held = 1'b0;
+    foreach (reads[index])
+      reads[index].held = 1'b0;
+  endfunction
+
+  function automatic void record_done(ref done_burst_t history [$], input burst_t burst);
+    done_burst_t entry;
+    entry.id = burst.id;
+    entry.addr = burst.addr;
+    entry.issued = burst.issued;
+    entry.done = $realtime;
+    entry.error = burst.error;
+    history.push_back(entry);
+  endfunction
+
   function automatic void page_event(page_event_t kind, logic [47:0] addr);
     page_events.push_back(kind);
     page_event_addr.push_back(addr);
@@ -229,6 +293,7 @@ module svu_axi_memory (
     burst.due = 0;
     burst.beat = 0;
     burst.error = 1'b0;
+    burst.held = hold_writes;
     if (fail_write_count != 0 && awaddr[47:16] == fail_write_block) begin
       burst.error = 1'b1;
       fail_write_count--;
@@ -293,6 +358,7 @@ module svu_axi_memory (
       burst.due = cycle + slow_latency;
       slow_read_count--;
     end
+    burst.held = hold_reads;
     burst.error = 1'b0;
     if (fail_read_count != 0 && araddr[47:16] == fail_read_block) begin
       burst.error = 1'b1;
@@ -325,7 +391,7 @@ module svu_axi_memory (
       if (seen[queue[index].id])
         continue;
       seen[queue[index].id] = 1'b1;
-      if (queue[index].due <= cycle)
+      if (queue[index].due <= cycle && !queue[index].held)
         candidates.push_back(index);
     end
     if (candidates.size() == 0)
@@ -400,10 +466,34 @@ module svu_axi_memory (
       if (checks_on && reset_edges >= 2 && (awvalid || wvalid || arvalid || bready || rready))
         fail($sformatf("AXI reset: awvalid %0d wvalid %0d arvalid %0d bready %0d rready %0d, expected all 0",
                        awvalid, wvalid, arvalid, bready, rready));
+      if (reset_edges >= 2 && (bvalid || rvalid))
+        stray_cycles++;
+      if (reset_edges == 1) begin
+        stray_write = writes.size() != 0;
+        stray_read = reads.size() != 0;
+        if (stray_write)
+          stray_bid = writes[0].id;
+        if (stray_read)
+          stray_rid = reads[0].id;
+      end
       abandon();
       bvalid <= 1'b0;
       rvalid <= 1'b0;
       rlast <= 1'b0;
+      if (answer_in_reset && reset_edges < STRAY_EDGES) begin
+        if (stray_write) begin
+          bvalid <= 1'b1;
+          bid <= stray_bid;
+          bresp <= OKAY;
+        end
+        if (stray_read) begin
+          rvalid <= 1'b1;
+          rid <= stray_rid;
+          rdata <= garbage();
+          rresp <= OKAY;
+          rlast <= 1'b1;
+        end
+      end
       aw_pending = 1'b0;
       w_pending = 1'b0;
       ar_pending = 1'b0;
@@ -474,6 +564,7 @@ module svu_axi_memory (
             write_okay_issued.push_back(writes[index].issued);
             page_event(PAGE_WRITE_OKAY, writes[index].addr);
           end
+          record_done(writes_done, writes[index]);
           completed(writes[index].addr, 1'b1);
           writes.delete(index);
         end
@@ -501,6 +592,7 @@ module svu_axi_memory (
           read_done++;
           read_done_times.push_back($realtime);
           read_done_issued.push_back(reads[read_current].issued);
+          record_done(reads_done, reads[read_current]);
           completed(reads[read_current].addr, 1'b0);
           reads.delete(read_current);
           read_current = -1;
