@@ -77,7 +77,8 @@
       "+test=reset_reg",
       "+test=reset_all",
       "+test=registers",
-      "+test=directed"
+      "+test=directed",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/interface.rst",

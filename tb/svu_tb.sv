@@ -1400,6 +1400,7 @@ module svu_tb;
       "reset_all":  test_reset_all();
       "registers":  test_registers();
       "directed":   test_directed();
+      "counterexamples": test_counterexamples();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

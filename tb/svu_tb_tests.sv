@@ -1098,3 +1098,612 @@
     join_running();
     $display("directed: sequences done at cycle %0d", core_cycle);
   endtask
+
+  // COUNTEREXAMPLES
+  // The five model-check counterexamples that traffic alone reached. Each case holds a response at the memory so
+  // that the condition of the counterexample occurs, checks that it did, then checks the outcome that the
+  // interface gives for it.
+  function automatic logic [47:0] page_address(int ctx, int page);
+    return {u_memory.region[ctx / 32], 5'(ctx % 32), 10'(page), 6'd0};
+  endfunction
+
+  function automatic int unanswered_pops(int ctx);
+    int count;
+    count = 0;
+    foreach (model.expected[ctx / 32][index])
+      if (model.expected[ctx / 32][index].ctx == 7'(ctx))
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_depth(int ctx, int depth, string what);
+    int waited;
+    waited = 0;
+    while ((model.depth(ctx) != depth || unanswered_pops(ctx) != 0) && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (model.depth(ctx) != depth || unanswered_pops(ctx) != 0)
+      fail($sformatf("%s: ctx %0d at depth %0d with %0d pops unanswered, expected depth %0d", what, ctx,
+                     model.depth(ctx), unanswered_pops(ctx), depth));
+  endtask
+
+  // Bursts to a page whose address handshake came after a given time, outstanding or done
+  function automatic int bursts_since(logic [47:0] addr, bit write, real since);
+    int count;
+    count = 0;
+    if (write) begin
+      foreach (u_memory.aw_waiting[index])
+        count += u_memory.aw_waiting[index].addr == addr && u_memory.aw_waiting[index].issued > since;
+      foreach (u_memory.writes[index])
+        count += u_memory.writes[index].addr == addr && u_memory.writes[index].issued > since;
+      foreach (u_memory.writes_done[index])
+        count += u_memory.writes_done[index].addr == addr && u_memory.writes_done[index].issued > since;
+    end
+    else begin
+      foreach (u_memory.reads[index])
+        count += u_memory.reads[index].addr == addr && u_memory.reads[index].issued > since;
+      foreach (u_memory.reads_done[index])
+        count += u_memory.reads_done[index].addr == addr && u_memory.reads_done[index].issued > since;
+    end
+    return count;
+  endfunction
+
+  // Time of the last completed read of a page, 0 if none
+  function automatic real read_done_time(logic [47:0] addr);
+    real last;
+    last = 0.0;
+    foreach (u_memory.reads_done[index])
+      if (u_memory.reads_done[index].addr == addr)
+        last = u_memory.reads_done[index].done;
+    return last;
+  endfunction
+
+  function automatic bit written_okay(logic [47:0] addr, real since = 0.0);
+    foreach (u_memory.writes_done[index])
+      if (u_memory.writes_done[index].addr == addr && !u_memory.writes_done[index].error
+          && u_memory.writes_done[index].issued > since)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait until a page has a write with all its data, or a read, outstanding at the memory
+  task automatic wait_outstanding(logic [47:0] addr, bit write, string what);
+    int waited;
+    waited = 0;
+    while (!(write ? u_memory.write_joined(addr) : u_memory.read_outstanding(addr)) && waited < 4000) begin
+      @(posedge clk_axi);
+      waited++;
+    end
+    if (!(write ? u_memory.write_joined(addr) : u_memory.read_outstanding(addr)))
+      fail($sformatf("%s: no %s of page %h outstanding after %0d AXI cycles", what, write ? "write" : "read", addr,
+                     waited));
+  endtask
+
+  task automatic wait_written(logic [47:0] addr, string what);
+    int waited;
+    waited = 0;
+    while (!written_okay(addr) && waited < 4000) begin
+      @(posedge clk_axi);
+      waited++;
+    end
+    if (!written_okay(addr))
+      fail($sformatf("%s: page %h not written with OKAY after %0d AXI cycles", what, addr, waited));
+  endtask
+
+  // A context taken to seven pages spills its page 0 on its own, and the write must get OKAY
+  task automatic spill_page_zero(int ctx, string what);
+    grow(ctx / 32, ctx % 32, 1, 50);
+    wait_depth(ctx, 50, what);
+    wait_written(page_address(ctx, 0), what);
+    wait_axi_quiet(50);
+  endtask
+
+  // Responses that carry a watched entry, counted with the time of the first one
+  logic [63:0] watched_entries [$];
+  int          watched_pipe = 0;
+  int          watched_seen = 0;
+  real         watched_first = 0.0;
+
+  always @(negedge clk_core)
+    if (watched_entries.size() != 0 && rsp_valid[watched_pipe] && rst_core_n)
+      foreach (watched_entries[index])
+        if (rsp_entry[watched_pipe] == watched_entries[index]) begin
+          if (watched_seen == 0)
+            watched_first = $realtime;
+          watched_seen++;
+        end
+
+  // Requests offered to the pipes while the core reset holds them
+  longint reset_offers = 0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n && core_checks_on && drivers_on)
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        reset_offers += req_valid[pipe];
+
+  // After a core reset no burst may start until those issued before it are answered
+  bit          drain_watch = 1'b0;
+  longint      drain_bursts = 0;
+  logic [47:0] drain_write;
+  logic [47:0] drain_read;
+  real         drain_done = 0.0;
+
+  always @(negedge clk_axi)
+    if (drain_watch) begin
+      if (u_memory.write_bursts + u_memory.read_bursts != drain_bursts) begin
+        fail($sformatf("a burst to %h started before the write of %h and the read of %h issued before the core reset were answered",
+                       u_memory.last_address, drain_write, drain_read));
+        drain_watch = 1'b0;
+      end
+      else if (!u_memory.write_outstanding(drain_write) && !u_memory.read_outstanding(drain_read)) begin
+        drain_done = $realtime;
+        drain_watch = 1'b0;
+      end
+    end
+
+  // Refill waits for the fill. Page 0 of the context is in memory and its fill is held. The context pops to four
+  // entries in page 1, which requests the refill of page 0 while the fill is in flight, and then pops on into page 0.
+  // No entry of page 0 may be answered before the last beat of its fill.
+  task automatic counterexample_refill_waits();
+    int          ctx;
+    int          waiting;
+    bit          refill_in_flight;
+    real         fill_done;
+    logic [47:0] addr;
+    ctx = 40;
+    addr = page_address(ctx, 0);
+    $display("counterexamples: refill waits for the fill at cycle %0d", core_cycle);
+    spill_page_zero(ctx, "refill waits for the fill");
+
+    u_memory.hold_reads = 1'b1;
+    shrink(1, ctx % 32, 1, 16);
+    wait_outstanding(addr, 1'b0, "refill waits for the fill");
+    shrink(1, ctx % 32, 1, 12);
+    wait_depth(ctx, 12, "refill waits for the fill");
+    wait_core(50);
+    refill_in_flight = u_memory.read_outstanding(addr);
+
+    for (int position = 0; position < 8; position++)
+      watched_entries.push_back(model.stack[ctx][position].value);
+    watched_pipe = 1;
+    watched_seen = 0;
+    running++;
+    fork
+      begin
+        shrink(1, ctx % 32, 1, 0);
+        running--;
+      end
+    join_none
+    wait_core(300);
+
+    // Pops of page 0 offered or accepted and not answered while the fill is held
+    waiting = model.depth(ctx) + unanswered_pops(ctx);
+    if (!(req_valid[1] && req_pop[1] && req_ctx[1] == 7'(ctx)) && unanswered_pops(ctx) == 0)
+      waiting = 0;
+    u_memory.hold_reads = 1'b0;
+    u_memory.release_page(addr);
+    join_running();
+    wait_depth(ctx, 0, "refill waits for the fill");
+    fill_done = read_done_time(addr);
+    $display("FIGURE refill_wait_pops %0d", waiting);
+    $display("counterexamples: refill waits for the fill: refill level reached with the fill %0s, %0d pops waiting on it, %0d entries of page 0 answered from %0.3f ns, fill done at %0.3f ns",
+             refill_in_flight ? "in flight" : "done", waiting, watched_seen, watched_first, fill_done);
+    if (!refill_in_flight || waiting < 8)
+      fail($sformatf("refill waits for the fill: case not reached (fill in flight at the refill level %0d, %0d pops waiting, expected 8)",
+                     refill_in_flight, waiting));
+    if (watched_seen != 8)
+      fail($sformatf("refill waits for the fill: %0d of the 8 entries of page 0 answered", watched_seen));
+    else if (fill_done == 0.0 || watched_first < fill_done)
+      fail($sformatf("refill waits for the fill: an entry of page 0 answered at %0.3f ns, before the last beat of its fill at %0.3f ns",
+                     watched_first, fill_done));
+    watched_entries.delete();
+  endtask
+
+  // Fill staging held to the bank copy. Twelve contexts want a fill at once and every read is held, so eight take
+  // the staging slots and four wait. One read is then answered while the pipes keep the banks busy, and every later
+  // read at once, so each waiting fill takes the slot that the fill before it has just left and its data arrive
+  // while that fill may still be copying into its bank. Every entry must pop back.
+  task automatic counterexample_fill_staging();
+    int  contexts [$];
+    int  waiting [$];
+    int  held;
+    int  stable;
+    int  waited;
+    int  reused;
+    real release_time;
+    real closest;
+    $display("counterexamples: fill staging held to the bank copy at cycle %0d", core_cycle);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      for (int index = 16; index < 19; index++)
+        contexts.push_back(pipe * 32 + index);
+    fork
+      grow(0, 16, 3, 50);
+      grow(1, 16, 3, 50);
+      grow(2, 16, 3, 50);
+      grow(3, 16, 3, 50);
+    join
+    foreach (contexts[index])
+      wait_written(page_address(contexts[index], 0), "fill staging held to the bank copy");
+    wait_axi_quiet(50);
+
+    u_memory.hold_reads = 1'b1;
+    fork
+      shrink(0, 16, 3, 16);
+      shrink(1, 16, 3, 16);
+      shrink(2, 16, 3, 16);
+      shrink(3, 16, 3, 16);
+    join
+    foreach (contexts[index])
+      wait_depth(contexts[index], 16, "fill staging held to the bank copy");
+    held = -1;
+    stable = 0;
+    waited = 0;
+    while (stable < 300 && waited < 6000) begin
+      @(posedge clk_axi);
+      waited++;
+      stable = u_memory.reads.size() == held ? stable + 1 : 0;
+      held = u_memory.reads.size();
+    end
+    foreach (contexts[index])
+      if (!u_memory.read_outstanding(page_address(contexts[index], 0)))
+        waiting.push_back(contexts[index]);
+
+    background(0, 12, 0, 40, 50);
+    wait_core(100);
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 1;
+    u_memory.hold_reads = 1'b0;
+    release_time = $realtime;
+    if (held > 0)
+      u_memory.release_page(u_memory.reads[0].addr);
+    waited = 0;
+    forever begin
+      int done;
+      done = 0;
+      foreach (waiting[index])
+        done += read_done_time(page_address(waiting[index], 0)) > release_time;
+      if (done == waiting.size() || waited > 6000)
+        break;
+      @(posedge clk_axi);
+      waited++;
+    end
+    u_memory.release_all();
+    stop_background();
+
+    // Each waiting fill against the read completed last before its address handshake
+    reused = 0;
+    closest = 1.0e9;
+    foreach (waiting[index]) begin
+      logic [47:0] addr;
+      int          mine;
+      int          previous;
+      addr = page_address(waiting[index], 0);
+      mine = -1;
+      foreach (u_memory.reads_done[entry])
+        if (u_memory.reads_done[entry].addr == addr && u_memory.reads_done[entry].issued > release_time)
+          mine = entry;
+      if (mine < 0)
+        continue;
+      previous = -1;
+      foreach (u_memory.reads_done[entry])
+        if (u_memory.reads_done[entry].done < u_memory.reads_done[mine].issued
+            && (previous < 0 || u_memory.reads_done[entry].done > u_memory.reads_done[previous].done))
+          previous = entry;
+      if (previous >= 0 && u_memory.reads_done[previous].id == u_memory.reads_done[mine].id) begin
+        reused++;
+        if (u_memory.reads_done[mine].done - u_memory.reads_done[previous].done < closest)
+          closest = u_memory.reads_done[mine].done - u_memory.reads_done[previous].done;
+      end
+    end
+    $display("FIGURE staging_reuse_fills %0d", reused);
+    $display("counterexamples: fill staging held to the bank copy: %0d reads held, %0d fills waiting for a slot, %0d took the slot just left, closest data %0.3f ns after the data of the fill before",
+             held, waiting.size(), reused, closest);
+    if (held != 8 || waiting.size() != 4 || reused == 0)
+      fail($sformatf("fill staging held to the bank copy: case not reached (%0d reads held, %0d fills waiting, %0d slots taken again at once; expected 8, 4 and at least 1)",
+                     held, waiting.size(), reused));
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 3;
+    drain_all();
+    wait_axi_quiet(100);
+  endtask
+
+  // Free only after OKAY. The own spill of page 0 fails, and its retry fails too if it comes while the page is
+  // still wanted. FREE_PAGES must not rise at the error. Another context of the pipe then takes new pages, which
+  // would overwrite a page freed by mistake, and the context pops every entry of page 0 from the chip, never from
+  // memory, where no write of it got OKAY.
+  task automatic counterexample_free_after_okay();
+    int          ctx;
+    int          errors;
+    longint      errors_before;
+    logic [31:0] free_held;
+    logic [31:0] free_after;
+    logic [47:0] addr;
+    real         start;
+    ctx = 84;
+    addr = page_address(ctx, 0);
+    start = $realtime;
+    $display("counterexamples: free only after OKAY at cycle %0d", core_cycle);
+    errors_before = u_memory.write_errors;
+    u_memory.hold_writes = 1'b1;
+    u_memory.fail_write_block = context_block(ctx);
+    u_memory.fail_write_count = 2;
+    grow(2, ctx % 32, 1, 50);
+    wait_outstanding(addr, 1'b1, "free only after OKAY");
+    wait_depth(ctx, 50, "free only after OKAY");
+    wait_core(60);
+    reg_read_word(FREE_PAGES, free_held);
+
+    u_memory.release_page(addr);
+    wait_axi_quiet(20, 4000);
+    wait_core(100);
+    reg_read_word(FREE_PAGES, free_after);
+    if (free_after != free_held)
+      fail($sformatf("free only after OKAY: FREE_PAGES %0d after the error response, %0d while the write was outstanding",
+                     free_after, free_held));
+
+    grow(2, ctx % 32 + 1, 1, 32);
+    wait_depth(ctx + 1, 32, "free only after OKAY");
+    for (int waited = 0; waited < 2000 && !u_memory.write_joined(addr); waited++)
+      @(posedge clk_axi);
+    if (u_memory.write_joined(addr)) begin
+      u_memory.release_page(addr);
+      wait_axi_quiet(20, 4000);
+    end
+    errors = int'(u_memory.write_errors - errors_before);
+    reg_check(STATUS);
+
+    shrink(2, ctx % 32, 1, 0);
+    wait_depth(ctx, 0, "free only after OKAY");
+    u_memory.hold_writes = 1'b0;
+    u_memory.release_all();
+    u_memory.fail_write_count = 0;
+    $display("FIGURE spill_errors_kept %0d", errors);
+    $display("counterexamples: free only after OKAY: %0d error responses on page 0, FREE_PAGES %0d before and %0d after the first, %0d reads of page 0",
+             errors, free_held, free_after, bursts_since(addr, 1'b0, start));
+    if (errors == 0)
+      fail("free only after OKAY: case not reached, no error response on the own spill of page 0");
+    if (bursts_since(addr, 1'b0, start) != 0 && !written_okay(addr, start))
+      fail($sformatf("free only after OKAY: page %h read back from memory, where no write of it got OKAY", addr));
+    drain_all();
+    wait_axi_quiet(300);
+    check_counters_idle();
+    reg_write_word(STATUS, 32'h0000_0004);
+    reg_check(STATUS);
+  endtask
+
+  // Core reset drains the AXI side. A fill and a spill are held at the memory when the core reset falls. After it,
+  // the spilling context grows into a ninth page, which needs page 0 spilled again, and a pop follows. No burst may
+  // start before the two old ones are answered, so the pipe holds and the pop is answered only after them. The new
+  // write of page 0 must follow the old one, and the old fill must put nothing into the banks that the pipes have
+  // filled since.
+  task automatic counterexample_core_reset_drain();
+    int          writer;
+    int          reader;
+    longint      offers;
+    logic [31:0] data;
+    logic [31:0] free;
+    logic [31:0] count;
+    logic [47:0] write_addr;
+    logic [47:0] read_addr;
+    bit          both_open;
+    bit          push_waiting;
+    int          expected_spills;
+    int          expected_fills;
+    writer = 120;
+    reader = 24;
+    write_addr = page_address(writer, 0);
+    read_addr = page_address(reader, 0);
+    $display("counterexamples: core reset drains the AXI side at cycle %0d", core_cycle);
+    spill_page_zero(reader, "core reset drains the AXI side");
+    u_memory.hold_reads = 1'b1;
+    shrink(0, reader % 32, 1, 16);
+    wait_outstanding(read_addr, 1'b0, "core reset drains the AXI side");
+    u_memory.hold_writes = 1'b1;
+    grow(3, writer % 32, 1, 50);
+    wait_outstanding(write_addr, 1'b1, "core reset drains the AXI side");
+    wait_depth(writer, 50, "core reset drains the AXI side");
+    wait_core(20);
+    u_memory.hold_reads = 1'b0;
+    u_memory.hold_writes = 1'b0;
+
+    // CORE RESET
+    // Pops offered during the reset are taken after it and find the stacks empty.
+    counters_strict = 1'b0;
+    offers = reset_offers;
+    drain_write = write_addr;
+    drain_read = read_addr;
+    drain_bursts = u_memory.write_bursts + u_memory.read_bursts;
+    drain_watch = 1'b1;
+    fork
+      begin
+        rst_core_n = 1'b0;
+        #(CORE_RESET_CYCLES * core_period);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(3.0);
+        reg_read_word(SPILL_HIGH, data);
+      end
+      begin
+        wait_core(3);
+        send(0, 1'b1, reader);
+        send(3, 1'b1, writer);
+        send(1, 1'b1, 40);
+        send(2, 1'b1, 84);
+      end
+    join
+    offers = reset_offers - offers;
+    wait_pipes_idle();
+    page_writes.delete();
+    page_readable.delete();
+    page_reached.delete();
+    for (int ctx = 0; ctx < NUM_CTX; ctx++)
+      watched[ctx].delete();
+    restore_regions();
+    set_thresholds(0, 0);
+    wait_core(50);
+    reg_read_word(FREE_PAGES, free);
+    if (free != free_limit)
+      fail($sformatf("core reset drains the AXI side: FREE_PAGES %0d after the core reset, expected %0d", free, free_limit));
+    both_open = u_memory.write_joined(write_addr) && u_memory.read_outstanding(read_addr);
+
+    // Pages taken on every pipe, then the writer into its ninth page
+    fork
+      grow(0, 0, 24, 20);
+      grow(1, 0, 24, 20);
+      grow(2, 0, 24, 20);
+      begin
+        grow(3, 0, 24, 20);
+        grow(3, writer % 32, 1, 65);
+      end
+    join
+    for (int waited = 0; waited < 4000 && model.depth(writer) < 65; waited++)
+      @(posedge clk_core);
+    push_waiting = model.depth(writer) == 65 && drain_watch;
+    if (model.depth(writer) == 65) begin
+      watched_entries.push_back(model.stack[writer][64].value);
+      watched_pipe = 3;
+      watched_seen = 0;
+      send(3, 1'b1, writer);
+    end
+    wait_core(300);
+    u_memory.release_page(read_addr);
+    wait_core(200);
+    if (watched_seen != 0 && drain_watch)
+      fail($sformatf("core reset drains the AXI side: ctx %0d popped page 8 at %0.3f ns while the write of page 0 issued before the core reset was open",
+                     writer, watched_first));
+    u_memory.release_page(write_addr);
+    for (int waited = 0; waited < 6000 && (drain_watch || watched_seen == 0); waited++)
+      @(posedge clk_core);
+    if (drain_watch)
+      fail("core reset drains the AXI side: the bursts issued before the core reset were not answered");
+    drain_watch = 1'b0;
+    if (watched_seen != 1)
+      fail($sformatf("core reset drains the AXI side: the pop of page 8 of ctx %0d answered %0d times, expected once",
+                     writer, watched_seen));
+    else if (watched_first < drain_done)
+      fail($sformatf("core reset drains the AXI side: the pop of page 8 answered at %0.3f ns, before the old bursts were answered at %0.3f ns",
+                     watched_first, drain_done));
+    watched_entries.delete();
+    $display("FIGURE drained_bursts %0d", both_open ? 2 : 0);
+    $display("counterexamples: core reset drains the AXI side: %0d requests offered in the reset, old write and read %0s after it, push into page 8 %0s, old bursts answered at %0.3f ns, pop of page 8 answered at %0.3f ns, %0d new writes of page 0 after them",
+             offers, both_open ? "open" : "not both open", push_waiting ? "taken with them open" : "not taken",
+             drain_done, watched_first, bursts_since(write_addr, 1'b1, drain_done));
+    if (!both_open || !push_waiting || offers == 0)
+      fail($sformatf("core reset drains the AXI side: case not reached (old bursts open %0d, push into page 8 taken with them open %0d, %0d offers in the reset)",
+                     both_open, push_waiting, offers));
+    if (bursts_since(write_addr, 1'b1, drain_done) != 1)
+      fail($sformatf("core reset drains the AXI side: %0d new writes of page %h after the old one, expected 1",
+                     bursts_since(write_addr, 1'b1, drain_done), write_addr));
+    drain_all();
+    wait_axi_quiet(300);
+
+    // Counters count only the bursts issued after the reset
+    expected_spills = 0;
+    foreach (u_memory.write_okay_issued[index])
+      expected_spills += u_memory.write_okay_issued[index] > core_release_time;
+    expected_fills = 0;
+    foreach (u_memory.read_done_issued[index])
+      expected_fills += u_memory.read_done_issued[index] > core_release_time;
+    reg_read_word(SPILL_COUNT, count);
+    if (count != 32'(expected_spills))
+      fail($sformatf("core reset drains the AXI side: SPILL_COUNT %0d, expected %0d", count, expected_spills));
+    reg_read_word(FILL_COUNT, count);
+    if (count != 32'(expected_fills))
+      fail($sformatf("core reset drains the AXI side: FILL_COUNT %0d, expected %0d", count, expected_fills));
+  endtask
+
+  // AXI reset clears both ends. A spill and a fill are held at the memory when the AXI reset falls, and the memory
+  // then offers a response to each while the reset is on. The pipes keep running through it. After it, the spill
+  // must be issued again from the bank and the fill read again, each once.
+  task automatic counterexample_axi_reset();
+    int          writer;
+    int          reader;
+    longint      accepted_before;
+    longint      accepted_during;
+    longint      stray_before;
+    real         release_time;
+    logic [31:0] data;
+    logic [47:0] write_addr;
+    logic [47:0] read_addr;
+    bit          both_open;
+    writer = 58;
+    reader = 90;
+    write_addr = page_address(writer, 0);
+    read_addr = page_address(reader, 0);
+    $display("counterexamples: AXI reset clears both ends at cycle %0d", core_cycle);
+    spill_page_zero(reader, "AXI reset clears both ends");
+    u_memory.hold_reads = 1'b1;
+    shrink(2, reader % 32, 1, 16);
+    wait_outstanding(read_addr, 1'b0, "AXI reset clears both ends");
+    u_memory.hold_writes = 1'b1;
+    grow(1, writer % 32, 1, 50);
+    wait_outstanding(write_addr, 1'b1, "AXI reset clears both ends");
+    wait_depth(writer, 50, "AXI reset clears both ends");
+    u_memory.hold_reads = 1'b0;
+    u_memory.hold_writes = 1'b0;
+    background(0, 8, 0, 30, 50);
+    wait_core(100);
+
+    // AXI RESET
+    both_open = u_memory.write_joined(write_addr) && u_memory.read_outstanding(read_addr);
+    u_memory.answer_in_reset = 1'b1;
+    stray_before = u_memory.stray_cycles;
+    accepted_before = accepted_ops;
+    fork
+      begin
+        rst_axi_n = 1'b0;
+        #(AXI_RESET_CYCLES * axi_period);
+        accepted_during = accepted_ops - accepted_before;
+        rst_axi_n = 1'b1;
+        release_time = $realtime;
+      end
+      begin
+        #(3.0);
+        reg_read_word(SPILL_LOW, data);
+      end
+    join
+    u_memory.answer_in_reset = 1'b0;
+    for (int waited = 0; waited < 3000 && (bursts_since(write_addr, 1'b1, release_time) == 0
+                                           || bursts_since(read_addr, 1'b0, release_time) == 0); waited++)
+      @(posedge clk_axi);
+    wait_core(500);
+    stop_background();
+    $display("FIGURE abandoned_bursts_reissued %0d",
+             bursts_since(write_addr, 1'b1, release_time) + bursts_since(read_addr, 1'b0, release_time));
+    $display("counterexamples: AXI reset clears both ends: write and read %0s at the reset, %0d cycles of responses offered in it, %0d requests accepted in it, %0d writes and %0d reads of the two pages after it",
+             both_open ? "open" : "not both open", u_memory.stray_cycles - stray_before, accepted_during,
+             bursts_since(write_addr, 1'b1, release_time), bursts_since(read_addr, 1'b0, release_time));
+    if (!both_open || u_memory.stray_cycles == stray_before)
+      fail($sformatf("AXI reset clears both ends: case not reached (bursts open %0d, %0d cycles of responses offered in the reset)",
+                     both_open, u_memory.stray_cycles - stray_before));
+    if (accepted_during == 0)
+      fail("AXI reset clears both ends: no pipe request accepted during the AXI reset");
+    if (bursts_since(write_addr, 1'b1, release_time) != 1)
+      fail($sformatf("AXI reset clears both ends: the abandoned spill of %h issued %0d times after the reset, expected once",
+                     write_addr, bursts_since(write_addr, 1'b1, release_time)));
+    if (bursts_since(read_addr, 1'b0, release_time) != 1)
+      fail($sformatf("AXI reset clears both ends: the abandoned fill of %h issued %0d times after the reset, expected once",
+                     read_addr, bursts_since(read_addr, 1'b0, release_time)));
+    drain_all();
+    wait_axi_quiet(300);
+  endtask
+
+  task automatic test_counterexamples();
+    watchdog_cycles = 60000;
+    start_up();
+    program_regions();
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 3;
+    set_thresholds(0, 0);
+    counterexample_refill_waits();
+    counterexample_fill_staging();
+    counterexample_free_after_okay();
+    counterexample_core_reset_drain();
+    counterexample_axi_reset();
+    wait_axi_quiet(1000);
+    check_port_stays_quiet(500);
+    check_free_pages_idle();
+    reg_check(STATUS);
+  endtask
