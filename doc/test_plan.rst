@@ -125,7 +125,12 @@ with bit 56 set, which no pushed entry has. Its settings per run:
 * a given share of write responses are SLVERR, which leaves memory unchanged,
   and a given share of read bursts carry SLVERR on at least the last beat with
   random data on every beat;
-* a burst to one context can be made slow or failed on purpose.
+* a burst to one context can be made slow or failed on purpose;
+* bursts taken while a hold is set are answered only when the test program
+  releases them;
+* during an AXI reset it can offer a write response and a last read beat
+  with the IDs of the bursts that the reset abandoned, from the second to the
+  20th reset edge, which the unit must not take.
 
 The memory is reset with ``rst_axi_n`` and then forgets every burst issued
 before it.
@@ -198,8 +203,8 @@ what was expected and seen.
 Runs
 ----
 
-Each run is one plusargs entry of the bench in ``design.json``. Run 12 is
-kept free for the counterexamples of the Murphi models.
+Each run is one plusargs entry of the bench in ``design.json``, twelve in
+all, which is as many as the sign-off check takes.
 
 .. list-table::
    :header-rows: 1
@@ -300,6 +305,13 @@ kept free for the counterexamples of the Murphi models.
        flight at a time, so the other sequences run beside it on other pipes,
        after DR-4.
      - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6
+   * - ``+test=counterexamples``
+     - The five model-check counterexamples that no other run forces, one
+       after the other, with SPILL_LOW and SPILL_HIGH at 0 (see below). Each
+       case holds a response at the memory so that its condition occurs,
+       checks that it did and prints a count of it as a figure, then checks
+       the outcome that the *Interface* gives.
+     - model-check counterexamples
 
 The directed sequences of ``+test=directed``:
 
@@ -344,6 +356,54 @@ The directed sequences of ``+test=directed``:
   0, 1 and 3 cross boundaries on borrowed pages and spills compete for the
   banks. This raises the chance of the case but cannot force it from the
   ports.
+
+The cases of ``+test=counterexamples``, in their order in the run:
+
+* Refill waits for the fill: context 40 spills page 0 at seven pages and
+  pops to 16 entries, which starts the fill of page 0. Its read is held. The
+  context pops to 12 entries, which asks for the refill of page 0 while the
+  fill is in flight, and then on to empty. ``refill_wait_pops`` counts the
+  pops that wait for the fill, which must be at least the 8 of page 0. No
+  entry of page 0 may be answered before the last read beat of its fill.
+* Fill staging held to the bank copy: 12 contexts, three on each pipe, spill
+  page 0 and pop to 16 entries with every read held. Eight fills take the
+  eight staging slots and four wait. While the pipes keep the banks busy on
+  other contexts, one read is answered, and from then on every read one
+  cycle after its address. Each waiting fill must get the slot that the
+  fill before it has just left (``staging_reuse_fills``, 4), and every entry
+  must pop back. The ports do not show when a bank copy ends. The run forces
+  each waiting fill into a slot at the first moment the unit frees it, with
+  its data at once, and prints how soon those data followed the data of the
+  fill before. Whether they arrive before the earlier copy has ended depends
+  on when the unit frees the slot.
+* Free only after OKAY: the own spill of page 0 of context 84 and its retry
+  both get SLVERR. FREE_PAGES must read the same after the first error as
+  while the write was outstanding. Context 85 then takes four pages on the
+  same pipe, and context 84 pops empty with its next write held, so page 0
+  comes back from its bank. No read of page 0 may appear, because no write
+  of it got OKAY. STATUS.SPILL_ERROR and the counters are read, and
+  ``spill_errors_kept`` counts the errors.
+* Core reset drains the AXI side: a fill of context 24 and the spill of
+  page 0 of context 120 are held at the memory when a core reset of its
+  minimum length falls. A register read and a pop on every pipe are offered
+  during the reset. After it the pops find their stacks empty and FREE_PAGES
+  reads the page count less 8, with both bursts still open. Every pipe then
+  takes pages (24 contexts at 20 entries each), context 120 pushes into its
+  ninth page, which needs page 0 spilled again, and one pop follows. The
+  read is answered first, then the write. No burst may start before both
+  are answered, that pop may be answered only after them, and page 0 must
+  then be written exactly once more. All stacks pop back, and SPILL_COUNT and
+  FILL_COUNT count only the bursts issued after the reset. The figure is
+  ``drained_bursts``.
+* AXI reset clears both ends: the spill of page 0 of context 58 and a fill
+  of context 90 are held when an AXI reset of its minimum length falls, with
+  traffic on every pipe and a register read during it. The memory offers a
+  response to each abandoned burst during the reset. Pipe requests must be
+  accepted during the reset, and after it the spill must be issued again
+  and the fill read again, each exactly once, before every entry pops back.
+  The figure ``abandoned_bursts_reissued`` counts the two. The interface
+  forbids the fabric to answer an abandoned burst after the reset, so the
+  other half of the counterexample is not driven.
 
 Figures
 -------
@@ -402,8 +462,9 @@ Model-check counterexamples
 Each counterexample of the protocol models (*Protocol models*, section
 *Counterexamples*) is listed here with the run that drives the same case.
 Where the case is also a review row, the directed sequence of that row
-serves. The five without a row of their own are reached only by the random
-traffic of the spill and reset runs, and have no directed sequence yet.
+serves. The five without a row of their own are driven by
+``+test=counterexamples``, and the random traffic of the spill and reset
+runs reaches them as well.
 
 .. list-table::
    :header-rows: 1
@@ -431,15 +492,16 @@ traffic of the spill and reset runs, and have no directed sequence yet.
    * - spare reclaim waits for the grant (review case 6)
      - ``+test=directed`` (raised in likelihood, not forced)
    * - refill waits for the fill
-     - ``+test=spill`` by traffic only, no directed sequence yet
+     - ``+test=counterexamples``, ``+test=spill``
    * - fill staging held to the bank copy
-     - ``+test=spill`` by traffic only, no directed sequence yet
+     - ``+test=counterexamples`` (slot reuse forced, end of the bank copy not
+       seen), ``+test=spill``
    * - free only after OKAY
-     - ``+test=spill`` by traffic only, no directed sequence yet
+     - ``+test=counterexamples``, ``+test=spill``
    * - core reset drains the AXI side
-     - ``+test=reset_core`` by traffic only, no directed sequence yet
+     - ``+test=counterexamples``, ``+test=reset_core``
    * - AXI reset clears both ends
-     - ``+test=reset_axi`` by traffic only, no directed sequence yet
+     - ``+test=counterexamples`` (the unit's side), ``+test=reset_axi``
 
 Limits of the bench
 -------------------
@@ -449,7 +511,8 @@ Limits of the bench
   seen at the ports.
 * The moments of spills and fills are free, so the bench checks their data,
   order and count, not their timing. Review case 6 is exercised by traffic,
-  not forced.
+  not forced, and so is the overlap of a fill's data with the bank copy of
+  the fill before it in the same staging slot.
 * The three-page victim of review case 5 is needed only at 12 banks. At 16
   banks no run reaches it, because 128 contexts of three pages and the
   prefetched pages always leave a page free.
