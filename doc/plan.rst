@@ -819,33 +819,34 @@ west edge, so M4 is free along the AXI pins.
 Power
 -----
 
-* Rails on M1 and M2, straps on M5 and M6, sparse M7 straps that join M6 to
-  M8, and a mesh on M8 and M9 that carries no signal. M5 straps over each
-  macro join its M4 supply pins.
-* The macros take 12 × 3.5 + 5 × 2 = 52 mW at the specification's figures,
-  and the logic an estimated 30 to 50 mW at the typical corner. The logic
-  figure was estimated for the planned cell count, and no power analysis has
-  run on the layout yet. The total of 82 to 102 mW on the latest outline
-  (0.0441 mm2) is 1.9 to 2.3 W/mm2. The macros are the densest spots,
-  5.0 W/mm2 for a bank (3.5 mW on 702 um2) and 7.1 to 8.5 W/mm2 for the
-  small macros.
+* Rails on M1 and M2, straps on M5 and M6 every 5.4 um, sparse M7 straps
+  every 10.8 um that join M6 to M8, and a mesh on M8 and M9 that carries no
+  signal. Each rail has a 1.6 um strap every 5.4 um on M8 and on M9, 30% of
+  the layer. M5 straps over each macro join its M4 supply pins.
+* The macros take 12 × 3.5 + 5 × 2 = 52 mW at the specification's figures.
+  The whole block takes 117.9 mW on the bench workload at the typical corner
+  (signoff_03), 2.7 W/mm2 over the outline without the notch. The macros are
+  the densest spots, 5.0 W/mm2 for a bank (3.5 mW on 702 um2) and 7.1 to
+  8.5 W/mm2 for the small macros.
 * The static drop is judged at the typical corner. 3% of 0.7 V is 21 mV per
   rail (18.9 mV if taken at 0.63 V). As a flat block we keep the whole 3%
   from our feed points down.
 * The feed points are where the parent's grid lands: a 16 um landing on the
-  M9 straps of each rail every 40 um in x and y, about 27 per rail over the
-  latest outline. At 102 mW each feeds about 5.4 mA (146 mA per rail in
-  all), so the M8/M9 mesh must be dense enough to spread that current over
-  its 40 um cell. The grid is drawn with that pattern, not fed over every
-  strap.
+  M9 straps of each rail every 40 um in x and y, 26 landings for VDD and 24
+  for VSS on the frozen outline. Until the parent fixes the phase, both
+  patterns are centred on the die. The corners of the die then lie up to
+  35 um from a landing, so the mesh must carry each landing's current that
+  far. With half the M8 and M9 cover the VSS drop was 3.31% at the
+  north-west corner (signoff_02); with the present mesh it is 2.18% there,
+  and VDD 1.31% (signoff_03).
 
 Vt mix and routing layers
 -------------------------
 
 * LVT cells are used without limit and SLVT cells for at most 25% of the
   cells, on the critical paths. The clock gate is the kit's LVT integrated
-  clock gate, like the flops and the clock trees. The placed layout has 3.7%
-  SLVT cells (place_06).
+  clock gate, like the flops and the clock trees. The placed layout has 4.1%
+  SLVT cells (signoff_03).
 * Signals route on M1 to M7. M8 and M9 carry power only. Pins are on M4 to
   M7.
 
@@ -883,22 +884,22 @@ Measured counts
 
    * - figure
      - 16 banks (place_05)
-     - 12 banks
+     - 12 banks, frozen RTL (signoff_03)
    * - synthesized cells
      - 66,811
-     - 62,681 (place_06)
+     - 62,914
    * - registers
      - 16,712
-     - 16,252 (place_06)
+     - 15,919
    * - synthesized cell area
      - 10,356 um2
-     - 9,813 um2 (place_06)
+     - not recorded
    * - placed cells
      - 75,697
-     - 77,400 (place_07)
+     - 77,627 with taps, at placement (``make check-floorplan``)
    * - cells after routing
      - not run
-     - 83,063 (route_07)
+     - 83,108, 12,638 um2
    * - macros
      - 21, 12,547 um2
      - 17, 9,738 um2
@@ -918,8 +919,8 @@ The counts are far above the estimate for three reasons.
   neighbouring flops directly and the flow leaves ``scan_en`` free so that
   shift paths are repaired too.
 
-The 12-bank runs were made on the RTL named in their records. The control
-units have changed since, and the counts have not been measured again.
+The figures of earlier 12-bank runs were made on the RTL named in their
+records. The frozen RTL's counts above come from signoff_03.
 
 RTL freeze
 ----------
