@@ -601,9 +601,9 @@ flops and stitched into 16 chains after synthesis, and ``scan_out`` is tied to
 
 * No chain mixes clocks, so the core, AXI and register domains have separate
   chains: 14 core chains, one AXI chain and one register chain. The split is
-  fixed from the synthesized counts. The routed layout (route_07) has core
-  chains of 1,114 or 1,115 flops, an AXI chain of 548 and a register chain
-  of 39, 16,185 scan flops in all.
+  fixed from the synthesized counts. The routed layout of the frozen RTL
+  (signoff_03) has core chains of 1,090 or 1,091 flops, an AXI chain of 548
+  and a register chain of 39, 15,852 scan flops in all.
 * Chains are balanced within a domain.
 * The flops with an asynchronous clear (reset synchronizers, link levels,
   queue pointers, the AXI valids and readies and the done pulses, 67 in
@@ -612,8 +612,12 @@ flops and stitched into 16 chains after synthesis, and ``scan_out`` is tied to
   go metastable in functional mode and would drive ``scan_out`` directly.
 * The clock gates take ``scan_en`` as their test enable.
 * In ``shift`` mode ``scan_en`` and ``scan_mode`` are held at 1 by case
-  analysis and all clocks run at 10 ns. A core chain of 1,115 flops then
-  loads in 11.2 us.
+  analysis and all clocks run at 10 ns. A core chain of 1,091 flops then
+  loads in 10.9 us.
+* ``make scan-shift`` traces every chain of the routed netlist from its
+  ``scan_in`` to its ``scan_out`` against the flow's chain list and shifts a
+  random stream through all chains at once in four states. A chain with an
+  odd count of flops inverts, since the scan flops drive only QN.
 
 Floorplan
 ---------
