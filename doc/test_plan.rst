@@ -150,6 +150,9 @@ Checks
    * - traversal
      - ``req_ready`` and ``rsp_valid`` low from the second edge of a core
        reset, ``req_ready`` high 8 edges after the release
+   * - traversal
+     - ``rsp_empty`` and ``rsp_error`` 0 at every edge at which ``rsp_valid``
+       is 0, also during and right after each core reset
    * - AXI
      - a valid stays high with its payload stable until its ready, WLAST only
        on beat 4, AWLEN and ARLEN 3, addresses 64-byte aligned and inside a

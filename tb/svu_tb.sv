@@ -540,6 +540,11 @@ module svu_tb;
       end
       accepted[pipe] = req_valid[pipe] && req_ready[pipe];
 
+      // Flags without a response, on every edge including those in and right after a core reset
+      if (!rsp_valid[pipe] && (rsp_empty[pipe] !== 1'b0 || rsp_error[pipe] !== 1'b0))
+        fail($sformatf("pipe%0d rsp_empty %b and rsp_error %b while rsp_valid is 0, expected both 0", pipe,
+                       rsp_empty[pipe], rsp_error[pipe]));
+
       // RESPONSES
       // A response on the first edge of a core reset is discarded with the rest of the pipe.
       if (rsp_valid[pipe]) begin
