@@ -1,4 +1,4 @@
-// Four-state check that no control output of the unit is unknown after each reset.
+// Four-state check of the control outputs of the unit during and after each reset.
 module svu_reset_x_tb;
 
   localparam int NUM_PIPES = 4;
@@ -211,6 +211,7 @@ module svu_reset_x_tb;
   // which sees the outputs that its first edge in reset has driven.
   string case_name = "power_up";
   int    unknown_edges [string];
+  int    flag_edges [string];     // response flags high while rsp_valid is low
   int    case_failures;
   int    total_failures;
   int    core_edges;
@@ -230,6 +231,16 @@ module svu_reset_x_tb;
     unknown_edges[name]++;
   endfunction
 
+  function automatic void check_clear(input string name, input logic flag);
+    if (flag !== 1'b1)
+      return;
+    if (!flag_edges.exists(name)) begin
+      $error("%s high with rsp_valid low at %0.3f ns in case %s", name, $realtime, case_name);
+      flag_edges[name] = 0;
+    end
+    flag_edges[name]++;
+  endfunction
+
   always @(posedge clk_core) begin
     if (core_armed) begin
       core_edges++;
@@ -238,6 +249,10 @@ module svu_reset_x_tb;
         check_known($sformatf("pipe%0d_rsp_valid", pipe), $isunknown(rsp_valid[pipe]));
         check_known($sformatf("pipe%0d_rsp_empty", pipe), $isunknown(rsp_empty[pipe]));
         check_known($sformatf("pipe%0d_rsp_error", pipe), $isunknown(rsp_error[pipe]));
+        if (rsp_valid[pipe] === 1'b0) begin
+          check_clear($sformatf("pipe%0d_rsp_empty", pipe), rsp_empty[pipe]);
+          check_clear($sformatf("pipe%0d_rsp_error", pipe), rsp_error[pipe]);
+        end
         if (rsp_valid[pipe] === 1'b1)
           check_known($sformatf("pipe%0d_rsp_ctx", pipe), $isunknown(rsp_ctx[pipe]));
       end
@@ -465,6 +480,7 @@ module svu_reset_x_tb;
   function automatic void start_case(input string name);
     case_name = name;
     unknown_edges.delete();
+    flag_edges.delete();
     case_failures = 0;
     core_edges = 0;
     axi_edges = 0;
@@ -480,15 +496,21 @@ module svu_reset_x_tb;
   function automatic void end_case(input string resets);
     string line;
     line = $sformatf("CASE %s %s: resets %s at %0.2f ns; edges checked core %0d, axi %0d, reg %0d; requests %0d, responses %0d, write bursts %0d, register acknowledges %0d",
-                     case_name, (case_failures + unknown_edges.num() == 0) ? "PASS" : "FAIL", resets, reset_time,
+                     case_name, (case_failures + unknown_edges.num() + flag_edges.num() == 0) ? "PASS" : "FAIL",
+                     resets, reset_time,
                      core_edges, axi_edges, reg_edges, accepted, responses, write_bursts, acknowledges);
     if (unknown_edges.num() != 0) begin
       line = {line, "; unknown on"};
       foreach (unknown_edges[name])
         line = {line, $sformatf(" %s (%0d edges)", name, unknown_edges[name])};
     end
+    if (flag_edges.num() != 0) begin
+      line = {line, "; high with rsp_valid low on"};
+      foreach (flag_edges[name])
+        line = {line, $sformatf(" %s (%0d edges)", name, flag_edges[name])};
+    end
     $display("%s", line);
-    total_failures += case_failures + unknown_edges.num();
+    total_failures += case_failures + unknown_edges.num() + flag_edges.num();
   endfunction
 
   initial begin
