@@ -262,21 +262,33 @@ cycle the round robin picks one of them and checks it against the current
 flags of the pipes before the choice is taken.
 
 1. Own spill: a context with seven or more pages on chip and not busy.
-2. Fill of a context whose pop waits for its page in memory.
+2. Fill of a context whose pop waits for its page in memory, only while a
+   page is held and a fill slot is free.
 3. While spilling is wanted, reclaim of a spare page.
 4. While spilling is wanted, a victim with four or more pages on chip, round
    robin.
 5. While spilling is wanted, a victim with three pages on chip, only when no
    page is free, no context has four, and a pipe waits for a page directly or
    through a waiting fill.
-6. Fill of a context with pages in memory and two or fewer on chip, while the
-   free count is at least SPILL_LOW.
+6. Fill of a context with pages in memory and two or fewer on chip, only
+   while a page is held, a fill slot is free and the free count, without the
+   held page, is at least SPILL_LOW.
 
-Spilling is wanted from the moment the free count falls below SPILL_LOW, a
-pipe waits for a page, or a fill waits for a page, until the free count plus
-the spills in flight that are not cancelled reaches SPILL_HIGH. A fill may
-start only when the engine holds a page from the allocator. A held page that
-no fill can use is returned.
+Spilling is wanted from the moment the free count falls below SPILL_LOW
+until the free count plus the spills in flight that are not cancelled
+reaches SPILL_HIGH. It is also wanted, whatever the thresholds, in every
+cycle in which a pipe waits for a page or a fill asks for one while no page
+is free. Both waits are levels, so a spill whose page goes to another pipe
+leaves spilling wanted. A fill may start only when the engine holds a page
+from the allocator, so a waiting fill without a page is no candidate and the
+later choices are offered. A held page that no fill can use is returned.
+
+With the free count exactly at SPILL_LOW and a fill candidate that no pop
+waits for, the engine takes a page, finds the count below SPILL_LOW and
+returns the page, and repeats this while nothing else changes. Each dip
+below SPILL_LOW makes spilling wanted up to SPILL_HIGH, as any other dip
+does, so contexts with four or more pages can be spilled until then. The
+loop itself makes no AXI traffic, and it moves no page twice.
 
 Spill
 ~~~~~

@@ -476,7 +476,9 @@ which the unit allocates first. The home banks of pipe ``p`` are banks
 (``3p`` to ``3p+2`` at 12 banks). A pipe keeps to them while its contexts own
 fewer pages than its home banks hold (96 at 12 banks) less its two prefetched
 pages. A window has no spill or fill while the free page count stays at or
-above SPILL_LOW and no context holds seven or more pages on chip.
+above SPILL_LOW, no pipe waits for a page, no context holds seven or more
+pages on chip, and no context with pages in memory holds two or fewer on
+chip.
 
 A pop-only stream on one pipe, with each credit returned two cycles after its
 response, is accepted at one pop per cycle. A stack that moves up and down
@@ -542,15 +544,16 @@ When spills and fills happen
 The timing of spills and fills is free within these rules, so a testbench
 checks their data and order, not their moments.
 
-* Spilling starts when the free page count falls below SPILL_LOW, or while a
-  pipe or a fill waits for a page, and stops when the count reaches
-  SPILL_HIGH. Spare pages held by contexts are freed first, with no AXI
-  traffic.
+* Spilling starts when the free page count falls below SPILL_LOW and stops
+  when the count, with the spills in flight, reaches SPILL_HIGH. Whatever the
+  thresholds, spilling also goes on for as long as a pipe or a fill waits for
+  a page, so such a wait ends even with SPILL_HIGH at 0. Spare pages held by
+  contexts are freed first, with no AXI traffic.
 * A context with seven or more pages on chip spills its oldest page,
   whatever the thresholds, when it has no spill or fill in flight.
 * A context with pages in memory and at most two pages on chip fills its next
-  page back while the free page count is at least SPILL_LOW, or at once when a
-  pop waits for that page.
+  page back while the free page count, after the fill has taken its page, is
+  at least SPILL_LOW, or at once when a pop waits for that page.
 * With the pipes idle and all responses OKAY, the traffic must stop: each
   page crosses the port at most once, and the port then stays quiet.
 

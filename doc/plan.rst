@@ -300,12 +300,14 @@ the page count less 8. SPILL_HIGH is clamped to that figure (376 at 12 banks,
 Spill and fill
 --------------
 
-* Spilling starts when free pages fall below SPILL_LOW, or while a pipe or a
-  fill waits for a page, and stops at SPILL_HIGH. Spares are reclaimed first.
-  Otherwise the victim is the next context, round robin, with at least four
-  pages on chip. A victim with three is accepted only when no page is free, no
-  context has four, and a pipe waits for a page, directly or through a fill
-  that one of its pops waits for.
+* Spilling is wanted from the moment free pages fall below SPILL_LOW until
+  free pages and the spills in flight reach SPILL_HIGH. Whatever the
+  thresholds, it is also wanted for as long as a pipe or a fill waits for a
+  page, so a waiting request is served even with SPILL_HIGH at 0. Spares are
+  reclaimed first. Otherwise the victim is the next context, round robin,
+  with at least four pages on chip. A victim with three is accepted only when
+  no page is free, no context has four, and a pipe waits for a page, directly
+  or through the fill of one of its pops while that fill waits for a page.
 * A context with seven or more pages on chip and no spill or fill in flight
   spills its own oldest page ahead of the round robin, whatever the
   thresholds. The condition is a level and is checked again when the spill
@@ -320,16 +322,26 @@ Spill and fill
   is then ignored.
 * A fill starts when a context with pages in memory has two or fewer pages on
   chip, while free pages are at least SPILL_LOW or a pop waits on that page.
-  It reserves its ring slot and counts the page as on chip from its start. One
+  A fill is a candidate only while the engine holds a page from the
+  allocator and a fill staging slot is free, so a waiting fill without a page
+  never hides the spills that would give it one. The held page no longer
+  counts as free, so a fill that no pop waits for starts only while free
+  pages stay at SPILL_LOW or above with its page taken. It reserves its ring
+  slot and counts the page as on chip from its start. One
   64-byte read burst is issued and the data are written from the fill staging
   macro to the bank. A failed fill raises the context's loss watermark.
 * One spill or fill per context is in flight, cancelled spills included. A
   read therefore does not pass a write to its address, and two writes to one
   address are not outstanding together. The AXI ID is the staging slot.
 
-Victims need four pages and fills stop at three, so with the pipes idle a
-page moves at most once. A three-page victim is taken only while a pipe
-waits, so the argument holds at 12 banks as well.
+Four-page victims keep at least three pages, and fills start at two or fewer
+and stop at three, so the contexts that spill and the contexts that fill are
+distinct once no pipe waits, and from then on each page moves at most once.
+A three-page victim is taken only while a pipe waits. It drops to two pages,
+so it can be filled back later, once. From a state with every context at
+three pages and no page free, one waiting push can take up to seven
+three-page victims, because the empty prefetch queues of the other three
+pipes take six pages first.
 
 The spill and fill protocol, with a fabric that reorders responses across IDs
 and both resets, and the pipe pipeline with its tables are to be model-checked

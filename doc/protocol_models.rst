@@ -140,7 +140,11 @@ What it leaves out
   left to the testbench.
 * The victim choice is free among the candidates rather than round robin,
   and a freed page may go to a fill ahead of a waiting pipe. Both only add
-  orders that the design does not take.
+  orders that the design does not take, which is safe for the invariants.
+  Rumur's liveness check asks only that every state can reach a quiet state,
+  not that every run reaches one, so the model does not show that a fill
+  waiting for a page gets one while other pipes keep taking the freed pages
+  (third review, case 3).
 * The crossings between clocks are atomic: a done pulse reaches the engine in
   the step that answers the burst, and the AXI reset takes the core side's end
   of the crossings with it.
