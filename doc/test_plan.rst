@@ -273,7 +273,14 @@ all, which is as many as the sign-off check takes.
        their own spills are held back. Pops take context 9 into its oldest
        page, which cancels its spill, and an AXI reset then abandons both
        writes. Context 9 must see no new write and context 10 must see its
-       spill issued again. Then traffic with spills and fills and 28 AXI
+       spill issued again. Next, two contexts of each pipe spill page 0 and
+       pop to 16 entries with every read held, so eight fills take all
+       staging slots, and an AXI reset abandons them. After it each of the
+       eight pages must be read exactly once more within 3,000 AXI cycles,
+       and every entry pops back. The first fill issued after the reset waits
+       for no other, so a second pass answers the held read with that ID
+       first and lets context 22 take its slot before the reset. Then
+       traffic with spills and fills and 28 AXI
        resets of exactly 32 ns. Half are asserted 0.05 to 2.75 ns after an
        AW, B, R-last or W-last handshake, the other half 50 ps before a core
        edge. Every stack is then popped empty, so no entry may be lost, and

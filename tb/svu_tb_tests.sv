@@ -601,6 +601,124 @@
     $display("reset_axi: cancelled spill finished and unfinished spill issued again by cycle %0d", core_cycle);
   endtask
 
+  // Eight fills held at the memory fill every staging slot when an AXI reset abandons them, so after the release all
+  // eight wait to be issued again at the same time, and each waits while those before it are taken. Each page must
+  // be read exactly once more, and every entry pops back. The first fill issued after the reset has no wait, so the
+  // second pass answers the held read whose ID (the staging slot) was issued first after the first reset, and a fill
+  // of context 22 takes that slot. The fill in that slot then waits after the second reset.
+  int first_reissued_id = -1;
+
+  function automatic int first_read_id(real since);
+    int  id;
+    real first;
+    id = -1;
+    first = 1.0e12;
+    foreach (u_memory.reads_done[index])
+      if (u_memory.reads_done[index].issued > since && u_memory.reads_done[index].issued < first) begin
+        first = u_memory.reads_done[index].issued;
+        id = int'(u_memory.reads_done[index].id);
+      end
+    foreach (u_memory.reads[index])
+      if (u_memory.reads[index].issued > since && u_memory.reads[index].issued < first) begin
+        first = u_memory.reads[index].issued;
+        id = int'(u_memory.reads[index].id);
+      end
+    return id;
+  endfunction
+
+  task automatic axi_reset_held_fills(bit replace);
+    int          held [$];
+    string       note;
+    int          reads_after;
+    int          waited;
+    int          open;
+    int          done;
+    real         start;
+    real         release_time;
+    logic [47:0] addr;
+    start = $realtime;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      for (int index = 20; index < 22; index++)
+        held.push_back(pipe * 32 + index);
+    fork
+      grow(0, 20, replace ? 3 : 2, 50);
+      grow(1, 20, 2, 50);
+      grow(2, 20, 2, 50);
+      grow(3, 20, 2, 50);
+    join
+    foreach (held[index])
+      wait_written(page_address(held[index], 0), "AXI reset with eight fills held", start);
+    if (replace)
+      wait_written(page_address(22, 0), "AXI reset with eight fills held", start);
+    wait_axi_quiet(50);
+
+    u_memory.hold_reads = 1'b1;
+    fork
+      shrink(0, 20, 2, 16);
+      shrink(1, 20, 2, 16);
+      shrink(2, 20, 2, 16);
+      shrink(3, 20, 2, 16);
+    join
+    wait_pipes_idle();
+    for (int index = 0; index < held.size(); index++)
+      wait_outstanding(page_address(held[index], 0), 1'b0, "AXI reset with eight fills held");
+    note = "";
+    if (replace) begin
+      foreach (u_memory.reads[index])
+        if (int'(u_memory.reads[index].id) == first_reissued_id)
+          addr = u_memory.reads[index].addr;
+      foreach (held[index])
+        if (page_address(held[index], 0) == addr) begin
+          u_memory.release_page(addr);
+          held.delete(index);
+          break;
+        end
+      if (held.size() != 7)
+        fail($sformatf("AXI reset with eight fills held: no held read with ID %0d to answer", first_reissued_id));
+      wait_core(100);
+      shrink(0, 22, 1, 16);
+      held.push_back(22);
+      wait_outstanding(page_address(22, 0), 1'b0, "AXI reset with eight fills held");
+      note = $sformatf(", ID %0d answered and taken by ctx 22", first_reissued_id);
+    end
+    open = 0;
+    foreach (held[index])
+      open += u_memory.read_outstanding(page_address(held[index], 0));
+    u_memory.hold_reads = 1'b0;
+    wait_core(20);
+    pulse_axi_reset();
+    release_time = $realtime;
+
+    waited = 0;
+    do begin
+      done = 0;
+      foreach (held[index])
+        done += read_done_time(page_address(held[index], 0)) > release_time;
+      @(posedge clk_axi);
+      waited++;
+    end while (done < held.size() && waited < 3000);
+    wait_core(100);
+    first_reissued_id = first_read_id(release_time);
+    foreach (held[index]) begin
+      addr = page_address(held[index], 0);
+      reads_after = bursts_since(addr, 1'b0, release_time);
+      if (reads_after != 1)
+        fail($sformatf("AXI reset with eight fills held: the fill of %h (ctx %0d) read %0d times after the reset, expected once",
+                       addr, held[index], reads_after));
+    end
+    $display("reset_axi: %0d of 8 fills held at the reset%s, %0d read again from ID %0d by cycle %0d", open, note, done,
+             first_reissued_id, core_cycle);
+    if (open != 8)
+      fail($sformatf("AXI reset with eight fills held: case not reached, %0d fills held at the reset", open));
+    fork
+      shrink(0, 20, 3, 0);
+      shrink(1, 20, 2, 0);
+      shrink(2, 20, 2, 0);
+      shrink(3, 20, 2, 0);
+    join
+    wait_pipes_idle();
+  endtask
+
   task automatic test_reset_axi();
     watchdog_cycles = 80000;
     loss_strict = 1'b0;
@@ -612,6 +730,8 @@
     u_memory.latency_max = 20;
     set_thresholds(free_limit - 204, free_limit - 104);
     axi_reset_cancelled_spill();
+    axi_reset_held_fills(1'b0);
+    axi_reset_held_fills(1'b1);
     background(0, 32, 0, 90, 55);
 
     // Half the points sweep the transfer in 0.45 ns steps, the other half fall 50 ps before a core edge
@@ -1180,14 +1300,14 @@
                      waited));
   endtask
 
-  task automatic wait_written(logic [47:0] addr, string what);
+  task automatic wait_written(logic [47:0] addr, string what, real since = 0.0);
     int waited;
     waited = 0;
-    while (!written_okay(addr) && waited < 4000) begin
+    while (!written_okay(addr, since) && waited < 4000) begin
       @(posedge clk_axi);
       waited++;
     end
-    if (!written_okay(addr))
+    if (!written_okay(addr, since))
       fail($sformatf("%s: page %h not written with OKAY after %0d AXI cycles", what, addr, waited));
   endtask
 
