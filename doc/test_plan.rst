@@ -310,10 +310,10 @@ all, which is as many as the sign-off check takes.
    * - ``+test=directed``
      - Review case 5 alone on the unit, then overflow at 8,192 entries
        (STATUS.OVERFLOW, the 8,193rd push dropped), empty pops, wrong-pipe
-       pushes and pops on every pipe, and one sequence per finding below. The overflow
-       alone takes about 45,000 cycles, since a context has one own spill in
-       flight at a time, so the other sequences run beside it on other pipes,
-       after DR-4.
+       pushes and pops on every pipe, one sequence per finding below and
+       fills at two pages on chip for every context. The overflow alone takes
+       about 50,000 cycles, since a context has one own spill in flight at a
+       time, so the other sequences run beside it on other pipes, after DR-4.
      - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6
    * - ``+test=counterexamples``
      - The five model-check counterexamples that no other run forces, one
@@ -366,6 +366,13 @@ The directed sequences of ``+test=directed``:
   0, 1 and 3 cross boundaries on borrowed pages and spills compete for the
   banks. This raises the chance of the case but cannot force it from the
   ports.
+* Fills at two pages on chip: with both thresholds at 0, eight contexts of a
+  pipe at a time grow to 50 entries, which spills page 0 on its own, and
+  after its OKAY pop to 16 entries, which leaves page 1 alone on chip. The
+  read of page 0 must come within 2,000 cycles while these contexts take no
+  requests, since no pop waits for it, and the entries then pop back. Pipe
+  2 runs this before the overflow and the other pipes after review case 6,
+  so every context is covered.
 
 The cases of ``+test=counterexamples``, in their order in the run:
 
@@ -520,9 +527,11 @@ Limits of the bench
   out of its 12 credits, so a credit counter that starts too high cannot be
   seen at the ports.
 * The moments of spills and fills are free, so the bench checks their data,
-  order and count, not their timing. Review case 6 is exercised by traffic,
-  not forced, and so is the overlap of a fill's data with the bank copy of
-  the fill before it in the same staging slot.
+  order and count, not their timing. The one bound it sets is for a fill
+  that the rules call for while both thresholds are 0 and no pipe waits for
+  a page, which must start within 2,000 cycles. Review case 6 is exercised
+  by traffic, not forced, and so is the overlap of a fill's data with the
+  bank copy of the fill before it in the same staging slot.
 * The three-page victim of review case 5 is needed only at 12 banks. At 16
   banks no run reaches it, because 128 contexts of three pages and the
   prefetched pages always leave a page free.

@@ -952,8 +952,9 @@
   endtask
 
   // DIRECTED
-  // DR-4 runs first, alone on the unit. The overflow then takes about 45,000 cycles, because a context has one own
-  // spill in flight at a time, so the other sequences run beside it on other contexts.
+  // DR-4 runs first, alone on the unit. The overflow then takes about 50,000 cycles, because a context has one own
+  // spill in flight at a time, so the other sequences run beside it on other contexts. Both thresholds stay at 0 from
+  // there on, except where a sequence sets its own, so that only own spills and fills move pages.
   task automatic test_directed();
     watchdog_cycles = 110000;
     start_up();
@@ -967,8 +968,12 @@
     set_thresholds(0, free_limit);
     directed_boundary_oscillation();
     directed_wrong_pipes();
+    set_thresholds(0, 0);
     fork
-      directed_overflow();
+      begin
+        directed_fills_at_two_pages(2);
+        directed_overflow();
+      end
       directed_sequences();
     join
     wait_pipes_idle();
@@ -1062,6 +1067,40 @@
       send(pipe, 1'b1, pipe * 32 + 12);
     end
     wait_pipes_idle();
+  endtask
+
+  // A context with pages in memory and at most two on chip fills with no pop waiting. Eight contexts of the pipe at a
+  // time spill page 0 on their own at seven pages and pop to 16 entries, which leaves page 1 alone on chip. The read
+  // of page 0 must then come while they take no requests, and their entries pop back.
+  task automatic directed_fills_at_two_pages(int pipe);
+    for (int first = 0; first < 32; first += 8) begin
+      int  missing [$];
+      int  waited;
+      real start;
+      start = $realtime;
+      grow(pipe, first, 8, 50);
+      for (int index = first; index < first + 8; index++)
+        wait_written(page_address(pipe * 32 + index, 0), "fills at two pages on chip", start);
+      shrink(pipe, first, 8, 16);
+      wait_pipes_idle_on(pipe);
+
+      waited = 0;
+      do begin
+        missing.delete();
+        for (int index = first; index < first + 8; index++)
+          if (bursts_since(page_address(pipe * 32 + index, 0), 1'b0, start) == 0)
+            missing.push_back(pipe * 32 + index);
+        if (missing.size() != 0)
+          @(posedge clk_core);
+        waited++;
+      end while (missing.size() != 0 && waited < 2000);
+      foreach (missing[index])
+        fail($sformatf("fills at two pages on chip: ctx %0d idle at 16 entries with page 0 in memory and no read of it in %0d cycles",
+                       missing[index], waited));
+      shrink(pipe, first, 8, 0);
+    end
+    wait_pipes_idle_on(pipe);
+    $display("directed: fills at two pages on chip done on pipe %0d at cycle %0d", pipe, core_cycle);
   endtask
 
   // DR-7: push 8,193 entries, the last is dropped
@@ -1216,6 +1255,14 @@
       join_none
     end
     join_running();
+
+    // Fills at two pages on chip on the other pipes
+    set_thresholds(0, 0);
+    fork
+      directed_fills_at_two_pages(0);
+      directed_fills_at_two_pages(1);
+      directed_fills_at_two_pages(3);
+    join
     $display("directed: sequences done at cycle %0d", core_cycle);
   endtask
 
