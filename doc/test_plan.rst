@@ -310,10 +310,11 @@ all, which is as many as the sign-off check takes.
    * - ``+test=directed``
      - Review case 5 alone on the unit, then overflow at 8,192 entries
        (STATUS.OVERFLOW, the 8,193rd push dropped), empty pops, wrong-pipe
-       pushes and pops on every pipe, one sequence per finding below and
-       fills at two pages on chip for every context. The overflow alone takes
-       about 50,000 cycles, since a context has one own spill in flight at a
-       time, so the other sequences run beside it on other pipes, after DR-4.
+       pushes and pops on every pipe, one sequence per finding below, fills
+       at two pages on chip for every context and deep refills on pipes 0,
+       1 and 3. The overflow alone takes about 50,000 cycles, since a context
+       has one own spill in flight at a time, so the other sequences run
+       beside it on other pipes, after DR-4.
      - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6
    * - ``+test=counterexamples``
      - The five model-check counterexamples that no other run forces, one
@@ -373,6 +374,10 @@ The directed sequences of ``+test=directed``:
   requests, since no pop waits for it, and the entries then pop back. Pipe
   2 runs this before the overflow and the other pipes after review case 6,
   so every context is covered.
+* Deep refills: one context on each of pipes 0, 1 and 3 grows to 2,080
+  entries and pops 40, so second pages of logical index 254 to 257 come
+  back from both tables, as the overflow's last pops do above index 1,000
+  on pipe 2.
 
 The cases of ``+test=counterexamples``, in their order in the run:
 

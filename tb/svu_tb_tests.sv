@@ -1256,12 +1256,25 @@
     end
     join_running();
 
-    // Fills at two pages on chip on the other pipes
+    // Fills at two pages on chip on the other pipes, then deep refills. The overflow brings second pages of logical
+    // index 1,000 and above back from the tables on pipe 2, and one context on each other pipe does the same at
+    // indices 254 to 257.
     set_thresholds(0, 0);
     fork
       directed_fills_at_two_pages(0);
       directed_fills_at_two_pages(1);
       directed_fills_at_two_pages(3);
+    join
+    $display("directed: deep refills at cycle %0d", core_cycle);
+    fork
+      grow(0, 30, 1, 2080);
+      grow(1, 30, 1, 2080);
+      grow(3, 30, 1, 2080);
+    join
+    fork
+      shrink(0, 30, 1, 2040);
+      shrink(1, 30, 1, 2040);
+      shrink(3, 30, 1, 2040);
     join
     $display("directed: sequences done at cycle %0d", core_cycle);
   endtask
