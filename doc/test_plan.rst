@@ -544,6 +544,23 @@ Limits of the bench
   because bursts issued before it may complete after it, and lost entries
   are not judged strictly around an AXI reset, since an abandoned fill is
   issued again.
+* A register reset released by one synchronizer flop instead of two cannot
+  be seen. The *Interface* bounds only how late ``reg_ack`` may come after
+  a register reset, and metastability, which the second flop is for, does
+  not occur in simulation.
+* A dropped push (wrong pipe or full stack) that takes the bank request
+  register of its pipe for a cycle cannot be seen. It holds the pipe one
+  more cycle only behind a request that lost its bank arbitration, where
+  the *Interface* bounds no timing.
+* The spill of a victim must be cancelled by a refill of its context that
+  lands in the cycle in which the spill starts. A refill of the victim's
+  own page can land then only if it was issued before a push crossing,
+  the stack came back down, and the victim is a three-page one (12 banks,
+  no page free). The ports do not show that cycle, so no run forces it,
+  and a unit that misses such a landing for contexts 16 to 31 of a pipe is
+  not caught. Other landings in that cycle are stale or for another ring
+  slot, and a wrong match only drops the spill before its burst, which
+  defers it.
 
 Running
 -------
