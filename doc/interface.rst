@@ -392,8 +392,8 @@ Responses and credits
 
 Each accepted pop gets one response, and a push gets none. A response is one
 cycle of ``pipeN_rsp_valid`` high, and the receiver must take it in that cycle
-(there is no ready). The other ``rsp`` outputs carry no meaning while
-``rsp_valid`` is low.
+(there is no ready). While ``rsp_valid`` is low, ``rsp_empty`` and
+``rsp_error`` are 0 and ``rsp_ctx`` and ``rsp_entry`` carry no meaning.
 
 * The responses of one pipe leave in the order in which its pops were
   accepted, whatever their contexts.
@@ -442,7 +442,8 @@ pop is without contention when:
 * the pipe has a free credit at the acceptance, that is, fewer than 12 pops
   accepted and not yet answered plus responses not yet credited;
 * its page is on chip and the pipe is not held by a translation queue, a
-  second-page refill, a fill or a page allocation.
+  second-page refill, a fill, a page allocation or an earlier request of the
+  same pipe that lost its bank arbitration.
 
 Pops that do not meet these conditions have no latency bound, but each is
 answered.
