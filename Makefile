@@ -7,7 +7,7 @@ NUM_BANKS ?= 12
 SVU_HEIGHT ?= 156.6
 export BUILD NUM_BANKS SVU_HEIGHT
 
-.PHONY: all test sim model synth place route signoff handoff clean
+.PHONY: all sim model synth place route signoff clean
 
 all: sim
 
