@@ -308,14 +308,17 @@ all, which is as many as the sign-off check takes.
        port must go quiet) and raised with idle pipes (spilling must start).
      - register map
    * - ``+test=directed``
-     - Review case 5 alone on the unit, then overflow at 8,192 entries
-       (STATUS.OVERFLOW, the 8,193rd push dropped), empty pops, wrong-pipe
-       pushes and pops on every pipe, one sequence per finding below, fills
-       at two pages on chip for every context and deep refills on pipes 0,
-       1 and 3. The overflow alone takes about 50,000 cycles, since a context
-       has one own spill in flight at a time, so the other sequences run
-       beside it on other pipes, after DR-4.
-     - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6
+     - Review case 5 alone on the unit, then
+       overflow at 8,192 entries (STATUS.OVERFLOW, the 8,193rd push
+       dropped), empty pops, wrong-pipe pushes and pops on every pipe, one
+       sequence per finding below, fills at two pages on chip for every
+       context and deep refills on pipes 0, 1 and 3. The overflow alone
+       takes about 50,000 cycles, since a context has one own spill in
+       flight at a time, so the other sequences run beside it on other
+       pipes, after DR-4. Prints the spill counts of review case 5 as
+       figures.
+     - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6, third
+       review case 3
    * - ``+test=counterexamples``
      - The five model-check counterexamples that no other run forces, one
        after the other, with SPILL_LOW and SPILL_HIGH at 0 (see below). Each
@@ -353,16 +356,23 @@ The directed sequences of ``+test=directed``:
   above SPILL_LOW, and the context grows to 100 entries.
 * Review case 4: a failed fill, the page spilled again by pushes and filled
   again, and every entry below the watermark popped with ``rsp_error``.
-* Review case 5: every context grows to the same depth, the page count over
-  128 pages (three at 12 banks), so the contexts take every page. Then one
-  context of each pipe is pushed once more. These four pushes need pages
-  beyond the page count, so at least four spills must get OKAY within
-  20,000 cycles, every request must be accepted, the port must go quiet with
-  the pipes idle, and every stack pops back. This runs at four threshold
-  settings: both at the clamp, 32 and 64, 1 and 64, and 0 and 0. At 16 banks
-  every context holds four pages, so ordinary four-page victims exist and
-  the three-page victim of the case is not needed. The sequence then tests
-  only spilling with no page free.
+* Review case 5 and third review, case 3: every context grows to the same
+  depth, the page count over 128 pages (three at 12 banks), so the contexts
+  take every page. Context 31 of each pipe stays two pages short until the
+  others are grown and then takes the two pages of its pipe's prefetch
+  queue, so no pipe waits on the way. At 12 banks FREE_PAGES must then read
+  0 with no spill so far, which leaves every context with three pages on
+  chip and the prefetch queues empty. Then context 31 of each pipe is
+  pushed once more, all four at once. These pushes need pages beyond the
+  page count, so at least four spills must get OKAY within 20,000 cycles,
+  every request must be accepted, the port must go quiet with the pipes
+  idle, and every stack pops back. The OKAY spills of the other contexts
+  after the pushes, which are three-page victims, are printed as
+  ``four_push_spills_L_H`` for SPILL_LOW ``L`` and SPILL_HIGH ``H``. This
+  runs at four threshold settings: both at the clamp, 32 and 64, 1 and 64,
+  and 0 and 0. At 16 banks every context holds four pages, so ordinary
+  four-page victims exist and the three-page victim of the case is not
+  needed. The sequence then tests only spilling with no page free.
 * Review case 6: SPILL_LOW at the clamp (spares are reclaimed) while pipes
   0, 1 and 3 cross boundaries on borrowed pages and spills compete for the
   banks. This raises the chance of the case but cannot force it from the
@@ -477,6 +487,29 @@ cycles against 0.22 measured), so the margin above 3.0 is small there.
 
 Pop latency is ``m - n - 1`` for a pop accepted at edge ``n`` whose
 ``rsp_valid`` is sampled high at edge ``m``. Only ``+test=latency`` prints it.
+
+The spill counts of ``+test=directed`` are printed, not bounded, because the
+*Interface* leaves the moments of spills free. Three-page victims are chosen
+for as long as a wait lasts, and the first spill of a wait frees its page only
+after a round trip through the fabric, so the counts depend on the latency of
+the fabric. At 12 banks, with responses after 1 to 3 AXI cycles, we measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spills
+   * - ``four_push_spills_376_376``
+     - 14
+   * - ``four_push_spills_32_64``
+     - 14
+   * - ``four_push_spills_1_64``
+     - 10
+   * - ``four_push_spills_0_0``
+     - 11
+
+Four OKAY spills of the pushing contexts followed the four pushes at every
+setting.
 
 Model-check counterexamples
 ---------------------------

@@ -952,7 +952,7 @@
   endtask
 
   // DIRECTED
-  // DR-4 runs first, alone on the unit. The overflow then takes about 50,000 cycles, because a context has one own
+  // Review case 5 and DR-4 run first, alone on the unit. The overflow then takes about 50,000 cycles, because a context has one own
   // spill in flight at a time, so the other sequences run beside it on other contexts. Both thresholds stay at 0 from
   // there on, except where a sequence sets its own, so that only own spills and fills move pages.
   task automatic test_directed();
@@ -986,37 +986,52 @@
     reg_check(STATUS);
   endtask
 
-  // Review case 5: every page taken by contexts of equal depth (three pages at 12 banks, four at 16), then one push
-  // more on one context of each pipe. Those pushes need four pages beyond the page count, so they complete only
+  // Review case 5 and third review, case 3: every page taken by contexts of equal depth (three pages at 12 banks, four
+  // at 16), then one push more on one context of each pipe. Those pushes need four pages beyond the page count, so they complete only
   // through at least four OKAY spills. With the pipes idle the port must then go quiet, and every stack pops back.
+  // Context 31 of each pipe is held two pages short until the others are grown, and then takes the two pages of its
+  // prefetch queue, so no pipe waits before the four pushes and at 12 banks every context holds three pages on chip.
   task automatic directed_all_pages_taken(int low, int high);
-    int     each;
-    int     wider;
-    int     waited;
-    longint okay_before;
+    int          each;
+    int          wider;
+    int          waited;
+    int          growth_spills;
+    int          victims;
+    longint      okay_before;
+    real         start;
+    logic [31:0] free;
     $display("directed: case 5 with thresholds %0d/%0d at cycle %0d", low, high, core_cycle);
     set_thresholds(low, high);
     each = pages / NUM_CTX;
     wider = (pages % NUM_CTX) / NUM_PIPES;
     okay_before = u_memory.write_okay;
+    start = $realtime;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      running++;
+      fork
+        automatic int p = pipe;
+        begin
+          grow(p, 0, wider, 8 * each + 8);
+          grow(p, wider, 31 - wider, 8 * each);
+          grow(p, 31, 1, 8 * each - 16);
+          running--;
+        end
+      join_none
+    end
+    join_running();
+    wait_pipes_idle();
     fork
-      begin
-        grow(0, 0, wider, 8 * each + 8);
-        grow(0, wider, 32 - wider, 8 * each);
-      end
-      begin
-        grow(1, 0, wider, 8 * each + 8);
-        grow(1, wider, 32 - wider, 8 * each);
-      end
-      begin
-        grow(2, 0, wider, 8 * each + 8);
-        grow(2, wider, 32 - wider, 8 * each);
-      end
-      begin
-        grow(3, 0, wider, 8 * each + 8);
-        grow(3, wider, 32 - wider, 8 * each);
-      end
+      grow(0, 31, 1, 8 * each);
+      grow(1, 31, 1, 8 * each);
+      grow(2, 31, 1, 8 * each);
+      grow(3, 31, 1, 8 * each);
     join
+    wait_pipes_idle();
+    wait_axi_quiet(200);
+    reg_read_word(FREE_PAGES, free);
+    growth_spills = okay_spills_since(start);
+
+    start = $realtime;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++)
       send(pipe, 1'b0, pipe * 32 + 31);
     wait_pipes_idle();
@@ -1030,8 +1045,13 @@
                      u_memory.write_okay - okay_before));
     wait_axi_quiet(1000, 20000);
     check_port_stays_quiet(1500);
-    $display("directed: case 5 with thresholds %0d/%0d: %0d OKAY spills by cycle %0d", low, high,
-             u_memory.write_okay - okay_before, core_cycle);
+    victims = okay_spills_since(start) - okay_spills_since(start, 1'b1);
+    $display("FIGURE four_push_spills_%0d_%0d %0d", low, high, victims);
+    $display("directed: case 5 with thresholds %0d/%0d: FREE_PAGES %0d and %0d OKAY spills before the four pushes, then %0d OKAY spills of other contexts and %0d of the pushing ones by cycle %0d",
+             low, high, free, growth_spills, victims, okay_spills_since(start, 1'b1), core_cycle);
+    if (each == 3 && (free != 0 || growth_spills != 0))
+      fail($sformatf("case 5 with thresholds %0d/%0d: not reached (FREE_PAGES %0d and %0d spills before the four pushes, expected 0 and 0)",
+                     low, high, free, growth_spills));
     drain_all();
     wait_axi_quiet(300);
     check_free_pages_idle();
@@ -1326,6 +1346,17 @@
       foreach (u_memory.reads_done[index])
         count += u_memory.reads_done[index].addr == addr && u_memory.reads_done[index].issued > since;
     end
+    return count;
+  endfunction
+
+  // OKAY writes whose address handshake came after a given time, of every context or only of context 31 of each pipe
+  function automatic int okay_spills_since(real since, bit last_only = 1'b0);
+    int count;
+    count = 0;
+    foreach (u_memory.writes_done[index])
+      if (!u_memory.writes_done[index].error && u_memory.writes_done[index].issued > since
+          && (!last_only || page_context(u_memory.writes_done[index].addr) % 32 == 31))
+        count++;
     return count;
   endfunction
 
