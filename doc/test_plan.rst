@@ -308,17 +308,16 @@ all, which is as many as the sign-off check takes.
        port must go quiet) and raised with idle pipes (spilling must start).
      - register map
    * - ``+test=directed``
-     - Review case 5 alone on the unit, then
+     - Review case 5 and the waits with no page free alone on the unit, then
        overflow at 8,192 entries (STATUS.OVERFLOW, the 8,193rd push
        dropped), empty pops, wrong-pipe pushes and pops on every pipe, one
        sequence per finding below, fills at two pages on chip for every
        context and deep refills on pipes 0, 1 and 3. The overflow alone
        takes about 50,000 cycles, since a context has one own spill in
        flight at a time, so the other sequences run beside it on other
-       pipes, after DR-4. Prints the spill counts of review case 5 as
-       figures.
+       pipes, after DR-4. Prints the spill counts of the waits as figures.
      - DR-1, DR-2, DR-4, DR-7, DR-10, review cases 1, 2, 4, 5, 6, third
-       review case 3
+       review cases 1 to 3
    * - ``+test=counterexamples``
      - The five model-check counterexamples that no other run forces, one
        after the other, with SPILL_LOW and SPILL_HIGH at 0 (see below). Each
@@ -373,6 +372,26 @@ The directed sequences of ``+test=directed``:
   and 0 and 0. At 16 banks every context holds four pages, so ordinary
   four-page victims exist and the three-page victim of the case is not
   needed. The sequence then tests only spilling with no page free.
+* Waits with no page free (third review, cases 1 and 2), at 12 banks only:
+  with both thresholds at the clamp, context 0 grows to five pages, is
+  spilled down to three and pops to 24 entries, which leaves page 2 alone on
+  chip and pages 0 and 1 in memory. The other contexts of pipe 0 and
+  contexts 0 to 30 of the other pipes grow to three pages and context 31 of
+  pipes 1 to 3 to one page, so the pages owned and the eight prefetched
+  ones take every page and FREE_PAGES must read 0. Then:
+
+  * with SPILL_LOW 32 and SPILL_HIGH 64, pipe 0 pops context 0 across its
+    boundary into page 1, and with both at 0 on into page 0. FREE_PAGES
+    must read 0 before the pops, and when the pop of the last entry on chip
+    is taken the page below must be in memory with no read of it since. The
+    fill then waits for a page that only a three-page victim can give. Each
+    pop must return its entry, and the page must be read exactly once;
+  * with both at 0, context 0 and context 31 of pipes 1 to 3 grow to three
+    pages, which takes the eight prefetched pages and leaves every context
+    at three pages with the queues empty. Context 31 of pipe 0 is pushed
+    into a fourth page and popped back. At least one spill must get OKAY
+    before that pop is answered, and the count is printed as
+    ``waiting_push_spills``.
 * Review case 6: SPILL_LOW at the clamp (spares are reclaimed) while pipes
   0, 1 and 3 cross boundaries on borrowed pages and spills compete for the
   banks. This raises the chance of the case but cannot force it from the
@@ -507,7 +526,10 @@ the fabric. At 12 banks, with responses after 1 to 3 AXI cycles, we measured:
      - 10
    * - ``four_push_spills_0_0``
      - 11
+   * - ``waiting_push_spills``
+     - 5
 
+Each waiting fill took five three-page victims, which its case line prints.
 Four OKAY spills of the pushing contexts followed the four pushes at every
 setting.
 
@@ -572,7 +594,12 @@ Limits of the bench
   bank copy of the fill before it in the same staging slot.
 * The three-page victim of review case 5 is needed only at 12 banks. At 16
   banks no run reaches it, because 128 contexts of three pages and the
-  prefetched pages always leave a page free.
+  prefetched pages always leave a page free. The waits with no page free
+  then print that they are not reached and do not run.
+* The ports do not show whether the spill engine holds a page for a fill.
+  The waits with no page free rest on FREE_PAGES reading 0 with the port
+  quiet, on the page accounting above, and on the read of the page coming
+  only after the pop that needs it.
 * In the reset runs the per-page burst bound is off after a core reset,
   because bursts issued before it may complete after it, and lost entries
   are not judged strictly around an AXI reset, since an abandoned fill is

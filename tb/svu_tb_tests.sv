@@ -952,7 +952,7 @@
   endtask
 
   // DIRECTED
-  // Review case 5 and DR-4 run first, alone on the unit. The overflow then takes about 50,000 cycles, because a context has one own
+  // Review case 5, the waits with nothing free and DR-4 run first, alone on the unit. The overflow then takes about 50,000 cycles, because a context has one own
   // spill in flight at a time, so the other sequences run beside it on other contexts. Both thresholds stay at 0 from
   // there on, except where a sequence sets its own, so that only own spills and fills move pages.
   task automatic test_directed();
@@ -965,6 +965,7 @@
     directed_all_pages_taken(32, 64);
     directed_all_pages_taken(1, 64);
     directed_all_pages_taken(0, 0);
+    directed_nothing_free();
     set_thresholds(0, free_limit);
     directed_boundary_oscillation();
     directed_wrong_pipes();
@@ -1052,6 +1053,138 @@
     if (each == 3 && (free != 0 || growth_spills != 0))
       fail($sformatf("case 5 with thresholds %0d/%0d: not reached (FREE_PAGES %0d and %0d spills before the four pushes, expected 0 and 0)",
                      low, high, free, growth_spills));
+    drain_all();
+    wait_axi_quiet(300);
+    check_free_pages_idle();
+  endtask
+
+  // NOTHING FREE
+  // Third review, cases 1 and 2: a fill and a push wait for a page while none is free, at 12 banks. The state is built
+  // with both thresholds at the clamp, where a spare is reclaimed at once and no fill starts unless a pop waits. Context 0 grows
+  // to five pages, which makes it a victim down to three, and pops to 24 entries, which leaves page 2 alone on chip
+  // and pages 0 and 1 in memory. The other contexts of pipe 0 take three pages each, and so do those of pipes 1 to 3
+  // but for context 31 of each, which takes one. The 376 pages owned and the eight prefetched ones take every page.
+  localparam int WAITING_CTX = 0;
+
+  // FREE_PAGES may lag a reclaim or a queue refill by a few cycles
+  task automatic wait_free_pages(int expected, output logic [31:0] free);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read_word(FREE_PAGES, free);
+      if (free == expected)
+        return;
+      wait_core(20);
+    end
+  endtask
+
+  // Pops of the waiting context down into a page in memory. The pop of the last entry on chip must be taken with no page
+  // free and no read of the page below since the state was built, and every pop must return its entry.
+  task automatic nothing_free_pop(int page, string what);
+    logic [31:0] free;
+    logic [47:0] addr;
+    int          crossing;
+    int          waited;
+    int          early_reads;
+    bit          in_memory;
+    longint      crossing_cycle;
+    real         start;
+    addr = page_address(WAITING_CTX, page);
+    crossing = 8 * page + 8;
+    wait_core(100);
+    reg_read_word(FREE_PAGES, free);
+    in_memory = page_readable.exists(addr) && page_readable[addr];
+    start = $realtime;
+    while (planned_depth[WAITING_CTX] > crossing - 1)
+      send(0, 1'b1, WAITING_CTX);
+    waited = 0;
+    while (model.depth(WAITING_CTX) > crossing && waited < 6000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    crossing_cycle = core_cycle;
+    early_reads = bursts_since(addr, 1'b0, start);
+    wait_depth(WAITING_CTX, crossing - 1, what);
+    wait_axi_quiet(200);
+    $display("directed: %s: FREE_PAGES %0d, page %0d %0s, pop of position %0d taken at cycle %0d with %0d reads of the page, answered after %0d OKAY spills and %0d reads of the page",
+             what, free, page, in_memory ? "in memory" : "not in memory", crossing, crossing_cycle, early_reads,
+             okay_spills_since(start), bursts_since(addr, 1'b0, start));
+    if (free != 0 || !in_memory || early_reads != 0 || waited >= 6000)
+      fail($sformatf("%s: case not reached (FREE_PAGES %0d, page %0d in memory %0d and read %0d times when the pop of position %0d was taken, expected 0, 1 and 0)",
+                     what, free, page, in_memory, early_reads, crossing));
+    if (bursts_since(addr, 1'b0, start) != 1)
+      fail($sformatf("%s: %0d reads of page %h for the pop that waits for it, expected 1", what,
+                     bursts_since(addr, 1'b0, start), addr));
+  endtask
+
+  task automatic directed_nothing_free();
+    logic [31:0] free;
+    int          spills;
+    real         start;
+    $display("directed: nothing free at cycle %0d", core_cycle);
+    if (pages != 3 * NUM_CTX) begin
+      $display("directed: nothing free not reached at %0d banks, where three pages per context leave pages free",
+               num_banks);
+      return;
+    end
+    set_thresholds(free_limit, free_limit);
+    wait_free_pages(free_limit, free);
+    grow(0, WAITING_CTX, 1, 40);
+    wait_pipes_idle_on(0);
+    wait_written(page_address(WAITING_CTX, 1), "nothing free");
+    wait_axi_quiet(100);
+    shrink(0, WAITING_CTX, 1, 24);
+    fork
+      grow(0, 1, 31, 24);
+      begin
+        grow(1, 0, 31, 24);
+        grow(1, 31, 1, 8);
+      end
+      begin
+        grow(2, 0, 31, 24);
+        grow(2, 31, 1, 8);
+      end
+      begin
+        grow(3, 0, 31, 24);
+        grow(3, 31, 1, 8);
+      end
+    join
+    wait_pipes_idle();
+    wait_axi_quiet(200);
+    wait_free_pages(0, free);
+
+    // FILL WAITS
+    // The crossing pop of context 0 frees nothing while it waits, so with no page free and no context at four pages
+    // only three-page victims can give the fill its page. At the reset thresholds the free count is below SPILL_LOW
+    // throughout, and at 0/0 only the wait makes spilling wanted.
+    set_thresholds(32, 64);
+    nothing_free_pop(1, "fill waits with thresholds 32/64");
+    set_thresholds(0, 0);
+    nothing_free_pop(0, "fill waits with thresholds 0/0");
+
+    // PUSH WAITS
+    // Four pushes of two pages each, one per pipe, take the eight prefetched pages, so every context holds three pages
+    // and the queues are empty. One push into a fourth page then needs spills, and the pop behind it returns its entry.
+    fork
+      grow(0, WAITING_CTX, 1, 24);
+      grow(1, 31, 1, 24);
+      grow(2, 31, 1, 24);
+      grow(3, 31, 1, 24);
+    join
+    wait_pipes_idle();
+    wait_axi_quiet(200);
+    wait_free_pages(0, free);
+    start = $realtime;
+    send(0, 1'b0, 31);
+    send(0, 1'b1, 31);
+    wait_pipes_idle_on(0);
+    wait_depth(31, 24, "push waits with thresholds 0/0");
+    wait_axi_quiet(300);
+    spills = okay_spills_since(start);
+    $display("FIGURE waiting_push_spills %0d", spills);
+    $display("directed: push waits with thresholds 0/0: FREE_PAGES %0d before the push into page 3 of ctx 31, %0d OKAY spills until its pop was answered at cycle %0d",
+             free, spills, core_cycle);
+    if (free != 0 || spills == 0)
+      fail($sformatf("push waits with thresholds 0/0: case not reached (FREE_PAGES %0d and %0d spills, expected 0 and at least 1)",
+                     free, spills));
     drain_all();
     wait_axi_quiet(300);
     check_free_pages_idle();
