@@ -511,22 +511,30 @@ The spill counts of ``+test=directed`` are printed, not bounded, because the
 *Interface* leaves the moments of spills free. Three-page victims are chosen
 for as long as a wait lasts, and the first spill of a wait frees its page only
 after a round trip through the fabric, so the counts depend on the latency of
-the fabric. At 12 banks, with responses after 1 to 3 AXI cycles, we measured:
+the fabric. At 12 banks, with responses after 1 to 3 AXI cycles, we measured
+these counts in Verilator and in the four-state simulator, whose order of
+processes differs:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - spills
+     - Verilator
+     - four states
    * - ``four_push_spills_376_376``
+     - 14
      - 14
    * - ``four_push_spills_32_64``
      - 14
+     - 14
    * - ``four_push_spills_1_64``
      - 10
+     - 13
    * - ``four_push_spills_0_0``
      - 11
+     - 9
    * - ``waiting_push_spills``
+     - 5
      - 5
 
 Each waiting fill took five three-page victims, which its case line prints.
