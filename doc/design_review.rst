@@ -252,22 +252,97 @@ of the plan.
        pages, which raises the chance of the case but cannot force it)
      - passes
 
-Open points
------------
+Third review
+------------
 
-Found while writing the specification, and not reviewed.
+After RTL freeze the three-page victim rule, which had been left open, was
+reviewed from the requirements, the plan and the control notes alone, with
+the spill and fill model at hand. The review found no livelock with the
+pipes idle at threshold settings of 0/0, 1/64, 32/64, 0/376 and 376/376, and
+no deadlock with every context at three pages. It found the cases below
+against the documents as they were then written. The RTL already took the
+rules of rows 1 and 2, so only the documents changed.
 
-* At 12 banks with the pipes idle, a three-page victim rule that acts
-  whenever no page is free can keep the AXI port busy for good. With no page
-  free, SPILL_LOW at 1 and no context at four pages, a three-page victim is
-  spilled, the free page goes to the fill of a context at two pages, the
-  free count falls below SPILL_LOW again, and another three-page victim
-  follows. The design takes the rule proposed for it: a three-page victim is
-  accepted only while a pipe waits for a page, directly or through a fill
-  that one of its pops waits for (*Control units*, section *Choice*). With
-  the pipes idle no pipe waits, so victims need four pages and each page
-  moves at most once. ``+test=directed`` runs review case 5 at 12 banks with
-  SPILL_LOW at 1 and at 0 and requires the port to go quiet once the pipes
-  idle. It passes, and endless spilling was not seen. The rule has
-  not been reviewed, so the point stays open. The spill and fill model holds it at
-  its small size (a victim one page short only while a pipe waits).
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 28 30 20 10
+
+   * - case
+     - severity
+     - failing case
+     - outcome and fix
+     - covered by
+     - result
+   * - 1
+     - high
+     - With SPILL_HIGH at 0 and every page taken by contexts of three pages,
+       a push crossing waits for a page. If spilling stops at SPILL_HIGH
+       whatever started it, no spill is wanted and the pipe holds for good.
+     - The design keeps spilling wanted in every cycle in which a pipe waits
+       for a page or a fill asks for one while none is free, whatever the
+       thresholds. The plan, the control notes and the interface now say so.
+     - ``+test=directed`` (the push that waits at 0/0 with no page free),
+       ``make model`` (its threshold setting 0/0)
+     - passes
+   * - 2
+     - high
+     - A waiting pop's fill, listed first in the choice order, is a
+       candidate in every cycle although no page is held, so the reclaims
+       and victims that would free a page are never offered.
+     - The design offers a fill only while a page is held and a fill slot is
+       free. The control notes now put the condition into the choice list.
+     - ``+test=directed`` (the pop into memory that waits for its fill with
+       no page free, at 32/64 and at 0/0)
+     - passes
+   * - 3
+     - medium
+     - A pop waits for a fill while other pipes push across page boundaries
+       faster than spilling frees pages. Pipe allocations win over fills, so
+       every freed page goes to the pushing pipes, and the waiting pipe holds
+       until they stop, at worst about 0.66 ms (the depth limit).
+     - No change. The specification bounds only pops without contention, a
+       traversal pushes and pops in about equal numbers, so such a stream
+       does not last, and the allocator's priority is not changed after
+       freeze. The model cannot show this case (*Protocol models*).
+     - not tested
+     - open, accepted
+   * - 4
+     - low
+     - "A pipe waits through a fill that one of its pops waits for" also
+       holds while that fill is in flight, which would let three-page
+       victims go on after the fill has its page.
+     - The wait through a fill lasts while the fill waits for a page, as the
+       design takes it. The plan now says so.
+     - wording
+     - fixed
+   * - 5
+     - low
+     - A three-page victim drops to two pages and is at once a fill
+       candidate, and one waiting push can take several such victims, so
+       "each page moves at most once" does not hold over a whole run.
+     - The plan now states the claim from the moment no pipe waits. The
+       number of victims for one wait is not bounded by the rule, since
+       victims are chosen while earlier spills are in flight (5 at the
+       bench's usual latency, 9 with responses 200 cycles late). This costs
+       AXI bandwidth only while a pipe waits, and is accepted.
+     - ``+test=directed`` (review case 5 and the waits with no page free,
+       which print the victim counts)
+     - passes, counts printed, not bounded
+   * - 6
+     - low
+     - The throughput window left out fills, which run while the free count
+       is at least SPILL_LOW, and spills caused by a waiting pipe.
+     - The interface's window now also needs no waiting pipe and no context
+       with pages in memory and two or fewer on chip.
+     - wording
+     - fixed
+   * - 7
+     - low
+     - With the free count exactly at SPILL_LOW and a fill candidate that no
+       pop waits for, the engine takes a page, sees the count below
+       SPILL_LOW and returns it, again and again.
+     - No change at freeze. The loop makes no AXI traffic and moves no page
+       twice. The control notes describe it.
+     - not tested
+     - open, accepted
+

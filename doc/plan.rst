@@ -338,10 +338,14 @@ Four-page victims keep at least three pages, and fills start at two or fewer
 and stop at three, so the contexts that spill and the contexts that fill are
 distinct once no pipe waits, and from then on each page moves at most once.
 A three-page victim is taken only while a pipe waits. It drops to two pages,
-so it can be filled back later, once. From a state with every context at
-three pages and no page free, one waiting push can take up to seven
-three-page victims, because the empty prefetch queues of the other three
-pipes take six pages first.
+so it can be filled back later, once. The number of three-page victims that
+one wait takes is not bounded by the rule. Spilling stays wanted until the
+waiting pipe or fill has its page, so victims are chosen while the first
+spills are still in flight (up to the eight staging slots), and the empty
+prefetch queues of the other pipes take freed pages first. The bench saw 5
+victims for one waiting push or fill at its usual fabric latency and 9 with
+every response 200 cycles late. With SPILL_HIGH above the free count the
+extra victims stay in memory; at 0/0 they are filled back, once each.
 
 The spill and fill protocol, with a fabric that reorders responses across IDs
 and both resets, and the pipe pipeline with its tables are to be model-checked
