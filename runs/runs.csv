@@ -24,3 +24,4 @@ grid_01,9649e8d with M8 and M9 straps every 5.4 um,sign-off of ir grid and drc,6
 route_12,a4a3a6a,detailed route,,,,3,63,12963,,,route_12.rst
 route_13,a4a3a6a with the padding of 1cc4b35,final,75.6,0.0,7.0,1,0,12847,,,route_12.rst
 signoff_03,1cc4b35,whole sign-off,90.4,0.0,6.0,,0,12638,83108,47.0,signoff_03.rst
+signoff_04,fefc7cf,whole sign-off,90.4,0.0,6.0,,0,12638,83108,47.0,signoff_04.rst

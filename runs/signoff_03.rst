@@ -69,8 +69,9 @@ Notes and what this run does not show:
   judged.
 * The bench here had 11 runs. The directed counterexample run
   (``+test=counterexamples``) was added after this clone.
-* A new control mutant survives (111, the reset value of ``rsp_error``), so
-  16 of 20 control mutants were caught, above the 70% bar. The check that
-  ``rsp_error`` is 0 while ``rsp_valid`` is 0 is being added to the bench.
+* A new control mutant survived (111, the reset value of ``rsp_error``), so
+  16 of 20 control mutants were caught, above the 70% bar. The bench has
+  since checked that ``rsp_error`` is 0 while ``rsp_valid`` is 0
+  (signoff_04).
 * The first attempt of this run, on commit a4a3a6a, stopped in detailed
   routing (``runs/route_12.rst``).
