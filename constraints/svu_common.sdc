@@ -41,11 +41,21 @@ proc scan_chain_clock {port} {
   return clk_core
 }
 
+# CORE PERIOD
+# The functional period of clk_core in ps. A speed grade sets it before this
+# file is read (constraints/svu_1g_func.sdc); svu keeps 1,250. Every bound
+# below that stands for one core period is derived from it, in the shift
+# mode too, where the clocks themselves run at the shift period.
+if {![info exists ::svu_core_period]} {
+  set ::svu_core_period 1250
+}
+set core_period $::svu_core_period
+
 # RESETS
 # The reset ports are asynchronous. A release must reach the flops of its
 # synchronizer within one period of their clock, so that recovery is met
 # at one known edge.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.release_stage*]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n] -to [get_cells u_core_reset_sync.release_stage*]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_axi_n] -to [get_cells u_axi_reset_sync.release_stage*]
 
 # In scan mode each reset port also drives its domain's flops through the
@@ -81,19 +91,19 @@ set_false_path -hold -to $core_up_level
 
 # AXI link level into clk_core, one core period
 set axi_up_level [get_pins {u_axi.u_axi_up_sync.sync_stage1*/D}]
-set_max_delay -ignore_clock_latency 1250 -to $axi_up_level
+set_max_delay -ignore_clock_latency $core_period -to $axi_up_level
 set_false_path -hold -to $axi_up_level
 
 # CLK_CORE AND CLK_REG CROSSINGS
 # Request and port reset levels, one core period
 set register_levels [get_pins {u_regs.u_req_sync.sync_stage1*/D u_regs.u_port_reset_sync.sync_stage1*/D}]
-set_max_delay -ignore_clock_latency 1250 -to $register_levels
+set_max_delay -ignore_clock_latency $core_period -to $register_levels
 set_false_path -hold -to $register_levels
 
 # The port registers hold still while the request level crosses, so they
 # get its bound into the core logic.
 set register_fields [get_cells {u_regs.port_write* u_regs.port_addr* u_regs.port_wdata*}]
-set_max_delay -ignore_clock_latency 1250 -from $register_fields -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from $register_fields -to [get_clocks clk_core]
 set_false_path -hold -from $register_fields -to [get_clocks clk_core]
 
 # Acknowledge level, one register clock period

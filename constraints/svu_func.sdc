@@ -1,9 +1,16 @@
 # CLOCKS
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# The core period is 1,250 ps unless a speed grade sets it first
+# (constraints/svu_1g_func.sdc). The setup uncertainty of clk_core is 3% of
+# it, and the traversal ports take 40% of it.
+if {![info exists ::svu_core_period]} {
+  set ::svu_core_period 1250
+}
+set core_period $::svu_core_period
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_axi -period 1000 [get_ports clk_axi]
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 
-set_clock_uncertainty -setup 37.5 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_axi]
 set_clock_uncertainty -setup 300 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_axi clk_reg}]
@@ -36,11 +43,12 @@ source $common_sdc
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
-# Traversal pipes, clk_core
+# Traversal pipes, clk_core, 40% of the core period
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 500 $pipe_inputs
+set core_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_clock -max $core_budget $pipe_inputs
 set_input_delay {*}$core_clock -min 0 $pipe_inputs
-set_output_delay {*}$core_clock -max 500 $pipe_outputs
+set_output_delay {*}$core_clock -max $core_budget $pipe_outputs
 set_output_delay {*}$core_clock -min 0 $pipe_outputs
 
 # AXI4 master, clk_axi
@@ -58,7 +66,7 @@ set_output_delay {*}$reg_clock -max 5500 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
 # Scan ports, 40% of the period of their chain's clock
-set scan_budget [dict create clk_core 500 clk_axi 400 clk_reg 4000]
+set scan_budget [dict create clk_core $core_budget clk_axi 400 clk_reg 4000]
 set scan_reference [dict create clk_core $core_clock clk_axi $axi_clock clk_reg $reg_clock]
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set clock [scan_chain_clock $port]
