@@ -1,4 +1,4 @@
-include = ["signoff/svu.limits.toml", "signoff/svu.common.toml"]
+include = ["signoff/svu.limits.toml", "signoff/svu.common.toml", "signoff/svu.modes.toml"]
 name = "svu_eco"
 
 # The ECO netlist is compared with the frozen routed netlist, which already

@@ -1,0 +1,11 @@
+# MODES
+# Sign-off holds scan_en and scan_mode at 0 in the functional mode. The flow
+# reads the same file without scan_controls and leaves them free.
+[[mode]]
+name = "func"
+sdc = ["constraints/svu_func.sdc"]
+vars = { scan_controls = "held" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svu_shift.sdc"]

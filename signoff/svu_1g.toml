@@ -1,0 +1,55 @@
+include = ["signoff/svu_1g.limits.toml", "signoff/svu.common.toml", "signoff/svu_1g.modes.toml"]
+name = "svu_1g"
+
+[files]
+synth = "build/svu_1g/results/synth.v"
+def = "build/svu_1g/results/final.def"
+gds = "build/svu_1g/results/final.gds"
+
+# UPDATED KIT
+# Written by make kit from the installed kit (doc/plan.rst, Kit update).
+[[corner]]
+name = "SS"
+lib = ["build/kit/lib/*_SS_*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["build/kit/lib/*_TT_*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["build/kit/lib/*_FF_*"]
+rcx = "build/kit/rcx_patterns.rules"
+
+[platform]
+lef = ["build/kit/lef/asap7_tech_1x_201209.lef", "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef"]
+
+# OUTLINE AND PINS
+# The grade drops into the place of svu in the parent, so its outline, pins
+# and pin order are those of the routed svu. Macro places and the logic are
+# the grade's own.
+[frozen]
+start = "build/flow/results/svu/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 1.0 GHz grade replaces svu in the same place of the parent, so it keeps the outline, the pins and their order"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched during placement, so the synthesized netlist has unconnected scan ports"
+
+# OUTLINE
+[[goal]]
+figure = "die_width_um"
+min = 313.2
+max = 313.2
+
+[[goal]]
+figure = "die_height_um"
+min = 156.6
+max = 156.6
