@@ -1175,7 +1175,8 @@ against the updated LEFs.
    functions are rebuilt from an AO or OA cell and an inverter or from a
    NAND or NOR of AND and OR terms, and SLVT flops, latches and clock gates
    become their LVT twins. ``make eco-remap-test`` runs this on one instance
-   of each withdrawn function and eqcheck proves the result equal.
+   of each withdrawn function and the equivalence checker proves the result
+   equal.
 #. ``repair_design``, then ``repair_timing`` for setup with a 20 ps margin
    and without pin swaps, then for hold with no margin beyond the
    constraints. The frozen flow's bar list holds, so no RVT, xp or SLVT

@@ -15,7 +15,6 @@ LEFs.
    PASS  slack        45 of 45 items passed, 322 s
    PASS  goals        7 of 7 items passed, 0 s
    SIGNOFF PASS svu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... instances dropped: 0 in the golden, 134285 in the candidate
    netlist: 218242 instances, 0 of withdrawn cells
    layout: 218242 instances, 0 of withdrawn cells
 
@@ -25,7 +24,9 @@ remap swapped and rebuilt nothing here (``remap: 0 withdrawn cells
 swapped, 0 rebuilt``). The remap itself is held by ``make eco-remap-test``
 (14 swapped, 18 rebuilt, proved equal). The own check's failing case is
 therefore ``tests/cases/eco_check_bad.*`` and not the frozen netlist,
-which passes it. The 134,285 instances dropped by eqcheck are the fill,
+which passes it. The equivalence checker proved the ECO netlist equal to the frozen routed
+netlist (its verdict line is kept in ``tools/README.rst``). The 134,285
+instances that it dropped from the ECO netlist are the fill,
 tap and decap cells of the ECO netlist.
 
 Cause and repair
