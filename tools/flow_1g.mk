@@ -1,0 +1,75 @@
+# SPEED GRADE SVU_1G
+# The 1.0 GHz grade is laid out from synthesis on the updated kit that make
+# kit writes into $(KIT_DIR): Liberty, cell and technology LEFs, extraction
+# rules and the flow's layer RC all come from that copy. The outline, pins
+# and their order are those of svu (doc/speed_grade.rst). It runs in a build
+# folder of its own (mk/grade.mk), so that it can be built beside the 1.0
+# layouts.
+
+# The updated kit's Liberty at SS for synthesis, in the order and with the
+# flavours of svu's synthesis. Its SLVT sequential file holds no cell.
+G1_SYNTH_LIBS = $(addprefix $(KIT_DIR)/lib/asap7sc7p5t_,$(SYNTH_LVT) $(SYNTH_SLVT) $(SYNTH_RVT)) \
+                $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)
+G1_MACRO_LEFS = $(foreach macro,$(SVU_MACROS),$(ASAP7)/lef/$(macro).lef)
+G1_CELL_LEFS = $(KIT_CELL_LEFS) $(G1_MACRO_LEFS)
+
+.PHONY: synth-1g floorplan-1g place-1g cts-1g grt-1g route-1g final-1g equiv-1g flow-1g-clean
+
+synth-1g: $(G1_RESULTS)/synth.v
+
+$(G1_RESULTS)/synth.v: design.json $(SYNTH_RTL) $(G1_SDC_FILES) tools/synth.tcl $(KIT_DIR)/notes.txt
+	mkdir -p $(G1_RESULTS) $(G1_REPORTS) $(G1_LOGS)
+	SYNTH_TOP=svu SYNTH_RTL="$(SYNTH_RTL)" SYNTH_INCLUDE="rtl" SYNTH_PARAMS="NUM_BANKS=$(NUM_BANKS)" \
+	SYNTH_SDC=$(G1_SDC) SYNTH_SDC_DIRS="/opt/signoff constraints" SYNTH_LIBS="$(G1_SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_THREADS=$(G1_THREADS) \
+	SYNTH_OUT=$(G1_RESULTS) SYNTH_REPORTS=$(G1_REPORTS) \
+	$(GATESYN) --run-record $(G1_LOGS)/synth.run.json tools/synth.tcl > $(G1_LOGS)/synth.log 2>&1
+	{ git rev-parse --short HEAD; git status --short rtl constraints; } > $(G1_REPORTS)/synth_commit.txt
+	cp $@ $(G1_RESULTS)/1_2_yosys.v
+	cp $(G1_SDC) $(G1_RESULTS)/1_2_yosys.sdc
+	rm -f $(G1_RESULTS)/1_synth.odb $(G1_RESULTS)/1_synth.sdc
+
+# The flow of svu with the updated kit's files in place of the platform's.
+# The platform adds its own cell LEFs to ADDITIONAL_LEFS, so the list is
+# given whole; the macros keep their installed views.
+ORFS_1G = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+          WORK_HOME=$(abspath $(G1_BUILD)) RESULTS_DIR=$(abspath $(G1_RESULTS)) \
+          REPORTS_DIR=$(abspath $(G1_REPORTS)) LOG_DIR=$(abspath $(G1_LOGS)) \
+          OBJECTS_DIR=$(abspath $(G1_BUILD)/objects) \
+          OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(G1_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+          LIB_DIR=$(abspath $(KIT_DIR)/lib) TECH_LEF=$(abspath $(KIT_TECH_LEF)) \
+          SC_LEF=$(abspath $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef) \
+          ADDITIONAL_LEFS="$(abspath $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef) $(G1_MACRO_LEFS)" \
+          RCX_RULES=$(abspath $(KIT_DIR)/rcx_patterns.rules) \
+          LAYER_PARASITICS_FILE=$(abspath flow/parasitics_1g.tcl) SVU_KIT=$(abspath $(KIT_DIR)) \
+          SVU_NETLIST=$(abspath $(G1_RESULTS)/synth.v) SVU_SDC=$(abspath $(G1_SDC)) \
+          SVU_FLOORPLAN_DIR=$(abspath $(G1_FLOORPLAN)) $(G1_FLOW_SETTINGS) \
+          -o $(abspath $(G1_RESULTS)/1_2_yosys.v) -o $(abspath $(G1_RESULTS)/1_2_yosys.sdc)
+
+$(G1_FLOORPLAN)/floorplan.tcl: $(G1_RESULTS)/synth.v flow/floorplan.py
+	mkdir -p $(G1_FLOORPLAN)
+	python3 flow/floorplan.py --netlist $< --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
+	  --height $(SVU_HEIGHT) $(G1_FLOORPLAN_OPTIONS) --out $(G1_FLOORPLAN) | tee $(G1_REPORTS)/floorplan_plan.rpt
+
+floorplan-1g: $(G1_FLOORPLAN)/floorplan.tcl
+	$(ORFS_1G) floorplan
+
+place-1g: floorplan-1g
+	$(ORFS_1G) place
+
+cts-1g: place-1g
+	$(ORFS_1G) cts
+
+grt-1g: cts-1g
+	$(ORFS_1G) grt
+
+route-1g: grt-1g
+	$(ORFS_1G) route
+
+final-1g: route-1g
+	$(ORFS_1G) finish
+	cp $(G1_RESULTS)/6_final.def $(G1_RESULTS)/final.def
+	cp $(G1_RESULTS)/6_final.gds $(G1_RESULTS)/final.gds
+
+flow-1g-clean:
+	rm -rf $(G1_BUILD)
