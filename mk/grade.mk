@@ -1,0 +1,30 @@
+# SPEED GRADE SVU_1G
+# The grade builds in a folder of its own, beside the 1.0 layouts.
+G1_BUILD = $(BUILD)/svu_1g
+G1_RESULTS = $(G1_BUILD)/results
+G1_REPORTS = $(G1_BUILD)/reports
+G1_LOGS = $(G1_BUILD)/logs
+G1_FLOORPLAN = $(G1_BUILD)/floorplan
+G1_THREADS ?= $(FLOW_THREADS)
+G1_SDC = constraints/svu_1g_func.sdc
+G1_SDC_FILES = $(G1_SDC) constraints/svu_func.sdc constraints/svu_common.sdc
+
+# TIMING BY PART
+# The setup slack of each part of the placed grade at the slow corner, with
+# scan flops, clock gates, OCV and the grade's uncertainty, on wires
+# estimated from the placement (ideal clocks).
+G1_PART_LIBS = $(wildcard $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)
+G1_PART_SLACK_MAX ?= 300                    # ps, the unit of the kit's Liberty
+
+.PHONY: placed-parts-1g
+
+placed-parts-1g: $(G1_RESULTS)/placed.def
+	PART_LEFS="$(KIT_TECH_LEF) $(G1_CELL_LEFS)" PART_LIBS="$(G1_PART_LIBS)" PART_DEF=$< \
+	PART_SDC=$(G1_SDC) PART_PARASITICS=flow/parasitics_1g.tcl SVU_KIT=$(KIT_DIR) \
+	PART_OUT=$(G1_REPORTS)/placed_parts.tsv PART_SLACK_MAX=$(G1_PART_SLACK_MAX) \
+	  openroad -no_splash -exit scripts/part_timing.tcl > $(G1_LOGS)/placed_parts.log 2>&1 \
+	  || { tail -n 5 $(G1_LOGS)/placed_parts.log; exit 1; }
+	grep '^PART_TIMING' $(G1_LOGS)/placed_parts.log
+	python3 scripts/part_slack.py $(G1_REPORTS)/placed_parts.tsv \
+	  --title "setup slack by part of the placed svu_1g, func at SS, ideal clocks" > $(G1_REPORTS)/placed_parts.rst
+	cat $(G1_REPORTS)/placed_parts.rst
