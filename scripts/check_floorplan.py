@@ -408,7 +408,7 @@ def main():
                 loads[net].append((component, pin))
 
     def is_repeater(component):
-        return re.match(r"^(BUF|INV|HB)", layout.components[component][0]) is not None
+        return re.match(r"^(BUF|INV|HB|CKINV)", layout.components[component][0]) is not None
 
     def clock_of(component):
         net = net_of.get((component, "CLK"))
