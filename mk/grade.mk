@@ -28,3 +28,31 @@ placed-parts-1g: $(G1_RESULTS)/placed.def
 	python3 scripts/part_slack.py $(G1_REPORTS)/placed_parts.tsv \
 	  --title "setup slack by part of the placed svu_1g, func at SS, ideal clocks" > $(G1_REPORTS)/placed_parts.rst
 	cat $(G1_REPORTS)/placed_parts.rst
+
+# OWN CHECKS OF THE GRADE
+# The checks of svu, run on the grade's layout and netlists. The shift
+# clocks of the two grades are the same, so the scan shift reads svu's
+# shift constraints.
+G1_LAYOUT = $(G1_RESULTS)
+
+.PHONY: check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g
+
+check-floorplan-1g:
+	python3 scripts/check_floorplan.py --def $(G1_RESULTS)/placed.def --tech-lef $(KIT_TECH_LEF) \
+	  --lef $(G1_CELL_LEFS) --config flow/config.mk
+
+withdrawn-1g: $(BUILD)/eco/results/withdrawn.txt
+	for netlist in $(G1_RESULTS)/synth.v $(G1_LAYOUT)/6_final.v; do \
+	  python3 scripts/eco_check.py netlist --withdrawn $(ECO_RESULTS)/withdrawn.txt --netlist $$netlist || exit 1; \
+	done
+
+equiv-1g:
+	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(G1_RESULTS) EQUIV_DIR=$(G1_BUILD)/equiv \
+	  SYNTH_LIBS="$(G1_SYNTH_LIBS)"
+
+scan-shift-1g:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(G1_LAYOUT)/6_final.v \
+	  SCAN_CHAINS=$(G1_RESULTS)/scan_chains.txt SCAN_DIR=$(BUILD)/scan_1g
+
+reset-x-netlist-1g:
+	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(G1_RESULTS)/synth.v RESET_X_DIR=$(BUILD)/reset_x_1g
