@@ -5,7 +5,8 @@ G1_RESULTS = $(G1_BUILD)/results
 G1_REPORTS = $(G1_BUILD)/reports
 G1_LOGS = $(G1_BUILD)/logs
 G1_FLOORPLAN = $(G1_BUILD)/floorplan
-G1_THREADS ?= $(FLOW_THREADS)
+# The grade's flow runs beside the frozen flow's 8 threads, pinned at 6.
+G1_THREADS ?= 6
 G1_SDC = constraints/svu_1g_func.sdc
 G1_SDC_FILES = $(G1_SDC) constraints/svu_func.sdc constraints/svu_common.sdc
 
@@ -48,7 +49,7 @@ withdrawn-1g: $(BUILD)/eco/results/withdrawn.txt
 
 equiv-1g:
 	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(G1_RESULTS) EQUIV_DIR=$(G1_BUILD)/equiv \
-	  SYNTH_LIBS="$(G1_SYNTH_LIBS)"
+	  SYNTH_LIBS="$(abspath $(G1_SYNTH_LIBS))"
 
 scan-shift-1g:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(G1_LAYOUT)/6_final.v \

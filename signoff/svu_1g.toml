@@ -53,3 +53,8 @@ max = 313.2
 figure = "die_height_um"
 min = 156.6
 max = 156.6
+
+# POWER
+# The bench's workload run at the grade's core period
+[power]
+workload = "test=workload +period_ns=1.0"
