@@ -57,3 +57,20 @@ scan-shift-1g:
 
 reset-x-netlist-1g:
 	$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(G1_RESULTS)/synth.v RESET_X_DIR=$(BUILD)/reset_x_1g
+
+# IR SHARE
+# Sign-off holds VSS to the grade's limit. VDD is held here to the share
+# that svu takes of it (doc/integration.rst), read from the same run. The
+# bad case is the first run on the grid of svu, which must fail.
+G1_VDD_SHARE = 1.31
+
+.PHONY: ir-share-1g ir-share-1g-bad
+
+ir-share-1g:
+	python3 scripts/ir_share.py $(BUILD)/signoff/svu_1g/report.json --net VDD --max-pct $(G1_VDD_SHARE)
+
+ir-share-1g-bad:
+	mkdir -p $(G1_BUILD)
+	python3 scripts/ir_share.py tests/cases/ir_share_bad.json --net VDD --max-pct $(G1_VDD_SHARE) \
+	  > $(G1_BUILD)/ir_share_bad.txt; status=$$?; cat $(G1_BUILD)/ir_share_bad.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL VDD drop 1.5059 %' $(G1_BUILD)/ir_share_bad.txt
