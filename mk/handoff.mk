@@ -5,7 +5,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS ?= svu svu_eco
+HANDOFF_LEVELS ?= svu svu_eco svu_1g
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_JOBS ?= 2
@@ -24,11 +24,21 @@ HANDOFF_DB_svu_eco = $(HANDOFF_LAYOUT_svu_eco)/eco.odb
 HANDOFF_LEFS_svu_eco = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 HANDOFF_LIB_DIR_svu_eco = $(KIT)/lib
 HANDOFF_KIT_svu_eco = $(BUILD)/kit/notes.txt
+HANDOFF_LAYOUT_svu_1g = $(BUILD)/svu_1g/results
+HANDOFF_DB_svu_1g = $(HANDOFF_LAYOUT_svu_1g)/6_final.odb
+HANDOFF_LEFS_svu_1g = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
+HANDOFF_LIB_DIR_svu_1g = $(KIT)/lib
+HANDOFF_KIT_svu_1g = $(BUILD)/kit/notes.txt
 
-# Modes as the sign-off configuration reads them (signoff/svu.common.toml)
-HANDOFF_SDC_func = constraints/svu_func.sdc
+# Modes as the sign-off configurations read them (signoff/svu.modes.toml,
+# signoff/svu_1g.modes.toml)
+HANDOFF_SDC_func_svu = constraints/svu_func.sdc
+HANDOFF_SDC_shift_svu = constraints/svu_shift.sdc
+HANDOFF_SDC_func_svu_eco = constraints/svu_func.sdc
+HANDOFF_SDC_shift_svu_eco = constraints/svu_shift.sdc
+HANDOFF_SDC_func_svu_1g = constraints/svu_1g_func.sdc
+HANDOFF_SDC_shift_svu_1g = constraints/svu_1g_shift.sdc
 HANDOFF_VARS_func = scan_controls held
-HANDOFF_SDC_shift = constraints/svu_shift.sdc
 HANDOFF_VARS_shift =
 
 # The rules below work on one level, HANDOFF_LEVEL, in a make of its own.
@@ -120,11 +130,11 @@ handoff-reports:
 # that the port delays take in are kept for the check.
 $(HANDOFF_DIR)/svu_%.sdc: $(HANDOFF_DIR)/svu.v $(HANDOFF_DIR)/svu_SS.spef $(HANDOFF_DIR)/svu_TT.spef \
                           $(HANDOFF_DIR)/svu_FF.spef $(HANDOFF_LIBS_DONE) \
-                          flow/handoff_sdc.tcl constraints/svu_common.sdc constraints/svu_func.sdc constraints/svu_shift.sdc
+                          flow/handoff_sdc.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(HANDOFF_TMP)
 	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(call handoff_libs,$(handoff_corner))" HANDOFF_NETLIST=$(HANDOFF_DIR)/svu.v \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/svu_$(handoff_corner).spef HANDOFF_CORNER=$(handoff_corner) HANDOFF_MODE=$(handoff_mode) \
-	HANDOFF_CONSTRAINTS=constraints HANDOFF_SDC="$(HANDOFF_SDC_$(handoff_mode))" HANDOFF_VARS="$(HANDOFF_VARS_$(handoff_mode))" \
+	HANDOFF_CONSTRAINTS=constraints HANDOFF_SDC="$(HANDOFF_SDC_$(handoff_mode)_$(HANDOFF_LEVEL))" HANDOFF_VARS="$(HANDOFF_VARS_$(handoff_mode))" \
 	HANDOFF_SLACK=$(HANDOFF_TMP)/svu_$*.slack HANDOFF_ARRIVAL=$(HANDOFF_TMP)/svu_$*.arrival HANDOFF_OUT=$@ \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_sdc.tcl > $(HANDOFF_TMP)/sdc_$*.log 2>&1 \
 	  || { tail -n 5 $(HANDOFF_TMP)/sdc_$*.log; exit 1; }
