@@ -1,7 +1,8 @@
 # TIMING TABLES FOR THE RUN RECORDS
 # The worst endpoints of a level's sign-off run, the worst port paths of
 # each pipe from a timing session of the project's own on the same netlist
-# and parasitics, and the ECO's before-and-after table. Written
+# and parasitics, and the before-and-after tables of the ECO and of the
+# 1.0 GHz grade against the ECO at 800 MHz. Written
 # into each level's sign-off folder.
 REPORT_LIBS = $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*) \
               $(foreach macro,$(SVU_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
@@ -10,7 +11,7 @@ REPORT_PIPES = 0 1 2 3
 .PHONY: worst-paths timing-compare
 
 worst-paths:
-	for level in svu svu_eco; do \
+	for level in svu svu_eco svu_1g; do \
 	  run=$(BUILD)/signoff/$$level; \
 	  python3 scripts/worst_paths.py --setup $$run/timing/func/SS/sta.tsv \
 	    --hold $$run/timing/func/FF/sta.tsv --pipes $(subst $(eval) ,$(comma),$(REPORT_PIPES)) > $$run/worst_paths.rst || exit 1; \
@@ -22,7 +23,11 @@ worst-paths:
 	PORT_NETLIST=$(BUILD)/eco/results/6_final.v PORT_SPEF=$(BUILD)/signoff/svu_eco/parasitics/SS.spef \
 	PORT_PIPES="$(REPORT_PIPES)" \
 	  sta -no_splash -exit scripts/port_paths.tcl > $(BUILD)/signoff/svu_eco/port_paths.log 2>&1
-	for level in svu svu_eco; do \
+	PORT_LIBS="$(wildcard $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)" \
+	PORT_NETLIST=$(BUILD)/svu_1g/results/6_final.v PORT_SPEF=$(BUILD)/signoff/svu_1g/parasitics/SS.spef \
+	PORT_PIPES="$(REPORT_PIPES)" PORT_SDC=constraints/svu_1g_func.sdc \
+	  sta -no_splash -exit scripts/port_paths.tcl > $(BUILD)/signoff/svu_1g/port_paths.log 2>&1
+	for level in svu svu_eco svu_1g; do \
 	  test $$(grep -c '^PORT_PATH' $(BUILD)/signoff/$$level/port_paths.log) -eq 24 || \
 	    { tail -n 5 $(BUILD)/signoff/$$level/port_paths.log; exit 1; }; \
 	done
@@ -30,3 +35,5 @@ worst-paths:
 timing-compare:
 	python3 scripts/timing_compare.py $(BUILD)/signoff/svu $(BUILD)/signoff/svu_eco \
 	  > $(BUILD)/signoff/svu_eco/timing_compare.rst
+	python3 scripts/timing_compare.py $(BUILD)/signoff/svu_eco $(BUILD)/signoff/svu_1g \
+	  > $(BUILD)/signoff/svu_1g/timing_compare.rst

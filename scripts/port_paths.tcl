@@ -7,7 +7,11 @@ read_spef $::env(PORT_SPEF)
 
 set ::scan_controls held
 set ::clock_tree_built 1
-source constraints/svu_func.sdc
+if {[info exists ::env(PORT_SDC)]} {
+  source $::env(PORT_SDC)
+} else {
+  source constraints/svu_func.sdc
+}
 foreach clock [all_clocks] { set_propagated_clock $clock }
 
 # PORT PATHS
