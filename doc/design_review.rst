@@ -165,8 +165,9 @@ First review
      - The ECO remaps them by function-preserving decomposition, legalizes,
        routes incrementally and proves the result equal to the frozen
        netlist.
-     - ECO banned-cell check and equivalence run
-     - not built yet
+     - ECO banned-cell check and equivalence run (``make eco-check``,
+       ``make eco-equiv``, ``make eco-remap-test``)
+     - passes (``runs/eco_02.rst``)
    * - DR-14
      - medium
      - Eight credits cover a 7-cycle credit loop with one to spare. The extra
@@ -347,4 +348,80 @@ rules of rows 1 and 2, so only the documents changed.
        twice. The control notes describe it.
      - not tested
      - open, accepted
+
+Speed grade at 1.0 GHz
+----------------------
+
+The plan of the faster grade ``svu_1g`` was reviewed against the budgets,
+at mode changes and at the boundary with the parent. Each finding was
+accepted, and the plan's section on the grade carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 28 24 25 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR-15
+     - high
+     - At 1.0 GHz the macros take about 65 mW and the logic about 83 mW, so
+       the block's VSS drop reaches about 2.7% on the grid of 1.0. With the
+       0.83% that 1.0 leaves to the parent the rail is at 3.55%, while a
+       limit of 3% on the block alone still passes. The feed points and M9
+       straps cannot move without moving the block in the parent.
+     - The grade's limit is the share that 1.0 takes, 2.17% (VSS binds),
+       and VDD is held to its 1.31% share by the project's own reading. The
+       drop is recovered with the M5 to M8 grid and the macro places,
+       starting beside the spill staging macro.
+     - sign-off ``ir`` of ``svu_1g``, and ``make ir-share-1g`` on the same
+       run (its bad case is the first run, on the grid of 1.0)
+     - passes (``runs/grade_02.rst``)
+   * - DR-16
+     - high
+     - One RTL for every level would rebuild ``svu`` from a changed RTL, so
+       that ``svu_eco``'s frozen start moves, the released change list no
+       longer describes what make builds, and the internal-state checks
+       that bind into ``svu_pipe`` and ``svu_spill`` break.
+     - ``svu`` and ``svu_eco`` stay on the frozen RTL. A grade RTL change is
+       a patch applied to a copy for ``svu_1g`` alone, with its own design
+       description and the matching internal-check change in one patch.
+     - ``make signoff``: the ``record`` check of ``svu`` and ``svu_eco``
+     - passes; the grade needed no RTL change (``runs/release_1_1.rst``)
+   * - DR-17
+     - medium
+     - The starting point named three short parts. Scaled per part from
+       the ECO record, seven are short (spilled-depth write -152,
+       allocator -139, spill engine -135, translation -107, table landing
+       into stage C -93, pipe logic -78, forwarding -69 ps), and the worst
+       port path is left with about +30 ps.
+     - The plan's table is restated per part, and the means cover all seven.
+     - ``make placed-parts-1g``: placed timing per part at SS
+     - one part short at placement, -13.5 ps (``runs/grade_01.rst``)
+   * - DR-18
+     - medium
+     - With ``clk_axi`` and ``clk_core`` both at 1.0 ns from fixed phases,
+       every crossing run sees one phase relation, and a core reset of 64
+       cycles is 64 ns, below the 80 ns minimum.
+     - A bench of the grade's own drifts the AXI phase (``clk_axi`` at
+       1.004 ns) and applies each reset at its minimum in ns, alone and
+       together.
+     - ``make grade-bench`` (``tb/svu_1g_tb.sv``)
+     - see ``runs/release_1_1.rst``
+   * - DR-19
+     - low
+     - Four bounds of the common constraints that stand for one core period
+       are written as 1,250 ps, so at 1.0 GHz they would allow 1.25 periods
+       and no limit catches it. The outline goal alone would pass a rotated
+       die or moved pins.
+     - The bounds follow from the core period. ``svu_1g`` holds its pins,
+       pin order and outline against ``svu``'s routed layout.
+     - sign-off ``sdc`` and ``frozen`` of ``svu_1g``
+     - passes (``runs/grade_01.rst``)
+
+The review found the grade's period and uncertainty, its port percentages by
+clock and mode, the shift entries, and the macro power scaled by 1.25 sound.
 

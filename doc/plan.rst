@@ -1195,3 +1195,99 @@ instances and nets. The sign-off configuration ``signoff/svu_eco.toml``
 includes the same locked limits and the frozen level's common entries,
 reads the updated kit, compares the ECO netlist with the frozen one, and
 keeps ports, logic, pins, pin order and outline in its ``[frozen]`` table.
+
+Speed grade at 1.0 GHz
+----------------------
+
+``svu_1g`` is the same block for a faster part: the RTL of release 1.0
+(12 banks, 17 macros) with ``clk_core`` at 1,000 ps, built from synthesis
+on the updated kit. It drops into the place of ``svu`` in the parent, so
+its outline, pins and pin order are those of ``svu``.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``svu``
+     - ``svu_1g``
+   * - ``clk_core`` period
+     - 1,250 ps
+     - 1,000 ps
+   * - setup uncertainty of ``clk_core``
+     - 37.5 ps
+     - 30 ps
+   * - traversal and core scan ports, outside the block
+     - 500 ps
+     - 400 ps
+   * - core reset release, AXI and register levels into the core, register
+       fields
+     - 1,250 ps
+     - 1,000 ps
+   * - ``clk_axi``, ``clk_reg``, shift
+     - 1.0 ns, 10 ns, 10 ns
+     - as ``svu``
+   * - macro power for IR
+     - 3.5 and 2.0 mW
+     - 4.4 and 2.5 mW
+   * - IR drop limit
+     - 3%
+     - 2.17% (VSS), and the project holds VDD to 1.31%
+   * - kit
+     - installed
+     - updated (``make kit``)
+
+The constraints are those of ``svu``. ``constraints/svu_1g_func.sdc`` and
+``constraints/svu_1g_shift.sdc`` set the core period and read the shared
+files, which derive from it the uncertainty, the port budgets and every
+bound that stands for one core period. ``svu`` reads the shared files with
+the period at 1,250 ps, and synthesizes to the same netlist as from the
+files of release 1.0.
+
+Build
+~~~~~
+
+``make final-1g`` writes into ``build/svu_1g``: synthesis against the
+updated kit's Liberty at SS, then the flow of ``svu`` with the updated
+kit's Liberty, cell and technology LEFs, extraction rules and layer RC
+(``flow/parasitics_1g.tcl``). The bar list of ``svu`` holds, so the
+layout has no withdrawn cell (``make withdrawn-1g`` checks both
+netlists). The floorplan script gives the grade the outline, pins and
+macro places of ``svu``. The grade's flow runs at 6 threads beside the
+frozen flow's 8, and 6 and 8 threads give the same routed layout.
+
+Closure
+~~~~~~~
+
+The plan's means, in order, were synthesis at the grade's clock, SLVT
+combinational cells on the critical paths, macro places and placement
+guides, clock latency toward the port and macro registers, and repair.
+Synthesis at 1.0 GHz left one part short at placement (the spilled-depth
+table write, -13.5 ps), and the flow's repair closed it (``runs/grade_01.rst``).
+SLVT cells are 11.7% of the placed cells. No macro moved, no placement
+guide or clock latency was added, and no RTL change was made.
+
+Power
+~~~~~
+
+At 1.0 GHz the block takes about 146 mW on the bench workload at the
+typical corner. On the grid of ``svu`` the register files were the worst
+points of both rails (VSS 2.52%, VDD 1.51%), with their loss in the stack
+above their M4 pins. ``flow/pdn_1g.tcl`` keeps the grid of ``svu``, with
+its feed points and its M8 and M9 straps, and puts the five register files
+on a grid of their own: M5 straps every 1.08 um, and M6 and M7 straps every
+2.7 um that join them to the M8 mesh. The drop then fell to VSS 1.63% and
+VDD 1.27% (``runs/grade_02.rst``).
+
+Verification
+~~~~~~~~~~~~
+
+The locked bench passes on the grade's RTL, which is that of ``svu``. It
+runs ``clk_axi`` at a fixed phase and sizes resets in core cycles, so
+``tb/svu_1g_tb.sv`` runs the crossings with ``clk_axi`` at 1.004 ns against
+``clk_core`` at 1.0 ns, so that their phase drifts, and applies each reset
+at its minimum in ns (``make grade-bench``). Scan shift, the four-state
+reset check of the netlist, the floorplan check and the equivalence of the
+placed netlist with the RTL run on the grade too.
