@@ -74,3 +74,10 @@ ir-share-1g-bad:
 	python3 scripts/ir_share.py tests/cases/ir_share_bad.json --net VDD --max-pct $(G1_VDD_SHARE) \
 	  > $(G1_BUILD)/ir_share_bad.txt; status=$$?; cat $(G1_BUILD)/ir_share_bad.txt; \
 	  test $$status -eq 1 && grep -q '^FAIL VDD drop 1.5059 %' $(G1_BUILD)/ir_share_bad.txt
+
+# PICTURE
+.PHONY: layout-image-1g
+
+layout-image-1g:
+	python3 flow/layout_image.py --def $(G1_LAYOUT)/final.def --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
+	  --out doc/layout_1g.png
