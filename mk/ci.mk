@@ -7,7 +7,7 @@ CI_OUT = $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOOLS = make python3 verilator signoff openroad sta yosys patch
 
-.PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan ci-reset ci-kit ci-internal
+.PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan ci-reset ci-kit ci-internal ci-grade
 
 ci:
 	bash .ci/run
@@ -49,3 +49,11 @@ ci-kit:
 # about two minutes.
 ci-internal:
 	$(MAKE) --no-print-directory internal-checks
+
+# The 1.0 GHz grade through global placement on the updated kit, judged by
+# the early sign-off run, and its own bench, about eight minutes.
+ci-grade:
+	$(MAKE) --no-print-directory place-1g
+	mkdir -p $(CI_OUT)
+	signoff run signoff/svu_1g.toml --early $(G1_RESULTS)/placed.def --out $(CI_OUT)/early_1g
+	$(MAKE) --no-print-directory grade-bench

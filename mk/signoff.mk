@@ -1,13 +1,26 @@
 # SIGN-OFF
-# make signoff rebuilds both levels from the checkout, the frozen layout and
-# then the kit update and its ECO, runs the sign-off command on each, writes
-# the record tables and the hand-off views, and then runs the project's own
+# make signoff rebuilds every level from the checkout: the frozen layout and
+# then the kit update and its ECO, and beside them the 1.0 GHz grade. It
+# runs the sign-off command on the three levels side by side, writes the
+# record tables and the hand-off views, and then runs the project's own
 # checks.
 
-SIGNOFF_LEVELS = svu svu_eco
+SIGNOFF_LEVELS = svu svu_eco svu_1g
 SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS_svu ?=
+SIGNOFF_FLAGS_svu_eco ?=
+SIGNOFF_FLAGS_svu_1g ?=
 
-.PHONY: signoff signoff-only
+# Cores of each sign-off run, pinned so that the runs repeat. Two runs go
+# side by side, since two took up to 42 GB of the machine's 48; the third
+# starts when one of them ends.
+SIGNOFF_JOBS_svu = 4
+SIGNOFF_JOBS_svu_eco = 4
+SIGNOFF_JOBS_svu_1g = 6
+SIGNOFF_PARALLEL = 2
+SIGNOFF_ORDER = svu_1g svu svu_eco
+
+.PHONY: signoff signoff-only signoff-layouts layouts-1p0 layouts-1g
 
 # Each own check runs even when an earlier one fails, and any failure fails
 # the target.
@@ -15,13 +28,13 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      reset-x reset-x-bad reset-x-netlist \
                      kit-check kit-check-bad eco-remap-test eco-remap-test-bad \
                      eco-check eco-check-bad eco-equiv eco-changes \
-                     internal-checks handoff-check handoff-check-bad
+                     internal-checks handoff-check handoff-check-bad \
+                     check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g \
+                     ir-share-1g ir-share-1g-bad grade-bench grade-bench-bad
 
-signoff: final eco-final
+signoff: signoff-layouts
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory signoff-only || status=1; \
 	$(MAKE) --no-print-directory worst-paths timing-compare || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -30,7 +43,25 @@ signoff: final eco-final
 	done; \
 	exit $$status
 
+# The 1.0 layouts build in order, the grade's beside them.
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 2 layouts-1p0 layouts-1g
+
+layouts-1p0:
+	$(MAKE) --no-print-directory -j 1 final
+	$(MAKE) --no-print-directory -j 1 eco-final
+
+layouts-1g:
+	$(MAKE) --no-print-directory -j 1 final-1g
+
+# Each run writes its own log beside its folder; the logs are printed once
+# every run has ended.
 signoff-only:
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_FLAGS) || exit 1; \
-	done
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	printf '%s\n' $(foreach level,$(SIGNOFF_ORDER),"$(strip $(level) -j $(SIGNOFF_JOBS_$(level)) $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(level)))") \
+	  | xargs -P $(SIGNOFF_PARALLEL) -L 1 sh -c \
+	      'level=$$1; shift; signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level "$$@" > $(BUILD)/signoff/$$level.log 2>&1' run \
+	  || status=1; \
+	for level in $(SIGNOFF_ORDER); do cat $(BUILD)/signoff/$$level.log; done; \
+	exit $$status
