@@ -41,7 +41,7 @@ ORFS_1G = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
           SC_LEF=$(abspath $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef) \
           ADDITIONAL_LEFS="$(abspath $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef) $(G1_MACRO_LEFS)" \
           RCX_RULES=$(abspath $(KIT_DIR)/rcx_patterns.rules) \
-          LAYER_PARASITICS_FILE=$(abspath flow/parasitics_1g.tcl) PDN_TCL=$(abspath flow/pdn_1g.tcl) SVU_KIT=$(abspath $(KIT_DIR)) \
+          LAYER_PARASITICS_FILE=$(abspath flow/parasitics_1g.tcl) PDN_TCL=$(abspath flow/pdn_1g.tcl) FOOTPRINT_TCL=$(abspath flow/footprint_1g.tcl) SVU_KIT=$(abspath $(KIT_DIR)) \
           SVU_NETLIST=$(abspath $(G1_RESULTS)/synth.v) SVU_SDC=$(abspath $(G1_SDC)) \
           SVU_FLOORPLAN_DIR=$(abspath $(G1_FLOORPLAN)) $(G1_FLOW_SETTINGS) \
           -o $(abspath $(G1_RESULTS)/1_2_yosys.v) -o $(abspath $(G1_RESULTS)/1_2_yosys.sdc)
