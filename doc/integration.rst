@@ -11,7 +11,9 @@ stack virtualization unit*.
 
 The block exists as two databases with the same outline, pins and logic:
 the frozen database ``svu`` on the installed kit, and the ECO database
-``svu_eco``, which re-closes it on the updated kit (*Kit update*). Measured
+``svu_eco``, which re-closes it on the updated kit (*Kit update*). A third
+database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
+and a layout of its own (*Speed grade svu_1g*). Measured
 figures come from one ``make signoff`` on a clean clone of commit 2635056,
 which signed off both. Each figure names its run, signoff_05 for ``svu``
 and eco_02 for ``svu_eco``, and a figure of ``svu`` holds for ``svu_eco``
@@ -662,6 +664,116 @@ hold buffer for the fast corner.
 * The worst hold path of ``svu_eco`` is the register port's write data from
   its pins. It relies on the minimum outside delay of 0 in the port
   budgets.
+
+Speed grade svu_1g
+------------------
+
+``svu_1g`` is the block for a faster part, with ``clk_core`` at 1.0 GHz. It
+is built from synthesis on the updated kit, with the RTL of release 1.0,
+and it drops into the place of ``svu``: its outline, notch, pins, pin
+order and M9 supply straps are those of ``svu``, and its sign-off holds
+pins, pin order and outline against ``svu``'s routed layout. Its figures
+come from the recorded run of ``runs/grade_02.rst`` (commit c2d26b3).
+
+.. list-table:: What differs from svu_eco
+   :header-rows: 1
+
+   * - item
+     - ``svu_eco``
+     - ``svu_1g``
+   * - ``clk_core``
+     - 1.25 ns, 37.5 ps setup uncertainty
+     - 1.0 ns, 30 ps setup uncertainty
+   * - traversal ports (``pipe*``), core scan ports
+     - 500 ps outside, 750 ps inside
+     - 400 ps outside, 600 ps inside
+   * - AXI, register and shift budgets
+     - as ``svu``
+     - as ``svu``
+   * - bounds of one core period (core reset release, AXI and register
+       levels into the core, register fields)
+     - 1,250 ps
+     - 1,000 ps
+   * - netlist
+     - the frozen netlist, resized and buffered in place
+     - synthesized anew at 1.0 GHz (64,043 cells), 87,283 placed cells,
+       cell area 12,976 um2
+   * - macro places
+     - as ``svu``
+     - as ``svu``
+   * - grid
+     - as ``svu``
+     - as ``svu``, with denser M5, M6 and M7 straps over the five register
+       files
+   * - power at TT on the bench workload
+     - 118.3 mW
+     - 145.6 mW
+   * - setup, ``func`` at SS / hold, ``func`` at FF
+     - +90.0 ps / +7.9 ps
+     - +38.4 ps / +7.7 ps
+   * - kit files
+     - ``build/kit``
+     - ``build/kit``, the same copy
+
+.. list-table:: Clock arrival at the port registers, mean, svu_1g
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - port skew at SS
+   * - ``clk_core``
+     - 258.6 ps
+     - 187.9 ps
+     - 148.9 ps
+     - 22.2 ps of 50
+   * - ``clk_axi``
+     - 113.3 ps
+     - 80.5 ps
+     - 62.7 ps
+     - 4.4 ps of 50
+   * - ``clk_reg``
+     - 84.5 ps
+     - 58.2 ps
+     - 43.4 ps
+     - 0.7 ps of 500
+
+The port budgets count from these mean arrivals, as for ``svu``. The
+clock pin slew is 54.3 ps at TT (at most 60).
+
+.. list-table:: IR budget, svu_1g
+   :header-rows: 1
+
+   * - rail
+     - limit
+     - block's share, held by
+     - block, from the feed points
+     - left to the parent
+   * - VDD
+     - 3%, 21 mV
+     - 1.31%, ``make ir-share-1g``
+     - 1.27%, 8.92 mV
+     - 1.69%, 11.84 mV
+   * - VSS
+     - 3%, 21 mV
+     - 2.17%, the grade's sign-off limit
+     - 1.63%, 11.4 mV
+     - 0.83%, 5.78 mV
+
+* The grade takes no more of either rail than ``svu`` does, so a parent
+  built for ``svu`` keeps its own share with either block in place. The
+  parent must still carry the grade's higher current (145.6 mW against
+  118.1 mW on the workload) through its own grid to the same landings.
+* VDD is 0.04% under its share. The drop depends on where the landings
+  fall and on the workload, as for ``svu``.
+* The worst points are clock buffers, ``clkbuf_macro_15`` at (13.8, 153.4)
+  for VSS and ``clkbuf_leaf_36_clk_core`` at (167.4, 68.3) for VDD.
+
+The grade's hand-off views are written by ``make handoff`` into
+``build/handoff/svu_1g``, with the updated kit's files as for ``svu_eco``
+and constraints from ``constraints/svu_1g_func.sdc`` and
+``constraints/svu_1g_shift.sdc``. It has no ECO scripts or change list.
 
 Hand-off views
 --------------
