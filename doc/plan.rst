@@ -1264,10 +1264,16 @@ Closure
 The plan's means, in order, were synthesis at the grade's clock, SLVT
 combinational cells on the critical paths, macro places and placement
 guides, clock latency toward the port and macro registers, and repair.
-Synthesis at 1.0 GHz left one part short at placement (the spilled-depth
-table write, -13.5 ps), and the flow's repair closed it (``runs/grade_01.rst``).
-SLVT cells are 11.7% of the placed cells. No macro moved, no placement
-guide or clock latency was added, and no RTL change was made.
+Synthesis at 1.0 GHz left one part short at placement (the table landing
+forwarded into stage C of pipe 1, -24.6 ps), and the flow's repair closed
+it (``runs/grade_03.rst``). SLVT cells are 8.8% of the placed cells. No
+macro moved, no placement guide or clock latency was added, and no RTL
+change was made.
+
+The flow's floorplan step repairs setup before any stage has read the bar
+list, which at 800 MHz had nothing to repair. At 1.0 GHz it put about
+27,000 RVT and xp cells into the first layouts, so
+``flow/footprint_1g.tcl`` applies the bar list first.
 
 Power
 ~~~~~

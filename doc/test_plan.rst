@@ -739,6 +739,68 @@ victim with no page free, and no run reaches it. The sweep is tied to the
 current timing: if the landing moves past the last trial, the case fails as
 not reached. The internal benches run at 12 banks in Verilator only.
 
+Bench of the 1.0 GHz grade
+--------------------------
+
+The bench above runs ``clk_axi`` at a fixed period and phase and sizes every
+reset in core cycles. At 1.0 GHz against 1.0 GHz its crossings would see one
+phase relation, and 64 core cycles of reset would be 64 ns, below the 80 ns
+minimum. ``tb/svu_1g_tb.sv`` (top ``svu_1g_tb``) runs ``clk_core`` at
+1.000 ns against ``clk_axi`` at 1.004 ns, so that the AXI phase walks
+through a whole core period every 250 cycles, and ``clk_reg`` at 10 ns. It
+holds every reset for exactly its minimum (80, 32 and 80 ns), with each
+edge a few picoseconds off any rising clock edge. The locked reference
+model is its scoreboard and the locked AXI memory its fabric.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``core_alone`` (seeds 1, 2)
+     - 48 core resets in mid-traffic. In every third round the fabric answers
+       in 2,500 to 3,500 AXI cycles, so that bursts issued before the reset
+       are still open when traffic restarts.
+   * - ``axi_alone`` (seeds 1, 2)
+     - 64 AXI resets, with the memory offering answers to the abandoned
+       bursts during the reset.
+   * - ``reg_alone``
+     - 40 register resets during accesses.
+   * - ``all_together`` (seeds 1, 2)
+     - 36 rounds of all three resets at one instant, the AXI reset nested in
+       the core reset, or each starting anywhere within 60 ns.
+   * - ``sweep_core``
+     - 395 core resets, stepped by 0.3 ns over a spill (172) and a fill
+       (123) transfer, and by 0.9 ns over a register handshake (100).
+   * - ``sweep_axi``
+     - 295 AXI resets over the same spill and fill windows.
+   * - ``sweep_reg``
+     - 100 register resets over the register handshake.
+
+Every run checks the ports while each reset is asserted and after its
+release (``req_ready`` within 8 edges, a first-cycle request accepted, a
+first-cycle register request acknowledged within 8 ``clk_reg`` edges, bursts
+again after an AXI reset), every pop against the scoreboard, the register
+handshake, no answer to a burst issued before an AXI reset, no new burst
+after a core reset while earlier ones are open, and liveness bounds.
+``make grade-bench`` runs all ten in Verilator in about 70 s, and
+``make grade-bench-bad`` applies ``tests/cases/grade_bench_bad.patch``
+(each crossing pointer read through one flop, ahead of the link level),
+which must fail exactly the runs of ``tests/cases/grade_bench_bad.fails``.
+
+Limits of this bench:
+
+* A one-flop reset synchronizer passes, since simulation has no
+  metastability, and so do a few redundant gates whose work another gate
+  covers.
+* ``clk_reg`` is exactly ten core periods, so the register crossing sees one
+  phase. Only the core and AXI phase drifts.
+* The reissue bounds after an AXI reset are the bench's reading of the
+  interface, which bounds only the 8 core cycles for the release to reach
+  the core.
+* The runs were also seen to pass in the four-state simulator, by hand.
+  No make target runs them there.
+
 Running
 -------
 

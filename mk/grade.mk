@@ -34,7 +34,7 @@ placed-parts-1g: $(G1_RESULTS)/placed.def
 # The checks of svu, run on the grade's layout and netlists. The shift
 # clocks of the two grades are the same, so the scan shift reads svu's
 # shift constraints.
-G1_LAYOUT = $(G1_RESULTS)
+G1_LAYOUT = $(G1_BUILD)/eco
 
 .PHONY: check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g
 

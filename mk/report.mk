@@ -24,7 +24,7 @@ worst-paths:
 	PORT_PIPES="$(REPORT_PIPES)" \
 	  sta -no_splash -exit scripts/port_paths.tcl > $(BUILD)/signoff/svu_eco/port_paths.log 2>&1
 	PORT_LIBS="$(wildcard $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)" \
-	PORT_NETLIST=$(BUILD)/svu_1g/results/6_final.v PORT_SPEF=$(BUILD)/signoff/svu_1g/parasitics/SS.spef \
+	PORT_NETLIST=$(BUILD)/svu_1g/eco/6_final.v PORT_SPEF=$(BUILD)/signoff/svu_1g/parasitics/SS.spef \
 	PORT_PIPES="$(REPORT_PIPES)" PORT_SDC=constraints/svu_1g_func.sdc \
 	  sta -no_splash -exit scripts/port_paths.tcl > $(BUILD)/signoff/svu_1g/port_paths.log 2>&1
 	for level in svu svu_eco svu_1g; do \

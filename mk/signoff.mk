@@ -53,6 +53,7 @@ layouts-1p0:
 
 layouts-1g:
 	$(MAKE) --no-print-directory -j 1 final-1g
+	$(MAKE) --no-print-directory -j 1 eco-final-1g
 
 # Each run writes its own log beside its folder; the logs are printed once
 # every run has ended.

@@ -59,9 +59,14 @@ inputs and +159.5 to +201.4 ps at the outputs. The short path ran from
 closed it: after the clock tree the flow read +20.7 ps of setup, after
 global routing +8.7 ps with no overflow, and after detailed routing +9.0
 ps setup and +1.9 ps hold at FF, with no router violation. SLVT cells
-were 11.7% of the placed cells (at most 25%), so the later means of the
-plan (more SLVT, macro moves, placement guides, clock latency) were not
-needed for timing.
+were 11.7% of the placed cells (at most 25%).
+
+This layout is not the grade's final one. The flow's floorplan step repairs
+setup before any stage has read the bar list, and at 1.0 GHz that repair
+swapped in about 27,000 RVT and xp cells, which ``make scan-shift-1g``
+later found because the kit has cell models for them only under RVT names
+(``runs/grade_03.rst``). Every figure of this record and of
+``runs/grade_02.rst`` comes from layouts that hold those cells.
 
 First sign-off run
 ------------------

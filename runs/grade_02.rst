@@ -68,7 +68,13 @@ ps at TT (at most 60), the port skew 22.2 ps at SS (``clk_core``, at most
 50), and router violations 0. Every setup and hold slack was met by the
 flow alone, so no ECO stage was run on the routed database.
 
-The own checks of the grade on this layout: ``make check-floorplan-1g``
+This layout, like that of ``runs/grade_01.rst``, held about 26,000 RVT
+and xp cells from the flow's floorplan repair, and ``make scan-shift-1g``
+failed on it, having no model for them (``no model for
+AND2x2_ASAP7_75t_R, ...``). ``runs/grade_03.rst`` builds the grade again
+with the bar list applied before that repair.
+
+The other own checks of the grade on this layout: ``make check-floorplan-1g``
 passed (SLVT 11.7% of the placed cells), ``make withdrawn-1g`` found no
 withdrawn cell in the synthesized or the routed netlist, and ``make
 equiv-1g`` proved the placed netlist equal to the RTL.

@@ -1,10 +1,11 @@
 include = ["signoff/svu_1g.limits.toml", "signoff/svu.common.toml", "signoff/svu_1g.modes.toml"]
 name = "svu_1g"
 
+# The layout is the routed grade after its ECO stage (flow/eco_1g.tcl).
 [files]
 synth = "build/svu_1g/results/synth.v"
-def = "build/svu_1g/results/final.def"
-gds = "build/svu_1g/results/final.gds"
+def = "build/svu_1g/eco/final.def"
+gds = "build/svu_1g/eco/final.gds"
 
 # UPDATED KIT
 # Written by make kit from the installed kit (doc/plan.rst, Kit update).
