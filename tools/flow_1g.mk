@@ -73,3 +73,32 @@ final-1g: route-1g
 
 flow-1g-clean:
 	rm -rf $(G1_BUILD)
+
+# ECO ON THE ROUTED GRADE
+# The router runs flow/eco_1g.tcl on the routed database, and the flow's GDS
+# step streams the result with the updated kit's LEFs, as for svu_eco.
+G1_ECO = $(G1_BUILD)/eco
+G1_ECO_SCRIPTS = flow/eco_1g.tcl flow/parasitics_1g.tcl flow/global_route_layers.tcl flow/padding.tcl \
+                 flow/timing_report.tcl flow/detail_route_hook.tcl
+
+.PHONY: eco-1g eco-final-1g
+
+$(G1_ECO)/6_final.def: $(G1_RESULTS)/6_final.odb $(G1_ECO_SCRIPTS)
+	mkdir -p $(G1_ECO)
+	ECO_START=$(G1_RESULTS)/6_final.odb ECO_SDC=$(G1_RESULTS)/6_final.sdc ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
+	ECO_SLOW_LIBS="$$(ls $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)" \
+	ECO_FAST_LIBS="$$(ls $(KIT_DIR)/lib/*_FF_*) $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)" \
+	ECO_OUT=$(G1_ECO) ECO_THREADS=$(G1_THREADS) ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L \
+	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT_DIR) SVU_FLOW_SCRIPTS=flow/ REPORTS_DIR=$(G1_ECO) \
+	  $(LAYPNR) -exit flow/eco_1g.tcl > $(G1_BUILD)/eco.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(G1_BUILD)/eco.log | tail -n 20; exit 1; }
+	grep 'FLW-02' $(G1_BUILD)/eco.log
+
+eco-1g: $(G1_ECO)/6_final.def
+
+eco-final-1g: $(G1_ECO)/6_final.def
+	mkdir -p $(G1_BUILD)/eco_logs $(G1_BUILD)/eco_reports $(G1_BUILD)/eco_objects
+	$(ORFS_1G) RESULTS_DIR=$(abspath $(G1_ECO)) LOG_DIR=$(abspath $(G1_BUILD)/eco_logs) \
+	  REPORTS_DIR=$(abspath $(G1_BUILD)/eco_reports) OBJECTS_DIR=$(abspath $(G1_BUILD)/eco_objects) do-gds
+	cp $(G1_ECO)/6_final.def $(G1_ECO)/final.def
+	cp $(G1_ECO)/6_final.gds $(G1_ECO)/final.gds
