@@ -44,19 +44,19 @@ svu_1g,bench_staging_reuse_fills,4
 svu_1g,bench_starved_fill_wait_cycles,87
 svu_1g,bench_waiting_push_spills,5
 svu_1g,bench_workload_stall_share,0.2243
-svu_1g,cell_area_um2,12976
+svu_1g,cell_area_um2,12832.4
 svu_1g,core_area_um2,48037
 svu_1g,die_area_um2,49047.1
 svu_1g,excepted_endpoints,11266
 svu_1g,exceptions,24
-svu_1g,hold_slack_ns,0.00772
+svu_1g,hold_slack_ns,0.001055
 svu_1g,max_delays_ns,11.8
 svu_1g,period_ns,1
-svu_1g,power_mw,145.607
-svu_1g,setup_slack_ns,0.038443
+svu_1g,power_mw,145.648
+svu_1g,setup_slack_ns,0.033573
 svu_1g,synth_cells,64043
 svu_1g,timed_endpoints,68064
-svu_1g,wire_length_um,884331
+svu_1g,wire_length_um,900821
 svu_eco,bench_abandoned_bursts_reissued,2
 svu_eco,bench_borrowed_op_share,0.49
 svu_eco,bench_disjoint_ops_per_cycle,4
