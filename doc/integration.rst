@@ -673,7 +673,7 @@ is built from synthesis on the updated kit, with the RTL of release 1.0,
 and it drops into the place of ``svu``: its outline, notch, pins, pin
 order and M9 supply straps are those of ``svu``, and its sign-off holds
 pins, pin order and outline against ``svu``'s routed layout. Its figures
-come from the recorded run of ``runs/grade_02.rst`` (commit c2d26b3).
+come from the recorded run of ``runs/grade_03.rst`` (commit 31a1fde).
 
 .. list-table:: What differs from svu_eco
    :header-rows: 1
@@ -696,8 +696,8 @@ come from the recorded run of ``runs/grade_02.rst`` (commit c2d26b3).
      - 1,000 ps
    * - netlist
      - the frozen netlist, resized and buffered in place
-     - synthesized anew at 1.0 GHz (64,043 cells), 87,283 placed cells,
-       cell area 12,976 um2
+     - synthesized anew at 1.0 GHz (64,043 cells), 85,584 placed cells,
+       cell area 12,832 um2, one input buffer given back by an ECO stage
    * - macro places
      - as ``svu``
      - as ``svu``
@@ -710,7 +710,7 @@ come from the recorded run of ``runs/grade_02.rst`` (commit c2d26b3).
      - 145.6 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
      - +90.0 ps / +7.9 ps
-     - +38.4 ps / +7.7 ps
+     - +33.6 ps / +1.1 ps
    * - kit files
      - ``build/kit``
      - ``build/kit``, the same copy
@@ -724,23 +724,25 @@ come from the recorded run of ``runs/grade_02.rst`` (commit c2d26b3).
      - FF
      - port skew at SS
    * - ``clk_core``
-     - 258.6 ps
-     - 187.9 ps
-     - 148.9 ps
-     - 22.2 ps of 50
+     - 277.8 ps
+     - 201.0 ps
+     - 158.9 ps
+     - 17.7 ps of 50
    * - ``clk_axi``
-     - 113.3 ps
-     - 80.5 ps
-     - 62.7 ps
-     - 4.4 ps of 50
+     - 114.2 ps
+     - 83.2 ps
+     - 65.8 ps
+     - 4.5 ps of 50
    * - ``clk_reg``
-     - 84.5 ps
-     - 58.2 ps
-     - 43.4 ps
-     - 0.7 ps of 500
+     - 76.8 ps
+     - 53.7 ps
+     - 41.0 ps
+     - 1.1 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``. The
-clock pin slew is 54.3 ps at TT (at most 60).
+clock pin slew is 53.4 ps at TT (at most 60). Hold at FF is +1.1 ps, on
+``scan_in[13]`` into a scan input, so the parent's hold margin at the scan
+inputs must be taken from the hand-off views.
 
 .. list-table:: IR budget, svu_1g
    :header-rows: 1
@@ -753,27 +755,27 @@ clock pin slew is 54.3 ps at TT (at most 60).
    * - VDD
      - 3%, 21 mV
      - 1.31%, ``make ir-share-1g``
-     - 1.27%, 8.92 mV
+     - 1.03%, 7.2 mV
      - 1.69%, 11.84 mV
    * - VSS
      - 3%, 21 mV
      - 2.17%, the grade's sign-off limit
-     - 1.63%, 11.4 mV
+     - 1.65%, 11.5 mV
      - 0.83%, 5.78 mV
 
 * The grade takes no more of either rail than ``svu`` does, so a parent
   built for ``svu`` keeps its own share with either block in place. The
   parent must still carry the grade's higher current (145.6 mW against
   118.1 mW on the workload) through its own grid to the same landings.
-* VDD is 0.04% under its share. The drop depends on where the landings
-  fall and on the workload, as for ``svu``.
+* The drop depends on where the landings fall and on the workload, as for
+  ``svu``.
 * The worst points are clock buffers, ``clkbuf_macro_15`` at (13.8, 153.4)
-  for VSS and ``clkbuf_leaf_36_clk_core`` at (167.4, 68.3) for VDD.
+  for VSS and ``clkbuf_macro_21`` at (167.6, 81.3) for VDD.
 
 The grade's hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_1g``, with the updated kit's files as for ``svu_eco``
 and constraints from ``constraints/svu_1g_func.sdc`` and
-``constraints/svu_1g_shift.sdc``. It has no ECO scripts or change list.
+``constraints/svu_1g_shift.sdc``, from the database of its ECO stage.
 
 Hand-off views
 --------------

@@ -1275,6 +1275,13 @@ list, which at 800 MHz had nothing to repair. At 1.0 GHz it put about
 27,000 RVT and xp cells into the first layouts, so
 ``flow/footprint_1g.tcl`` applies the bar list first.
 
+The last violation is fixed by an ECO stage on the routed database
+(``flow/eco_1g.tcl``, ``make eco-final-1g``). The flow's setup repair can
+merge a port's input buffer into the logic behind it, which sign-off's
+``electrical`` check fails, so the stage gives every such input port its
+buffer back, legalizes only the new cells and routes the touched nets
+again. On the final layout this was ``axi_rdata[6]``.
+
 Power
 ~~~~~
 
