@@ -4,7 +4,8 @@ Grade 1.0 GHz: first layout on the grid of svu
 We synthesized ``svu_1g`` at the grade's clock (``clk_core`` 1,000 ps,
 30 ps setup uncertainty) on the updated kit from ``make kit``, with the
 RTL, bar list, floorplan script and flow of ``svu``, and laid it out with
-``make final-1g`` on commit 62b84ac (before the grade's own grid). The
+``make final-1g`` in the working tree that commit 62b84ac holds (before the
+grade's own grid). The
 floorplan script wrote the same outline, pins and macro places as for
 ``svu``, since it places macros from their roles and masters and the pins
 from the port list. No macro moved.

@@ -28,3 +28,7 @@ signoff_04,fefc7cf,whole sign-off,90.4,0.0,6.0,,0,12638,83108,47.0,signoff_04.rs
 signoff_05,2635056,whole sign-off,98.2,0.0,4.3,,0,12730,83819,47.0,signoff_05.rst
 eco_02,2635056,whole sign-off (ECO),90.0,0.0,7.9,,0,12740,83940,47.0,eco_02.rst
 release_1_0,3af228a,release sign-off (both levels),98.2,0.0,4.3,,0,12730,83819,47.0,release_1_0.rst
+grade_01,62b84ac,whole sign-off (svu_1g on the grid of svu),30.8,0.0,5.9,,0,13003,87460,,grade_01.rst
+grade_02,c2d26b3,whole sign-off (svu_1g with the register-file grid),38.4,0.0,7.7,,0,12976,87283,,grade_02.rst
+grade_03,31a1fde,whole sign-off (svu_1g after its ECO stage),33.6,0.0,1.1,,0,12832,85584,,grade_03.rst
+signoff_06,6cbfb5d,whole sign-off (svu on the shared constraints),98.2,0.0,4.3,,0,12730,83819,47.0,signoff_06.rst
