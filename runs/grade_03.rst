@@ -142,3 +142,83 @@ instances), ``make equiv-1g`` (equivalent), ``make scan-shift-1g`` (16
 chains over 15,853 flops traced and shifted), ``make reset-x-netlist-1g``
 (5 cases) and ``make grade-bench`` (10 of 10) all passed, and the bad cases
 ``make ir-share-1g-bad`` and ``make grade-bench-bad`` failed as listed.
+
+Per part, against svu_eco at 800 MHz
+------------------------------------
+
+``make timing-compare`` on the sign-off runs of ``svu_eco`` (800 MHz,
+``runs/signoff_06.rst``) and of the grade gives the worst setup endpoint of
+each part, ``func`` at SS. Every part keeps room at 1.0 GHz. The parts
+that the plan expected to fall short by 69 to 153 ps kept +33.6 to
++69.6 ps, since synthesis and repair at the grade's clock did what the
+plan's per-part scaling of the ECO's slack could not count on.
+
+.. list-table:: worst setup endpoint of each part, ``func`` at SS (ps)
+   :header-rows: 1
+
+   * - part
+     - ``svu_eco`` at 800 MHz
+     - ``svu_1g`` at 1.0 GHz
+   * - spilled-depth table write
+     - +90.0
+     - +50.7
+   * - allocator free-page search
+     - +103.1
+     - +33.6
+   * - spill and fill engine
+     - +107.6
+     - +34.1
+   * - translation tables and queues
+     - +135.3
+     - +46.7
+   * - table landing forwarded into stage C
+     - +149.7
+     - +69.6
+   * - pipe logic
+     - +164.1
+     - +64.7
+   * - output port path of a pipe
+     - +172.7
+     - +90.8
+   * - same-context forwarding in stage C
+     - +173.9
+     - +90.2
+   * - input port path of a pipe
+     - +196.7
+     - +111.7
+   * - AXI port path
+     - +248.5
+     - +123.7
+   * - register port
+     - +255.3
+     - +119.6
+   * - AXI master
+     - +304.4
+     - +195.3
+   * - core reset release fan-out
+     - +310.3
+     - +73.6
+   * - far crossbar
+     - +311.3
+     - +181.4
+   * - spill staging macro input
+     - +314.0
+     - +328.4
+   * - home crossbar
+     - +317.5
+     - +159.6
+   * - fill staging macro input
+     - +318.3
+     - +405.8
+   * - scan path into a scan input
+     - +356.4
+     - +262.8
+
+Hand-off
+--------
+
+``make handoff`` wrote the grade's views from the ECO database and the
+recorded run (32 files), and ``make handoff-check`` read every one back::
+
+   build/handoff/svu_1g/manifest.toml: 32 files, commit 54d4f52e058f, SIGNOFF PASS svu_1g
+   15 passed, 0 failed
