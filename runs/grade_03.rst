@@ -1,5 +1,5 @@
 Grade 1.0 GHz: bar list before the floorplan repair, ECO stage, signed off
-=========================================================================
+==========================================================================
 
 ``make scan-shift-1g`` failed on the layout of ``runs/grade_02.rst``::
 
