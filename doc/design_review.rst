@@ -379,7 +379,7 @@ accepted, and the plan's section on the grade carries its fix.
        starting beside the spill staging macro.
      - sign-off ``ir`` of ``svu_1g``, and ``make ir-share-1g`` on the same
        run (its bad case is the first run, on the grid of 1.0)
-     - passes (``runs/grade_02.rst``)
+     - passes: VSS 1.65%, VDD 1.03% (``runs/grade_03.rst``)
    * - DR-16
      - high
      - One RTL for every level would rebuild ``svu`` from a changed RTL, so
@@ -389,8 +389,9 @@ accepted, and the plan's section on the grade carries its fix.
      - ``svu`` and ``svu_eco`` stay on the frozen RTL. A grade RTL change is
        a patch applied to a copy for ``svu_1g`` alone, with its own design
        description and the matching internal-check change in one patch.
-     - ``make signoff``: the ``record`` check of ``svu`` and ``svu_eco``
-     - passes; the grade needed no RTL change (``runs/release_1_1.rst``)
+     - the ``record`` check of ``svu`` and ``svu_eco`` in ``make signoff``
+     - both levels pass with every recorded figure equal
+       (``runs/signoff_06.rst``); the grade needed no RTL change
    * - DR-17
      - medium
      - The starting point named three short parts. Scaled per part from
@@ -400,7 +401,8 @@ accepted, and the plan's section on the grade carries its fix.
        port path is left with about +30 ps.
      - The plan's table is restated per part, and the means cover all seven.
      - ``make placed-parts-1g``: placed timing per part at SS
-     - one part short at placement, -13.5 ps (``runs/grade_01.rst``)
+     - one part short at placement, -24.6 ps; every part met after
+       routing (``runs/grade_03.rst``)
    * - DR-18
      - medium
      - With ``clk_axi`` and ``clk_core`` both at 1.0 ns from fixed phases,
@@ -410,7 +412,8 @@ accepted, and the plan's section on the grade carries its fix.
        1.004 ns) and applies each reset at its minimum in ns, alone and
        together.
      - ``make grade-bench`` (``tb/svu_1g_tb.sv``)
-     - see ``runs/release_1_1.rst``
+     - 10 of 10 runs pass, the fault case fails its 8 runs
+       (``doc/test_plan.rst``)
    * - DR-19
      - low
      - Four bounds of the common constraints that stand for one core period
@@ -420,7 +423,7 @@ accepted, and the plan's section on the grade carries its fix.
      - The bounds follow from the core period. ``svu_1g`` holds its pins,
        pin order and outline against ``svu``'s routed layout.
      - sign-off ``sdc`` and ``frozen`` of ``svu_1g``
-     - passes (``runs/grade_01.rst``)
+     - passes (``runs/grade_03.rst``)
 
 The review found the grade's period and uncertainty, its port percentages by
 clock and mode, the shift entries, and the macro power scaled by 1.25 sound.
