@@ -107,3 +107,72 @@ reset-x-netlist: $(RESET_X_NETLIST)
 	$(call reset_x_run,netlist,$$cells/primitives.v $$cells/cells_R.v $$cells/cells_L.v $$cells/cells_SL.v \
 		$(filter-out %_ASAP7_75t_L.sv,$(SIM_MODELS)) $(RESET_X_NETLIST),-nospecify); \
 	$(call reset_x_verdict,netlist)
+
+# GRADE BENCH IN POPPY
+# The runs of mk/grade_bench.mk in four states: every register and memory
+# starts at X, so an unknown that reaches a checked output fails the run, and
+# no random start state can hide a missing reset. A run passes as in
+# grade-bench.
+GRADE_POPPY_DIR := $(BUILD)/grade_bench/poppy
+GRADE_POPPY_TIMEOUT ?= 600
+
+# Run every entry of GRADE_BENCH_RUNS on the RTL under $(1), with results in
+# $(2), GRADE_BENCH_JOBS at a time.
+define grade_poppy_runs
+	mkdir -p $(2); rm -f $(2)/*.result $(2)/*.caught; \
+	printf '%s\n' -Itb -I$(1)/rtl $(addprefix $(1)/,$(GRADE_BENCH_RTL)) $(wildcard models/*.sv) $(GRADE_BENCH_TB) \
+		> $(2)/files.f; \
+	run_one() { \
+		name=$$1; log=$(2)/run.$$name.log; \
+		args=$$(echo "+$$name" | sed 's/,/ +/g'); \
+		seed=$$(echo "$$name" | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+		timeout $(GRADE_POPPY_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 1 --seed $$seed \
+			--cache $(2)/cache.$$name -f $(2)/files.f --top $(GRADE_BENCH_TOP) $$args > $$log 2>&1; \
+		code=$$?; \
+		last=$$(grep -v -e '^FIGURE ' -e '^SUMMARY ' -e '^- ' -e '^ *$$' -e '^poppy' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e ': error:' $$log; then \
+			printf 'PASS  %-26s %s\n' "$$name" "$$(grep '^SUMMARY ' $$log | cut -c 1-200)" > $(2)/$$name.result; \
+		else \
+			printf 'FAIL  %-26s exit %s, %s\n' "$$name" "$$code" \
+				"$$(grep -m 1 -e '^ERROR' -e 'rror' $$log | cut -c 1-160)" > $(2)/$$name.result; \
+			if grep -q '^ERROR' $$log && grep -q '^BENCH FAIL' $$log; then touch $(2)/$$name.caught; fi; \
+		fi; \
+	}; \
+	count=0; \
+	for name in $(GRADE_BENCH_RUNS); do \
+		run_one $$name & \
+		count=$$((count + 1)); \
+		if [ $$((count % $(GRADE_BENCH_JOBS))) -eq 0 ]; then wait; fi; \
+	done; \
+	wait; \
+	for name in $(GRADE_BENCH_RUNS); do cat $(2)/$$name.result; done
+endef
+
+.PHONY: grade-bench-4state grade-bench-4state-bad
+
+grade-bench-4state:
+	@$(call grade_poppy_runs,.,$(GRADE_POPPY_DIR)/rtl); \
+	passed=$$(cat $(GRADE_POPPY_DIR)/rtl/*.result | grep -c '^PASS'); \
+	failed=$$(cat $(GRADE_POPPY_DIR)/rtl/*.result | grep -c '^FAIL'); \
+	echo "grade bench in four states: $$passed passed, $$failed failed, logs in $(GRADE_POPPY_DIR)/rtl"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(GRADE_BENCH_RUNS)) ]
+
+# The fault of grade-bench-bad must be caught in four states too, in exactly
+# the runs of its fails list.
+grade-bench-4state-bad:
+	@rm -rf $(GRADE_POPPY_DIR)/bad; mkdir -p $(GRADE_POPPY_DIR)/bad; \
+	cp -r rtl $(GRADE_POPPY_DIR)/bad/; \
+	patch -d $(GRADE_POPPY_DIR)/bad -p1 --quiet --forward < $(GRADE_BENCH_BAD_PATCH) \
+		|| { echo "grade bench in four states, bad: FAIL, $(GRADE_BENCH_BAD_PATCH) does not apply"; exit 1; }; \
+	$(call grade_poppy_runs,$(GRADE_POPPY_DIR)/bad,$(GRADE_POPPY_DIR)/bad); \
+	expected=$$(grep -v '^ *$$' $(GRADE_BENCH_BAD_FAILS) | sort | tr '\n' ' '); \
+	caught=$$(cd $(GRADE_POPPY_DIR)/bad && ls *.caught 2> /dev/null | sed 's/\.caught$$//' | sort | tr '\n' ' '); \
+	failed=$$(cat $(GRADE_POPPY_DIR)/bad/*.result | grep '^FAIL' | awk '{print $$2}' | sort | tr '\n' ' '); \
+	if [ -n "$$expected" ] && [ "$$caught" = "$$expected" ] && [ "$$failed" = "$$expected" ]; then \
+		echo "grade bench in four states, bad: PASS, the fault is caught in $$caught"; \
+	else \
+		echo "grade bench in four states, bad: FAIL, expected to fail: $$expected"; \
+		echo "  failed with ERROR lines: $$caught"; \
+		echo "  failed in any way: $$failed"; \
+		exit 1; \
+	fi
