@@ -787,6 +787,10 @@ after a core reset while earlier ones are open, and liveness bounds.
 ``make grade-bench-bad`` applies ``tests/cases/grade_bench_bad.patch``
 (each crossing pointer read through one flop, ahead of the link level),
 which must fail exactly the runs of ``tests/cases/grade_bench_bad.fails``.
+``make grade-bench-4state`` runs the same ten in the four-state simulator,
+where every register and memory starts unknown, in about 20 s at four runs
+at a time, and ``make grade-bench-4state-bad`` must fail the same runs on
+the same patch (there mostly as unknown payload or register data).
 
 Limits of this bench:
 
@@ -798,8 +802,6 @@ Limits of this bench:
 * The reissue bounds after an AXI reset are the bench's reading of the
   interface, which bounds only the 8 core cycles for the release to reach
   the core.
-* The runs were also seen to pass in the four-state simulator, by hand.
-  No make target runs them there.
 
 Running
 -------

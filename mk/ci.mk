@@ -51,9 +51,11 @@ ci-internal:
 	$(MAKE) --no-print-directory internal-checks
 
 # The 1.0 GHz grade through global placement on the updated kit, judged by
-# the early sign-off run, and its own bench, about eight minutes.
+# the early sign-off run, and its own bench in two and in four states, about
+# eight minutes.
 ci-grade:
 	$(MAKE) --no-print-directory place-1g
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_1g.toml --early $(G1_RESULTS)/placed.def --out $(CI_OUT)/early_1g
 	$(MAKE) --no-print-directory grade-bench
+	$(MAKE) --no-print-directory grade-bench-4state

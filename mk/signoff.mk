@@ -30,7 +30,8 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      eco-check eco-check-bad eco-equiv eco-changes \
                      internal-checks handoff-check handoff-check-bad \
                      check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g \
-                     ir-share-1g ir-share-1g-bad grade-bench grade-bench-bad
+                     ir-share-1g ir-share-1g-bad grade-bench grade-bench-bad \
+                     grade-bench-4state grade-bench-4state-bad
 
 signoff: signoff-layouts
 	status=0; \
