@@ -827,4 +827,6 @@ under an SDC differs from that of the project's constraints.
 check to fail on each. ``make signoff`` writes the views and runs both
 checks. Both passed in the release run of commit 3af228a
 (``runs/release_1_0.rst``), whose figures equal those of signoff_05 and
-eco_02.
+eco_02. In the release run of commit d073231 (``runs/release_1_1.rst``)
+both passed again, with the views of ``svu_1g`` beside those of the two
+1.0 levels.

@@ -32,3 +32,4 @@ grade_01,62b84ac,whole sign-off (svu_1g on the grid of svu),30.8,0.0,5.9,,0,1300
 grade_02,c2d26b3,whole sign-off (svu_1g with the register-file grid),38.4,0.0,7.7,,0,12976,87283,,grade_02.rst
 grade_03,31a1fde,whole sign-off (svu_1g after its ECO stage),33.6,0.0,1.1,,0,12832,85584,,grade_03.rst
 signoff_06,6cbfb5d,whole sign-off (svu on the shared constraints),98.2,0.0,4.3,,0,12730,83819,47.0,signoff_06.rst
+release_1_1,d073231,release sign-off (three levels; svu_1g figures),33.6,0.0,1.1,,0,12832,85584,,release_1_1.rst
