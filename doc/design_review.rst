@@ -411,9 +411,10 @@ accepted, and the plan's section on the grade carries its fix.
      - A bench of the grade's own drifts the AXI phase (``clk_axi`` at
        1.004 ns) and applies each reset at its minimum in ns, alone and
        together.
-     - ``make grade-bench`` (``tb/svu_1g_tb.sv``)
-     - 10 of 10 runs pass, the fault case fails its 8 runs
-       (``doc/test_plan.rst``)
+     - ``make grade-bench`` and ``make grade-bench-4state``
+       (``tb/svu_1g_tb.sv``)
+     - 10 of 10 runs pass in two and in four states, the fault case fails
+       its 8 runs in each (``runs/release_1_1.rst``, ``doc/test_plan.rst``)
    * - DR-19
      - low
      - Four bounds of the common constraints that stand for one core period
