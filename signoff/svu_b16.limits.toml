@@ -103,3 +103,11 @@ min = 4.0
 [[goal]]
 figure = "bench_pop_latency_cycles"
 max = 7
+
+# OUTLINE
+# Fixed from the first routed layout: 340.2 by 170.1 um, the smallest height
+# that keeps the routed cells and macros under 52% of the notched core
+[[goal]]
+figure = "die_area_um2"
+min = 57867.9
+max = 57868.2
