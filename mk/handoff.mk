@@ -5,7 +5,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS ?= svu svu_eco svu_1g
+HANDOFF_LEVELS ?= svu svu_eco svu_1g svu_b16
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_JOBS ?= 2
@@ -29,15 +29,29 @@ HANDOFF_DB_svu_1g = $(HANDOFF_LAYOUT_svu_1g)/eco.odb
 HANDOFF_LEFS_svu_1g = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 HANDOFF_LIB_DIR_svu_1g = $(KIT)/lib
 HANDOFF_KIT_svu_1g = $(BUILD)/kit/notes.txt
+HANDOFF_LAYOUT_svu_b16 = $(B16_RESULTS)
+HANDOFF_DB_svu_b16 = $(HANDOFF_LAYOUT_svu_b16)/6_final.odb
+HANDOFF_LEFS_svu_b16 = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
+HANDOFF_LIB_DIR_svu_b16 = $(KIT)/lib
+HANDOFF_KIT_svu_b16 = $(BUILD)/kit/notes.txt
+
+# Outline height of each level; the width is twice the height, and the
+# notch is the top right quarter of the width and two fifths of the height.
+HANDOFF_HEIGHT_svu = $(SVU_HEIGHT)
+HANDOFF_HEIGHT_svu_eco = $(SVU_HEIGHT)
+HANDOFF_HEIGHT_svu_1g = $(SVU_HEIGHT)
+HANDOFF_HEIGHT_svu_b16 = $(B16_HEIGHT)
 
 # Modes as the sign-off configurations read them (signoff/svu.modes.toml,
-# signoff/svu_1g.modes.toml)
+# signoff/svu_1g.modes.toml; the derivative reads those of svu)
 HANDOFF_SDC_func_svu = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu = constraints/svu_shift.sdc
 HANDOFF_SDC_func_svu_eco = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu_eco = constraints/svu_shift.sdc
 HANDOFF_SDC_func_svu_1g = constraints/svu_1g_func.sdc
 HANDOFF_SDC_shift_svu_1g = constraints/svu_1g_shift.sdc
+HANDOFF_SDC_func_svu_b16 = constraints/svu_func.sdc
+HANDOFF_SDC_shift_svu_b16 = constraints/svu_shift.sdc
 HANDOFF_VARS_func = scan_controls held
 HANDOFF_VARS_shift =
 
@@ -153,18 +167,23 @@ $(HANDOFF_TMP)/model_%.sdc: $(HANDOFF_DIR)/svu_func_%.sdc
 # CHECK
 # Every view of each level must be present and read back: see
 # scripts/handoff_check.py for the items.
-HANDOFF_CHECK = python3 scripts/handoff_check.py --height $(SVU_HEIGHT) --jobs $(HANDOFF_JOBS) \
+handoff_check = python3 scripts/handoff_check.py --height $(HANDOFF_HEIGHT_$(1)) --jobs $(HANDOFF_JOBS) \
                 --layer-map $(ASAP7)/KLayout/asap7.lyt
 
 handoff-check:
 	status=0; \
-	for level in $(HANDOFF_LEVELS); do \
-	  $(HANDOFF_CHECK) check --folder $(HANDOFF)/$$level --reference $(HANDOFF_WORK)/$$level || status=1; \
-	done; \
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level)) check --folder $(HANDOFF)/$(level) \
+	  --reference $(HANDOFF_WORK)/$(level) || status=1; ) \
 	exit $$status
 
-# Each case of tests/cases/handoff_bad.toml spoils one copy of the frozen
-# level's views, and the check must fail on exactly the items it names.
+# Each case of tests/cases/handoff_bad.toml spoils one copy of a level's
+# views, and the check must fail on exactly the items it names. The cases
+# run on the frozen level and on the derivative, whose notch lies elsewhere.
+HANDOFF_BAD_LEVELS = svu svu_b16
+
 handoff-check-bad:
-	$(HANDOFF_CHECK) bad --cases tests/cases/handoff_bad.toml --folder $(HANDOFF)/svu \
-	  --reference $(HANDOFF_WORK)/svu --work $(HANDOFF_WORK)/bad
+	status=0; \
+	$(foreach level,$(HANDOFF_BAD_LEVELS),echo "cases on $(level)"; \
+	  $(call handoff_check,$(level)) bad --cases tests/cases/handoff_bad.toml --folder $(HANDOFF)/$(level) \
+	  --reference $(HANDOFF_WORK)/$(level) --work $(HANDOFF_WORK)/bad_$(level) || status=1; ) \
+	exit $$status

@@ -468,7 +468,14 @@ def compare_slack(reference_file, slack_file, arrival_file, notes, item):
 
 
 # SPOILT COPIES
-def spoil(case, source, target):
+def notch_box(case, notch):
+    """A case's box in um, given from the lower left corner of the level's notch."""
+    x, y = notch[0], notch[1]
+    left, bottom, right, top = case["notch_box"]
+    return [round(x + left, 3), round(y + bottom, 3), round(x + right, 3), round(y + top, 3)]
+
+
+def spoil(case, source, target, notch):
     """A copy of the folder with one fault planted, as the case describes it."""
     if target.exists():
         shutil.rmtree(target)
@@ -482,12 +489,15 @@ def spoil(case, source, target):
         edited.unlink()
         return
     if case["edit"] == "shape":
-        plant_shape(edited, case["layer"], case["box"])
+        plant_shape(edited, case["layer"], notch_box(case, notch))
         return
     text = edited.read_text(errors="replace")
     edited.unlink()
     if case["edit"] == "replace":
-        changed, count = re.subn(case["pattern"], case["text"], text, count=1, flags=re.MULTILINE)
+        replacement = case["text"]
+        if "notch_box" in case:
+            replacement = replacement.replace("{notch_box}", " ".join(f"{value:g}" for value in notch_box(case, notch)))
+        changed, count = re.subn(case["pattern"], replacement, text, count=1, flags=re.MULTILINE)
         if count != 1:
             raise ValueError(f"case {case['name']}: pattern not found in {case['file']}")
         text = changed
@@ -546,7 +556,8 @@ def main():
     missed = 0
     for case in cases:
         copy = args.work / case["name"]
-        spoil(case, args.folder, copy)
+        notch = Check(args.folder, args.reference, args.height, args.jobs, args.openroad, args.layer_map).notch
+        spoil(case, args.folder, copy, notch)
         check = Check(copy, args.reference, args.height, args.jobs, args.openroad, args.layer_map)
         print(f"=== {case['name']}: {case['reason']}")
         check.run(case["only"])
