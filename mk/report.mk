@@ -40,3 +40,30 @@ timing-compare:
 	  > $(BUILD)/signoff/svu_eco/timing_compare.rst
 	python3 scripts/timing_compare.py $(BUILD)/signoff/svu_eco $(BUILD)/signoff/svu_1g \
 	  > $(BUILD)/signoff/svu_1g/timing_compare.rst
+
+# POWER BY GROUP
+# Each level's power by group and leakage by threshold-voltage class, from
+# its sign-off run's power report, for the integration notes. The bad case
+# drops one clock buffer from a copy of the derivative's report, and the
+# script must then fail, since the groups no longer sum to the report's.
+POWER_LEVELS = svu svu_eco svu_1g svu_b16
+POWER_LIMITS_svu = signoff/svu.limits.toml
+POWER_LIMITS_svu_eco = signoff/svu.limits.toml
+POWER_LIMITS_svu_1g = signoff/svu_1g.limits.toml
+POWER_LIMITS_svu_b16 = signoff/svu_b16.limits.toml
+
+.PHONY: power-groups power-groups-bad
+
+power-groups:
+	python3 scripts/power_groups.py \
+	  $(foreach level,$(POWER_LEVELS),--level $(level) $(BUILD)/signoff/$(level) $(POWER_LIMITS_$(level))) \
+	  --out $(BUILD)/signoff/power_groups.rst
+
+power-groups-bad:
+	rm -rf $(BUILD)/power_bad && mkdir -p $(BUILD)/power_bad/power
+	cp $(BUILD)/signoff/svu_b16/report.json $(BUILD)/power_bad/
+	awk -F'\t' '!dropped && $$1 ~ /^clkbuf/ { dropped = 1; next } { print }' \
+	  $(BUILD)/signoff/svu_b16/power/instances.tsv > $(BUILD)/power_bad/power/instances.tsv
+	if python3 scripts/power_groups.py --level svu_b16 $(BUILD)/power_bad $(POWER_LIMITS_svu_b16); then \
+	  echo "power-groups-bad: the spoilt report passed"; exit 1; \
+	else echo "power-groups-bad: the spoilt report fails, as required"; fi

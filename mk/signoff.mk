@@ -2,8 +2,8 @@
 # make signoff rebuilds every level from the checkout: the frozen layout and
 # then the kit update and its ECO, beside them the 1.0 GHz grade, and then
 # the 16-bank derivative. It runs the sign-off command on the four levels,
-# two at a time, writes the record tables and the hand-off views of the
-# released levels, and then runs the project's own checks.
+# two at a time, writes the record tables, the power by group and the
+# hand-off views of the four levels, and then runs the project's own checks.
 
 SIGNOFF_LEVELS = svu svu_eco svu_1g svu_b16
 SIGNOFF_FLAGS ?=
@@ -36,12 +36,12 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      grade-bench-4state grade-bench-4state-bad \
                      check-floorplan-b16 check-floorplan-b16-bad scan-shift-b16 scan-shift-b16-bad \
                      reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad \
-                     equiv-b16 equiv-b16-bad
+                     equiv-b16 equiv-b16-bad power-groups-bad
 
 signoff: signoff-layouts
 	status=0; \
 	$(MAKE) --no-print-directory signoff-only || status=1; \
-	$(MAKE) --no-print-directory worst-paths timing-compare || status=1; \
+	$(MAKE) --no-print-directory worst-paths timing-compare power-groups || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "=== $$check"; \
