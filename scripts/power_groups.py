@@ -97,7 +97,7 @@ def table(rows, header):
 
 
 def write_level(level):
-    lines = [level["name"], "-" * len(level["name"]), ""]
+    lines = [level["name"], "~" * len(level["name"]), ""]
     kind = "release run" if level["release"] else "run"
     lines.append(f"From the sign-off {kind} in {level['run'].as_posix()} (signoff {level['version']}, "
                  f"{level['verdict']}): {level['total_text']}.")
