@@ -11,4 +11,5 @@ Stack virtualization unit
    protocol_models
    test_plan
    own_checks
+   results
    design_review

@@ -28,7 +28,8 @@ Check                           What it holds                                 Ba
                                 DEF, macros and die as frozen
 ``make eco-equiv``              ECO netlist equal to the frozen routed        (the checker's own verdict)
                                 netlist, register by register
-``make handoff-check``          every hand-off view present and read back     nine spoiled copies
+``make handoff-check``          every hand-off view of the four levels        15 spoiled copies of the views of
+                                present and read back                         ``svu`` and 15 of ``svu_b16``
 ``make check-floorplan-1g``     the floorplan and scan checks on the grade    as ``check-floorplan``
 ``make withdrawn-1g``           no withdrawn cell in the grade's synthesized  as ``eco-check``
                                 and routed netlists
@@ -53,11 +54,14 @@ Check                           What it holds                                 Ba
                                 synthesized and routed netlists
 ``make equiv-b16``              the derivative's placed netlist equal to its  the AND2 behind ``pipe0_req_ready``
                                 own RTL (16 banks)                            turned into an OR2
+``make power-groups``           each level's power by group sums to the       one clock buffer dropped from a
+                                sign-off report's group figures to 1 nW       copy of the derivative's report
 ==============================  ============================================  =====================================
 
 ``make eco-changes`` lists every instance and net that the ECO changed.
 ``make worst-paths`` and ``make timing-compare`` write the timing tables of
-the run records.
+the run records, and ``make power-groups`` the power table of the
+integration notes.
 
 The block is flat, so there is no timing across a hierarchy of levels to
 check. The sign-off command times the whole block in one netlist.

@@ -1,0 +1,31 @@
+Notes on the results
+====================
+
+These notes go with the targets table of the README. Each figure there comes
+from the run that its column names, and the release runs compared every
+recorded figure with ``runs/signoff.csv``.
+
+* Hold is given at SS and at FF, setup at SS, each in the ``func`` mode.
+* Power, IR drop and the SRAM paths rest on typical-only SRAM views and are
+  estimates (*Integration of the stack virtualization unit*, sections
+  *Timing models* and *Power by group*).
+* The bench covers 99.4% of the RTL lines and 99.2% of its branches, and
+  catches 29 of 30 mutants and 18 of 20 control mutants of the sign-off
+  command's draw (bars 85% and 70%). The internal-state checks catch the
+  three survivors (``doc/test_plan.rst``).
+* A pop that waits for a starved fill is answered within 87 cycles (bound
+  210).
+* The utilization is the routed cell and macro area over the L-shaped core.
+  The sign-off command's own figure (47.0% for ``svu``) divides by the whole
+  core rectangle.
+* The placed cells are the logic cells of the final DEF without fill, taps,
+  decap and macros. Synthesis gave 62,169 cells for ``svu`` and 64,043 for
+  ``svu_1g``.
+* The ECO added 121 hold buffers, resized 18 cells and routed 254 nets again
+  (``runs/eco_02.rst``). The grade's ECO stage gave one input port its
+  buffer back, and the grade's timing per part against ``svu_eco`` at
+  800 MHz is in ``runs/grade_03.rst``.
+* The derivative's outline was fixed from its first routed layout
+  (``runs/b16_01.rst``) and joined the locked limits as a goal on the die
+  area (*Plan of the stack virtualization unit*, section *Derivative with 16
+  page banks*).
