@@ -1441,8 +1441,9 @@ than the estimate above. With the macros that is 26,191 um2.
 The outline of ``svu_b16`` is therefore 340.2 by 170.1 um, a bounding box
 of 57,868 um2, with the notch from x 255.15 um and y 102.06 um.
 ``B16_HEIGHT`` defaults to 170.1, and ``signoff/svu_b16.toml`` holds the die
-width and height as goals until the outline joins the locked limits. The
-layout at this outline uses 51.3% of the L-shaped core after routing
+width and height as goals. The outline has since joined the locked limits
+as a goal on the die area, 57,867.9 to 57,868.2 um2. The layout at this
+outline uses 51.3% of the L-shaped core after routing
 (``runs/b16_02.rst``).
 
 Macro places
