@@ -45,7 +45,8 @@ timing-compare:
 # Each level's power by group and leakage by threshold-voltage class, from
 # its sign-off run's power report, for the integration notes. The bad case
 # drops one clock buffer from a copy of the derivative's report, and the
-# script must then fail, since the groups no longer sum to the report's.
+# script must then fail on the clock group and the total, and on nothing
+# else: a crash or another failure fails the bad case.
 POWER_LEVELS = svu svu_eco svu_1g svu_b16
 POWER_LIMITS_svu = signoff/svu.limits.toml
 POWER_LIMITS_svu_eco = signoff/svu.limits.toml
@@ -64,6 +65,11 @@ power-groups-bad:
 	cp $(BUILD)/signoff/svu_b16/report.json $(BUILD)/power_bad/
 	awk -F'\t' '!dropped && $$1 ~ /^clkbuf/ { dropped = 1; next } { print }' \
 	  $(BUILD)/signoff/svu_b16/power/instances.tsv > $(BUILD)/power_bad/power/instances.tsv
-	if python3 scripts/power_groups.py --level svu_b16 $(BUILD)/power_bad $(POWER_LIMITS_svu_b16); then \
-	  echo "power-groups-bad: the spoilt report passed"; exit 1; \
-	else echo "power-groups-bad: the spoilt report fails, as required"; fi
+	status=0; python3 scripts/power_groups.py --level svu_b16 $(BUILD)/power_bad $(POWER_LIMITS_svu_b16) \
+	  > $(BUILD)/power_bad/out.txt 2>&1 || status=$$?; \
+	cat $(BUILD)/power_bad/out.txt; \
+	if [ $$status -eq 1 ] && [ "$$(grep -c . $(BUILD)/power_bad/out.txt)" -eq 2 ] \
+	   && grep -q '^FAIL svu_b16: clock sums to ' $(BUILD)/power_bad/out.txt \
+	   && grep -q '^FAIL svu_b16: the groups sum to ' $(BUILD)/power_bad/out.txt; then \
+	  echo "power-groups-bad: the spoilt report fails on the clock group and the total, as required"; \
+	else echo "power-groups-bad: FAIL, expected exit 1 with the clock and total lines alone (exit $$status)"; exit 1; fi

@@ -74,12 +74,13 @@ def read_level(name, run, limits):
         expected = figures[f"{group}_power_mw"]
         if abs(sum(sums[group]) - expected) > TOLERANCE_MW:
             problems.append(f"{name}: {group} sums to {sum(sums[group]):.6f} mW, the report gives {expected:.6f}")
-    if abs(sum(sums["macro"]) + stated - figures["macro_power_mw"]) > TOLERANCE_MW:
-        problems.append(f"{name}: macros sum to {sum(sums["macro"]) + stated:.6f} mW with the limits' "
-                        f"{stated:.1f}, the report gives {figures["macro_power_mw"]:.6f}")
+    macros = sum(sums["macro"]) + stated
+    if abs(macros - figures["macro_power_mw"]) > TOLERANCE_MW:
+        problems.append(f"{name}: macros sum to {macros:.6f} mW with the limits' "
+                        f"{stated:.1f}, the report gives {figures['macro_power_mw']:.6f}")
     total = sum(sum(values) for values in sums.values()) + stated
     if abs(total - figures["power_mw"]) > TOLERANCE_MW:
-        problems.append(f"{name}: the groups sum to {total:.6f} mW, the report gives {figures["power_mw"]:.6f}")
+        problems.append(f"{name}: the groups sum to {total:.6f} mW, the report gives {figures['power_mw']:.6f}")
     power_items = {item["name"]: item["text"] for item in report["checks"]["power"]["items"]}
     return {"name": name, "run": run, "release": report.get("release"), "version": report.get("version"),
             "verdict": report.get("verdict"), "total_text": power_items.get("total", ""),
