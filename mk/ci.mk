@@ -22,6 +22,8 @@ ci-install:
 	done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; \
 	echo "tools present: $(CI_TOOLS) $(CI_FLOW_TOOLS)"
+	@python3 -c 'import ast, sys; [ast.parse(open(name).read(), name) for name in sys.argv[1:]]' \
+	  $(wildcard scripts/*.py flow/*.py tools/*.py) && echo "every Python script parses"
 
 ci-function:
 	mkdir -p $(CI_OUT)
