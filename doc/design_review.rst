@@ -496,7 +496,9 @@ fix.
      - ``make check-floorplan-b16`` (utilization); the die goals of
        ``signoff/svu_b16.toml``
      - 52.9% at 334.8 by 167.4 um, so fixed at 340.2 by 170.1 um, 51.3%
-       routed (``runs/b16_01.rst``, ``runs/b16_02.rst``)
+       routed (``runs/b16_01.rst``, ``runs/b16_02.rst``). The outline
+       joined the locked limits as a die-area goal, which passed in the
+       release run of 8e87b5f (``runs/release_1_2.rst``).
    * - DR-24
      - low
      - If the shared floorplan, pin or grid scripts change in place for the
@@ -509,7 +511,7 @@ fix.
      - record check of ``svu``, ``svu_eco`` and ``svu_1g`` in ``make
        signoff``
      - passes, and their final DEFs equal those of release 1.1
-       (``runs/b16_04.rst``)
+       (``runs/b16_04.rst``, and again ``runs/release_1_2.rst``)
 
 The review found the macro count and area, the band heights, the top arm's
 width, the pins per edge, the wire lengths to pipe 3's top pair and to a

@@ -787,7 +787,8 @@ kit. It goes into a new part, so it has an outline of its own, 340.2 by
 170.1 um, with the same notch (``W/4`` by ``2H/5``, from x 255.15 um and
 y 102.06 um). Its pins keep the edges, order and layers of ``svu``, spread
 over the longer edges. Its figures come from its first whole sign-off run
-(``runs/b16_03.rst``).
+(``runs/b16_03.rst``), and the release run of commit 8e87b5f found every
+recorded figure equal and the same final DEF (``runs/release_1_2.rst``).
 
 .. list-table:: What differs from svu
    :header-rows: 1
@@ -846,17 +847,197 @@ VSS source points, written by ``make feed-points-b16`` from the routed DEF.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 
-Its hand-off views are not written yet, because its outline has still to
-join the locked limits.
+.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of b16_03
+   :header-rows: 1
+
+   * - edge
+     - layers
+     - group, in order along the edge
+     - pins
+     - span
+   * - south
+     - M5, M7
+     - pipe 0
+     - 149
+     - x 2.3 to 82.8 um
+   * -
+     -
+     - pipe 1
+     - 149
+     - x 87.3 to 165.9 um
+   * -
+     -
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - x 169.6 and 170.6 um
+   * -
+     -
+     - pipe 2
+     - 149
+     - x 174.3 to 252.9 um
+   * -
+     -
+     - pipe 3
+     - 149
+     - x 257.4 to 337.9 um
+   * - west
+     - M4, M6
+     - AXI master with ``clk_axi`` (y 43.4 um) and ``rst_axi_n`` (y 43.7 um)
+     - 398
+     - y 43.4 to 167.9 um
+   * - north
+     - M5, M7
+     - register port with ``clk_reg`` (x 2.4 um) and ``rst_reg_n`` (x 3.1 um)
+     - 75
+     - x 2.4 to 52.6 um
+   * - east, below the notch
+     - M4, M6
+     - test ports
+     - 34
+     - y 3.5 to 99.6 um
+
+The pins are 0.6 um deep at the die edge, with the widths, layer
+alternation, bus order and group order of ``svu`` (*Pins*). The coordinate
+of every pin is in the routed DEF and in the LEF abstract of the hand-off
+views.
+
+.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of b16_03
+   :header-rows: 1
+
+   * - instance
+     - macro, size
+     - places (x, y in um) and orientation
+   * - ``g_bank[0]`` to ``g_bank[15]`` (``u_bank.u_ram.u_macro``)
+     - ``fakeram_256x64``, 16.72 by 42.0 um
+     - middle band at y 51.84: banks 0 (25.38, FN), 1 (52.434, N),
+       4 (100.116, FN), 5 (126.846, N), 8 (192.564, FN), 9 (219.618, N),
+       12 (275.94, FN), 13 (302.994, N); top arm at y 125.28: banks 2
+       (32.184, FN), 3 (58.914, N), 6 (88.884, FN), 7 (115.938, N), 10
+       (145.908, FN), 11 (172.962, N), 14 (202.932, FN), 15 (229.986, N)
+   * - ``u_ctrl.u_spill.u_depth_ram.u_macro``
+     - ``fakeregfile_128x64``, 8.36 by 33.6 um
+     - (153.576, 56.16), N
+   * - ``u_ctrl.u_xlate.g_table[0].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - (163.728, 56.16), FN
+   * - ``u_ctrl.u_xlate.g_table[1].u_ram.u_macro``
+     - ``fakeregfile_128x64``
+     - (182.466, 56.16), N
+   * - ``u_axi.u_fill_stage.u_macro``
+     - ``fakeregfile_64x64``, 8.36 by 28.0 um
+     - (15.282, 58.32), N
+   * - ``u_axi.u_spill_stage.u_macro``
+     - ``fakeregfile_64x64``
+     - (15.282, 140.4), N
+
+Each pipe has one bank pair in the middle band and one in the top arm
+(pipe ``p`` owns banks ``4p`` to ``4p+3``). No macro lies in the notch,
+and bank 15, the east end of the top arm, ends 8.4 um west of it.
+
+.. list-table:: Mean clock arrival at the port registers, svu_b16 (b16_03)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+     - port skew at SS
+   * - ``clk_core``
+     - 264.8 ps
+     - 192.0 ps
+     - 152.0 ps
+     - 23.5 ps of 62.5
+   * - ``clk_axi``
+     - 135.3 ps
+     - 99.3 ps
+     - 79.3 ps
+     - 5.0 ps of 50
+   * - ``clk_reg``
+     - 83.3 ps
+     - 61.3 ps
+     - 48.5 ps
+     - 0.4 ps of 500
+
+The port budgets count from these mean arrivals, as for ``svu``, and the
+``shift`` mode has the same arrivals. The clock-pin slew is 53.3 ps at TT
+(at most 60). The trees reach 16,401 clock pins.
+
+Hold at FF is +6.6 ps, on the scan input (``SI``) of a stack flop of
+pipe 1, fed by the scan output of the flop before it in its chain, inside
+the block. The worst hold from a scan-input port is +15.4 ps, from
+``scan_in[13]`` into the first flop of chain 13, and the worst from any
+other port is +8.7 ps, from ``reg_addr[3]`` (both at FF in ``func``, from
+the hand-off constraints' slack of b16_03). The parent's hold margin at the
+scan inputs must be taken from the hand-off views, as for ``svu_1g``.
+
+.. list-table:: Scan chains of svu_b16, from the chain list of the b16_03 layout
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - ``clk_core``
+     - 1,123 (chains 0 to 2, 4, 5, 7 to 9, 11 and 12) or 1,124 (chains 3,
+       6, 10 and 13)
+   * - 14
+     - ``clk_axi``
+     - 548
+   * - 15
+     - ``clk_reg``
+     - 39
+
+* The chains hold 16,313 scan flops (the ``SDFH`` cells of the power
+  report). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, no chain
+  mixes clocks and none ends on the first stage of a synchronizer.
+* As for ``svu``, each flop inverts the stream, so patterns must come from
+  the routed netlist and the chain list written beside it
+  (``build/svu_b16/results/scan_chains.txt``).
+* ``make scan-shift-b16`` traces every chain of the routed netlist and
+  shifts a random stream through all 16 at once, without cell delays.
+
+Its hand-off views are written by ``make handoff`` into
+``build/handoff/svu_b16``, the same set as for ``svu_1g`` (*Hand-off
+views*): GDS, both netlists, SPEF, Liberty and SDC per corner (SDC per
+mode too), the LEF abstract with the notch open at the derivative's
+coordinates, the timing and IR reports of its sign-off run, and the
+manifest. They are written from the routed database of its flow with the
+updated kit's files of ``build/kit``, and the SDC files from
+``constraints/svu_func.sdc`` and ``constraints/svu_shift.sdc``, the
+constraints of ``svu``.
+
+Power by group
+--------------
+
+The parent carries one unit per ray-tracing core, up to 84 in a part, and
+budgets leakage and clock power per unit. The tables below split the power
+of each level's sign-off power run (the bench workload, mode ``func``, TT,
+with the activity of a run without cell delays) into the groups of the
+sign-off report. ``make power-groups`` wrote them, at commit 0198d63,
+from the power reports of the release run of 8e87b5f
+(``power/instances.tsv`` and ``report.json`` of each level's run,
+``runs/release_1_2.rst``). It fails unless each group sums to the report's
+own figure.
+
+* *Macros, Liberty* is what the macros' Liberty views give. The SRAM views
+  are typical-only, so every macro figure is an estimate.
+* *Macros, limits' figures* is the fixed power per macro that the
+  specification's limits add for each instance (``power.macro_mw``).
+* *Clock network* holds the clock buffers and the clock gates; the clock
+  pins of the flops count under *Sequential*.
+* Leakage is at TT. The sign-off power run reads no other corner, so no
+  leakage at SS or FF is given here.
+
+.. include:: power_groups.rst
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the frozen database into
-``build/handoff/svu`` and those of the ECO database into
-``build/handoff/svu_eco``, from each database's routed layout and sign-off
-run. Both folders hold the same set, and the ECO folder adds the ECO
-scripts and its change list.
+``make handoff`` builds the views of each level into
+``build/handoff/LEVEL``: ``svu`` (the frozen database), ``svu_eco`` (the
+ECO database), ``svu_1g`` and ``svu_b16``, from each level's routed layout
+and sign-off run. The four folders hold the same set, and the ECO folder
+adds the ECO scripts and its change list.
 
 .. list-table::
    :header-rows: 1
@@ -889,16 +1070,20 @@ from the mean clock arrival of that corner. The manifest gives the size and
 checksum of every file, the commit, the sign-off run with its verdict, and
 the kit files that the views were written with.
 
-``make handoff-check`` reads every view of both folders back. It fails if a
-file differs from the manifest, if the sign-off run judged another layout
+``make handoff-check`` reads every view of the four folders back, each
+against its own outline and notch. It fails if a file differs from the
+manifest, if the sign-off run judged another layout
 than the views came from, if a shape of the GDS or of the abstract enters
 the notch, if the abstract's pins differ from the netlist's ports, if a
 netlist does not link, if a net of a SPEF lacks parasitics, or if the slack
 under an SDC differs from that of the project's constraints.
-``make handoff-check-bad`` spoils copies of the views and requires the
-check to fail on each. ``make signoff`` writes the views and runs both
-checks. Both passed in the release run of commit 3af228a
+``make handoff-check-bad`` spoils copies of the views of ``svu`` and of
+``svu_b16``, 15 cases each and at least one for every kind of view, and
+requires the check to fail on exactly the item that each case names.
+``make signoff`` writes the views and runs both checks. Both passed in the release run of commit 3af228a
 (``runs/release_1_0.rst``), whose figures equal those of signoff_05 and
 eco_02. In the release run of commit d073231 (``runs/release_1_1.rst``)
 both passed again, with the views of ``svu_1g`` beside those of the two
-1.0 levels.
+1.0 levels. In the release run of commit 8e87b5f (``runs/release_1_2.rst``)
+both passed for all four levels, the cases of ``make handoff-check-bad``
+on ``svu`` and ``svu_b16``.
