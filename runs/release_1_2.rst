@@ -148,6 +148,12 @@ Power table, rerun at 0198d63
    PASS svu_b16: groups sum to 141.816 mW as the report gives
    power-groups-bad: the spoilt report fails on the clock group and the total, as required
 
+CI
+--
+
+``.ci/run`` on a clean clone of 0198d63, with an empty ``HOME`` and
+``CI_THREADS=8``, passed 10 of 10 steps in 998 s.
+
 What this run does not show
 ---------------------------
 
