@@ -498,7 +498,7 @@ fix.
      - 52.9% at 334.8 by 167.4 um, so fixed at 340.2 by 170.1 um, 51.3%
        routed (``runs/b16_01.rst``, ``runs/b16_02.rst``). The outline
        joined the locked limits as a die-area goal, which passed in the
-       release run of 8e87b5f (``runs/release_1_2.rst``).
+       release run of af705f6 (``runs/release_1_2.rst``).
    * - DR-24
      - low
      - If the shared floorplan, pin or grid scripts change in place for the

@@ -787,7 +787,7 @@ kit. It goes into a new part, so it has an outline of its own, 340.2 by
 170.1 um, with the same notch (``W/4`` by ``2H/5``, from x 255.15 um and
 y 102.06 um). Its pins keep the edges, order and layers of ``svu``, spread
 over the longer edges. Its figures come from its first whole sign-off run
-(``runs/b16_03.rst``), and the release run of commit 8e87b5f found every
+(``runs/b16_03.rst``), and the release run of commit af705f6 found every
 recorded figure equal and the same final DEF (``runs/release_1_2.rst``).
 
 .. list-table:: What differs from svu
@@ -1013,11 +1013,11 @@ The parent carries one unit per ray-tracing core, up to 84 in a part, and
 budgets leakage and clock power per unit. The tables below split the power
 of each level's sign-off power run (the bench workload, mode ``func``, TT,
 with the activity of a run without cell delays) into the groups of the
-sign-off report. ``make power-groups`` wrote them, at commit 0198d63,
-from the power reports of the release run of 8e87b5f
-(``power/instances.tsv`` and ``report.json`` of each level's run,
-``runs/release_1_2.rst``). It fails unless each group sums to the report's
-own figure.
+sign-off report. ``make power-groups`` wrote them from the power reports of
+the release run of af705f6 (``power/instances.tsv`` and ``report.json`` of
+each level's run, ``runs/release_1_2.rst``), the same tables as it had
+written at 0198d63 from the reports of the earlier run of 8e87b5f. It
+fails unless each group sums to the report's own figure.
 
 * *Macros, Liberty* is what the macros' Liberty views give. The SRAM views
   are typical-only, so every macro figure is an estimate.
@@ -1084,6 +1084,6 @@ requires the check to fail on exactly the item that each case names.
 (``runs/release_1_0.rst``), whose figures equal those of signoff_05 and
 eco_02. In the release run of commit d073231 (``runs/release_1_1.rst``)
 both passed again, with the views of ``svu_1g`` beside those of the two
-1.0 levels. In the release run of commit 8e87b5f (``runs/release_1_2.rst``)
+1.0 levels. In the release run of commit af705f6 (``runs/release_1_2.rst``)
 both passed for all four levels, the cases of ``make handoff-check-bad``
 on ``svu`` and ``svu_b16``.

@@ -38,4 +38,5 @@ b16_02,b0b068f,routed layout of svu_b16 at the fixed 340.2 x 170.1 um (flow repo
 b16_ir,b0b068f,power and IR of svu_b16 (--only power and ir; placed DEF refused),,,,,,,,,b16_02.rst
 b16_03,cf7565f,whole sign-off (svu_b16),124.4,0.0,6.6,,0,13670,92716,51.3,b16_03.rst
 b16_04,e3bbc2a,make signoff from a clean checkout (four levels; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,b16_04.rst
-release_1_2,8e87b5f,make signoff --release from a clean clone (four levels PASS; exit 2 at the power table step; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,release_1_2.rst
+release_1_2_first,8e87b5f,make signoff --release from a clean clone (four levels PASS; exit 2 at the power table step; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,release_1_2.rst
+release_1_2,af705f6,make signoff --release from a clean clone (four levels PASS; exit 0; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,release_1_2.rst
