@@ -39,13 +39,13 @@ proc leaf_sinks {root} {
   return $sinks
 }
 
-set index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+# The leaf net of the tree of root_name whose nearest sink is closest to the
+# pin, and the distance to that sink.
+proc nearest_leaf {root_name iterm what} {
+  set block [ord::get_db_block]
   set sinks [leaf_sinks [$block findNet $root_name]]
   if {[llength $sinks] == 0} {
-    utl::error FLW 132 "clock tree: no sink on the tree of $root_name for $inst_name/$pin_name"
+    utl::error FLW 132 "clock tree: no sink on the tree of $root_name for $what"
   }
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -58,6 +58,14 @@ foreach entry $::macro_clock_pins {
       set best_distance $distance
     }
   }
+  return [list $best $best_distance $pin_x $pin_y]
+}
+
+set index 0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [nearest_leaf $root_name $iterm $inst_name/$pin_name] best best_distance pin_x pin_y
 
   incr index
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}]
@@ -70,6 +78,21 @@ foreach entry $::macro_clock_pins {
   $buffer setPlacementStatus PLACED
   utl::info FLW 133 [format "clock tree: %s/%s on %s through %s, %.1f um from its nearest sink" $inst_name \
     $pin_name [$best getName] [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# A macro clock gate takes the place of the buffer: its clock pin goes on
+# the leaf nearest to the macro's clock pin, and the gate stands beside that
+# pin (design review DR-25).
+foreach entry $::macro_clock_gates {
+  lassign $entry gate_name root_name inst_name pin_name
+  set gate [$block findInst $gate_name]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [nearest_leaf $root_name $iterm $gate_name] best best_distance pin_x pin_y
+  [$gate findITerm CLK] connect $best
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  utl::info FLW 135 [format "clock tree: %s/%s on %s through the gate %s, %.1f um from its nearest sink" \
+    $inst_name $pin_name [$best getName] $gate_name [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 
@@ -86,7 +109,8 @@ set_propagated_clock [all_clocks]
 # clock pins get 18 ps of hold uncertainty, 10 ps above the clocks', so
 # only those paths are repaired with the extra margin. The later stages
 # read it back from the constraints that the flow writes.
-set macro_clock_pins [lmap entry $::macro_clock_pins {get_pins [lindex $entry 0]/[lindex $entry 1]}]
+set macro_clock_pins [concat [lmap entry $::macro_clock_pins {get_pins [lindex $entry 0]/[lindex $entry 1]}] \
+  [lmap entry $::macro_clock_gates {get_pins [lindex $entry 2]/[lindex $entry 3]}]]
 set_clock_uncertainty -hold 18 $macro_clock_pins
 
 source $::env(LAYER_PARASITICS_FILE)
