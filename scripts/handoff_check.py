@@ -433,10 +433,9 @@ def read_slack(path):
 
 
 def compare_slack(reference_file, slack_file, arrival_file, notes, item):
-    """Register pins must keep the project's slack. A port may differ by up to the
-    clock arrival that its resolved delay takes in, since a numeric delay carries
-    neither the clock reconvergence credit nor the arrival that an exception with
-    -ignore_clock_latency leaves out."""
+    """Register pins keep the project's slack; ports may differ by their resolved clock arrival."""
+    # A numeric port delay carries neither the clock reconvergence credit nor
+    # the arrival that an exception with -ignore_clock_latency leaves out.
     reference = read_slack(reference_file)
     found = read_slack(slack_file)
     arrivals = [float(word) for line in arrival_file.read_text().splitlines() for word in line.split()[1:]]

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Power by group and leakage by threshold-voltage class, from sign-off power runs.
-
-Reads each level's power/instances.tsv and report.json from its sign-off
-folder and the per-macro figures of its limits, and writes one RST table a
-level. The groups are those of the sign-off report: macros, sequential,
-combinational and clock network. Each group's sum must equal the report's
-group figure, and the macros' sum with the limits' figures must equal its
-macro figure; otherwise the script fails and writes nothing.
-"""
+"""Power by group and leakage by threshold-voltage class, from sign-off power runs."""
 
 import argparse
 import csv

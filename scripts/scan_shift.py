@@ -255,8 +255,9 @@ class Graph:
         return self.find(net) if isinstance(net, str) else None
 
     def reach(self, start, end_pin, through_gates=False):
-        """Ends reached from a net through buffers and inverters: (instance, pin, inverted)
-        for every end_pin of a scan flop, and (net, None, inverted) for every scan output."""
+        """Ends reached from a net through buffers and inverters, with their inversion."""
+        # (instance, pin, inverted) for every end_pin of a scan flop, and
+        # (net, None, inverted) for every scan output.
         ends = []
         seen = set()
         queue = deque([(self.find(start), False)])
