@@ -41,63 +41,34 @@ scan-shift-b16-bad: $(B16_ROUTED) $(B16_RESULTS)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-shift-bad $(B16_SCAN)
 
 # RESET IN FOUR STATES
-# The synthesized netlist is never remade from here. The bad netlist is a
-# copy in which the next-state gate of pipe 0's a_valid no longer sees the
-# core reset, and the bench must name exactly the listed outputs.
-B16_RESET_X_BAD = $(B16_CHECKS)/reset_x_bad
-
+# The synthesized netlist is never remade from here.
 reset-x-netlist-b16:
 	test -f $(B16_SYNTH)
 	$(MAKE) --no-print-directory -o $(B16_SYNTH) reset-x-netlist RESET_X_NETLIST=$(B16_SYNTH) \
 	  RESET_X_DIR=$(B16_CHECKS)/reset_x
 
 reset-x-netlist-b16-bad:
-	rm -rf $(B16_RESET_X_BAD)
-	mkdir -p $(B16_RESET_X_BAD)
-	python3 tests/cases/b16_reset_x_bad.py $(B16_SYNTH) -o $(B16_RESET_X_BAD)/synth.v
-	-$(MAKE) --no-print-directory reset-x-netlist RESET_X_NETLIST=$(B16_RESET_X_BAD)/synth.v \
-	  RESET_X_DIR=$(B16_RESET_X_BAD)
-	grep -q '^RESET-X FAIL' $(B16_RESET_X_BAD)/netlist.parse
-	! grep -q '^exit 0$$' $(B16_RESET_X_BAD)/netlist.parse
-	sed -n 's/.* X on \(.*\) at [0-9.]* ns in case .*/\1/p' $(B16_RESET_X_BAD)/netlist.parse | LC_ALL=C sort -u \
-	  | diff tests/cases/b16_reset_x_bad.outputs -
+	$(call reset_x_netlist_bad,$(B16_SYNTH),$(B16_CHECKS)/reset_x_bad)
 
 # WITHDRAWN CELLS
 # Neither the synthesized nor the routed netlist may hold a cell that the kit
-# update withdraws. The bad netlist holds one of each withdrawn AOI and OAI
-# drive and some SLVT sequential cells.
+# update withdraws.
 B16_WITHDRAWN = $(BUILD)/eco/results/withdrawn.txt
-B16_WITHDRAWN_CHECK = python3 scripts/eco_check.py netlist --withdrawn $(B16_WITHDRAWN) --netlist
 
 withdrawn-b16: $(B16_WITHDRAWN) $(B16_ROUTED)
 	test -f $(B16_SYNTH)
-	for netlist in $(B16_SYNTH) $(B16_ROUTED); do $(B16_WITHDRAWN_CHECK) $$netlist || exit 1; done
+	for netlist in $(B16_SYNTH) $(B16_ROUTED); do $(WITHDRAWN_CHECK) $(B16_WITHDRAWN) --netlist $$netlist || exit 1; done
 
 withdrawn-b16-bad: $(B16_WITHDRAWN)
-	mkdir -p $(B16_CHECKS)
-	$(B16_WITHDRAWN_CHECK) tests/cases/withdrawn_cells.v > $(B16_CHECKS)/withdrawn_bad.txt; \
-	  status=$$?; cat $(B16_CHECKS)/withdrawn_bad.txt; test $$status -eq 1
-	diff tests/cases/b16_withdrawn_bad.fails $(B16_CHECKS)/withdrawn_bad.txt
+	$(call withdrawn_bad,$(B16_WITHDRAWN),$(B16_CHECKS))
 
 # EQUIVALENCE
-# The proof of svu on the derivative's placed netlist and RTL. The bad case
-# runs the same proof on a copy in which the AND2 behind pipe0_req_ready is
-# an OR2, and it must end not equivalent (status 1), so a time-out fails it.
-# The status is read from make's error line, and the proof's report must
-# exist, so that a failed step before the proof is not taken for a verdict.
+# The proof of svu on the derivative's placed netlist and RTL.
 B16_EQUIV = SYNTH_RTL="$(B16_RTL)" NUM_BANKS=16 SYNTH_LIBS="$(abspath $(G1_SYNTH_LIBS))" \
             FLOW_THREADS=$(B16_CHECK_THREADS)
-B16_EQUIV_BAD = $(B16_CHECKS)/equiv_bad
 
 equiv-b16: $(B16_RESULTS)/placed.v
 	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(B16_RESULTS) EQUIV_DIR=$(B16_CHECKS)/equiv $(B16_EQUIV)
 
 equiv-b16-bad: $(B16_RESULTS)/placed.v
-	rm -rf $(B16_EQUIV_BAD)
-	mkdir -p $(B16_EQUIV_BAD)/results
-	python3 tests/cases/b16_equiv_bad.py $< -o $(B16_EQUIV_BAD)/results/placed.v
-	cp -r $(B16_RESULTS)/stages $(B16_EQUIV_BAD)/results/
-	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(B16_EQUIV_BAD)/results EQUIV_DIR=$(B16_EQUIV_BAD)/proof \
-	  $(B16_EQUIV) > $(B16_EQUIV_BAD)/proof.txt 2>&1; cat $(B16_EQUIV_BAD)/proof.txt
-	test -s $(B16_EQUIV_BAD)/proof/report.json
-	tail -n 1 $(B16_EQUIV_BAD)/proof.txt | grep -q ': equiv\] Error 1$$'
+	$(call equiv_bad,$(B16_RESULTS),$(B16_CHECKS)/equiv_bad,$(B16_EQUIV))
