@@ -8,7 +8,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOOLS = make python3 verilator signoff openroad sta yosys patch
 
 .PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan ci-reset ci-kit ci-internal ci-grade \
-        ci-early-svu ci-early-1g ci-early-b16 ci-function-b16 ci-place-svu ci-place-1g ci-place-b16
+        ci-early-svu ci-early-1g ci-early-b16 ci-early-lp ci-function-b16 ci-function-lp \
+        ci-place-svu ci-place-1g ci-place-b16 ci-place-lp
 
 ci:
 	bash .ci/run
@@ -29,15 +30,17 @@ ci-function:
 	mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(CI_OUT)/function
 
-# The three levels are placed side by side, each on its own pinned threads.
-# Each flow runs in a make of its own without parallel jobs, since the stock
-# flow's floorplan rules are not safe under -j, and the kit they share is
-# written first.
+# The four levels are placed side by side, each on its own pinned threads,
+# the revision on three so that the four runs fill 15 cores. Each flow runs
+# in a make of its own without parallel jobs, since the stock flow's
+# floorplan rules are not safe under -j, and the kit they share is written
+# first.
 CI_PLACE_THREADS ?= 4
+CI_PLACE_THREADS_LP ?= 3
 
 ci-place:
-	$(MAKE) --no-print-directory kit design-b16
-	$(MAKE) --no-print-directory -j 3 ci-place-svu ci-place-1g ci-place-b16
+	$(MAKE) --no-print-directory kit design-b16 design-lp
+	$(MAKE) --no-print-directory -j 4 ci-place-svu ci-place-1g ci-place-b16 ci-place-lp
 
 ci-place-svu:
 	$(MAKE) --no-print-directory -j 1 place FLOW_THREADS=$(CI_PLACE_THREADS)
@@ -48,13 +51,17 @@ ci-place-1g:
 ci-place-b16:
 	$(MAKE) --no-print-directory -j 1 place-b16 B16_THREADS=$(CI_PLACE_THREADS)
 
-ci-equivalence: equiv equiv-b16
+ci-place-lp:
+	$(MAKE) --no-print-directory -j 1 place-lp LP_THREADS=$(CI_PLACE_THREADS_LP)
 
-# The early runs of the three levels and the derivative's function checks
-# go side by side on the layouts of ci-place; each prints its log when it
-# ends.
+ci-equivalence: equiv equiv-b16 equiv-lp
+
+# The early runs of the four levels and the function checks of the
+# derivative and the revision go side by side on the layouts of ci-place;
+# each prints its log when it ends.
 ci-early:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-early-svu ci-early-1g ci-early-b16 ci-function-b16
+	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-early-svu ci-early-1g ci-early-b16 ci-early-lp \
+	  ci-function-b16 ci-function-lp
 
 ci-early-svu:
 	test -f $(FLOW_RESULTS)/placed.def
@@ -71,16 +78,28 @@ ci-early-b16:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_b16.toml --early $(B16_RESULTS)/placed.def --out $(CI_OUT)/early_b16
 
-# The derivative's bench is the locked one, run on its own design description.
+ci-early-lp:
+	test -f $(LP_RESULTS)/placed.def
+	mkdir -p $(CI_OUT)
+	signoff run signoff/svu_lp.toml --early $(LP_RESULTS)/placed.def --out $(CI_OUT)/early_lp
+
+# The benches of the derivative and the revision are the locked one, run on
+# their own design descriptions.
 ci-function-b16: $(B16_BUILD)/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_b16.toml --only lock,design,bench --out $(CI_OUT)/function_b16
 
+ci-function-lp: $(LP_BUILD)/design.json
+	mkdir -p $(CI_OUT)
+	signoff run signoff/svu_lp.toml --only lock,design,bench --out $(CI_OUT)/function_lp
+
 ci-floorplan: place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-b16 check-floorplan-b16-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-b16 check-floorplan-b16-bad \
+	  check-floorplan-lp check-macros-lp check-macros-lp-bad LP_MACRO_START=$(FLOW_RESULTS)/placed.def
 
 ci-reset: place
-	$(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist reset-x-netlist-b16 reset-x-netlist-b16-bad
+	$(MAKE) --no-print-directory reset-x reset-x-bad reset-x-netlist reset-x-netlist-b16 reset-x-netlist-b16-bad \
+	  reset-x-netlist-lp reset-x-netlist-lp-bad
 
 # The kit update and its own check, the ECO's remap test and the ECO check's
 # bad case, each with its bad input, take seconds.
@@ -88,9 +107,10 @@ ci-kit:
 	$(MAKE) --no-print-directory kit-check kit-check-bad eco-remap-test eco-remap-test-bad eco-check-bad
 
 # The internal-state checks of the three mutants that the bench cannot see,
-# about two minutes.
+# on the released RTL and on the revision's, about two minutes each.
 ci-internal:
 	$(MAKE) --no-print-directory internal-checks
+	$(MAKE) --no-print-directory internal-checks-lp
 
 # The 1.0 GHz grade's own bench in two and in four states, about four
 # minutes. Its placement and early run are in ci-place and ci-early.

@@ -5,7 +5,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS ?= svu svu_eco svu_1g svu_b16
+HANDOFF_LEVELS ?= svu svu_eco svu_1g svu_b16 svu_lp
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_JOBS ?= 2
@@ -34,6 +34,11 @@ HANDOFF_DB_svu_b16 = $(HANDOFF_LAYOUT_svu_b16)/6_final.odb
 HANDOFF_LEFS_svu_b16 = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 HANDOFF_LIB_DIR_svu_b16 = $(KIT)/lib
 HANDOFF_KIT_svu_b16 = $(BUILD)/kit/notes.txt
+HANDOFF_LAYOUT_svu_lp = $(BUILD)/svu_lp/results
+HANDOFF_DB_svu_lp = $(HANDOFF_LAYOUT_svu_lp)/6_final.odb
+HANDOFF_LEFS_svu_lp = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
+HANDOFF_LIB_DIR_svu_lp = $(KIT)/lib
+HANDOFF_KIT_svu_lp = $(BUILD)/kit/notes.txt
 
 # Outline height of each level; the width is twice the height, and the
 # notch is the top right quarter of the width and two fifths of the height.
@@ -41,9 +46,10 @@ HANDOFF_HEIGHT_svu = $(SVU_HEIGHT)
 HANDOFF_HEIGHT_svu_eco = $(SVU_HEIGHT)
 HANDOFF_HEIGHT_svu_1g = $(SVU_HEIGHT)
 HANDOFF_HEIGHT_svu_b16 = $(B16_HEIGHT)
+HANDOFF_HEIGHT_svu_lp = $(SVU_HEIGHT)
 
 # Modes as the sign-off configurations read them (signoff/svu.modes.toml,
-# signoff/svu_1g.modes.toml; the derivative reads those of svu)
+# signoff/svu_1g.modes.toml; the derivative and the revision read those of svu)
 HANDOFF_SDC_func_svu = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu = constraints/svu_shift.sdc
 HANDOFF_SDC_func_svu_eco = constraints/svu_func.sdc
@@ -52,6 +58,8 @@ HANDOFF_SDC_func_svu_1g = constraints/svu_1g_func.sdc
 HANDOFF_SDC_shift_svu_1g = constraints/svu_1g_shift.sdc
 HANDOFF_SDC_func_svu_b16 = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu_b16 = constraints/svu_shift.sdc
+HANDOFF_SDC_func_svu_lp = constraints/svu_func.sdc
+HANDOFF_SDC_shift_svu_lp = constraints/svu_shift.sdc
 HANDOFF_VARS_func = scan_controls held
 HANDOFF_VARS_shift =
 
@@ -187,3 +195,29 @@ handoff-check-bad:
 	  $(call handoff_check,$(level)) bad --cases tests/cases/handoff_bad.toml --folder $(HANDOFF)/$(level) \
 	  --reference $(HANDOFF_WORK)/$(level) --work $(HANDOFF_WORK)/bad_$(level) || status=1; ) \
 	exit $$status
+
+# MACRO CLOCK ARRIVALS
+# The clock arrival and slew at each macro clock pin, read from a level's
+# hand-off netlist, parasitics and functional constraints, one corner a
+# session, for the integration notes.
+MACRO_ARRIVAL_LEVELS ?= svu svu_lp
+
+.PHONY: macro-clock-arrivals macro-clock-arrivals-level
+
+macro-clock-arrivals:
+	for level in $(MACRO_ARRIVAL_LEVELS); do \
+	  $(MAKE) --no-print-directory macro-clock-arrivals-level HANDOFF_LEVEL=$$level || exit 1; \
+	done
+
+macro-clock-arrivals-level: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TMP)/macro_clocks_$(corner).tsv)
+	mkdir -p $(HANDOFF_DIR)/reports
+	{ head -n 1 $<; for table in $^; do tail -n +2 $$table; done; } > $(HANDOFF_DIR)/reports/macro_clocks.tsv
+
+# A level has 22 macro clock pins, and a table with fewer fails.
+$(HANDOFF_TMP)/macro_clocks_%.tsv: $(HANDOFF_DIR)/svu.v $(HANDOFF_DIR)/svu_%.spef $(HANDOFF_DIR)/svu_func_%.sdc \
+                                   $(HANDOFF_LIBS_DONE) flow/macro_clock_arrivals.tcl
+	ARRIVAL_LEFS="$(HANDOFF_LEFS)" ARRIVAL_LIBS="$(call handoff_libs,$*)" ARRIVAL_NETLIST=$(HANDOFF_DIR)/svu.v \
+	ARRIVAL_SPEF=$(HANDOFF_DIR)/svu_$*.spef ARRIVAL_SDC=$(HANDOFF_DIR)/svu_func_$*.sdc ARRIVAL_CORNER=$* ARRIVAL_OUT=$@ \
+	  openroad -no_splash -no_init -threads 1 -exit flow/macro_clock_arrivals.tcl > $(HANDOFF_TMP)/macro_clocks_$*.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_TMP)/macro_clocks_$*.log; exit 1; }
+	grep -q '^MACRO CLOCK PINS 22$$' $(HANDOFF_TMP)/macro_clocks_$*.log || { rm -f $@; tail -n 5 $(HANDOFF_TMP)/macro_clocks_$*.log; exit 1; }

@@ -8,6 +8,10 @@ INTERNAL_TIMEOUT ?= 120
 INTERNAL_CHECKS ?= tb/svu_tb_internal.sv
 INTERNAL_CANCEL_TB = tb/svu_cancel_tb.sv
 
+# The RTL is read from $(INTERNAL_SOURCE)/rtl, which internal-checks-lp points at the revision's patched copy.
+INTERNAL_SOURCE ?= .
+INTERNAL_RTL ?= $(SIM_RTL)
+
 # Case, bench top, plusargs (commas for spaces) and the counter that the run must raise on the unchanged RTL
 INTERNAL_CASES = \
 	mutant_26:svu_cancel_tb::u_spill.u_internal_checks.opened_landings[2][1] \
@@ -20,7 +24,7 @@ INTERNAL_FLAGS = --binary --timing --assert --timescale $(SIM_TIMESCALE) \
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	-j $(INTERNAL_JOBS) -CFLAGS -O0 $(addprefix -I,$(SIM_TB_INC))
 
-.PHONY: internal-checks
+.PHONY: internal-checks internal-checks-lp
 
 # build SOURCE DIR TOP builds TOP from SOURCE/rtl into DIR, once, and run DIR TOP ARGS leaves code, seconds, log and
 # last for one run. A run passes as in make sim, and a fault counts as caught only when an assertion of the checks
@@ -31,7 +35,7 @@ internal-checks:
 		case "$$3" in svu_tb) bench="$(SIM_TB)" ;; *) bench="$(INTERNAL_CANCEL_TB)" ;; esac; \
 		[ -x $$2/$$3/$$3 ] && return 0; \
 		verilator $(INTERNAL_FLAGS) --top-module $$3 -o $$3 --Mdir $$2/$$3 \
-			$$(for file in $(SIM_RTL); do printf '%s ' $$1/$$file; done) $(SIM_MODELS) $$bench $(INTERNAL_CHECKS) \
+			$$(for file in $(INTERNAL_RTL); do printf '%s ' $$1/$$file; done) $(SIM_MODELS) $$bench $(INTERNAL_CHECKS) \
 			> $$2/$$3.build.log 2>&1; \
 	}; \
 	run() { \
@@ -50,7 +54,7 @@ internal-checks:
 		name=$${entry%%:*}; rest=$${entry#*:}; top=$${rest%%:*}; rest=$${rest#*:}; args=$${rest%%:*}; counter=$${rest#*:}; \
 		\
 		dir=$(INTERNAL_DIR)/rtl; \
-		if ! build . $$dir $$top; then \
+		if ! build $(INTERNAL_SOURCE) $$dir $$top; then \
 			failed=$$((failed + 1)); \
 			printf 'FAIL  %-10s %-14s build failed, see %s\n' rtl $$top $$dir/$$top.build.log; \
 			continue; \
@@ -68,7 +72,7 @@ internal-checks:
 		fi; \
 		\
 		dir=$(INTERNAL_DIR)/$$name; \
-		mkdir -p $$dir; cp -r rtl $$dir/; \
+		mkdir -p $$dir; cp -r $(INTERNAL_SOURCE)/rtl $$dir/; \
 		if ! patch -d $$dir -p1 --quiet --forward < tests/cases/$$name.patch > $$dir/patch.log 2>&1; then \
 			failed=$$((failed + 1)); \
 			printf 'FAIL  %-10s tests/cases/%s.patch does not apply\n' $$name $$name; \
@@ -93,3 +97,15 @@ internal-checks:
 	\
 	echo "internal checks: $$passed runs passed on the RTL, $$caught faults caught, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same cases on the low-power revision's RTL, each fault patch applied to
+# a copy of the patched files.
+# A fourth case holds a macro clock gate's test enable inverted, which
+# leaves that macro clocked every cycle with the same function.
+INTERNAL_CASES_LP = $(INTERNAL_CASES) \
+	lp_mutant_14:svu_tb:+test=directed:u_axi.u_fill_stage.u_read_gate.u_internal_checks.held_edges
+
+internal-checks-lp: $(BUILD)/svu_lp/design.json
+	$(MAKE) --no-print-directory internal-checks INTERNAL_SOURCE=$(LP_BUILD) INTERNAL_RTL="$(LP_FILES)" \
+	  INTERNAL_DIR=$(BUILD)/internal_lp INTERNAL_CASES="$(INTERNAL_CASES_LP)" \
+	  INTERNAL_CHECKS="$(INTERNAL_CHECKS) tb/svu_tb_internal_lp.sv"

@@ -11,7 +11,7 @@ REPORT_PIPES = 0 1 2 3
 .PHONY: worst-paths timing-compare
 
 worst-paths:
-	for level in svu svu_eco svu_1g; do \
+	for level in svu svu_eco svu_1g svu_lp; do \
 	  run=$(BUILD)/signoff/$$level; \
 	  python3 scripts/worst_paths.py --setup $$run/timing/func/SS/sta.tsv \
 	    --hold $$run/timing/func/FF/sta.tsv --pipes $(subst $(eval) ,$(comma),$(REPORT_PIPES)) > $$run/worst_paths.rst || exit 1; \
@@ -40,6 +40,8 @@ timing-compare:
 	  > $(BUILD)/signoff/svu_eco/timing_compare.rst
 	python3 scripts/timing_compare.py $(BUILD)/signoff/svu_eco $(BUILD)/signoff/svu_1g \
 	  > $(BUILD)/signoff/svu_1g/timing_compare.rst
+	python3 scripts/timing_compare.py $(BUILD)/signoff/svu $(BUILD)/signoff/svu_lp \
+	  > $(BUILD)/signoff/svu_lp/timing_compare.rst
 
 # POWER BY GROUP
 # Each level's power by group and leakage by threshold-voltage class, from
@@ -47,11 +49,12 @@ timing-compare:
 # drops one clock buffer from a copy of the derivative's report, and the
 # script must then fail on the clock group and the total, and on nothing
 # else: a crash or another failure fails the bad case.
-POWER_LEVELS = svu svu_eco svu_1g svu_b16
+POWER_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp
 POWER_LIMITS_svu = signoff/svu.limits.toml
 POWER_LIMITS_svu_eco = signoff/svu.limits.toml
 POWER_LIMITS_svu_1g = signoff/svu_1g.limits.toml
 POWER_LIMITS_svu_b16 = signoff/svu_b16.limits.toml
+POWER_LIMITS_svu_lp = signoff/svu_lp.limits.toml
 
 .PHONY: power-groups power-groups-bad
 
@@ -73,3 +76,19 @@ power-groups-bad:
 	   && grep -q '^FAIL svu_b16: the groups sum to ' $(BUILD)/power_bad/out.txt; then \
 	  echo "power-groups-bad: the spoilt report fails on the clock group and the total, as required"; \
 	else echo "power-groups-bad: FAIL, expected exit 1 with the clock and total lines alone (exit $$status)"; exit 1; fi
+
+# LOW-POWER REVISION AGAINST SVU
+# The revision's power by group, the edge rate of every macro clock pin and
+# the largest register groups against svu's run, and the worst hold slack at
+# the inputs of each macro at FF for both levels.
+.PHONY: lp-power macro-hold
+
+lp-power:
+	python3 scripts/lp_power.py --before $(BUILD)/signoff/svu --after $(BUILD)/signoff/svu_lp \
+	  --limits signoff/svu_lp.limits.toml > $(BUILD)/signoff/svu_lp/lp_power.rst
+
+macro-hold:
+	for level in svu svu_lp; do \
+	  python3 scripts/macro_hold.py $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv --title "$$level, func at FF" \
+	    > $(BUILD)/signoff/$$level/macro_hold.rst || exit 1; \
+	done

@@ -1,16 +1,18 @@
 # SIGN-OFF
 # make signoff rebuilds every level from the checkout: the frozen layout and
 # then the kit update and its ECO, beside them the 1.0 GHz grade, and then
-# the 16-bank derivative. It runs the sign-off command on the four levels,
-# two at a time, writes the record tables, the power by group and the
-# hand-off views of the four levels, and then runs the project's own checks.
+# the 16-bank derivative and the low-power revision. It runs the sign-off
+# command on the five levels, two at a time, writes the record tables, the
+# power by group and the hand-off views of the five levels, and then runs
+# the project's own checks.
 
-SIGNOFF_LEVELS = svu svu_eco svu_1g svu_b16
+SIGNOFF_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_svu ?=
 SIGNOFF_FLAGS_svu_eco ?=
 SIGNOFF_FLAGS_svu_1g ?=
 SIGNOFF_FLAGS_svu_b16 ?=
+SIGNOFF_FLAGS_svu_lp ?=
 
 # Cores of each sign-off run, pinned so that the runs repeat. Two runs go
 # side by side, since two took up to 42 GB of the machine's 48; the third
@@ -19,10 +21,11 @@ SIGNOFF_JOBS_svu = 4
 SIGNOFF_JOBS_svu_eco = 4
 SIGNOFF_JOBS_svu_1g = 6
 SIGNOFF_JOBS_svu_b16 = 6
+SIGNOFF_JOBS_svu_lp = 6
 SIGNOFF_PARALLEL = 2
-SIGNOFF_ORDER = svu_b16 svu_1g svu svu_eco
+SIGNOFF_ORDER = svu_b16 svu_1g svu_lp svu svu_eco
 
-.PHONY: signoff signoff-only signoff-layouts layouts-1p0 layouts-1g layouts-b16
+.PHONY: signoff signoff-only signoff-layouts layouts-1p0 layouts-1g layouts-b16 layouts-lp
 
 # Each own check runs even when an earlier one fails, and any failure fails
 # the target.
@@ -36,13 +39,17 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      grade-bench-4state grade-bench-4state-bad \
                      check-floorplan-b16 check-floorplan-b16-bad scan-shift-b16 scan-shift-b16-bad \
                      reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad \
-                     equiv-b16 equiv-b16-bad power-groups-bad
+                     equiv-b16 equiv-b16-bad power-groups-bad \
+                     check-floorplan-lp check-floorplan-lp-bad check-macros-lp check-macros-lp-bad \
+                     scan-shift-lp scan-shift-lp-bad reset-x-netlist-lp reset-x-netlist-lp-bad \
+                     withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad internal-checks-lp
 
 signoff: signoff-layouts
 	status=0; \
 	$(MAKE) --no-print-directory signoff-only || status=1; \
 	$(MAKE) --no-print-directory worst-paths timing-compare power-groups || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory macro-clock-arrivals lp-power macro-hold || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "=== $$check: FAIL"; status=1; }; \
@@ -50,10 +57,11 @@ signoff: signoff-layouts
 	exit $$status
 
 # The 1.0 layouts build in order, the grade's beside them, and the
-# derivative's on its own eight threads once they have ended.
+# derivative's and the revision's side by side on their own eight threads
+# once they have ended.
 signoff-layouts:
 	$(MAKE) --no-print-directory -j 2 layouts-1p0 layouts-1g
-	$(MAKE) --no-print-directory layouts-b16
+	$(MAKE) --no-print-directory -j 2 layouts-b16 layouts-lp
 
 layouts-1p0:
 	$(MAKE) --no-print-directory -j 1 final
@@ -65,6 +73,9 @@ layouts-1g:
 
 layouts-b16:
 	$(MAKE) --no-print-directory -j 1 final-b16
+
+layouts-lp:
+	$(MAKE) --no-print-directory -j 1 final-lp
 
 # Each run writes its own log beside its folder; the logs are printed once
 # every run has ended.
