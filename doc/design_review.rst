@@ -517,3 +517,69 @@ The review found the macro count and area, the band heights, the top arm's
 width, the pins per edge, the wire lengths to pipe 3's top pair and to a
 borrowed page, the pop latency and credit loop, the 512-bit bitmap, the
 macro power and the clocks, crossings, resets and modes at 800 MHz sound.
+
+
+Low-power revision
+------------------
+
+The plan of the low-power revision ``svu_lp`` was reviewed for the drive of
+the macro clock gates, the hold margin at the macros and the enables of the
+register gates. Each finding was accepted, and the plan's section on the
+revision carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 28 24 25 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR-25
+     - high
+     - ``svu_clock_gate`` is an ICGx1, and the flow may not resize ICG
+       cells. Into a 25 fF macro clock pin it gives 191 ps of slew at TT,
+       against the 60 ps clock-pin limit, and puts the macro clocks about
+       105 ps later at SS than the released BUFx6f, so hold into the spill
+       staging macro would fall to about -42 ps at FF before repair.
+     - Each macro clock pin has its own ``svu_macro_clock_gate``, a wrapper
+       on an ICGx5, which takes the place of the released buffer beside the
+       macro's clock pin (``rtl/svu_lp.patch``, ``flow/cts_hook.tcl``).
+     - sign-off ``clocks``, ``electrical`` and ``slack`` of ``svu_lp`` at
+       SS and FF; ``make macro-clock-arrivals``
+     - clock-pin slew 51.5 ps at TT, setup +108.7 ps, hold +5.3 ps at FF
+       (``runs/lp_04.rst``); arrivals in ``doc/integration.rst``
+   * - DR-26
+     - medium
+     - ``flow/cts_hook.tcl`` uses one list of macro clock pins both to hang
+       them on the register tree and to set the 18 ps hold uncertainty. If
+       the gates' clock pins replaced the macro pins in it, the macro data
+       pins would be repaired with 8 ps.
+     - The clock step finds the gates that drive macro clock pins and keeps
+       them in a list of their own. The 18 ps stays on the macro clock pins.
+     - ``make macro-hold`` on the sign-off run at FF
+     - worst of 1,358 macro inputs +14.8 ps, against +4.3 ps in ``svu``
+       (``runs/lp_04.rst``)
+   * - DR-27
+     - medium
+     - A gate on "stage registers by their valid" would leave
+       ``rsp_empty`` at 1 after a pop of an empty stack, and one on the AXI
+       beat counter by its write state would drop its clear on an AXI reset
+       alone, so a reissued fill would write the wrong half of a page.
+     - Each register gate's enable is its group's whole load condition. The
+       four gated groups (translation queues, skid and second request
+       registers, crossing FIFO entries) have no reset and no flag loaded
+       every cycle; ``rsp_empty`` and the AXI counters are not gated.
+     - locked bench on ``svu_lp`` (its interface checks and
+       ``+test=reset_axi``); ``make internal-checks-lp``
+     - 17 of 17 bench items; 4 runs passed and 4 faults caught
+       (``runs/lp_02.rst``, ``runs/lp_04.rst``)
+
+The review found sound the macro clock power of 48.42 mW, the bank clocks
+at about 6.7 mW after gating, the idle staging macros on the workload, the
+goal of 85 mW against an estimate of 73.6 to 77.6 mW, the workload of
+``svu``, the IR share on the same grid, the read data used only in the
+cycle after each access, the staging enables in their own clocks, the
+macro clocks in reset and in shift, and the gate enables' setup and hold.

@@ -1006,6 +1006,119 @@ updated kit's files of ``build/kit``, and the SDC files from
 ``constraints/svu_func.sdc`` and ``constraints/svu_shift.sdc``, the
 constraints of ``svu``.
 
+Low-power revision svu_lp
+-------------------------
+
+``svu_lp`` is ``svu`` with its macro clocks gated. It has the function,
+pipeline, ports, constraints, modes and scan chains of ``svu``, and its
+outline, pins, pin order and layers, macro places, grid and feed points
+are those of ``svu``'s routed layout. Sign-off holds the outline and pins
+(``frozen``), and ``make check-macros-lp`` holds each macro's place and
+orientation. It is built on the updated kit. The parent takes it in place
+of ``svu`` with no physical change. Only the views change: the netlists,
+LEF abstract, timing models and hand-off SDCs of ``build/handoff/svu_lp``.
+
+.. image:: layout_lp.png
+   :width: 400
+
+The routed layout of ``svu_lp`` (lp_04, drawn by ``flow/layout_image.py``),
+with the macros in the places of ``svu`` and pipes 0 to 3 in blue, orange,
+green and pink.
+
+Each of the 22 macro clock pins is driven by its own ICGx5 gate, which
+stands beside the pin in the place of the BUFx6f of ``svu``. A gate passes
+an edge only in a cycle in which its port is accessed: a bank's ``ce_in``,
+a table's read or write enable, and each side of a staging macro in its own
+clock. In scan shift ``scan_en`` opens every gate, so every macro clock runs
+as in ``svu``. The translation queues, the pipes' skid and second request
+registers and the crossing FIFOs' entries are gated by their load
+conditions too.
+
+.. list-table:: svu_lp against svu
+   :header-rows: 1
+
+   * - figure
+     - ``svu`` (release 1.2 run)
+     - ``svu_lp`` (lp_04)
+   * - power at TT on the workload, one unit
+     - 118.06 mW
+     - 71.60 mW
+   * - power of 84 units
+     - 9.92 W
+     - 6.01 W
+   * - setup at SS, hold at FF
+     - +98.2 ps, +4.3 ps
+     - +108.7 ps, +5.3 ps
+   * - static IR drop, VDD / VSS
+     - 1.31 / 2.17%
+     - 0.48 / 0.79%
+   * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
+     - 256 / 187 / 149 ps
+     - 266 / 194 / 155 ps
+   * - mean ``clk_axi`` arrival at the port registers, SS / TT / FF
+     - 120 / 88 / 70 ps
+     - 130 / 94 / 74 ps
+   * - mean ``clk_reg`` arrival at the port registers, SS / TT / FF
+     - 78 / 56 / 43 ps
+     - 98 / 68 / 51 ps
+
+The port budgets count from these mean arrivals, so a parent that times
+the block from its hand-off SDCs needs no change. The macros' own clock
+arrivals, from ``make macro-clock-arrivals`` on the hand-off netlist and
+parasitics, lie 13 ps later at SS on average, and 60 ps earlier to 38 ps
+later pin by pin, since each gate takes the tree leaf nearest to its macro:
+
+.. list-table:: Clock arrival at the macro clock pins, svu (release 1.2 run) and svu_lp (lp_04)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - ``svu``, through BUFx6f
+     - ``svu_lp``, through ICGx5
+     - worst slew, ``svu_lp``
+   * - ``clk_core``
+     - SS
+     - 260 to 334 ps
+     - 266 to 359 ps
+     - 54.5 ps
+   * -
+     - TT
+     - 189 to 245 ps
+     - 196 to 264 ps
+     - 36.9 ps
+   * -
+     - FF
+     - 150 to 194 ps
+     - 158 to 213 ps
+     - 27.8 ps
+   * - ``clk_axi``
+     - SS
+     - 181 to 187 ps
+     - 205 to 212 ps
+     - 52.8 ps
+   * -
+     - TT
+     - 130 to 136 ps
+     - 146 to 153 ps
+     - 35.4 ps
+   * -
+     - FF
+     - 102 to 108 ps
+     - 113 to 120 ps
+     - 26.3 ps
+
+The worst macro clock slew is 36.9 ps at TT, and the clock-pin slew of the
+level is 51.5 ps against the limit of 60 ps. The worst hold slack at a
+macro input is +14.8 ps at FF (``make macro-hold``), against +4.3 ps in
+``svu``.
+
+The power saving rests on the kit's SRAM views, which charge 1.345 pJ on
+every clock edge whether or not the macro is selected, and which are
+typical-only. Of the 46.5 mW saved, 43.8 mW is macro clock power. Product
+memories usually charge a deselected cycle far less, and on them the saving
+is the deselected-cycle energy that their views give plus the load of the
+clock pins. Every macro figure here is an estimate.
+
 Power by group
 --------------
 

@@ -54,6 +54,20 @@ Check                           What it holds                                 Ba
                                 synthesized and routed netlists
 ``make equiv-b16``              the derivative's placed netlist equal to its  the AND2 behind ``pipe0_req_ready``
                                 own RTL (16 banks)                            turned into an OR2
+``make check-floorplan-lp``     the floorplan and scan checks on the          svu's bad layout of
+                                low-power revision                            ``check-floorplan-bad``
+``make check-macros-lp``        every macro in the place and orientation it   a copy of svu's DEF with a bank
+                                has in svu's routed DEF                       moved, the depth table turned and
+                                                                              a staging macro removed
+``make scan-shift-lp``          the revision's chains traced and shifted      as ``scan-shift``
+``make reset-x-netlist-lp``     no unknown control output after reset on the  as ``reset-x-netlist-b16``
+                                revision's netlist
+``make withdrawn-lp``           no withdrawn cell in the revision's           ``tests/cases/withdrawn_cells.v``
+                                synthesized and routed netlists
+``make equiv-lp``               the revision's placed netlist equal to its    as ``equiv-b16``
+                                patched RTL
+``make internal-checks-lp``     the internal-state checks on the revision's   the three mutants of svu and a
+                                RTL, with every macro clock edge enabled      macro gate's test enable inverted
 ``make power-groups``           each level's power by group sums to the       one clock buffer dropped from a
                                 sign-off report's group figures to 1 nW       copy of the derivative's report
 ==============================  ============================================  =====================================
@@ -61,7 +75,10 @@ Check                           What it holds                                 Ba
 ``make eco-changes`` lists every instance and net that the ECO changed.
 ``make worst-paths`` and ``make timing-compare`` write the timing tables of
 the run records, and ``make power-groups`` the power table of the
-integration notes.
+integration notes. ``make lp-power``, ``make macro-hold`` and ``make
+macro-clock-arrivals`` write the revision's power against ``svu``, the
+worst hold at each macro's inputs at FF and the macro clock arrivals per
+corner.
 
 The block is flat, so there is no timing across a hierarchy of levels to
 check. The sign-off command times the whole block in one netlist.

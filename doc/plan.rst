@@ -1515,3 +1515,24 @@ are files of its own or parameters of the shared scripts whose defaults
 leave the released layouts unchanged, because ``svu_eco`` starts from the
 rebuilt database of ``svu``. A clean ``make signoff`` compares every
 released level with its record.
+
+Low-power revision
+------------------
+
+``svu_lp`` gates what ``svu`` clocks for nothing. At release 1.2 the 22
+macro clock pins drew 48.4 of ``svu``'s 118.1 mW, since the kit's SRAM
+views charge 1.345 pJ on every clock edge, whatever the enable. Each macro
+clock pin gets its own ICGx5 gate, enabled by its port's access in its own
+clock, with ``scan_en`` as test enable. An ICGx1 would give 191 ps of slew
+into the 25 fF pin at TT. The gate replaces the BUFx6f that hangs each
+macro on the register tree, and the 18 ps of hold uncertainty stays on the
+macro pins.
+
+At 3.1 operations a cycle each bank is accessed in about a quarter of the
+cycles, and the tables and staging macros much less, so we expected the
+macro clock power to fall to 8 to 10 mW and the block to reach 75 to 80 mW.
+Register groups that change on under 2% of cycles are gated by their whole
+load condition, chosen from the per-instance power of the first routed run
+(``runs/lp_01.rst``). The revision keeps ``svu``'s outline, pins, macro
+places, grid and feed points, and its RTL is a patch on a copy of release
+1.0's (``rtl/svu_lp.patch``), so the released levels rebuild unchanged.

@@ -29,3 +29,9 @@ recorded figure with ``runs/signoff.csv``.
   (``runs/b16_01.rst``) and joined the locked limits as a goal on the die
   area (*Plan of the stack virtualization unit*, section *Derivative with 16
   page banks*).
+* The ``svu_lp`` column comes from its first whole sign-off
+  (``runs/lp_04.rst``), not from a release run. Its power is that of the
+  same workload at 3.103 operations a cycle, so it compares with ``svu``'s
+  118.1 mW directly. Its SLVT share is 723 of 86,788 cells, and its
+  utilization (47.5%) is the sign-off command's own figure over the core
+  rectangle, not the figure over the L-shaped core of the other columns.

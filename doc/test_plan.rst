@@ -739,6 +739,19 @@ victim with no page free, and no run reaches it. The sweep is tied to the
 current timing: if the landing moves past the last trial, the case fails as
 not reached. The internal benches run at 12 banks in Verilator only.
 
+On the low-power revision ``svu_lp`` the command's draw lets the same three
+faults through (numbered 28, 90 and 95 there) and a fourth, 14, which
+inverts the test enable of the fill staging macro's read clock gate. The
+gate then stays open, so the macro is clocked every cycle with the same
+function and only the power shows it. ``make internal-checks-lp`` runs the
+three cases above on the revision's patched RTL and adds
+``tb/svu_tb_internal_lp.sv``, which asserts that a macro clock edge comes
+only with its enable (the benches hold ``scan_en`` low). Its case
+``lp_mutant_14`` (``tests/cases/lp_mutant_14.patch``, the read gates of
+both staging macros) passes on the unchanged RTL with 91,635 held edges of
+the fill staging read clock in ``+test=directed`` and is caught by
+``edge_enabled`` at once.
+
 Bench of the 1.0 GHz grade
 --------------------------
 

@@ -40,3 +40,6 @@ b16_03,cf7565f,whole sign-off (svu_b16),124.4,0.0,6.6,,0,13670,92716,51.3,b16_03
 b16_04,e3bbc2a,make signoff from a clean checkout (four levels; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,b16_04.rst
 release_1_2_first,8e87b5f,make signoff --release from a clean clone (four levels PASS; exit 2 at the power table step; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,release_1_2.rst
 release_1_2,af705f6,make signoff --release from a clean clone (four levels PASS; exit 0; svu_b16 figures),124.4,0.0,6.6,,0,13670,92716,51.3,release_1_2.rst
+lp_01,3957e0f,routed svu_lp; sign-off power slack electrical (macro clock gates),76.6,0.0,-1.0,,,,,,lp_01.rst
+lp_02,1e1e3a0,routed svu_lp; sign-off power slack electrical (register gates),108.7,0.0,5.3,,,,,,lp_02.rst
+lp_04,1e1e3a0,whole sign-off of svu_lp with --record (PASS),108.7,0.0,5.3,,0,12889,86788,47.5,lp_04.rst

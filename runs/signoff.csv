@@ -114,3 +114,32 @@ svu_eco,setup_slack_ns,0.089989
 svu_eco,synth_cells,83819
 svu_eco,timed_endpoints,68064
 svu_eco,wire_length_um,872367
+svu_lp,bench_abandoned_bursts_reissued,2
+svu_lp,bench_borrowed_op_share,0.49
+svu_lp,bench_disjoint_ops_per_cycle,4
+svu_lp,bench_drained_bursts,2
+svu_lp,bench_four_push_spills_0_0,11
+svu_lp,bench_four_push_spills_1_64,10
+svu_lp,bench_four_push_spills_32_64,14
+svu_lp,bench_four_push_spills_376_376,14
+svu_lp,bench_ops_per_cycle,3.103
+svu_lp,bench_pop_latency_cycles,5
+svu_lp,bench_refill_wait_pops,9
+svu_lp,bench_spill_errors_kept,2
+svu_lp,bench_staging_reuse_fills,4
+svu_lp,bench_starved_fill_wait_cycles,87
+svu_lp,bench_waiting_push_spills,5
+svu_lp,bench_workload_stall_share,0.2243
+svu_lp,cell_area_um2,12889.1
+svu_lp,core_area_um2,48037
+svu_lp,die_area_um2,49047.1
+svu_lp,excepted_endpoints,10570
+svu_lp,exceptions,24
+svu_lp,hold_slack_ns,0.005273
+svu_lp,max_delays_ns,13.05
+svu_lp,period_ns,1.25
+svu_lp,power_mw,71.5967
+svu_lp,setup_slack_ns,0.108749
+svu_lp,synth_cells,62835
+svu_lp,timed_endpoints,68140
+svu_lp,wire_length_um,891953
