@@ -186,8 +186,9 @@ handoff-check:
 
 # Each case of tests/cases/handoff_bad.toml spoils one copy of a level's
 # views, and the check must fail on exactly the items it names. The cases
-# run on the frozen level and on the derivative, whose notch lies elsewhere.
-HANDOFF_BAD_LEVELS = svu svu_b16
+# run on the frozen level, on the derivative, whose notch lies elsewhere, and
+# on the low-power revision, whose views are new.
+HANDOFF_BAD_LEVELS = svu svu_b16 svu_lp
 
 handoff-check-bad:
 	status=0; \
@@ -199,7 +200,8 @@ handoff-check-bad:
 # MACRO CLOCK ARRIVALS
 # The clock arrival and slew at each macro clock pin, read from a level's
 # hand-off netlist, parasitics and functional constraints, one corner a
-# session, for the integration notes.
+# session, for the integration notes. The table goes beside the level's
+# sign-off run, since the hand-off folder holds only what its manifest lists.
 MACRO_ARRIVAL_LEVELS ?= svu svu_lp
 
 .PHONY: macro-clock-arrivals macro-clock-arrivals-level
@@ -210,8 +212,7 @@ macro-clock-arrivals:
 	done
 
 macro-clock-arrivals-level: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TMP)/macro_clocks_$(corner).tsv)
-	mkdir -p $(HANDOFF_DIR)/reports
-	{ head -n 1 $<; for table in $^; do tail -n +2 $$table; done; } > $(HANDOFF_DIR)/reports/macro_clocks.tsv
+	{ head -n 1 $<; for table in $^; do tail -n +2 $$table; done; } > $(HANDOFF_RUN)/macro_clocks.tsv
 
 # A level has 22 macro clock pins, and a table with fewer fails.
 $(HANDOFF_TMP)/macro_clocks_%.tsv: $(HANDOFF_DIR)/svu.v $(HANDOFF_DIR)/svu_%.spef $(HANDOFF_DIR)/svu_func_%.sdc \
