@@ -89,7 +89,7 @@ ci-function-b16: $(B16_BUILD)/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_b16.toml --only lock,design,bench --out $(CI_OUT)/function_b16
 
-ci-function-lp: $(LP_BUILD)/design.json
+ci-function-lp: $(BUILD)/svu_lp/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_lp.toml --only lock,design,bench --out $(CI_OUT)/function_lp
 
