@@ -111,6 +111,18 @@ u_ctrl.u_spill.hold_data[]                    64     0.065      0.066     1.000 
 u_ctrl.g_pipe[].u_pipe.skid_entry[]           256    0.261      0.061     0.094                0.021
 ============================================  =====  =========  ========  ===================  ======================
 
+Macro inputs on idle cycles
+---------------------------
+
+The bank request register of release 1.0 is already clocked only when its
+bank is taken, and the table addresses and data come from the queue heads,
+which change only when a queue does. The toggle rates of the macros' data,
+address and enable pins, summed from the activity of svu's release 1.2
+run and of lp_04, are the same in both (bank ``wd_in`` 45,261 and
+``addr_in`` 5,237 million edges a second in all, table inputs 2,623, staging
+inputs 0), and the macros' switching power is 0.125 mW. No further enable
+was added for them.
+
 A scan input hold margin (lp_03)
 --------------------------------
 
