@@ -87,6 +87,17 @@ proved equivalent:
   that a macro clock edge comes only with its enable, and the case
   ``lp_mutant_14`` of ``make internal-checks-lp`` is caught by it.
 
+Rebuild from a clean clone
+--------------------------
+
+``make signoff-layouts`` on a clean clone of 33cac06 with an empty build
+folder built all five levels in 11.5 min. The final DEFs of ``svu``,
+``svu_eco``, ``svu_1g`` and ``svu_b16`` equal those of the release 1.2 run
+line for line, comments aside, so the changed clock step
+(``flow/macro_clocks.tcl``, ``flow/cts_hook.tcl``) leaves the released
+layouts as they were. The final DEF of ``svu_lp`` equals the one signed off
+here.
+
 Not run here
 ------------
 
