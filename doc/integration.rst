@@ -1129,8 +1129,9 @@ with the activity of a run without cell delays) into the groups of the
 sign-off report. ``make power-groups`` wrote them from the power reports of
 the release run of af705f6 (``power/instances.tsv`` and ``report.json`` of
 each level's run, ``runs/release_1_2.rst``), the same tables as it had
-written at 0198d63 from the reports of the earlier run of 8e87b5f. It
-fails unless each group sums to the report's own figure.
+written at 0198d63 from the reports of the earlier run of 8e87b5f. The
+table of ``svu_lp`` comes from its run lp_04 (``runs/lp_04.rst``). The
+script fails unless each group sums to the report's own figure.
 
 * *Macros, Liberty* is what the macros' Liberty views give. The SRAM views
   are typical-only, so every macro figure is an estimate.
