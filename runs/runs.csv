@@ -43,3 +43,4 @@ release_1_2,af705f6,make signoff --release from a clean clone (four levels PASS;
 lp_01,3957e0f,routed svu_lp; sign-off power slack electrical (macro clock gates),76.6,0.0,-1.0,,,,,,lp_01.rst
 lp_02,1e1e3a0,routed svu_lp; sign-off power slack electrical (register gates),108.7,0.0,5.3,,,,,,lp_02.rst
 lp_04,1e1e3a0,whole sign-off of svu_lp with --record (PASS),108.7,0.0,5.3,,0,12889,86788,47.5,lp_04.rst
+release_1_3,c3beedc,make signoff --release from a clean clone (five levels PASS; exit 0; svu_lp figures),108.7,0.0,5.3,,0,12889,86788,47.5,release_1_3.rst
