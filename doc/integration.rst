@@ -1017,6 +1017,9 @@ are those of ``svu``'s routed layout. Sign-off holds the outline and pins
 orientation. It is built on the updated kit. The parent takes it in place
 of ``svu`` with no physical change. Only the views change: the netlists,
 LEF abstract, timing models and hand-off SDCs of ``build/handoff/svu_lp``.
+It was released as 1.3 at commit c3beedc (``runs/release_1_3.rst``). That
+run's figures, and its macro clock arrivals, equal those of lp_04 that
+this section gives.
 
 .. image:: layout_lp.png
    :width: 400
@@ -1127,11 +1130,11 @@ budgets leakage and clock power per unit. The tables below split the power
 of each level's sign-off power run (the bench workload, mode ``func``, TT,
 with the activity of a run without cell delays) into the groups of the
 sign-off report. ``make power-groups`` wrote them from the power reports of
-the release run of af705f6 (``power/instances.tsv`` and ``report.json`` of
-each level's run, ``runs/release_1_2.rst``), the same tables as it had
-written at 0198d63 from the reports of the earlier run of 8e87b5f. The
-table of ``svu_lp`` comes from its run lp_04 (``runs/lp_04.rst``). The
-script fails unless each group sums to the report's own figure.
+the release run of c3beedc (``power/instances.tsv`` and ``report.json`` of
+each level's run, ``runs/release_1_3.rst``). The tables of the four
+earlier levels are the same as the release run of af705f6 gave, and the
+table of ``svu_lp`` is the same as its run lp_04 gave (``runs/lp_04.rst``).
+The script fails unless each group sums to the report's own figure.
 
 * *Macros, Liberty* is what the macros' Liberty views give. The SRAM views
   are typical-only, so every macro figure is an estimate.
@@ -1191,8 +1194,8 @@ than the views came from, if a shape of the GDS or of the abstract enters
 the notch, if the abstract's pins differ from the netlist's ports, if a
 netlist does not link, if a net of a SPEF lacks parasitics, or if the slack
 under an SDC differs from that of the project's constraints.
-``make handoff-check-bad`` spoils copies of the views of ``svu`` and of
-``svu_b16``, 15 cases each and at least one for every kind of view, and
+``make handoff-check-bad`` spoils copies of the views of ``svu``,
+``svu_b16`` and ``svu_lp``, 15 cases each and at least one for every kind of view, and
 requires the check to fail on exactly the item that each case names.
 ``make signoff`` writes the views and runs both checks. Both passed in the release run of commit 3af228a
 (``runs/release_1_0.rst``), whose figures equal those of signoff_05 and
@@ -1200,4 +1203,6 @@ eco_02. In the release run of commit d073231 (``runs/release_1_1.rst``)
 both passed again, with the views of ``svu_1g`` beside those of the two
 1.0 levels. In the release run of commit af705f6 (``runs/release_1_2.rst``)
 both passed for all four levels, the cases of ``make handoff-check-bad``
-on ``svu`` and ``svu_b16``.
+on ``svu`` and ``svu_b16``. In the release run of commit c3beedc (``runs/release_1_3.rst``)
+both passed for all five levels, the cases of ``make handoff-check-bad``
+on ``svu``, ``svu_b16`` and ``svu_lp``.
