@@ -31,10 +31,10 @@ $(G1_RESULTS)/synth.v: design.json $(SYNTH_RTL) $(G1_SDC_FILES) tools/synth.tcl 
 
 # The flow of svu with the updated kit's files in place of the platform's,
 # for a level in the build folder $(1) with the constraints $(2), the grid
-# $(3) and $(4) threads. The platform adds its own cell LEFs to
-# ADDITIONAL_LEFS, so the list is given whole; the macros keep their
-# installed views.
-orfs_updated_kit = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# $(3), $(4) threads and the design configuration $(5) if given. The
+# platform adds its own cell LEFs to ADDITIONAL_LEFS, so the list is given
+# whole; the macros keep their installed views.
+orfs_updated_kit = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(or $(5),flow/config.mk)) \
           WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(1)/results) \
           REPORTS_DIR=$(abspath $(1)/reports) LOG_DIR=$(abspath $(1)/logs) \
           OBJECTS_DIR=$(abspath $(1)/objects) \

@@ -19,7 +19,7 @@ $(LP_RESULTS)/synth.v: $(LP_BUILD)/design.json $(LP_RTL) $(LP_SDC_FILES) tools/s
 	cp $(LP_SDC) $(LP_RESULTS)/1_2_yosys.sdc
 	rm -f $(LP_RESULTS)/1_synth.odb $(LP_RESULTS)/1_synth.sdc
 
-ORFS_LP = $(call orfs_updated_kit,$(LP_BUILD),$(LP_SDC),$(LP_PDN),$(LP_THREADS)) \
+ORFS_LP = $(call orfs_updated_kit,$(LP_BUILD),$(LP_SDC),$(LP_PDN),$(LP_THREADS),flow/config_lp.mk) \
           -o $(abspath $(LP_RESULTS)/1_2_yosys.v) -o $(abspath $(LP_RESULTS)/1_2_yosys.sdc)
 
 $(LP_FLOORPLAN)/floorplan.tcl: $(LP_RESULTS)/synth.v flow/floorplan.py
@@ -42,10 +42,32 @@ grt-lp: cts-lp
 route-lp: grt-lp
 	$(ORFS_LP) route
 
+# HOLD AFTER ROUTING
+# flow/hold_eco.tcl repairs hold once more on the extracted routed layout,
+# and the flow's GDS step streams its result. Sign-off, the checks and the
+# hand-off views read final.* in the results folder.
+LP_HOLD_ECO = $(LP_BUILD)/hold_eco
+LP_HOLD_MARGIN ?= 5
+
+$(LP_HOLD_ECO)/6_final.def: $(LP_RESULTS)/6_final.odb flow/hold_eco.tcl flow/padding.tcl flow/timing_report.tcl \
+  flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics_1g.tcl
+	mkdir -p $(LP_HOLD_ECO)
+	HOLD_ECO_START=$(LP_RESULTS)/6_final.odb HOLD_ECO_SDC=$(LP_RESULTS)/6_final.sdc HOLD_ECO_OUT=$(LP_HOLD_ECO) \
+	HOLD_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" HOLD_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
+	HOLD_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules HOLD_ECO_THREADS=$(LP_THREADS) HOLD_ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	HOLD_ECO_MARGIN=$(LP_HOLD_MARGIN) LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
+	REPORTS_DIR=$(LP_HOLD_ECO) \
+	  $(LAYPNR) -exit flow/hold_eco.tcl > $(LP_HOLD_ECO)/hold_eco.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(LP_HOLD_ECO)/hold_eco.log | tail -n 20; exit 1; }
+	grep 'FLW-022' $(LP_HOLD_ECO)/hold_eco.log
+
 final-lp: route-lp
 	$(ORFS_LP) finish
-	cp $(LP_RESULTS)/6_final.def $(LP_RESULTS)/final.def
-	cp $(LP_RESULTS)/6_final.gds $(LP_RESULTS)/final.gds
+	$(MAKE) --no-print-directory $(LP_HOLD_ECO)/6_final.def
+	mkdir -p $(LP_HOLD_ECO)/logs $(LP_HOLD_ECO)/reports $(LP_HOLD_ECO)/objects
+	$(ORFS_LP) RESULTS_DIR=$(abspath $(LP_HOLD_ECO)) LOG_DIR=$(abspath $(LP_HOLD_ECO)/logs) \
+	  REPORTS_DIR=$(abspath $(LP_HOLD_ECO)/reports) OBJECTS_DIR=$(abspath $(LP_HOLD_ECO)/objects) do-gds
+	for kind in def gds odb v sdc; do cp $(LP_HOLD_ECO)/6_final.$$kind $(LP_RESULTS)/final.$$kind; done
 
 flow-lp-clean:
 	rm -rf $(LP_BUILD)/results $(LP_BUILD)/reports $(LP_BUILD)/logs $(LP_BUILD)/objects $(LP_FLOORPLAN)
