@@ -1,0 +1,435 @@
+# A background fill asks for a page only while the free count is not at
+# SPILL_LOW. The term is built from svu_lp's spare cells on its routed
+# database; no cell is added, removed, moved or resized.
+set out $::env(MECO_OUT)
+read_db $::env(MECO_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach library $::env(MECO_LIBS) {
+  read_liberty $library
+}
+read_sdc $::env(MECO_SDC)
+set log [open $out/edit.rpt w]
+
+proc note {text} {
+  puts $::log $text
+  puts $text
+}
+
+# Patterns match the names without the DEF's escapes
+proc inst_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 130 "meco: $pattern matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [list $x $y]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 131 "meco: net [$net getName] has no driving cell"
+}
+
+proc um {value} {
+  return [format %.2f [expr {$value / double($::dbu)}]]
+}
+
+# POLARITY UNDER RESET (DR-29)
+# The kit's flops have only QN. With every reset held by case analysis at
+# the reset synchronizers' outputs, a flop's D pin shows its reset value
+# where the flop stores the RTL register, and the complement where
+# synthesis moved the inversion into the D cone.
+foreach sync {u_core_reset_sync u_reg_reset_sync u_axi_reset_sync} {
+  set_case_analysis 1 [get_pins $sync.u_bypass/Y]
+}
+
+proc stored_polarity {inst reset_value} {
+  set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+  if {$value ne "0" && $value ne "1"} {
+    utl::error FLW 132 "meco: D of [$inst getName] is $value under reset"
+  }
+  return [expr {$value == $reset_value ? "true" : "complement"}]
+}
+
+proc reset_value {inst} {
+  if {![regexp {\$_SDFFE?_PP([01])} [$inst getName] -> value]} {
+    utl::error FLW 133 "meco: no reset value in the name [$inst getName]"
+  }
+  return $value
+}
+
+set request_flop [inst_of {u_ctrl.u_spill.fill_page_request$_*}]
+set first_flop [inst_of {u_ctrl.u_spill.fill_page_first$_*}]
+set request_polarity [stored_polarity $request_flop 0]
+set first_polarity [stored_polarity $first_flop 0]
+note "polarity: [$request_flop getName] D carries the [expr {$request_polarity eq "true" ? "request" : "complement of the request"}]"
+note "polarity: [$first_flop getName] D carries the [expr {$first_polarity eq "true" ? "waiting fill" : "complement of the waiting fill"}]"
+
+# Each bit of the free count and of SPILL_LOW, with the polarity of its QN
+set bits {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  foreach register {u_ctrl.u_allocator.free_count u_regs.cfg_spill_low} {
+    set inst [inst_of "$register\\\[$bit\\\]\$_*"]
+    set polarity [stored_polarity $inst [reset_value $inst]]
+    dict set bits $register $bit [list $inst [expr {$polarity eq "true" ? 1 : 0}]]
+  }
+}
+foreach sync {u_core_reset_sync u_reg_reset_sync u_axi_reset_sync} {
+  unset_case_analysis [get_pins $sync.u_bypass/Y]
+}
+
+# THE REQUEST FLOP
+# Where D carries the request and its driver is an AND, the term goes on the
+# driver input whose net has the fewest loads, so that the D net keeps its
+# wires. Otherwise the D pin leaves the old cone for the new gate: AND with
+# the term where D carries the request, OR with the blocking condition where
+# it carries the complement.
+set request_d [$request_flop findITerm D]
+set old_d [$request_d getNet]
+set driver [driver_of $old_d]
+set driver_inst [$driver getInst]
+set cut $request_d
+if {$request_polarity eq "true" && [regexp {^AND[2-5]x} [[$driver_inst getMaster] getName]]} {
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+        ($cut eq $request_d || [llength [[$iterm getNet] getITerms]] < [llength [[$cut getNet] getITerms]])} {
+      set cut $iterm
+    }
+  }
+}
+# TAPS
+# A bit is taken from its flop's QN net or from a net behind up to three
+# inverters or buffers on it, the nearest to the request flop. A tapped net
+# only gains a pin, so it keeps its wires and the router adds the branch to
+# the new pin. A net with a scan input or a hold buffer among its loads is
+# taken only if no other serves, although the added load slows such a net
+# and never speeds it.
+proc wire_top_layer {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set top 0
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {![$shape isVia]} {
+      set top [expr {max($top, [[$shape getTechLayer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
+proc sensitive_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" || [string match hold* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tap_candidates {inst inverted} {
+  set qn [[$inst findITerm QN] getNet]
+  set found [list [list $qn $inverted]]
+  set front [list [list $qn $inverted]]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach item $front {
+      lassign $item net polarity
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![regexp {^(INV|BUF)} [[$load getMaster] getName] -> kind]} {
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$kind eq "INV" ? !$polarity : $polarity}]]
+          }
+        }
+      }
+    }
+    lappend found {*}$next
+    set front $next
+  }
+  return $found
+}
+
+set target [pin_location $cut]
+# A SPILL_LOW bit also feeds the zero detect, which wants the complement,
+# so for those a complement net comes before a true one.
+proc nearest_tap {inst inverted want_complement} {
+  set best {}
+  foreach candidate [tap_candidates $inst $inverted] {
+    lassign $candidate net polarity
+    lassign [pin_location [driver_of $net]] x y
+    set distance [expr {hypot($x - [lindex $::target 0], $y - [lindex $::target 1])}]
+    set rank [list [expr {2 * [sensitive_net $net] + ($want_complement && !$polarity)}] $distance]
+    if {$best eq "" || [lindex $rank 0] < [lindex $best 2 0] ||
+        ([lindex $rank 0] == [lindex $best 2 0] && $distance < [lindex $best 2 1])} {
+      set best [list $net $polarity $rank]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 134 "meco: no tap of [$inst getName]"
+  }
+  if {[lindex $best 2 0] >= 2} {
+    note "tap: [$inst getName] is taken from a net with a scan input or a hold buffer"
+  }
+  return [lrange $best 0 1]
+}
+
+# Polarity 1 marks a net that carries the complement of its register
+set taps {}
+set tap_file [open $out/taps.txt w]
+for {set bit 0} {$bit < 10} {incr bit} {
+  foreach register {u_ctrl.u_allocator.free_count u_regs.cfg_spill_low} {
+    lassign [dict get $bits $register $bit] inst stored
+    lassign [nearest_tap $inst $stored [string match *spill_low $register]] net polarity
+    dict set taps $register $bit [list $net $polarity]
+    note "tap: [$inst getName] from net [$net getName] ([expr {$polarity ? "complement" : "true"}])"
+    puts $tap_file "[$net getName] $register\[$bit\]"
+  }
+}
+
+# SPARE CELLS BY QUERY
+# A free spare of a type is one whose output is on no net. The nearest to
+# the centroid of the pins that the new gate joins is taken.
+proc free_spares {type} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_g\[0-9\]+_${type}_\[0-9\]+\$" [$inst getName]]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used && ![info exists ::taken([$inst getName])]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# A spare and its tie nets are dont_touch. They are released for the edit
+# and held again at its end.
+set ::released {}
+proc release {inst} {
+  lappend ::released $inst
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      lappend ::released $net
+      $net setDoNotTouch 0
+    }
+  }
+}
+
+proc take_spare {type points} {
+  set cx 0.0
+  set cy 0.0
+  foreach point $points {
+    set cx [expr {$cx + [lindex $point 0] / double([llength $points])}]
+    set cy [expr {$cy + [lindex $point 1] / double([llength $points])}]
+  }
+  set best {}
+  foreach inst [free_spares $type] {
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $cx, ([$box yMin] + [$box yMax]) / 2.0 - $cy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 135 "meco: no free spare $type"
+  }
+  set ::taken([$best getName]) 1
+  lappend ::used_spares $best
+  release $best
+  return $best
+}
+
+# CONNECTIONS
+# Each line joins one pin of a spare to a net. A spare input leaves its tie
+# net; the tie nets keep their other inputs.
+# A net that loses a pin or is new is routed again whole; a net that only
+# gains a pin keeps its wires.
+set ::used_spares {}
+set ::changed_nets [dict create]
+proc changed {net kind} {
+  set name [$net getName]
+  if {![dict exists $::changed_nets $name] || $kind eq "reroute"} {
+    dict set ::changed_nets $name $kind
+  }
+}
+
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 136 "meco: [$inst getName] has no pin $pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    changed $old reroute
+    $iterm disconnect
+  }
+  $iterm connect $net
+  changed $net [expr {[$net getWire] eq "NULL" ? "reroute" : "extend"}]
+  note "connect: [$inst getName]/$pin ([[$inst getMaster] getName]) to [$net getName]"
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  changed $net reroute
+  return $net
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# A gate of the given type whose inputs join the given nets, and whose
+# output drives a new net of the given name. Past the taps, the pin where
+# the term ends counts among the pins that a gate joins, since its output's
+# loads are not chosen yet.
+proc gate {type inputs output_name {toward {}}} {
+  set points {}
+  foreach net $inputs {
+    lappend points [pin_location [driver_of $net]]
+  }
+  if {$toward ne ""} {
+    lappend points $toward
+  }
+  set inst [take_spare $type $points]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [[$iterm getMTerm] getName]
+    }
+  }
+  set pins [lsort $pins]
+  if {[llength $pins] != [llength $inputs]} {
+    utl::error FLW 137 "meco: [$inst getName] has [llength $pins] inputs, not [llength $inputs]"
+  }
+  foreach pin $pins net $inputs {
+    join_pin $inst $pin $net
+  }
+  set output [new_net $output_name]
+  join_pin $inst [output_pin $inst] $output
+  return $output
+}
+
+# EQUALITY OF THE FREE COUNT AND SPILL_LOW
+# Bits 0 to 7 give their equality to two AND4, bits 8 and 9 their
+# difference to the NOR3 that also takes the waiting fill.
+set equal {}
+set differ {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lassign [dict get $taps u_ctrl.u_allocator.free_count $bit] count_net count_polarity
+  lassign [dict get $taps u_regs.cfg_spill_low $bit] low_net low_polarity
+  set same [expr {$count_polarity == $low_polarity}]
+  if {$bit < 8} {
+    lappend equal [gate [expr {$same ? "xnor2" : "xor2"}] [list $count_net $low_net] meco_equal_$bit]
+  } else {
+    lappend differ [gate [expr {$same ? "xor2" : "xnor2"}] [list $count_net $low_net] meco_differ_$bit]
+  }
+}
+set equal_low [gate and4 [lrange $equal 0 3] meco_equal_low $target]
+set equal_high [gate and4 [lrange $equal 4 7] meco_equal_high $target]
+
+# The waiting fill is the D net of the fill_page_first flop
+set waiting [[$first_flop findITerm D] getNet]
+puts $tap_file "[$waiting getName] waiting_fill"
+close $tap_file
+if {$first_polarity ne "true"} {
+  set waiting [gate inv [list $waiting] meco_waiting]
+}
+set equal_top [gate nor3 [list {*}$differ $waiting] meco_equal_top $target]
+
+# SPILL_LOW OF ZERO
+# At SPILL_LOW 0 the count cannot fall below the threshold, so a fill asks
+# for its page as before.
+set zero {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lassign [dict get $taps u_regs.cfg_spill_low $bit] low_net low_polarity
+  if {$low_polarity} {
+    lappend zero $low_net
+  } else {
+    lappend zero [gate inv [list $low_net] meco_low_clear_$bit]
+  }
+}
+set zero_low [gate and4 [lrange $zero 0 3] meco_low_zero_low $target]
+set zero_high [gate and4 [lrange $zero 4 7] meco_low_zero_high $target]
+set zero_top [gate and2 [lrange $zero 8 9] meco_low_zero_top $target]
+set nonzero [gate nand3 [list $zero_low $zero_high $zero_top] meco_low_nonzero $target]
+
+# A background fill is blocked with the count at a SPILL_LOW above 0 and no
+# waiting fill
+set blocked [gate and4 [list $equal_low $equal_high $equal_top $nonzero] meco_fill_request_blocked $target]
+
+# THE TERM INTO THE REQUEST FLOP
+set old_net [$cut getNet]
+if {$request_polarity eq "true"} {
+  set allowed [gate inv [list $blocked] meco_fill_request_allowed $target]
+  set new_net [gate and2 [list $old_net $allowed] meco_fill_request_term $target]
+} else {
+  set new_net [gate or2 [list $old_net $blocked] meco_fill_request_term $target]
+}
+$cut disconnect
+$cut connect $new_net
+changed $old_net reroute
+set cut_name "[[$cut getInst] getName]/[[$cut getMTerm] getName]"
+note "connect: $cut_name ([[[$cut getInst] getMaster] getName]) to [$new_net getName] (was [$old_net getName])"
+set file [open $out/moved_pins.txt w]
+puts $file [string map {\\ ""} $cut_name]
+close $file
+
+foreach object $::released {
+  if {![string match *_sdfh_* [$object getName]]} {
+    $object setDoNotTouch 1
+  }
+}
+
+# RESULTS
+foreach inst $::used_spares {
+  lassign [$inst getLocation] x y
+  note "spare: [$inst getName] [[$inst getMaster] getName] at [um $x] [um $y]"
+}
+set file [open $out/changed_nets.txt w]
+foreach name [lsort [dict keys $::changed_nets]] {
+  puts $file "$name [dict get $::changed_nets $name]"
+}
+close $file
+note "spares used: [llength $::used_spares], nets changed: [dict size $::changed_nets]"
+close $log
+write_db $out/edit.odb
+write_def $out/edit.def
+write_verilog $out/edit.v

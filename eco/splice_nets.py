@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Splices the wiring of the changed nets from the scratch route into the edited DEF."""
+import argparse
+import sys
+
+
+def net_entries(lines):
+    """Yields (name, first, last) for each entry of the NETS section."""
+    inside = False
+    name = None
+    first = None
+    for index, line in enumerate(lines):
+        words = line.split()
+        if not inside:
+            if words[:1] == ["NETS"]:
+                inside = True
+            continue
+        if words[:2] == ["END", "NETS"]:
+            if name is not None:
+                raise ValueError(f"net {name} has no end before END NETS")
+            return
+        if name is None:
+            if words[:1] != ["-"] or len(words) < 2:
+                raise ValueError(f"line {index + 1}: expected a net, read {line.strip()[:60]}")
+            name = words[1]
+            first = index
+        if line.rstrip().endswith(";"):
+            yield name, first, index
+            name = None
+    raise ValueError("no END NETS")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--edit", required=True, help="DEF of the edit, with every wire of the base")
+    parser.add_argument("--routed", required=True, help="DEF of the scratch session")
+    parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.nets) as file:
+        changed = {line.split()[0] for line in file if line.strip()}
+    with open(args.routed) as file:
+        routed_lines = file.readlines()
+    routed = {}
+    for name, first, last in net_entries(routed_lines):
+        if name in changed:
+            routed[name] = routed_lines[first:last + 1]
+    missing = sorted(changed - routed.keys())
+    if missing:
+        sys.exit(f"splice: {len(missing)} changed nets are not regular nets of the scratch DEF: {' '.join(missing[:10])}")
+    unrouted = sorted(name for name, entry in routed.items() if not any("ROUTED" in line for line in entry))
+    with open(args.edit) as file:
+        edit_lines = file.readlines()
+    output = []
+    done = set()
+    position = 0
+    for name, first, last in net_entries(edit_lines):
+        if name not in changed:
+            continue
+        output.extend(edit_lines[position:first])
+        output.extend(routed[name])
+        position = last + 1
+        done.add(name)
+    output.extend(edit_lines[position:])
+    if done != changed:
+        sys.exit(f"splice: {len(changed - done)} changed nets are not in the edited DEF")
+    with open(args.output, "w") as file:
+        file.writelines(output)
+    print(f"splice: {len(done)} nets spliced, {len(unrouted)} without wires")
+    for name in unrouted:
+        print(f"splice: no wires on {name}")
+
+
+if __name__ == "__main__":
+    main()
