@@ -92,6 +92,25 @@ for {set bit 0} {$bit < 10} {incr bit} {
     dict set bits $register $bit [list $inst [expr {$polarity eq "true" ? 1 : 0}]]
   }
 }
+# The D net of fill_page_first carries the waiting fill gated by the reset.
+# Where its driver is an AND whose other inputs are all constant under
+# reset, the one input that is not carries the waiting fill alone and may
+# be tapped in its place.
+set first_d [[$first_flop findITerm D] getNet]
+set waiting_candidates [list $first_d]
+set first_driver [[driver_of $first_d] getInst]
+if {[regexp {^AND[2-5]x} [[$first_driver getMaster] getName]]} {
+  set free_inputs {}
+  foreach iterm [$first_driver getITerms] {
+    if {[$iterm isInputSignal] && [sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]] ni {0 1}} {
+      lappend free_inputs [$iterm getNet]
+    }
+  }
+  if {[llength $free_inputs] == 1} {
+    lappend waiting_candidates [lindex $free_inputs 0]
+  }
+}
+
 foreach sync {u_core_reset_sync u_reg_reset_sync u_axi_reset_sync} {
   unset_case_analysis [get_pins $sync.u_bypass/Y]
 }
@@ -119,9 +138,10 @@ if {$request_polarity eq "true" && [regexp {^AND[2-5]x} [[$driver_inst getMaster
 # A bit is taken from its flop's QN net or from a net behind up to three
 # inverters or buffers on it, the nearest to the request flop. A tapped net
 # only gains a pin, so it keeps its wires and the router adds the branch to
-# the new pin. A net with a scan input or a hold buffer among its loads is
-# taken only if no other serves, although the added load slows such a net
-# and never speeds it.
+# the new pin. A net with wires above M4 is taken only if no other serves,
+# since it must be extended in a pass of its own. So is a net with a scan
+# input or a hold buffer among its loads, although the added load slows
+# such a net and never speeds it.
 proc wire_top_layer {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -183,7 +203,8 @@ proc nearest_tap {inst inverted want_complement} {
     lassign $candidate net polarity
     lassign [pin_location [driver_of $net]] x y
     set distance [expr {hypot($x - [lindex $::target 0], $y - [lindex $::target 1])}]
-    set rank [list [expr {2 * [sensitive_net $net] + ($want_complement && !$polarity)}] $distance]
+    set rank [list [expr {4 * ([wire_top_layer $net] > 4) + 2 * [sensitive_net $net] + ($want_complement && !$polarity)}] \
+      $distance]
     if {$best eq "" || [lindex $rank 0] < [lindex $best 2 0] ||
         ([lindex $rank 0] == [lindex $best 2 0] && $distance < [lindex $best 2 1])} {
       set best [list $net $polarity $rank]
@@ -192,7 +213,9 @@ proc nearest_tap {inst inverted want_complement} {
   if {$best eq ""} {
     utl::error FLW 134 "meco: no tap of [$inst getName]"
   }
-  if {[lindex $best 2 0] >= 2} {
+  if {[lindex $best 2 0] >= 4} {
+    note "tap: [$inst getName] is taken from a net with wires above M4"
+  } elseif {[lindex $best 2 0] >= 2} {
     note "tap: [$inst getName] is taken from a net with a scan input or a hold buffer"
   }
   return [lrange $best 0 1]
@@ -298,7 +321,7 @@ proc join_pin {inst pin net} {
     $iterm disconnect
   }
   $iterm connect $net
-  changed $net [expr {[$net getWire] eq "NULL" ? "reroute" : "extend"}]
+  changed $net [expr {[$net getWire] eq "NULL" ? "reroute" : ([wire_top_layer $net] > 4 ? "extend_high" : "extend")}]
   note "connect: [$inst getName]/$pin ([[$inst getMaster] getName]) to [$net getName]"
 }
 
@@ -366,7 +389,13 @@ set equal_low [gate and4 [lrange $equal 0 3] meco_equal_low $target]
 set equal_high [gate and4 [lrange $equal 4 7] meco_equal_high $target]
 
 # The waiting fill is the D net of the fill_page_first flop
-set waiting [[$first_flop findITerm D] getNet]
+set waiting [lindex $waiting_candidates 0]
+foreach candidate $waiting_candidates {
+  if {[wire_top_layer $candidate] < [wire_top_layer $waiting]} {
+    set waiting $candidate
+  }
+}
+note "tap: the waiting fill from net [$waiting getName]"
 puts $tap_file "[$waiting getName] waiting_fill"
 close $tap_file
 if {$first_polarity ne "true"} {

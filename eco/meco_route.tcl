@@ -11,18 +11,28 @@ foreach lef $::env(MECO_LEFS) {
 read_def $::env(MECO_DEF)
 set block [ord::get_db_block]
 
-# A changed net is routed again whole, or only extended to its new pins
+# A changed net of this pass is routed again whole, or only extended to its
+# new pins. Changed nets of the other pass are held with the rest.
 set changed [dict create]
 set file [open $::env(MECO_CHANGED_NETS)]
 foreach line [split [string trim [read $file]] "\n"] {
   lassign $line name kind
-  dict set changed $name $kind
+  if {$kind in $::env(MECO_KINDS)} {
+    dict set changed $name $kind
+  }
 }
 close $file
+
+if {[dict size $changed] == 0} {
+  utl::info FLW 143 "meco route: no changed net in this pass"
+  write_def $out/routed_scratch.def
+  exit
+}
 
 # HELD NETS
 set held 0
 set shapes 0
+set top_level [[[ord::get_db_tech] findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 foreach net [$block getNets] {
@@ -31,6 +41,13 @@ foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL" && [dict get $changed $name] eq "reroute"} {
       odb::dbWire_destroy $wire
+    } elseif {$wire ne "NULL"} {
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+          utl::error FLW 144 "meco route: $name has wire on [[$shape getTechLayer] getName], above $::env(MECO_TOP_LAYER)"
+        }
+      }
     }
     continue
   }
@@ -61,18 +78,94 @@ foreach net [$block getNets] {
 }
 utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $changed] nets to route"
 
-# ROUTING OF THE CHANGED NETS
-# The global routes keep to the fix's layers. The detailed router keeps the
-# design's top layer, since it routes anew every net with wire above its
-# own top, and a tapped net keeps its wires on every layer.
-set_routing_layers -signal $::env(MECO_LAYERS)
+# KEEP-OUTS ABOVE THE FIX'S LAYERS
+# A pass whose top lies above the fix's layers would let new wires onto
+# those layers too. They get routing obstructions in 5 um tiles within
+# 10 um of the pass's nets, except for the tiles that hold the pass's own
+# wires there.
 lassign [split $::env(MECO_LAYERS) -] bottom top
+set fix_level [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {5 * $dbu}]
+set reach [expr {10 * $dbu}]
+set die [$block getDieArea]
+set kept [dict create]
+set area {}
+dict for {name kind} $changed {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    if {$area eq ""} {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $area x1 y1 x2 y2
+    set area [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                   [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set level [[$shape getTechLayer] getRoutingLevel]
+    if {$level <= $fix_level} {
+      continue
+    }
+    for {set x [expr {[$shape xMin] / $tile}]} {$x <= [$shape xMax] / $tile} {incr x} {
+      for {set y [expr {[$shape yMin] / $tile}]} {$y <= [$shape yMax] / $tile} {incr y} {
+        dict set kept "$level $x $y" 1
+      }
+    }
+  }
+}
+set obstructions 0
+lassign $area x1 y1 x2 y2
+for {set level [expr {$fix_level + 1}]} {$level <= $top_level} {incr level} {
+  set layer [[ord::get_db_tech] findRoutingLayer $level]
+  for {set x [expr {max(0, ($x1 - $reach) / $tile)}]} {$x * $tile < min([$die xMax], $x2 + $reach)} {incr x} {
+    for {set y [expr {max(0, ($y1 - $reach) / $tile)}]} {$y * $tile < min([$die yMax], $y2 + $reach)} {incr y} {
+      if {![dict exists $kept "$level $x $y"]} {
+        odb::dbObstruction_create $block $layer [expr {$x * $tile}] [expr {$y * $tile}] \
+          [expr {min(($x + 1) * $tile, [$die xMax])}] [expr {min(($y + 1) * $tile, [$die yMax])}]
+        incr obstructions
+      }
+    }
+  }
+}
+if {$obstructions > 0} {
+  utl::info FLW 145 "meco route: $obstructions obstructions above $top, [dict size $kept] tiles left open"
+}
+
+# ROUTING OF THE CHANGED NETS
+# The detailed router routes anew every net with wire above its top layer.
+# So the first pass keeps to the fix's layers, and a tapped net with wires
+# above them is extended in a second pass whose top is the highest layer of
+# its wires.
+set_routing_layers -signal $::env(MECO_LAYERS)
 global_route -verbose
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $::env(MECO_TOP_LAYER) \
   -verbose 1
-set violations [detailed_route_num_drvs]
-utl::info FLW 141 "meco route: $violations violations left"
+# Held wires against the keep-outs are no concern of this pass: only the
+# violations that name a routed net count.
+set violations 0
+set file [open $out/route_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    foreach word [lrange $line 1 end] {
+      if {[regexp {^net:(.*)$} $word -> name] && [dict exists $changed $name]} {
+        incr violations
+        break
+      }
+    }
+  }
+}
+close $file
+utl::info FLW 141 "meco route: $violations violations left on the routed nets, [detailed_route_num_drvs] in all"
 write_def $out/routed_scratch.def
 if {$violations > 0} {
-  utl::error FLW 142 "meco route: detailed routing left $violations violations, see $out/route_drc.rpt"
+  utl::error FLW 142 "meco route: detailed routing left $violations violations on the routed nets, see $out/route_drc.rpt"
 }

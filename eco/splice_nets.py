@@ -34,12 +34,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--edit", required=True, help="DEF of the edit, with every wire of the base")
     parser.add_argument("--routed", required=True, help="DEF of the scratch session")
-    parser.add_argument("--nets", required=True, help="changed nets, one a line")
+    parser.add_argument("--nets", required=True, help="changed nets and their kinds, one a line")
+    parser.add_argument("--kinds", nargs="+", required=True, help="kinds of changed net that the scratch route routed")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     with open(args.nets) as file:
-        changed = {line.split()[0] for line in file if line.strip()}
+        changed = {line.split()[0] for line in file if line.strip() and line.split()[1] in args.kinds}
     with open(args.routed) as file:
         routed_lines = file.readlines()
     routed = {}

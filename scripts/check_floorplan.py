@@ -536,7 +536,9 @@ def main():
         if members and "sync_stage1" in bare(members[-1]).split(".")[-1]:
             problems.append(f"chain {index} ends on a first synchronizer stage {members[-1]}")
         chains.append((index, next(iter(clocks)) if len(clocks) == 1 else None, len(members)))
-    missing = scan_flops - stitched
+    # A spare flop joins a chain only when an ECO uses it
+    spare_flops = {flop for flop in scan_flops - stitched if re.fullmatch(r"spare_g\d+_sdfh_\d+", bare(flop))}
+    missing = scan_flops - stitched - spare_flops
     if missing:
         problems.append(f"{len(missing)} scan flops in no chain, such as {sorted(missing)[0]}")
     lengths = defaultdict(list)
@@ -550,6 +552,8 @@ def main():
                  "on a first synchronizer stage", problems)
     for clock, values in sorted(lengths.items(), key=lambda item: str(item[0])):
         print(f"     {clock}: {len(values)} chains of {min(values)} to {max(values)} flops")
+    if spare_flops:
+        print(f"     {len(spare_flops)} spare flops outside the chains")
 
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} of the floorplan and scan checks failed")
     sys.exit(1 if report.failures else 0)

@@ -1,0 +1,86 @@
+# OWN CHECKS OF THE METAL-ONLY ECO
+# The checks of svu_lp, run on the ECO's layout and netlists in a folder of
+# their own, with the same bad cases. The layout is read here and never
+# remade.
+MECO_CHECKS = $(MECO_BUILD)/checks
+MECO_CHECK_THREADS = 4
+MECO_SYNTH = $(MECO_RESULTS)/synth.v
+MECO_ROUTED = $(MECO_RESULTS)/final.v
+
+.PHONY: check-floorplan-meco scan-shift-meco scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad \
+        withdrawn-meco withdrawn-meco-bad equiv-meco equiv-meco-bad meco-tap-slack
+
+# FLOORPLAN AND SCAN CHAINS
+# The ECO keeps svu_lp's cells and places, which sign-off's frozen check
+# holds, and adds no flop to a chain. So svu_lp's placed layout is read,
+# with its bad case, and the chains are traced again on the ECO's final
+# layout, whose fill makes its utilization that of a routed layout.
+check-floorplan-meco: check-floorplan-lp
+	mkdir -p $(MECO_CHECKS)
+	-python3 scripts/check_floorplan.py --def $(MECO_RESULTS)/final.def --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
+	  --config flow/config.mk > $(MECO_CHECKS)/floorplan.txt
+	grep -A4 'scan chains over' $(MECO_CHECKS)/floorplan.txt
+	grep -q '^PASS .* scan chains over' $(MECO_CHECKS)/floorplan.txt
+
+# SCAN SHIFT
+MECO_SCAN = SCAN_NETLIST=$(MECO_ROUTED) SCAN_CHAINS=$(LP_RESULTS)/scan_chains.txt SCAN_DIR=$(MECO_CHECKS)/scan
+
+scan-shift-meco:
+	test -f $(MECO_ROUTED)
+	$(MAKE) --no-print-directory -o $(MECO_ROUTED) scan-shift $(MECO_SCAN)
+
+scan-shift-meco-bad:
+	test -f $(MECO_ROUTED)
+	$(MAKE) --no-print-directory -o $(MECO_ROUTED) scan-shift-bad $(MECO_SCAN)
+
+# RESET IN FOUR STATES
+reset-x-netlist-meco:
+	test -f $(MECO_SYNTH)
+	$(MAKE) --no-print-directory -o $(MECO_SYNTH) reset-x-netlist RESET_X_NETLIST=$(MECO_SYNTH) \
+	  RESET_X_DIR=$(MECO_CHECKS)/reset_x
+
+reset-x-netlist-meco-bad:
+	$(call reset_x_netlist_bad,$(MECO_SYNTH),$(MECO_CHECKS)/reset_x_bad)
+
+# WITHDRAWN CELLS
+withdrawn-meco: $(LP_WITHDRAWN)
+	test -f $(MECO_SYNTH)
+	test -f $(MECO_ROUTED)
+	for netlist in $(MECO_SYNTH) $(MECO_ROUTED); do $(WITHDRAWN_CHECK) $< --netlist $$netlist || exit 1; done
+
+withdrawn-meco-bad: $(LP_WITHDRAWN)
+	$(call withdrawn_bad,$<,$(MECO_CHECKS))
+
+# EQUIVALENCE
+# The final netlist, spare cells and all, against the ECO's RTL. The proof
+# of the edited netlist before routing is make meco-edit-equiv.
+MECO_FINAL_EQUIV = $(MECO_CHECKS)/final_netlist
+
+$(MECO_FINAL_EQUIV)/placed.v: $(MECO_ROUTED) $(MECO_SYNTH)
+	rm -rf $(MECO_FINAL_EQUIV)
+	mkdir -p $(MECO_FINAL_EQUIV)
+	cp $(MECO_ROUTED) $@
+	cp -r $(MECO_RESULTS)/stages $(MECO_FINAL_EQUIV)/stages
+
+equiv-meco: $(MECO_FINAL_EQUIV)/placed.v
+	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(MECO_FINAL_EQUIV) EQUIV_DIR=$(MECO_CHECKS)/equiv $(MECO_EQUIV)
+
+equiv-meco-bad: $(MECO_FINAL_EQUIV)/placed.v
+	$(call equiv_bad,$(MECO_FINAL_EQUIV),$(MECO_CHECKS)/equiv_bad,$(MECO_EQUIV))
+
+# SLACK BEHIND THE TAPS
+# The endpoints behind every tapped net, with their setup slack at SS and
+# hold slack at FF from svu_lp's sign-off.
+MECO_TAP_SLACK = $(MECO_BUILD)/tap_slack
+
+meco-tap-slack: $(MECO_EDIT)/edit.def
+	mkdir -p $(MECO_TAP_SLACK)
+	test -s $(BUILD)/signoff/svu_lp/timing/func/SS/sta.tsv
+	test -s $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv
+	TAP_DB=$(MECO_BASE).odb TAP_SDC=$(MECO_BASE).sdc TAP_NETS=$(MECO_EDIT)/taps.txt \
+	TAP_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" TAP_OUT=$(MECO_TAP_SLACK)/endpoints.tsv \
+	  $(ROUTER_SCRIPT) eco/tap_slack.tcl > $(MECO_TAP_SLACK)/endpoints.log 2>&1 \
+	  || { tail -n 5 $(MECO_TAP_SLACK)/endpoints.log; exit 1; }
+	python3 eco/tap_slack.py --endpoints $(MECO_TAP_SLACK)/endpoints.tsv \
+	  --setup $(BUILD)/signoff/svu_lp/timing/func/SS/sta.tsv --hold $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv \
+	  | tee $(MECO_TAP_SLACK)/tap_slack.txt
