@@ -9,7 +9,9 @@ MECO_EDIT = $(MECO_BUILD)/edit
 MECO_ROUTE = $(MECO_BUILD)/route
 MECO_THREADS ?= 4
 MECO_LAYERS ?= M2-M4
-MECO_TOP_LAYER = M7
+
+# A Tcl script in the router, for the project's own readings of a layout
+ROUTER_SCRIPT = $(LAYPNR) -exit
 MECO_BASE = $(LP_RESULTS)/final
 
 .PHONY: synth-meco meco-edit meco-edit-equiv meco-route meco-final meco
@@ -50,26 +52,38 @@ meco-edit-equiv: $(MECO_EDIT)/placed.v
 	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(MECO_EDIT) EQUIV_DIR=$(MECO_BUILD)/checks/edit_equiv $(MECO_EQUIV)
 
 # ROUTING OF THE CHANGED NETS
-$(MECO_ROUTE)/routed_scratch.def: $(MECO_EDIT)/edit.def eco/meco_route.tcl
-	rm -rf $(MECO_ROUTE)
-	mkdir -p $(MECO_ROUTE)
-	MECO_DEF=$(MECO_EDIT)/edit.def MECO_CHANGED_NETS=$(MECO_EDIT)/changed_nets.txt MECO_OUT=$(MECO_ROUTE) \
-	MECO_LEFS="$(KIT_TECH_LEF) $(G1_CELL_LEFS)" MECO_LAYERS=$(MECO_LAYERS) MECO_TOP_LAYER=$(MECO_TOP_LAYER) \
-	MECO_THREADS=$(MECO_THREADS) \
-	  $(LAYPNR) -exit eco/meco_route.tcl > $(MECO_ROUTE)/route.log 2>&1 \
-	  || { grep -E '^\[(ERROR|WARNING FLW)' $(MECO_ROUTE)/route.log | tail -n 20; exit 1; }
-	grep 'FLW-014' $(MECO_ROUTE)/route.log
+# Two passes: the new and rerouted nets and the tapped nets with wires on
+# M4 and below, on M2 to M4, and then the tapped nets with wires on M5,
+# with the first pass's wires held.
+MECO_HIGH_TOP = M5
 
-meco-route: $(MECO_ROUTE)/routed_scratch.def
+# $(1) the pass's folder, $(2) its DEF, $(3) the kinds of changed net it routes, $(4) its top layer
+define meco_route_pass
+	rm -rf $(1)
+	mkdir -p $(1)
+	MECO_DEF=$(2) MECO_CHANGED_NETS=$(MECO_EDIT)/changed_nets.txt MECO_KINDS="$(3)" MECO_OUT=$(1) \
+	MECO_LEFS="$(KIT_TECH_LEF) $(G1_CELL_LEFS)" MECO_LAYERS=$(MECO_LAYERS) MECO_TOP_LAYER=$(4) \
+	MECO_THREADS=$(MECO_THREADS) \
+	  $(LAYPNR) -exit eco/meco_route.tcl > $(1)/route.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(1)/route.log | tail -n 20; exit 1; }
+	grep 'FLW-014' $(1)/route.log
+	python3 eco/splice_nets.py --edit $(2) --routed $(1)/routed_scratch.def --nets $(MECO_EDIT)/changed_nets.txt \
+	  --kinds $(3) -o $(1)/spliced.def
+endef
+
+$(MECO_ROUTE)/high/spliced.def: $(MECO_EDIT)/edit.def eco/meco_route.tcl eco/splice_nets.py
+	rm -rf $(MECO_ROUTE)
+	$(call meco_route_pass,$(MECO_ROUTE)/low,$(MECO_EDIT)/edit.def,reroute extend,$(lastword $(subst -, ,$(MECO_LAYERS))))
+	$(call meco_route_pass,$(MECO_ROUTE)/high,$(MECO_ROUTE)/low/spliced.def,extend_high,$(MECO_HIGH_TOP))
+
+meco-route: $(MECO_ROUTE)/high/spliced.def
 
 # RESULT
 # The spliced DEF is read back once to write the database and the netlist,
 # and the flow's GDS step streams it with the updated kit's LEFs.
-$(MECO_RESULTS)/6_final.def: $(MECO_ROUTE)/routed_scratch.def eco/splice_nets.py eco/meco_result.tcl
+$(MECO_RESULTS)/6_final.def: $(MECO_ROUTE)/high/spliced.def eco/meco_result.tcl
 	mkdir -p $(MECO_RESULTS)
-	python3 eco/splice_nets.py --edit $(MECO_EDIT)/edit.def --routed $< --nets $(MECO_EDIT)/changed_nets.txt \
-	  -o $@.spliced
-	MECO_DEF=$@.spliced MECO_LEFS="$(KIT_TECH_LEF) $(G1_CELL_LEFS)" MECO_OUT=$(MECO_RESULTS) \
+	MECO_DEF=$< MECO_LEFS="$(KIT_TECH_LEF) $(G1_CELL_LEFS)" MECO_OUT=$(MECO_RESULTS) \
 	  $(LAYPNR) -exit eco/meco_result.tcl > $(MECO_BUILD)/logs/result.log 2>&1 \
 	  || { tail -n 20 $(MECO_BUILD)/logs/result.log; exit 1; }
 	cp $(MECO_BASE).sdc $(MECO_RESULTS)/6_final.sdc
