@@ -1,0 +1,177 @@
+# The routed wires of a few long nets come out slower or faster than the
+# global routes that the tree and hold repair saw, so the clock leaf drive
+# and hold are repaired once more on the extracted layout. Only the resized
+# drivers, the new buffers and the cells that they displace move; every
+# other cell is locked, and only the nets on moved cells are routed again.
+set out $::env(ROUTE_ECO_OUT)
+set_thread_count $::env(ROUTE_ECO_THREADS)
+
+define_corners slow fast
+foreach library $::env(ROUTE_ECO_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ROUTE_ECO_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ROUTE_ECO_START)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ROUTE_ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_dont_use $::env(ROUTE_ECO_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(SVU_FLOW_SCRIPTS)global_route_layers.tcl
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+proc route_eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(ROUTE_ECO_RCX_RULES)
+  write_spef $::env(ROUTE_ECO_OUT)/$name.spef
+  read_spef -corner slow $::env(ROUTE_ECO_OUT)/$name.spef
+  read_spef -corner fast $::env(ROUTE_ECO_OUT)/$name.spef
+}
+
+proc route_eco_report {name} {
+  set ::timing_report $name
+  set ::timing_parasitics extraction
+  source $::env(SVU_FLOW_SCRIPTS)timing_report.tcl
+}
+
+route_eco_extract routed
+route_eco_report route_eco_routed
+
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# CLOCK LEAF DRIVE
+# A tree buffer whose routed net leaves a sink above the slew bound at the
+# slow corner takes the next larger buffer of the tree's list, one step a
+# round. The bound stands for sign-off's 60 ps at the typical corner, since
+# a leaf read 115 ps at SS where it read 78 ps at TT.
+remove_fillers
+global_route -start_incremental
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $tree_buffers $master]
+    if {![string match clkbuf* [$inst getName]] || $step < 0 || $step == [llength $tree_buffers] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+      set bigger [lindex $tree_buffers [expr {$step + 1}]]
+      utl::info FLW 224 [format "route eco: %s %s to %s, sink slew %.1f ps" [$inst getName] $master $bigger $worst]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      incr grown
+    }
+  }
+  incr resized $grown
+  if {$grown == 0} {
+    break
+  }
+}
+utl::info FLW 225 "route eco: $resized tree buffers resized"
+
+# HOLD
+# One buffer at a time in front of each endpoint below the margin at the
+# fast corner. The resizer's own hold repair went after every endpoint near
+# the margin and added 1,651 buffers for three misses.
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+  set short [find_timing_paths -path_delay min -corner fast -slack_max $::env(ROUTE_ECO_MARGIN) \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach path_end $short {
+    set pin [get_full_name [$path_end pin]]
+    utl::info FLW 222 [format "route eco: %s at %.1f ps, buffered" $pin [expr {[$path_end slack] * 1e12}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
+    incr added
+  }
+}
+utl::info FLW 223 "route eco: $added buffers"
+
+# LEGALIZATION
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} {
+    continue
+  }
+  if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+source $::env(SVU_FLOW_SCRIPTS)padding.tcl
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+set touched_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 220 "route eco: $changed cells new, resized or moved, [dict size $touched_nets] nets to route again"
+
+global_route -end_incremental
+set ::all_args [list -output_drc $out/route_eco_route_drc.rpt -verbose 1]
+detailed_route {*}$::all_args
+source $::env(SVU_FLOW_SCRIPTS)detail_route_hook.tcl
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  utl::error FLW 221 "route eco: detailed routing left $violations violations, see $out/route_eco_route_drc.rpt"
+}
+
+# FILL AND SUPPLY
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# RESULT
+route_eco_extract final
+route_eco_report route_eco_final
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+write_sdc $out/6_final.sdc
