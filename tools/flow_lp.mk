@@ -42,32 +42,35 @@ grt-lp: cts-lp
 route-lp: grt-lp
 	$(ORFS_LP) route
 
-# HOLD AFTER ROUTING
-# flow/hold_eco.tcl repairs hold once more on the extracted routed layout,
-# and the flow's GDS step streams its result. Sign-off, the checks and the
-# hand-off views read final.* in the results folder.
-LP_HOLD_ECO = $(LP_BUILD)/hold_eco
-LP_HOLD_MARGIN ?= 5
+# REPAIR AFTER ROUTING
+# flow/route_eco.tcl repairs the clock leaf drive and hold once more on the
+# extracted routed layout, and the flow's GDS step streams its result.
+# Sign-off, the checks and the hand-off views read final.* in the results
+# folder.
+LP_ROUTE_ECO = $(LP_BUILD)/route_eco
+LP_ROUTE_HOLD_MARGIN ?= 5
+LP_ROUTE_CLOCK_SLEW ?= 85
 
-$(LP_HOLD_ECO)/6_final.def: $(LP_RESULTS)/6_final.odb flow/hold_eco.tcl flow/padding.tcl flow/timing_report.tcl \
+$(LP_ROUTE_ECO)/6_final.def: $(LP_RESULTS)/6_final.odb flow/route_eco.tcl flow/padding.tcl flow/timing_report.tcl \
   flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics_1g.tcl
-	mkdir -p $(LP_HOLD_ECO)
-	HOLD_ECO_START=$(LP_RESULTS)/6_final.odb HOLD_ECO_SDC=$(LP_RESULTS)/6_final.sdc HOLD_ECO_OUT=$(LP_HOLD_ECO) \
-	HOLD_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" HOLD_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
-	HOLD_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules HOLD_ECO_THREADS=$(LP_THREADS) HOLD_ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	HOLD_ECO_MARGIN=$(LP_HOLD_MARGIN) LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
-	REPORTS_DIR=$(LP_HOLD_ECO) \
-	  $(LAYPNR) -exit flow/hold_eco.tcl > $(LP_HOLD_ECO)/hold_eco.log 2>&1 \
-	  || { grep -E '^\[(ERROR|WARNING FLW)' $(LP_HOLD_ECO)/hold_eco.log | tail -n 20; exit 1; }
-	grep 'FLW-022' $(LP_HOLD_ECO)/hold_eco.log
+	mkdir -p $(LP_ROUTE_ECO)
+	ROUTE_ECO_START=$(LP_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(LP_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(LP_ROUTE_ECO) \
+	ROUTE_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" ROUTE_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
+	ROUTE_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules ROUTE_ECO_THREADS=$(LP_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ROUTE_ECO_MARGIN=$(LP_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(LP_ROUTE_CLOCK_SLEW) \
+	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
+	REPORTS_DIR=$(LP_ROUTE_ECO) \
+	  $(LAYPNR) -exit flow/route_eco.tcl > $(LP_ROUTE_ECO)/route_eco.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(LP_ROUTE_ECO)/route_eco.log | tail -n 20; exit 1; }
+	grep 'FLW-022' $(LP_ROUTE_ECO)/route_eco.log
 
 final-lp: route-lp
 	$(ORFS_LP) finish
-	$(MAKE) --no-print-directory $(LP_HOLD_ECO)/6_final.def
-	mkdir -p $(LP_HOLD_ECO)/logs $(LP_HOLD_ECO)/reports $(LP_HOLD_ECO)/objects
-	$(ORFS_LP) RESULTS_DIR=$(abspath $(LP_HOLD_ECO)) LOG_DIR=$(abspath $(LP_HOLD_ECO)/logs) \
-	  REPORTS_DIR=$(abspath $(LP_HOLD_ECO)/reports) OBJECTS_DIR=$(abspath $(LP_HOLD_ECO)/objects) do-gds
-	for kind in def gds odb v sdc; do cp $(LP_HOLD_ECO)/6_final.$$kind $(LP_RESULTS)/final.$$kind; done
+	$(MAKE) --no-print-directory $(LP_ROUTE_ECO)/6_final.def
+	mkdir -p $(LP_ROUTE_ECO)/logs $(LP_ROUTE_ECO)/reports $(LP_ROUTE_ECO)/objects
+	$(ORFS_LP) RESULTS_DIR=$(abspath $(LP_ROUTE_ECO)) LOG_DIR=$(abspath $(LP_ROUTE_ECO)/logs) \
+	  REPORTS_DIR=$(abspath $(LP_ROUTE_ECO)/reports) OBJECTS_DIR=$(abspath $(LP_ROUTE_ECO)/objects) do-gds
+	for kind in def gds odb v sdc; do cp $(LP_ROUTE_ECO)/6_final.$$kind $(LP_RESULTS)/final.$$kind; done
 
 flow-lp-clean:
 	rm -rf $(LP_BUILD)/results $(LP_BUILD)/reports $(LP_BUILD)/logs $(LP_BUILD)/objects $(LP_FLOORPLAN)

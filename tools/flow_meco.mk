@@ -5,8 +5,6 @@
 # resynthesized RTL before any routing, the changed nets are routed in a
 # scratch session with every other net held (eco/meco_route.tcl), and their
 # wires are spliced into the edited DEF. The flow's GDS step streams it.
-MECO_EDIT = $(MECO_BUILD)/edit
-MECO_ROUTE = $(MECO_BUILD)/route
 MECO_THREADS ?= 4
 MECO_LAYERS ?= M2-M4
 
