@@ -56,6 +56,7 @@ def main():
           f"{untimed} without a setup check in the table (clock gates, macro pins or scan inputs)")
     if short:
         print(f"tap slack: under {args.margin:.0f} ps, isolate with a spare buffer: {' '.join(short)}")
+        sys.exit(1)
     else:
         print(f"tap slack: every tap leaves at least {args.margin:.0f} ps of setup slack, so no tap is isolated")
 

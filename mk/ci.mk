@@ -8,8 +8,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TOOLS = make python3 verilator signoff openroad sta yosys patch
 
 .PHONY: ci ci-install ci-function ci-place ci-equivalence ci-early ci-floorplan ci-reset ci-kit ci-internal ci-grade \
-        ci-early-svu ci-early-1g ci-early-b16 ci-early-lp ci-function-b16 ci-function-lp \
-        ci-place-svu ci-place-1g ci-place-b16 ci-place-lp
+        ci-early-svu ci-early-1g ci-early-b16 ci-early-lp ci-early-meco ci-function-b16 ci-function-lp \
+        ci-function-meco ci-place-svu ci-place-1g ci-place-b16 ci-place-lp
 
 ci:
 	bash .ci/run
@@ -57,11 +57,13 @@ ci-place-lp:
 ci-equivalence: equiv equiv-b16 equiv-lp
 
 # The early runs of the four levels and the function checks of the
-# derivative and the revision go side by side on the layouts of ci-place;
-# each prints its log when it ends.
+# derivative, the revision and its ECO go side by side on the layouts of
+# ci-place; each prints its log when it ends. The ECO is not placed in CI,
+# since its layout is svu_lp's routed one, so its early run reads its
+# synthesized netlist.
 ci-early:
-	$(MAKE) --no-print-directory -j 6 --output-sync=target ci-early-svu ci-early-1g ci-early-b16 ci-early-lp \
-	  ci-function-b16 ci-function-lp
+	$(MAKE) --no-print-directory -j 8 --output-sync=target ci-early-svu ci-early-1g ci-early-b16 ci-early-lp \
+	  ci-early-meco ci-function-b16 ci-function-lp ci-function-meco
 
 ci-early-svu:
 	test -f $(FLOW_RESULTS)/placed.def
@@ -83,8 +85,14 @@ ci-early-lp:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_lp.toml --early $(LP_RESULTS)/placed.def --out $(CI_OUT)/early_lp
 
+ci-early-meco:
+	$(MAKE) --no-print-directory synth-meco MECO_THREADS=4
+	mkdir -p $(CI_OUT)
+	signoff run signoff/svu_lp_meco.toml --early $(MECO_RESULTS)/synth.v --out $(CI_OUT)/early_meco
+
 # The benches of the derivative and the revision are the locked one, run on
-# their own design descriptions.
+# their own design descriptions; the ECO's is the locked one with its added
+# test.
 ci-function-b16: $(B16_BUILD)/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_b16.toml --only lock,design,bench --out $(CI_OUT)/function_b16
@@ -92,6 +100,10 @@ ci-function-b16: $(B16_BUILD)/design.json
 ci-function-lp: $(BUILD)/svu_lp/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_lp.toml --only lock,design,bench --out $(CI_OUT)/function_lp
+
+ci-function-meco: $(MECO_BUILD)/design.json
+	mkdir -p $(CI_OUT)
+	signoff run signoff/svu_lp_meco.toml --only lock,design,bench --out $(CI_OUT)/function_meco
 
 ci-floorplan: place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-b16 check-floorplan-b16-bad \

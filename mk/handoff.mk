@@ -5,7 +5,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LEVELS ?= svu svu_eco svu_1g svu_b16 svu_lp
+HANDOFF_LEVELS ?= svu svu_eco svu_1g svu_b16 svu_lp svu_lp_meco
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_JOBS ?= 2
@@ -35,10 +35,15 @@ HANDOFF_LEFS_svu_b16 = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 HANDOFF_LIB_DIR_svu_b16 = $(KIT)/lib
 HANDOFF_KIT_svu_b16 = $(BUILD)/kit/notes.txt
 HANDOFF_LAYOUT_svu_lp = $(BUILD)/svu_lp/results
-HANDOFF_DB_svu_lp = $(HANDOFF_LAYOUT_svu_lp)/6_final.odb
+HANDOFF_DB_svu_lp = $(HANDOFF_LAYOUT_svu_lp)/final.odb
 HANDOFF_LEFS_svu_lp = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 HANDOFF_LIB_DIR_svu_lp = $(KIT)/lib
 HANDOFF_KIT_svu_lp = $(BUILD)/kit/notes.txt
+HANDOFF_LAYOUT_svu_lp_meco = $(BUILD)/svu_lp_meco/results
+HANDOFF_DB_svu_lp_meco = $(HANDOFF_LAYOUT_svu_lp_meco)/final.odb
+HANDOFF_LEFS_svu_lp_meco = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
+HANDOFF_LIB_DIR_svu_lp_meco = $(KIT)/lib
+HANDOFF_KIT_svu_lp_meco = $(BUILD)/kit/notes.txt
 
 # Outline height of each level; the width is twice the height, and the
 # notch is the top right quarter of the width and two fifths of the height.
@@ -47,9 +52,10 @@ HANDOFF_HEIGHT_svu_eco = $(SVU_HEIGHT)
 HANDOFF_HEIGHT_svu_1g = $(SVU_HEIGHT)
 HANDOFF_HEIGHT_svu_b16 = $(B16_HEIGHT)
 HANDOFF_HEIGHT_svu_lp = $(SVU_HEIGHT)
+HANDOFF_HEIGHT_svu_lp_meco = $(SVU_HEIGHT)
 
 # Modes as the sign-off configurations read them (signoff/svu.modes.toml,
-# signoff/svu_1g.modes.toml; the derivative and the revision read those of svu)
+# signoff/svu_1g.modes.toml; the derivative, the revision and its ECO read those of svu)
 HANDOFF_SDC_func_svu = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu = constraints/svu_shift.sdc
 HANDOFF_SDC_func_svu_eco = constraints/svu_func.sdc
@@ -60,6 +66,8 @@ HANDOFF_SDC_func_svu_b16 = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu_b16 = constraints/svu_shift.sdc
 HANDOFF_SDC_func_svu_lp = constraints/svu_func.sdc
 HANDOFF_SDC_shift_svu_lp = constraints/svu_shift.sdc
+HANDOFF_SDC_func_svu_lp_meco = constraints/svu_func.sdc
+HANDOFF_SDC_shift_svu_lp_meco = constraints/svu_shift.sdc
 HANDOFF_VARS_func = scan_controls held
 HANDOFF_VARS_shift =
 
@@ -187,8 +195,8 @@ handoff-check:
 # Each case of tests/cases/handoff_bad.toml spoils one copy of a level's
 # views, and the check must fail on exactly the items it names. The cases
 # run on the frozen level, on the derivative, whose notch lies elsewhere, and
-# on the low-power revision, whose views are new.
-HANDOFF_BAD_LEVELS = svu svu_b16 svu_lp
+# on the low-power revision and its metal-only ECO, whose views are new.
+HANDOFF_BAD_LEVELS = svu svu_b16 svu_lp svu_lp_meco
 
 handoff-check-bad:
 	status=0; \

@@ -9,8 +9,13 @@ MECO_BUILD = $(BUILD)/svu_lp_meco
 MECO_RESULTS = $(MECO_BUILD)/results
 MECO_RTL_DIR = $(MECO_BUILD)/rtl
 MECO_TB_DIR = $(MECO_BUILD)/tb
+MECO_EDIT = $(MECO_BUILD)/edit
+MECO_ROUTE = $(MECO_BUILD)/route
 MECO_RTL = $(subst $(LP_BUILD)/,$(MECO_BUILD)/,$(LP_RTL))
-MECO_TEST = +test=spill_low_idle
+# The sign-off bench holds twelve runs at most, so the added test follows the
+# locked latency test in its run, after a reset of the unit.
+MECO_HOST_RUN = +test=latency
+MECO_TEST = +then=spill_low_idle
 
 $(MECO_RTL_DIR)/patched.txt: $(LP_RTL_DIR)/patched.txt eco/svu_lp_meco.patch
 	rm -rf $(MECO_RTL_DIR)
@@ -29,14 +34,18 @@ $(MECO_TB_DIR)/patched.txt: $(wildcard tb/*.sv) eco/svu_lp_meco_tb.patch
 	sha256sum eco/svu_lp_meco_tb.patch > $@
 
 # The design description is svu_lp's with the ECO's RTL, the patched bench
-# and the added test at the end of the bench's runs.
+# and the added test in the latency run.
 $(MECO_BUILD)/design.json: $(LP_BUILD)/design.json $(MECO_RTL_DIR)/patched.txt $(MECO_TB_DIR)/patched.txt
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [name.replace(sys.argv[3] + "/", sys.argv[4] + "/") for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[5] + "/svu_tb.sv"]; design["bench"]["inc"] = [sys.argv[5]]; \
-	  design["bench"]["plusargs"].append(sys.argv[6]); \
+	  runs = design["bench"]["plusargs"]; runs[runs.index(sys.argv[6])] = sys.argv[6] + " " + sys.argv[7]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
-	  $< $@ $(LP_BUILD) $(MECO_BUILD) $(MECO_TB_DIR) "$(MECO_TEST)"
+	  $< $@ $(LP_BUILD) $(MECO_BUILD) $(MECO_TB_DIR) "$(MECO_HOST_RUN)" "$(MECO_TEST)"
+
+# The ECO moves one pin of a base cell to another net, the input of the
+# request's AND that the edit names.
+MECO_ALLOW_PINS = $(shell cat $(MECO_EDIT)/moved_pins.txt 2> /dev/null)
 
 .PHONY: design-meco
 

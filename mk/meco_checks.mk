@@ -8,7 +8,7 @@ MECO_SYNTH = $(MECO_RESULTS)/synth.v
 MECO_ROUTED = $(MECO_RESULTS)/final.v
 
 .PHONY: check-floorplan-meco scan-shift-meco scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad \
-        withdrawn-meco withdrawn-meco-bad equiv-meco equiv-meco-bad meco-tap-slack
+        withdrawn-meco withdrawn-meco-bad equiv-meco equiv-meco-bad meco-tap-slack meco-edit-hold
 
 # FLOORPLAN AND SCAN CHAINS
 # The ECO keeps svu_lp's cells and places, which sign-off's frozen check
@@ -84,3 +84,18 @@ meco-tap-slack: $(MECO_EDIT)/edit.def
 	python3 eco/tap_slack.py --endpoints $(MECO_TAP_SLACK)/endpoints.tsv \
 	  --setup $(BUILD)/signoff/svu_lp/timing/func/SS/sta.tsv --hold $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv \
 	  | tee $(MECO_TAP_SLACK)/tap_slack.txt
+
+# HOLD IN THE EDITED REGION
+# Hold at FF at every endpoint behind a changed net, in svu_lp's sign-off
+# and in svu_lp_meco's.
+meco-edit-hold:
+	mkdir -p $(MECO_TAP_SLACK)
+	test -s $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv
+	test -s $(BUILD)/signoff/svu_lp_meco/timing/func/FF/sta.tsv
+	TAP_DB=$(MECO_RESULTS)/final.odb TAP_SDC=$(MECO_BASE).sdc TAP_NETS=$(MECO_EDIT)/changed_nets.txt \
+	TAP_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" TAP_OUT=$(MECO_TAP_SLACK)/changed_endpoints.tsv \
+	  $(ROUTER_SCRIPT) eco/tap_slack.tcl > $(MECO_TAP_SLACK)/changed_endpoints.log 2>&1 \
+	  || { tail -n 5 $(MECO_TAP_SLACK)/changed_endpoints.log; exit 1; }
+	python3 eco/edit_hold.py --endpoints $(MECO_TAP_SLACK)/changed_endpoints.tsv \
+	  --base $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv --eco $(BUILD)/signoff/svu_lp_meco/timing/func/FF/sta.tsv \
+	  | tee $(MECO_TAP_SLACK)/edit_hold.txt

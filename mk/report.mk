@@ -11,7 +11,7 @@ REPORT_PIPES = 0 1 2 3
 .PHONY: worst-paths timing-compare
 
 worst-paths:
-	for level in svu svu_eco svu_1g svu_lp; do \
+	for level in svu svu_eco svu_1g svu_lp svu_lp_meco; do \
 	  run=$(BUILD)/signoff/$$level; \
 	  python3 scripts/worst_paths.py --setup $$run/timing/func/SS/sta.tsv \
 	    --hold $$run/timing/func/FF/sta.tsv --pipes $(subst $(eval) ,$(comma),$(REPORT_PIPES)) > $$run/worst_paths.rst || exit 1; \
@@ -42,6 +42,8 @@ timing-compare:
 	  > $(BUILD)/signoff/svu_1g/timing_compare.rst
 	python3 scripts/timing_compare.py $(BUILD)/signoff/svu $(BUILD)/signoff/svu_lp \
 	  > $(BUILD)/signoff/svu_lp/timing_compare.rst
+	python3 scripts/timing_compare.py $(BUILD)/signoff/svu_lp $(BUILD)/signoff/svu_lp_meco \
+	  > $(BUILD)/signoff/svu_lp_meco/timing_compare.rst
 
 # POWER BY GROUP
 # Each level's power by group and leakage by threshold-voltage class, from
@@ -49,12 +51,13 @@ timing-compare:
 # drops one clock buffer from a copy of the derivative's report, and the
 # script must then fail on the clock group and the total, and on nothing
 # else: a crash or another failure fails the bad case.
-POWER_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp
+POWER_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp svu_lp_meco
 POWER_LIMITS_svu = signoff/svu.limits.toml
 POWER_LIMITS_svu_eco = signoff/svu.limits.toml
 POWER_LIMITS_svu_1g = signoff/svu_1g.limits.toml
 POWER_LIMITS_svu_b16 = signoff/svu_b16.limits.toml
 POWER_LIMITS_svu_lp = signoff/svu_lp.limits.toml
+POWER_LIMITS_svu_lp_meco = signoff/svu_lp_meco.limits.toml
 
 .PHONY: power-groups power-groups-bad
 
@@ -88,7 +91,7 @@ lp-power:
 	  --limits signoff/svu_lp.limits.toml > $(BUILD)/signoff/svu_lp/lp_power.rst
 
 macro-hold:
-	for level in svu svu_lp; do \
+	for level in svu svu_lp svu_lp_meco; do \
 	  python3 scripts/macro_hold.py $(BUILD)/signoff/$$level/timing/func/FF/sta.tsv --title "$$level, func at FF" \
 	    > $(BUILD)/signoff/$$level/macro_hold.rst || exit 1; \
 	done

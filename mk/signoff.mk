@@ -1,29 +1,31 @@
 # SIGN-OFF
 # make signoff rebuilds every level from the checkout: the frozen layout and
 # then the kit update and its ECO, beside them the 1.0 GHz grade, and then
-# the 16-bank derivative and the low-power revision. It runs the sign-off
-# command on the five levels, two at a time, writes the record tables, the
-# power by group and the hand-off views of the five levels, and then runs
-# the project's own checks.
+# the 16-bank derivative and the low-power revision with its metal-only ECO.
+# It runs the sign-off command on the six levels, two at a time, writes the
+# record tables, the power by group and the hand-off views of the six
+# levels, and then runs the project's own checks.
 
-SIGNOFF_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp
+SIGNOFF_LEVELS = svu svu_eco svu_1g svu_b16 svu_lp svu_lp_meco
 SIGNOFF_FLAGS ?=
 SIGNOFF_FLAGS_svu ?=
 SIGNOFF_FLAGS_svu_eco ?=
 SIGNOFF_FLAGS_svu_1g ?=
 SIGNOFF_FLAGS_svu_b16 ?=
 SIGNOFF_FLAGS_svu_lp ?=
+SIGNOFF_FLAGS_svu_lp_meco ?=
 
 # Cores of each sign-off run, pinned so that the runs repeat. Two runs go
-# side by side, since two took up to 42 GB of the machine's 48; the third
-# starts when one of them ends.
+# side by side, since two took up to 44.5 GB of the machine's 48; the third
+# starts when one of them ends. The ECO levels come last, side by side.
 SIGNOFF_JOBS_svu = 4
 SIGNOFF_JOBS_svu_eco = 4
 SIGNOFF_JOBS_svu_1g = 6
 SIGNOFF_JOBS_svu_b16 = 6
 SIGNOFF_JOBS_svu_lp = 6
+SIGNOFF_JOBS_svu_lp_meco = 4
 SIGNOFF_PARALLEL = 2
-SIGNOFF_ORDER = svu_b16 svu_1g svu_lp svu svu_eco
+SIGNOFF_ORDER = svu_b16 svu_1g svu_lp svu svu_eco svu_lp_meco
 
 .PHONY: signoff signoff-only signoff-layouts layouts-1p0 layouts-1g layouts-b16 layouts-lp
 
@@ -42,7 +44,12 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      equiv-b16 equiv-b16-bad power-groups-bad \
                      check-floorplan-lp check-floorplan-lp-bad check-macros-lp check-macros-lp-bad \
                      scan-shift-lp scan-shift-lp-bad reset-x-netlist-lp reset-x-netlist-lp-bad \
-                     withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad internal-checks-lp
+                     withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad internal-checks-lp \
+                     check-spares-lp check-spares-lp-bad meco-edit-equiv meco-tap-slack meco-change-list \
+                     meco-change-list-bad check-meco check-meco-bad check-floorplan-meco scan-shift-meco \
+                     scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad withdrawn-meco \
+                     withdrawn-meco-bad equiv-meco equiv-meco-bad bench-meco-base bench-meco-netlist-base \
+                     bench-meco-netlist meco-edit-hold
 
 signoff: signoff-layouts
 	status=0; \
@@ -58,7 +65,7 @@ signoff: signoff-layouts
 
 # The 1.0 layouts build in order, the grade's beside them, and the
 # derivative's and the revision's side by side on their own eight threads
-# once they have ended.
+# once they have ended. The metal-only ECO follows the revision's layout.
 signoff-layouts:
 	$(MAKE) --no-print-directory -j 2 layouts-1p0 layouts-1g
 	$(MAKE) --no-print-directory -j 2 layouts-b16 layouts-lp
@@ -76,6 +83,7 @@ layouts-b16:
 
 layouts-lp:
 	$(MAKE) --no-print-directory -j 1 final-lp
+	$(MAKE) --no-print-directory -j 1 synth-meco meco-final
 
 # Each run writes its own log beside its folder; the logs are printed once
 # every run has ended.
