@@ -1,13 +1,200 @@
 --- a/tb/svu_tb.sv
 +++ b/tb/svu_tb.sv
-@@ -1406,6 +1406,7 @@
+@@ -297,6 +297,10 @@ module svu_tb;
+ 
+   // FAILURES
+   string  test_name = "workload";
++  string  first_name = "";
++  string  then_name = "";                // second test of the run, after a reset of all domains
++  longint test_start_cycle = 0;
++  real    test_start_time = 0.0;
+   int     seed = 1;
+   int     error_count = 0;
+   bit     finished = 0;
+@@ -1348,9 +1352,10 @@ module svu_tb;
+     if (finished)
+       return;
+     finished = 1'b1;
+-    $display("SUMMARY test=%s seed=%0d cycles=%0d ops=%0d pops=%0d responses=%0d error_responses=%0d writes=%0d reads=%0d write_errors=%0d read_errors=%0d core_resets=%0d axi_resets=%0d errors=%0d",
+-             test_name, seed, core_cycle, accepted_ops, accepted_pops, responses, error_responses, u_memory.write_bursts,
+-             u_memory.read_bursts, u_memory.write_errors, u_memory.read_errors, core_resets, axi_resets, all_errors());
++    $display("SUMMARY test=%s%s seed=%0d cycles=%0d ops=%0d pops=%0d responses=%0d error_responses=%0d writes=%0d reads=%0d write_errors=%0d read_errors=%0d core_resets=%0d axi_resets=%0d errors=%0d",
++             first_name, then_name == "" ? "" : {" then=", then_name}, seed, core_cycle, accepted_ops, accepted_pops,
++             responses, error_responses, u_memory.write_bursts, u_memory.read_bursts, u_memory.write_errors,
++             u_memory.read_errors, core_resets, axi_resets, all_errors());
+     if (all_errors() == 0)
+       $display("BENCH PASS");
+     else
+@@ -1361,7 +1366,7 @@ module svu_tb;
+   // WATCHDOG
+   longint watchdog_cycles = 60000;
+   always @(posedge clk_core) begin
+-    if (core_cycle > watchdog_cycles) begin
++    if (core_cycle - test_start_cycle > watchdog_cycles) begin
+       fail($sformatf("watchdog: no verdict after %0d core cycles", watchdog_cycles));
+       finish_run();
+     end
+@@ -1374,27 +1379,96 @@ module svu_tb;
+   // Hang guard in simulated time, in case the core clock or the bench stops
+   initial begin
+     #(200_000.0);
++    while ($realtime < test_start_time + 200_000.0)
++      #(test_start_time + 200_000.0 - $realtime);
+     fail("watchdog: simulated time limit reached");
+     finish_run();
+   end
+ 
+   `include "svu_tb_tests.sv"
+ 
+-  // MAIN
+-  initial begin
+-    void'($value$plusargs("test=%s", test_name));
+-    void'($value$plusargs("seed=%d", seed));
++  // SECOND TEST
++  // A run may name a second test with +then=TEST, which starts once the first has passed. Its own start-up resets
++  // all domains. Before it, the settings that tests change go back to their values at time 0, the page and memory
++  // records are cleared and the random streams are seeded again, so that it draws the stimulus of a run of its own.
++  // Entries keep their sequence numbers, so that no entry of the first test comes back unnoticed. SUMMARY counts
++  // the bursts of the second test only.
++  longint unsigned memory_seed;
++
++  function automatic void seed_streams();
+     for (int stream = 0; stream < STREAMS; stream++)
+       random_state[stream] = 64'h9e37_79b9_7f4a_7c15 * 64'(stream + 1) ^ 64'(seed) * 64'h1000_0000_01b3;
+-    u_memory.seed ^= 64'(seed) * 64'h0100_0193;
+-    for (int index = 0; index < 4; index++) begin
+-      status_event_time[index] = 0;
+-      status_clear_start[index] = 0;
+-      status_clear_end[index] = 0;
+-    end
+-    reset_registers();
+-    $display("START test=%s seed=%0d core_period=%0.3f ns", test_name, seed, core_period);
+-    case (test_name)
++  endfunction
++
++  function automatic void restore_start_settings();
++    watchdog_cycles = 60000;
++    credit_delay_min = 0;
++    credit_delay_max = 1;
++    valid_percent = '{100, 100, 100, 100};
++    pop_bound = 6000;
++    stall_bound = 6000;
++    page_bound_on = 1'b1;
++    loss_strict = 1'b1;
++    axi_errors_strict = 1'b1;
++    counters_strict = 1'b1;
++    drivers_on = 1'b0;
++    traffic_paused = 1'b0;
++    traffic_stop = 1'b0;
++    latency_on = 1'b0;
++    max_latency = 0;
++    latency_count = 0;
++    window_on = 1'b0;
++    marked_depth_low = '{default: 0};
++
++    // Memory model
++    u_memory.ready_percent = 100;
++    u_memory.latency_min = 1;
++    u_memory.latency_max = 4;
++    u_memory.write_error_percent = 0;
++    u_memory.read_error_percent = 0;
++    u_memory.interleave = 1'b0;
++    u_memory.slow_latency = 400;
++    u_memory.fail_next_writes = 0;
++    u_memory.fail_next_reads = 0;
++    u_memory.slow_write_count = 0;
++    u_memory.slow_read_count = 0;
++    u_memory.fail_write_count = 0;
++    u_memory.fail_read_count = 0;
++    u_memory.hold_writes = 1'b0;
++    u_memory.hold_reads = 1'b0;
++    u_memory.answer_in_reset = 1'b0;
++    u_memory.region_on = 1'b0;
++    u_memory.seed = memory_seed;
++
++    // Memory records, which some checks read whole
++    u_memory.memory.delete();
++    u_memory.write_bursts = 0;
++    u_memory.read_bursts = 0;
++    u_memory.write_okay = 0;
++    u_memory.write_errors = 0;
++    u_memory.read_done = 0;
++    u_memory.read_errors = 0;
++    u_memory.stray_cycles = 0;
++    u_memory.last_write_error_time = 0.0;
++    u_memory.write_okay_times.delete();
++    u_memory.write_okay_issued.delete();
++    u_memory.read_done_times.delete();
++    u_memory.read_done_issued.delete();
++    u_memory.writes_done.delete();
++    u_memory.reads_done.delete();
++
++    // Page records
++    page_writes.delete();
++    page_readable.delete();
++    page_reached.delete();
++    for (int ctx = 0; ctx < NUM_CTX; ctx++)
++      watched[ctx].delete();
++    context_writes = '{default: 0};
++    seed_streams();
++  endfunction
++
++  task automatic run_test(string name);
++    case (name)
+       "workload":   test_workload();
+       "disjoint":   test_disjoint();
+       "latency":    test_latency();
+@@ -1406,8 +1480,49 @@ module svu_tb;
        "registers":  test_registers();
        "directed":   test_directed();
        "counterexamples": test_counterexamples();
+-      default:      fail($sformatf("unknown test %s", test_name));
 +      "spill_low_idle": test_spill_low_idle();
-       default:      fail($sformatf("unknown test %s", test_name));
++      default:      fail($sformatf("unknown test %s", name));
      endcase
++  endtask
++
++  // A test run twice would print its FIGURE lines twice, so the second test must be another
++  task automatic run_then_test();
++    if (then_name == first_name) begin
++      fail($sformatf("second test %s is the first test again", then_name));
++      return;
++    end
++    if (all_errors() != 0) begin
++      $display("THEN test=%s not run after %0d errors in test=%s", then_name, all_errors(), first_name);
++      return;
++    end
++    restore_start_settings();
++    test_name = then_name;
++    test_start_cycle = core_cycle;
++    test_start_time = $realtime;
++    $display("THEN test=%s seed=%0d at %0.3f ns core_cycle=%0d after test=%s passed", then_name, seed, $realtime,
++             core_cycle, first_name);
++    run_test(then_name);
++  endtask
++
++  // MAIN
++  initial begin
++    void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("then=%s", then_name));
++    void'($value$plusargs("seed=%d", seed));
++    first_name = test_name;
++    seed_streams();
++    u_memory.seed ^= 64'(seed) * 64'h0100_0193;
++    memory_seed = u_memory.seed;
++    for (int index = 0; index < 4; index++) begin
++      status_event_time[index] = 0;
++      status_clear_start[index] = 0;
++      status_clear_end[index] = 0;
++    end
++    reset_registers();
++    $display("START test=%s seed=%0d core_period=%0.3f ns", test_name, seed, core_period);
++    run_test(test_name);
++    if (then_name != "")
++      run_then_test();
      finish_run();
+   end
+ 
 --- a/tb/svu_tb_tests.sv
 +++ b/tb/svu_tb_tests.sv
 @@ -2197,3 +2197,163 @@

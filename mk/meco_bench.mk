@@ -1,11 +1,16 @@
 # BENCH OF THE METAL-ONLY ECO
 # The added test spill_low_idle must fail on svu_lp with a spill write seen on
-# AXI and pass on svu_lp_meco, where every locked run must pass too. Every run
-# uses the patched bench in the ECO's folder.
-MECO_BENCH_DIR = $(BUILD)/meco_bench
+# AXI and pass on svu_lp_meco, where every locked run must pass too. It runs
+# alone and after the host test of the sign-off runs. Every run uses
+# the patched bench that MECO_DESIGN names.
+MECO_BENCH_DIR ?= $(BUILD)/meco_bench
 MECO_BENCH_JOBS ?= 4
 MECO_BENCH_TIMEOUT ?= 600
-MECO_BENCH_ERROR = ^ERROR .* test=spill_low_idle: spill write on AXI
+MECO_DESIGN ?= $(MECO_BUILD)/design.json
+MECO_ADDED_TEST = $(patsubst +then=%,%,$(MECO_TEST))
+MECO_ALONE_RUN = +test=$(MECO_ADDED_TEST)
+MECO_JOINT_RUN = $(MECO_HOST_RUN) $(MECO_TEST)
+MECO_BENCH_ERROR = ^ERROR .* test=$(MECO_ADDED_TEST): spill write on AXI
 MECO_BASE_DESIGN ?= $(LP_BUILD)/design.json
 MECO_BASE_DIR ?= $(MECO_BENCH_DIR)/base
 
@@ -14,6 +19,15 @@ MECO_BENCH_FLAGS = $(filter-out --Mdir $(SIM_OBJ) -I%,$(SIM_FLAGS))
 
 meco_design = python3 -c "import json; d = json.load(open('$(1)')); v = $(2); print(' '.join(v) if isinstance(v, list) else v)"
 meco_run_name = $$(echo "$(1)" | sed 's/^+//; s/ +/,/g')
+
+# The bench sources that MECO_DESIGN names, so that a changed bench is built again
+MECO_BENCH_SOURCES := $(if $(wildcard $(MECO_DESIGN)),$(shell python3 -c 'import glob, json, sys; \
+	bench = json.load(open(sys.argv[1]))["bench"]; \
+	print(" ".join(bench["files"] + [name for folder in bench["inc"] for name in glob.glob(folder + "/*.sv")]))' \
+	$(MECO_DESIGN)))
+
+# Both runs of the added test, one a line
+meco_added_runs = printf '%s\n' "$(MECO_ALONE_RUN)" "$(MECO_JOINT_RUN)"
 
 # Build the bench of the design description $(1) into $(2)/obj
 define meco_bench_build
@@ -34,7 +48,7 @@ define meco_bench_runs
 	run_one() { \
 		name=$(call meco_run_name,$$1); log=$(1)/run.$$name.log; \
 		start=$$(date +%s%N); \
-		timeout $(MECO_BENCH_TIMEOUT) $(1)/obj/$(SIM_TOP) +verilator+seed+1 $$1 +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+		timeout $(MECO_BENCH_TIMEOUT) $(1)/obj/$(SIM_TOP) +verilator+seed+1 $$1 +period_ns=$(SIM_PERIOD) < /dev/null > $$log 2>&1; \
 		code=$$?; \
 		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
 		seconds=$$((tenths / 10)).$$((tenths % 10)); \
@@ -74,11 +88,11 @@ endef
 .PHONY: bench-meco bench-meco-base bench-meco-netlist bench-meco-netlist-base
 
 # SVU_LP_MECO
-$(MECO_BENCH_DIR)/meco/obj/$(SIM_TOP): $(MECO_BUILD)/design.json $(SIM_MODELS)
+$(MECO_BENCH_DIR)/meco/obj/$(SIM_TOP): $(MECO_DESIGN) $(MECO_BENCH_SOURCES) $(SIM_MODELS)
 	@$(call meco_bench_build,$<,$(MECO_BENCH_DIR)/meco)
 
 bench-meco: $(MECO_BENCH_DIR)/meco/obj/$(SIM_TOP)
-	@$(call meco_design,$(MECO_BUILD)/design.json,'\n'.join(d['bench']['plusargs'])) > $(MECO_BENCH_DIR)/meco/runs.txt; \
+	@$(call meco_design,$(MECO_DESIGN),'\n'.join(d['bench']['plusargs'])) > $(MECO_BENCH_DIR)/meco/runs.txt; \
 	$(call meco_bench_runs,$(MECO_BENCH_DIR)/meco) | tee $(MECO_BENCH_DIR)/meco/results.txt; \
 	passed=$$(grep -c '^PASS' $(MECO_BENCH_DIR)/meco/results.txt); \
 	failed=$$(grep -c -v '^PASS' $(MECO_BENCH_DIR)/meco/results.txt); \
@@ -86,38 +100,47 @@ bench-meco: $(MECO_BENCH_DIR)/meco/obj/$(SIM_TOP)
 	[ $$failed -eq 0 ] && [ $$passed -eq $$(wc -l < $(MECO_BENCH_DIR)/meco/runs.txt) ]
 
 # SVU_LP
-# The ECO's design description with the files of MECO_BASE_DESIGN and the
-# added test alone. With MECO_BASE_DESIGN=$(MECO_BUILD)/design.json it runs
-# on the fixed RTL, where this target must fail.
-$(MECO_BASE_DIR)/design.json: $(MECO_BUILD)/design.json $(MECO_BASE_DESIGN)
+# The ECO's design description with the files of MECO_BASE_DESIGN and the two
+# runs of the added test. With MECO_BASE_DESIGN=$(MECO_BUILD)/design.json it
+# runs on the fixed RTL, where this target must fail.
+$(MECO_BASE_DIR)/design.json: $(MECO_DESIGN) $(MECO_BASE_DESIGN)
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["files"] = json.load(open(sys.argv[2]))["files"]; design["bench"]["plusargs"] = [sys.argv[4]]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(MECO_BUILD)/design.json $(MECO_BASE_DESIGN) $@ "$(MECO_TEST)"
+	  design["files"] = json.load(open(sys.argv[2]))["files"]; design["bench"]["plusargs"] = sys.argv[4:]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(MECO_DESIGN) $(MECO_BASE_DESIGN) $@ \
+	  "$(MECO_ALONE_RUN)" "$(MECO_JOINT_RUN)"
 
-$(MECO_BASE_DIR)/obj/$(SIM_TOP): $(MECO_BASE_DIR)/design.json $(SIM_MODELS)
+$(MECO_BASE_DIR)/obj/$(SIM_TOP): $(MECO_BASE_DIR)/design.json $(MECO_BENCH_SOURCES) $(SIM_MODELS)
 	@$(call meco_bench_build,$<,$(MECO_BASE_DIR))
 
 bench-meco-base: $(MECO_BASE_DIR)/obj/$(SIM_TOP)
-	@echo "$(MECO_TEST)" > $(MECO_BASE_DIR)/runs.txt; \
+	@$(meco_added_runs) > $(MECO_BASE_DIR)/runs.txt; \
 	$(call meco_bench_runs,$(MECO_BASE_DIR)); \
-	$(call meco_expect_spill_write,$(MECO_BASE_DIR)/run.$(patsubst +%,%,$(MECO_TEST)).log,bench-meco-base)
+	status=0; \
+	while IFS= read -r args; do \
+		( $(call meco_expect_spill_write,$(MECO_BASE_DIR)/run.$(call meco_run_name,$$args).log,bench-meco-base $$args) ) \
+			|| status=1; \
+	done < $(MECO_BASE_DIR)/runs.txt; \
+	exit $$status
 
 # NETLISTS
-# The added test on a synthesized netlist, in the simulator of the netlist
-# checks with the kit's cell models, prepared as for the reset check. The
-# netlists are never remade from here.
+# The two runs of the added test on a synthesized netlist, in the simulator of
+# the netlist checks with the kit's cell models, prepared as for the reset
+# check. The netlists are never remade from here.
 MECO_NETLIST ?= $(MECO_RESULTS)/synth.v
 MECO_BASE_NETLIST = $(LP_RESULTS)/synth.v
 MECO_NETLIST_TIMEOUT ?= 1800
+MECO_BENCH_TB = $$($(call meco_design,$(MECO_DESIGN),d['bench']['inc'][0]))
 
-# Run the added test on the netlist $(1) in the folder $(2). The kit ships
-# its cell models in RVT only, so each threshold gets a renamed copy, with the
-# shared primitives written once. The bench comes first, so that the models'
-# timescale does not reach its clocks.
-define meco_netlist_run
+# Run both on the netlist $(1) in the folder $(2), one log each. The kit
+# ships its cell models in RVT only, so each threshold gets a renamed copy,
+# with the shared primitives written once. The bench comes first, so that the
+# models' timescale does not reach its clocks.
+define meco_netlist_runs
 	test -f $(1) || { echo "netlist $(1) is missing"; exit 1; }; \
 	[ -n "$(RESET_X_KIT_MODELS)" ] || { echo "no cell models in $(FLOW_HOME)"; exit 1; }; \
+	bench=$(MECO_BENCH_TB); \
+	[ -f "$$bench/svu_tb.sv" ] || { echo "no bench in '$$bench', from $(MECO_DESIGN)"; exit 1; }; \
 	rm -rf $(2); mkdir -p $(2)/cells; \
 	awk '/^primitive /{inside=1; keep=!seen[$$2]++} inside && keep {print} /^endprimitive/{inside=0}' \
 		$(RESET_X_KIT_MODELS) > $(2)/cells/primitives.v; \
@@ -125,31 +148,44 @@ define meco_netlist_run
 		awk '/^primitive /{inside=1} !inside {print} /^endprimitive/{inside=0}' $(RESET_X_KIT_MODELS) \
 			| sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(2)/cells/cells_$$vt.v; \
 	done; \
-	printf '%s\n' -I$(MECO_TB_DIR) $(MECO_TB_DIR)/svu_tb.sv $(2)/cells/primitives.v $(2)/cells/cells_R.v \
+	printf '%s\n' -I$$bench $$bench/svu_tb.sv $(2)/cells/primitives.v $(2)/cells/cells_R.v \
 		$(2)/cells/cells_L.v $(2)/cells/cells_SL.v $(filter-out %_ASAP7_75t_L.sv,$(SIM_MODELS)) $(1) > $(2)/files.f; \
-	start=$$(date +%s); \
-	$(SCAN_SIM) -f $(2)/files.f --top $(SIM_TOP) $(MECO_TEST) +period_ns=$(SIM_PERIOD) > $(2)/run.log 2>&1; \
-	code=$$?; \
-	echo "$(1): exit $$code after $$(( $$(date +%s) - start )) s, $$(grep '^SUMMARY' $(2)/run.log | grep -o 'cycles=[0-9]*')"
+	$(meco_added_runs) > $(2)/runs.txt; \
+	while IFS= read -r args; do \
+		log=$(2)/run.$(call meco_run_name,$$args).log; \
+		start=$$(date +%s); \
+		$(SCAN_SIM) -f $(2)/files.f --top $(SIM_TOP) $$args +period_ns=$(SIM_PERIOD) < /dev/null > $$log 2>&1; \
+		echo "$(1) $$args: exit $$? after $$(( $$(date +%s) - start )) s, $$(grep '^SUMMARY' $$log | grep -o 'cycles=[0-9]*')"; \
+	done < $(2)/runs.txt
 endef
 
 # The netlist simulator's command stands with the scan check's, so that its
 # cache is moved into each target's folder here.
 bench-meco-netlist-base: SCAN_DIR = $(MECO_BENCH_DIR)/netlist_base
 bench-meco-netlist-base: SCAN_TIMEOUT = $(MECO_NETLIST_TIMEOUT)
-bench-meco-netlist-base: $(MECO_TB_DIR)/patched.txt
-	@$(call meco_netlist_run,$(MECO_BASE_NETLIST),$(MECO_BENCH_DIR)/netlist_base); \
-	$(call meco_expect_spill_write,$(MECO_BENCH_DIR)/netlist_base/run.log,bench-meco-netlist-base)
+bench-meco-netlist-base: $(MECO_DESIGN)
+	@$(call meco_netlist_runs,$(MECO_BASE_NETLIST),$(MECO_BENCH_DIR)/netlist_base); \
+	status=0; \
+	while IFS= read -r args; do \
+		( $(call meco_expect_spill_write,$(MECO_BENCH_DIR)/netlist_base/run.$(call meco_run_name,$$args).log,bench-meco-netlist-base $$args) ) \
+			|| status=1; \
+	done < $(MECO_BENCH_DIR)/netlist_base/runs.txt; \
+	exit $$status
 
+# A netlist run passes as in make sim, and the simulator's own errors fail it too
 bench-meco-netlist: SCAN_DIR = $(MECO_BENCH_DIR)/netlist
 bench-meco-netlist: SCAN_TIMEOUT = $(MECO_NETLIST_TIMEOUT)
-bench-meco-netlist: $(MECO_TB_DIR)/patched.txt
-	@$(call meco_netlist_run,$(MECO_NETLIST),$(MECO_BENCH_DIR)/netlist); \
-	if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $(MECO_BENCH_DIR)/netlist/run.log \
-		&& ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e ': error:' $(MECO_BENCH_DIR)/netlist/run.log; then \
-		echo "bench-meco-netlist: PASS on $(MECO_NETLIST)"; \
-	else \
-		echo "bench-meco-netlist: FAIL on $(MECO_NETLIST), exit $$code, $$(grep -m 1 -e '^ERROR' -e 'rror' \
-			$(MECO_BENCH_DIR)/netlist/run.log | cut -c 1-200)"; \
-		exit 1; \
-	fi
+bench-meco-netlist: $(MECO_DESIGN)
+	@$(call meco_netlist_runs,$(MECO_NETLIST),$(MECO_BENCH_DIR)/netlist); \
+	status=0; \
+	while IFS= read -r args; do \
+		log=$(MECO_BENCH_DIR)/netlist/run.$(call meco_run_name,$$args).log; \
+		last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e ': error:' $$log; then \
+			echo "bench-meco-netlist $$args: PASS on $(MECO_NETLIST)"; \
+		else \
+			echo "bench-meco-netlist $$args: FAIL on $(MECO_NETLIST), $$(grep -m 1 -e '^ERROR' -e 'rror' $$log | cut -c 1-200)"; \
+			status=1; \
+		fi; \
+	done < $(MECO_BENCH_DIR)/netlist/runs.txt; \
+	exit $$status
