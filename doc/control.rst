@@ -296,7 +296,29 @@ waits for, the engine takes a page, finds the count below SPILL_LOW and
 returns the page, and repeats this while nothing else changes. Each dip
 below SPILL_LOW makes spilling wanted up to SPILL_HIGH, as any other dip
 does, so contexts with four or more pages can be spilled until then. The
-loop itself makes no AXI traffic, and it moves no page twice.
+loop itself makes no AXI traffic, and it moves no page twice. ``svu``,
+``svu_eco``, ``svu_1g``, ``svu_b16`` and ``svu_lp`` keep this loop.
+
+Fill request in ``svu_lp_meco``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO on ``svu_lp`` changes only the request for the page of a
+fill. A page is requested for a fill of choice 6 only while the free count
+is above SPILL_LOW, so that the count is still at least SPILL_LOW once the
+page is taken. A waiting fill (choice 2) asks as before, and so does any
+fill while SPILL_LOW is 0, since the count cannot fall below 0 and the
+specification lets a fill start at any count then. The held-page and choice
+conditions are unchanged. An idle unit at SPILL_LOW therefore leaves its
+pages where they are, and a context left at two or fewer pages on chip is
+filled when its pop arrives, as a waiting fill.
+
+One rare case is left. The free count shows an allocator pick two cycles
+late, and the request and the grant are registered. At SPILL_LOW + 1 a
+page taken by a pipe's prefetch in the same cycles as the fill's page lands
+the count at SPILL_LOW - 1, and a SPILL_LOW write between request and grant
+does the same. Either starts one spilling episode of up to
+SPILL_HIGH - SPILL_LOW + 1 pages, which does not repeat. Closing it needs
+the picks in flight in the compare, which a metal-only change cannot add.
 
 Spill
 ~~~~~

@@ -345,9 +345,10 @@ rules of rows 1 and 2, so only the documents changed.
        pop waits for, the engine takes a page, sees the count below
        SPILL_LOW and returns it, again and again.
      - No change at freeze. The loop makes no AXI traffic and moves no page
-       twice. The control notes describe it.
-     - not tested
-     - open, accepted
+       twice. The control notes describe it. It is fixed in the metal-only
+       ECO ``svu_lp_meco`` (DR-28 to DR-32), and kept in the other levels.
+     - ``+test=latency +then=spill_low_idle`` on ``svu_lp_meco``
+     - open, accepted; fixed in ``svu_lp_meco``
 
 Speed grade at 1.0 GHz
 ----------------------
@@ -583,3 +584,106 @@ goal of 85 mW against an estimate of 73.6 to 77.6 mW, the workload of
 ``svu``, the IR share on the same grid, the read data used only in the
 cycle after each access, the staging enables in their own clocks, the
 macro clocks in reset and in shift, and the gate enables' setup and hold.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan of the spare cells in ``svu_lp`` and of the metal-only ECO
+``svu_lp_meco``, which fixes the loop of row 7 of the third review, was
+reviewed for the reach of the directed test, the polarity of the edited
+flop, the routing of the changed nets, the spare mix and the rare case that
+the fix leaves. Each finding was accepted, and the plan's section on the ECO
+carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 28 24 25 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR-28
+     - high
+     - The directed test as planned cannot reach its state. Above SPILL_LOW
+       the context is filled on both levels, below it spilling runs to
+       SPILL_HIGH, a SPILL_LOW write is clamped to SPILL_HIGH, and a spare
+       page held by the context lands the count at SPILL_LOW + 1.
+     - The test brings the context to three pages with no spare held,
+       writes SPILL_HIGH eight pages above the target count plus the spare
+       that the crossing leaves, then SPILL_LOW, reads both and the free
+       count back, and only then makes the last crossing. The window opens
+       with the count at SPILL_LOW, the context's pages in memory and 16
+       contexts at five pages on chip.
+     - ``+then=spill_low_idle`` in the latency run of ``svu_lp_meco``'s
+       bench; ``make bench-meco-base``, ``bench-meco-netlist-base`` and
+       ``bench-meco-netlist``
+     - fails on ``svu_lp``'s RTL and netlist with a spill write on AXI,
+       passes on ``svu_lp_meco`` with none in 2,000 cycles
+       (``runs/meco_01.rst``)
+   * - DR-29
+     - medium
+     - The kit's flops have only QN, so the D pin of ``fill_page_request``
+       may carry the complement of the request, and an AND there would
+       raise the request at SPILL_LOW with no candidate.
+     - ``eco/meco_edit.tcl`` reads the polarity of every flop it uses from
+       its D pin under reset (case analysis at the reset synchronizers):
+       both D pins carry the true value, so the term is ANDed in. The
+       edited netlist is proved equal to the resynthesized patched RTL
+       before routing.
+     - ``make meco-edit-equiv``; sign-off ``equiv`` and ``rtl`` of
+       ``svu_lp_meco``; ``make equiv-meco``
+     - equivalent before routing (``runs/meco_01.rst``)
+   * - DR-30
+     - medium
+     - A plain incremental route also rewires untouched neighbours and
+       clock trunks, and most layers from M1 to M7 would change.
+     - The changed nets are routed in a scratch session with every other
+       net held as special wiring, and spliced back. New and rerouted nets
+       go on M2 to M4; a tapped net only gains a branch and keeps its wires.
+       The one tapped net with an M5 jog is extended in a second pass with
+       keep-outs on M5. ``[frozen] layers`` holds V4 to Pad.
+     - sign-off ``frozen`` of ``svu_lp_meco``; ``make meco-change-list``;
+       ``make meco-edit-hold``
+     - layers changed M1, V1, M2, V2, M3, V3 and M4 only; no untouched net
+       moved (``runs/meco_01.rst``)
+   * - DR-31
+     - medium
+     - The mix cannot build the term as counted (no AND2x1 or OR2x1), and
+       the risk lies in the load on ``free_count``, ``cfg_spill_low`` and
+       the waiting net, which also feed the worst setup path.
+     - Groups hold two XNOR2x1, NAND3x1, NOR3x1, AND4x1, AND2x2, OR2x2 and
+       an SDFHx1. The slack behind every tapped net is read from
+       ``svu_lp``'s sign-off; a tap under 50 ps would be isolated with the
+       group's BUFx4f.
+     - ``make check-spares-lp``; ``make meco-tap-slack``; sign-off
+       ``slack`` of ``svu_lp_meco`` at SS
+     - 65 groups, 1,300 spare cells; worst setup behind a tap +91.1 ps, so
+       no tap is isolated (``runs/lp_05.rst``, ``runs/meco_01.rst``)
+   * - DR-32
+     - low
+     - The free count shows an allocator pick two cycles late, so a
+       prefetch taking a page in the same cycles as a background fill's
+       page can land the count at SPILL_LOW - 1 and start one spilling
+       episode. A SPILL_LOW write between request and grant does the same.
+     - No change: closing it needs the picks in flight in the compare,
+       which is not a metal-only change. The control notes of
+       ``svu_lp_meco`` describe it.
+     - none
+     - open, accepted
+
+One more case was found while the ECO was built. With the plan's term, a
+background fill at SPILL_LOW 0 with no page free no longer asks for a page,
+so no spilling starts for it. The locked ``+test=directed`` relies on that
+spilling to reach its "push waits with thresholds 0/0" case, and fails. The
+specification lets a fill start while the free count is at least SPILL_LOW,
+which always holds at 0, and the loop cannot occur there because the count
+cannot fall below 0. So the term also lets the request through at a
+SPILL_LOW of 0, and every locked run passes on ``svu_lp_meco``.
+
+The review found sound the term at SPILL_LOW + 1, at SPILL_LOW, at SPILL_LOW
+equal to SPILL_HIGH, with a waiting fill, with a page held or a grant in
+flight and with SPILL_LOW lowered in the loop; no starvation, no new flop,
+and a spare budget of about 1% of the cells.

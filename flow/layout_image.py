@@ -21,6 +21,8 @@ LOGIC = (200, 200, 200)
 PIPES = [(86, 180, 233), (230, 159, 0), (0, 170, 120), (204, 121, 167)]
 MACRO = (196, 232, 150)
 PIN_EDGE = (70, 110, 40)
+SPARE = (255, 255, 255)
+SPARE_USED = (230, 20, 20)
 BAND_LINE = (255, 255, 255)
 PORTS = {"pipe": (240, 228, 66), "axi": (86, 180, 233), "reg": (230, 159, 0), "scan": (204, 121, 167),
          "clk": (255, 255, 255), "rst": (255, 255, 255)}
@@ -44,6 +46,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=1000, help="picture width in pixels")
+    parser.add_argument("--spares", action="store_true", help="mark the spare-cell groups")
+    parser.add_argument("--used", help="file of the spare cells that an ECO uses, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -123,6 +127,25 @@ def main():
         left = to_pixels((core[0], level, end, level))[0]
         for start in range(left, right, 12):
             pixels[top, start:min(start + 6, right)] = BAND_LINE
+
+    # SPARE CELLS
+    # A small square at each spare cell, and a larger one at each that an
+    # ECO uses.
+    used = set()
+    if args.used:
+        with open(args.used) as file:
+            used = {line.split()[0] for line in file if line.strip()}
+    if args.spares or used:
+        for name, (master_name, x, y, orient) in layout.components.items():
+            bare_name = placed.bare(name)
+            if x is None or not re.fullmatch(r"spare_g\d+_\w+", bare_name):
+                continue
+            box = placed.cell_box(layout, library, name)
+            centre = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+            left, _, top, _ = to_pixels(centre + centre)
+            size = 3 if bare_name in used else 1
+            pixels[max(0, top - size):top + size + 1, max(0, left - size):left + size + 1] = (
+                SPARE_USED if bare_name in used else SPARE)
 
     # PINS
     for name, (layer, x, y, _) in layout.pins.items():

@@ -70,5 +70,5 @@ LP_IMAGE_DEF ?= $(LP_RESULTS)/final.def
 .PHONY: layout-image-lp
 
 layout-image-lp:
-	python3 flow/layout_image.py --def $(LP_IMAGE_DEF) --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
+	python3 flow/layout_image.py --def $(LP_IMAGE_DEF) --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) --spares \
 	  --out doc/layout_lp.png

@@ -99,3 +99,14 @@ meco-edit-hold:
 	python3 eco/edit_hold.py --endpoints $(MECO_TAP_SLACK)/changed_endpoints.tsv \
 	  --base $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv --eco $(BUILD)/signoff/svu_lp_meco/timing/func/FF/sta.tsv \
 	  | tee $(MECO_TAP_SLACK)/edit_hold.txt
+
+# PICTURE
+# svu_lp_meco's layout with every spare cell marked, and the ones the ECO
+# uses marked larger.
+.PHONY: layout-image-meco
+
+layout-image-meco:
+	grep '^spare:' $(MECO_EDIT)/edit.rpt | cut -d' ' -f2 > $(MECO_EDIT)/used_spares.txt
+	test -s $(MECO_EDIT)/used_spares.txt
+	python3 flow/layout_image.py --def $(MECO_RESULTS)/final.def --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
+	  --spares --used $(MECO_EDIT)/used_spares.txt --out doc/layout_meco.png
