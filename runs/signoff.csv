@@ -130,16 +130,16 @@ svu_lp,bench_staging_reuse_fills,4
 svu_lp,bench_starved_fill_wait_cycles,87
 svu_lp,bench_waiting_push_spills,5
 svu_lp,bench_workload_stall_share,0.2243
-svu_lp,cell_area_um2,12889.1
+svu_lp,cell_area_um2,13135.3
 svu_lp,core_area_um2,48037
 svu_lp,die_area_um2,49047.1
 svu_lp,excepted_endpoints,10570
 svu_lp,exceptions,24
-svu_lp,hold_slack_ns,0.005273
+svu_lp,hold_slack_ns,0.003899
 svu_lp,max_delays_ns,13.05
 svu_lp,period_ns,1.25
-svu_lp,power_mw,71.5967
-svu_lp,setup_slack_ns,0.108749
+svu_lp,power_mw,71.7
+svu_lp,setup_slack_ns,0.09109
 svu_lp,synth_cells,62835
 svu_lp,timed_endpoints,68140
-svu_lp,wire_length_um,891953
+svu_lp,wire_length_um,890933
