@@ -546,6 +546,8 @@ def main():
     # DOCUMENT
     title = f"Change list of {LEVEL}"
     text = [title, "=" * len(title), ""]
+    text.append("Written by ``make meco-change-list`` (``eco/change_list.py``); do not edit.")
+    text.append("")
     text.append(f"This list compares the routing of {LEVEL}'s final DEF (``{args.eco}``) with that of {BASE_LEVEL}"
                 f" (``{args.base}``), and lists the spare cells and connections that the edit script reports"
                 f" (``{args.edit_report}``). Nets are matched by name and kind, regular or special. A net's wiring"
