@@ -5,7 +5,7 @@
 LP_CHECKS = $(BUILD)/lp_checks
 LP_CHECK_THREADS = 4
 LP_SYNTH = $(LP_RESULTS)/synth.v
-LP_ROUTED = $(LP_RESULTS)/6_final.v
+LP_ROUTED = $(LP_RESULTS)/final.v
 
 .PHONY: check-floorplan-lp check-floorplan-lp-bad scan-shift-lp scan-shift-lp-bad \
         reset-x-netlist-lp reset-x-netlist-lp-bad withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad

@@ -693,6 +693,11 @@ def prepare(arguments):
     clock_periods, cases = read_shift_constraints(arguments.sdc)
     clock_ports = {clock: port for clock, (port, _) in clock_periods.items()}
     results, scan_flops, unchained = trace_all(netlist, chains, clocks, clock_ports)
+    # A spare flop joins a chain only when an ECO uses it
+    spare_flops = [flop for flop in unchained if re.fullmatch(r"spare_g\d+_sdfh_\d+", flop.replace("\\", ""))]
+    unchained = [flop for flop in unchained if flop not in spare_flops]
+    if spare_flops:
+        print(f"note: {len(spare_flops)} spare flops are outside the chains")
     if unchained:
         problems.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
     cell_path, models = write_cell_models(netlist, arguments.kit_models, arguments.models, out)
