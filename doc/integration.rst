@@ -1019,14 +1019,17 @@ of ``svu`` with no physical change. Only the views change: the netlists,
 LEF abstract, timing models and hand-off SDCs of ``build/handoff/svu_lp``.
 It was released as 1.3 at commit c3beedc (``runs/release_1_3.rst``). That
 run's figures, and its macro clock arrivals, equal those of lp_04 that
-this section gives.
+this section gives. Since then its layout holds spare cells
+(``runs/lp_05.rst``, *Spare cells* below), which moved setup at SS from
++108.7 to +91.1 ps, hold at FF from +5.3 to +3.9 ps and the power from
+71.60 to 71.70 mW.
 
 .. image:: layout_lp.png
    :width: 400
 
-The routed layout of ``svu_lp`` (lp_04, drawn by ``flow/layout_image.py``),
-with the macros in the places of ``svu`` and pipes 0 to 3 in blue, orange,
-green and pink.
+The routed layout of ``svu_lp`` with its spare cells in white (lp_05, drawn
+by ``flow/layout_image.py``), with the macros in the places of ``svu`` and
+pipes 0 to 3 in blue, orange, green and pink.
 
 Each of the 22 macro clock pins is driven by its own ICGx5 gate, which
 stands beside the pin in the place of the BUFx6f of ``svu``. A gate passes
@@ -1121,6 +1124,78 @@ typical-only. Of the 46.5 mW saved, 43.8 mW is macro clock power. Product
 memories usually charge a deselected cycle far less, and on them the saving
 is the deselected-cycle energy that their views give plus the load of the
 clock pins. Every macro figure here is an estimate.
+
+The bench workload moves no page to or from memory, so the staging macros
+and the depth table draw no clock power in it. A spilling or filling unit
+opens their gates. By the kit's views each open macro clock pin costs
+2.15 mW at 800 MHz and 2.69 mW at 1 GHz. A spill opens the spill staging
+macro's write side (``clk_core``) and read side (``clk_axi``) and the depth
+table's two ports, and a fill the same on the fill staging macro. So a unit
+that spilled in every cycle would add about 9.1 mW, and one that spilled
+and filled in every cycle about 14.0 mW. A gate opens only in the cycles of
+an access, so the mean is this bound times the share of such cycles. These
+are estimates from the views, not from a power run.
+
+Spare cells
+~~~~~~~~~~~
+
+``svu_lp`` holds 65 groups of 20 spare cells, 1,300 cells or 1.46% of its
+88,847 standard cells, for fixes made in metal only. Each group has two
+XNOR2x1, an XOR2x1, two NAND2x1, two NOR2x1, a NAND3x1, a NOR3x1, an
+AND4x1, an AND2x2, an OR2x2, an AOI22x1, an OAI22x1, two INVx2, a BUFx4f,
+an SDFHx1 and its own TIELOx1 and TIEHIx1. Every input is tied to the
+group's tie cells, every output is open, and the combinational cells are
+``dont_touch``. The spare flop's clock is tied low and it is on no scan
+chain, so an ECO that uses it must stitch it into a chain. 29 groups stand
+on a 30 um grid over the rows and 36 on a 15 um grid over the spill engine,
+the allocator and the register port, and no cell of those units lies more
+than 28.2 um from a group (12.6 um for 95% of them). The picture above
+shows them. With them the level's cell area rose 1.9% and its leakage at TT
+by 4 uW.
+
+Metal-only ECO svu_lp_meco
+--------------------------
+
+``svu_lp_meco`` is ``svu_lp`` with one functional fix made in metal only,
+on spare cells of ``svu_lp``'s routed layout. A background fill (choice 6
+of the control notes) now asks for a page only while the free count is
+above SPILL_LOW, or while SPILL_LOW is 0. An idle unit with the free count
+at SPILL_LOW and a context with pages in memory no longer takes and returns
+a page in a loop, and so no longer spills the oldest pages of deep contexts
+on AXI for no request (*Control units*, section *Fill request in
+svu_lp_meco*). One spilling episode can still start when a prefetch takes a
+page in the same cycles as the fill's page. The other five levels keep the
+loop.
+
+The fix is a 10-bit equality of the free count and SPILL_LOW, a zero test
+of SPILL_LOW and the blocking term, ANDed into one input of the AND5 that
+drives the D pin of ``u_ctrl.u_spill.fill_page_request``. It uses 29 spare
+cells from 11 groups (5 XNOR2x1, 5 XOR2x1, 5 AND4x1, 2 AND2x2, a NOR3x1, a
+NAND3x1 and 10 INVx2) and no spare flop. Every other cell, fill, tap and
+decap keeps its place, and the clock tree, ports, pins and outline are
+``svu_lp``'s. 65 nets have new wiring: 29 new nets between spare cells, 21
+nets that gained a branch to a spare input (the free count, SPILL_LOW and
+the waiting fill), 14 tie nets and the AND5 input net that lost a pin. The
+wires are on M1 to M4 with vias V1 to V3, so the fix changes seven masks,
+M1, V1, M2, V2, M3, V3 and M4, and leaves V4 and every layer above
+unchanged. Sign-off's frozen check holds those layers and the base layers
+against ``svu_lp``'s final DEF. ``make meco-change-list`` writes the full
+list of instances, connections, nets and layers into
+``build/svu_lp_meco/change_list.rst``, and ``runs/meco_change_list.rst``
+is the copy of the release candidate's list.
+
+.. image:: layout_meco.png
+   :width: 400
+
+The routed layout of ``svu_lp_meco`` with its spare cells in white and the
+29 that the fix uses in red (drawn by ``flow/layout_image.py``).
+
+The parent takes ``svu_lp_meco`` in place of ``svu_lp`` with no physical
+change: outline, pins, pin order, layers, macros, grid, feed points and
+clock tree are the same. The netlists and timing models of
+``build/handoff/svu_lp_meco`` replace those of ``svu_lp``, and the base
+layers of the GDS are unchanged, so a chip that carries ``svu_lp`` takes the
+fix as a new set of the seven masks above.
 
 Power by group
 --------------
