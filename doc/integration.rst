@@ -1204,11 +1204,12 @@ The parent carries one unit per ray-tracing core, up to 84 in a part, and
 budgets leakage and clock power per unit. The tables below split the power
 of each level's sign-off power run (the bench workload, mode ``func``, TT,
 with the activity of a run without cell delays) into the groups of the
-sign-off report. ``make power-groups`` wrote them from the power reports of
-the release run of c3beedc (``power/instances.tsv`` and ``report.json`` of
-each level's run, ``runs/release_1_3.rst``). The tables of the four
-earlier levels are the same as the release run of af705f6 gave, and the
-table of ``svu_lp`` is the same as its run lp_04 gave (``runs/lp_04.rst``).
+sign-off report. ``scripts/power_groups.py``, the script of
+``make power-groups``, wrote them from the power reports
+(``power/instances.tsv`` and ``report.json`` of each level's run): those
+of the four earlier levels from the release run of c3beedc
+(``runs/release_1_3.rst``), those of ``svu_lp`` and ``svu_lp_meco`` from
+their runs lp_05 and meco_02 (``runs/lp_05.rst``, ``runs/meco_02.rst``).
 The script fails unless each group sums to the report's own figure.
 
 * *Macros, Liberty* is what the macros' Liberty views give. The SRAM views

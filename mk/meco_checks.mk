@@ -87,12 +87,13 @@ meco-tap-slack: $(MECO_EDIT)/edit.def
 
 # HOLD IN THE EDITED REGION
 # Hold at FF at every endpoint behind a changed net, in svu_lp's sign-off
-# and in svu_lp_meco's.
+# and in svu_lp_meco's. The tie nets drive nothing that is timed.
 meco-edit-hold:
 	mkdir -p $(MECO_TAP_SLACK)
 	test -s $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv
 	test -s $(BUILD)/signoff/svu_lp_meco/timing/func/FF/sta.tsv
-	TAP_DB=$(MECO_RESULTS)/final.odb TAP_SDC=$(MECO_BASE).sdc TAP_NETS=$(MECO_EDIT)/changed_nets.txt \
+	grep -vE '^spare_g[0-9]+_(lo|hi) ' $(MECO_EDIT)/changed_nets.txt > $(MECO_TAP_SLACK)/changed_signal_nets.txt
+	TAP_DB=$(MECO_RESULTS)/final.odb TAP_SDC=$(MECO_BASE).sdc TAP_NETS=$(MECO_TAP_SLACK)/changed_signal_nets.txt \
 	TAP_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" TAP_OUT=$(MECO_TAP_SLACK)/changed_endpoints.tsv \
 	  $(ROUTER_SCRIPT) eco/tap_slack.tcl > $(MECO_TAP_SLACK)/changed_endpoints.log 2>&1 \
 	  || { tail -n 5 $(MECO_TAP_SLACK)/changed_endpoints.log; exit 1; }

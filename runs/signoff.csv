@@ -143,3 +143,32 @@ svu_lp,setup_slack_ns,0.09109
 svu_lp,synth_cells,62835
 svu_lp,timed_endpoints,68140
 svu_lp,wire_length_um,890933
+svu_lp_meco,bench_abandoned_bursts_reissued,2
+svu_lp_meco,bench_borrowed_op_share,0.49
+svu_lp_meco,bench_disjoint_ops_per_cycle,4
+svu_lp_meco,bench_drained_bursts,2
+svu_lp_meco,bench_four_push_spills_0_0,11
+svu_lp_meco,bench_four_push_spills_1_64,10
+svu_lp_meco,bench_four_push_spills_32_64,14
+svu_lp_meco,bench_four_push_spills_376_376,14
+svu_lp_meco,bench_ops_per_cycle,3.103
+svu_lp_meco,bench_pop_latency_cycles,5
+svu_lp_meco,bench_refill_wait_pops,9
+svu_lp_meco,bench_spill_errors_kept,2
+svu_lp_meco,bench_staging_reuse_fills,4
+svu_lp_meco,bench_starved_fill_wait_cycles,88
+svu_lp_meco,bench_waiting_push_spills,5
+svu_lp_meco,bench_workload_stall_share,0.2243
+svu_lp_meco,cell_area_um2,13135.3
+svu_lp_meco,core_area_um2,48037
+svu_lp_meco,die_area_um2,49047.1
+svu_lp_meco,excepted_endpoints,10570
+svu_lp_meco,exceptions,24
+svu_lp_meco,hold_slack_ns,0.003504
+svu_lp_meco,max_delays_ns,13.05
+svu_lp_meco,period_ns,1.25
+svu_lp_meco,power_mw,71.7036
+svu_lp_meco,setup_slack_ns,0.083574
+svu_lp_meco,synth_cells,62706
+svu_lp_meco,timed_endpoints,68140
+svu_lp_meco,wire_length_um,892568
