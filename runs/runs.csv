@@ -45,4 +45,4 @@ lp_02,1e1e3a0,routed svu_lp; sign-off power slack electrical (register gates),10
 lp_04,1e1e3a0,whole sign-off of svu_lp with --record (PASS),108.7,0.0,5.3,,0,12889,86788,47.5,lp_04.rst
 release_1_3,c3beedc,make signoff --release from a clean clone (five levels PASS; exit 0; svu_lp figures),108.7,0.0,5.3,,0,12889,86788,47.5,release_1_3.rst
 lp_05,221b7c0,whole sign-off of svu_lp with 65 spare-cell groups and the repair after routing with --record (PASS),91.1,0.0,3.9,,0,13135,88847,52.8,lp_05.rst
-meco_02,7ac7201,whole sign-off of svu_lp_meco with --record (PASS; frozen base and V4 to Pad),83.6,0.0,3.5,,0,13135,88847,52.8,meco_02.rst
+meco_02,30b7302,whole sign-off of svu_lp_meco with --record (PASS; frozen base and V4 to Pad),83.6,0.0,3.5,,0,13135,88847,52.8,meco_02.rst
