@@ -29,9 +29,15 @@ recorded figure with ``runs/signoff.csv``.
   (``runs/b16_01.rst``) and joined the locked limits as a goal on the die
   area (*Plan of the stack virtualization unit*, section *Derivative with 16
   page banks*).
-* The ``svu_lp`` column comes from its first whole sign-off
-  (``runs/lp_04.rst``), not from a release run. Its power is that of the
-  same workload at 3.103 operations a cycle, so it compares with ``svu``'s
-  118.1 mW directly. Its SLVT share is 723 of 86,788 cells, and its
-  utilization (47.5%) is the sign-off command's own figure over the core
-  rectangle, not the figure over the L-shaped core of the other columns.
+* The ``svu_lp`` column comes from its sign-off with spare cells
+  (``runs/lp_05.rst``), and the ``svu_lp_meco`` column from the ECO's first
+  sign-off (``runs/meco_02.rst``), not from a release run. Their power is
+  that of the same workload at 3.103 operations a cycle, so it compares
+  with ``svu``'s 118.1 mW directly. Their SLVT share is 891 of 88,847
+  cells, and their utilization over the L-shaped core is 52.8% (the sign-off
+  command's own figure over the core rectangle is 48.1%). The spare cells
+  raised it from 52.7% in lp_04, which lies above the 52% that the plan
+  derives for ``svu``.
+* ``svu_lp_meco`` adds, removes, moves and resizes no cell. Its placed
+  cells, cell area and utilization are ``svu_lp``'s, and its 29 used spare
+  cells count among them.
