@@ -101,7 +101,7 @@ ci-function-lp: $(BUILD)/svu_lp/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_lp.toml --only lock,design,bench --out $(CI_OUT)/function_lp
 
-ci-function-meco: $(MECO_BUILD)/design.json
+ci-function-meco: $(BUILD)/svu_lp_meco/design.json
 	mkdir -p $(CI_OUT)
 	signoff run signoff/svu_lp_meco.toml --only lock,design,bench --out $(CI_OUT)/function_meco
 
