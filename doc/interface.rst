@@ -554,7 +554,12 @@ checks their data and order, not their moments.
   whatever the thresholds, when it has no spill or fill in flight.
 * A context with pages in memory and at most two pages on chip fills its next
   page back while the free page count, after the fill has taken its page, is
-  at least SPILL_LOW, or at once when a pop waits for that page.
+  at least SPILL_LOW, or at once when a pop waits for that page. With the
+  count exactly at SPILL_LOW, every level but ``svu_lp_meco`` takes a page
+  for such a fill, finds the count below SPILL_LOW and returns the page, in
+  a loop while the unit idles, and each dip starts spilling towards
+  SPILL_HIGH (*Control units*). ``svu_lp_meco`` asks for the page only while
+  the count is above SPILL_LOW, or while SPILL_LOW is 0.
 * A fill that a pop waits for takes the first free page ahead of every pipe.
   The pop is answered at most 200 ``clk_core`` cycles after its acceptance,
   plus the time that the AXI port takes to answer one write burst and one
