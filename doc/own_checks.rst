@@ -6,7 +6,8 @@ the updated kit or look inside the design, so we run these checks ourselves.
 ``make signoff`` runs every one of them after the sign-off runs. CI runs the
 floorplan, reset, kit, remap and internal checks, the grade's bench in two
 and in four states, and the derivative's floorplan, equivalence and reset
-checks. Every check has a bad input that it must reject.
+checks, and the ECO's bench runs. Every check has a bad input that it must
+reject.
 
 ==============================  ============================================  =====================================
 Check                           What it holds                                 Bad input
@@ -28,8 +29,9 @@ Check                           What it holds                                 Ba
                                 DEF, macros and die as frozen
 ``make eco-equiv``              ECO netlist equal to the frozen routed        (the checker's own verdict)
                                 netlist, register by register
-``make handoff-check``          every hand-off view of the four levels        15 spoiled copies of the views of
-                                present and read back                         ``svu`` and 15 of ``svu_b16``
+``make handoff-check``          every hand-off view of the six levels         15 spoiled copies of the views of
+                                present and read back                         ``svu``, ``svu_b16``, ``svu_lp``
+                                                                              and ``svu_lp_meco``
 ``make check-floorplan-1g``     the floorplan and scan checks on the grade    as ``check-floorplan``
 ``make withdrawn-1g``           no withdrawn cell in the grade's synthesized  as ``eco-check``
                                 and routed netlists
@@ -68,6 +70,29 @@ Check                           What it holds                                 Ba
                                 patched RTL
 ``make internal-checks-lp``     the internal-state checks on the revision's   the three mutants of svu and a
                                 RTL, with every macro clock edge enabled      macro gate's test enable inverted
+``make check-spares-lp``        the revision's spare cells: count, mix per    a copy of its DEF with a cell
+                                group, every input tied, every output open,   removed, an output driving a net,
+                                spread against the control units              an input untied and groups moved
+``make check-meco``             the ECO adds, removes, moves and resizes no   a copy of the base DEF with a cell
+                                cell and rewires only spare pins and the      moved, a cell added and a base pin
+                                one listed pin                                moved to another net
+``make meco-change-list``       the spare cells, connections, nets and        a copy with known changes on four
+                                metal and via layers that the ECO changed     nets and five layers
+``make meco-edit-equiv``        the edited netlist equal to the ECO's         (the checker's own verdict)
+                                resynthesized RTL, before routing
+``make equiv-meco``             the ECO's final netlist equal to its RTL      as ``equiv-b16``
+``make check-floorplan-meco``   the revision's placed layout and the chains   as ``check-floorplan-lp``
+                                of the ECO's final layout
+``make scan-shift-meco``,       the ECO's chains, reset and cells, as for     as for the revision
+``reset-x-netlist-meco``,       the revision
+``withdrawn-meco``
+``make bench-meco-base``        the added test fails on the revision's RTL    (the test itself, on the
+                                and netlist with a spill write on AXI, and    revision)
+``make bench-meco-netlist``     passes on the ECO's netlist
+``make meco-tap-slack``         setup slack at SS behind every tapped net,    the same reading with a bound of
+                                from the revision's sign-off, above 50 ps     100 ps
+``make meco-edit-hold``         hold at FF behind every changed net in both   a copy of the ECO's table with one
+                                sign-off runs, not negative                   endpoint at -1 ps
 ``make power-groups``           each level's power by group sums to the       one clock buffer dropped from a
                                 sign-off report's group figures to 1 nW       copy of the derivative's report
 ==============================  ============================================  =====================================

@@ -111,3 +111,26 @@ layout-image-meco:
 	test -s $(MECO_EDIT)/used_spares.txt
 	python3 flow/layout_image.py --def $(MECO_RESULTS)/final.def --tech-lef $(KIT_TECH_LEF) --lef $(G1_CELL_LEFS) \
 	  --spares --used $(MECO_EDIT)/used_spares.txt --out doc/layout_meco.png
+
+# BAD CASES OF THE READINGS
+# With a bound above the worst slack the tap reading must name the taps
+# and fail, and with one endpoint's hold made negative in a copy of the
+# ECO's table the hold reading must fail.
+.PHONY: meco-tap-slack-bad meco-edit-hold-bad
+
+meco-tap-slack-bad:
+	test -s $(MECO_TAP_SLACK)/endpoints.tsv
+	! python3 eco/tap_slack.py --endpoints $(MECO_TAP_SLACK)/endpoints.tsv --margin 100 \
+	  --setup $(BUILD)/signoff/svu_lp/timing/func/SS/sta.tsv --hold $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv \
+	  > $(MECO_TAP_SLACK)/tap_slack_bad.txt
+	grep -q 'under 100 ps, isolate with a spare buffer: ' $(MECO_TAP_SLACK)/tap_slack_bad.txt
+
+meco-edit-hold-bad:
+	test -s $(MECO_TAP_SLACK)/changed_endpoints.tsv
+	pin=$$(head -n 1 $(MECO_TAP_SLACK)/changed_endpoints.tsv | cut -f3); \
+	awk -F'\t' -v OFS='\t' -v pin="$$pin" '$$1 == "slack" && $$2 == "min" && $$6 == pin { $$5 = "-0.001" } { print }' \
+	  $(BUILD)/signoff/svu_lp_meco/timing/func/FF/sta.tsv > $(MECO_TAP_SLACK)/hold_bad.tsv
+	! python3 eco/edit_hold.py --endpoints $(MECO_TAP_SLACK)/changed_endpoints.tsv \
+	  --base $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv --eco $(MECO_TAP_SLACK)/hold_bad.tsv \
+	  > $(MECO_TAP_SLACK)/edit_hold_bad.txt
+	grep -q -- '-1.0 ps in svu_lp_meco' $(MECO_TAP_SLACK)/edit_hold_bad.txt
