@@ -198,11 +198,16 @@ handoff-check:
 # on the low-power revision and its metal-only ECO, whose views are new.
 HANDOFF_BAD_LEVELS = svu svu_b16 svu_lp svu_lp_meco
 
+# The levels run side by side, each with its own log, which is printed
+# once all have ended.
 handoff-check-bad:
-	status=0; \
-	$(foreach level,$(HANDOFF_BAD_LEVELS),echo "cases on $(level)"; \
-	  $(call handoff_check,$(level)) bad --cases tests/cases/handoff_bad.toml --folder $(HANDOFF)/$(level) \
-	  --reference $(HANDOFF_WORK)/$(level) --work $(HANDOFF_WORK)/bad_$(level) || status=1; ) \
+	mkdir -p $(HANDOFF_WORK)
+	pids=""; \
+	$(foreach level,$(HANDOFF_BAD_LEVELS),{ $(call handoff_check,$(level)) bad --cases tests/cases/handoff_bad.toml \
+	  --folder $(HANDOFF)/$(level) --reference $(HANDOFF_WORK)/$(level) --work $(HANDOFF_WORK)/bad_$(level) \
+	  > $(HANDOFF_WORK)/bad_$(level).log 2>&1; } & pids="$$pids $$!"; ) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach level,$(HANDOFF_BAD_LEVELS),echo "cases on $(level)"; cat $(HANDOFF_WORK)/bad_$(level).log; ) \
 	exit $$status
 
 # MACRO CLOCK ARRIVALS

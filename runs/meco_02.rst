@@ -86,3 +86,13 @@ Own checks
 ``bench-meco-netlist-base`` and ``bench-meco-netlist`` passed on this
 layout. The scan shift traced the 16 chains of ``svu_lp`` with the 65
 unused spare flops outside them.
+
+Rebuild and hand-off
+--------------------
+
+In the clean clone of bd89eca that CI had placed, ``make final-lp`` and
+``make synth-meco meco-final`` rebuilt both layouts. Their final DEFs equal
+those signed off here and in lp_05, line for line without comments, and so
+does the edit report. ``make handoff`` wrote the views of ``svu_lp`` and
+``svu_lp_meco`` from these runs. ``make handoff-check`` passed 15 of 15 on
+each, and ``make handoff-check-bad`` passed its 15 cases on each.
