@@ -23,7 +23,7 @@ SIGNOFF_JOBS_svu_eco = 4
 SIGNOFF_JOBS_svu_1g = 6
 SIGNOFF_JOBS_svu_b16 = 6
 SIGNOFF_JOBS_svu_lp = 6
-SIGNOFF_JOBS_svu_lp_meco = 4
+SIGNOFF_JOBS_svu_lp_meco = 6
 SIGNOFF_PARALLEL = 2
 SIGNOFF_ORDER = svu_b16 svu_1g svu_lp svu svu_eco svu_lp_meco
 
