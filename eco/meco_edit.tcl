@@ -1,6 +1,3 @@
-# A background fill asks for a page only while the free count is not at
-# SPILL_LOW. The term is built from svu_lp's spare cells on its routed
-# database; no cell is added, removed, moved or resized.
 set out $::env(MECO_OUT)
 read_db $::env(MECO_START)
 set block [ord::get_db_block]

@@ -1,8 +1,3 @@
-# The router moves the wires of untouched neighbours and clock trunks
-# whenever it routes a net, whatever their wire type or dont_touch. So in
-# this scratch session every untouched net becomes special, its wires held
-# as special shapes, and only the changed nets are routed. Their wires are
-# then spliced into the edited DEF, which keeps every other wire as it was.
 set out $::env(MECO_OUT)
 set_thread_count $::env(MECO_THREADS)
 foreach lef $::env(MECO_LEFS) {
@@ -30,6 +25,11 @@ if {[dict size $changed] == 0} {
 }
 
 # HELD NETS
+# The router moves the wires of untouched neighbours and clock trunks
+# whenever it routes a net, whatever their wire type or dont_touch. So every
+# untouched net becomes special here, its wires held as special shapes, and
+# only the changed nets are routed. make splices their wires into the edited
+# DEF, which keeps every other wire as it was.
 set held 0
 set shapes 0
 set top_level [[[ord::get_db_tech] findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]

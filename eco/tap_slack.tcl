@@ -1,5 +1,3 @@
-# Endpoints behind each net that the ECO taps. Their slack is read from
-# svu_lp's sign-off by eco/tap_slack.py.
 read_db $::env(TAP_DB)
 foreach library $::env(TAP_LIBS) {
   read_liberty $library

@@ -1,8 +1,3 @@
-# The routed wires of a few long nets come out slower or faster than the
-# global routes that the tree and hold repair saw, so the clock leaf drive
-# and hold are repaired once more on the extracted layout. Only the resized
-# drivers, the new buffers and the cells that they displace move; every
-# other cell is locked, and only the nets on moved cells are routed again.
 set out $::env(ROUTE_ECO_OUT)
 set_thread_count $::env(ROUTE_ECO_THREADS)
 
@@ -107,6 +102,9 @@ for {set round 0} {$round < 6} {incr round} {
 utl::info FLW 223 "route eco: $added buffers"
 
 # LEGALIZATION
+# Only the resized drivers, the new buffers and the cells that they displace
+# move. Every other cell is locked, and only the nets on moved cells are
+# routed again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

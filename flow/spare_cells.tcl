@@ -1,10 +1,3 @@
-# Groups stand on a regular grid over the rows and on a grid at half that
-# pitch over the spill engine, the allocator and the register port. A unit's
-# box spans the 10th to 90th percentile of its cells' places, so that a few
-# far cells do not stretch it over the whole block. The spare flop is kept
-# free of dont_touch, since a dont_touch flop stops the tree builder; its
-# clock is tied low and it joins no scan chain. The tie nets are dont_touch,
-# or the tie repair gives the flop's inputs tie cells of their own.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -107,6 +100,8 @@ proc nearest_usable {x y reach} {
 }
 
 # CONTROL UNITS BY QUERY
+# A unit's box spans the 10th to 90th percentile of its cells' places, so
+# that a few far cells do not stretch it over the whole block.
 proc percentile {values fraction} {
   set sorted [lsort -integer $values]
   set index [expr {min([llength $sorted] - 1, int($fraction * [llength $sorted]))}]
@@ -187,6 +182,10 @@ foreach point $points {
 }
 
 # GROUPS
+# The spare flop is kept free of dont_touch, since a dont_touch flop stops
+# the tree builder; its clock is tied low and it joins no scan chain. The tie
+# nets are dont_touch, or the tie repair gives the flop's inputs tie cells
+# of their own.
 # A group's cells are set down in three rows around its point, and detailed
 # placement legalizes them.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
