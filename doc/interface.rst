@@ -463,7 +463,8 @@ every cycle and the receivers return each credit one cycle after its response.
      - conditions of the window
    * - ``ops_per_cycle``
      - at least 3.0
-     - random contexts of each pipe, pushes and pops mixed, no spill or fill
+     - each request's context drawn uniformly from the pipe's 32 contexts,
+       pushes and pops mixed, no spill or fill
    * - ``disjoint_ops_per_cycle``
      - 4.0, each pipe accepting in each cycle
      - as above, and no two pipes address the same bank
@@ -532,9 +533,10 @@ Errors
 * A write response other than OKAY sets STATUS.SPILL_ERROR. The page stays on
   chip and owned by its context, and its data stay good. The spill is tried
   again later, possibly to the same address. SPILL_COUNT does not count it.
-* A read response other than OKAY on any beat sets STATUS.FILL_ERROR and loses
-  the entries of that page (see *Lost entries*). The page is still put on chip
-  and the stack goes on. FILL_COUNT counts it.
+* A read response other than OKAY on any beat of a burst sets
+  STATUS.FILL_ERROR within 32 ``clk_core`` cycles of the burst's last beat and
+  loses the entries of that page (see *Lost entries*). The page is still put
+  on chip and the stack goes on. FILL_COUNT counts it.
 * While write responses keep failing, spilling makes no progress, and a pipe
   that needs a new page holds until a spill succeeds or a page is freed by
   pops.
@@ -564,8 +566,10 @@ checks their data and order, not their moments.
   The pop is answered at most 200 ``clk_core`` cycles after its acceptance,
   plus the time that the AXI port takes to answer one write burst and one
   read burst, however the other pipes push.
-* With the pipes idle and all responses OKAY, the traffic must stop: each
-  page crosses the port at most once, and the port then stays quiet.
+* With the pipes idle and all responses OKAY, the traffic must stop. Counted
+  from the cycle after the last pipe response, transfers chosen before it
+  included, each page crosses the port at most once, and the port then stays
+  quiet.
 
 Register port
 -------------
@@ -655,6 +659,9 @@ on a write.
      - read as 0, writes ignored
      - none
 
+All four bases reset to 0, so software writes distinct SPILL_BASE values
+after each core reset, before the first push.
+
 Thresholds are clamped on write.
 
 * A write of ``v`` to SPILL_LOW stores ``min(v[9:0], SPILL_HIGH)``.
@@ -688,7 +695,8 @@ Timing of register effects
   spill or fill that started before keeps the value it started with.
 * An event sets its STATUS bit, and a completion updates its counter, within
   32 ``clk_core`` cycles (40 ns) of the request acceptance or AXI handshake
-  that causes it. A read whose ``reg_req`` rises later finds it.
+  that causes it, which for a read burst is its last beat. A read whose
+  ``reg_req`` rises later finds it.
 * SPILL_BASE ``p`` may be changed only while no context of pipe ``p`` has a
   page in memory or in flight. Otherwise later fills read the new region and
   return wrong entries.
@@ -718,8 +726,9 @@ bank, page, slot or register, or says that their order is free.
        room. Nothing is lost
    * - spill of a page against a pop that reaches that page
      - the spill is cancelled and the page stays on chip. The pop returns the
-       right entry. The write burst may still be issued, and its response is
-       ignored
+       right entry. The write burst may still be issued, and its response
+       changes no page. An OKAY counts in SPILL_COUNT and an error sets
+       STATUS.SPILL_ERROR
    * - fill in flight against a push burst of the same context
      - the fill holds its ring slot from its start. A push that needs that slot
        holds its pipe until the fill has landed and the context's own spill has
@@ -789,14 +798,20 @@ directly, without their synchronizers.
      - empties all stacks, frees all pages, returns the registers to their
        reset values and each pipe to 12 credits. Bursts already issued on the
        AXI port are completed and their results discarded. A register request
-       waits unacknowledged
+       waits unacknowledged. A write under way is done either before the
+       reset, which clears it, or after the release. A read returns the value
+       from before the reset or from after the release
      - ``req_ready`` and ``rsp_valid`` low, ``rsp_credit`` ignored, ``reg_ack``
        unchanged. The AXI port may go on completing earlier bursts
    * - ``rst_axi_n``
      - abandons the bursts in flight. The pipes keep running. After the
        reset, each unfinished spill is issued again from the page on chip and
        each unfinished fill again, except a cancelled spill, which is simply
-       finished
+       finished. A write response or last read beat whose handshake comes
+       less than 7 ``clk_axi`` cycles before ``rst_axi_n`` falls may not
+       reach the core. Such a burst is either finished and counted, or issued
+       again and counted once. A cancelled spill whose response is lost is
+       finished uncounted
      - ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready`` low.
        Pipes and register port work normally
    * - ``rst_reg_n``
@@ -850,8 +865,9 @@ After the release
 ~~~~~~~~~~~~~~~~~
 
 * ``req_ready`` is high at most 8 ``clk_core`` edges after ``rst_core_n``
-  rises, unless the pipe holds for a reason given above. A request offered in
-  the first cycle after the release is accepted then.
+  rises, unless the pipe holds for a reason given above. A request offered
+  from the first cycle after the release is held and accepted at the first
+  edge at which ``req_ready`` is high.
 * A register request raised in the first ``clk_reg`` cycle after
   ``rst_reg_n`` or ``rst_core_n`` rises is acknowledged at most 8 ``clk_reg``
   edges after the release.

@@ -233,7 +233,26 @@ arbiter rotates priority among the pipes. The spill/fill engine takes idle
 bank cycles and wins once it has waited 16 cycles.
 
 With home pages the four pipes do not collide, so the unit accepts 4
-operations a cycle. The worst case is all pages borrowed at random.
+operations a cycle. Borrowed pages are not spread at random. A borrower takes
+the highest free page of the group that it borrows from, so borrowed pages
+fill one bank after another. The following case, with thresholds 0 and 0 so
+that nothing spills or fills, falls well below random borrowing:
+
+1. Pipes 0, 1 and 2 push 46 entries (six pages) on each of their first 16
+   contexts, which fills their home groups at 12 banks (22 contexts at 16
+   banks).
+2. Each of the three pipes then offers a request in every cycle on seven
+   empty contexts of its own (16 to 22 at 12 banks), with pushes and pops
+   mixed at random and at most 16 entries on a context. Credits return one
+   cycle after each response.
+3. Every new page comes from group 3, and the unit accepts 2.13 operations a
+   cycle at 12 banks. At 16 banks, with the home groups filled in the same
+   way, it accepts 2.31.
+
+The same traffic spread over all 32 contexts of each pipe gives 3.44 to 3.65,
+which meets the 3.0 that the specification requires for random traffic.
+With every page borrowed at random, four requests spread over the banks as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +338,8 @@ Spill and fill
   STATUS.SPILL_ERROR.
 * A spill is cancelled when a second-page refill reads the victim's slot. A
   cancelled spill stays in flight for its context until its response, which
-  is then ignored.
+  changes no page. An OKAY counts in SPILL_COUNT and an error sets
+  STATUS.SPILL_ERROR.
 * A fill starts when a context with pages in memory has two or fewer pages on
   chip, while free pages are at least SPILL_LOW or a pop waits on that page.
   A fill is a candidate only while the engine holds a page from the

@@ -82,11 +82,11 @@ Pipe drivers
 
 Each pipe has a queue of requests that the test program fills. The driver
 offers the head of the queue and holds it, unchanged, until it is accepted.
-A request offered during a core reset stays offered, so it is accepted in the
-first cycle after the release. Test programs keep up to four requests queued,
-so a pipe can offer a request in every cycle. Pushes carry unique entries
-(context, a sequence number per context and random bits, with bit 56 clear),
-so every popped entry names its push.
+A request offered during a core reset stays offered, so it is accepted at the
+first edge after the release at which ``req_ready`` is high. Test programs
+keep up to four requests queued, so a pipe can offer a request in every
+cycle. Pushes carry unique entries (context, a sequence number per context
+and random bits, with bit 56 clear), so every popped entry names its push.
 
 The receiver takes every response and returns its credit at the next edge or
 at the one after, as each run chooses. Credits owed when a core reset falls
@@ -266,7 +266,7 @@ all, which is as many as the sign-off check takes.
        issued during each reset must wait and then return the reset value.
        Context 31 of each pipe holds 40 entries and is left idle, and after
        each reset it must pop empty. Requests held through the reset are
-       accepted in the first cycle after it.
+       accepted once ``req_ready`` rises after it.
      - DR-6, DR-9
    * - ``+test=reset_axi``
      - First, contexts 9 and 10 reach seven pages and the write responses of
