@@ -798,7 +798,8 @@ handshake, no answer to a burst issued before an AXI reset, no new burst
 after a core reset while earlier ones are open, and liveness bounds.
 ``make grade-bench`` runs all ten in Verilator in about 70 s, and
 ``make grade-bench-bad`` applies ``tests/cases/grade_bench_bad.patch``
-(each crossing pointer read through one flop, ahead of the link level),
+(each crossing's reader keeps using the other end's pointer while the link
+level says that end is in reset),
 which must fail exactly the runs of ``tests/cases/grade_bench_bad.fails``.
 ``make grade-bench-4state`` runs the same ten in the four-state simulator,
 where every register and memory starts unknown, in about 20 s at four runs
@@ -809,7 +810,9 @@ Limits of this bench:
 
 * A one-flop reset synchronizer passes, since simulation has no
   metastability, and so do a few redundant gates whose work another gate
-  covers.
+  covers. For the same reason a crossing pointer read through one flop
+  passes, since each end clears its pointer at an edge after the link level
+  has fallen.
 * ``clk_reg`` is exactly ten core periods, so the register crossing sees one
   phase. Only the core and AXI phase drifts.
 * The reissue bounds after an AXI reset are the bench's reading of the

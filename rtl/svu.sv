@@ -128,6 +128,14 @@ module svu #(
     .reset     (reg_reset)
   );
 
+  // The bank side takes the core reset from a register, so that a reset
+  // asserted near an edge changes no grant or bank clock gate inside a cycle.
+  logic bank_reset;
+
+  always_ff @(posedge clk_core) begin
+    bank_reset <= core_reset;
+  end
+
   // PIPE PORTS
   logic [NUM_PIPES-1:0]              pipe_req_valid;
   logic [NUM_PIPES-1:0]              pipe_req_ready;
@@ -270,7 +278,7 @@ module svu #(
     .NUM_BANKS (NUM_BANKS)
   ) u_arbiter (
     .clk        (clk_core),
-    .reset      (core_reset),
+    .reset      (bank_reset),
     .breq_valid (breq_valid),
     .breq_bank  (breq_bank),
     .breq_grant (breq_grant),
@@ -281,7 +289,7 @@ module svu #(
     .NUM_BANKS (NUM_BANKS)
   ) u_crossbar (
     .clk        (clk_core),
-    .reset      (core_reset),
+    .reset      (bank_reset),
     .breq_bank  (breq_bank),
     .breq_write (breq_write),
     .breq_row   (breq_row),
@@ -301,7 +309,7 @@ module svu #(
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     svu_bank u_bank (
       .clk     (clk_core),
-      .reset   (core_reset),
+      .reset   (bank_reset),
       .scan_en (scan_en),
       .take    (bank_take[b]),
       .write   (bank_write[b]),

@@ -2,7 +2,7 @@
 module svu_axi
   import svu_pkg::*;
 (
-  // Crossing ends and port valids clear asynchronously, the channel logic synchronously
+  // Link levels and port valids clear asynchronously, the channel logic synchronously
   /* verilator lint_off SYNCASYNCNET */
   input  logic                     clk_core,
   input  logic                     core_reset,
@@ -167,13 +167,16 @@ module svu_axi
   );
 
   // WRITE ADDRESS CHANNEL
+  // Each port valid and ready closes at once in a reset, so the channel logic
+  // reads a copy of it that clears at an edge like the rest of that logic.
   logic [PENDING_W-1:0] spill_pending;
   logic                 write_active;     // a burst's beats are being sent
   logic [SLOT_W-1:0]    write_slot;
   logic                 write_burst_end;
   logic                 write_response;
+  logic                 write_address_valid;
 
-  assign spill_cmd_take = spill_cmd_available && !axi_awvalid && !write_active && !discard;
+  assign spill_cmd_take = spill_cmd_available && !write_address_valid && !write_active && !discard;
 
   always_ff @(posedge clk_axi or posedge axi_reset) begin
     if (axi_reset) begin
@@ -182,6 +185,16 @@ module svu_axi
       axi_awvalid <= 1'b1;
     end else if (axi_awready) begin
       axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      write_address_valid <= 1'b0;
+    end else if (spill_cmd_take) begin
+      write_address_valid <= 1'b1;
+    end else if (axi_awready) begin
+      write_address_valid <= 1'b0;
     end
   end
 
@@ -211,8 +224,9 @@ module svu_axi
   logic [1:0]           write_beat;
   logic [ENTRY_W-1:0]   even_entry;
   logic                 beat_load;
+  logic                 write_beat_valid;
 
-  assign beat_load = write_active && (write_phase == LOAD_BEAT) && !axi_wvalid;
+  assign beat_load = write_active && (write_phase == LOAD_BEAT) && !write_beat_valid;
   assign write_burst_end = beat_load && (write_beat == 2'd3);
 
   always_comb begin
@@ -278,10 +292,20 @@ module svu_axi
     end
   end
 
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      write_beat_valid <= 1'b0;
+    end else if (beat_load) begin
+      write_beat_valid <= 1'b1;
+    end else if (axi_wready) begin
+      write_beat_valid <= 1'b0;
+    end
+  end
+
   // The empty output register follows the staging output, so that the
   // load decision reaches only the valid flop and the phase.
   always_ff @(posedge clk_axi) begin
-    if (!axi_wvalid) begin
+    if (!write_beat_valid) begin
       axi_wdata <= {spill_read_data, even_entry};
     end
   end
@@ -289,7 +313,7 @@ module svu_axi
   always_ff @(posedge clk_axi) begin
     if (axi_reset) begin
       axi_wlast <= 1'b0;
-    end else if (!axi_wvalid) begin
+    end else if (!write_beat_valid) begin
       axi_wlast <= (write_beat == 2'd3);
     end
   end
@@ -334,8 +358,9 @@ module svu_axi
   // READ ADDRESS CHANNEL
   logic [PENDING_W-1:0] fill_pending;
   logic                 fill_complete;
+  logic                 read_address_valid;
 
-  assign fill_cmd_take = fill_cmd_available && !axi_arvalid && !discard;
+  assign fill_cmd_take = fill_cmd_available && !read_address_valid && !discard;
 
   always_ff @(posedge clk_axi or posedge axi_reset) begin
     if (axi_reset) begin
@@ -344,6 +369,16 @@ module svu_axi
       axi_arvalid <= 1'b1;
     end else if (axi_arready) begin
       axi_arvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (axi_reset) begin
+      read_address_valid <= 1'b0;
+    end else if (fill_cmd_take) begin
+      read_address_valid <= 1'b1;
+    end else if (axi_arready) begin
+      read_address_valid <= 1'b0;
     end
   end
 
@@ -379,6 +414,7 @@ module svu_axi
 
   read_phase_t                     read_phase;
   read_phase_t                     read_phase_next;
+  logic                            read_beat_ready;
   logic                            beat_accept;
   logic [SLOT_W-1:0]               held_id;
   logic [AXI_DATA_W-1:0]           held_data;
@@ -390,7 +426,7 @@ module svu_axi
   logic [5:0]                      fill_write_addr;
   logic [ENTRY_W-1:0]              fill_write_data;
 
-  assign beat_accept = axi_rvalid && axi_rready;
+  assign beat_accept = axi_rvalid && read_beat_ready;
 
   always_comb begin
     if (beat_accept) begin
@@ -418,8 +454,18 @@ module svu_axi
     end
   end
 
+  // The held beat names the staging slot of the next writes, so its enable
+  // is this copy of axi_rready, which changes only at an edge.
   always_ff @(posedge clk_axi) begin
-    if (axi_rready) begin
+    if (axi_reset) begin
+      read_beat_ready <= 1'b0;
+    end else begin
+      read_beat_ready <= (read_phase_next != WRITE_LOW);
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (read_beat_ready) begin
       held_id <= axi_rid;
       held_data <= axi_rdata;
       held_error <= (axi_rresp != 2'b00);
@@ -508,7 +554,7 @@ module svu_axi
     .read_data   (fill_done_head)
   );
 
-  always_ff @(posedge clk_core or posedge core_reset) begin
+  always_ff @(posedge clk_core) begin
     if (core_reset) begin
       spill_done_valid <= 1'b0;
       fill_done_valid <= 1'b0;

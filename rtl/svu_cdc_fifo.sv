@@ -37,6 +37,21 @@ module svu_cdc_fifo #(
     return binary;
   endfunction
 
+  // RESETS OF THE TWO ENDS
+  // Each end takes its own reset from a register, so that a reset asserted near an edge
+  // neither pulses the enable of an entry nor clears part of a pointer. The other end
+  // still learns of the reset at once through its flush level, ahead of the cleared pointer.
+  logic write_reset_q;
+  logic read_reset_q;
+
+  always_ff @(posedge write_clk) begin
+    write_reset_q <= write_reset;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_reset_q <= read_reset;
+  end
+
   // WRITE SIDE
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] write_ptr_next;
@@ -45,11 +60,8 @@ module svu_cdc_fifo #(
 
   assign write_ptr_next = write_ptr + PTR_W'(push);
 
-  always_ff @(posedge write_clk or posedge write_reset) begin
-    if (write_reset) begin
-      write_ptr <= '0;
-      write_gray <= '0;
-    end else if (write_flush) begin
+  always_ff @(posedge write_clk) begin
+    if (write_reset_q || write_flush) begin
       write_ptr <= '0;
       write_gray <= '0;
     end else begin
@@ -72,10 +84,8 @@ module svu_cdc_fifo #(
 
   assign read_ptr_next = read_ptr + PTR_W'(pop);
 
-  always_ff @(posedge read_clk or posedge read_reset) begin
-    if (read_reset) begin
-      read_ptr <= '0;
-    end else if (read_flush) begin
+  always_ff @(posedge read_clk) begin
+    if (read_reset_q || read_flush) begin
       read_ptr <= '0;
     end else begin
       read_ptr <= read_ptr_next;
@@ -104,10 +114,8 @@ module svu_cdc_fifo #(
     logic [PTR_W-1:0] read_gray_seen;
     logic [PTR_W-1:0] used_after_push;
 
-    always_ff @(posedge read_clk or posedge read_reset) begin
-      if (read_reset) begin
-        read_gray <= '0;
-      end else if (read_flush) begin
+    always_ff @(posedge read_clk) begin
+      if (read_reset_q || read_flush) begin
         read_gray <= '0;
       end else begin
         read_gray <= to_gray(read_ptr_next);
@@ -126,8 +134,8 @@ module svu_cdc_fifo #(
 
     assign used_after_push = write_ptr_next - from_gray(read_gray_seen);
 
-    always_ff @(posedge write_clk or posedge write_reset) begin
-      if (write_reset) begin
+    always_ff @(posedge write_clk) begin
+      if (write_reset_q) begin
         write_ready <= 1'b0;
       end else begin
         write_ready <= !write_flush && (used_after_push < PTR_W'(DEPTH));

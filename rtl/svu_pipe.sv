@@ -194,6 +194,13 @@ module svu_pipe
   // CONTEXT STATE
   context_t [CTX_PER_PIPE-1:0] context_q;
   context_t                    current;
+  logic                        reset_q;
+
+  // The context registers and their clock gates take the reset from this register, so that a reset
+  // asserted near an edge cannot change a gate enable inside the cycle.
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
 
   always_comb begin
     current = '0;
@@ -450,21 +457,21 @@ module svu_pipe
 
     svu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((c_select && !side_valid) || side_select[k] || reset),
+      .enable      ((c_select && !side_valid) || side_select[k] || reset_q),
       .test_enable (scan_en),
       .gclk        (stack_clk)
     );
 
     svu_clock_gate u_second_gate (
       .clk         (clk),
-      .enable      (c_select || land_select[k] || reset),
+      .enable      (c_select || land_select[k] || reset_q),
       .test_enable (scan_en),
       .gclk        (second_clk)
     );
 
     // STACK GROUP
     always_ff @(posedge stack_clk) begin
-      if (reset) begin
+      if (reset_q) begin
         stack_q.empty <= 1'b1;
         stack_q.spare_valid <= 1'b0;
         stack_q.resident <= '0;
@@ -487,7 +494,7 @@ module svu_pipe
 
     // SECOND-PAGE GROUP
     always_ff @(posedge second_clk) begin
-      if (reset) begin
+      if (reset_q) begin
         second_valid_q <= 1'b0;
         refill_pending_q <= 1'b0;
       end else if (c_select) begin
@@ -657,6 +664,8 @@ module svu_pipe
 
   // STAGE O: RESPONSE REGISTER
   logic rsp_valid_q;
+  logic rsp_empty_q;
+  logic rsp_error_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -677,12 +686,16 @@ module svu_pipe
   // qualified here to stay known while no response is out.
   always_ff @(posedge clk) begin
     if (reset) begin
-      rsp_empty <= 1'b0;
-      rsp_error <= 1'b0;
+      rsp_empty_q <= 1'b0;
+      rsp_error_q <= 1'b0;
     end else begin
-      rsp_empty <= track_y.valid && track_y.empty;
-      rsp_error <= track_y.valid && track_y.error;
+      rsp_empty_q <= track_y.valid && track_y.empty;
+      rsp_error_q <= track_y.valid && track_y.error;
     end
   end
+
+  // Gated like rsp_valid, so that both flags are 0 from the first moment of a reset
+  assign rsp_empty = rsp_empty_q && !reset;
+  assign rsp_error = rsp_error_q && !reset;
 
 endmodule

@@ -54,6 +54,9 @@ module svu_regs
   logic                  reset_level;     // register port reset, registered before it crosses
   logic                  ack_seen;
   logic                  core_held;
+  logic                  core_held_q;
+  logic                  ack_q;           // follows ack_seen while the core is out of reset
+  logic                  ack_before_hold;
   logic                  ack_level;       // clk_core
 
   always_ff @(posedge clk_reg) begin
@@ -72,14 +75,22 @@ module svu_regs
     reset_level <= reg_reset;
   end
 
+  // ACKNOWLEDGE
   // The acknowledge holds while the core is in reset, so that no change
-  // reaches the port until the core has left reset.
+  // reaches the port until the core has left reset. The synchronizer asserts
+  // the hold at any moment, so it is registered once more, and from the edge
+  // at which the registered hold rises the port shows the value from before
+  // that edge. An acknowledge that arrives at that edge waits for the release.
   svu_reset_sync u_core_held_sync (
     .clk       (clk_reg),
     .rst_n     (rst_core_n),
     .scan_mode (scan_mode),
     .reset     (core_held)
   );
+
+  always_ff @(posedge clk_reg) begin
+    core_held_q <= core_held;
+  end
 
   svu_sync u_ack_sync (
     .clk (clk_reg),
@@ -89,15 +100,20 @@ module svu_regs
 
   always_ff @(posedge clk_reg) begin
     if (reg_reset) begin
-      reg_ack <= 1'b0;
-    end else if (!core_held) begin
-      reg_ack <= ack_seen;
+      ack_q <= 1'b0;
+      ack_before_hold <= 1'b0;
+    end else if (!core_held_q) begin
+      ack_q <= ack_seen;
+      ack_before_hold <= ack_q;
     end
   end
+
+  assign reg_ack = core_held_q ? ack_before_hold : ack_q;
 
   // HANDSHAKE, CLK_CORE
   logic request_seen;
   logic port_reset_seen;
+  logic core_reset_q;
   logic access;
   logic access_done;
 
@@ -114,14 +130,20 @@ module svu_regs
   );
 
   // The handshake state is left alone by a core reset, so that the port
-  // finishes a handshake that the reset interrupted.
-  assign access = request_seen && !access_done && !ack_level && !reset && !port_reset_seen;
+  // finishes a handshake that the reset interrupted. The access and the
+  // handshake see the reset through a register, so that an access at the
+  // edge where the reset asserts loads the read data whole or not at all.
+  always_ff @(posedge clk_core) begin
+    core_reset_q <= reset;
+  end
+
+  assign access = request_seen && !access_done && !ack_level && !core_reset_q && !port_reset_seen;
 
   always_ff @(posedge clk_core) begin
     if (port_reset_seen) begin
       access_done <= 1'b0;
       ack_level <= 1'b0;
-    end else if (!reset) begin
+    end else if (!core_reset_q) begin
       access_done <= access;
       if (access_done) begin
         ack_level <= 1'b1;

@@ -52,14 +52,16 @@ def main():
             source = drivers.get(instances[source][1]["A"])
         if source == RESET_DRIVER:
             tied.append((pin, net, "1'b1" if inversions % 2 else "1'b0"))
-    if len(tied) != 1:
-        sys.exit(f"{args.netlist}: {len(tied)} inputs of {gate} ({master}) come from {RESET_DRIVER}")
-    pin, net, level = tied[0]
+    if not tied:
+        sys.exit(f"{args.netlist}: no input of {gate} ({master}) comes from {RESET_DRIVER}")
+    levels = {pin: level for pin, _, level in tied}
 
-    body = PIN.sub(lambda found: f".{pin}({level})" if found.group(1) == pin else found.group(0), match.group(3))
+    body = PIN.sub(lambda found: f".{found.group(1)}({levels[found.group(1)]})" if found.group(1) in levels
+                   else found.group(0), match.group(3))
     with open(args.out, "w") as out:
         out.write(text[:match.start(3)] + body + text[match.end(3):])
-    print(f"{args.out}: pin {pin} of {gate} ({master}), the reset of {flops[0]}, tied to {level}")
+    print(f"{args.out}: pins {', '.join(f'{pin} to {level}' for pin, level in levels.items())} of {gate} ({master}), "
+          f"the reset of {flops[0]}, tied")
 
 
 if __name__ == "__main__":
