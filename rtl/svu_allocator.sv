@@ -224,21 +224,44 @@ module svu_allocator
     freed_count = freed_count + 4'(spill_free_valid);
   end
 
-  // The count follows the bitmap one cycle late, which keeps the search out of its adder
-  logic [3:0] taken_count_q;
-  logic [3:0] freed_count_q;
+  // The picks reach the running count a cycle late, which keeps the search out of its adder, and
+  // the port takes them off again. The port also counts the page that the spill engine frees in
+  // this cycle, since the engine has already dropped it from its own state. Each value that the
+  // port can give is registered ahead, one for each number of picks, so the port is a select.
+  localparam int PORT_VALUES = NUM_PIPES + 3;      // one above the running count, one below for each pick
+
+  logic [3:0]                                taken_count_q;
+  logic [PORT_VALUES-1:0][FREE_COUNT_W-1:0] count_ahead;    // running count + 1 - i
+  logic [FREE_COUNT_W-1:0]                   free_total;     // free pages and the picks of the last cycle
+  logic signed [4:0]                         count_change;   // frees less the picks of the last cycle
+  logic signed [PORT_VALUES-1:0][4:0]        ahead_step;
+  logic [2:0]                                port_pick;
+
+  assign free_total = count_ahead[1];
+  assign count_change = $signed({1'b0, freed_count}) - $signed({1'b0, taken_count_q});
+
+  always_comb begin
+    for (int i = 0; i < PORT_VALUES; i++) begin
+      ahead_step[i] = count_change + 5'sd1 - 5'(i);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       taken_count_q <= '0;
-      freed_count_q <= '0;
-      free_count <= FREE_COUNT_W'(NUM_PAGES);
+      for (int i = 0; i < PORT_VALUES; i++) begin
+        count_ahead[i] <= FREE_COUNT_W'(NUM_PAGES + 1 - i);
+      end
     end else begin
       taken_count_q <= taken_count;
-      freed_count_q <= freed_count;
-      free_count <= free_count + FREE_COUNT_W'(freed_count_q) - FREE_COUNT_W'(taken_count_q);
+      for (int i = 0; i < PORT_VALUES; i++) begin
+        count_ahead[i] <= free_total + FREE_COUNT_W'($signed(ahead_step[i]));
+      end
     end
   end
+
+  assign port_pick = 3'(taken_count_q) + 3'd1 - 3'(spill_free_valid);
+  assign free_count = count_ahead[port_pick];
 
   // PREFETCH QUEUES
   for (genvar p = 0; p < NUM_PIPES; p++) begin : g_queue

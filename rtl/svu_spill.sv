@@ -135,6 +135,8 @@ module svu_spill
     logic [LOGICAL_PAGE_W-1:0] depth;        // logical page being spilled
     logic [PAGE_W-1:0]         page;
     logic                      cancelled;
+    logic                      four_needed;  // a victim of choice 4
+    logic                      held;         // a victim of choice 4 down to three pages, its clear held
   } spill_slot_t;
 
   typedef struct packed {
@@ -145,6 +147,7 @@ module svu_spill
     logic [PAGE_W-1:0]         page;
     logic                      error;
     logic                      lost_sent;
+    logic                      waited;       // a pop waits for this page
   } fill_slot_t;
 
   typedef enum logic [3:0] {
@@ -187,6 +190,14 @@ module svu_spill
       end
     end
     return {found, slot};
+  endfunction
+
+  // The same with the slots of fills that a pop waits for ahead of the others
+  function automatic logic [SLOT_W:0] waited_pick(logic [NUM_SLOTS-1:0] want, logic [NUM_SLOTS-1:0] waited,
+                                                  logic [SLOT_W-1:0] first);
+    logic [SLOT_W:0] pick;
+    pick = rotating_pick(want & waited, first);
+    return pick[SLOT_W] ? pick : rotating_pick(want, first);
   endfunction
 
   function automatic logic [6:0] lowest_index(logic [NUM_CTX-1:0] bits);
@@ -232,6 +243,21 @@ module svu_spill
     end
   end
 
+  // A pop waits for the page of a fill in flight when its pipe names the context, or when a
+  // refill of that page lands without it, as it does for a pop that reaches a background fill
+  logic [NUM_SLOTS-1:0] fill_waited;
+  logic [NUM_SLOTS-1:0] fill_wait_seen;
+
+  always_comb begin
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      fill_waited[j] = fill_q[j].valid && fill_q[j].waited;
+      fill_wait_seen[j] = (fill_wait[fill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] &&
+                           (fill_wait_ctx[fill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] == fill_q[j].ctx[LOCAL_CTX_W-1:0])) ||
+                          refill_seen(fill_q[j].ctx, fill_q[j].index[2:0], 1'b0, land_valid, land_refill, land_ctx,
+                                      land_index, ~land_page_valid);
+    end
+  end
+
   // SPILLING THRESHOLDS
   logic [3:0]              spills_pending;
   logic                    spill_active;
@@ -249,7 +275,9 @@ module svu_spill
     end
   end
 
-  assign fill_page_short = fill_page_request && (free_count == '0);
+  // The free count holds every page freed or taken before this cycle
+  // In the grant cycle the request is still up, but the count no longer holds the granted page
+  assign fill_page_short = fill_page_request && !fill_page_grant && (free_count == '0);
   assign below_low = free_count < cfg_spill_low;
   assign below_high = ({1'b0, free_count} + (FREE_COUNT_W+1)'(spills_pending)) < {1'b0, cfg_spill_high};
 
@@ -326,6 +354,7 @@ module svu_spill
   logic [SLOT_W-1:0] setup_slot;
   logic [PAGE_W-1:0] setup_page;
   logic              setup_cancel;
+  logic [2:0]        setup_source;
   logic [6:0]        round_robin;
   logic [NUM_CTX-1:0] offer_candidates;
   setup_kind_t       offer_kind;
@@ -339,8 +368,8 @@ module svu_spill
   logic              choose;
 
   // Sources of an offer, in priority order
-  localparam logic [2:0] FROM_OWN     = 3'd0;
-  localparam logic [2:0] FROM_WAITING = 3'd1;
+  localparam logic [2:0] FROM_WAITING = 3'd0;
+  localparam logic [2:0] FROM_OWN     = 3'd1;
   localparam logic [2:0] FROM_SPARE   = 3'd2;
   localparam logic [2:0] FROM_VICTIM  = 3'd3;
   localparam logic [2:0] FROM_THREE   = 3'd4;
@@ -351,12 +380,12 @@ module svu_spill
     offer_kind = KIND_SPILL;
     offer_source = FROM_OWN;
     offer_candidates = '0;
-    if (spill_slot_free && |own_candidates) begin
-      offer_candidates = own_candidates;
-    end else if (fill_page_held && fill_slot_free && |waiting_fill_candidates) begin
+    if (fill_page_held && fill_slot_free && |waiting_fill_candidates) begin
       offer_kind = KIND_FILL;
       offer_source = FROM_WAITING;
       offer_candidates = waiting_fill_candidates;
+    end else if (spill_slot_free && |own_candidates) begin
+      offer_candidates = own_candidates;
     end else if (spill_wanted && |ctx_spare) begin
       offer_kind = KIND_RECLAIM;
       offer_source = FROM_SPARE;
@@ -396,8 +425,8 @@ module svu_spill
   // The offer is a cycle old when it is taken, so the choice must still be a candidate
   always_comb begin
     case (choice_source)
-      FROM_OWN:     choice_live = own_candidates[choice];
       FROM_WAITING: choice_live = waiting_fill_candidates[choice] && fill_page_held;
+      FROM_OWN:     choice_live = own_candidates[choice];
       FROM_SPARE:   choice_live = ctx_spare[choice];
       FROM_VICTIM:  choice_live = victim_candidates[choice];
       FROM_THREE:   choice_live = three_candidates[choice];
@@ -416,6 +445,7 @@ module svu_spill
   logic              setup_go;
 
   // Slots are served round robin, so a busy slot never starves the others
+  logic [NUM_SLOTS-1:0] clear_ready;
   logic [NUM_SLOTS-1:0] clear_want;
   logic [NUM_SLOTS-1:0] land_want;
   logic [SLOT_W-1:0]    clear_first;
@@ -424,7 +454,9 @@ module svu_spill
 
   always_comb begin
     for (int j = 0; j < NUM_SLOTS; j++) begin
-      clear_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_CLEAR) &&
+      clear_ready[j] = spill_q[j].valid && (spill_q[j].phase == SP_CLEAR) &&
+                       (!spill_q[j].held || spill_q[j].cancelled);
+      clear_want[j] = clear_ready[j] &&
                       refills_idle[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] && pq_room[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]];
       land_want[j] = fill_q[j].valid && (fill_q[j].phase == FL_LAND) &&
                      ((fill_q[j].error && !fill_q[j].lost_sent) || pq_room[fill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]]);
@@ -432,7 +464,7 @@ module svu_spill
   end
 
   assign {clear_go, clear_slot} = rotating_pick(clear_want, clear_first);
-  assign {land_found, land_slot} = rotating_pick(land_want, land_first);
+  assign {land_found, land_slot} = waited_pick(land_want, fill_waited, land_first);
   assign land_go = land_found && !clear_go;
 
   always_ff @(posedge clk) begin
@@ -466,7 +498,7 @@ module svu_spill
   always_comb begin
     hold_refill = '0;
     for (int j = 0; j < NUM_SLOTS; j++) begin
-      if (spill_q[j].valid && (spill_q[j].phase == SP_CLEAR)) begin
+      if (clear_ready[j]) begin
         hold_refill[spill_q[j].ctx[CTX_W-1:LOCAL_CTX_W]] = 1'b1;
       end
     end
@@ -732,6 +764,7 @@ module svu_spill
     if (choose) begin
       setup_kind <= choice_kind;
       setup_ctx <= choice;
+      setup_source <= choice_source;
       setup_slot <= (choice_kind == KIND_FILL) ? fill_slot_next : spill_slot_next;
     end
     if (setup_state == S_DEPTH_DATA) begin
@@ -782,17 +815,26 @@ module svu_spill
   logic                 fill_copy_found;
   logic                 spill_copy_found;
   logic                 fill_turn;        // fills go first after a spill copy
+  logic                 fill_copy_waited;
+  logic                 spills_first;
 
   always_comb begin
     for (int j = 0; j < NUM_SLOTS; j++) begin
       fill_copy_want[j] = fill_q[j].valid && (fill_q[j].phase == FL_WRITE);
-      spill_copy_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_READ);
+      spill_copy_want[j] = spill_q[j].valid && (spill_q[j].phase == SP_READ) && !spill_q[j].cancelled;
     end
   end
 
-  assign {fill_copy_found, fill_copy_slot} = rotating_pick(fill_copy_want, fill_copy_first);
+  assign {fill_copy_found, fill_copy_slot} = waited_pick(fill_copy_want, fill_waited, fill_copy_first);
   assign {spill_copy_found, spill_copy_slot} = rotating_pick(spill_copy_want, spill_copy_first);
-  assign pick_fill_copy = fill_copy_found && (fill_turn || !spill_copy_found);
+
+  // A fill that a pop waits for is copied first. While a pop waits for a fill that has its slot
+  // but no page, spills go before the other fills, since one of them may free that page. Without
+  // a free slot the fills keep their turns, as only a fill that lands frees a slot.
+  assign fill_copy_waited = |(fill_copy_want & fill_waited);
+  assign spills_first = |waiting_fill_candidates && fill_slot_free && !fill_page_held;
+  assign pick_fill_copy = fill_copy_waited ||
+                          (fill_copy_found && (!spill_copy_found || (fill_turn && !spills_first)));
   assign pick_spill_copy = spill_copy_found && !pick_fill_copy;
 
   always_ff @(posedge clk) begin
@@ -1008,6 +1050,25 @@ module svu_spill
   end
 
   // SPILL SLOTS
+  // A victim of four pages that pops leave with three is not spilled, or it would be filled back.
+  // Before its burst goes out the spill is cancelled. Once the burst is out, the clear waits until
+  // the context has four pages again, a page is needed, or every spill slot is taken, since a
+  // cancelled burst would write the same page a second time when the context is spilled later.
+  // Pops that reach the page cancel the spill through their refill, as for any spill.
+  logic [NUM_SLOTS-1:0] victim_shrunk;
+  logic [NUM_SLOTS-1:0] victim_unsent;    // the command cannot go out in this cycle
+  logic                 page_needed;
+
+  assign page_needed = page_waiting || fill_page_short || !spill_slot_free;
+
+  always_comb begin
+    for (int j = 0; j < NUM_SLOTS; j++) begin
+      victim_shrunk[j] = spill_q[j].four_needed && !ctx_four[spill_q[j].ctx];
+      victim_unsent[j] = (spill_q[j].phase == SP_SETUP) || (spill_q[j].phase == SP_READ) ||
+                         ((spill_q[j].phase == SP_CMD) && spill_cmd_valid);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int j = 0; j < NUM_SLOTS; j++) begin
@@ -1019,6 +1080,11 @@ module svu_spill
                                            land_ctx, land_index, land_page_valid)) begin
           spill_q[j].cancelled <= 1'b1;
         end
+
+        if (spill_q[j].valid && victim_shrunk[j] && victim_unsent[j]) begin
+          spill_q[j].cancelled <= 1'b1;
+        end
+        spill_q[j].held <= victim_shrunk[j] && !page_needed;
 
         case (spill_q[j].phase)
           SP_SETUP: begin
@@ -1032,7 +1098,9 @@ module svu_spill
             end
           end
           SP_READ: begin
-            if (spill_copy_done && (bank_slot == SLOT_W'(j))) begin
+            // A cancelled spill skips its copy, unless the copy has started
+            if ((spill_copy_done && (bank_slot == SLOT_W'(j))) ||
+                (spill_q[j].cancelled && !((bank_state == B_SPILL) && (bank_slot == SLOT_W'(j))))) begin
               spill_q[j].phase <= SP_CMD;
             end
           end
@@ -1076,6 +1144,7 @@ module svu_spill
         if ((setup_state == S_SPILL_START) && (setup_slot == SLOT_W'(j))) begin
           spill_q[j].valid <= 1'b1;
           spill_q[j].phase <= SP_SETUP;
+          spill_q[j].four_needed <= setup_source == FROM_VICTIM;
           spill_q[j].ctx <= setup_ctx;
           spill_q[j].depth <= setup_depth;
           spill_q[j].cancelled <= setup_cancel ||
@@ -1094,6 +1163,10 @@ module svu_spill
       end
     end else begin
       for (int j = 0; j < NUM_SLOTS; j++) begin
+        if (fill_q[j].valid && fill_wait_seen[j]) begin
+          fill_q[j].waited <= 1'b1;
+        end
+
         case (fill_q[j].phase)
           FL_CMD: begin
             if (fill_issue && (fill_issue_slot == SLOT_W'(j))) begin
@@ -1142,6 +1215,7 @@ module svu_spill
           fill_q[j].page <= fill_page_q;
           fill_q[j].error <= 1'b0;
           fill_q[j].lost_sent <= 1'b0;
+          fill_q[j].waited <= setup_source == FROM_WAITING;
         end
       end
     end
