@@ -119,10 +119,14 @@ ci-kit:
 	$(MAKE) --no-print-directory kit-check kit-check-bad eco-remap-test eco-remap-test-bad eco-check-bad
 
 # The internal-state checks of the three mutants that the bench cannot see,
-# on the released RTL and on the revision's, about two minutes each.
+# on the released RTL and on the revision's, about two minutes each, then
+# the rules bench and the reset-domain check on the four RTL sets, about two
+# minutes together.
 ci-internal:
 	$(MAKE) --no-print-directory internal-checks
 	$(MAKE) --no-print-directory internal-checks-lp
+	$(MAKE) --no-print-directory rules-tests
+	$(MAKE) --no-print-directory check-reset-domains check-reset-domains-bad
 
 # The 1.0 GHz grade's own bench in two and in four states, about four
 # minutes. Its placement and early run are in ci-place and ci-early.

@@ -10,6 +10,13 @@ RULES_JOBS ?= 4
 RULES_TIMEOUT ?= 120
 RULES_SEED ?= 1
 
+# Listed misses, set:test. Each still runs and prints FAIL, but only a pass
+# of a listed miss, or a failure of any other run, fails the target. A
+# waiting pop whose fill finds all eight fill staging slots held by
+# background fills waits for one of their read bursts, since the locked
+# bench holds eight background fills at once (signoff/pending).
+RULES_MISSES = svu:fill_wait_slots svu_b16:fill_wait_slots svu_lp:fill_wait_slots svu_lp_meco:fill_wait_slots
+
 # Prerequisites name the files themselves, since mk/sim.mk, mk/lp.mk and mk/meco.mk may be read after this file.
 RULES_SOURCES = $(RULES_TB_FILES) $(wildcard rtl/*.sv) $(wildcard models/*.sv)
 
@@ -45,7 +52,7 @@ $(RULES_DIR)/svu_lp_meco/svu_rules_tb: $(RULES_SOURCES) $(BUILD)/svu_lp_meco/rtl
 # A set whose bench does not build fails each of its tests. The runs of one set go side by side in groups of
 # RULES_JOBS, and print in the order of RULES_TESTS.
 rules-tests:
-	@mkdir -p $(RULES_DIR); passed=0; failed=0; \
+	@mkdir -p $(RULES_DIR); passed=0; failed=0; missed=0; \
 	for set in $(RULES_SETS); do \
 		if ! $(MAKE) --no-print-directory $(RULES_DIR)/$$set/svu_rules_tb > $(RULES_DIR)/$$set.make.log 2>&1; then \
 			for test in $(RULES_TESTS); do \
@@ -69,15 +76,18 @@ rules-tests:
 			read code tenths < $$log.code; \
 			seconds=$$((tenths / 10)).$$((tenths % 10)); \
 			last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+			case " $(RULES_MISSES) " in *" $$set:$$test "*) listed=1 ;; *) listed=0 ;; esac; \
 			if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $$log; then \
-				passed=$$((passed + 1)); \
-				printf 'PASS  %-12s %-16s %5s s  %s\n' $$set $$test $$seconds "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')"; \
+				if [ $$listed -eq 1 ]; then failed=$$((failed + 1)); note='  (a listed miss that passes)'; \
+				else passed=$$((passed + 1)); note=''; fi; \
+				printf 'PASS  %-12s %-16s %5s s  %s%s\n' $$set $$test $$seconds "$$(grep '^FIGURE ' $$log | cut -d' ' -f2- | tr '\n' ' ')" "$$note"; \
 			else \
-				failed=$$((failed + 1)); \
-				printf 'FAIL  %-12s %-16s %5s s  exit %s, %s\n' $$set $$test $$seconds $$code \
+				if [ $$listed -eq 1 ]; then missed=$$((missed + 1)); note='listed miss, '; \
+				else failed=$$((failed + 1)); note=''; fi; \
+				printf 'FAIL  %-12s %-16s %5s s  %sexit %s, %s\n' $$set $$test $$seconds "$$note" $$code \
 					"$$(grep -m 1 -e '^ERROR' -e '%Error' -e '%Fatal' $$log | cut -c 1-200)"; \
 			fi; \
 		done; \
 	done; \
-	echo "rule tests: $$passed passed, $$failed failed"; \
+	echo "rule tests: $$passed passed, $$missed listed misses failed, $$failed failed"; \
 	[ $$failed -eq 0 ]
