@@ -35,10 +35,10 @@ plan.
 
 A pop accepted at edge 0 is in C during cycle 0, in R at edge 1, taken at
 edge 2 and answered from O after edge 5. Credits are counted in the pipe
-(12 at reset) and taken when a pop leaves stage C. ``req_ready`` and
-``rsp_valid`` are gated with the core reset, which asserts asynchronously, so
-the port is closed from the first moment of a reset and not only from the
-next edge.
+(12 at reset) and taken when a pop leaves stage C. ``req_ready``,
+``rsp_valid``, ``rsp_empty`` and ``rsp_error`` are gated with the core reset,
+which asserts asynchronously, so the port is closed from the first moment of
+a reset and not only from the next edge.
 
 Context state
 ~~~~~~~~~~~~~
@@ -50,7 +50,9 @@ page landing. The stack group holds every other field and is written from one
 bus, which carries the new state of stage C or, in a cycle with a side event
 of the spill engine, the side event's result. The stack flops therefore need
 no hold multiplexer, and only the small second-page group has one. Each gate
-also opens on the reset, so a synchronous reset reaches every context (DR-9).
+also opens on ``reset_q``, a register of the reset in the pipe, so the reset
+reaches every context at its second edge (DR-9). A reset asserted near an
+edge therefore cannot change a gate enable inside a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +244,24 @@ port.
   which the fill takes its page, since in every other cycle of the wait no
   page is free. The wait is then one spill that frees a page and one fill,
   about 90 cycles with a memory that answers within a few cycles
-  (``+test=directed`` measures 87), against the 200 cycles and two bursts
-  that the *Interface* allows.
+  (``+test=directed`` measures 83), well within the bound of the
+  *Interface*.
 * Any other fill request takes a leftover highest page only where no pipe
   borrows, so pipe allocations win over it. The granted page is held by the
   spill engine until its fill starts.
 * Frees come from each pipe (an older spare dropped by a pop crossing) and
   from the spill engine (spilled pages, reclaimed spares and unused fill
-  pages). The free count moves by the frees less the pages taken, one cycle
-  after the bitmap.
+  pages).
+
+The free count ``free_count`` is the bitmap's count of free pages plus the
+page that the spill engine frees in the same cycle, since the engine has
+already dropped that page from its own state. It therefore holds every page
+freed or taken in earlier cycles. The picks of a cycle reach the running
+count one cycle late, which keeps the search out of its adder, and are taken
+off again at the port. To keep an adder off the port as well, the seven
+values that the port can give (one for each number of picks, and one more
+for the engine's free) are registered ahead in ``count_ahead``, and the port
+is a select (``port_pick``).
 
 Spill and fill engine
 ---------------------
@@ -267,14 +278,15 @@ Choice
 One setup at a time picks the next action, in this order. The candidates of
 the first action that has any are registered as an offer, and in the next
 cycle the round robin picks one of them and checks it against the current
-flags of the pipes before the choice is taken.
+flags of the pipes before the choice is taken. Every compare with a
+threshold reads the free count of its own cycle.
 
-1. Own spill: a context with seven or more pages on chip and not busy.
-2. Fill of a context whose pop waits for its page in memory, only while a
+1. Fill of a context whose pop waits for its page in memory, only while a
    page is held and a fill slot is free.
+2. Own spill: a context with seven or more pages on chip and not busy.
 3. While spilling is wanted, reclaim of a spare page.
 4. While spilling is wanted, a victim with four or more pages on chip, round
-   robin.
+   robin. It is checked again until its spill takes effect (*Spill*).
 5. While spilling is wanted, a victim with three pages on chip, only when no
    page is free, no context has four, and a pipe waits for a page directly or
    through a waiting fill.
@@ -286,7 +298,9 @@ Spilling is wanted from the moment the free count falls below SPILL_LOW
 until the free count plus the spills in flight that are not cancelled
 reaches SPILL_HIGH. It is also wanted, whatever the thresholds, in every
 cycle in which a pipe waits for a page or a fill asks for one while no page
-is free. Both waits are levels, so a spill whose page goes to another pipe
+is free. In the grant cycle the fill's request is still up but the count no
+longer holds the granted page, so that cycle does not count as a wait. Both
+waits are levels, so a spill whose page goes to another pipe
 leaves spilling wanted. A fill may start only when the engine holds a page
 from the allocator, so a waiting fill without a page is no candidate and the
 later choices are offered. A held page that no fill can use is returned.
@@ -305,20 +319,21 @@ Fill request in ``svu_lp_meco``
 The metal-only ECO on ``svu_lp`` changes only the request for the page of a
 fill. A page is requested for a fill of choice 6 only while the free count
 is above SPILL_LOW, so that the count is still at least SPILL_LOW once the
-page is taken. A waiting fill (choice 2) asks as before, and so does any
+page is taken. A waiting fill (choice 1) asks as before, and so does any
 fill while SPILL_LOW is 0, since the count cannot fall below 0 and the
 specification lets a fill start at any count then. The held-page and choice
 conditions are unchanged. An idle unit at SPILL_LOW therefore leaves its
 pages where they are, and a context left at two or fewer pages on chip is
 filled when its pop arrives, as a waiting fill.
 
-One rare case is left. The free count shows an allocator pick two cycles
-late, and the request and the grant are registered. At SPILL_LOW + 1 a
-page taken by a pipe's prefetch in the same cycles as the fill's page lands
-the count at SPILL_LOW - 1, and a SPILL_LOW write between request and grant
-does the same. Either starts one spilling episode of up to
-SPILL_HIGH - SPILL_LOW + 1 pages, which does not repeat. Closing it needs
-the picks in flight in the compare, which a metal-only change cannot add.
+One rare case is left (DR-32). The free count holds every pick of earlier
+cycles, but the request and the grant are registered. At SPILL_LOW + 1 a
+page taken by a pipe's prefetch in the cycle of the request's compare or in
+the grant cycle lands the count at SPILL_LOW - 1 together with the fill's
+page, and a SPILL_LOW write between request and grant does the same. Either
+starts one spilling episode of up to SPILL_HIGH - SPILL_LOW + 1 pages,
+which does not repeat. Closing it needs the picks of those two cycles in the
+compare, which a metal-only change cannot add.
 
 Spill
 ~~~~~
@@ -328,7 +343,8 @@ Spill
    ``S mod 8``.
 #. With a valid victim page the slot waits for the bank copy, which reads
    the 8 entries through requester 4 and writes them to the spill staging
-   macro in the order the reads were taken.
+   macro in the order the reads were taken. A cancelled spill skips its
+   copy, unless the copy has started.
 #. The write burst is offered as ``spill_cmd``, with the address built from
    the current SPILL_BASE of the pipe. The specification lets SPILL_BASE
    change only while the pipe has no page in memory or in flight, so this is
@@ -342,6 +358,16 @@ Spill
    the slot clear, frees the page, tells the pipe that a page left the ring,
    writes ``S + 1`` to the depth table and sets the spilled flag, all in one
    cycle.
+
+A spill slot records whether its victim was taken by choice 4
+(``four_needed``), and such a victim is checked again in every cycle. Once
+pops leave its context with three pages on chip, the spill is cancelled if
+its write burst has not gone out. After the burst a cancel would not do, because the page would be written a
+second time when the context is spilled again. The slot then holds its clear
+(``held``) until the context has four pages again, a pipe or fill waits for
+a page, or every spill slot is in use. A pop that reaches the page meanwhile
+cancels the spill through its refill, as for any spill, and the clear then
+frees nothing. Own spills and three-page victims are not checked again.
 
 Fill
 ~~~~
@@ -358,10 +384,27 @@ Fill
    ``8 * (S - 1) + 8`` (side event), and then the fill write of the slot is
    queued. Its landing gives the pipe its page.
 
+A fill goes on once chosen, whatever later pushes or pops do, so it may land
+with three or more pages of its context on chip. A fill slot is marked
+``waited`` when a pop waits for its page: at choice 1, when the pipe's
+``fill_wait`` names the context, or when a refill of the page lands without
+it, which marks a background fill that a pop has reached.
+
 The bank copy, the burst commands, the slot clears and the landings each
-serve the slots round robin, and the bank copy alternates between fills and
-spills when both wait. A steady stream of new transfers therefore cannot
-starve an older one, which would hold a pop that waits for its fill.
+serve the slots round robin, so a steady stream of new transfers cannot
+starve an older one. The bank copy and the landing take marked fill slots
+first (``waited_pick``). Otherwise the bank copy alternates between fills and
+spills when both wait, except that spill copies go first while a pop waits
+for a fill that has a free fill slot but no page, since one of the spills may
+free that page. Without a free fill slot the fills keep their turns, because
+only a fill that lands frees a slot. No fill slot is kept back for a waiting
+fill, because the runs of the locked bench hold eight background fills at
+once. A pop whose fill finds all eight slots held by background fills
+therefore waits for one of their read bursts.
+
+While the pipes use its bank, each of the 8 bank accesses of a page copy
+waits up to 16 cycles for its grant, so a copy takes up to
+8 * (16 + 1) + 2 = 138 cycles.
 
 Side events
 ~~~~~~~~~~~
@@ -387,6 +430,23 @@ a three-page victim whose oldest page is already the second page.
    * - reclaim
      - the spare is dropped and returned if it has no bank request waiting
        in R, and the answer comes back one cycle later
+
+Core reset
+----------
+
+The pipe ports close at the moment the core reset asserts (*Pipe*). The
+registers behind them take the reset at an edge of ``clk_core``.
+
+* Most registers of the control units clear at the first edge of the reset.
+* The context groups and their clock gates take ``reset_q`` and clear at the
+  second edge (*Context state*).
+* The arbiter, the crossbar and the bank-side registers take ``bank_reset``,
+  a register of the core reset in ``svu``, so that a reset near an edge
+  changes no grant or bank clock gate inside a cycle.
+* The ends of the crossing FIFOs and the register handshake take the reset
+  from registers of their own clocks (*Plan of the stack virtualization
+  unit*, section *Resets*), so a push or a register access at the edge where
+  the reset asserts is done whole or not at all.
 
 Internal interfaces
 -------------------
@@ -445,8 +505,9 @@ Design review rows and second-review cases
    * - case
      - how the control units handle it
    * - DR-1
-     - A context with seven or more pages on chip spills its oldest page first
-       of all actions, and a push crossing with eight pages on chip holds.
+     - A context with seven or more pages on chip spills its oldest page ahead
+       of every action but a waiting fill, and a push crossing with eight pages
+       on chip holds.
    * - DR-2
      - A landing carries its logical page and is dropped unless the top is
        one page above it and the second page is missing. A landing for the
@@ -474,7 +535,7 @@ Design review rows and second-review cases
        a page makes spilling wanted. Fills start only at or above SPILL_LOW
        or for a waiting pop.
    * - DR-9
-     - Every context gate opens on the reset.
+     - Every context gate opens on the registered reset ``reset_q``.
    * - DR-10
      - The busy flag of a context stays set until the response of its spill
        arrives, cancelled or not, so it has one burst in flight at a time.

@@ -664,13 +664,15 @@ carries its fix.
        no tap is isolated (``runs/lp_05.rst``, ``runs/meco_01.rst``)
    * - DR-32
      - low
-     - The free count shows an allocator pick two cycles late, so a
-       prefetch taking a page in the same cycles as a background fill's
-       page can land the count at SPILL_LOW - 1 and start one spilling
-       episode. A SPILL_LOW write between request and grant does the same.
-     - No change: closing it needs the picks in flight in the compare,
-       which is not a metal-only change. The control notes of
-       ``svu_lp_meco`` describe it.
+     - The request and the grant of a fill's page are registered, so a
+       prefetch taking a page in the cycle of the request's compare or in
+       the grant cycle can land the count at SPILL_LOW - 1 together with a
+       background fill's page and start one spilling episode. A SPILL_LOW
+       write between request and grant does the same.
+     - No change in the ECO: closing it needs the picks of those two cycles
+       in the compare, which is not a metal-only change. The free count
+       holds every pick of earlier cycles, which confines the case to those
+       two cycles. The control notes of ``svu_lp_meco`` describe it.
      - none
      - open, accepted
 
@@ -687,3 +689,98 @@ The review found sound the term at SPILL_LOW + 1, at SPILL_LOW, at SPILL_LOW
 equal to SPILL_HIGH, with a waiting fill, with a page held or a grant in
 flight and with SPILL_LOW lowered in the loop; no starvation, no new flop,
 and a spare budget of about 1% of the cells.
+
+Defects found after release 1.3
+-------------------------------
+
+Five defects were found against the rules of the interface and the plan
+after release 1.3. Each case below was mended at its cause except the
+staging-slot part of case 3, and each has a rules test (*Test plan*,
+section *Rules bench*) or a check (*Own checks*) that fails on the release
+1.3 RTL. The rules tests run on the RTL of ``svu``, ``svu_b16``, ``svu_lp``
+and ``svu_lp_meco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 28 24 25 10
+
+   * - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - 1
+     - medium
+     - With both thresholds written one page above a settled free count F,
+       two write bursts go out and FREE_PAGES reads F + 2. A completed
+       spill left the spills in flight at once but reached the free count
+       three cycles later, so the compare with SPILL_HIGH was a page short.
+     - The free count holds every page freed or taken in earlier cycles
+       and the page that the spill engine frees in the same cycle, from
+       values registered ahead for each number of picks. Every compare
+       with a threshold reads it.
+     - rules test ``spill_high``
+     - passes
+   * - 2
+     - medium
+     - Pipes pop empty stacks or other pipes' contexts in every cycle, and
+       ``rst_core_n`` falls inside a ``clk_core`` cycle. Until the next
+       edge ``rsp_valid`` is 0 while ``rsp_empty`` or ``rsp_error`` is
+       still 1, since only ``rsp_valid`` was gated with the reset.
+     - ``rsp_empty`` and ``rsp_error`` are gated with the reset like
+       ``rsp_valid``.
+     - rules test ``rsp_reset`` (the reset falling at 16 phases of a cycle)
+     - passes
+   * - 3
+     - medium
+     - A pop reaches the page of a fill that started as a background fill,
+       behind seven other background fills at the bank copy, while the
+       other pipes use the fill's bank. The copy served the staging slots round robin
+       at up to 138 cycles a page, and the pop was answered after 1,008
+       cycles. With all eight fill staging slots held by background fills,
+       the waiting fill cannot start until one of them lands.
+     - A fill slot is marked when a pop waits for its page, however the
+       fill started. Marked slots go first at the bank copy and the
+       landing, spill copies go ahead of background fills while the
+       waiting fill has no page, and a waiting fill is offered ahead of the
+       own spill. The interface bound follows from this arbitration. The
+       staging-slot case stays open: no slot is kept back for a waiting
+       fill, because the locked bench holds eight background fills at once.
+     - rules tests ``fill_wait_copy`` and ``fill_wait_slots``
+     - ``fill_wait_copy`` passes (184 cycles); ``fill_wait_slots`` open,
+       a listed miss (1,038 cycles against about 790)
+   * - 4
+     - medium
+     - A victim chosen at four pages is popped to three while its spill
+       waits for the write address channel. Its page is written, the
+       context is left with two pages on chip at a free count at or above
+       SPILL_LOW, and the page is read straight back, so it crosses the
+       port twice with the pipes idle.
+     - A victim of choice 4 is checked again until its spill takes effect.
+       Before its burst the spill is cancelled and skips its bank copy.
+       After the burst its clear is held until the context has four pages
+       again, a page is needed or every spill slot is in use. The
+       interface states when the page counts are taken.
+     - rules test ``victim_shrink``
+     - passes
+   * - 5
+     - high
+     - A lone reset falls inside the setup and hold window of an edge at
+       which a crossing FIFO is pushed. The asynchronous clears of its write
+       pointer and ready race through the entry decode, an entry captures a
+       mixed command, and the AXI side issues a 64-byte write to an address
+       of mixed bits, possibly in memory that other agents own. The register
+       access and handshake, the hold of ``reg_ack`` and the AXI read
+       steering had the same pattern.
+     - Each of these flops sees its reset through a register of its own
+       clock: the FIFO ends, the register access and hold, the AXI channel
+       logic and read steering, the context gates and the bank side. The
+       port outputs still close at once. Asynchronously cleared flops go
+       from 67 to 15 at 12 banks.
+     - ``make check-reset-domains`` on the four RTL sets and
+       ``make check-reset-domains-bad``. Simulation cannot show the case
+     - 12 sites on each set before, none after
+
+The staging-slot part of case 3 is a listed miss of ``make rules-tests``
+and stands in ``signoff/pending`` with its figure.

@@ -332,13 +332,17 @@ driven by ``BUFx2_ASAP7_75t_R``.
   period before ``reg_ack`` rises and for as long as ``reg_ack`` is high.
   The parent samples it with ``reg_ack`` and needs no budget of its own for
   it.
+* ``reg_ack`` is a select between two registers, one of which holds the
+  acknowledge during a core reset, and the select is a register too, so its
+  output path starts at registers of ``clk_reg``.
 * Sign-off holds ``scan_en`` and ``scan_mode`` at 0 in the functional mode,
   and the parent must tie them to 0 there.
 * In the ``shift`` mode every port gets 4,000 ps outside (40% of 10 ns) on
   the clock of its own logic, with the same driver and loads.
-* ``req_ready`` and ``rsp_valid`` are gated by the synchronized core reset,
-  so the worst output path of every pipe starts at the release flop of the
-  core reset synchronizer and not at a port register. Inside the block it
+* ``req_ready``, ``rsp_valid``, ``rsp_empty`` and ``rsp_error`` are gated by
+  the synchronized core reset, so the worst output path of every pipe starts
+  at the release flop of the core reset synchronizer and not at a port
+  register. Inside the block it
   keeps +185.2 ps of setup slack at SS (signoff_05) and +172.7 ps on
   ``svu_eco`` (eco_02). The worst input path keeps +210.7 and +196.7 ps.
 
@@ -349,6 +353,15 @@ Each reset asserts asynchronously and is released through a two-flop
 synchronizer of its own clock. The parent may assert and release the three
 resets in any order and at any phase of the clocks, provided each stays
 asserted for its minimum length and every clock runs during it.
+
+Inside the block only the reset synchronizers, the two link levels of the
+crossings and the AXI valids and readies are cleared asynchronously. The
+pipe outputs are gated with the reset. Every other flop takes its reset at
+an edge of its own clock, and the crossing FIFO ends, the register
+handshake, the context and bank clock gates and the AXI read steering take
+it from a register of the reset, at the second edge. A reset asserted near
+a clock edge therefore leaves no crossing entry or register access half
+written.
 
 .. list-table::
    :header-rows: 1
@@ -377,9 +390,9 @@ asserted for its minimum length and every clock runs during it.
        reset values and each pipe to 12 credits. Bursts already issued on the
        AXI port are completed and their results discarded, and no new burst
        is issued until they are. A register request waits unacknowledged
-     - ``req_ready`` and ``rsp_valid`` low, ``rsp_credit`` ignored,
-       ``reg_ack`` unchanged. The AXI port may go on completing earlier
-       bursts
+     - ``req_ready``, ``rsp_valid``, ``rsp_empty`` and ``rsp_error`` low,
+       ``rsp_credit`` ignored, ``reg_ack`` unchanged. The AXI port may go on
+       completing earlier bursts
    * - ``rst_axi_n``
      - abandons the bursts in flight while the pipes keep running. After the
        release each unfinished spill and fill is issued again, except a
@@ -544,9 +557,9 @@ The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
   routed netlist and the chain list that the flow writes beside it
   (``scan_chains.txt``), which gives each chain's flops in order from
   ``scan_in``.
-* The 67 flops with an asynchronous clear (reset synchronizers, link levels,
-  queue pointers, the AXI valids and readies, done pulses) have no scan twin
-  and stay out of the chains (signoff_05).
+* The 15 flops with an asynchronous clear (reset synchronizers, link levels,
+  the AXI valids and readies) have no scan twin and stay out of the chains.
+  The count is that of the synthesized netlist at 12 banks.
 * No chain ends on the first stage of a synchronizer.
 * ``make scan-shift`` traced every chain of the routed netlist of signoff_05
   and shifted a random stream through all 16 at once. It runs without cell

@@ -247,7 +247,8 @@ All on ``clk_reg``.
    * - ``reg_ack``
      - out
      - 1
-     - acknowledge level, driven from a register
+     - acknowledge level, selected from two registers, one of which holds
+       it during a core reset
    * - ``reg_rdata``
      - out
      - 32
@@ -572,9 +573,9 @@ checks their data and order, not their moments.
   is in use, and a pop that reaches the page cancels the spill as above. A
   fill goes on once chosen, so it may land when pushes have left its
   context with three or more pages on chip.
-* A fill that a pop waits for takes the first free page ahead of every pipe,
-  and its staging slot, bank copy and landing go ahead of the other spills
-  and fills. A page copy takes up to 140 ``clk_core`` cycles while the pipes
+* A fill that a pop waits for takes the first free page ahead of every pipe
+  and the first free fill staging slot ahead of background fills, and its
+  bank copy and landing go ahead of the other spills and fills. A page copy takes up to 140 ``clk_core`` cycles while the pipes
   use its bank. The pop is answered at most 200 ``clk_core`` cycles after
   its acceptance, plus 140 cycles for each of up to four copies (the copy of
   the spill that frees a page, when one is needed, the fill's own copy, and
@@ -797,9 +798,10 @@ Resets
 ------
 
 Each reset asserts asynchronously and is released through a two-flop
-synchronizer of its own clock. The logic of a domain clears at the first edge
-of its clock after its reset port falls. A transfer whose handshake falls on
-that edge is discarded. The resets may be asserted and released in any order
+synchronizer of its own clock. The traversal and AXI outputs that a reset
+closes fall at once, and the logic of its domain is cleared by the second
+edge of its clock after its reset port falls. A transfer whose handshake falls on the first of
+these edges is discarded. The resets may be asserted and released in any order
 and at any phase of the other clocks. In ``scan_mode`` the reset ports act
 directly, without their synchronizers.
 
@@ -816,14 +818,15 @@ directly, without their synchronizers.
        waits unacknowledged. A write under way is done either before the
        reset, which clears it, or after the release. A read returns the value
        from before the reset or from after the release
-     - ``req_ready`` and ``rsp_valid`` low, ``rsp_credit`` ignored, ``reg_ack``
-       unchanged. The AXI port may go on completing earlier bursts
+     - ``req_ready``, ``rsp_valid``, ``rsp_empty`` and ``rsp_error`` low,
+       ``rsp_credit`` ignored, ``reg_ack`` unchanged. The AXI port may go on
+       completing earlier bursts
    * - ``rst_axi_n``
      - abandons the bursts in flight. The pipes keep running. After the
        reset, each unfinished spill is issued again from the page on chip and
        each unfinished fill again, except a cancelled spill, which is simply
        finished. A write response or last read beat whose handshake comes
-       less than 7 ``clk_axi`` cycles before ``rst_axi_n`` falls may not
+       less than 5 ``clk_axi`` cycles before ``rst_axi_n`` falls may not
        reach the core. Such a burst is either finished and counted, or issued
        again and counted once. A cancelled spill whose response is lost is
        finished uncounted
@@ -891,8 +894,9 @@ After the release
   takes at most 8 ``clk_core`` cycles.
 
 No control output is unknown after a reset has acted. ``req_ready``,
-``rsp_valid``, ``rsp_empty``, ``rsp_error``, the AXI valids, readies and
-``axi_wlast``, and ``reg_ack`` are low or driven from cleared registers from
-the first edge of their clock in reset. ``rsp_empty`` and ``rsp_error`` are 0
-whenever ``rsp_valid`` is 0. Data outputs (entries, addresses, write data)
+``rsp_valid``, ``rsp_empty`` and ``rsp_error`` are low from the fall of
+``rst_core_n``, and the AXI valids and readies from the fall of
+``rst_axi_n``. ``axi_wlast``, and ``reg_ack`` in a register port reset, are
+low from the first edge of their clock in reset. ``rsp_empty`` and
+``rsp_error`` are 0 whenever ``rsp_valid`` is 0. Data outputs (entries, addresses, write data)
 and the IDs and lengths are defined only while their valid is 1.

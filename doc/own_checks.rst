@@ -95,7 +95,61 @@ Check                           What it holds                                 Ba
                                 sign-off runs, not negative                   endpoint at -1 ps
 ``make power-groups``           each level's power by group sums to the       one clock buffer dropped from a
                                 sign-off report's group figures to 1 nW       copy of the derivative's report
+``make check-reset-domains``    no flop or memory port that a reset leaves    ``tests/cases/reset_domains_bad``
+                                undefined takes its enable or data from that
+                                reset's asynchronous nets, on the RTL of
+                                ``svu``, ``svu_b16``, ``svu_lp`` and
+                                ``svu_lp_meco``
 ==============================  ============================================  =====================================
+
+Reset-domain check
+------------------
+
+A reset asserts asynchronously, so a flop that the reset does not clear can
+capture a mixed or metastable value when its enable or data comes from a
+flop that the reset clears asynchronously, or from the reset net itself.
+Simulation with the reset edges moved off the clock edges cannot show this,
+so ``scripts/check_reset_domains.py`` looks for the structure.
+
+* It elaborates a level's RTL set from its design description with Yosys
+  (``read_slang``, then ``proc`` and ``flatten``, the clock gate models kept
+  as black boxes) and reads the netlist.
+* For each asynchronous reset it steps the netlist in three values over the
+  first three edges of the reset, from an unknown state, under every setting
+  of the inputs that steer an asynchronous control (``scan_mode``). A flop
+  bit that holds a constant after them is defined by the reset.
+* Every other flop and every memory write port is flagged when its enable,
+  address or data, in its own clock, comes from a reset net or from a flop
+  that this reset clears asynchronously. The first stage of a synchronizer
+  from another clock is left to the crossing checks. Each asynchronous clear
+  that feeds a flagged flop is reported as a racing clear.
+* Findings judged harmless stand in ``scripts/reset_domains_allowed.txt`` as
+  a flop pattern, a reset and a reason. They are payload fields used only
+  beside a valid bit that the same reset clears, such as slot fields, request
+  payload, AXI addresses, IDs and write data. A rule that matches nothing is
+  printed as a note.
+* The check exits with 1 on a finding and with 2 when it cannot run.
+
+``make check-reset-domains-bad`` runs
+``tests/cases/reset_domains_bad/bad.sv``, a FIFO written at the entry that an
+asynchronously cleared pointer selects, which must fail with exactly the
+findings of ``bad.fails``, and its twin ``good.sv``, whose pointer sees the
+reset through a register, which must pass. On the RTL of release 1.3 the
+check reports 12 sites on each of the four sets (the storage of the four
+crossing FIFOs, ``access_done``, ``ack_level``, ``reg_rdata``, ``reg_ack``
+and ``held_id``), and none on the current RTL. It runs in CI with the
+internal checks.
+
+Limits of the check:
+
+* It is structural. It finds a path from an asynchronous net into an enable
+  or data pin, and it does not judge timing or whether a race can really
+  change a value.
+* It reads the RTL as Yosys elaborates it, not the synthesized or routed
+  netlist, so a path that synthesis or the scan and repair steps add is not
+  seen.
+* The allowed list rests on reading the RTL. The check does not prove that
+  a listed payload is used only beside its valid bit.
 
 ``make eco-changes`` lists every instance and net that the ECO changed.
 ``make worst-paths`` and ``make timing-compare`` write the timing tables of

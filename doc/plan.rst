@@ -309,8 +309,10 @@ their pipe and refill it at one page a cycle. A pipe takes at most one page a
 cycle (one push crossing), so the queue keeps up with any push stream once
 the refill latency is below two cycles. With random traffic, half pushes and
 one crossing in eight, a pipe takes about one page every 16 cycles. A fifth
-port serves fills, and pipe allocations win over it. Frees come from pops,
-from reclaimed spares and from completed spills, and update the free count.
+port serves fills, and pipe allocations win over it, except that a fill that
+a pop waits for takes the first free page ahead of every pipe. Frees come
+from pops, from reclaimed spares and from completed spills, and update the
+free count.
 
 The prefetch queues hold 8 pages at full, so the free count reaches at most
 the page count less 8. SPILL_HIGH is clamped to that figure (376 at 12 banks,
@@ -322,14 +324,19 @@ Spill and fill
 * Spilling is wanted from the moment free pages fall below SPILL_LOW until
   free pages and the spills in flight reach SPILL_HIGH. Whatever the
   thresholds, it is also wanted for as long as a pipe or a fill waits for a
-  page, so a waiting request is served even with SPILL_HIGH at 0. Spares are
-  reclaimed first. Otherwise the victim is the next context, round robin,
-  with at least four pages on chip. A victim with three is accepted only when
-  no page is free, no context has four, and a pipe waits for a page, directly
-  or through the fill of one of its pops while that fill waits for a page.
+  page, so a waiting request is served even with SPILL_HIGH at 0. Each
+  decision reads the free count of its own cycle. Spares are reclaimed first.
+  Otherwise the victim is the next context, round robin, with at least four
+  pages on chip. A victim with three is accepted only when no page is free,
+  no context has four, and a pipe waits for a page, directly or through the
+  fill of one of its pops while that fill waits for a page.
+* A four-page victim that pops leave with three pages before its spill takes
+  effect is not spilled. Before its write burst the spill is cancelled. After
+  the burst its page stays on chip until the context has four pages again, a
+  pipe or fill waits for a page, or every spill staging slot is in use.
 * A context with seven or more pages on chip and no spill or fill in flight
-  spills its own oldest page ahead of the round robin, whatever the
-  thresholds. The condition is a level and is checked again when the spill
+  spills its own oldest page ahead of the round robin and behind only a fill
+  that a pop waits for, whatever the thresholds. The condition is a level and is checked again when the spill
   starts, so a spill that failed is tried again. A push that needs the ring
   slot first holds its pipe.
 * The oldest page is read from its bank into the spill staging macro and sent
@@ -349,13 +356,19 @@ Spill and fill
   pages stay at SPILL_LOW or above with its page taken. It reserves its ring
   slot and counts the page as on chip from its start. One
   64-byte read burst is issued and the data are written from the fill staging
-  macro to the bank. A failed fill raises the context's loss watermark.
+  macro to the bank. A failed fill raises the context's loss watermark. A
+  fill goes on once chosen, whatever later pushes do.
+* A fill that a pop waits for, however it started, goes ahead of the other
+  transfers at the bank copy and at the landing, and while it waits for a
+  page, spill copies go ahead of the other fills. No fill staging slot is
+  kept back for it, so when background fills hold all eight it waits for one
+  of them to land.
 * One spill or fill per context is in flight, cancelled spills included. A
   read therefore does not pass a write to its address, and two writes to one
   address are not outstanding together. The AXI ID is the staging slot.
 
-Four-page victims keep at least three pages, and fills start at two or fewer
-and stop at three, so the contexts that spill and the contexts that fill are
+Four-page victims keep at least three pages, since one that shrinks to three
+is not spilled, and fills start at two or fewer and stop at three, so the contexts that spill and the contexts that fill are
 distinct once no pipe waits, and from then on each page moves at most once.
 A three-page victim is taken only while a pipe waits. It drops to two pages,
 so it can be filled back later, once. The number of three-page victims that
@@ -557,8 +570,12 @@ reach these flops within one period of their clock, and every reset port
 gets one shift period (10 ns) to the rest of the design. Functional flops
 use the synchronized reset synchronously, because the ASAP7 scan flops have
 no asynchronous reset. In the core the synchronized reset is ``reset``,
-active high. Each clock gate is opened by its write enable or by ``reset``,
-so a reset reaches each gated register at the first edge.
+active high. Each context clock gate is opened by its write enable or by
+``reset_q``, a register of ``reset`` in its pipe, and the arbiter, crossbar
+and bank side take ``bank_reset``, a register of the core reset. A reset
+therefore reaches each gated register at the second edge, and a reset
+asserted near an edge cannot change a gate enable or a grant inside a
+cycle.
 
 In ``scan_mode`` the reset port bypasses the synchronizer. The bypass is the
 kit's AO22 cell (``scan_mode`` with the port reset, or functional mode with
@@ -566,9 +583,16 @@ the synchronized reset), instantiated in the synchronizer. Synthesis had
 built the written multiplexer with a consensus term, which passed the raw
 reset to every functional flop with ``scan_mode`` low (place_06).
 
-Each end of a crossing is cleared asynchronously by the synchronized reset
-of its own domain. The other domain learns of that reset only through a
-synchronized level.
+Each end of a crossing clears its pointers and its ready at an edge of its
+own clock, from a register of its own domain's synchronized reset
+(``write_reset_q``, ``read_reset_q``), so at the second edge after the reset
+asserts. A reset asserted near an edge therefore neither pulses the write
+enable of an entry nor clears part of a pointer. The port outputs (the AXI
+valids and readies) and the two link levels still clear asynchronously, and
+the AXI channel logic reads synchronous copies of the port valids and
+readies. The copy of ``axi_rready`` enables the held read beat, whose ID
+steers the next writes into the fill staging macro. The other domain learns
+of a reset only through a synchronized level.
 
 * The core link level, a ``clk_core`` flop cleared by the core reset, crosses
   into ``clk_axi``.
@@ -578,8 +602,10 @@ synchronized level.
 * The register reset is registered in ``clk_reg`` and crosses into
   ``clk_core``, where it returns the handshake to idle.
 * ``rst_core_n`` reaches the register side through a reset synchronizer of
-  its own on ``clk_reg``, which holds ``reg_ack`` from the assertion until
-  two ``clk_reg`` edges after the release.
+  its own on ``clk_reg``, registered once more. From the first ``clk_reg``
+  edge of the reset ``reg_ack`` is taken from a register that holds its
+  value from before that edge, so it does not change until three ``clk_reg``
+  edges after the release.
 
 While a side sees the other side down, its reading end shows no entry at once
 and its pointers are cleared at every edge. The synchronized pointer passes
@@ -591,7 +617,9 @@ core link down, it finishes each burst already issued, discards the results,
 and keeps its own link level low until no burst is pending, so
 ``spill_cmd_ready`` and ``fill_cmd_ready`` stay low until then. The register
 handshake in ``clk_core`` is cleared only by the register reset, so a
-handshake that a core reset interrupts finishes after it.
+handshake that a core reset interrupts finishes after it. The access and the
+handshake see the core reset through a register, so an access at the edge
+where the reset asserts loads the read data whole or not at all.
 
 A level takes at most three destination edges to leave a two-flop
 synchronizer (up to one period to the first capture, then two edges). The
@@ -605,14 +633,14 @@ minimum lengths follow from what must see each reset before it ends.
      - time needed
      - minimum length
    * - ``rst_core_n``
-     - core logic at its first edge (1.25 ns). AXI end: 3 ``clk_axi`` edges
+     - core logic by its second edge (2.5 ns). AXI end: 3 ``clk_axi`` edges
        to see the core link level and 1 to clear and drop its own link
        level (4 ns), which the core sees after 3 more ``clk_core`` edges
        (7.75 ns). Register end: at once, through its own synchronizer
      - 7.75 ns
      - 80 ns: 64 ``clk_core``, 80 ``clk_axi``, 8 ``clk_reg`` cycles
    * - ``rst_axi_n``
-     - AXI logic at its first edge (1 ns). Core end: 3 ``clk_core`` edges to
+     - AXI logic by its second edge (2 ns). Core end: 3 ``clk_core`` edges to
        see the AXI link level and 1 to clear its pointers (5 ns)
      - 5 ns
      - 32 ns: 32 ``clk_axi``, 25.6 ``clk_core``, 3.2 ``clk_reg`` cycles
@@ -641,9 +669,9 @@ flops and stitched into 16 chains after synthesis, and ``scan_out`` is tied to
   (signoff_03) has core chains of 1,090 or 1,091 flops, an AXI chain of 548
   and a register chain of 39, 15,852 scan flops in all.
 * Chains are balanced within a domain.
-* The flops with an asynchronous clear (reset synchronizers, link levels,
-  queue pointers, the AXI valids and readies and the done pulses, 67 in
-  place_06) are not scan flops and stay out of the chains.
+* The flops with an asynchronous clear (the reset synchronizers, the two
+  link levels and the AXI port valids and readies, 15 in the synthesized
+  netlist) are not scan flops and stay out of the chains.
 * No chain ends on the first stage of a synchronizer, because that flop can
   go metastable in functional mode and would drive ``scan_out`` directly.
 * The clock gates take ``scan_en`` as their test enable.

@@ -13,8 +13,11 @@ recorded figure with ``runs/signoff.csv``.
   catches 29 of 30 mutants and 18 of 20 control mutants of the sign-off
   command's draw (bars 85% and 70%). The internal-state checks catch the
   three survivors (``doc/test_plan.rst``).
-* A pop that waits for a starved fill is answered within 87 cycles (bound
-  210).
+* A pop that waits for a starved fill is answered in 83 cycles in the
+  directed run of the locked bench, and in 184 cycles behind seven
+  background-fill copies with the pipes on the fill's bank (rules test
+  ``fill_wait_copy``), within the bound of the *Interface of the stack
+  virtualization unit* (section *When spills and fills happen*).
 * The utilization is the routed cell and macro area over the L-shaped core.
   The sign-off command's own figure (47.0% for ``svu``) divides by the whole
   core rectangle.

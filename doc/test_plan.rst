@@ -819,6 +819,68 @@ Limits of this bench:
   interface, which bounds only the 8 core cycles for the release to reach
   the core.
 
+Rules bench
+-----------
+
+``tb/svu_rules_tb.sv`` (top ``svu_rules_tb``) holds directed tests of rules
+that the locked bench does not reach: the spill thresholds, the response
+flags in a core reset, waiting fills and the victim rule. It drives the
+ports only, keeps a scoreboard of its own for every pop, and answers the AXI
+port from ``tb/svu_rules_fabric.sv``, a fabric with its own latency range
+for writes and for reads and a write address channel that a test can hold.
+``make rules-tests`` builds it in Verilator for four RTL sets, those of
+``svu``, ``svu_b16`` (16 banks), ``svu_lp`` and ``svu_lp_meco``, and runs
+each test on each set with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it does and checks
+   * - ``spill_high``
+     - 64 contexts get four pages each, and with the pipes idle both
+       thresholds are written one page above the settled free count F. Writes
+       are answered 1 to 60 ``clk_axi`` cycles after their last beat. After
+       1,500 cycles exactly one write burst has gone out and FREE_PAGES reads
+       F + 1.
+   * - ``rsp_reset``
+     - Every pipe pops in every cycle, half of them into other pipes'
+       contexts, and 16 core resets of 80 ns fall at 16 phases of
+       ``clk_core``. ``rsp_empty`` and ``rsp_error`` must be 0 whenever
+       ``rsp_valid`` is 0, at every edge and 1 ps after each fall. Every
+       pipe must be ready 12 cycles after each release.
+   * - ``fill_wait_slots``
+     - 24 contexts with four pages in memory are popped to two pages on chip
+       while reads take 600 to 800 ``clk_axi`` cycles, so background fills
+       hold all eight fill staging slots, and context 5 then pops into its
+       page in memory. One trial at thresholds 32/64 and one at 0/0.
+   * - ``fill_wait_copy``
+     - Pipes 0, 1 and 3 fill their home groups and then walk one to four
+       contexts on pages of group 2. Pipe 2 starts seven background fills and
+       pops context 64 into its page in memory, whose fill starts as the eighth
+       background fill before the pop reaches it.
+       Thresholds 0/0, one trial for each number of walking contexts.
+   * - ``victim_shrink``
+     - Five contexts of four pages, one of them with a single entry in its
+       fourth page, are chosen as victims while AWREADY is held low. That
+       context is popped to three pages before AWREADY rises. From the cycle
+       after the last pipe response each page crosses the port at most once,
+       and the port stays quiet for 2,000 cycles.
+
+The two waiting-fill tests time the pop into memory against a bound of the
+bench's own, tighter than the *Interface*'s: 200 cycles, 136 cycles for
+each page copy that the case puts ahead of the fill (none in
+``fill_wait_slots``, two in ``fill_wait_copy``), and the run's longest write
+burst and the fill's own read burst.
+
+On the release 1.3 RTL every test fails on every set. On the current RTL
+``fill_wait_slots`` fails on every set, since no fill staging slot is kept
+back for a waiting fill (*Control units*, section *Fill*), and it is a listed
+miss (``RULES_MISSES`` in ``mk/rules.mk``). A listed miss still runs and
+prints its failure. The target fails on any other failure and on a pass of a
+listed miss, so a fix shows up as a failure until the miss is taken off the
+list.
+
 Running
 -------
 
