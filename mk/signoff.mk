@@ -35,7 +35,8 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      reset-x reset-x-bad reset-x-netlist \
                      kit-check kit-check-bad eco-remap-test eco-remap-test-bad \
                      eco-check eco-check-bad eco-equiv eco-changes \
-                     internal-checks handoff-check handoff-check-bad \
+                     internal-checks rules-tests check-reset-domains check-reset-domains-bad \
+                     handoff-check handoff-check-bad \
                      check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g \
                      ir-share-1g ir-share-1g-bad grade-bench grade-bench-bad \
                      grade-bench-4state grade-bench-4state-bad \
