@@ -88,6 +88,26 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 
+# HOLD
+# One buffer at a time in front of each endpoint within 5 ps of hold at the
+# fast corner, as in the revision's repair after routing. The routed grade
+# on the mended RTL missed hold by 1.8 ps at FF at the spill staging macro.
+set hold_added 0
+for {set round 0} {$round < 6} {incr round} {
+  set short [find_timing_paths -path_delay min -corner fast -slack_max 5 \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach path_end $short {
+    set pin [get_full_name [$path_end pin]]
+    utl::info FLW 224 [format "eco: %s at %.1f ps, buffered" $pin [expr {[$path_end slack] * 1e12}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
+    incr hold_added
+  }
+}
+utl::info FLW 225 "eco: $hold_added hold buffers"
+
 # LEGALIZATION
 # Only new cells may move.
 set locked {}
