@@ -81,6 +81,32 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 225 "route eco: $resized tree buffers resized"
 
+# DATA DRIVE
+# A buffer whose output or load is above 300 ps of slew at the slow corner,
+# against the kit's 320 ps at the output, takes the next larger buffer. On
+# the mended RTL a hold buffer in front of eleven table pins read 345 ps at
+# its output and 259 ps at the pins.
+set data_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set data_resized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set step [lsearch -exact $data_buffers $master]
+  if {[string match clkbuf* [$inst getName]] || $step < 0 || $step == [llength $data_buffers] - 1} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  if {$worst > 300} {
+    set bigger [lindex $data_buffers [expr {$step + 1}]]
+    utl::info FLW 226 [format "route eco: %s %s to %s, slew %.1f ps" [$inst getName] $master $bigger $worst]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr data_resized
+  }
+}
+utl::info FLW 227 "route eco: $data_resized data buffers resized"
+
 # HOLD
 # One buffer at a time in front of each endpoint below the margin at the
 # fast corner. The resizer's own hold repair went after every endpoint near
