@@ -43,10 +43,35 @@ grt-b16: cts-b16
 route-b16: grt-b16
 	$(ORFS_B16) route
 
+# REPAIR AFTER ROUTING
+# flow/route_eco.tcl repairs the clock leaf drive, slow data buffers and
+# hold once more on the extracted routed layout, as for svu_lp, and the
+# flow's GDS step streams its result. Sign-off, the checks and the hand-off
+# views read final.* in the results folder.
+B16_ROUTE_ECO = $(B16_BUILD)/route_eco
+B16_ROUTE_HOLD_MARGIN ?= 5
+B16_ROUTE_CLOCK_SLEW ?= 85
+
+$(B16_ROUTE_ECO)/6_final.def: $(B16_RESULTS)/6_final.odb flow/route_eco.tcl flow/padding.tcl flow/timing_report.tcl \
+  flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics_1g.tcl
+	mkdir -p $(B16_ROUTE_ECO)
+	ROUTE_ECO_START=$(B16_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(B16_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(B16_ROUTE_ECO) \
+	ROUTE_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" ROUTE_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
+	ROUTE_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules ROUTE_ECO_THREADS=$(B16_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ROUTE_ECO_MARGIN=$(B16_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(B16_ROUTE_CLOCK_SLEW) \
+	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
+	REPORTS_DIR=$(B16_ROUTE_ECO) \
+	  $(LAYPNR) -exit flow/route_eco.tcl > $(B16_ROUTE_ECO)/route_eco.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(B16_ROUTE_ECO)/route_eco.log | tail -n 20; exit 1; }
+	grep 'FLW-022' $(B16_ROUTE_ECO)/route_eco.log
+
 final-b16: route-b16
 	$(ORFS_B16) finish
-	cp $(B16_RESULTS)/6_final.def $(B16_RESULTS)/final.def
-	cp $(B16_RESULTS)/6_final.gds $(B16_RESULTS)/final.gds
+	$(MAKE) --no-print-directory $(B16_ROUTE_ECO)/6_final.def
+	mkdir -p $(B16_ROUTE_ECO)/logs $(B16_ROUTE_ECO)/reports $(B16_ROUTE_ECO)/objects
+	$(ORFS_B16) RESULTS_DIR=$(abspath $(B16_ROUTE_ECO)) LOG_DIR=$(abspath $(B16_ROUTE_ECO)/logs) \
+	  REPORTS_DIR=$(abspath $(B16_ROUTE_ECO)/reports) OBJECTS_DIR=$(abspath $(B16_ROUTE_ECO)/objects) do-gds
+	for kind in def gds odb v sdc; do cp $(B16_ROUTE_ECO)/6_final.$$kind $(B16_RESULTS)/final.$$kind; done
 
 flow-b16-clean:
 	rm -rf $(B16_BUILD)/results $(B16_BUILD)/reports $(B16_BUILD)/logs $(B16_BUILD)/objects $(B16_FLOORPLAN)
