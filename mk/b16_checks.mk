@@ -5,7 +5,7 @@
 B16_CHECKS = $(BUILD)/b16_checks
 B16_CHECK_THREADS = 4
 B16_SYNTH = $(B16_RESULTS)/synth.v
-B16_ROUTED = $(B16_RESULTS)/6_final.v
+B16_ROUTED = $(B16_RESULTS)/final.v
 
 .PHONY: check-floorplan-b16 check-floorplan-b16-bad scan-shift-b16 scan-shift-b16-bad \
         reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad equiv-b16 equiv-b16-bad
