@@ -88,6 +88,41 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 
+# CLOCK LEAF DRIVE
+# A tree buffer whose routed net leaves a sink above 85 ps of slew at the
+# slow corner takes the next larger buffer of the tree's list, as in the
+# revision's repair after routing. The grade on the mended RTL read 64.4 ps
+# at TT at the spill staging data registers, against sign-off's 60 ps.
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set resized 0
+for {set round 0} {$round < 3} {incr round} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $tree_buffers $master]
+    if {![string match clkbuf* [$inst getName]] || $step < 0 || $step == [llength $tree_buffers] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > 85} {
+      set bigger [lindex $tree_buffers [expr {$step + 1}]]
+      utl::info FLW 226 [format "eco: %s %s to %s, sink slew %.1f ps" [$inst getName] $master $bigger $worst]
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      incr grown
+    }
+  }
+  incr resized $grown
+  if {$grown == 0} {
+    break
+  }
+}
+utl::info FLW 227 "eco: $resized tree buffers resized"
+
 # HOLD
 # One buffer at a time in front of each endpoint within 5 ps of hold at the
 # fast corner, as in the revision's repair after routing. The routed grade
@@ -109,10 +144,12 @@ for {set round 0} {$round < 6} {incr round} {
 utl::info FLW 225 "eco: $hold_added hold buffers"
 
 # LEGALIZATION
-# Only new cells may move.
+# Only new and resized cells may move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed $name] &&
+      [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
