@@ -13,18 +13,31 @@ proc note {text} {
   puts $text
 }
 
-# Patterns match the names without the DEF's escapes
-proc inst_of {pattern} {
+# Patterns match the names without the DEF's escapes. Only flops are
+# matched, since a tie cell may carry the name of the flop whose constant it
+# gives.
+proc flops_of {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential]} {
       lappend found $inst
     }
   }
+  return $found
+}
+
+proc inst_of {pattern} {
+  set found [flops_of $pattern]
   if {[llength $found] != 1} {
     utl::error FLW 130 "meco: $pattern matches [llength $found] instances"
   }
   return [lindex $found 0]
+}
+
+proc bit_order {first second} {
+  regexp {\[([0-9]+)} [$first getName] -> a
+  regexp {\[([0-9]+)} [$second getName] -> b
+  return [expr {$a - $b}]
 }
 
 proc pin_location {iterm} {
@@ -80,15 +93,31 @@ set first_polarity [stored_polarity $first_flop 0]
 note "polarity: [$request_flop getName] D carries the [expr {$request_polarity eq "true" ? "request" : "complement of the request"}]"
 note "polarity: [$first_flop getName] D carries the [expr {$first_polarity eq "true" ? "waiting fill" : "complement of the waiting fill"}]"
 
-# Each bit of the free count and of SPILL_LOW, with the polarity of its QN
+# Each bit of SPILL_LOW, with the polarity of its QN
 set bits {}
 for {set bit 0} {$bit < 10} {incr bit} {
-  foreach register {u_ctrl.u_allocator.free_count u_regs.cfg_spill_low} {
-    set inst [inst_of "$register\\\[$bit\\\]\$_*"]
-    set polarity [stored_polarity $inst [reset_value $inst]]
-    dict set bits $register $bit [list $inst [expr {$polarity eq "true" ? 1 : 0}]]
-  }
+  set inst [inst_of "u_regs.cfg_spill_low\\\[$bit\\\]\$_*"]
+  set polarity [stored_polarity $inst [reset_value $inst]]
+  dict set bits u_regs.cfg_spill_low $bit [list $inst [expr {$polarity eq "true" ? 1 : 0}]]
 }
+
+# The registers of the free count's select, each with its QN value when it
+# holds a 1
+set select_flops [lsort -command bit_order [flops_of {u_ctrl.u_allocator.count_ahead\[*\]$_*}]]
+set entries [expr {[llength $select_flops] / 10}]
+if {$entries * 10 != [llength $select_flops] || $entries < 2} {
+  utl::error FLW 138 "meco: [llength $select_flops] count_ahead flops, not ten for each of several values"
+}
+set taken_flops {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  lappend taken_flops [inst_of "u_ctrl.u_allocator.taken_count_q\\\[$bit\\\]\$_*"]
+}
+set free_valid_flop [inst_of {u_ctrl.u_spill.free_valid$_*}]
+set qn_of_one [dict create]
+foreach inst [list {*}$select_flops {*}$taken_flops $free_valid_flop] {
+  dict set qn_of_one $inst [expr {[stored_polarity $inst [reset_value $inst]] eq "true" ? 0 : 1}]
+}
+
 # The D net of fill_page_first carries the waiting fill gated by the reset.
 # Where its driver is an AND whose other inputs are all constant under
 # reset, the one input that is not carries the waiting fill alone and may
@@ -112,6 +141,98 @@ foreach sync {u_core_reset_sync u_reg_reset_sync u_axi_reset_sync} {
   unset_case_analysis [get_pins $sync.u_bypass/Y]
 }
 
+# THE FREE COUNT BY QUERY
+# The free count is a select of registered values, count_ahead[port_pick],
+# so no flop holds it. Its nets are found by simulation. With the select's
+# registers and every count_ahead flop held by case analysis, a net that
+# carries a bit of the count, or its complement, follows the selected value
+# in every case. Each value is selected under two random patterns and their
+# complements. The select is taken_count_q + 1 - free_valid, so value 0 is
+# picked by a free and no pick, and value e above it by e - 1 picks.
+proc forward_cone {nets levels} {
+  set found [dict create]
+  set front $nets
+  for {set level 0} {$level < $levels} {incr level} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isSequential] || [$master getType] ne "CORE"} {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          set load_net [$output getNet]
+          if {[$output isOutputSignal] && $load_net ne "NULL" && ![dict exists $found [$load_net getName]]} {
+            dict set found [$load_net getName] $load_net
+            lappend next $load_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+proc hold_value {inst value} {
+  set pin [sta::db_to_sta_pin [$inst findITerm QN]]
+  set_case_analysis [expr {!($value ^ [dict get $::qn_of_one $inst])}] $pin
+  return $pin
+}
+
+set cone [forward_cone [lmap inst $select_flops {[$inst findITerm QN] getNet}] 6]
+set follows [dict create]
+set cases 0
+expr {srand(29)}
+for {set entry 0} {$entry < $entries} {incr entry} {
+  set picks [expr {max($entry - 1, 0)}]
+  set freed [expr {$entry == 0}]
+  for {set draw 0} {$draw < 2} {incr draw} {
+    set pattern [lmap inst $select_flops {expr {int(2 * rand())}}]
+    foreach flip {0 1} {
+      set held {}
+      foreach inst $select_flops value $pattern {
+        lappend held [hold_value $inst [expr {$value ^ $flip}]]
+      }
+      for {set bit 0} {$bit < 3} {incr bit} {
+        lappend held [hold_value [lindex $taken_flops $bit] [expr {($picks >> $bit) & 1}]]
+      }
+      lappend held [hold_value $free_valid_flop $freed]
+      foreach net $cone {
+        set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [driver_of $net]]]
+        set hits {}
+        if {$value in {0 1}} {
+          for {set bit 0} {$bit < 10} {incr bit} {
+            lappend hits [list $bit [expr {$value != ([lindex $pattern [expr {10 * $entry + $bit}]] ^ $flip)}]]
+          }
+        }
+        if {$cases > 0} {
+          set earlier [dict get $follows [$net getName]]
+          set hits [lmap hit $hits {if {$hit ni $earlier} continue; set hit}]
+        }
+        dict set follows [$net getName] $hits
+      }
+      foreach pin $held {
+        unset_case_analysis $pin
+      }
+      incr cases
+    }
+  }
+}
+set count_candidates [dict create]
+dict for {name hits} $follows {
+  foreach hit $hits {
+    lassign $hit bit polarity
+    dict lappend count_candidates $bit [list [[ord::get_db_block] findNet $name] $polarity]
+  }
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+  if {![dict exists $count_candidates $bit]} {
+    utl::error FLW 139 "meco: no net follows bit $bit of the free count in $cases cases"
+  }
+}
+note "tap: [llength [concat {*}[dict values $count_candidates]]] of the [llength $cone] nets behind the count_ahead flops follow a bit of the free count in all $cases cases"
+
 # THE REQUEST FLOP
 # Where D carries the request and its driver is an AND, the term goes on the
 # driver input whose net has the fewest loads, so that the D net keeps its
@@ -132,8 +253,9 @@ if {$request_polarity eq "true" && [regexp {^AND[2-5]x} [[$driver_inst getMaster
   }
 }
 # TAPS
-# A bit is taken from its flop's QN net or from a net behind up to three
-# inverters or buffers on it, the nearest to the request flop. A tapped net
+# A bit of SPILL_LOW is taken from its flop's QN net or from a net behind up
+# to three inverters or buffers on it, and a bit of the free count from a net
+# that follows it, the nearest to the request flop. A tapped net
 # only gains a pin, so it keeps its wires and the router adds the branch to
 # the new pin. A net with wires above M4 is taken only if no other serves,
 # since it must be extended in a pass of its own. So is a net with a scan
@@ -194,9 +316,9 @@ proc tap_candidates {inst inverted} {
 set target [pin_location $cut]
 # A SPILL_LOW bit also feeds the zero detect, which wants the complement,
 # so for those a complement net comes before a true one.
-proc nearest_tap {inst inverted want_complement} {
+proc nearest_tap {name candidates want_complement} {
   set best {}
-  foreach candidate [tap_candidates $inst $inverted] {
+  foreach candidate $candidates {
     lassign $candidate net polarity
     lassign [pin_location [driver_of $net]] x y
     set distance [expr {hypot($x - [lindex $::target 0], $y - [lindex $::target 1])}]
@@ -208,12 +330,12 @@ proc nearest_tap {inst inverted want_complement} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 134 "meco: no tap of [$inst getName]"
+    utl::error FLW 134 "meco: no tap of $name"
   }
   if {[lindex $best 2 0] >= 4} {
-    note "tap: [$inst getName] is taken from a net with wires above M4"
+    note "tap: $name is taken from a net with wires above M4"
   } elseif {[lindex $best 2 0] >= 2} {
-    note "tap: [$inst getName] is taken from a net with a scan input or a hold buffer"
+    note "tap: $name is taken from a net with a scan input or a hold buffer"
   }
   return [lrange $best 0 1]
 }
@@ -222,11 +344,13 @@ proc nearest_tap {inst inverted want_complement} {
 set taps {}
 set tap_file [open $out/taps.txt w]
 for {set bit 0} {$bit < 10} {incr bit} {
-  foreach register {u_ctrl.u_allocator.free_count u_regs.cfg_spill_low} {
-    lassign [dict get $bits $register $bit] inst stored
-    lassign [nearest_tap $inst $stored [string match *spill_low $register]] net polarity
+  lassign [dict get $bits u_regs.cfg_spill_low $bit] inst stored
+  set sources [list u_ctrl.u_allocator.free_count "u_ctrl.u_allocator.free_count\[$bit\]" [dict get $count_candidates $bit] 0 \
+                    u_regs.cfg_spill_low [$inst getName] [tap_candidates $inst $stored] 1]
+  foreach {register name candidates want_complement} $sources {
+    lassign [nearest_tap $name $candidates $want_complement] net polarity
     dict set taps $register $bit [list $net $polarity]
-    note "tap: [$inst getName] from net [$net getName] ([expr {$polarity ? "complement" : "true"}])"
+    note "tap: $name from net [$net getName] ([expr {$polarity ? "complement" : "true"}])"
     puts $tap_file "[$net getName] $register\[$bit\]"
   }
 }

@@ -81,13 +81,15 @@ utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $
 # KEEP-OUTS ABOVE THE FIX'S LAYERS
 # A pass whose top lies above the fix's layers would let new wires onto
 # those layers too. They get routing obstructions in 5 um tiles within
-# 10 um of the pass's nets, except for the tiles that hold the pass's own
-# wires there.
+# 10 um of the pass's nets. A tile that holds the pass's own wires there is
+# obstructed but for their box and 0.25 um around it, so that the router
+# reaches those wires but lays no new one beside them.
 lassign [split $::env(MECO_LAYERS) -] bottom top
 set fix_level [[[ord::get_db_tech] findLayer $top] getRoutingLevel]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {5 * $dbu}]
 set reach [expr {10 * $dbu}]
+set margin [expr {round(0.25 * $dbu)}]
 set die [$block getDieArea]
 set kept [dict create]
 set area {}
@@ -117,7 +119,14 @@ dict for {name kind} $changed {
     }
     for {set x [expr {[$shape xMin] / $tile}]} {$x <= [$shape xMax] / $tile} {incr x} {
       for {set y [expr {[$shape yMin] / $tile}]} {$y <= [$shape yMax] / $tile} {incr y} {
-        dict set kept "$level $x $y" 1
+        set open [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                       [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+        if {[dict exists $kept "$level $x $y"]} {
+          lassign [dict get $kept "$level $x $y"] ox1 oy1 ox2 oy2
+          set open [list [expr {min($ox1, [lindex $open 0])}] [expr {min($oy1, [lindex $open 1])}] \
+                         [expr {max($ox2, [lindex $open 2])}] [expr {max($oy2, [lindex $open 3])}]]
+        }
+        dict set kept "$level $x $y" $open
       }
     }
   }
@@ -128,16 +137,33 @@ for {set level [expr {$fix_level + 1}]} {$level <= $top_level} {incr level} {
   set layer [[ord::get_db_tech] findRoutingLayer $level]
   for {set x [expr {max(0, ($x1 - $reach) / $tile)}]} {$x * $tile < min([$die xMax], $x2 + $reach)} {incr x} {
     for {set y [expr {max(0, ($y1 - $reach) / $tile)}]} {$y * $tile < min([$die yMax], $y2 + $reach)} {incr y} {
+      set tx1 [expr {$x * $tile}]
+      set ty1 [expr {$y * $tile}]
+      set tx2 [expr {min(($x + 1) * $tile, [$die xMax])}]
+      set ty2 [expr {min(($y + 1) * $tile, [$die yMax])}]
       if {![dict exists $kept "$level $x $y"]} {
-        odb::dbObstruction_create $block $layer [expr {$x * $tile}] [expr {$y * $tile}] \
-          [expr {min(($x + 1) * $tile, [$die xMax])}] [expr {min(($y + 1) * $tile, [$die yMax])}]
-        incr obstructions
+        set boxes [list [list $tx1 $ty1 $tx2 $ty2]]
+      } else {
+        lassign [dict get $kept "$level $x $y"] ox1 oy1 ox2 oy2
+        set ox1 [expr {max($ox1, $tx1)}]
+        set oy1 [expr {max($oy1, $ty1)}]
+        set ox2 [expr {min($ox2, $tx2)}]
+        set oy2 [expr {min($oy2, $ty2)}]
+        set boxes [list [list $tx1 $ty1 $ox1 $ty2] [list $ox2 $ty1 $tx2 $ty2] \
+                        [list $ox1 $ty1 $ox2 $oy1] [list $ox1 $oy2 $ox2 $ty2]]
+      }
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx2 > $bx1 && $by2 > $by1} {
+          odb::dbObstruction_create $block $layer $bx1 $by1 $bx2 $by2
+          incr obstructions
+        }
       }
     }
   }
 }
 if {$obstructions > 0} {
-  utl::info FLW 145 "meco route: $obstructions obstructions above $top, [dict size $kept] tiles left open"
+  utl::info FLW 145 "meco route: $obstructions obstructions above $top, [dict size $kept] tiles open around the pass's wires"
 }
 
 # ROUTING OF THE CHANGED NETS
