@@ -46,3 +46,7 @@ lp_04,1e1e3a0,whole sign-off of svu_lp with --record (PASS),108.7,0.0,5.3,,0,128
 release_1_3,c3beedc,make signoff --release from a clean clone (five levels PASS; exit 0; svu_lp figures),108.7,0.0,5.3,,0,12889,86788,47.5,release_1_3.rst
 lp_05,221b7c0,whole sign-off of svu_lp with 65 spare-cell groups and the repair after routing with --record (PASS),91.1,0.0,3.9,,0,13135,88847,52.8,lp_05.rst
 meco_02,30b7302,whole sign-off of svu_lp_meco with --record (PASS; frozen base and V4 to Pad),83.6,0.0,3.5,,0,13135,88847,52.8,meco_02.rst
+defects_01,4d99e81,RTL mends; rules bench 16 of 20 with 4 listed misses; reset-domain check 0 findings,,,,,,,,,defects_01.rst
+relayout_01,4d99e81,whole sign-off of svu on the mended RTL with --record (PASS),101.6,0.0,1.9,,0,12958,86510,52.4,relayout_01.rst
+relayout_01,4d99e81,first whole sign-off of svu_1g on the mended RTL (FAIL: clock pin slew 64.4 ps at TT),28.8,0.0,5.3,,0,13243,89348,,relayout_01.rst
+relayout_01,4d99e81,first whole sign-off of svu_b16 on the mended RTL (FAIL: clock pin slew 60.8 ps at TT),93.2,0.0,4.1,,0,13912,94967,,relayout_01.rst

@@ -12,22 +12,22 @@ svu,bench_pop_latency_cycles,5
 svu,bench_refill_wait_pops,9
 svu,bench_spill_errors_kept,2
 svu,bench_staging_reuse_fills,4
-svu,bench_starved_fill_wait_cycles,87
+svu,bench_starved_fill_wait_cycles,83
 svu,bench_waiting_push_spills,5
 svu,bench_workload_stall_share,0.2243
-svu,cell_area_um2,12729.8
+svu,cell_area_um2,12958.1
 svu,core_area_um2,48037
 svu,die_area_um2,49047.1
-svu,excepted_endpoints,11266
+svu,excepted_endpoints,4778
 svu,exceptions,24
-svu,hold_slack_ns,0.004263
+svu,hold_slack_ns,0.00191
 svu,max_delays_ns,13.05
 svu,period_ns,1.25
-svu,power_mw,118.06
-svu,setup_slack_ns,0.098163
-svu,synth_cells,62169
-svu,timed_endpoints,68064
-svu,wire_length_um,872264
+svu,power_mw,118.251
+svu,setup_slack_ns,0.101585
+svu,synth_cells,64608
+svu,timed_endpoints,68478
+svu,wire_length_um,937818
 svu_1g,bench_abandoned_bursts_reissued,2
 svu_1g,bench_borrowed_op_share,0.49
 svu_1g,bench_disjoint_ops_per_cycle,4
