@@ -125,3 +125,55 @@ of release 1.3. The sign-off command's mutant check passed with four
 survivors: 7 (``u_spill_done_fifo.write_reset_q`` stuck at 0, a new
 register of the mend) and 10 (``u_port_reset_sync.sync_stage2`` in the
 access term), beside 90 and 95 of the earlier levels.
+
+``svu_lp`` (``-j 5``, 44 min)::
+
+   SIGNOFF PASS svu_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lp_05
+     - relayout_01
+   * - setup at SS
+     - +91.1 ps
+     - +64.1 ps
+   * - hold at SS / FF
+     - +6.7 / +3.9 ps
+     - +6.1 / +1.0 ps
+   * - power at TT
+     - 71.70 mW
+     - 71.79 mW
+   * - static drop VDD / VSS
+     - 0.59 / 0.79%
+     - 0.60 / 0.80%
+   * - clock pin slew (TT), port skew (SS)
+     - 49.9, 23.7 ps
+     - 51.1, 19.6 ps
+   * - placed cells, of which spare cells
+     - 88,847, 1,300
+     - 91,652, 1,300
+   * - cell area, utilization over the L-shaped core
+     - 13,135 um2, 52.8%
+     - 13,445 um2, 53.6%
+
+Setup lost 27 ps against lp_05. The worst hold at FF, +1.0 ps, is on a
+scan path between two context registers of pipe 3, which the repair after
+routing read above its 5 ps margin. Mutants 6, 10, 14, 90 and 95 survive
+in this level's draw; 6 and 10 are the new reset registers named above.
+
+Not signed off in this run
+--------------------------
+
+* ``svu_eco``: its run was ended twice by the out-of-memory killer, five
+  minutes in each time, after its equiv, design, grid, structure, size and
+  placement checks had passed, and there was no time left for a third.
+* ``svu_1g``: the layout with the clock leaf fix was not signed off whole.
+* ``svu_b16``: the layout with the repair after routing was being signed
+  off when this record was written.
+* ``svu_lp_meco``: the ECO on the new base was built and checked in a clone
+  of cdb8795 (frozen and equiv pass, setup +64.1 ps, hold at FF +0.95 ps
+  from ``--only slack``, the ECO's own checks pass), but not in this run's
+  clone and not signed off. ``runs/meco_change_list.rst`` still describes
+  the ECO on meco_02's base.

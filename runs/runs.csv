@@ -50,3 +50,4 @@ defects_01,4d99e81,RTL mends; rules bench 16 of 20 with 4 listed misses; reset-d
 relayout_01,4d99e81,whole sign-off of svu on the mended RTL with --record (PASS),101.6,0.0,1.9,,0,12958,86510,52.4,relayout_01.rst
 relayout_01,4d99e81,first whole sign-off of svu_1g on the mended RTL (FAIL: clock pin slew 64.4 ps at TT),28.8,0.0,5.3,,0,13243,89348,,relayout_01.rst
 relayout_01,4d99e81,first whole sign-off of svu_b16 on the mended RTL (FAIL: clock pin slew 60.8 ps at TT),93.2,0.0,4.1,,0,13912,94967,,relayout_01.rst
+relayout_01,4d99e81,whole sign-off of svu_lp on the mended RTL with --record (PASS),64.1,0.0,1.0,,0,13445,91652,53.6,relayout_01.rst
