@@ -169,9 +169,19 @@ Not signed off in this run
 * ``svu_eco``: its run was ended twice by the out-of-memory killer, five
   minutes in each time, after its equiv, design, grid, structure, size and
   placement checks had passed, and there was no time left for a third.
-* ``svu_1g``: the layout with the clock leaf fix was not signed off whole.
-* ``svu_b16``: the layout with the repair after routing was being signed
-  off when this record was written.
+* ``svu_1g``: the layout with the clock leaf fix passed ``--only
+  clocks,slack,electrical`` in its slack and electrical checks (setup and
+  hold as above); its clocks check had not ended when this record was
+  written, and it was not signed off whole.
+* ``svu_b16``: the layout with the repair after routing failed the same
+  check again (``SIGNOFF FAIL``, 27 passed): 22 sinks of the same leaf at
+  60.77 ps, on ``u_crossbar.g_requester[3].access_select``. The repair's
+  bound of 85 ps at SS, taken from ``svu_lp``, did not reach that leaf,
+  whose slew the router's extraction reads lower than sign-off does.
+  Setup +92.2 ps, hold at SS / FF +17.4 / +2.7 ps, 141.89 mW, drop VDD /
+  VSS 1.73 / 1.50%, port skew 23.4 ps and 3.36 operations a cycle passed.
+  The next step is to read that leaf's slew in the repair and set the bound
+  from it.
 * ``svu_lp_meco``: the ECO on the new base was built and checked in a clone
   of cdb8795 (frozen and equiv pass, setup +64.1 ps, hold at FF +0.95 ps
   from ``--only slack``, the ECO's own checks pass), but not in this run's

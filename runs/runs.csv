@@ -51,3 +51,4 @@ relayout_01,4d99e81,whole sign-off of svu on the mended RTL with --record (PASS)
 relayout_01,4d99e81,first whole sign-off of svu_1g on the mended RTL (FAIL: clock pin slew 64.4 ps at TT),28.8,0.0,5.3,,0,13243,89348,,relayout_01.rst
 relayout_01,4d99e81,first whole sign-off of svu_b16 on the mended RTL (FAIL: clock pin slew 60.8 ps at TT),93.2,0.0,4.1,,0,13912,94967,,relayout_01.rst
 relayout_01,4d99e81,whole sign-off of svu_lp on the mended RTL with --record (PASS),64.1,0.0,1.0,,0,13445,91652,53.6,relayout_01.rst
+relayout_01,d40554d,second whole sign-off of svu_b16 after the repair after routing (FAIL: clock pin slew 60.77 ps at TT),92.2,0.0,2.7,,0,13913,94968,,relayout_01.rst
