@@ -74,7 +74,7 @@ ci-equivalence:
 	status=0; \
 	for target in $(CI_EQUIV_TARGETS); do \
 	  code=$$(cat $(BUILD)/ci_equiv/$$target.code); \
-	  verdict=$$(grep -h -m 1 'Verdict' $(BUILD)/ci_equiv/$$target.log | sed 's/.*Verdict: //' | cut -c 1-120); \
+	  verdict=$$(grep -h -m 1 '\] Verdict: ' $(BUILD)/ci_equiv/$$target.log | sed 's/.*Verdict: //' | cut -c 1-120); \
 	  case " $(CI_EQUIV_MISSES) " in *" $$target "*) listed=1 ;; *) listed=0 ;; esac; \
 	  if [ "$$code" = 0 ] && [ $$listed -eq 0 ]; then echo "PASS  $$target  $$verdict"; \
 	  elif [ "$$code" = 0 ]; then echo "FAIL  $$target  a listed miss that passes: $$verdict"; status=1; \
