@@ -81,6 +81,79 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 225 "route eco: $resized tree buffers resized"
 
+# CLOCK LEAF SPLIT
+# A tree buffer of the largest size whose sinks still read above the bound
+# drives too wide a leaf: on svu_b16 a BUFx12f leaf held 58 sinks over
+# 29 x 24 um and read 60.8 ps at TT. Its sinks are cut at the median of the
+# longer side of their box; the half away from the driver moves to a second
+# buffer of the same size on the same input net, placed at that half's
+# centre. Off unless ROUTE_ECO_CLOCK_SPLIT is 1, so that a level whose tree
+# passes keeps its layout.
+set split_nets {}
+if {[info exists ::env(ROUTE_ECO_CLOCK_SPLIT)] && $::env(ROUTE_ECO_CLOCK_SPLIT) == 1} {
+  set largest [lindex $tree_buffers end]
+  set wide {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne $largest} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+      lappend wide [list $inst $worst]
+    }
+  }
+  foreach entry $wide {
+    lassign $entry inst worst
+    set leaf [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+      }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set driver_at [lindex [$inst getLocation] [expr {$axis - 1}]]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set median [lindex [lindex $sorted $half] $axis]
+    set far [expr {$driver_at < $median ? $high : $low}]
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+    set twin_net [odb::dbNet_create $block [$leaf getName]_split]
+    $twin_net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $twin_net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    lappend split_nets $leaf
+    utl::info FLW 228 [format "route eco: %s split, %d of %d sinks to %s, sink slew %.1f ps" \
+      $name [llength $far] [llength $sinks] ${name}_split $worst]
+  }
+}
+utl::info FLW 229 "route eco: [llength $split_nets] clock leaves split"
+
 # DATA DRIVE
 # A buffer whose output or load is above 300 ps of slew at the slow corner,
 # against the kit's 320 ps at the output, takes the next larger buffer. On
@@ -165,6 +238,9 @@ foreach inst [$block getInsts] {
       dict set touched_nets [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set touched_nets [$net getName] $net
 }
 dict for {name net} $touched_nets {
   set wire [$net getWire]
