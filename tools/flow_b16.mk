@@ -45,7 +45,9 @@ route-b16: grt-b16
 
 # REPAIR AFTER ROUTING
 # flow/route_eco.tcl repairs the clock leaf drive, slow data buffers and
-# hold once more on the extracted routed layout, as for svu_lp, and the
+# hold once more on the extracted routed layout, as for svu_lp, and splits a
+# leaf whose largest buffer still leaves a sink above the bound (a BUFx12f
+# leaf of 58 sinks read 60.8 ps at TT in two sign-off runs), and the
 # flow's GDS step streams its result. Sign-off, the checks and the hand-off
 # views read final.* in the results folder.
 B16_ROUTE_ECO = $(B16_BUILD)/route_eco
@@ -58,7 +60,7 @@ $(B16_ROUTE_ECO)/6_final.def: $(B16_RESULTS)/6_final.odb flow/route_eco.tcl flow
 	ROUTE_ECO_START=$(B16_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(B16_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(B16_ROUTE_ECO) \
 	ROUTE_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" ROUTE_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
 	ROUTE_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules ROUTE_ECO_THREADS=$(B16_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	ROUTE_ECO_MARGIN=$(B16_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(B16_ROUTE_CLOCK_SLEW) \
+	ROUTE_ECO_MARGIN=$(B16_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(B16_ROUTE_CLOCK_SLEW) ROUTE_ECO_CLOCK_SPLIT=1 \
 	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
 	REPORTS_DIR=$(B16_ROUTE_ECO) \
 	  $(LAYPNR) -exit flow/route_eco.tcl > $(B16_ROUTE_ECO)/route_eco.log 2>&1 \
