@@ -82,15 +82,18 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 225 "route eco: $resized tree buffers resized"
 
 # CLOCK LEAF SPLIT
-# A tree buffer of the largest size whose sinks still read above the bound
-# drives too wide a leaf: on svu_b16 a BUFx12f leaf held 58 sinks over
-# 29 x 24 um and read 60.8 ps at TT. Its sinks are cut at the median of the
-# longer side of their box; the half away from the driver moves to a second
-# buffer of the same size on the same input net, placed at that half's
-# centre. Off unless ROUTE_ECO_CLOCK_SPLIT is 1, so that a level whose tree
-# passes keeps its layout.
+# A tree buffer of the largest size whose sinks still read above
+# ROUTE_ECO_CLOCK_SPLIT (ps at the slow corner) drives too wide a leaf: on
+# svu_b16 a BUFx12f leaf held 58 sinks over 29 x 24 um and read 79 ps here
+# and 60.8 ps in sign-off at TT, since its slew is mostly wire. Its sinks
+# are cut at the median of the longer side of their box; the half away from
+# the driver moves to a second buffer of the same size on the same input
+# net, placed at that half's centre. Only leaves are split: a buffer that
+# drives other tree buffers, the root among them, keeps its branches. Without
+# the variable no leaf is split,
+# so that a level whose tree passes keeps its layout.
 set split_nets {}
-if {[info exists ::env(ROUTE_ECO_CLOCK_SPLIT)] && $::env(ROUTE_ECO_CLOCK_SPLIT) == 1} {
+if {[info exists ::env(ROUTE_ECO_CLOCK_SPLIT)] && $::env(ROUTE_ECO_CLOCK_SPLIT) ne ""} {
   set largest [lindex $tree_buffers end]
   set wide {}
   foreach inst [$block getInsts] {
@@ -98,12 +101,17 @@ if {[info exists ::env(ROUTE_ECO_CLOCK_SPLIT)] && $::env(ROUTE_ECO_CLOCK_SPLIT) 
       continue
     }
     set worst 0.0
+    set feeds_tree 0
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+      if {[$iterm isOutputSignal]} {
+        continue
       }
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        set feeds_tree 1
+      }
+      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
     }
-    if {$worst > $::env(ROUTE_ECO_CLOCK_SLEW)} {
+    if {!$feeds_tree && $worst > $::env(ROUTE_ECO_CLOCK_SPLIT)} {
       lappend wide [list $inst $worst]
     }
   }
