@@ -18,7 +18,7 @@ Check                           What it holds                                 Ba
                                 shifted from X in four states
 ``make reset-x``                no control output unknown during or after     reset of stage A's valid removed
                                 each reset, on the RTL and the netlist
-``make internal-checks``        assertions on internal state catch the        the three mutants, applied to a
+``make internal-checks``        assertions on internal state catch the        the five mutants, applied to a
                                 mutants that the ports cannot show            copy of the RTL
 ``make kit-check``              the updated kit: counts of withdrawn cells,   ``tests/cases/kit_bad``
                                 ratio of every changed value, no withdrawn
@@ -68,7 +68,7 @@ Check                           What it holds                                 Ba
                                 synthesized and routed netlists
 ``make equiv-lp``               the revision's placed netlist equal to its    as ``equiv-b16``
                                 patched RTL
-``make internal-checks-lp``     the internal-state checks on the revision's   the three mutants of svu and a
+``make internal-checks-lp``     the internal-state checks on the revision's   the five mutants of svu and a
                                 RTL, with every macro clock edge enabled      macro gate's test enable inverted
 ``make check-spares-lp``        the revision's spare cells: count, mix per    a copy of its DEF with a cell
                                 group, every input tied, every output open,   removed, an output driving a net,

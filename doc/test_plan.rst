@@ -693,15 +693,16 @@ Limits of the bench
 Internal checks
 ---------------
 
-Three mutants of the sign-off command's draw (26, 90 and 95) survive the
-bench because what they change never reaches the ports, and the command's
-bench may not look inside the design. ``make internal-checks`` binds
+Five mutants of the sign-off command's draws (7, 10, 26, 90 and 95) survive
+the bench because what they change never reaches the ports, or reaches them
+only where the bench does not judge, and the command's bench may not look
+inside the design. ``make internal-checks`` binds
 assertions on internal state (``tb/svu_tb_internal.sv``) into the units of
 a Verilator build, with the RTL unchanged. Each case runs first on the
 unchanged RTL, where the run must pass and raise its counter, and then on a
 copy of ``rtl/`` with the mutant's change from ``tests/cases/``, where one
-of the assertions must stop it. The check builds five benches and takes
-under two minutes on four threads. With the pipe assertions removed it
+of the assertions must stop it. The check builds seven benches and takes
+under four minutes on four threads. With the pipe assertions removed it
 reports mutant 95 as surviving and fails.
 
 .. list-table::
@@ -731,6 +732,27 @@ reports mutant 95 as surviving and fails.
        arbitration, whose timing is not bounded
      - ``request_register_used`` at the first wrong-pipe push of pipe 2 in
        ``+test=directed``
+   * - 7
+     - ``svu_cdc_fifo.sv`` line 47: the registered write-side reset of the
+       spill completion queue stuck at 0
+     - after an AXI reset alone the queue's write pointer keeps its value,
+       so once the link is back the core takes up to 15 stale completions.
+       They name slots that wait for no write response, so they only raise
+       SPILL_COUNT (and SPILL_ERROR if one held an error), which the bench
+       does not judge around an AXI reset
+     - ``write_end_cleared`` at the first AXI reset of ``+test=reset_axi``,
+       and ``spill_completion_waited`` when the link comes back
+   * - 10
+     - ``svu_regs.sv`` line 140: the register access no longer waits while
+       the register reset level is seen in ``clk_core``
+     - the request and the reset level cross through two synchronizers
+       that simulation resolves in the same core cycle, so the term never
+       acts. With one resolving a cycle later at the release, the access is
+       done twice, and a repeated write stores the same value
+     - ``+test=register_release`` of ``tb/svu_cancel_tb.sv`` holds the
+       reset level's first synchronizer flop for one more core edge at the
+       release, with a request raised in the first ``clk_reg`` cycle after
+       it, and ``no_access_in_reset`` fails (``access_once`` behind it)
 
 The landing of mutant 26's case is for another ring slot than the victim's,
 so the check holds the design's cancel rule (*Control notes*, DR-3). The
@@ -739,12 +761,25 @@ victim with no page free, and no run reaches it. The sweep is tied to the
 current timing: if the landing moves past the last trial, the case fails as
 not reached. The internal benches run at 12 banks in Verilator only.
 
+The checks behind mutants 7 and 10 hold for every queue between clocks and
+every completion, not only for the mutated ones. Both ends of each of the
+four queues must be cleared at the second edge of their own reset, and a
+spill or fill completion must name a slot that waits for its burst. On the
+unchanged RTL ``+test=reset_axi`` clears a non-zero write pointer of the
+spill completion queue at 27 of its 31 AXI resets. The register handshake
+must make one access per request and none while the reset level is seen.
+Mutant 10's case rests on the bench forcing one synchronizer flop, which
+stands for a flop that resolves late. The three trials of
+``+test=register_release`` raise ``early_requests`` once each. Without the
+forced flop the counter stays at 0 and the mutant passes, so the case is
+not reached from the ports.
+
 On the low-power revision ``svu_lp`` the command's draw lets the same three
 faults through (numbered 28, 90 and 95 there) and a fourth, 14, which
 inverts the test enable of the fill staging macro's read clock gate. The
 gate then stays open, so the macro is clocked every cycle with the same
 function and only the power shows it. ``make internal-checks-lp`` runs the
-three cases above on the revision's patched RTL and adds
+five cases above on the revision's patched RTL and adds
 ``tb/svu_tb_internal_lp.sv``, which asserts that a macro clock edge comes
 only with its enable (the benches hold ``scan_en`` low). Its case
 ``lp_mutant_14`` (``tests/cases/lp_mutant_14.patch``, the read gates of

@@ -145,8 +145,8 @@ ci-reset: place
 ci-kit:
 	$(MAKE) --no-print-directory kit-check kit-check-bad eco-remap-test eco-remap-test-bad eco-check-bad
 
-# The internal-state checks of the three mutants that the bench cannot see,
-# on the released RTL and on the revision's, about two minutes each, then
+# The internal-state checks of the five mutants that the bench cannot see,
+# on the released RTL and on the revision's, about four minutes each, then
 # the rules bench and the reset-domain check on the four RTL sets, about two
 # minutes together.
 ci-internal:

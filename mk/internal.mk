@@ -16,7 +16,9 @@ INTERNAL_RTL ?= $(SIM_RTL)
 INTERNAL_CASES = \
 	mutant_26:svu_cancel_tb::u_spill.u_internal_checks.opened_landings[2][1] \
 	mutant_90:svu_tb:+test=reset_reg:u_reg_reset_sync.u_internal_checks.releases \
-	mutant_95:svu_tb:+test=directed:g_pipe[2].u_pipe.u_internal_checks.dropped_pushes
+	mutant_95:svu_tb:+test=directed:g_pipe[2].u_pipe.u_internal_checks.dropped_pushes \
+	mutant_7:svu_tb:+test=reset_axi:u_axi.u_spill_done_fifo.u_internal_checks.cleared_write_pointers \
+	mutant_10:svu_cancel_tb:+test=register_release:u_regs.u_internal_checks.early_requests
 
 # The C++ is built without optimization, since the runs are short and the builds are most of the time.
 INTERNAL_FLAGS = --binary --timing --assert --timescale $(SIM_TIMESCALE) \

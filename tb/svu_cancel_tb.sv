@@ -1,4 +1,4 @@
-// Directed testbench that lands a refill in the cycle in which the spill of its context opens.
+// Directed testbench for the internal-state cases that the system testbench cannot reach.
 `include "svu_axi_memory.sv"
 
 module svu_cancel_tb;
@@ -9,6 +9,7 @@ module svu_cancel_tb;
   localparam int RESET_CYCLES = 72;                   // covers the minimum lengths of all three resets
   localparam int SWEEP = 48;
   localparam int SETTLE_CYCLES = 200;
+  localparam real REG_RESET_NS = 80.0;
 
   localparam logic [5:0] SPILL_LOW = 6'h04;
   localparam logic [5:0] SPILL_HIGH = 6'h05;
@@ -313,11 +314,12 @@ module svu_cancel_tb;
   endtask
 
   // REGISTER PORT
-  task automatic reg_write_word(logic [5:0] addr, logic [31:0] data);
+  task automatic reg_access(bit write, logic [5:0] addr, logic [31:0] data, output logic [31:0] read_data,
+                            output int edges);
     int waited;
     @(posedge clk_reg);
     reg_req <= 1'b1;
-    reg_write <= 1'b1;
+    reg_write <= write;
     reg_addr <= addr;
     reg_wdata <= data;
     waited = 0;
@@ -325,13 +327,26 @@ module svu_cancel_tb;
       @(posedge clk_reg);
       waited++;
     end while (!reg_ack && waited < 100);
+    edges = waited + 1;
+    read_data = reg_rdata;
     reg_req <= 1'b0;
     while (reg_ack && waited < 200) begin
       @(posedge clk_reg);
       waited++;
     end
     if (waited >= 100)
-      fail($sformatf("register write to %h not completed", addr));
+      fail($sformatf("register access to %h not completed", addr));
+  endtask
+
+  task automatic reg_write_word(logic [5:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    int          edges;
+    reg_access(1'b1, addr, data, unused, edges);
+  endtask
+
+  task automatic reg_read_word(logic [5:0] addr, output logic [31:0] data);
+    int edges;
+    reg_access(1'b0, addr, 32'd0, data, edges);
   endtask
 
   // RESET
@@ -387,6 +402,52 @@ module svu_cancel_tb;
       fail($sformatf("%0d entries left after the drain", stack.size()));
   endtask
 
+  // REGISTER RESET RELEASE
+  // A request raised in the first clk_reg cycle after rst_reg_n rises reaches the core synchronizer at the same edge
+  // as the fall of the register reset level. The level's first synchronizer flop is held for one core edge more, as a
+  // flop that resolves late would, so that the request is seen one cycle before the reset level falls. The unit must
+  // perform the access once, after that cycle, and acknowledge it within 8 clk_reg edges of the release.
+  task automatic release_trial(bit write, logic [5:0] addr, logic [31:0] data, logic [31:0] expected);
+    logic [31:0] read_data;
+    int          edges;
+    int          early;
+    early = dut.u_regs.u_internal_checks.early_requests;
+    #1.3;
+    rst_reg_n = 1'b0;
+    #(REG_RESET_NS);
+    fork
+      begin
+        @(negedge dut.u_regs.reset_level);
+        force dut.u_regs.u_port_reset_sync.sync_stage1 = 1'b1;
+        @(posedge clk_core);
+        @(negedge clk_core);
+        release dut.u_regs.u_port_reset_sync.sync_stage1;
+      end
+      begin
+        rst_reg_n = 1'b1;
+        reg_access(write, addr, data, read_data, edges);
+      end
+    join
+    if (dut.u_regs.u_internal_checks.early_requests == early)
+      fail($sformatf("register %h: request not seen before the reset level fell", addr));
+    if (edges > 8)
+      fail($sformatf("register %h: acknowledged %0d clk_reg edges after the release", addr, edges));
+    if (!write && read_data != expected)
+      fail($sformatf("register %h read %h after the release, expected %h", addr, read_data, expected));
+    reg_read_word(addr, read_data);
+    if (read_data != expected)
+      fail($sformatf("register %h holds %h, expected %h", addr, read_data, expected));
+    $display("register %h %s in the first cycle after the register reset, acknowledged after %0d edges", addr,
+             write ? "written" : "read", edges);
+  endtask
+
+  task automatic register_release();
+    reset_all();
+    release_trial(1'b1, SPILL_HIGH, 32'd200, 32'd200);
+    release_trial(1'b0, SPILL_HIGH, 32'd0, 32'd200);
+    release_trial(1'b1, SPILL_LOW, 32'd17, 32'd17);
+  endtask
+
   // WATCHDOG
   initial begin
     #(200_000.0);
@@ -398,18 +459,27 @@ module svu_cancel_tb;
   // MAIN
   // The sweep stops at the first trial whose refill lands in the opening cycle, as counted by the spill checker.
   initial begin
-    int reached;
-    reached = -1;
-    $display("START cancel sweep of up to %0d trials, ctx %0d", SWEEP, VICTIM);
-    for (int delay = 0; delay < SWEEP && reached < 0; delay++) begin
-      trial(delay);
-      if (dut.u_ctrl.u_spill.u_internal_checks.opened_landings[PIPE][1] != 0)
-        reached = delay;
+    string test;
+    int    reached;
+    if (!$value$plusargs("test=%s", test))
+      test = "sweep";
+    if (test == "register_release") begin
+      $display("START register_release");
+      register_release();
+    end else begin
+      reached = -1;
+      $display("START cancel sweep of up to %0d trials, ctx %0d", SWEEP, VICTIM);
+      for (int delay = 0; delay < SWEEP && reached < 0; delay++) begin
+        trial(delay);
+        if (dut.u_ctrl.u_spill.u_internal_checks.opened_landings[PIPE][1] != 0)
+          reached = delay;
+      end
+      if (reached < 0)
+        fail($sformatf("no refill of ctx %0d landed in the cycle in which its spill opened", VICTIM));
+      else
+        $display("CASE refill landing in the opening cycle of the spill of ctx %0d, pop delayed %0d cycles", VICTIM,
+                 reached);
     end
-    if (reached < 0)
-      fail($sformatf("no refill of ctx %0d landed in the cycle in which its spill opened", VICTIM));
-    else
-      $display("CASE refill landing in the opening cycle of the spill of ctx %0d, pop delayed %0d cycles", VICTIM, reached);
     error_count += u_memory.error_count;
     $display("SUMMARY errors=%0d", error_count);
     if (error_count == 0)

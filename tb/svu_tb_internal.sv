@@ -178,6 +178,152 @@ module svu_spill_checks #(
 
 endmodule
 
+// CROSSING QUEUE ENDS
+// Each end of a queue between clocks clears its pointers at the second edge of its own clock in its own domain's
+// reset. The other end is flushed only while it sees the link down, so a write pointer left over from before an AXI
+// reset alone would be read as new completions once the link comes back.
+module svu_cdc_fifo_checks #(
+  parameter int PTR_W = 3
+) (
+  input logic             write_clk,
+  input logic             write_reset,
+  input logic [PTR_W-1:0] write_ptr,
+  input logic [PTR_W-1:0] write_gray,
+  input logic             read_clk,
+  input logic             read_reset,
+  input logic [PTR_W-1:0] read_ptr
+);
+
+  // Resets after the first release only, so that the random start-up pointers are not counted
+  int   cleared_write_pointers = 0;
+  int   cleared_read_pointers = 0;
+  logic write_reset_before = 1'b0;
+  logic read_reset_before = 1'b0;
+  logic write_released = 1'b0;
+  logic read_released = 1'b0;
+
+  always @(posedge write_clk) begin
+    if (write_released && write_reset && !write_reset_before && write_ptr != '0)
+      cleared_write_pointers++;
+    if (write_reset_before && !write_reset)
+      write_released <= 1'b1;
+    write_reset_before <= write_reset;
+  end
+
+  always @(posedge read_clk) begin
+    if (read_released && read_reset && !read_reset_before && read_ptr != '0)
+      cleared_read_pointers++;
+    if (read_reset_before && !read_reset)
+      read_released <= 1'b1;
+    read_reset_before <= read_reset;
+  end
+
+  write_end_cleared: assert property (@(posedge write_clk) $past(write_reset, 2) && $past(write_reset) |->
+                                      (write_ptr == '0 && write_gray == '0))
+    else $error("INTERNAL %m: write pointer %0d not cleared by the write side's reset", write_ptr);
+
+  read_end_cleared: assert property (@(posedge read_clk) $past(read_reset, 2) && $past(read_reset) |-> read_ptr == '0)
+    else $error("INTERNAL %m: read pointer %0d not cleared by the read side's reset", read_ptr);
+
+  final begin
+    $display("COVER %m.cleared_write_pointers %0d", cleared_write_pointers);
+    $display("COVER %m.cleared_read_pointers %0d", cleared_read_pointers);
+  end
+
+endmodule
+
+// COMPLETIONS
+// A spill or fill completion that crosses into the core names a staging slot whose burst waits for it. Completions
+// taken in the first cycles after the AXI link comes back are counted apart, since a stale pointer shows there.
+module svu_completion_checks #(
+  parameter int SLOTS = 8
+) (
+  input logic                     clk,
+  input logic                     reset,
+  input logic                     link_down,
+  input logic                     spill_done_valid,
+  input logic [$clog2(SLOTS)-1:0] spill_done_slot,
+  input logic [SLOTS-1:0]         spill_waiting,
+  input logic                     fill_done_valid,
+  input logic [$clog2(SLOTS)-1:0] fill_done_slot,
+  input logic [SLOTS-1:0]         fill_waiting
+);
+
+  localparam int LINK_WINDOW = 64;        // core cycles after the link comes back
+
+  int spill_completions = 0;
+  int fill_completions = 0;
+  int completions_after_link_up = 0;
+  int since_link_up = LINK_WINDOW;
+
+  always @(posedge clk) begin
+    if (reset || link_down) begin
+      since_link_up <= 0;
+    end else if (since_link_up < LINK_WINDOW) begin
+      since_link_up <= since_link_up + 1;
+    end
+    if (!reset) begin
+      spill_completions += int'(spill_done_valid);
+      fill_completions += int'(fill_done_valid);
+      if (since_link_up < LINK_WINDOW && !link_down)
+        completions_after_link_up += int'(spill_done_valid) + int'(fill_done_valid);
+    end
+  end
+
+  spill_completion_waited: assert property (@(posedge clk) disable iff (reset)
+                                            spill_done_valid |-> spill_waiting[spill_done_slot])
+    else $error("INTERNAL %m: spill completion for slot %0d, which waits for no write response", spill_done_slot);
+
+  fill_completion_waited: assert property (@(posedge clk) disable iff (reset)
+                                           fill_done_valid |-> fill_waiting[fill_done_slot])
+    else $error("INTERNAL %m: fill completion for slot %0d, which waits for no read burst", fill_done_slot);
+
+  final begin
+    $display("COVER %m.spill_completions %0d", spill_completions);
+    $display("COVER %m.fill_completions %0d", fill_completions);
+    $display("COVER %m.completions_after_link_up %0d", completions_after_link_up);
+  end
+
+endmodule
+
+// REGISTER HANDSHAKE
+// The request and the register reset level cross into clk_core through separate synchronizers, which may resolve a
+// cycle apart. The unit performs one access while the request is seen, and none while the reset level is still
+// seen. Simulation resolves both in the same cycle, so only a bench that delays one of them raises early_requests.
+module svu_regs_checks (
+  input logic clk,
+  input logic request_seen,
+  input logic port_reset_seen,
+  input logic access
+);
+
+  int   early_requests = 0;
+  int   accesses = 0;
+  logic accessed = 1'b0;
+
+  always @(posedge clk) begin
+    if (request_seen && port_reset_seen)
+      early_requests++;
+    accesses += int'(access);
+    if (!request_seen)
+      accessed <= 1'b0;
+    else if (access)
+      accessed <= 1'b1;
+  end
+
+  no_access_in_reset: assert property (@(posedge clk) port_reset_seen |-> !access)
+    else $error("INTERNAL %m: register access while the register reset is still seen");
+
+  access_once: assert property (@(posedge clk) access |-> !accessed)
+    else $error("INTERNAL %m: second register access for one request");
+
+  final begin
+    $display("COVER %m.early_requests %0d", early_requests);
+    $display("COVER %m.accesses %0d", accesses);
+  end
+
+endmodule
+
 // BINDINGS
 bind svu_reset_sync svu_reset_sync_checks u_internal_checks (
   .clk         (clk),
@@ -222,4 +368,39 @@ bind svu_spill svu_spill_checks u_internal_checks (
                      spill_q[3].ctx, spill_q[2].ctx, spill_q[1].ctx, spill_q[0].ctx}),
   .slot_ring       ({spill_q[7].depth[2:0], spill_q[6].depth[2:0], spill_q[5].depth[2:0], spill_q[4].depth[2:0],
                      spill_q[3].depth[2:0], spill_q[2].depth[2:0], spill_q[1].depth[2:0], spill_q[0].depth[2:0]})
+);
+
+bind svu_cdc_fifo svu_cdc_fifo_checks #(.PTR_W(DEPTH_W + 1)) u_internal_checks (
+  .write_clk   (write_clk),
+  .write_reset (write_reset),
+  .write_ptr   (write_ptr),
+  .write_gray  (write_gray),
+  .read_clk    (read_clk),
+  .read_reset  (read_reset),
+  .read_ptr    (read_ptr)
+);
+
+bind svu_spill svu_completion_checks u_completion_checks (
+  .clk              (clk),
+  .reset            (reset),
+  .link_down        (axi_link_down),
+  .spill_done_valid (spill_done_valid),
+  .spill_done_slot  (spill_done_slot),
+  .spill_waiting    ({spill_q[7].valid && spill_q[7].phase == SP_WAIT, spill_q[6].valid && spill_q[6].phase == SP_WAIT,
+                      spill_q[5].valid && spill_q[5].phase == SP_WAIT, spill_q[4].valid && spill_q[4].phase == SP_WAIT,
+                      spill_q[3].valid && spill_q[3].phase == SP_WAIT, spill_q[2].valid && spill_q[2].phase == SP_WAIT,
+                      spill_q[1].valid && spill_q[1].phase == SP_WAIT, spill_q[0].valid && spill_q[0].phase == SP_WAIT}),
+  .fill_done_valid  (fill_done_valid),
+  .fill_done_slot   (fill_done_slot),
+  .fill_waiting     ({fill_q[7].valid && fill_q[7].phase == FL_WAIT, fill_q[6].valid && fill_q[6].phase == FL_WAIT,
+                      fill_q[5].valid && fill_q[5].phase == FL_WAIT, fill_q[4].valid && fill_q[4].phase == FL_WAIT,
+                      fill_q[3].valid && fill_q[3].phase == FL_WAIT, fill_q[2].valid && fill_q[2].phase == FL_WAIT,
+                      fill_q[1].valid && fill_q[1].phase == FL_WAIT, fill_q[0].valid && fill_q[0].phase == FL_WAIT})
+);
+
+bind svu_regs svu_regs_checks u_internal_checks (
+  .clk             (clk_core),
+  .request_seen    (request_seen),
+  .port_reset_seen (port_reset_seen),
+  .access          (access)
 );
