@@ -11,35 +11,35 @@ Spare instances used
 ======================  =======================  ======  ======
 Instance                Master                   X (um)  Y (um)
 ======================  =======================  ======  ======
-``spare_g034_xor2_0``   ``XOR2x1_ASAP7_75t_L``   29.16   102.33
-``spare_g034_xnor2_1``  ``XNOR2x1_ASAP7_75t_L``  28.78   102.06
-``spare_g004_xor2_0``   ``XOR2x1_ASAP7_75t_L``   73.87   105.84
-``spare_g004_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  72.41   105.30
-``spare_g032_xor2_0``   ``XOR2x1_ASAP7_75t_L``   14.74   102.06
-``spare_g035_xor2_0``   ``XOR2x1_ASAP7_75t_L``   22.46   117.45
-``spare_g034_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  28.13   102.06
-``spare_g032_xnor2_1``  ``XNOR2x1_ASAP7_75t_L``  14.31   102.33
-``spare_g032_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  13.01   102.06
-``spare_g033_xor2_0``   ``XOR2x1_ASAP7_75t_L``   14.80   117.45
-``spare_g004_and4_0``   ``AND4x1_ASAP7_75t_L``   73.17   105.84
-``spare_g034_and4_0``   ``AND4x1_ASAP7_75t_L``   28.62   102.33
-``spare_g004_nor3_0``   ``NOR3x1_ASAP7_75t_L``   72.04   105.84
-``spare_g034_inv_1``    ``INVx2_ASAP7_75t_L``    30.83   102.87
-``spare_g034_inv_0``    ``INVx2_ASAP7_75t_L``    30.62   102.87
-``spare_g035_inv_0``    ``INVx2_ASAP7_75t_L``    23.49   117.45
-``spare_g032_inv_1``    ``INVx2_ASAP7_75t_L``    15.82   103.14
-``spare_g032_inv_0``    ``INVx2_ASAP7_75t_L``    15.61   102.60
-``spare_g035_inv_1``    ``INVx2_ASAP7_75t_L``    22.79   117.72
-``spare_g033_inv_0``    ``INVx2_ASAP7_75t_L``    15.50   117.99
-``spare_g033_inv_1``    ``INVx2_ASAP7_75t_L``    15.28   117.99
-``spare_g038_inv_0``    ``INVx2_ASAP7_75t_L``    11.45   76.41
-``spare_g035_and4_0``   ``AND4x1_ASAP7_75t_L``   22.09   117.99
-``spare_g042_and4_0``   ``AND4x1_ASAP7_75t_L``   47.30   135.81
-``spare_g003_and2_0``   ``AND2x2_ASAP7_75t_L``   72.68   90.99
-``spare_g004_nand3_0``  ``NAND3x1_ASAP7_75t_L``  75.06   105.84
-``spare_g009_and4_0``   ``AND4x1_ASAP7_75t_L``   87.70   106.11
-``spare_g014_inv_0``    ``INVx2_ASAP7_75t_L``    104.87  106.38
-``spare_g017_and2_0``   ``AND2x2_ASAP7_75t_L``   118.15  106.11
+``spare_g032_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  43.63   104.22
+``spare_g032_xnor2_1``  ``XNOR2x1_ASAP7_75t_L``  44.55   103.95
+``spare_g059_xnor2_1``  ``XNOR2x1_ASAP7_75t_L``  30.29   105.84
+``spare_g059_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  28.73   105.84
+``spare_g003_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  51.46   94.23
+``spare_g032_xor2_0``   ``XOR2x1_ASAP7_75t_L``   46.17   103.68
+``spare_g004_xnor2_0``  ``XNOR2x1_ASAP7_75t_L``  52.27   109.35
+``spare_g004_xnor2_1``  ``XNOR2x1_ASAP7_75t_L``  52.92   108.81
+``spare_g059_xor2_0``   ``XOR2x1_ASAP7_75t_L``   30.67   106.11
+``spare_g003_xor2_0``   ``XOR2x1_ASAP7_75t_L``   53.35   94.23
+``spare_g032_and4_0``   ``AND4x1_ASAP7_75t_L``   44.28   104.22
+``spare_g036_and4_0``   ``AND4x1_ASAP7_75t_L``   59.35   104.22
+``spare_g036_nor3_0``   ``NOR3x1_ASAP7_75t_L``   58.75   104.22
+``spare_g059_inv_1``    ``INVx2_ASAP7_75t_L``    32.72   106.38
+``spare_g059_inv_0``    ``INVx2_ASAP7_75t_L``    31.91   106.38
+``spare_g032_inv_0``    ``INVx2_ASAP7_75t_L``    45.79   104.49
+``spare_g032_inv_1``    ``INVx2_ASAP7_75t_L``    46.44   104.49
+``spare_g003_inv_0``    ``INVx2_ASAP7_75t_L``    54.97   94.50
+``spare_g057_inv_1``    ``INVx2_ASAP7_75t_L``    17.12   105.84
+``spare_g057_inv_0``    ``INVx2_ASAP7_75t_L``    16.79   106.38
+``spare_g003_inv_1``    ``INVx2_ASAP7_75t_L``    55.30   94.50
+``spare_g004_inv_1``    ``INVx2_ASAP7_75t_L``    55.08   109.89
+``spare_g004_and4_0``   ``AND4x1_ASAP7_75t_L``   52.65   109.08
+``spare_g059_and4_0``   ``AND4x1_ASAP7_75t_L``   30.29   106.11
+``spare_g036_and2_0``   ``AND2x2_ASAP7_75t_L``   59.72   104.22
+``spare_g004_nand3_0``  ``NAND3x1_ASAP7_75t_L``  55.08   108.81
+``spare_g010_and4_0``   ``AND4x1_ASAP7_75t_L``   68.20   109.62
+``spare_g040_inv_0``    ``INVx2_ASAP7_75t_L``    76.63   104.49
+``spare_g016_and2_0``   ``AND2x2_ASAP7_75t_L``   83.43   109.35
 ======================  =======================  ======  ======
 
 New connections
@@ -48,96 +48,96 @@ New connections
 ======================  ===  =======================  =============================  ============
 Instance                Pin  Master                   Net                            Previous net
 ======================  ===  =======================  =============================  ============
-``spare_g034_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``net7255``                    -
-``spare_g034_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_020734_``                   -
-``spare_g034_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_equal_0``               -
-``spare_g034_xnor2_1``  A    ``XNOR2x1_ASAP7_75t_L``  ``net7256``                    -
-``spare_g034_xnor2_1``  B    ``XNOR2x1_ASAP7_75t_L``  ``_020735_``                   -
-``spare_g034_xnor2_1``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_1``               -
-``spare_g004_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_011619_``                   -
-``spare_g004_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_020736_``                   -
-``spare_g004_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_equal_2``               -
-``spare_g004_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_019627_``                   -
-``spare_g004_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_019621_``                   -
-``spare_g004_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_3``               -
-``spare_g032_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_011621_``                   -
-``spare_g032_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_019622_``                   -
-``spare_g032_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_equal_4``               -
-``spare_g035_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_019629_``                   -
-``spare_g035_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_011612_``                   -
-``spare_g035_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_equal_5``               -
-``spare_g034_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_019630_``                   -
-``spare_g034_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_019623_``                   -
-``spare_g034_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_6``               -
-``spare_g032_xnor2_1``  A    ``XNOR2x1_ASAP7_75t_L``  ``_019631_``                   -
-``spare_g032_xnor2_1``  B    ``XNOR2x1_ASAP7_75t_L``  ``_019624_``                   -
-``spare_g032_xnor2_1``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_7``               -
-``spare_g032_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_011625_``                   -
-``spare_g032_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_019625_``                   -
-``spare_g032_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_differ_8``              -
-``spare_g033_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_019633_``                   -
-``spare_g033_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_019626_``                   -
-``spare_g033_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_differ_9``              -
-``spare_g004_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_0``               -
-``spare_g004_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_1``               -
-``spare_g004_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_2``               -
-``spare_g004_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_equal_3``               -
-``spare_g004_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_equal_low``             -
-``spare_g034_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_4``               -
-``spare_g034_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_5``               -
-``spare_g034_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_6``               -
-``spare_g034_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_equal_7``               -
-``spare_g034_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_equal_high``            -
-``spare_g004_nor3_0``   A    ``NOR3x1_ASAP7_75t_L``   ``meco_differ_8``              -
-``spare_g004_nor3_0``   B    ``NOR3x1_ASAP7_75t_L``   ``meco_differ_9``              -
-``spare_g004_nor3_0``   C    ``NOR3x1_ASAP7_75t_L``   ``_050403_``                   -
-``spare_g004_nor3_0``   Y    ``NOR3x1_ASAP7_75t_L``   ``meco_equal_top``             -
-``spare_g034_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_020734_``                   -
-``spare_g034_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_0``           -
-``spare_g034_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_020735_``                   -
-``spare_g034_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_1``           -
-``spare_g035_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_020736_``                   -
-``spare_g035_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_2``           -
-``spare_g032_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_019621_``                   -
+``spare_g032_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026725_``                   -
+``spare_g032_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017784_``                   -
+``spare_g032_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_0``               -
+``spare_g032_xnor2_1``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026729_``                   -
+``spare_g032_xnor2_1``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017785_``                   -
+``spare_g032_xnor2_1``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_1``               -
+``spare_g059_xnor2_1``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026721_``                   -
+``spare_g059_xnor2_1``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017786_``                   -
+``spare_g059_xnor2_1``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_2``               -
+``spare_g059_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026715_``                   -
+``spare_g059_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017787_``                   -
+``spare_g059_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_3``               -
+``spare_g003_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026695_``                   -
+``spare_g003_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017788_``                   -
+``spare_g003_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_4``               -
+``spare_g032_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_026699_``                   -
+``spare_g032_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_011621_``                   -
+``spare_g032_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_equal_5``               -
+``spare_g004_xnor2_0``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026691_``                   -
+``spare_g004_xnor2_0``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017789_``                   -
+``spare_g004_xnor2_0``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_6``               -
+``spare_g004_xnor2_1``  A    ``XNOR2x1_ASAP7_75t_L``  ``_026707_``                   -
+``spare_g004_xnor2_1``  B    ``XNOR2x1_ASAP7_75t_L``  ``_017790_``                   -
+``spare_g004_xnor2_1``  Y    ``XNOR2x1_ASAP7_75t_L``  ``meco_equal_7``               -
+``spare_g059_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_026711_``                   -
+``spare_g059_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_017791_``                   -
+``spare_g059_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_differ_8``              -
+``spare_g003_xor2_0``   A    ``XOR2x1_ASAP7_75t_L``   ``_026703_``                   -
+``spare_g003_xor2_0``   B    ``XOR2x1_ASAP7_75t_L``   ``_017792_``                   -
+``spare_g003_xor2_0``   Y    ``XOR2x1_ASAP7_75t_L``   ``meco_differ_9``              -
+``spare_g032_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_0``               -
+``spare_g032_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_1``               -
+``spare_g032_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_2``               -
+``spare_g032_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_equal_3``               -
+``spare_g032_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_equal_low``             -
+``spare_g036_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_4``               -
+``spare_g036_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_5``               -
+``spare_g036_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_6``               -
+``spare_g036_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_equal_7``               -
+``spare_g036_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_equal_high``            -
+``spare_g036_nor3_0``   A    ``NOR3x1_ASAP7_75t_L``   ``meco_differ_8``              -
+``spare_g036_nor3_0``   B    ``NOR3x1_ASAP7_75t_L``   ``meco_differ_9``              -
+``spare_g036_nor3_0``   C    ``NOR3x1_ASAP7_75t_L``   ``_056048_``                   -
+``spare_g036_nor3_0``   Y    ``NOR3x1_ASAP7_75t_L``   ``meco_equal_top``             -
+``spare_g059_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_017784_``                   -
+``spare_g059_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_0``           -
+``spare_g059_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_017785_``                   -
+``spare_g059_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_1``           -
+``spare_g032_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_017786_``                   -
+``spare_g032_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_2``           -
+``spare_g032_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_017787_``                   -
 ``spare_g032_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_3``           -
-``spare_g032_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_019622_``                   -
-``spare_g032_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_4``           -
-``spare_g035_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_019623_``                   -
-``spare_g035_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_6``           -
-``spare_g033_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_019624_``                   -
-``spare_g033_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_7``           -
-``spare_g033_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_019625_``                   -
-``spare_g033_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_8``           -
-``spare_g038_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_019626_``                   -
-``spare_g038_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_9``           -
-``spare_g035_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_0``           -
-``spare_g035_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_1``           -
-``spare_g035_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_2``           -
-``spare_g035_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_3``           -
-``spare_g035_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_low_zero_low``          -
-``spare_g042_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_4``           -
-``spare_g042_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``_011612_``                   -
-``spare_g042_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_6``           -
-``spare_g042_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_7``           -
-``spare_g042_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_low_zero_high``         -
-``spare_g003_and2_0``   A    ``AND2x2_ASAP7_75t_L``   ``meco_low_clear_8``           -
-``spare_g003_and2_0``   B    ``AND2x2_ASAP7_75t_L``   ``meco_low_clear_9``           -
-``spare_g003_and2_0``   Y    ``AND2x2_ASAP7_75t_L``   ``meco_low_zero_top``          -
+``spare_g003_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_017788_``                   -
+``spare_g003_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_4``           -
+``spare_g057_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_017789_``                   -
+``spare_g057_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_6``           -
+``spare_g057_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``_017790_``                   -
+``spare_g057_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_7``           -
+``spare_g003_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_017791_``                   -
+``spare_g003_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_8``           -
+``spare_g004_inv_1``    A    ``INVx2_ASAP7_75t_L``    ``_017792_``                   -
+``spare_g004_inv_1``    Y    ``INVx2_ASAP7_75t_L``    ``meco_low_clear_9``           -
+``spare_g004_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_0``           -
+``spare_g004_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_1``           -
+``spare_g004_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_2``           -
+``spare_g004_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_3``           -
+``spare_g004_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_low_zero_low``          -
+``spare_g059_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_4``           -
+``spare_g059_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``_011621_``                   -
+``spare_g059_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_6``           -
+``spare_g059_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_clear_7``           -
+``spare_g059_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_low_zero_high``         -
+``spare_g036_and2_0``   A    ``AND2x2_ASAP7_75t_L``   ``meco_low_clear_8``           -
+``spare_g036_and2_0``   B    ``AND2x2_ASAP7_75t_L``   ``meco_low_clear_9``           -
+``spare_g036_and2_0``   Y    ``AND2x2_ASAP7_75t_L``   ``meco_low_zero_top``          -
 ``spare_g004_nand3_0``  A    ``NAND3x1_ASAP7_75t_L``  ``meco_low_zero_low``          -
 ``spare_g004_nand3_0``  B    ``NAND3x1_ASAP7_75t_L``  ``meco_low_zero_high``         -
 ``spare_g004_nand3_0``  C    ``NAND3x1_ASAP7_75t_L``  ``meco_low_zero_top``          -
 ``spare_g004_nand3_0``  Y    ``NAND3x1_ASAP7_75t_L``  ``meco_low_nonzero``           -
-``spare_g009_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_low``             -
-``spare_g009_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_high``            -
-``spare_g009_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_top``             -
-``spare_g009_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_nonzero``           -
-``spare_g009_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_fill_request_blocked``  -
-``spare_g014_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``meco_fill_request_blocked``  -
-``spare_g014_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_fill_request_allowed``  -
-``spare_g017_and2_0``   A    ``AND2x2_ASAP7_75t_L``   ``_052639_``                   -
-``spare_g017_and2_0``   B    ``AND2x2_ASAP7_75t_L``   ``meco_fill_request_allowed``  -
-``spare_g017_and2_0``   Y    ``AND2x2_ASAP7_75t_L``   ``meco_fill_request_term``     -
-``_100928_``            A    ``AND5x1_ASAP7_75t_L``   ``meco_fill_request_term``     ``_052639_``
+``spare_g010_and4_0``   A    ``AND4x1_ASAP7_75t_L``   ``meco_equal_low``             -
+``spare_g010_and4_0``   B    ``AND4x1_ASAP7_75t_L``   ``meco_equal_high``            -
+``spare_g010_and4_0``   C    ``AND4x1_ASAP7_75t_L``   ``meco_equal_top``             -
+``spare_g010_and4_0``   D    ``AND4x1_ASAP7_75t_L``   ``meco_low_nonzero``           -
+``spare_g010_and4_0``   Y    ``AND4x1_ASAP7_75t_L``   ``meco_fill_request_blocked``  -
+``spare_g040_inv_0``    A    ``INVx2_ASAP7_75t_L``    ``meco_fill_request_blocked``  -
+``spare_g040_inv_0``    Y    ``INVx2_ASAP7_75t_L``    ``meco_fill_request_allowed``  -
+``spare_g016_and2_0``   A    ``AND2x2_ASAP7_75t_L``   ``_056065_``                   -
+``spare_g016_and2_0``   B    ``AND2x2_ASAP7_75t_L``   ``meco_fill_request_allowed``  -
+``spare_g016_and2_0``   Y    ``AND2x2_ASAP7_75t_L``   ``meco_fill_request_term``     -
+``_103991_``            A    ``AND4x1_ASAP7_75t_L``   ``meco_fill_request_term``     ``_056065_``
 ======================  ===  =======================  =============================  ============
 
 Notes of the edit
@@ -147,105 +147,102 @@ The edit script's notes on polarity and taps, as it wrote them::
 
     polarity: u_ctrl.u_spill.fill_page_request$_SDFF_PP0_ D carries the request
     polarity: u_ctrl.u_spill.fill_page_first$_SDFF_PP0_ D carries the waiting fill
-    tap: u_ctrl.u_allocator.free_count\[0\]$_SDFF_PP0_ from net net7255 (complement)
-    tap: u_regs.cfg_spill_low\[0\]$_SDFFE_PP0P_ from net _020734_ (true)
-    tap: u_ctrl.u_allocator.free_count\[1\]$_SDFF_PP0_ from net net7256 (true)
-    tap: u_regs.cfg_spill_low\[1\]$_SDFFE_PP0P_ from net _020735_ (true)
-    tap: u_ctrl.u_allocator.free_count\[2\]$_SDFF_PP0_ from net _011619_ (complement)
-    tap: u_regs.cfg_spill_low\[2\]$_SDFFE_PP0P_ from net _020736_ (true)
-    tap: u_ctrl.u_allocator.free_count\[3\]$_SDFF_PP0_ from net _019627_ (true)
-    tap: u_regs.cfg_spill_low\[3\]$_SDFFE_PP0P_ from net _019621_ (true)
-    tap: u_ctrl.u_allocator.free_count\[4\]$_SDFF_PP0_ is taken from a net with a scan input or a hold buffer
-    tap: u_ctrl.u_allocator.free_count\[4\]$_SDFF_PP0_ from net _011621_ (complement)
-    tap: u_regs.cfg_spill_low\[4\]$_SDFFE_PP0P_ from net _019622_ (true)
-    tap: u_ctrl.u_allocator.free_count\[5\]$_SDFF_PP0_ from net _019629_ (true)
-    tap: u_regs.cfg_spill_low\[5\]$_SDFFE_PP1P_ is taken from a net with a scan input or a hold buffer
-    tap: u_regs.cfg_spill_low\[5\]$_SDFFE_PP1P_ from net _011612_ (complement)
-    tap: u_ctrl.u_allocator.free_count\[6\]$_SDFF_PP0_ is taken from a net with wires above M4
-    tap: u_ctrl.u_allocator.free_count\[6\]$_SDFF_PP0_ from net _019630_ (true)
-    tap: u_regs.cfg_spill_low\[6\]$_SDFFE_PP0P_ from net _019623_ (true)
-    tap: u_ctrl.u_allocator.free_count\[7\]$_SDFF_PP1_ from net _019631_ (true)
-    tap: u_regs.cfg_spill_low\[7\]$_SDFFE_PP0P_ from net _019624_ (true)
-    tap: u_ctrl.u_allocator.free_count\[8\]$_SDFF_PP1_ is taken from a net with a scan input or a hold buffer
-    tap: u_ctrl.u_allocator.free_count\[8\]$_SDFF_PP1_ from net _011625_ (complement)
-    tap: u_regs.cfg_spill_low\[8\]$_SDFFE_PP0P_ from net _019625_ (true)
-    tap: u_ctrl.u_allocator.free_count\[9\]$_SDFF_PP0_ from net _019633_ (true)
-    tap: u_regs.cfg_spill_low\[9\]$_SDFFE_PP0P_ from net _019626_ (true)
-    tap: the waiting fill from net _050403_
+    tap: 20 of the 375 nets behind the count_ahead flops follow a bit of the free count in all 28 cases
+    tap: u_ctrl.u_allocator.free_count[0] from net _026725_ (true)
+    tap: u_regs.cfg_spill_low\[0\]$_SDFFE_PP0P_ from net _017784_ (true)
+    tap: u_ctrl.u_allocator.free_count[1] from net _026729_ (true)
+    tap: u_regs.cfg_spill_low\[1\]$_SDFFE_PP0P_ from net _017785_ (true)
+    tap: u_ctrl.u_allocator.free_count[2] from net _026721_ (true)
+    tap: u_regs.cfg_spill_low\[2\]$_SDFFE_PP0P_ from net _017786_ (true)
+    tap: u_ctrl.u_allocator.free_count[3] from net _026715_ (true)
+    tap: u_regs.cfg_spill_low\[3\]$_SDFFE_PP0P_ from net _017787_ (true)
+    tap: u_ctrl.u_allocator.free_count[4] from net _026695_ (true)
+    tap: u_regs.cfg_spill_low\[4\]$_SDFFE_PP0P_ from net _017788_ (true)
+    tap: u_ctrl.u_allocator.free_count[5] from net _026699_ (true)
+    tap: u_regs.cfg_spill_low\[5\]$_SDFFE_PP1P_ is taken from a net with wires above M4
+    tap: u_regs.cfg_spill_low\[5\]$_SDFFE_PP1P_ from net _011621_ (complement)
+    tap: u_ctrl.u_allocator.free_count[6] from net _026691_ (true)
+    tap: u_regs.cfg_spill_low\[6\]$_SDFFE_PP0P_ from net _017789_ (true)
+    tap: u_ctrl.u_allocator.free_count[7] from net _026707_ (true)
+    tap: u_regs.cfg_spill_low\[7\]$_SDFFE_PP0P_ from net _017790_ (true)
+    tap: u_ctrl.u_allocator.free_count[8] from net _026711_ (true)
+    tap: u_regs.cfg_spill_low\[8\]$_SDFFE_PP0P_ from net _017791_ (true)
+    tap: u_ctrl.u_allocator.free_count[9] from net _026703_ (true)
+    tap: u_regs.cfg_spill_low\[9\]$_SDFFE_PP0P_ from net _017792_ (true)
+    tap: the waiting fill from net _056048_
 
 Nets whose wiring changed
 -------------------------
 
-The wiring of 65 nets differs between the two DEFs. Of these, 36 are in both DEFs, 29 are in the ECO only and 0 in the base only. The edit script names 65 changed nets. Lengths are the sums of the segments' centre lines, without extensions.
+The wiring of 64 nets differs between the two DEFs. Of these, 35 are in both DEFs, 29 are in the ECO only and 0 in the base only. The edit script names 64 changed nets. Lengths are the sums of the segments' centre lines, without extensions.
 
 =============================  =======  ========  ==========================  ==========================  ==================  =================  =======  =====
 Net                            Kind     Change    Layers before               Layers after                Length before (um)  Length after (um)  Removed  Added
 =============================  =======  ========  ==========================  ==========================  ==================  =================  =======  =====
-``_011612_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        8.067               75.012             0        26
-``_011619_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.270               3.546              0        9
-``_011621_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        4.200               21.954             1        22
-``_011625_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        7.596               26.952             1        24
-``_019621_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               62.667             0        57
-``_019622_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.270               17.223             0        34
-``_019623_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               23.709             1        28
-``_019624_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               30.537             0        37
-``_019625_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               32.955             0        44
-``_019626_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.234               63.351             0        26
-``_019627_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.234               3.150              0        10
-``_019629_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        1.602               27.180             0        17
-``_019630_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4 V4 M5  M1 V1 M2 V2 M3 V3 M4 V4 M5  11.178              16.923             1        13
-``_019631_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.882               21.117             2        19
-``_019633_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.936               36.774             0        34
-``_020734_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               5.079              1        17
-``_020735_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               6.138              0        16
-``_020736_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.324               70.719             0        78
-``_050403_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        11.985              81.615             0        77
-``_052639_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        1.091               22.055             3        37
-``meco_differ_8``              regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   66.678             0        97
-``meco_differ_9``              regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   76.062             0        124
-``meco_equal_0``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   52.284             0        83
-``meco_equal_1``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   52.620             0        71
-``meco_equal_2``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   1.074              0        11
-``meco_equal_3``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   1.134              0        11
-``meco_equal_4``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   14.490             0        31
-``meco_equal_5``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   22.254             0        27
-``meco_equal_6``               regular  ECO only  -                           M1 V1 M2 V2 M3              -                   0.342              0        7
-``meco_equal_7``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   14.484             0        28
-``meco_equal_high``            regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   67.134             0        81
-``meco_equal_low``             regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   16.626             0        44
-``meco_equal_top``             regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   17.154             0        35
-``meco_fill_request_allowed``  regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   13.854             0        28
-``meco_fill_request_blocked``  regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   17.520             0        25
-``meco_fill_request_term``     regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   21.510             0        35
-``meco_low_clear_0``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   24.942             0        37
-``meco_low_clear_1``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   24.546             0        29
-``meco_low_clear_2``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   1.800              0        11
-``meco_low_clear_3``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   21.546             0        28
-``meco_low_clear_4``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   66.432             0        39
-``meco_low_clear_6``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   55.308             0        35
-``meco_low_clear_7``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   62.196             0        36
-``meco_low_clear_8``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   86.448             0        72
-``meco_low_clear_9``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   77.034             0        47
-``meco_low_nonzero``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   13.056             0        24
-``meco_low_zero_high``         regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   59.304             0        55
-``meco_low_zero_low``          regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   73.758             0        127
-``meco_low_zero_top``          regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   17.687             0        23
-``net7255``                    regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        1.980               5.634              1        12
-``net7256``                    regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        11.619              16.083             1        7
-``spare_g003_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        5.148               4.540              28       36
-``spare_g004_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.219               3.066              41       27
-``spare_g004_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        7.755               7.146              74       57
-``spare_g009_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        5.994               6.001              27       24
-``spare_g014_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        8.787               9.474              47       80
-``spare_g017_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.986               4.882              31       30
-``spare_g032_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        8.247               5.973              81       70
-``spare_g033_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        6.840               5.696              73       72
-``spare_g034_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        5.497               5.308              44       41
-``spare_g034_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        9.738               6.549              75       59
-``spare_g035_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        3.654               3.459              24       20
-``spare_g035_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        6.243               5.439              68       69
-``spare_g038_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        7.812               6.624              69       73
-``spare_g042_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        3.924               3.573              32       27
+``_011621_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4 V4 M5  M1 V1 M2 V2 M3 V3 M4 V4 M5  15.240              28.146             0        25
+``_017784_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.324               16.406             0        15
+``_017785_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.324               16.599             1        27
+``_017786_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               20.283             1        39
+``_017787_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.162               20.187             0        37
+``_017788_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.216               27.090             0        34
+``_017789_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.216               46.953             1        40
+``_017790_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.216               47.955             1        53
+``_017791_``                   regular  changed   M1 V1 M2                    M1 V1 M2 V2 M3 V3 M4        0.216               42.336             1        49
+``_017792_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.270               49.689             0        60
+``_026691_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.612               16.359             1        24
+``_026695_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.954               15.048             0        18
+``_026699_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.972               3.942              1        6
+``_026703_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        2.097               16.649             0        14
+``_026707_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        1.422               16.596             0        19
+``_026711_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.666               21.060             0        20
+``_026715_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.954               21.168             0        24
+``_026721_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        1.782               19.914             1        22
+``_026725_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        2.232               3.762              0        8
+``_026729_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        0.918               1.689              1        7
+``_056048_``                   regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        9.882               28.878             0        26
+``_056065_``                   regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        2.556               12.508             10       32
+``meco_differ_8``              regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   31.362             0        33
+``meco_differ_9``              regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   16.002             0        27
+``meco_equal_0``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   0.774              0        11
+``meco_equal_1``               regular  ECO only  -                           M1 V1 M2 V2 M3              -                   0.450              0        7
+``meco_equal_2``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   16.404             0        27
+``meco_equal_3``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   17.736             0        20
+``meco_equal_4``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   18.420             0        25
+``meco_equal_5``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   13.734             0        17
+``meco_equal_6``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   12.384             0        19
+``meco_equal_7``               regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   11.454             0        19
+``meco_equal_high``            regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   15.072             0        23
+``meco_equal_low``             regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   30.306             0        35
+``meco_equal_top``             regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   16.134             0        32
+``meco_fill_request_allowed``  regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   11.862             0        33
+``meco_fill_request_blocked``  regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   13.284             0        27
+``meco_fill_request_term``     regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   8.010              0        15
+``meco_low_clear_0``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   23.064             0        23
+``meco_low_clear_1``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   23.754             0        31
+``meco_low_clear_2``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   11.994             0        19
+``meco_low_clear_3``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   10.818             0        19
+``meco_low_clear_4``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   36.462             0        39
+``meco_low_clear_6``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   13.920             0        19
+``meco_low_clear_7``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   14.682             0        23
+``meco_low_clear_8``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   14.634             0        19
+``meco_low_clear_9``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   10.512             0        23
+``meco_low_nonzero``           regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   14.856             0        27
+``meco_low_zero_high``         regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   27.612             0        20
+``meco_low_zero_low``          regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   3.066              0        12
+``meco_low_zero_top``          regular  ECO only  -                           M1 V1 M2 V2 M3 V3 M4        -                   9.254              0        19
+``spare_g003_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        7.218               6.930              56       48
+``spare_g004_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.248               3.042              37       27
+``spare_g004_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        7.242               5.898              71       73
+``spare_g010_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.921               4.608              36       40
+``spare_g016_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.813               4.612              31       34
+``spare_g032_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        3.438               3.546              39       38
+``spare_g032_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        7.749               5.328              65       51
+``spare_g036_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        4.039               3.711              42       34
+``spare_g036_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        8.379               6.795              72       85
+``spare_g040_lo``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        8.640               8.391              47       50
+``spare_g057_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        5.562               6.296              55       75
+``spare_g059_hi``              regular  changed   M1 V1 M2 V2 M3              M1 V1 M2 V2 M3 V3 M4        3.834               4.282              22       27
+``spare_g059_lo``              regular  changed   M1 V1 M2 V2 M3 V3 M4        M1 V1 M2 V2 M3 V3 M4        6.255               5.217              69       54
 =============================  =======  ========  ==========================  ==========================  ==================  =================  =======  =====
 
 Layers changed
@@ -256,13 +253,13 @@ Removed and added count the routing elements with a shape on the layer, and nets
 =====  =====  =======  =====  ====
 Layer  Type   Removed  Added  Nets
 =====  =====  =======  =====  ====
-M1     metal  136      163    61
-V1     via    136      163    61
-M2     metal  567      750    65
-V2     via    171      291    65
-M3     metal  325      1731   65
-V3     via    7        817    64
-M4     metal  12       1257   64
+M1     metal  130      156    58
+V1     via    130      156    58
+M2     metal  525      658    64
+V2     via    153      247    64
+M3     metal  284      1204   64
+V3     via    7        515    63
+M4     metal  12       798    63
 V4     via    0        0      0
 M5     metal  0        0      0
 V5     via    0        0      0
@@ -284,4 +281,4 @@ Summary
 
 ::
 
-    change list: 29 spare cells, 65 nets rewired, layers changed: M1 V1 M2 V2 M3 V3 M4; unchanged: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+    change list: 29 spare cells, 64 nets rewired, layers changed: M1 V1 M2 V2 M3 V3 M4; unchanged: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad

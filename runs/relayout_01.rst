@@ -187,3 +187,5 @@ Not signed off in this run
   from ``--only slack``, the ECO's own checks pass), but not in this run's
   clone and not signed off. ``runs/meco_change_list.rst`` still describes
   the ECO on meco_02's base.
+
+The four levels are taken up in ``runs/relayout_02.rst``.

@@ -52,3 +52,7 @@ relayout_01,4d99e81,first whole sign-off of svu_1g on the mended RTL (FAIL: cloc
 relayout_01,4d99e81,first whole sign-off of svu_b16 on the mended RTL (FAIL: clock pin slew 60.8 ps at TT),93.2,0.0,4.1,,0,13912,94967,,relayout_01.rst
 relayout_01,4d99e81,whole sign-off of svu_lp on the mended RTL with --record (PASS),64.1,0.0,1.0,,0,13445,91652,53.6,relayout_01.rst
 relayout_01,d40554d,second whole sign-off of svu_b16 after the repair after routing (FAIL: clock pin slew 60.77 ps at TT),92.2,0.0,2.7,,0,13913,94968,,relayout_01.rst
+relayout_02,dfa9107,whole sign-off of svu_eco on the mended RTL with --record (PASS),89.9,0.0,7.7,,0,12965,86597,52.5,relayout_02.rst
+relayout_02,dfa9107,whole sign-off of svu_1g on the mended RTL with --record (PASS),28.8,0.0,5.3,,0,13243,89348,,relayout_02.rst
+relayout_02,5664890,whole sign-off of svu_b16 with the clock leaf split with --record (PASS),90.5,0.0,3.3,,0,13914,94969,,relayout_02.rst
+relayout_02,5664890,whole sign-off of svu_lp_meco on the mended RTL with --record (FAIL: directed test on the routed netlist),64.1,0.0,1.0,,0,13445,91652,53.6,relayout_02.rst

@@ -41,22 +41,22 @@ svu_1g,bench_pop_latency_cycles,5
 svu_1g,bench_refill_wait_pops,9
 svu_1g,bench_spill_errors_kept,2
 svu_1g,bench_staging_reuse_fills,4
-svu_1g,bench_starved_fill_wait_cycles,87
+svu_1g,bench_starved_fill_wait_cycles,83
 svu_1g,bench_waiting_push_spills,5
 svu_1g,bench_workload_stall_share,0.2243
-svu_1g,cell_area_um2,12832.4
+svu_1g,cell_area_um2,13242.5
 svu_1g,core_area_um2,48037
 svu_1g,die_area_um2,49047.1
-svu_1g,excepted_endpoints,11266
+svu_1g,excepted_endpoints,4778
 svu_1g,exceptions,24
-svu_1g,hold_slack_ns,0.001055
+svu_1g,hold_slack_ns,0.005274
 svu_1g,max_delays_ns,11.8
 svu_1g,period_ns,1
-svu_1g,power_mw,145.648
-svu_1g,setup_slack_ns,0.033573
-svu_1g,synth_cells,64043
-svu_1g,timed_endpoints,68064
-svu_1g,wire_length_um,900821
+svu_1g,power_mw,145.908
+svu_1g,setup_slack_ns,0.028808
+svu_1g,synth_cells,65098
+svu_1g,timed_endpoints,68478
+svu_1g,wire_length_um,927263
 svu_b16,bench_abandoned_bursts_reissued,2
 svu_b16,bench_borrowed_op_share,0.491
 svu_b16,bench_disjoint_ops_per_cycle,4
@@ -70,21 +70,21 @@ svu_b16,bench_pop_latency_cycles,5
 svu_b16,bench_refill_wait_pops,9
 svu_b16,bench_spill_errors_kept,2
 svu_b16,bench_staging_reuse_fills,4
-svu_b16,bench_starved_fill_wait_cycles,98
+svu_b16,bench_starved_fill_wait_cycles,81
 svu_b16,bench_workload_stall_share,0.159
-svu_b16,cell_area_um2,13670
+svu_b16,cell_area_um2,13914.1
 svu_b16,core_area_um2,56770.4
 svu_b16,die_area_um2,57868
-svu_b16,excepted_endpoints,12196
+svu_b16,excepted_endpoints,5034
 svu_b16,exceptions,24
-svu_b16,hold_slack_ns,0.006619
+svu_b16,hold_slack_ns,0.003346
 svu_b16,max_delays_ns,13.05
 svu_b16,period_ns,1.25
-svu_b16,power_mw,141.816
-svu_b16,setup_slack_ns,0.124354
-svu_b16,synth_cells,67343
-svu_b16,timed_endpoints,70506
-svu_b16,wire_length_um,979773
+svu_b16,power_mw,141.894
+svu_b16,setup_slack_ns,0.090468
+svu_b16,synth_cells,69740
+svu_b16,timed_endpoints,70918
+svu_b16,wire_length_um,1.00611e+06
 svu_eco,bench_abandoned_bursts_reissued,2
 svu_eco,bench_borrowed_op_share,0.49
 svu_eco,bench_disjoint_ops_per_cycle,4
@@ -98,22 +98,22 @@ svu_eco,bench_pop_latency_cycles,5
 svu_eco,bench_refill_wait_pops,9
 svu_eco,bench_spill_errors_kept,2
 svu_eco,bench_staging_reuse_fills,4
-svu_eco,bench_starved_fill_wait_cycles,87
+svu_eco,bench_starved_fill_wait_cycles,83
 svu_eco,bench_waiting_push_spills,5
 svu_eco,bench_workload_stall_share,0.2243
-svu_eco,cell_area_um2,12739.6
+svu_eco,cell_area_um2,12965.3
 svu_eco,core_area_um2,48037
 svu_eco,die_area_um2,49047.1
-svu_eco,excepted_endpoints,11266
+svu_eco,excepted_endpoints,4778
 svu_eco,exceptions,24
-svu_eco,hold_slack_ns,0.00792
+svu_eco,hold_slack_ns,0.007667
 svu_eco,max_delays_ns,13.05
 svu_eco,period_ns,1.25
-svu_eco,power_mw,118.25
-svu_eco,setup_slack_ns,0.089989
-svu_eco,synth_cells,83819
-svu_eco,timed_endpoints,68064
-svu_eco,wire_length_um,872367
+svu_eco,power_mw,118.442
+svu_eco,setup_slack_ns,0.089934
+svu_eco,synth_cells,86510
+svu_eco,timed_endpoints,68478
+svu_eco,wire_length_um,937926
 svu_lp,bench_abandoned_bursts_reissued,2
 svu_lp,bench_borrowed_op_share,0.49
 svu_lp,bench_disjoint_ops_per_cycle,4
@@ -156,19 +156,19 @@ svu_lp_meco,bench_pop_latency_cycles,5
 svu_lp_meco,bench_refill_wait_pops,9
 svu_lp_meco,bench_spill_errors_kept,2
 svu_lp_meco,bench_staging_reuse_fills,4
-svu_lp_meco,bench_starved_fill_wait_cycles,88
+svu_lp_meco,bench_starved_fill_wait_cycles,84
 svu_lp_meco,bench_waiting_push_spills,5
 svu_lp_meco,bench_workload_stall_share,0.2243
-svu_lp_meco,cell_area_um2,13135.3
+svu_lp_meco,cell_area_um2,13444.9
 svu_lp_meco,core_area_um2,48037
 svu_lp_meco,die_area_um2,49047.1
-svu_lp_meco,excepted_endpoints,10570
+svu_lp_meco,excepted_endpoints,4778
 svu_lp_meco,exceptions,24
-svu_lp_meco,hold_slack_ns,0.003504
+svu_lp_meco,hold_slack_ns,0.000953
 svu_lp_meco,max_delays_ns,13.05
 svu_lp_meco,period_ns,1.25
-svu_lp_meco,power_mw,71.7036
-svu_lp_meco,setup_slack_ns,0.083574
-svu_lp_meco,synth_cells,62706
-svu_lp_meco,timed_endpoints,68140
-svu_lp_meco,wire_length_um,892568
+svu_lp_meco,power_mw,71.7864
+svu_lp_meco,setup_slack_ns,0.064137
+svu_lp_meco,synth_cells,64564
+svu_lp_meco,timed_endpoints,68554
+svu_lp_meco,wire_length_um,963975

@@ -1,0 +1,154 @@
+Sign-off of the remaining levels on the mended RTL (relayout_02)
+================================================================
+
+``runs/relayout_01.rst`` left ``svu_eco``, ``svu_1g``, ``svu_b16`` and
+``svu_lp_meco`` laid out on the mended RTL but not signed off. This run
+takes them up in the clone of relayout_01, brought to the commit named with
+each figure, with the lock folder beside it. Each level was signed off
+with ``signoff run signoff/LEVEL.toml --record``, two runs at a time.
+
+Layouts
+-------
+
+``make final eco-final`` and ``make final-1g eco-final-1g`` on the clone
+repeated the detailed route of ``svu`` and ``svu_1g`` from their global
+route, since the route hook had changed since those stages ran. The final
+DEF of ``svu`` came out byte for byte equal to the one that relayout_01
+signed off (SHA-256 a72a44c9...), and so did that of ``svu_lp`` after
+``make final-lp`` with the new repair script (917e5e58...). The ECO stage
+of ``svu_1g`` made the same two hold buffers and the same clock leaf
+resize as in relayout_01.
+
+``svu_b16`` failed clock pin slew twice in relayout_01 on one leaf,
+``clkbuf_leaf_132_clk_core``. We read its sinks on the routed database:
+58 registers over a box of 29 by 24 um, already driven by a BUFx12f, the
+largest buffer of the tree's list. With the router's extraction the leaf
+reads 79 ps at SS, and 60.9 ps at TT with sign-off's TT parasitics (sign-off
+read 60.77 ps). Its slew is mostly wire, so it scales less between corners
+than the cell-bound leaves that set the 85 ps bound, and a larger buffer is
+not to be had. The repair after routing (``flow/route_eco.tcl``) now splits
+such a leaf: a buffer of the largest size whose register sinks still read
+above ``ROUTE_ECO_CLOCK_SPLIT`` at SS keeps the half of its sinks nearer to
+it, and the other half moves to a second buffer of the same size on the
+same input net, placed at that half's centre. Only buffers that drive no
+other tree buffer are split, after a first try split the root buffer
+``clkbuf_0_clk_core`` as well. ``svu_b16`` sets the split at 75 ps and the
+drive bound at 82 ps, which also takes ``clkbuf_leaf_56_clk_core`` (BUFx6f,
+48 sinks, 84.8 ps at SS and 59.3 ps at TT) one size up. The repair then
+resized 37 tree buffers, split the one leaf into 29 and 29 sinks, and
+buffered one staging macro input (-5.6 ps at FF in the router's view);
+detailed routing ended at 0 violations. With the router's extraction no
+register clock pin then read above 58 ps at TT. ``svu_lp`` does not set the
+split, and its final DEF is unchanged.
+
+``make synth-meco meco-final`` rebuilt the metal-only ECO on ``svu_lp``'s
+signed-off layout: 29 spare cells and 64 nets, with 0 violations on the
+routed nets. ``make meco-change-list`` then found changes on M1, V1, M2,
+V2, M3, V3 and M4 only, and wrote ``runs/meco_change_list.rst`` anew.
+
+Sign-off
+--------
+
+``svu_1g`` (``-j 6``, 50 min) and ``svu_eco`` (``-j 4``) went side by
+side at commit dfa9107, then ``svu_b16`` (``-j 6``) at 5664890 beside
+``svu_lp_meco`` (``-j 6``). No run was stopped. The machine's memory in use
+stayed at or below 41 GB of 47, sampled every 20 s.
+
+::
+
+   SIGNOFF PASS svu_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS svu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS svu_b16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``svu_eco``
+     - ``svu_1g``
+     - ``svu_b16``
+   * - setup at SS
+     - +89.9 ps
+     - +28.8 ps
+     - +90.5 ps
+   * - hold at SS / FF
+     - +20.2 / +7.7 ps
+     - +15.9 / +5.3 ps
+     - +17.5 / +3.3 ps
+   * - power at TT
+     - 118.44 mW
+     - 145.91 mW
+     - 141.89 mW
+   * - static drop VDD / VSS
+     - 1.31 / 2.18%
+     - 1.27 / 1.61%
+     - 1.73 / 1.50%
+   * - clock pin slew (TT), port skew (SS)
+     - 49.4, 23.0 ps
+     - 56.9, 15.7 ps
+     - 52.7, 21.7 ps
+   * - placed cells
+     - 86,597
+     - 89,348
+     - 94,969
+   * - cell area
+     - 12,965 um2 (goal at most 13,000)
+     - 13,243 um2
+     - 13,914 um2
+   * - operations a cycle, pop latency
+     - 3.10, 5 cycles
+     - 3.10, 5 cycles
+     - 3.36, 5 cycles
+
+The ECO's cell area is 35 um2 under its goal of 13,000 um2, against 260
+um2 on the layout of release 1.3, since the mended logic is about 2% larger. The
+grade's clock pin slew fell from 64.4 to 56.9 ps with the upsized leaf,
+and the derivative's from 60.8 to 52.7 ps with the split one; its port
+skew stayed at 21.7 ps. Every run's mutant check passed with the same four
+survivors as ``svu`` in relayout_01: the done FIFO's write-side reset
+register stuck at 0 and the register port's reset level in the access
+term (7 and 10, 8 and 10 in the derivative's draw), and 90 and 95. The
+internal checks now catch the first two (``doc/test_plan.rst``).
+
+``svu_lp_meco`` (``-j 6``, 49 min) failed one item::
+
+   SIGNOFF FAIL svu_lp_meco (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen (18 of 18), equiv (6 of 6), rtl, bench, slack, electrical,
+clocks, drop and power checks passed. Setup was +64.1 ps, hold at SS / FF
++6.1 / +0.95 ps, power 71.79 mW and drop 0.60 / 0.80%, the figures of
+``svu_lp``. The bench passed 12 of 12 on the RTL, and the gate-level runs
+of the synthesized netlist passed all twelve tests from all four start
+states. On the routed netlist eleven tests passed and the directed test
+failed from all four start states::
+
+   ERROR 37892.810 ns core_cycle=30314 test=directed: starved fill: case not reached (FREE_PAGES 1 before
+   and 1 during the wait, page 1 in memory 1 and read 0 times when the crossing pop was taken, pushing
+   pipes idle 0 and held 215 pipe cycles, expected 0, 0, 1, 0, 0 and above 0)
+
+The test builds its starved-fill case from pushes on pipes 1 to 3 while a
+fill waits, and here they took three pages instead of four, so one page
+stayed free and the case was not set up. We read the sign-off logs of the
+three levels that hold the revision's netlists. In the sign-off command's
+gate-level runs every routed netlist takes longer than its synthesized
+netlist over the same test: the workload test ends at cycle 7,939 against
+7,763 on ``svu``, ``svu_lp`` and ``svu_lp_meco`` alike, with the same
+throughput in its measured window, and the directed test reaches its first
+case 80 cycles later, which is one ``clk_reg`` period (8 core cycles) for
+each of the ten register accesses that come before it. The equiv check proves the routed netlist of
+``svu_lp_meco`` equal to its synthesized netlist register by register, so
+the shift comes from how the runs meet the netlists. Our reading, not yet
+checked, is that the bench samples ``reg_ack`` at the same ``clk_reg`` edge
+that sets it, and sees it one edge later once the clock reaches the
+register through the tree. ``svu`` and ``svu_lp`` pass
+under the same shift; the ECO's case does not. We have not yet shown the
+cause in a run of our own, and the level is not signed off.
+
+Records
+-------
+
+``--record`` renewed the figures of all four levels in
+``runs/signoff.csv``; those of ``svu_lp_meco`` come from its failed run.
+``doc/layout_1g.png``, ``doc/layout_b16.png`` and ``doc/layout_meco.png``
+were drawn again from these layouts, and ``runs/meco_change_list.rst``
+from the new ECO.
