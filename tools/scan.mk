@@ -9,6 +9,10 @@ SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
 SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.txt
 SCAN_SIM = timeout $(SCAN_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --cache $(SCAN_DIR)/cache
 
+# The same simulator without a cache folder, for runs that go side by side,
+# each with a cache of its own
+NETLIST_SIM = timeout $(SCAN_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --threads 1
+
 .PHONY: scan-shift scan-shift-bad
 
 # The layout is built only when its netlist is missing.
