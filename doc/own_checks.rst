@@ -89,6 +89,10 @@ Check                           What it holds                                 Ba
 ``make bench-meco-base``        the added test fails on the revision's RTL    (the test itself, on the
                                 and netlist with a spill write on AXI, and    revision)
 ``make bench-meco-netlist``     passes on the ECO's netlist
+``make bench-meco-routed``      every locked run of the ECO's bench passes    the routed netlist with one spare
+                                on its routed netlist, without tap, fill and  XNOR of the edit made an XOR,
+                                decap cells, in the netlist simulator with    where the added test must fail
+                                the kit's cell models                         on the spill write
 ``make meco-tap-slack``         setup slack at SS behind every tapped net,    the same reading with a bound of
                                 from the revision's sign-off, above 50 ps     100 ps
 ``make meco-edit-hold``         hold at FF behind every changed net in both   a copy of the ECO's table with one

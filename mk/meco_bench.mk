@@ -189,3 +189,78 @@ bench-meco-netlist: $(MECO_DESIGN)
 		fi; \
 	done < $(MECO_BENCH_DIR)/netlist/runs.txt; \
 	exit $$status
+
+# ROUTED NETLIST
+# Every locked run of the ECO's bench on its routed netlist, in the simulator
+# of the netlist checks with the kit's cell models, MECO_ROUTED_JOBS at a
+# time. This stands in for the sign-off command's gate-level run of the
+# directed test (signoff/pending). Tap, fill and decap cells hold no logic and
+# have no model, so they are taken out first. The bad case swaps the first
+# spare XNOR of the edit for an XOR, and its run of the added test must fail
+# on the spill write.
+MECO_ROUTED_DIR = $(MECO_BENCH_DIR)/routed
+MECO_ROUTED_NETLIST ?= $(MECO_RESULTS)/final.v
+MECO_ROUTED_JOBS ?= 4
+MECO_PHYSICAL_CELLS = (TAPCELL|FILLER|FILLERxp5|DECAPx[0-9]+)_ASAP7_75t_(L|R|SL)
+
+.PHONY: bench-meco-routed bench-meco-routed-bad
+
+# Run every line of $(2)/runs.txt on the netlist $(1), one log and one result each
+define meco_routed_runs
+	test -f $(1) || { echo "netlist $(1) is missing"; exit 1; }; \
+	[ -n "$(RESET_X_KIT_MODELS)" ] || { echo "no cell models in $(FLOW_HOME)"; exit 1; }; \
+	bench=$(MECO_BENCH_TB); \
+	[ -f "$$bench/svu_tb.sv" ] || { echo "no bench in '$$bench', from $(MECO_DESIGN)"; exit 1; }; \
+	mkdir -p $(2)/cells; rm -f $(2)/*.result $(2)/run.*.log; \
+	awk '/^primitive /{inside=1; keep=!seen[$$2]++} inside && keep {print} /^endprimitive/{inside=0}' \
+		$(RESET_X_KIT_MODELS) > $(2)/cells/primitives.v; \
+	for vt in R L SL; do \
+		awk '/^primitive /{inside=1} !inside {print} /^endprimitive/{inside=0}' $(RESET_X_KIT_MODELS) \
+			| sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(2)/cells/cells_$$vt.v; \
+	done; \
+	grep -v -E '^ *$(MECO_PHYSICAL_CELLS) [^ ]+ \(\);$$' $(1) > $(2)/netlist.v; \
+	! grep -q -E '$(MECO_PHYSICAL_CELLS)' $(2)/netlist.v || { echo "tap, fill or decap cells left in $(2)/netlist.v"; exit 1; }; \
+	printf '%s\n' -I$$bench $$bench/svu_tb.sv $(2)/cells/primitives.v $(2)/cells/cells_R.v \
+		$(2)/cells/cells_L.v $(2)/cells/cells_SL.v $(filter-out %_ASAP7_75t_L.sv,$(SIM_MODELS)) $(2)/netlist.v > $(2)/files.f; \
+	run_one() { \
+		name=$(call meco_run_name,$$1); log=$(2)/run.$$name.log; \
+		$(NETLIST_SIM) --cache $(2)/cache.$$name -f $(2)/files.f --top $(SIM_TOP) $$1 +period_ns=$(SIM_PERIOD) \
+			< /dev/null > $$log 2>&1; \
+		code=$$?; \
+		last=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+		if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' -e ': error:' $$log; then \
+			echo "PASS  $$name  $$(grep '^SUMMARY' $$log | grep -o 'cycles=[0-9]*')" > $(2)/$$name.result; \
+		else \
+			echo "FAIL  $$name  exit $$code, $$(grep -m 1 -e '^ERROR' -e 'rror' $$log | cut -c 1-200)" > $(2)/$$name.result; \
+		fi; \
+	}; \
+	count=0; \
+	while IFS= read -r args; do \
+		run_one "$$args" & \
+		count=$$((count + 1)); \
+		if [ $$((count % $(MECO_ROUTED_JOBS))) -eq 0 ]; then wait; fi; \
+	done < $(2)/runs.txt; \
+	wait; \
+	while IFS= read -r args; do cat $(2)/$(call meco_run_name,$$args).result; done < $(2)/runs.txt
+endef
+
+bench-meco-routed: SCAN_TIMEOUT = $(MECO_NETLIST_TIMEOUT)
+bench-meco-routed: $(MECO_DESIGN)
+	@rm -rf $(MECO_ROUTED_DIR)/good; mkdir -p $(MECO_ROUTED_DIR)/good; \
+	$(call meco_design,$(MECO_DESIGN),'\n'.join(d['bench']['plusargs'])) > $(MECO_ROUTED_DIR)/good/runs.txt; \
+	$(call meco_routed_runs,$(MECO_ROUTED_NETLIST),$(MECO_ROUTED_DIR)/good) | tee $(MECO_ROUTED_DIR)/good/results.txt; \
+	passed=$$(grep -c '^PASS' $(MECO_ROUTED_DIR)/good/results.txt); \
+	failed=$$(grep -c -v '^PASS' $(MECO_ROUTED_DIR)/good/results.txt); \
+	echo "bench-meco-routed: $$passed passed, $$failed failed on $(MECO_ROUTED_NETLIST)"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $$(wc -l < $(MECO_ROUTED_DIR)/good/runs.txt) ]
+
+bench-meco-routed-bad: SCAN_TIMEOUT = $(MECO_NETLIST_TIMEOUT)
+bench-meco-routed-bad: $(MECO_DESIGN)
+	@rm -rf $(MECO_ROUTED_DIR)/bad; mkdir -p $(MECO_ROUTED_DIR)/bad; \
+	spare=$$(sed -n 's/^connect: \([^/]*\)\/A (XNOR2x1_ASAP7_75t_L) .*/\1/p' $(MECO_EDIT)/edit.rpt | head -n 1); \
+	[ -n "$$spare" ] || { echo "no spare XNOR in $(MECO_EDIT)/edit.rpt"; exit 1; }; \
+	sed "s/^ *XNOR2x1_ASAP7_75t_L $$spare (/ XOR2x1_ASAP7_75t_L $$spare (/" $(MECO_ROUTED_NETLIST) > $(MECO_ROUTED_DIR)/bad.v; \
+	[ $$(grep -c "^ XOR2x1_ASAP7_75t_L $$spare (" $(MECO_ROUTED_DIR)/bad.v) -eq 1 ] || { echo "spare $$spare not swapped"; exit 1; }; \
+	echo "$(MECO_JOINT_RUN)" > $(MECO_ROUTED_DIR)/bad/runs.txt; \
+	$(call meco_routed_runs,$(MECO_ROUTED_DIR)/bad.v,$(MECO_ROUTED_DIR)/bad); \
+	$(call meco_expect_spill_write,$(MECO_ROUTED_DIR)/bad/run.$(call meco_run_name,$(MECO_JOINT_RUN)).log,bench-meco-routed-bad with $$spare as XOR)

@@ -50,7 +50,7 @@ SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-b
                      meco-change-list-bad check-meco check-meco-bad check-floorplan-meco scan-shift-meco \
                      scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad withdrawn-meco \
                      withdrawn-meco-bad equiv-meco equiv-meco-bad bench-meco-base bench-meco-netlist-base \
-                     bench-meco-netlist meco-edit-hold meco-tap-slack-bad meco-edit-hold-bad
+                     bench-meco-netlist bench-meco-routed bench-meco-routed-bad meco-edit-hold meco-tap-slack-bad meco-edit-hold-bad
 
 signoff: signoff-layouts
 	status=0; \
