@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {$::env(SVU_SPARE_PITCH) * $dbu}]
-set fine_pitch [expr {$::env(SVU_SPARE_FINE_PITCH) * $dbu}]
+set fine_pitch [expr {$::env(SVU_SPARE_FINE_PITCH) * double($dbu)}]
 set halo [expr {round($::env(SVU_SPARE_HALO) * $dbu)}]
 
 # THE MIX OF A GROUP
