@@ -14,9 +14,12 @@ the frozen database ``svu`` on the installed kit, and the ECO database
 ``svu_eco``, which re-closes it on the updated kit (*Kit update*). A third
 database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
 and a layout of its own (*Speed grade svu_1g*). Measured
-figures come from one ``make signoff`` on a clean clone of commit 2635056,
-which signed off both. Each figure names its run, signoff_05 for ``svu``
-and eco_02 for ``svu_eco``, and a figure of ``svu`` holds for ``svu_eco``
+figures come from the sign-off runs of the current layouts, relayout_01
+for ``svu`` and relayout_02 for ``svu_eco``, ``svu_1g``, ``svu_b16``,
+``svu_lp`` and ``svu_lp_meco``. Every level passed except
+``svu_lp_meco``, which ends open and is not signed off (*Metal-only ECO
+svu_lp_meco*).
+Each figure names its run, and a figure of ``svu`` holds for ``svu_eco``
 unless the ECO's own figure is given beside it.
 
 Outline and notch
@@ -47,15 +50,15 @@ supply mesh.
 
 * The floorplan puts a placement blockage and a routing blockage on every
   layer over the notch, and removes the row just below it. The floorplan
-  check holds the placed layout to this. The routed DEF of signoff_05 keeps
-  only the placement blockage, and that of eco_02 keeps the routing
-  blockages as well. In neither does any wire, via or cell enter the notch.
-* The block's shapes come close to both notch edges. In signoff_05 signal
-  wires on M2 and M3 end within about 0.06 um of the notch's west edge, the
+  check holds the placed layout to this. The routed DEF of ``svu``
+  (relayout_01) keeps only the placement blockage, and that of ``svu_eco``
+  (relayout_02) keeps the routing blockages as well. In neither does any wire, via or cell enter the notch.
+* The block's shapes come close to both notch edges. In the routed DEF of
+  relayout_01 signal wires on M2 and M3 end within about 0.06 um of the notch's west edge, the
   M1 and M2 rails within 0.02 um of it, and the M9 straps under the notch stop
   1.0 um below it. The intersection unit must therefore keep the kit's
   spacing on its own side, or the parent's DRC must run across the boundary.
-  The wires that the ECO routed again keep the same distance (eco_02).
+  The wires of ``svu_eco`` keep the same distances (relayout_02).
 * Bank ``g_bank[11]`` (the third bank of pipe 3) stands against the notch's
   west edge, with its pin channel between it and the notch.
 * The notch edges carry no pin. The intersection unit has no signal to or
@@ -77,7 +80,7 @@ layers of their edge, with the first pin on the lower layer. Buses are placed
 most significant bit first, that is, from the west on the south and north
 edges and from the south on the west and east edges.
 
-.. list-table:: Pin groups by edge, from the routed DEF of signoff_05
+.. list-table:: Pin groups by edge, from the routed DEF of relayout_01
    :header-rows: 1
 
    * - edge
@@ -157,8 +160,9 @@ edges and from south to north on the west and east edges.
 The pitch is about 0.5 um on the south edge, 0.29 um on the west edge,
 0.64 um on the north edge and 2.7 um on the east edge. The supply pins
 ``VDD`` and ``VSS`` are the block's M9 straps (*Supply*). Every pin is
-placed by the floorplan script and fixed, and the sign-off of eco_02 found
-no change of pin, pin order or outline against the frozen layout.
+placed by the floorplan script and fixed, and the sign-off of ``svu_eco``
+(relayout_02) found no change of pin, pin order or outline against the
+frozen layout.
 
 Clocks
 ------
@@ -209,7 +213,7 @@ In the ``shift`` mode all three clock pins take the 10 ns shift clock. Each
 scan chain keeps to one clock, so the phase between the three pins does not
 matter for shifting.
 
-.. list-table:: Mean clock arrival at the registers from the clock pin
+.. list-table:: Mean clock arrival at the port registers from the clock pin
    :header-rows: 1
 
    * - clock
@@ -218,32 +222,32 @@ matter for shifting.
      - TT
      - FF
    * - ``clk_core``
-     - ``svu``, signoff_05
-     - 256 ps
-     - 187 ps
-     - 149 ps
+     - ``svu``, relayout_01
+     - 266 ps
+     - 193 ps
+     - 152 ps
    * -
-     - ``svu_eco``, eco_02
-     - 261 ps
-     - 191 ps
-     - 151 ps
+     - ``svu_eco``, relayout_02
+     - 272 ps
+     - 197 ps
+     - 155 ps
    * - ``clk_axi``
-     - ``svu``, signoff_05
-     - 120 ps
-     - 88 ps
-     - 70 ps
+     - ``svu``, relayout_01
+     - 118 ps
+     - 86 ps
+     - 68 ps
    * -
-     - ``svu_eco``, eco_02
-     - 122 ps
-     - 89 ps
-     - 71 ps
+     - ``svu_eco``, relayout_02
+     - 120 ps
+     - 87 ps
+     - 69 ps
    * - ``clk_reg``
-     - ``svu``, signoff_05
+     - ``svu``, relayout_01
      - 78 ps
      - 56 ps
      - 43 ps
    * -
-     - ``svu_eco``, eco_02
+     - ``svu_eco``, relayout_02
      - 80 ps
      - 57 ps
      - 43 ps
@@ -252,11 +256,11 @@ The port budgets below count from these mean arrivals and not from the clock
 pin. The parent's registers on each interface must be clocked at the same
 mean arrival as the database that it integrates, or the difference comes
 out of the parent's side of the budget. The added wire capacitance of the
-updated kit delays the ECO database's trees by up to 5.2 ps (``clk_core`` at
-SS). The block's port
-registers lie within 18.9 ps of the mean (``clk_core`` at SS), and the
-clock-pin slew is 50.8 ps at TT (signoff_05). On ``svu_eco`` these are
-19.2 ps and 52.3 ps (eco_02).
+updated kit delays the ECO database's trees by up to 5.8 ps (``clk_core`` at
+SS). The block's port registers lie within 22.7 ps of the mean
+(``clk_core`` at SS), and the clock-pin slew is 48.1 ps at TT
+(relayout_01). On ``svu_eco`` these are 23.0 ps and 49.4 ps
+(relayout_02).
 
 Port budgets
 ------------
@@ -343,8 +347,10 @@ driven by ``BUFx2_ASAP7_75t_R``.
   the synchronized core reset, so the worst output path of every pipe starts
   at the release flop of the core reset synchronizer and not at a port
   register. Inside the block it
-  keeps +185.2 ps of setup slack at SS (signoff_05) and +172.7 ps on
-  ``svu_eco`` (eco_02). The worst input path keeps +210.7 and +196.7 ps.
+  keeps +175.5 ps of setup slack at SS, and the worst input path, from
+  ``pipe3_rsp_credit``, keeps +153.1 ps (``scripts/port_paths.tcl`` on the
+  layout of relayout_01). On ``svu_eco`` the sign-off timing gives +160.6
+  and +138.2 ps (relayout_02), and the script has not yet run on it.
 
 Resets
 ------
@@ -427,7 +433,7 @@ The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 and M9 that carries no signal. The M9 straps run north to south, 1.6 um wide
 at a pitch of 5.4 um for each rail, with the VSS straps 2.7 um off the VDD
 straps. These straps are the pins ``VDD`` and ``VSS`` (57 and 58 shapes in
-signoff_05).
+the routed DEF of relayout_01).
 
 The parent feeds each rail through 16 um landings on these straps, every
 40 um in x and y, with the VSS landings half a pitch off the VDD landings in
@@ -435,7 +441,7 @@ both. Until the parent fixes the phase, both patterns are centred on the
 die. Landings that would leave the die or enter the notch are left out.
 Sign-off places a source point every 4 um along each strap under a landing.
 
-.. list-table:: Feed points, signoff_05 and eco_02 (``signoff/svu.design.toml``, ``[power]``)
+.. list-table:: Feed points, relayout_01 and relayout_02 (``signoff/svu.design.toml``, ``[power]``)
    :header-rows: 1
 
    * - rail
@@ -454,8 +460,8 @@ Sign-off places a source point every 4 um along each strap under a landing.
      - 311
 
 Both sign-off runs read the same points. ``flow/feed_points.py`` on the
-routed DEF of signoff_05 gives exactly the points of the table, because the
-straps did not move when the layout was built again.
+routed DEFs of ``svu`` and ``svu_eco`` gives exactly the points of the
+table.
 
 The specification allows a static drop of 3% on each rail (*Targets*), and
 in a hierarchy that limit is divided between the levels, since their drops
@@ -463,7 +469,7 @@ add. The drop is judged at the typical corner, where 3% of 0.7 V is 21 mV.
 The block's own drop is measured from the feed points down, and the parent
 keeps the rest from its supply to the landings.
 
-.. list-table:: IR budget, signoff_05
+.. list-table:: IR budget, relayout_01
    :header-rows: 1
 
    * - rail
@@ -476,14 +482,14 @@ keeps the rest from its supply to the landings.
      - 1.69%, 11.84 mV
    * - VSS
      - 3%, 21 mV
-     - 2.17%, 15.22 mV
-     - 0.83%, 5.78 mV
+     - 2.18%, 15.24 mV
+     - 0.82%, 5.76 mV
 
-* The figures are for the bench workload at 118.1 mW (TT), with the macro
+* The figures are for the bench workload at 118.3 mW (TT), with the macro
   powers of the specification. Power and drop rest on typical-only SRAM
   views and are estimates.
-* The ECO database draws 118.3 mW on the same workload, and its drop is the
-  same to within 0.001% on both rails (eco_02), so the budget holds for
+* The ECO database draws 118.4 mW on the same workload, and its drop is the
+  same to within 0.001% on both rails (relayout_02), so the budget holds for
   both databases.
 * The worst point of both rails is at the spill staging macro near the
   north-west corner (19.5, 141.4 um), which lies far from the nearest
@@ -520,36 +526,34 @@ with ``scan_mode`` at 0.
 The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain mixes clocks.
 
-.. list-table:: Chains, signoff_05
+.. list-table:: Chains, relayout_01
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 3, 5, 7, 8, 10, 12
+   * - 0, 4, 9
      - ``clk_core``
-     - 1,090
+     - 1,098
      - direct
-   * - 2, 4, 6, 9, 11, 13
+   * - 1 to 3, 5 to 8, 10 to 13
      - ``clk_core``
-     - 1,091
+     - 1,099
      - inverted
    * - 14
      - ``clk_axi``
-     - 548
+     - 584
      - direct
    * - 15
      - ``clk_reg``
-     - 39
+     - 41
      - inverted
 
-* The chains hold 15,853 scan flops. A core chain of 1,091 flops loads in
-  10.9 us at the shift clock.
-* The flops were stitched again when the layout was rebuilt, so the chains
-  of signoff_05 differ from those of earlier runs. The ECO adds buffers and
-  resizes cells but changes no flop, so ``svu_eco`` keeps the chains of
-  ``svu`` and the same ``scan_chains.txt``.
+* The chains hold 16,008 scan flops. A core chain of 1,099 flops loads in
+  11.0 us at the shift clock.
+* The ECO adds buffers and resizes cells but changes no flop, so
+  ``svu_eco`` keeps the chains of ``svu`` and the same ``scan_chains.txt``.
 * The scan flop (``SDFHx1`` and its larger drives) has only a QN output, so
   each flop inverts the stream it passes on. A chain with an odd count
   inverts as a whole, and the polarity of each captured bit at ``scan_out``
@@ -559,12 +563,13 @@ The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
   ``scan_in``.
 * The 15 flops with an asynchronous clear (reset synchronizers, link levels,
   the AXI valids and readies) have no scan twin and stay out of the chains.
-  The count is that of the synthesized netlist at 12 banks.
+  With them the 16,023 registers of the routed netlist are all accounted
+  for.
 * No chain ends on the first stage of a synchronizer.
-* ``make scan-shift`` traced every chain of the routed netlist of signoff_05
-  and shifted a random stream through all 16 at once. It runs without cell
-  delays, and hold in ``shift`` is judged by the sign-off timing. It was not
-  run on the ECO netlist.
+* ``make scan-shift`` traced every chain of the routed netlist of
+  relayout_01 and shifted a random stream through all 16 at once. It runs
+  without cell delays, and hold in ``shift`` is judged by the sign-off
+  timing. It was not run on the ECO netlist.
 
 Timing models
 -------------
@@ -579,17 +584,17 @@ its own drivers.
 
 * The SRAM macros have a typical view only (0.7 V, 25 C), which the block's
   timing derates by 10% at every corner. The SRAM paths inside the block
-  are therefore estimates at SS and FF, among them the worst setup path of
-  ``svu`` (into the spilled-depth table) and its worst hold path (into the
-  spill staging macro). The traversal and AXI ports are registered next to
+  are therefore estimates at SS and FF, among them the worst hold path of
+  ``svu`` (into the spill staging macro) and the worst setup path of
+  ``svu_eco`` (into the spilled-depth table). The traversal and AXI ports are registered next to
   their pins, so no port arc runs through a macro.
 * Each kit has one set of extraction rules, so the SPEF files of the three
   corners carry the same parasitics. The updated rules raise the extracted
-  wire capacitance of the block from 153.6 pF (signoff_05) to 166.0 pF
-  (eco_02).
+  wire capacitance of the block from 167.3 pF (relayout_01) to 178.4 pF
+  (relayout_02).
 * The model leaves out the block's internal paths. These were timed flat by
-  sign-off, with +98.2 ps setup slack at SS and +4.3 ps hold slack at FF
-  (signoff_05), and +90.0 ps and +7.9 ps on ``svu_eco`` (eco_02). The
+  sign-off, with +101.6 ps setup slack at SS and +1.9 ps hold slack at FF
+  (relayout_01), and +89.9 ps and +7.7 ps on ``svu_eco`` (relayout_02). The
   parent's timing on the model holds only while the budgets above hold.
 
 Kit update
@@ -633,17 +638,17 @@ hold buffer for the fast corner.
    :header-rows: 1
 
    * - figure
-     - ``svu`` (signoff_05)
-     - ``svu_eco`` (eco_02)
+     - ``svu`` (relayout_01)
+     - ``svu_eco`` (relayout_02)
    * - sign-off run
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - instances changed
      - not applicable
-     - 121 buffers added, 18 cells resized, none removed or moved
+     - 87 buffers added, 28 cells resized, none removed or moved
    * - nets changed
      - not applicable
-     - 254 routed again
+     - 220 routed again
    * - withdrawn instances left
      - 0
      - 0 in the netlist and the layout
@@ -651,42 +656,43 @@ hold buffer for the fast corner.
      - not applicable
      - EQUIVALENT, register by register
    * - setup slack, ``func``, SS
-     - +98.2 ps
-     - +90.0 ps
+     - +101.6 ps
+     - +89.9 ps
    * - hold slack, ``func``, FF
-     - +4.3 ps
-     - +7.9 ps
+     - +1.9 ps
+     - +7.7 ps
    * - IR drop, VDD and VSS
-     - 1.31%, 2.17%
-     - 1.31%, 2.17%
+     - 1.31%, 2.18%
+     - 1.31%, 2.18%
    * - cell area
-     - 12,730 um2
-     - 12,740 um2
+     - 12,958 um2
+     - 12,965 um2
 
 * The instance and net counts are those of the sign-off command, which
   compares the two routed DEFs. ``make eco-changes`` names every changed
   instance and net in ``build/eco/changes.txt`` and splits the nets into
-  121 added, 98 reconnected and 36 rerouted with the same pins.
+  87 added, 85 reconnected and 48 rerouted with the same pins.
 * The sign-off of ``svu_eco`` found no change of ports or logic against
   the frozen layout, and ``make eco-check`` holds the macro places and
   orientations to it.
 * The specification names the crossbar to the far banks and the
   same-context forwarding as the paths that the added capacitance hits.
-  They lose 28 and 26 ps of setup slack and keep +311.3 and +173.9 ps at SS
-  (eco_02).
-* The worst hold path of ``svu_eco`` is the register port's write data from
-  its pins. It relies on the minimum outside delay of 0 in the port
-  budgets.
+  They lose 21.2 and 19.0 ps of setup slack and keep +184.2 and +126.4 ps
+  at SS (relayout_02, by part from ``scripts/timing_compare.py``).
+* The worst hold path of ``svu_eco`` is a scan path between two stack
+  registers of pipe 1 (+7.7 ps at FF). The worst from a port is as close,
+  +7.7 ps from ``axi_rdata[61]``, and relies on the minimum outside delay
+  of 0 in the port budgets.
 
 Speed grade svu_1g
 ------------------
 
 ``svu_1g`` is the block for a faster part, with ``clk_core`` at 1.0 GHz. It
-is built from synthesis on the updated kit, with the RTL of release 1.0,
+is built from synthesis on the updated kit, with the RTL of ``svu``,
 and it drops into the place of ``svu``: its outline, notch, pins, pin
 order and M9 supply straps are those of ``svu``, and its sign-off holds
 pins, pin order and outline against ``svu``'s routed layout. Its figures
-come from the recorded run of ``runs/grade_03.rst`` (commit 31a1fde).
+come from its sign-off run relayout_02 (SIGNOFF PASS, commit dfa9107).
 
 .. list-table:: What differs from svu_eco
    :header-rows: 1
@@ -709,8 +715,9 @@ come from the recorded run of ``runs/grade_03.rst`` (commit 31a1fde).
      - 1,000 ps
    * - netlist
      - the frozen netlist, resized and buffered in place
-     - synthesized anew at 1.0 GHz (64,043 cells), 85,584 placed cells,
-       cell area 12,832 um2, one input buffer given back by an ECO stage
+     - synthesized anew at 1.0 GHz (65,098 cells), 89,348 placed cells,
+       cell area 13,243 um2, with an ECO stage that adds two hold buffers
+       and upsizes one clock tree buffer
    * - macro places
      - as ``svu``
      - as ``svu``
@@ -719,16 +726,16 @@ come from the recorded run of ``runs/grade_03.rst`` (commit 31a1fde).
      - as ``svu``, with denser M5, M6 and M7 straps over the five register
        files
    * - power at TT on the bench workload
-     - 118.3 mW
-     - 145.6 mW
+     - 118.4 mW
+     - 145.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +90.0 ps / +7.9 ps
-     - +33.6 ps / +1.1 ps
+     - +89.9 ps / +7.7 ps
+     - +28.8 ps / +5.3 ps
    * - kit files
      - ``build/kit``
      - ``build/kit``, the same copy
 
-.. list-table:: Clock arrival at the port registers, mean, svu_1g
+.. list-table:: Clock arrival at the port registers, mean, svu_1g (relayout_02)
    :header-rows: 1
 
    * - clock
@@ -737,27 +744,30 @@ come from the recorded run of ``runs/grade_03.rst`` (commit 31a1fde).
      - FF
      - port skew at SS
    * - ``clk_core``
-     - 277.8 ps
-     - 201.0 ps
-     - 158.9 ps
-     - 17.7 ps of 50
+     - 261.3 ps
+     - 191.2 ps
+     - 152.9 ps
+     - 15.7 ps of 50
    * - ``clk_axi``
-     - 114.2 ps
-     - 83.2 ps
-     - 65.8 ps
-     - 4.5 ps of 50
+     - 120.9 ps
+     - 88.0 ps
+     - 69.5 ps
+     - 4.3 ps of 50
    * - ``clk_reg``
-     - 76.8 ps
-     - 53.7 ps
-     - 41.0 ps
-     - 1.1 ps of 500
+     - 81.1 ps
+     - 59.2 ps
+     - 47.1 ps
+     - 0.5 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``. The
-clock pin slew is 53.4 ps at TT (at most 60). Hold at FF is +1.1 ps, on
-``scan_in[13]`` into a scan input, so the parent's hold margin at the scan
-inputs must be taken from the hand-off views.
+clock pin slew is 56.9 ps at TT (at most 60). Hold at FF is +5.3 ps, on
+the scan input of a bank register inside the block. The worst hold from a
+port is +8.3 ps, from ``reg_wdata[24]``, and the worst from a scan input
++20.2 ps, from ``scan_in[11]`` (both at FF in ``func``, from the sign-off
+timing). The parent's hold margin at the ports must be taken from the
+hand-off views.
 
-.. list-table:: IR budget, svu_1g
+.. list-table:: IR budget, svu_1g (relayout_02)
    :header-rows: 1
 
    * - rail
@@ -768,22 +778,22 @@ inputs must be taken from the hand-off views.
    * - VDD
      - 3%, 21 mV
      - 1.31%, ``make ir-share-1g``
-     - 1.03%, 7.2 mV
+     - 1.27%, 8.87 mV
      - 1.69%, 11.84 mV
    * - VSS
      - 3%, 21 mV
      - 2.17%, the grade's sign-off limit
-     - 1.65%, 11.5 mV
+     - 1.61%, 11.3 mV
      - 0.83%, 5.78 mV
 
 * The grade takes no more of either rail than ``svu`` does, so a parent
   built for ``svu`` keeps its own share with either block in place. The
-  parent must still carry the grade's higher current (145.6 mW against
-  118.1 mW on the workload) through its own grid to the same landings.
+  parent must still carry the grade's higher current (145.9 mW against
+  118.3 mW on the workload) through its own grid to the same landings.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 * The worst points are clock buffers, ``clkbuf_macro_15`` at (13.8, 153.4)
-  for VSS and ``clkbuf_macro_21`` at (167.6, 81.3) for VDD.
+  for VSS and ``clkbuf_macro_19`` at (160.2, 81.8) for VDD.
 
 The grade's hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_1g``, with the updated kit's files as for ``svu_eco``
@@ -799,9 +809,8 @@ and port budgets of ``svu``, and is built from synthesis on the updated
 kit. It goes into a new part, so it has an outline of its own, 340.2 by
 170.1 um, with the same notch (``W/4`` by ``2H/5``, from x 255.15 um and
 y 102.06 um). Its pins keep the edges, order and layers of ``svu``, spread
-over the longer edges. Its figures come from its first whole sign-off run
-(``runs/b16_03.rst``), and the release run of commit af705f6 found every
-recorded figure equal and the same final DEF (``runs/release_1_2.rst``).
+over the longer edges. Its figures come from its sign-off run relayout_02
+(SIGNOFF PASS, commit 5664890).
 
 .. list-table:: What differs from svu
    :header-rows: 1
@@ -819,24 +828,26 @@ recorded figure equal and the same final DEF (``runs/release_1_2.rst``).
      - installed
      - updated (``build/kit``)
    * - cells, routed (logic only)
-     - 83,819, 12,730 um2
-     - 92,716, 13,670 um2
+     - 86,510, 12,958 um2
+     - 94,969, 13,914 um2
    * - power at TT on the bench workload
-     - 118.1 mW
-     - 141.8 mW
+     - 118.3 mW
+     - 141.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +98.2 ps / +4.3 ps
-     - +124.4 ps / +6.6 ps
+     - +101.6 ps / +1.9 ps
+     - +90.5 ps / +3.3 ps
    * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
      - as in *Clocks*
-     - 264.8 / 192.0 / 152.0 ps, port skew 23.5 ps at SS
+     - 250.7 / 178.4 / 139.0 ps, port skew 21.7 ps at SS
 
 The parent's landing pattern of ``svu`` (16 um landings every 40 um, VSS
 half a pitch off VDD) is centred on the new die, which gives 28 landings of
 each rail. ``signoff/svu_b16.feed_points.toml`` holds the 360 VDD and 370
 VSS source points, written by ``make feed-points-b16`` from the routed DEF.
+``flow/feed_points.py`` on the routed DEF of relayout_02 gives the same
+points.
 
-.. list-table:: IR budget, svu_b16 (b16_03)
+.. list-table:: IR budget, svu_b16 (relayout_02)
    :header-rows: 1
 
    * - rail
@@ -853,14 +864,15 @@ VSS source points, written by ``make feed-points-b16`` from the routed DEF.
      - 1.50%, 10.5 mV
 
 * The worst point of both rails is the spill staging macro at the
-  north-west corner (19.5, 154.3 um). The top arm's banks stay under 5 mV.
+  north-west corner (19.5, 154.3 um). The drop at the top arm's banks is
+  not yet read on the new layout.
 * The new part's grid must be sized for these shares, which differ from
   those of ``svu``. A parent built for ``svu`` leaves only 0.83% of VSS,
   and the derivative does not fit that budget by design.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 
-.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of b16_03
+.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of relayout_02
    :header-rows: 1
 
    * - edge
@@ -914,7 +926,7 @@ alternation, bus order and group order of ``svu`` (*Pins*). The coordinate
 of every pin is in the routed DEF and in the LEF abstract of the hand-off
 views.
 
-.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of b16_03
+.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of relayout_02
    :header-rows: 1
 
    * - instance
@@ -947,7 +959,7 @@ Each pipe has one bank pair in the middle band and one in the top arm
 (pipe ``p`` owns banks ``4p`` to ``4p+3``). No macro lies in the notch,
 and bank 15, the east end of the top arm, ends 8.4 um west of it.
 
-.. list-table:: Mean clock arrival at the port registers, svu_b16 (b16_03)
+.. list-table:: Mean clock arrival at the port registers, svu_b16 (relayout_02)
    :header-rows: 1
 
    * - clock
@@ -956,34 +968,34 @@ and bank 15, the east end of the top arm, ends 8.4 um west of it.
      - FF
      - port skew at SS
    * - ``clk_core``
-     - 264.8 ps
-     - 192.0 ps
-     - 152.0 ps
-     - 23.5 ps of 62.5
+     - 250.7 ps
+     - 178.4 ps
+     - 139.0 ps
+     - 21.7 ps of 62.5
    * - ``clk_axi``
-     - 135.3 ps
-     - 99.3 ps
-     - 79.3 ps
-     - 5.0 ps of 50
+     - 121.6 ps
+     - 86.0 ps
+     - 66.7 ps
+     - 4.1 ps of 50
    * - ``clk_reg``
-     - 83.3 ps
-     - 61.3 ps
-     - 48.5 ps
-     - 0.4 ps of 500
+     - 89.1 ps
+     - 62.0 ps
+     - 46.9 ps
+     - 0.8 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``, and the
-``shift`` mode has the same arrivals. The clock-pin slew is 53.3 ps at TT
-(at most 60). The trees reach 16,401 clock pins.
+``shift`` mode has the same arrivals. The clock-pin slew is 52.7 ps at TT
+(at most 60). The trees reach 16,504 clock pins.
 
-Hold at FF is +6.6 ps, on the scan input (``SI``) of a stack flop of
-pipe 1, fed by the scan output of the flop before it in its chain, inside
-the block. The worst hold from a scan-input port is +15.4 ps, from
-``scan_in[13]`` into the first flop of chain 13, and the worst from any
-other port is +8.7 ps, from ``reg_addr[3]`` (both at FF in ``func``, from
-the hand-off constraints' slack of b16_03). The parent's hold margin at the
-scan inputs must be taken from the hand-off views, as for ``svu_1g``.
+Hold at FF is +3.3 ps, from the port ``pipe0_req_entry[53]`` into its
+input register, so the worst hold path of the level starts at a port and
+relies on the minimum outside delay of 0. The worst from a scan-input port
+is +28.5 ps, from ``scan_in[5]`` (both at FF in ``func``, from the sign-off
+timing of relayout_02). The hand-off constraints' slack is not yet read on
+the new layout. The parent's hold margin at the ports must be taken from
+the hand-off views, as for ``svu_1g``.
 
-.. list-table:: Scan chains of svu_b16, from the chain list of the b16_03 layout
+.. list-table:: Scan chains of svu_b16, from the chain list of the relayout_02 layout
    :header-rows: 1
 
    * - chains
@@ -991,23 +1003,25 @@ scan inputs must be taken from the hand-off views, as for ``svu_1g``.
      - flops each
    * - 0 to 13
      - ``clk_core``
-     - 1,123 (chains 0 to 2, 4, 5, 7 to 9, 11 and 12) or 1,124 (chains 3,
-       6, 10 and 13)
+     - 1,131 (chains 0, 2, 5, 8 and 11) or 1,132 (chains 1, 3, 4, 6, 7, 9,
+       10, 12 and 13)
    * - 14
      - ``clk_axi``
-     - 548
+     - 584
    * - 15
      - ``clk_reg``
-     - 39
+     - 41
 
-* The chains hold 16,313 scan flops (the ``SDFH`` cells of the power
-  report). Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, no chain
+* The chains hold 16,468 scan flops, and with the 15 flops that have an
+  asynchronous clear they account for the 16,483 registers of the routed
+  netlist. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, no chain
   mixes clocks and none ends on the first stage of a synchronizer.
 * As for ``svu``, each flop inverts the stream, so patterns must come from
   the routed netlist and the chain list written beside it
   (``build/svu_b16/results/scan_chains.txt``).
 * ``make scan-shift-b16`` traces every chain of the routed netlist and
-  shifts a random stream through all 16 at once, without cell delays.
+  shifts a random stream through all 16 at once, without cell delays. It
+  passes on the routed netlist of relayout_02.
 
 Its hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_b16``, the same set as for ``svu_1g`` (*Hand-off
@@ -1030,17 +1044,13 @@ are those of ``svu``'s routed layout. Sign-off holds the outline and pins
 orientation. It is built on the updated kit. The parent takes it in place
 of ``svu`` with no physical change. Only the views change: the netlists,
 LEF abstract, timing models and hand-off SDCs of ``build/handoff/svu_lp``.
-It was released as 1.3 at commit c3beedc (``runs/release_1_3.rst``). That
-run's figures, and its macro clock arrivals, equal those of lp_04 that
-this section gives. Since then its layout holds spare cells
-(``runs/lp_05.rst``, *Spare cells* below), which moved setup at SS from
-+108.7 to +91.1 ps, hold at FF from +5.3 to +3.9 ps and the power from
-71.60 to 71.70 mW.
+Its layout holds spare cells (*Spare cells* below), and its figures come
+from its sign-off run relayout_02 (SIGNOFF PASS, commit 9f353ec).
 
 .. image:: layout_lp.png
    :width: 400
 
-The routed layout of ``svu_lp`` with its spare cells in white (lp_05, drawn
+The routed layout of ``svu_lp`` with its spare cells in white (drawn
 by ``flow/layout_image.py``), with the macros in the places of ``svu`` and
 pipes 0 to 3 in blue, orange, green and pink.
 
@@ -1057,83 +1067,46 @@ conditions too.
    :header-rows: 1
 
    * - figure
-     - ``svu`` (release 1.2 run)
-     - ``svu_lp`` (lp_04)
+     - ``svu`` (relayout_01)
+     - ``svu_lp`` (relayout_02)
    * - power at TT on the workload, one unit
-     - 118.06 mW
-     - 71.60 mW
+     - 118.25 mW
+     - 71.74 mW
    * - power of 84 units
-     - 9.92 W
-     - 6.01 W
+     - 9.93 W
+     - 6.03 W
    * - setup at SS, hold at FF
-     - +98.2 ps, +4.3 ps
-     - +108.7 ps, +5.3 ps
+     - +101.6 ps, +1.9 ps
+     - +90.4 ps, +3.2 ps
    * - static IR drop, VDD / VSS
-     - 1.31 / 2.17%
-     - 0.48 / 0.79%
+     - 1.31 / 2.18%
+     - 0.76 / 0.80%
    * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
-     - 256 / 187 / 149 ps
-     - 266 / 194 / 155 ps
+     - 266 / 193 / 152 ps
+     - 258 / 188 / 150 ps
    * - mean ``clk_axi`` arrival at the port registers, SS / TT / FF
-     - 120 / 88 / 70 ps
-     - 130 / 94 / 74 ps
+     - 118 / 86 / 68 ps
+     - 138 / 101 / 80 ps
    * - mean ``clk_reg`` arrival at the port registers, SS / TT / FF
      - 78 / 56 / 43 ps
-     - 98 / 68 / 51 ps
+     - 81 / 56 / 42 ps
 
 The port budgets count from these mean arrivals, so a parent that times
 the block from its hand-off SDCs needs no change. The macros' own clock
-arrivals, from ``make macro-clock-arrivals`` on the hand-off netlist and
-parasitics, lie 13 ps later at SS on average, and 60 ps earlier to 38 ps
-later pin by pin, since each gate takes the tree leaf nearest to its macro:
+arrivals and slews come from ``make macro-clock-arrivals`` on the hand-off
+netlist and parasitics, and they are not yet read on the new layouts,
+because the hand-off views of relayout_01 are not yet written. Each gate
+takes the tree leaf nearest to its macro, so the arrivals differ from
+those of ``svu`` pin by pin.
 
-.. list-table:: Clock arrival at the macro clock pins, svu (release 1.2 run) and svu_lp (lp_04)
-   :header-rows: 1
-
-   * - clock
-     - corner
-     - ``svu``, through BUFx6f
-     - ``svu_lp``, through ICGx5
-     - worst slew, ``svu_lp``
-   * - ``clk_core``
-     - SS
-     - 260 to 334 ps
-     - 266 to 359 ps
-     - 54.5 ps
-   * -
-     - TT
-     - 189 to 245 ps
-     - 196 to 264 ps
-     - 36.9 ps
-   * -
-     - FF
-     - 150 to 194 ps
-     - 158 to 213 ps
-     - 27.8 ps
-   * - ``clk_axi``
-     - SS
-     - 181 to 187 ps
-     - 205 to 212 ps
-     - 52.8 ps
-   * -
-     - TT
-     - 130 to 136 ps
-     - 146 to 153 ps
-     - 35.4 ps
-   * -
-     - FF
-     - 102 to 108 ps
-     - 113 to 120 ps
-     - 26.3 ps
-
-The worst macro clock slew is 36.9 ps at TT, and the clock-pin slew of the
-level is 51.5 ps against the limit of 60 ps. The worst hold slack at a
-macro input is +14.8 ps at FF (``make macro-hold``), against +4.3 ps in
-``svu``.
+The clock-pin slew of the level is 53.4 ps at TT against the limit of
+60 ps. The worst hold slack at a macro input is +21.2 ps at FF (relayout_02),
+against +1.9 ps in ``svu`` (relayout_01, ``make macro-hold``).
 
 The power saving rests on the kit's SRAM views, which charge 1.345 pJ on
 every clock edge whether or not the macro is selected, and which are
-typical-only. Of the 46.5 mW saved, 43.8 mW is macro clock power. Product
+typical-only. Of the 46.5 mW saved, 43.9 mW is macro clock power
+(``make lp-power``, relayout_02 against relayout_01). Product
 memories usually charge a deselected cycle far less, and on them the saving
 is the deselected-cycle energy that their views give plus the load of the
 clock pins. Every macro figure here is an estimate.
@@ -1152,19 +1125,23 @@ are estimates from the views, not from a power run.
 Spare cells
 ~~~~~~~~~~~
 
-``svu_lp`` holds 65 groups of 20 spare cells, 1,300 cells or 1.46% of its
-88,847 standard cells, for fixes made in metal only. Each group has two
+``svu_lp`` holds 57 groups of 20 spare cells, 1,140 cells or 1.26% of its
+90,431 standard cells, for fixes made in metal only (``make
+check-spares-lp`` on the routed DEF of relayout_02). Each group has two
 XNOR2x1, an XOR2x1, two NAND2x1, two NOR2x1, a NAND3x1, a NOR3x1, an
 AND4x1, an AND2x2, an OR2x2, an AOI22x1, an OAI22x1, two INVx2, a BUFx4f,
 an SDFHx1 and its own TIELOx1 and TIEHIx1. Every input is tied to the
 group's tie cells, every output is open, and the combinational cells are
 ``dont_touch``. The spare flop's clock is tied low and it is on no scan
-chain, so an ECO that uses it must stitch it into a chain. 29 groups stand
-on a 30 um grid over the rows and 36 on a 15 um grid over the spill engine,
+chain, so an ECO that uses it must stitch it into a chain. The groups
+stand on a grid over the rows and on a denser grid over the spill engine,
 the allocator and the register port, and no cell of those units lies more
-than 28.2 um from a group (12.6 um for 95% of them). The picture above
-shows them. With them the level's cell area rose 1.9% and its leakage at TT
-by 4 uW.
+than 22.2 um from a group (13.1 um for 95% of them). The grid over those
+units has an 18 um pitch, so that the count stays within 1.00 to 1.50% of
+the cells. The picture above shows them.
+
+* The cost of the spare cells in cell area and leakage is not yet read on
+  the new layout.
 
 Metal-only ECO svu_lp_meco
 --------------------------
@@ -1180,22 +1157,37 @@ svu_lp_meco*). One spilling episode can still start when a prefetch takes a
 page in the same cycles as the fill's page. The other five levels keep the
 loop.
 
+The level is laid out on the routed layout of ``svu_lp`` of relayout_02
+and is not signed off. Its sign-off run (relayout_02) ends SIGNOFF OPEN on
+one item: in the sign-off command's gate-level run of the routed netlist,
+the locked directed test does not reach its starved-fill case from any
+start state, while the other eleven tests pass and its run of the
+synthesized netlist passes. The project's own netlist simulation of the
+routed netlist passes all twelve locked runs (``make bench-meco-routed``),
+so the item is a tool row in ``signoff/pending``. Its frozen, equiv, rtl,
+slack, electrical, clocks, IR and power checks passed, with setup +90.4 ps
+at SS, hold +3.2 ps at FF, 71.74 mW and a drop of 0.76 / 0.80%, the
+figures of ``svu_lp``. The parent should not take this level until it
+signs off.
+
 The fix is a 10-bit equality of the free count and SPILL_LOW, a zero test
-of SPILL_LOW and the blocking term, ANDed into one input of the AND5 that
-drives the D pin of ``u_ctrl.u_spill.fill_page_request``. It uses 29 spare
-cells from 11 groups (5 XNOR2x1, 5 XOR2x1, 5 AND4x1, 2 AND2x2, a NOR3x1, a
-NAND3x1 and 10 INVx2) and no spare flop. Every other cell, fill, tap and
-decap keeps its place, and the clock tree, ports, pins and outline are
-``svu_lp``'s. 65 nets have new wiring: 29 new nets between spare cells, 21
-nets that gained a branch to a spare input (the free count, SPILL_LOW and
-the waiting fill), 14 tie nets and the AND5 input net that lost a pin. The
+of SPILL_LOW and the blocking term, ANDed into the logic that drives the D
+pin of ``u_ctrl.u_spill.fill_page_request``, which carries the request. The
+free count is not a register on this base, so each of its bits is tapped
+from a net behind the allocator's count registers that follows it. The fix
+uses 29 spare cells from 6 groups (7 XNOR2x1, 3 XOR2x1, 5 AND4x1, 2 AND2x2,
+a NOR3x1, a NAND3x1 and 10 INVx2) and no spare flop. Every other cell,
+fill, tap and decap keeps its place, and the clock tree, ports, pins and
+outline are ``svu_lp``'s. 62 nets have new wiring: 29 new nets between
+spare cells and 33 nets of the base, among them the 21 that gained a branch
+to a spare input (the free count, SPILL_LOW and the waiting fill). The
 wires are on M1 to M4 with vias V1 to V3, so the fix changes seven masks,
 M1, V1, M2, V2, M3, V3 and M4, and leaves V4 and every layer above
 unchanged. Sign-off's frozen check holds those layers and the base layers
 against ``svu_lp``'s final DEF. ``make meco-change-list`` writes the full
 list of instances, connections, nets and layers into
 ``build/svu_lp_meco/change_list.rst``, and ``runs/meco_change_list.rst``
-is the copy of the release candidate's list.
+is the copy of the list for the layout of relayout_02.
 
 .. image:: layout_meco.png
    :width: 400
@@ -1203,8 +1195,8 @@ is the copy of the release candidate's list.
 The routed layout of ``svu_lp_meco`` with its spare cells in white and the
 29 that the fix uses in red (drawn by ``flow/layout_image.py``).
 
-The parent takes ``svu_lp_meco`` in place of ``svu_lp`` with no physical
-change: outline, pins, pin order, layers, macros, grid, feed points and
+Once it signs off, the parent takes ``svu_lp_meco`` in place of
+``svu_lp`` with no physical change: outline, pins, pin order, layers, macros, grid, feed points and
 clock tree are the same. The netlists and timing models of
 ``build/handoff/svu_lp_meco`` replace those of ``svu_lp``, and the base
 layers of the GDS are unchanged, so a chip that carries ``svu_lp`` takes the
@@ -1220,10 +1212,10 @@ with the activity of a run without cell delays) into the groups of the
 sign-off report. ``scripts/power_groups.py``, the script of
 ``make power-groups``, wrote them from the power reports
 (``power/instances.tsv`` and ``report.json`` of each level's run): those
-of the four earlier levels from the release run of c3beedc
-(``runs/release_1_3.rst``), those of ``svu_lp`` and ``svu_lp_meco`` from
-their runs lp_05 and meco_02 (``runs/lp_05.rst``, ``runs/meco_02.rst``).
-The script fails unless each group sums to the report's own figure.
+of ``svu`` from relayout_01, and those of the other five levels from
+relayout_02. The power run of ``svu_lp_meco`` passed, but its sign-off run
+as a whole ended open. The script fails unless each group sums to
+the report's own figure.
 
 * *Macros, Liberty* is what the macros' Liberty views give. The SRAM views
   are typical-only, so every macro figure is an estimate.
@@ -1286,12 +1278,7 @@ under an SDC differs from that of the project's constraints.
 ``make handoff-check-bad`` spoils copies of the views of ``svu``,
 ``svu_b16`` and ``svu_lp``, 15 cases each and at least one for every kind of view, and
 requires the check to fail on exactly the item that each case names.
-``make signoff`` writes the views and runs both checks. Both passed in the release run of commit 3af228a
-(``runs/release_1_0.rst``), whose figures equal those of signoff_05 and
-eco_02. In the release run of commit d073231 (``runs/release_1_1.rst``)
-both passed again, with the views of ``svu_1g`` beside those of the two
-1.0 levels. In the release run of commit af705f6 (``runs/release_1_2.rst``)
-both passed for all four levels, the cases of ``make handoff-check-bad``
-on ``svu`` and ``svu_b16``. In the release run of commit c3beedc (``runs/release_1_3.rst``)
-both passed for all five levels, the cases of ``make handoff-check-bad``
-on ``svu``, ``svu_b16`` and ``svu_lp``.
+``make signoff`` writes the views and runs both checks. The views of the
+layouts of relayout_01 and relayout_02 are not yet written, so neither
+check has run on them, and no hand-off folder yet holds the current
+layouts.

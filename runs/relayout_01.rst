@@ -153,11 +153,13 @@ access term), beside 90 and 95 of the earlier levels.
      - 51.1, 19.6 ps
    * - placed cells, of which spare cells
      - 88,847, 1,300
-     - 91,652, 1,300
+     - 91,652, 1,740
    * - cell area, utilization over the L-shaped core
      - 13,135 um2, 52.8%
      - 13,445 um2, 53.6%
 
+The spare-cell count of this layout is 1,740 in 87 groups, read by the
+spare-cell check in relayout_02, which fails it (``runs/relayout_02.rst``).
 Setup lost 27 ps against lp_05. The worst hold at FF, +1.0 ps, is on a
 scan path between two context registers of pipe 3, which the repair after
 routing read above its 5 ps margin. Mutants 6, 10, 14, 90 and 95 survive

@@ -110,7 +110,8 @@ register stuck at 0 and the register port's reset level in the access
 term (7 and 10, 8 and 10 in the derivative's draw), and 90 and 95. The
 internal checks now catch the first two (``doc/test_plan.rst``).
 
-``svu_lp_meco`` (``-j 6``, 49 min) failed one item::
+``svu_lp_meco`` on the relayout_01 layout of ``svu_lp`` (``-j 6``, 49 min)
+failed one item::
 
    SIGNOFF FAIL svu_lp_meco (not signed off): 28 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -141,14 +142,101 @@ the shift comes from how the runs meet the netlists. Our reading, not yet
 checked, is that the bench samples ``reg_ack`` at the same ``clk_reg`` edge
 that sets it, and sees it one edge later once the clock reaches the
 register through the tree. ``svu`` and ``svu_lp`` pass
-under the same shift; the ECO's case does not. We have not yet shown the
-cause in a run of our own, and the level is not signed off.
+under the same shift; the ECO's case does not.
+
+We then ran the locked bench on the ECO's netlists in the project's own
+netlist simulator, with the kit's cell models and without timing. The
+directed test on the routed netlist (tap, fill and decap cells taken out)
+and on the synthesized netlist gave the same log line for line, both with
+the first case at cycle 579 and the starved-fill case set up (FREE_PAGES 0
+before and during the wait). ``make bench-meco-routed`` then passed all 12
+locked runs on the routed netlist in 53 s, and its bad case, the routed
+netlist with ``spare_g032_xnor2_0`` made an XOR, failed the added test on
+the spill write as it must. So the sign-off command's gate-level runs treat
+two netlists that its own equiv check proves equal differently, and the
+item stands in ``signoff/pending`` as a tool row, with
+``bench-meco-routed`` standing in. The level is not signed off.
+
+``svu_lp`` and its ECO laid out again
+-------------------------------------
+
+The spare-cell check (``make check-spares-lp``) fails on the relayout_01
+layout of ``svu_lp``: 87 groups and 1,740 spare cells with their tie
+cells, 1.90% of 91,652 standard cells, against 46 to 68 groups and 1.00 to
+1.50%. Every other item of the check passes. relayout_01 gave 1,300 from
+the earlier layout. The flow's own line at global placement read 60 groups
+on the control grid, the 15 um grid over the boxes of the spill engine
+(86 by 80 um), the allocator and the register port, and 27 on the 30 um
+grid over the rows. We ran the spare-cell script again on that run's
+global placement with other control-grid pitches: 15 um gave the same 87
+groups, 18 um 57, 20 um 51, 22 um 43 and 24 um 32. The first try at 20 um
+read the pitch as an integer, which cut the boxes into too few points, and
+gave 42 groups; the script now reads it as a real number.
+``flow/config_lp.mk`` sets 18 um, the middle of the bounds.
+
+``make final-lp`` on a clean clone of 9f353ec then placed 57 groups (32 on
+the control grid, 25 on the rows), 1,140 cells, and the check passes at
+1.26% of 90,431 standard cells, with every control cell within 22.2 um of
+a group. The repair after routing upsized 20 tree buffers and needed no
+hold buffer; its own extraction read setup +75.8 ps at SS and hold +3.4 ps
+at FF. ``make synth-meco meco-final`` rebuilt the ECO on this layout: 29
+spare cells, 62 nets, changes on M1 to M4 and V1 to V3 only, and the ECO's
+own check passes. ``make bench-meco-routed`` passed 12 of 12 on its routed
+netlist.
+
+The first sign-off run of the new ``svu_lp`` failed only the frozen check,
+since that clone held no ``svu`` layout for it to compare with. The run
+was repeated with ``svu``'s final DEF of relayout_01 copied into the clone
+(the same bytes, SHA-256 a72a44c9..., that ``make final`` gave again in
+this record)::
+
+   SIGNOFF PASS svu_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - relayout_01
+     - relayout_02
+   * - setup at SS
+     - +64.1 ps
+     - +90.4 ps
+   * - hold at SS / FF
+     - +6.1 / +1.0 ps
+     - +13.9 / +3.2 ps
+   * - power at TT
+     - 71.79 mW
+     - 71.74 mW
+   * - static drop VDD / VSS
+     - 0.60 / 0.80%
+     - 0.76 / 0.80%
+   * - clock pin slew (TT), port skew (SS)
+     - 51.1, 19.6 ps
+     - 53.4, 15.9 ps
+   * - placed cells, of which spare cells
+     - 91,652, 1,740
+     - 90,431, 1,140
+   * - cell area, utilization over the L-shaped core
+     - 13,445 um2, 53.6%
+     - 13,317 um2, 53.3%
+
+Mutants 6, 10, 14, 90 and 95 survive in this level's draw, as in
+relayout_01. ``svu_lp_meco`` (``-j 5``, 62 min) ended::
+
+   SIGNOFF OPEN svu_lp_meco (not signed off): 28 passed; open: gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+Its only miss is the directed test on the routed netlist, with the same
+message at the same cycle as on the old base, which ``signoff/pending``
+lists as the tool row above. Frozen passed 18 of 18, setup +90.4 ps, hold
+at SS / FF +12.4 / +3.2 ps, 71.74 mW, drop 0.76 / 0.80%.
 
 Records
 -------
 
-``--record`` renewed the figures of all four levels in
-``runs/signoff.csv``; those of ``svu_lp_meco`` come from its failed run.
-``doc/layout_1g.png``, ``doc/layout_b16.png`` and ``doc/layout_meco.png``
-were drawn again from these layouts, and ``runs/meco_change_list.rst``
-from the new ECO.
+``--record`` renewed the figures of five levels in ``runs/signoff.csv``;
+those of ``svu_lp`` and ``svu_lp_meco`` come from their runs on the new
+``svu_lp`` layout, the latter ending open. ``doc/layout_1g.png``,
+``doc/layout_b16.png``, ``doc/layout_lp.png`` and ``doc/layout_meco.png``
+were drawn again from these layouts, ``runs/meco_change_list.rst`` from
+the ECO on the new base, and ``doc/power_groups.rst`` from these sign-off
+runs with ``svu`` from relayout_01.

@@ -130,19 +130,19 @@ svu_lp,bench_staging_reuse_fills,4
 svu_lp,bench_starved_fill_wait_cycles,83
 svu_lp,bench_waiting_push_spills,5
 svu_lp,bench_workload_stall_share,0.2243
-svu_lp,cell_area_um2,13444.9
+svu_lp,cell_area_um2,13317.3
 svu_lp,core_area_um2,48037
 svu_lp,die_area_um2,49047.1
 svu_lp,excepted_endpoints,4778
 svu_lp,exceptions,24
-svu_lp,hold_slack_ns,0.000953
+svu_lp,hold_slack_ns,0.003224
 svu_lp,max_delays_ns,13.05
 svu_lp,period_ns,1.25
-svu_lp,power_mw,71.785
-svu_lp,setup_slack_ns,0.064118
+svu_lp,power_mw,71.7385
+svu_lp,setup_slack_ns,0.090394
 svu_lp,synth_cells,64278
 svu_lp,timed_endpoints,68554
-svu_lp,wire_length_um,963084
+svu_lp,wire_length_um,960531
 svu_lp_meco,bench_abandoned_bursts_reissued,2
 svu_lp_meco,bench_borrowed_op_share,0.49
 svu_lp_meco,bench_disjoint_ops_per_cycle,4
@@ -159,16 +159,16 @@ svu_lp_meco,bench_staging_reuse_fills,4
 svu_lp_meco,bench_starved_fill_wait_cycles,84
 svu_lp_meco,bench_waiting_push_spills,5
 svu_lp_meco,bench_workload_stall_share,0.2243
-svu_lp_meco,cell_area_um2,13444.9
+svu_lp_meco,cell_area_um2,13317.3
 svu_lp_meco,core_area_um2,48037
 svu_lp_meco,die_area_um2,49047.1
 svu_lp_meco,excepted_endpoints,4778
 svu_lp_meco,exceptions,24
-svu_lp_meco,hold_slack_ns,0.000953
+svu_lp_meco,hold_slack_ns,0.003224
 svu_lp_meco,max_delays_ns,13.05
 svu_lp_meco,period_ns,1.25
-svu_lp_meco,power_mw,71.7864
-svu_lp_meco,setup_slack_ns,0.064137
+svu_lp_meco,power_mw,71.7397
+svu_lp_meco,setup_slack_ns,0.090394
 svu_lp_meco,synth_cells,64564
 svu_lp_meco,timed_endpoints,68554
-svu_lp_meco,wire_length_um,963975
+svu_lp_meco,wire_length_um,961430
