@@ -94,7 +94,7 @@ Check                           What it holds                                 Ba
                                 decap cells, in the netlist simulator with    where the added test must fail
                                 the kit's cell models                         on the spill write
 ``make meco-tap-slack``         setup slack at SS behind every tapped net,    the same reading with a bound of
-                                from the revision's sign-off, above 50 ps     100 ps
+                                from the revision's sign-off, above 50 ps     200 ps
 ``make meco-edit-hold``         hold at FF behind every changed net in both   a copy of the ECO's table with one
                                 sign-off runs, not negative                   endpoint at -1 ps
 ``make power-groups``           each level's power by group sums to the       one clock buffer dropped from a

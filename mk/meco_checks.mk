@@ -114,16 +114,17 @@ layout-image-meco:
 
 # BAD CASES OF THE READINGS
 # With a bound above the worst slack the tap reading must name the taps
-# and fail, and with one endpoint's hold made negative in a copy of the
+# and fail (the worst tap slack is 110.2 ps on the layout of
+# relayout_02), and with one endpoint's hold made negative in a copy of the
 # ECO's table the hold reading must fail.
 .PHONY: meco-tap-slack-bad meco-edit-hold-bad
 
 meco-tap-slack-bad:
 	test -s $(MECO_TAP_SLACK)/endpoints.tsv
-	! python3 eco/tap_slack.py --endpoints $(MECO_TAP_SLACK)/endpoints.tsv --margin 100 \
+	! python3 eco/tap_slack.py --endpoints $(MECO_TAP_SLACK)/endpoints.tsv --margin 200 \
 	  --setup $(BUILD)/signoff/svu_lp/timing/func/SS/sta.tsv --hold $(BUILD)/signoff/svu_lp/timing/func/FF/sta.tsv \
 	  > $(MECO_TAP_SLACK)/tap_slack_bad.txt
-	grep -q 'under 100 ps, isolate with a spare buffer: ' $(MECO_TAP_SLACK)/tap_slack_bad.txt
+	grep -q 'under 200 ps, isolate with a spare buffer: ' $(MECO_TAP_SLACK)/tap_slack_bad.txt
 
 meco-edit-hold-bad:
 	test -s $(MECO_TAP_SLACK)/changed_endpoints.tsv
