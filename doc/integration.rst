@@ -1094,8 +1094,8 @@ conditions too.
 The port budgets count from these mean arrivals, so a parent that times
 the block from its hand-off SDCs needs no change. The macros' own clock
 arrivals and slews come from ``make macro-clock-arrivals`` on the hand-off
-netlist and parasitics, and they are not yet read on the new layouts,
-because the hand-off views of relayout_01 are not yet written. Each gate
+netlist and parasitics, and they are not yet read on the current
+layout. Each gate
 takes the tree leaf nearest to its macro, so the arrivals differ from
 those of ``svu`` pin by pin.
 
@@ -1278,7 +1278,9 @@ under an SDC differs from that of the project's constraints.
 ``make handoff-check-bad`` spoils copies of the views of ``svu``,
 ``svu_b16`` and ``svu_lp``, 15 cases each and at least one for every kind of view, and
 requires the check to fail on exactly the item that each case names.
-``make signoff`` writes the views and runs both checks. The views of the
-layouts of relayout_01 and relayout_02 are not yet written, so neither
-check has run on them, and no hand-off folder yet holds the current
-layouts.
+``make signoff`` writes the views and runs both checks. On the current
+layouts ``make handoff-check`` passed 15 of 15 items for each of the six
+levels (``svu`` from relayout_01, the others from relayout_02).
+``make handoff-check-bad`` passed on ``svu`` and ``svu_b16`` of these
+layouts, and on the views of ``svu_lp`` and ``svu_lp_meco`` built on
+``svu_lp``'s relayout_01 layout; it has not run on their current views.

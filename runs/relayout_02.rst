@@ -230,6 +230,33 @@ message at the same cycle as on the old base, which ``signoff/pending``
 lists as the tool row above. Frozen passed 18 of 18, setup +90.4 ps, hold
 at SS / FF +12.4 / +3.2 ps, 71.74 mW, drop 0.76 / 0.80%.
 
+Own checks and hand-off views
+-----------------------------
+
+The steps of ``make signoff`` after the sign-off runs were run by hand,
+one after another, in two clones. In the clone of the first runs (commit
+caaaead, with the make files of 23bef17 copied in) they covered ``svu``,
+``svu_eco``, ``svu_1g`` and ``svu_b16``: the timing and power tables, the
+hand-off views of all six levels and both hand-off checks, and the own
+checks up to ``power-groups-bad``. In the clone of 9f353ec they covered
+the new ``svu_lp`` and ``svu_lp_meco``: their hand-off views and
+``handoff-check``, ``lp-power``, ``macro-hold``, ``power-groups`` (with the
+other four levels' runs linked in) and every own check of the two levels.
+The remaining own checks of the first clone, which would have read the
+relayout_01 ``svu_lp``, were stopped.
+
+* Every check passed except the proofs against the RTL, which ended
+  INCONCLUSIVE as listed: ``equiv-1g``, ``equiv-b16``, ``equiv-lp``,
+  ``equiv-meco`` and ``meco-edit-equiv``. Their bad cases passed.
+* ``handoff-check`` passed 15 of 15 items on each of the six levels, and
+  ``handoff-check-bad`` passed on ``svu`` and ``svu_b16``. On ``svu_lp``
+  and ``svu_lp_meco`` it ran only on the views of the relayout_01 base.
+* ``meco-tap-slack-bad`` no longer failed at its bound of 100 ps, since
+  every tap of the new layout keeps at least 110.2 ps. Its bound is now
+  200 ps, and it fails as it must.
+* ``make equiv`` of ``svu`` was run in CI's equivalence step, where it ends
+  INCONCLUSIVE as a listed miss.
+
 Records
 -------
 
