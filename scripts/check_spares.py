@@ -327,6 +327,13 @@ def main():
            f"spare-cell count: {'within' if low_cells <= spare_count <= high_cells else 'out of'} bounds"
            f" ({spare_count} spare cells with their tie cells, {share:.2f}% of {standard} standard cells,"
            f" bounds {bounds})")
+    standard_area = sum(masters[master]["size"][0] * masters[master]["size"][1]
+                        for master, *_ in components.values()
+                        if masters.get(master, {}).get("class", "") in ("CORE", "CORE TIEHIGH", "CORE TIELOW"))
+    spare_area = sum(masters[components[name][0]]["size"][0] * masters[components[name][0]]["size"][1]
+                     for cells in groups.values() for name in cells.values() if components[name][0] in masters)
+    print(f"note: spare cells take {spare_area:.1f} um2, {100.0 * spare_area / standard_area:.2f}% of the "
+          f"{standard_area:.1f} um2 of standard cells" if standard_area else "note: no standard-cell area")
     low_groups, high_groups = args.groups or (math.ceil(low_cells / len(group_cells)),
                                               math.floor(high_cells / len(group_cells)))
     report(low_groups <= len(groups) <= high_groups and bool(groups),
