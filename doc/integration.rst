@@ -349,8 +349,8 @@ driven by ``BUFx2_ASAP7_75t_R``.
   register. Inside the block it
   keeps +175.5 ps of setup slack at SS, and the worst input path, from
   ``pipe3_rsp_credit``, keeps +153.1 ps (``scripts/port_paths.tcl`` on the
-  layout of relayout_01). On ``svu_eco`` the sign-off timing gives +160.6
-  and +138.2 ps (relayout_02), and the script has not yet run on it.
+  layout of relayout_01). On ``svu_eco`` the script gives +160.1 ps at the
+  outputs and +138.6 ps from ``pipe3_rsp_credit`` (relayout_02).
 
 Resets
 ------
@@ -864,8 +864,9 @@ points.
      - 1.50%, 10.5 mV
 
 * The worst point of both rails is the spill staging macro at the
-  north-west corner (19.5, 154.3 um). The drop at the top arm's banks is
-  not yet read on the new layout.
+  north-west corner (19.5, 154.3 um). The top arm's banks stay under
+  5 mV, at 2.7 to 3.6 mV on VDD and 3.4 to 4.8 mV on VSS (read from the
+  voltage maps of the relayout_02 run).
 * The new part's grid must be sized for these shares, which differ from
   those of ``svu``. A parent built for ``svu`` leaves only 0.83% of VSS,
   and the derivative does not fit that budget by design.
@@ -1090,14 +1091,25 @@ conditions too.
    * - mean ``clk_reg`` arrival at the port registers, SS / TT / FF
      - 78 / 56 / 43 ps
      - 81 / 56 / 42 ps
+   * - ``clk_core`` arrival at the 20 macro clock pins of that clock, SS
+     - 257.0 to 343.2 ps
+     - 216.0 to 350.4 ps
+   * - ``clk_axi`` arrival at the 2 macro clock pins of that clock, SS
+     - 179.9 to 182.4 ps
+     - 210.7 to 214.8 ps
+   * - worst macro clock pin slew, SS / TT / FF
+     - 44.7 / 30.5 / 23.0 ps
+     - 54.2 / 36.7 / 27.7 ps
 
 The port budgets count from these mean arrivals, so a parent that times
-the block from its hand-off SDCs needs no change. The macros' own clock
-arrivals and slews come from ``make macro-clock-arrivals`` on the hand-off
-netlist and parasitics, and they are not yet read on the current
-layout. Each gate
-takes the tree leaf nearest to its macro, so the arrivals differ from
-those of ``svu`` pin by pin.
+the block from its hand-off SDCs needs no change. The macro rows come from
+``make macro-clock-arrivals`` on each level's hand-off netlist and
+parasitics, one corner a session. Each gate takes the tree leaf nearest to
+its macro, so the arrivals differ from those of ``svu`` pin by pin. At SS
+the depth table's two clock pins and the fill staging macro's
+``clk_core`` pin are clocked 98 to 119 ps earlier than in ``svu``, and
+the two ``clk_axi`` pins 31 to 32 ps later. Their hold at FF is part of the macro-input figure
+below.
 
 The clock-pin slew of the level is 53.4 ps at TT against the limit of
 60 ps. The worst hold slack at a macro input is +21.2 ps at FF (relayout_02),
@@ -1140,8 +1152,10 @@ than 22.2 um from a group (13.1 um for 95% of them). The grid over those
 units has an 18 um pitch, so that the count stays within 1.00 to 1.50% of
 the cells. The picture above shows them.
 
-* The cost of the spare cells in cell area and leakage is not yet read on
-  the new layout.
+The spare cells take 139.6 um2, 1.05% of the standard-cell area (``make
+check-spares-lp``), and leak 1.6 uW at TT, 0.07% of the level's
+2.33 mW (summed from the per-instance power table of the relayout_02
+sign-off run).
 
 Metal-only ECO svu_lp_meco
 --------------------------
