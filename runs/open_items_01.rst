@@ -1,0 +1,159 @@
+Open items after relayout_02 (open_items_01)
+=============================================
+
+No layout changed in this run. We took up the items that
+``runs/relayout_02.rst`` left open on the layouts it signed off: the
+sign-off command's gate-level run of the directed test on
+``svu_lp_meco``, the inconclusive proofs against the mended RTL, and the
+hand-off readings that had not run on the new views. The work ran in the
+clone of relayout_02 at commit 1207d53, on the layouts and sign-off runs
+recorded there.
+
+Gate-level directed test of svu_lp_meco
+---------------------------------------
+
+``signoff run signoff/svu_lp_meco.toml --only gatesim -j 4`` (signoff
+1.6d, its own output folder) ended as before, 23 of 24 items in 710 s:
+
+.. code-block:: text
+
+   OPEN  gatesim      23 of 24 items passed, 710 s
+           fail final/test=directed: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+           ERROR 37892.810 ns core_cycle=30314 test=directed: starved fill: case not reached
+           (FREE_PAGES 1 before and 1 during the wait, ...
+
+The bench is deterministic, since it draws from its own generators and
+not from ``$urandom``, so the four starts differ only in the netlist's
+start state. We compared the cycle at which the directed test reaches its
+first case, with the same stimulus, in both simulators:
+
+.. list-table:: First case of the directed test, svu_lp_meco
+   :header-rows: 1
+
+   * - run
+     - design
+     - first case at cycle
+     - starved fill
+   * - sign-off bench
+     - RTL
+     - 499
+     - set up, pass
+   * - sign-off gatesim, four starts
+     - synthesized netlist
+     - 499
+     - set up, pass
+   * - sign-off gatesim, four starts
+     - routed netlist
+     - 579
+     - not set up, fail
+   * - project's event-driven simulator (this run)
+     - RTL
+     - 579
+     - set up, pass
+   * - project's event-driven simulator (relayout_02)
+     - routed netlist
+     - 579
+     - set up, pass
+
+The project's simulator gives the same log, line for line, for the RTL
+(this run) and for the routed netlist (``make bench-meco-routed`` in
+relayout_02), and relayout_02 found the same for the synthesized netlist.
+The sign-off command's runs give one timeline for the RTL and the
+synthesized netlist and another for the routed netlist, which differs
+from the synthesized one by its clock trees, repair buffers and sized
+cells, and which its equiv check proves equal in function. Later in the test the sign-off command's routed run and the
+project's run part again (14 against 13 spills in the 32/64 case), and by
+the starved-fill case the pushing pipes have taken three pages instead of
+four. We read this as the sign-off command's simulator ordering the
+bench's reads against register updates differently once a buffer stands in
+the clock, which the register port's handshake (one ``clk_reg`` cycle per
+access, ten accesses before the first case) turns into 80 core cycles.
+That reading is not checked. The row stays a tool row, with its new
+evidence, in ``signoff/pending``.
+
+Proofs against the mended RTL
+-----------------------------
+
+The own proofs of the placed netlists ended INCONCLUSIVE on every level in
+relayout_02. To find which mend brings this on, we synthesized the RTL of
+three commits in separate work trees with the flow's script and proved
+each synthesized netlist against its own RTL, with the job of ``make
+equiv`` (mode ``replace``, ``scan_en`` held at 0, the synthesis ladder as
+hints) and 3 threads.
+
+.. list-table:: Proofs of synthesized netlists against their RTL, 12 banks
+   :header-rows: 1
+
+   * - RTL
+     - job
+     - verdict
+     - time
+   * - 5e9ea5f, before both mends
+     - as ``make equiv``
+     - EQUIVALENT
+     - 24 s
+   * - 4db4cbd, reset mend
+     - as ``make equiv``
+     - EQUIVALENT
+     - 24 s
+   * - 4d99e81, reset and spill engine mends (current RTL)
+     - as ``make equiv``
+     - INCONCLUSIVE
+     - 538 s
+   * - 4d99e81
+     - mode ``settled``
+     - INCONCLUSIVE
+     - 520 s
+   * - 4d99e81
+     - resets named for 8 cycles, modes ``replace`` and ``reset``
+     - INCONCLUSIVE, budget of 1,500 s used up
+     - 1,425 s
+
+The proof is lost with the spill engine mend. Every inconclusive job
+reports the same two things:
+
+.. code-block:: text
+
+   ladder: budget-exhausted: 156 compare points are not decided: _39297_[0]@1, ...
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+``_39297_`` is the spill engine's 128-bit ``choice_candidates`` register.
+Along the synthesis ladder the checker cannot decide its next state within
+its share, and without the ladder it finds no pairing of the registers
+under which the bank and staging macro inputs agree. ``svu_lp``'s placed
+netlist, given 7,200 s in place of 600 s and 6 threads, stopped after 834 s
+with the same verdict, so the budget is not the limit. The RTL is not
+changed to ease the proof. The ``equiv`` row of ``signoff/pending`` now
+says this, and the sign-off command's equiv and rtl checks, which pass on
+every level, remain the proof of record. A run with the resets named,
+registers without reset chosen after it and 7,200 s was still open when
+this record was written.
+
+Hand-off readings
+-----------------
+
+* ``make handoff-check-bad`` on the current views of ``svu_lp`` and
+  ``svu_lp_meco`` passed 15 of 15 cases on each.
+* ``make macro-clock-arrivals`` read ``svu_lp``'s 22 macro clock pins at
+  SS, TT and FF. At SS the ``clk_core`` pins arrive at 216.0 to 350.4 ps
+  and the ``clk_axi`` pins at 210.7 to 214.8 ps, with slews up to
+  54.2 ps. Against ``svu`` (relayout_01) the depth table's pins and the
+  fill staging macro's ``clk_core`` pin arrive 98 to 119 ps earlier.
+* ``make check-spares-lp`` now also gives the spare cells' area: 139.6 um2,
+  1.05% of ``svu_lp``'s standard-cell area. Their leakage at TT is 1.6 uW,
+  summed from the sign-off run's per-instance power table.
+* ``scripts/port_paths.tcl`` on ``svu_eco`` gives +160.1 ps at the pipe
+  outputs and +138.6 ps from ``pipe3_rsp_credit``.
+* ``svu_b16``'s top-arm banks read 2.7 to 3.6 mV on VDD and 3.4 to 4.8 mV
+  on VSS in the voltage maps of its relayout_02 sign-off run.
+
+The integration notes carry these figures.
+
+Not run
+-------
+
+* ``make signoff`` from a clean checkout was not run on this commit. The
+  layouts, sign-off runs and own checks of record are those of
+  relayout_01 and relayout_02.
+* The own proofs of the placed netlists were not repeated, since their
+  inputs did not change.
