@@ -156,7 +156,7 @@ First review
      - Multi-bit Gray crossings are bounded at 0.8 ns in both directions, and
        single-bit levels at one destination period.
      - sign-off timing (``slack``) of the crossing bounds in both modes
-     - not yet run on a routed layout
+     - met on every routed level (relayout_01, relayout_02)
    * - DR-13
      - high
      - Seventeen AOI and OAI functions exist only at xp33, and some have no

@@ -1290,11 +1290,11 @@ the notch, if the abstract's pins differ from the netlist's ports, if a
 netlist does not link, if a net of a SPEF lacks parasitics, or if the slack
 under an SDC differs from that of the project's constraints.
 ``make handoff-check-bad`` spoils copies of the views of ``svu``,
-``svu_b16`` and ``svu_lp``, 15 cases each and at least one for every kind of view, and
+``svu_b16``, ``svu_lp`` and ``svu_lp_meco``, 15 cases each and at least one for every kind of view, and
 requires the check to fail on exactly the item that each case names.
 ``make signoff`` writes the views and runs both checks. On the current
 layouts ``make handoff-check`` passed 15 of 15 items for each of the six
 levels (``svu`` from relayout_01, the others from relayout_02).
-``make handoff-check-bad`` passed on ``svu`` and ``svu_b16`` of these
-layouts, and on the views of ``svu_lp`` and ``svu_lp_meco`` built on
-``svu_lp``'s relayout_01 layout; it has not run on their current views.
+``make handoff-check-bad`` passed 15 of 15 cases on each of ``svu``,
+``svu_b16``, ``svu_lp`` and ``svu_lp_meco`` of these layouts, the last two
+in open_items_01.
