@@ -77,9 +77,9 @@ Proofs against the mended RTL
 The own proofs of the placed netlists ended INCONCLUSIVE on every level in
 relayout_02. To find which mend brings this on, we synthesized the RTL of
 three commits in separate work trees with the flow's script and proved
-each synthesized netlist against its own RTL, with the job of ``make
-equiv`` (mode ``replace``, ``scan_en`` held at 0, the synthesis ladder as
-hints) and 3 threads.
+each synthesized netlist against its own RTL with the job of ``make
+equiv`` (registers paired by behaviour, ``scan_en`` held at 0, the
+synthesis stages as guidance) on 3 threads.
 
 .. list-table:: Proofs of synthesized netlists against their RTL, 12 banks
    :header-rows: 1
@@ -101,33 +101,27 @@ hints) and 3 threads.
      - INCONCLUSIVE
      - 538 s
    * - 4d99e81
-     - mode ``settled``
+     - registers compared once settled
      - INCONCLUSIVE
      - 520 s
    * - 4d99e81
-     - resets named for 8 cycles, modes ``replace`` and ``reset``
+     - the three resets named for 8 cycles, two modes
      - INCONCLUSIVE, budget of 1,500 s used up
      - 1,425 s
 
-The proof is lost with the spill engine mend. Every inconclusive job
-reports the same two things:
-
-.. code-block:: text
-
-   ladder: budget-exhausted: 156 compare points are not decided: _39297_[0]@1, ...
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-``_39297_`` is the spill engine's 128-bit ``choice_candidates`` register.
-Along the synthesis ladder the checker cannot decide its next state within
-its share, and without the ladder it finds no pairing of the registers
-under which the bank and staging macro inputs agree. ``svu_lp``'s placed
-netlist, given 7,200 s in place of 600 s and 6 threads, stopped after 834 s
-with the same verdict, so the budget is not the limit. The RTL is not
-changed to ease the proof. The ``equiv`` row of ``signoff/pending`` now
-says this, and the sign-off command's equiv and rtl checks, which pass on
-every level, remain the proof of record. A run with the resets named,
-registers without reset chosen after it and 7,200 s was still open when
-this record was written.
+The proof is lost with the spill engine mend. Every inconclusive job ends
+the same way. Along the synthesis stages the checker leaves 156 compare
+points undecided, 128 of them the next state of the spill engine's
+``choice_candidates`` register, and without the stages it finds no
+pairing of the registers under which the bank and staging macro inputs
+agree (the checker's lines are under *Log excerpts* in
+``tools/README.rst``). ``svu_lp``'s placed netlist, given 7,200 s in place
+of 600 s and 6 threads, stopped after 834 s with the same result, so the
+budget is not the limit. The RTL is not changed to ease the proof. The
+``equiv`` row of ``signoff/pending`` now says this, and the sign-off
+command's equiv and rtl checks, which pass on every level, remain the
+proof of record. A run with the resets named, registers without reset
+chosen after it and 7,200 s was still open when this record was written.
 
 Hand-off readings
 -----------------
