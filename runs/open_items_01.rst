@@ -64,12 +64,37 @@ from the synthesized one by its clock trees, repair buffers and sized
 cells, and which its equiv check proves equal in function. Later in the test the sign-off command's routed run and the
 project's run part again (14 against 13 spills in the 32/64 case), and by
 the starved-fill case the pushing pipes have taken three pages instead of
-four. We read this as the sign-off command's simulator ordering the
-bench's reads against register updates differently once a buffer stands in
-the clock, which the register port's handshake (one ``clk_reg`` cycle per
-access, ten accesses before the first case) turns into 80 core cycles.
-That reading is not checked. The row stays a tool row, with its new
-evidence, in ``signoff/pending``.
+four. To see where the timelines part, we added to a copy of the bench one
+``always @(posedge clk_reg)`` block that prints ``reg_req`` and
+``reg_ack``, and ran the directed test on the RTL in Verilator, with the
+flags of ``make sim``, and in the project's simulator. The first register
+access reads:
+
+.. code-block:: text
+
+   Verilator                                   event-driven simulator
+   PROBE edge 12 t=113.710 req=1 ack=0         PROBE edge 13 t=123.710 req=1 ack=0
+   PROBE edge 15 t=143.710 req=1 ack=0         PROBE edge 16 t=153.710 req=1 ack=0
+   PROBE edge 16 t=153.710 req=0 ack=1         PROBE edge 17 t=163.710 req=1 ack=1
+                                               PROBE edge 18 t=173.710 req=0 ack=1
+
+The register port answers at the same edge in both, since ``reg_ack``
+is first printed as 1 one edge after the flop takes it in the event-driven
+simulator (edge 17) and at that edge in Verilator (edge 16). By the
+language's scheduling rules, a process woken by a clock edge reads the
+values that registers held before the edge, as the event-driven simulator
+shows: the bench sees ``reg_ack`` at edge 17 and drops the request at edge
+18. In Verilator the bench's processes read the values that the registers
+take at that very edge: the probe sees the request at the edge that sets
+it, and the bench sees ``reg_ack`` at edge 16 and drops the request there.
+Each access is then one ``clk_reg`` cycle (eight core cycles) shorter, and
+the first case comes at cycle 499 in Verilator and at 579 in the
+event-driven simulator, as in the table. That the same flop, behind a
+clock buffer, updates only after the bench has read it would explain why
+the sign-off command's runs of the routed netlists follow the event-driven
+timeline at first; we did not probe the routed netlist. They part from it
+again later in the test. The row stays a tool row, with this evidence, in
+``signoff/pending``.
 
 Proofs against the mended RTL
 -----------------------------
