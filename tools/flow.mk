@@ -131,6 +131,37 @@ equiv: $(FLOW_RESULTS)/placed.v
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; exit $$status
 
+# PLACED AGAINST SYNTHESIZED
+# eqcheck proves the placed netlist, scan chains stitched, equal to the
+# synthesized one register by register, with scan_en held low and the scan
+# outputs taken off both. This covers scan, placement and repair where the
+# proof against the RTL ends inconclusive. The golden and candidate may be
+# moved, as for the metal-only ECO's edited netlist.
+EQUIV_PLACED_DIR = $(FLOW_BUILD)/equiv_placed
+EQUIV_PLACED_GOLDEN ?= $(FLOW_RESULTS)/synth.v
+EQUIV_PLACED_WALL ?= 900
+
+.PHONY: equiv-placed
+
+equiv-placed: $(FLOW_RESULTS)/placed.v
+	test -f $(EQUIV_PLACED_GOLDEN)
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	python3 tools/remove_ports.py $(EQUIV_PLACED_GOLDEN) --top svu --port scan_out -o $(EQUIV_PLACED_DIR)/in/synth.v
+	python3 tools/remove_ports.py $< --top svu --port scan_out -o $(EQUIV_PLACED_DIR)/in/placed.v
+	{ echo "input_paths: [in/synth.v, in/placed.v]"; \
+	  echo "verilog_design1_top: svu"; \
+	  echo "verilog_design2_top: svu"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS)))]"; \
+	  echo "clock: [clk_core, clk_axi, clk_reg]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_PLACED_WALL)"; \
+	  echo "report_json: report.json"; } > $(EQUIV_PLACED_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PLACED_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep '\] Verdict' eqcheck.log || tail -n 5 eqcheck.log; exit $$status
+
 # CHECKS AND PICTURE
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(FLOW_RESULTS)/placed.def --tech-lef $(TECH_LEF) \
