@@ -5,8 +5,9 @@ The sign-off command does not trace scan chains, judge unknown values, read
 the updated kit or look inside the design, so we run these checks ourselves.
 ``make signoff`` runs every one of them after the sign-off runs. CI runs the
 floorplan, reset, kit, remap and internal checks, the grade's bench in two
-and in four states, and the derivative's floorplan, equivalence and reset
-checks, and the ECO's bench runs. Every check has a bad input that it must
+and in four states, the derivative's floorplan, equivalence and reset
+checks, the proofs of the placed netlists of ``svu``, the derivative and
+the revision against their synthesized netlists, and the ECO's bench runs. Every check has a bad input that it must
 reject.
 
 ==============================  ============================================  =====================================
@@ -29,6 +30,9 @@ Check                           What it holds                                 Ba
                                 DEF, macros and die as frozen
 ``make eco-equiv``              ECO netlist equal to the frozen routed        (the checker's own verdict)
                                 netlist, register by register
+``make equiv-placed``           the placed netlist, scan chains stitched,     as ``equiv-placed-bad``
+                                equal to the synthesized one, register by
+                                register
 ``make handoff-check``          every hand-off view of the six levels         15 spoiled copies of the views of
                                 present and read back                         ``svu``, ``svu_b16``, ``svu_lp``
                                                                               and ``svu_lp_meco``
@@ -36,6 +40,7 @@ Check                           What it holds                                 Ba
 ``make withdrawn-1g``           no withdrawn cell in the grade's synthesized  as ``eco-check``
                                 and routed netlists
 ``make equiv-1g``               the grade's placed netlist equal to the RTL   (the checker's own verdict)
+``make equiv-placed-1g``        ``equiv-placed`` on the grade                 as ``equiv-placed-bad``
 ``make scan-shift-1g``          the grade's chains traced and shifted         as ``scan-shift``
 ``make reset-x-netlist-1g``     no unknown control output after reset on the  as ``reset-x``
                                 grade's netlist
@@ -56,6 +61,9 @@ Check                           What it holds                                 Ba
                                 synthesized and routed netlists
 ``make equiv-b16``              the derivative's placed netlist equal to its  the AND2 behind ``pipe0_req_ready``
                                 own RTL (16 banks)                            turned into an OR2
+``make equiv-placed-b16``       ``equiv-placed`` on the derivative            ``make equiv-placed-bad``: the
+                                                                              derivative's placed netlist
+                                                                              spoiled as for ``equiv-b16``
 ``make check-floorplan-lp``     the floorplan and scan checks on the          svu's bad layout of
                                 low-power revision                            ``check-floorplan-bad``
 ``make check-macros-lp``        every macro in the place and orientation it   a copy of svu's DEF with a bank
@@ -68,6 +76,7 @@ Check                           What it holds                                 Ba
                                 synthesized and routed netlists
 ``make equiv-lp``               the revision's placed netlist equal to its    as ``equiv-b16``
                                 patched RTL
+``make equiv-placed-lp``        ``equiv-placed`` on the revision              as ``equiv-placed-bad``
 ``make internal-checks-lp``     the internal-state checks on the revision's   the five mutants of svu and a
                                 RTL, with every macro clock edge enabled      macro gate's test enable inverted
 ``make check-spares-lp``        the revision's spare cells: count, mix per    a copy of its DEF with a cell
@@ -81,6 +90,9 @@ Check                           What it holds                                 Ba
 ``make meco-edit-equiv``        the edited netlist equal to the ECO's         (the checker's own verdict)
                                 resynthesized RTL, before routing
 ``make equiv-meco``             the ECO's final netlist equal to its RTL      as ``equiv-b16``
+``make equiv-placed-meco``      the edited netlist equal to the synthesized   as ``equiv-placed-bad``
+                                netlist of the ECO's RTL, register by
+                                register
 ``make check-floorplan-meco``   the revision's placed layout and the chains   as ``check-floorplan-lp``
                                 of the ECO's final layout
 ``make scan-shift-meco``,       the ECO's chains, reset and cells, as for     as for the revision

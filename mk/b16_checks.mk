@@ -8,7 +8,8 @@ B16_SYNTH = $(B16_RESULTS)/synth.v
 B16_ROUTED = $(B16_RESULTS)/final.v
 
 .PHONY: check-floorplan-b16 check-floorplan-b16-bad scan-shift-b16 scan-shift-b16-bad \
-        reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad equiv-b16 equiv-b16-bad
+        reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad equiv-b16 equiv-b16-bad \
+        equiv-placed-b16 equiv-placed-bad
 
 # FLOORPLAN AND SCAN CHAINS
 # The targets of svu, and each pipe's two bank pairs in their bands. The bad
@@ -72,3 +73,19 @@ equiv-b16: $(B16_RESULTS)/placed.v
 
 equiv-b16-bad: $(B16_RESULTS)/placed.v
 	$(call equiv_bad,$(B16_RESULTS),$(B16_CHECKS)/equiv_bad,$(B16_EQUIV))
+
+# The placed netlist against the synthesized one. The bad case is the copy
+# of equiv-b16-bad, and the proof must end not equivalent (status 1).
+equiv-placed-b16: $(B16_RESULTS)/placed.v
+	$(MAKE) --no-print-directory equiv-placed FLOW_RESULTS=$(B16_RESULTS) EQUIV_PLACED_DIR=$(B16_CHECKS)/equiv_placed \
+	  $(B16_EQUIV)
+
+equiv-placed-bad: $(B16_RESULTS)/placed.v
+	rm -rf $(B16_CHECKS)/equiv_placed_bad
+	mkdir -p $(B16_CHECKS)/equiv_placed_bad/results
+	python3 tests/cases/b16_equiv_bad.py $< -o $(B16_CHECKS)/equiv_placed_bad/results/placed.v
+	$(MAKE) --no-print-directory equiv-placed FLOW_RESULTS=$(B16_CHECKS)/equiv_placed_bad/results \
+	  EQUIV_PLACED_GOLDEN=$(B16_RESULTS)/synth.v EQUIV_PLACED_DIR=$(B16_CHECKS)/equiv_placed_bad/proof $(B16_EQUIV) \
+	  > $(B16_CHECKS)/equiv_placed_bad/proof.txt 2>&1; cat $(B16_CHECKS)/equiv_placed_bad/proof.txt
+	test -s $(B16_CHECKS)/equiv_placed_bad/proof/report.json
+	tail -n 1 $(B16_CHECKS)/equiv_placed_bad/proof.txt | grep -q ': equiv-placed\] Error 1$$'

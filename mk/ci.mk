@@ -54,25 +54,28 @@ ci-place-b16:
 ci-place-lp:
 	$(MAKE) --no-print-directory -j 1 place-lp LP_THREADS=$(CI_PLACE_THREADS_LP)
 
-# The proofs of the placed netlists against the RTL run side by side. On the
-# mended RTL each ends inconclusive (exit 2): no relation is found at the
-# bank side's access data registers within the budget, while the sign-off
-# command's own equiv and rtl checks pass on the final netlists. They stay
-# listed misses (signoff/pending): an inconclusive end prints FAIL and does
-# not fail the step, while a disproof, any other failure, or a pass of a
-# listed miss does.
-CI_EQUIV_TARGETS = equiv equiv-b16 equiv-lp
+# The proofs of the placed netlists against the synthesized ones, with the
+# bad case, and then those against the RTL, each group side by side. On the
+# mended RTL each proof against the RTL ends inconclusive (exit 2): the
+# checker leaves the next state of the spill engine's choice register
+# undecided, while the sign-off command's own equiv and rtl checks pass on
+# the final netlists. They stay listed misses (signoff/pending): an
+# inconclusive end prints FAIL and does not fail the step, while a
+# disproof, any other failure, or a pass of a listed miss does.
+CI_EQUIV_GROUPS = "equiv-placed equiv-placed-b16 equiv-placed-lp equiv-placed-bad" "equiv equiv-b16 equiv-lp"
 CI_EQUIV_MISSES = equiv equiv-b16 equiv-lp
 
 ci-equivalence:
 	@mkdir -p $(BUILD)/ci_equiv; \
-	for target in $(CI_EQUIV_TARGETS); do \
-	  ( $(MAKE) --no-print-directory $$target > $(BUILD)/ci_equiv/$$target.log 2>&1; \
-	    echo $$? > $(BUILD)/ci_equiv/$$target.code ) & \
+	for group in $(CI_EQUIV_GROUPS); do \
+	  for target in $$group; do \
+	    ( $(MAKE) --no-print-directory $$target > $(BUILD)/ci_equiv/$$target.log 2>&1; \
+	      echo $$? > $(BUILD)/ci_equiv/$$target.code ) & \
+	  done; \
+	  wait; \
 	done; \
-	wait; \
 	status=0; \
-	for target in $(CI_EQUIV_TARGETS); do \
+	for target in $$(echo $(CI_EQUIV_GROUPS)); do \
 	  code=$$(cat $(BUILD)/ci_equiv/$$target.code); \
 	  verdict=$$(grep -h -m 1 '\] Verdict: ' $(BUILD)/ci_equiv/$$target.log | sed 's/.*Verdict: //' | cut -c 1-120); \
 	  case " $(CI_EQUIV_MISSES) " in *" $$target "*) listed=1 ;; *) listed=0 ;; esac; \

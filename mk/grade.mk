@@ -40,7 +40,7 @@ placed-parts-1g: $(G1_RESULTS)/placed.def
 # shift constraints.
 G1_LAYOUT = $(G1_BUILD)/eco
 
-.PHONY: check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g
+.PHONY: check-floorplan-1g withdrawn-1g equiv-1g equiv-placed-1g scan-shift-1g reset-x-netlist-1g
 
 check-floorplan-1g:
 	python3 scripts/check_floorplan.py --def $(G1_RESULTS)/placed.def --tech-lef $(KIT_TECH_LEF) \
@@ -53,6 +53,10 @@ withdrawn-1g: $(BUILD)/eco/results/withdrawn.txt
 
 equiv-1g:
 	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(G1_RESULTS) EQUIV_DIR=$(G1_BUILD)/equiv \
+	  SYNTH_LIBS="$(abspath $(G1_SYNTH_LIBS))"
+
+equiv-placed-1g:
+	$(MAKE) --no-print-directory equiv-placed FLOW_RESULTS=$(G1_RESULTS) EQUIV_PLACED_DIR=$(G1_BUILD)/equiv_placed \
 	  SYNTH_LIBS="$(abspath $(G1_SYNTH_LIBS))"
 
 scan-shift-1g:

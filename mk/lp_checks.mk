@@ -8,7 +8,7 @@ LP_SYNTH = $(LP_RESULTS)/synth.v
 LP_ROUTED = $(LP_RESULTS)/final.v
 
 .PHONY: check-floorplan-lp check-floorplan-lp-bad scan-shift-lp scan-shift-lp-bad \
-        reset-x-netlist-lp reset-x-netlist-lp-bad withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad
+        reset-x-netlist-lp reset-x-netlist-lp-bad withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad equiv-placed-lp
 
 # FLOORPLAN AND SCAN CHAINS
 # The revision is held to svu's targets with svu's settings and 12 banks, so
@@ -69,3 +69,7 @@ equiv-lp: $(LP_RESULTS)/placed.v
 
 equiv-lp-bad: $(LP_RESULTS)/placed.v
 	$(call equiv_bad,$(LP_RESULTS),$(LP_CHECKS)/equiv_bad,$(LP_EQUIV))
+
+equiv-placed-lp: $(LP_RESULTS)/placed.v
+	$(MAKE) --no-print-directory equiv-placed FLOW_RESULTS=$(LP_RESULTS) EQUIV_PLACED_DIR=$(LP_CHECKS)/equiv_placed \
+	  $(LP_EQUIV)

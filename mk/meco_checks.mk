@@ -8,7 +8,8 @@ MECO_SYNTH = $(MECO_RESULTS)/synth.v
 MECO_ROUTED = $(MECO_RESULTS)/final.v
 
 .PHONY: check-floorplan-meco scan-shift-meco scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad \
-        withdrawn-meco withdrawn-meco-bad equiv-meco equiv-meco-bad meco-tap-slack meco-edit-hold
+        withdrawn-meco withdrawn-meco-bad equiv-meco equiv-meco-bad equiv-placed-meco \
+        meco-tap-slack meco-edit-hold
 
 # FLOORPLAN AND SCAN CHAINS
 # The ECO keeps svu_lp's cells and places, which sign-off's frozen check
@@ -67,6 +68,12 @@ equiv-meco: $(MECO_FINAL_EQUIV)/placed.v
 
 equiv-meco-bad: $(MECO_FINAL_EQUIV)/placed.v
 	$(call equiv_bad,$(MECO_FINAL_EQUIV),$(MECO_CHECKS)/equiv_bad,$(MECO_EQUIV))
+
+# The edited netlist against the synthesized netlist of the ECO's RTL,
+# register by register
+equiv-placed-meco: $(MECO_EDIT)/placed.v
+	$(MAKE) --no-print-directory equiv-placed FLOW_RESULTS=$(MECO_EDIT) EQUIV_PLACED_GOLDEN=$(MECO_RESULTS)/synth.v \
+	  EQUIV_PLACED_DIR=$(MECO_CHECKS)/equiv_placed $(MECO_EQUIV)
 
 # SLACK BEHIND THE TAPS
 # The endpoints behind every tapped net, with their setup slack at SS and

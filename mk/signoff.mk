@@ -34,22 +34,22 @@ SIGNOFF_ORDER = svu_b16 svu_1g svu_lp svu svu_eco svu_lp_meco
 SIGNOFF_OWN_CHECKS = check-floorplan check-floorplan-bad scan-shift scan-shift-bad \
                      reset-x reset-x-bad reset-x-netlist \
                      kit-check kit-check-bad eco-remap-test eco-remap-test-bad \
-                     eco-check eco-check-bad eco-equiv eco-changes \
+                     eco-check eco-check-bad eco-equiv eco-changes equiv-placed \
                      internal-checks rules-tests check-reset-domains check-reset-domains-bad \
                      handoff-check handoff-check-bad \
-                     check-floorplan-1g withdrawn-1g equiv-1g scan-shift-1g reset-x-netlist-1g \
+                     check-floorplan-1g withdrawn-1g equiv-1g equiv-placed-1g scan-shift-1g reset-x-netlist-1g \
                      ir-share-1g ir-share-1g-bad grade-bench grade-bench-bad \
                      grade-bench-4state grade-bench-4state-bad \
                      check-floorplan-b16 check-floorplan-b16-bad scan-shift-b16 scan-shift-b16-bad \
                      reset-x-netlist-b16 reset-x-netlist-b16-bad withdrawn-b16 withdrawn-b16-bad \
-                     equiv-b16 equiv-b16-bad power-groups-bad \
+                     equiv-b16 equiv-b16-bad equiv-placed-b16 equiv-placed-bad power-groups-bad \
                      check-floorplan-lp check-floorplan-lp-bad check-macros-lp check-macros-lp-bad \
                      scan-shift-lp scan-shift-lp-bad reset-x-netlist-lp reset-x-netlist-lp-bad \
-                     withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad internal-checks-lp \
+                     withdrawn-lp withdrawn-lp-bad equiv-lp equiv-lp-bad equiv-placed-lp internal-checks-lp \
                      check-spares-lp check-spares-lp-bad meco-edit-equiv meco-tap-slack meco-change-list \
                      meco-change-list-bad check-meco check-meco-bad check-floorplan-meco scan-shift-meco \
                      scan-shift-meco-bad reset-x-netlist-meco reset-x-netlist-meco-bad withdrawn-meco \
-                     withdrawn-meco-bad equiv-meco equiv-meco-bad bench-meco-base bench-meco-netlist-base \
+                     withdrawn-meco-bad equiv-meco equiv-meco-bad equiv-placed-meco bench-meco-base bench-meco-netlist-base \
                      bench-meco-netlist bench-meco-routed bench-meco-routed-bad meco-edit-hold meco-tap-slack-bad meco-edit-hold-bad
 
 signoff: signoff-layouts
