@@ -148,6 +148,48 @@ command's equiv and rtl checks, which pass on every level, remain the
 proof of record. A run with the resets named, registers without reset
 chosen after it and 7,200 s was still open when this record was written.
 
+Placed netlists against synthesized ones
+----------------------------------------
+
+Since the open step is synthesis, we added a proof of each level's placed
+netlist, scan chains stitched, against its synthesized netlist, register
+by register (``make equiv-placed``, ``equiv-placed-1g``,
+``equiv-placed-b16``, ``equiv-placed-lp``; for ``svu_lp_meco`` the edited
+netlist against the synthesized netlist of its RTL, ``equiv-placed-meco``).
+It covers scan insertion, placement and repair, and the metal-only edit,
+on the layouts of record, and CI now runs it on the levels that CI places.
+
+.. list-table:: Placed against synthesized, 3 threads each
+   :header-rows: 1
+
+   * - target
+     - netlists
+     - verdict
+   * - ``equiv-placed``
+     - ``svu`` (relayout_01)
+     - EQUIVALENT
+   * - ``equiv-placed-1g``
+     - ``svu_1g`` (relayout_02)
+     - EQUIVALENT
+   * - ``equiv-placed-b16``
+     - ``svu_b16`` (relayout_02)
+     - EQUIVALENT
+   * - ``equiv-placed-lp``
+     - ``svu_lp`` (relayout_02)
+     - EQUIVALENT
+   * - ``equiv-placed-meco``
+     - ``svu_lp_meco``'s edited netlist (relayout_02)
+     - EQUIVALENT
+   * - ``equiv-placed-bad``
+     - ``svu_b16``'s placed netlist with the AND2 behind
+       ``pipe0_req_ready`` made an OR2
+     - NOT EQUIVALENT, as required
+
+Each proof took about a minute. With these, every step from the
+synthesized netlist on has a passing proof of the project's own or of the
+sign-off command, and only synthesis rests on the sign-off command's rtl
+check alone.
+
 Hand-off readings
 -----------------
 

@@ -58,3 +58,4 @@ relayout_02,5664890,whole sign-off of svu_b16 with the clock leaf split with --r
 relayout_02,5664890,whole sign-off of svu_lp_meco on the mended RTL with --record (FAIL: directed test on the routed netlist),64.1,0.0,1.0,,0,13445,91652,53.6,relayout_02.rst
 relayout_02,9f353ec,whole sign-off of svu_lp with its spare cells on an 18 um control grid with --record (PASS),90.4,0.0,3.2,,0,13317,90431,53.3,relayout_02.rst
 relayout_02,9f353ec,whole sign-off of svu_lp_meco on the new svu_lp with --record (OPEN: tool row for the gate-level directed test),90.4,0.0,3.2,,0,13317,90431,53.3,relayout_02.rst
+open_items_01,1207d53,sign-off gatesim group of svu_lp_meco retried with signoff 1.6d (OPEN: same tool row),,,,,,,,,open_items_01.rst
