@@ -131,6 +131,12 @@ equiv: $(FLOW_RESULTS)/placed.v
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep 'Verdict' eqcheck.log || tail -n 5 eqcheck.log; exit $$status
 
+# VERDICTS
+# The checker's verdict line in the log $(1), and whether the verdict $(1)
+# is no answer, for the CI step that lists misses.
+equiv_verdict = grep -h -m 1 '\] Verdict: ' $(1) | sed 's/.*Verdict: //' | cut -c 1-120
+equiv_no_answer = echo "$(1)" | grep -q '^INCONCLUSIVE'
+
 # PLACED AGAINST SYNTHESIZED
 # eqcheck proves the placed netlist, scan chains stitched, equal to the
 # synthesized one register by register, with scan_en held low and the scan
