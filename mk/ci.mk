@@ -56,13 +56,14 @@ ci-place-lp:
 
 # The proofs of the placed netlists against the synthesized ones, with the
 # bad case, and then those against the RTL, each group side by side. On the
-# mended RTL each proof against the RTL ends inconclusive (exit 2): the
+# mended RTL each proof against the RTL ends with no answer: the
 # checker leaves the next state of the spill engine's choice register
 # undecided, while the sign-off command's own equiv and rtl checks pass on
 # the final netlists. They stay listed misses (signoff/pending): an
 # inconclusive end prints FAIL and does not fail the step, while a
 # disproof, any other failure, or a pass of a listed miss does.
-CI_EQUIV_GROUPS = "equiv-placed equiv-placed-b16 equiv-placed-lp equiv-placed-bad" "equiv equiv-b16 equiv-lp"
+CI_EQUIV_GROUPS = "equiv-placed equiv-placed-1g equiv-placed-b16 equiv-placed-lp equiv-placed-bad" \
+                  "equiv equiv-b16 equiv-lp"
 CI_EQUIV_MISSES = equiv equiv-b16 equiv-lp
 
 ci-equivalence:
@@ -77,11 +78,11 @@ ci-equivalence:
 	status=0; \
 	for target in $$(echo $(CI_EQUIV_GROUPS)); do \
 	  code=$$(cat $(BUILD)/ci_equiv/$$target.code); \
-	  verdict=$$(grep -h -m 1 '\] Verdict: ' $(BUILD)/ci_equiv/$$target.log | sed 's/.*Verdict: //' | cut -c 1-120); \
+	  verdict=$$($(call equiv_verdict,$(BUILD)/ci_equiv/$$target.log)); \
 	  case " $(CI_EQUIV_MISSES) " in *" $$target "*) listed=1 ;; *) listed=0 ;; esac; \
 	  if [ "$$code" = 0 ] && [ $$listed -eq 0 ]; then echo "PASS  $$target  $$verdict"; \
 	  elif [ "$$code" = 0 ]; then echo "FAIL  $$target  a listed miss that passes: $$verdict"; status=1; \
-	  elif [ $$listed -eq 1 ] && echo "$$verdict" | grep -q '^INCONCLUSIVE'; then echo "FAIL  $$target  listed miss: $$verdict"; \
+	  elif [ $$listed -eq 1 ] && $(call equiv_no_answer,$$verdict); then echo "FAIL  $$target  listed miss: $$verdict"; \
 	  else echo "FAIL  $$target  exit $$code: $$verdict"; tail -n 5 $(BUILD)/ci_equiv/$$target.log; status=1; fi; \
 	done; \
 	exit $$status
