@@ -34,8 +34,8 @@ Check                           What it holds                                 Ba
                                 equal to the synthesized one, register by
                                 register
 ``make handoff-check``          every hand-off view of the six levels         15 spoiled copies of the views of
-                                present and read back                         ``svu``, ``svu_b16``, ``svu_lp``
-                                                                              and ``svu_lp_meco``
+                                present and read back                         each of ``svu``, ``svu_b16``,
+                                                                              ``svu_lp`` and ``svu_lp_meco``
 ``make check-floorplan-1g``     the floorplan and scan checks on the grade    as ``check-floorplan``
 ``make withdrawn-1g``           no withdrawn cell in the grade's synthesized  as ``eco-check``
                                 and routed netlists

@@ -82,9 +82,8 @@ counted for the gates past the taps. 29 spares of 11 groups were used, and
 65 nets changed: 29 new, 21 tapped, 14 tie nets and the AND5 input net.
 
 The edited netlist was proved equal to the resynthesized patched RTL before
-routing (``make meco-edit-equiv``)::
-
-   Verdict: EQUIVALENT (exit 0)
+routing (``make meco-edit-equiv``), with the equivalence checker's verdict
+equivalent.
 
 Slack behind the taps
 ---------------------

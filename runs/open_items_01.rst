@@ -6,8 +6,9 @@ No layout changed in this run. We took up the items that
 sign-off command's gate-level run of the directed test on
 ``svu_lp_meco``, the inconclusive proofs against the mended RTL, and the
 hand-off readings that had not run on the new views. The work ran in the
-clone of relayout_02 at commit 1207d53, on the layouts and sign-off runs
-recorded there.
+clones of relayout_01 and relayout_02, brought to commit 1207d53 and, for
+the proofs of placed netlists, to the make files of da3db32, on the layouts
+and sign-off runs recorded there.
 
 Gate-level directed test of svu_lp_meco
 ---------------------------------------
@@ -141,8 +142,9 @@ points undecided, 128 of them the next state of the spill engine's
 pairing of the registers under which the bank and staging macro inputs
 agree (the checker's lines are under *Log excerpts* in
 ``tools/README.rst``). ``svu_lp``'s placed netlist, given 7,200 s in place
-of 600 s and 6 threads, stopped after 834 s with the same result, so the
-budget is not the limit. The RTL is not changed to ease the proof. The
+of 600 s and 6 threads, stopped after 834 s with the same result. The
+checker's share for each compare point along the stages runs out whatever
+the total, so a longer run does not help. The RTL is not changed to ease the proof. The
 ``equiv`` row of ``signoff/pending`` now says this, and the sign-off
 command's equiv and rtl checks, which pass on every level, remain the
 proof of record. A run with the resets named, registers without reset
@@ -157,7 +159,8 @@ by register (``make equiv-placed``, ``equiv-placed-1g``,
 ``equiv-placed-b16``, ``equiv-placed-lp``; for ``svu_lp_meco`` the edited
 netlist against the synthesized netlist of its RTL, ``equiv-placed-meco``).
 It covers scan insertion, placement and repair, and the metal-only edit,
-on the layouts of record, and CI now runs it on the levels that CI places.
+on the layouts of record, and CI now runs it on every level that CI
+places.
 
 .. list-table:: Placed against synthesized, 3 threads each
    :header-rows: 1
@@ -216,5 +219,5 @@ Not run
 * ``make signoff`` from a clean checkout was not run on this commit. The
   layouts, sign-off runs and own checks of record are those of
   relayout_01 and relayout_02.
-* The own proofs of the placed netlists were not repeated, since their
-  inputs did not change.
+* The own proofs of the placed netlists against the RTL were not
+  repeated, since their inputs did not change.

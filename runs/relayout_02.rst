@@ -141,8 +141,9 @@ each of the ten register accesses that come before it. The equiv check proves th
 the shift comes from how the runs meet the netlists. Our reading, not yet
 checked, is that the bench samples ``reg_ack`` at the same ``clk_reg`` edge
 that sets it, and sees it one edge later once the clock reaches the
-register through the tree. ``svu`` and ``svu_lp`` pass
-under the same shift; the ECO's case does not.
+register through the tree (``runs/open_items_01.rst`` probes the
+handshake). ``svu`` and ``svu_lp`` pass under the same shift; the ECO's
+case does not.
 
 We then ran the locked bench on the ECO's netlists in the project's own
 netlist simulator, with the kit's cell models and without timing. The
@@ -250,7 +251,8 @@ relayout_01 ``svu_lp``, were stopped.
   ``equiv-meco`` and ``meco-edit-equiv``. Their bad cases passed.
 * ``handoff-check`` passed 15 of 15 items on each of the six levels, and
   ``handoff-check-bad`` passed on ``svu`` and ``svu_b16``. On ``svu_lp``
-  and ``svu_lp_meco`` it ran only on the views of the relayout_01 base.
+  and ``svu_lp_meco`` it ran only on the views of the relayout_01 base
+  here, and on the current views in ``runs/open_items_01.rst``.
 * ``meco-tap-slack-bad`` no longer failed at its bound of 100 ps, since
   every tap of the new layout keeps at least 110.2 ps. Its bound is now
   200 ps, and it fails as it must.
