@@ -6,8 +6,8 @@ the updated kit or look inside the design, so we run these checks ourselves.
 ``make signoff`` runs every one of them after the sign-off runs. CI runs the
 floorplan, reset, kit, remap and internal checks, the grade's bench in two
 and in four states, the derivative's floorplan, equivalence and reset
-checks, the proofs of the placed netlists of ``svu``, the derivative and
-the revision against their synthesized netlists, and the ECO's bench runs. Every check has a bad input that it must
+checks, the proofs of the placed netlists of ``svu``, the grade, the
+derivative and the revision against their synthesized netlists, and the ECO's bench runs. Every check has a bad input that it must
 reject.
 
 ==============================  ============================================  =====================================
