@@ -147,8 +147,10 @@ checker's share for each compare point along the stages runs out whatever
 the total, so a longer run does not help. The RTL is not changed to ease the proof. The
 ``equiv`` row of ``signoff/pending`` now says this, and the sign-off
 command's equiv and rtl checks, which pass on every level, remain the
-proof of record. A run with the resets named, registers without reset
-chosen after it and 7,200 s was still open when this record was written.
+proof of record. A last job on the current RTL's synthesized netlist, with
+the resets named, registers without reset chosen after the reset, 8
+threads and 7,200 s, ended the same way after 4,991 s, with the same 156
+points undecided.
 
 Placed netlists against synthesized ones
 ----------------------------------------
