@@ -215,6 +215,22 @@ Hand-off readings
 
 The integration notes carry these figures.
 
+Waiting fill behind eight background fills
+------------------------------------------
+
+The rules test ``fill_wait_slots`` stays a listed miss. We read whether a
+waiting fill could take over the slot of a background fill instead of a
+slot being kept back, which the locked bench forbids. It cannot once that
+fill's read is out. *Memory traffic* in ``doc/interface.rst`` allows at
+most eight reads outstanding with distinct IDs, the ID being the slot, and
+the locked memory model fails a read whose ID is still outstanding
+(``tb/svu_axi_memory.sv``). Its page rule also fails a page that is read
+again with no write between, as the dropped context's page would be. In
+the locked tests that hold eight background fills (``reset_axi`` and the
+fill staging case of ``counterexamples``) no pop waits, so they do not
+show the conflict, but the randomized runs can. The item therefore
+conflicts with the locked bench, and ``signoff/pending`` says so.
+
 Not run
 -------
 
