@@ -746,7 +746,9 @@ and ``svu_lp_meco``.
        waiting fill has no page, and a waiting fill is offered ahead of the
        own spill. The interface bound follows from this arbitration. The
        staging-slot case stays open: no slot is kept back for a waiting
-       fill, because the locked bench holds eight background fills at once.
+       fill, because the locked bench holds eight background fills at once,
+       and none can be taken over, because the eight outstanding reads
+       must keep distinct IDs.
      - rules tests ``fill_wait_copy`` and ``fill_wait_slots``
      - ``fill_wait_copy`` passes (184 cycles); ``fill_wait_slots`` open,
        a listed miss (1,038 cycles against about 790)

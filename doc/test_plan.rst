@@ -910,7 +910,8 @@ burst and the fill's own read burst.
 
 On the release 1.3 RTL every test fails on every set. On the current RTL
 ``fill_wait_slots`` fails on every set, since no fill staging slot is kept
-back for a waiting fill (*Control units*, section *Fill*), and it is a listed
+back for a waiting fill (*Control units*, section *Fill*) and none can be
+taken over while its read is outstanding, and it is a listed
 miss (``RULES_MISSES`` in ``mk/rules.mk``). A listed miss still runs and
 prints its failure. The target fails on any other failure and on a pass of a
 listed miss, so a fix shows up as a failure until the miss is taken off the
