@@ -135,8 +135,8 @@ module svu_spill
     logic [LOGICAL_PAGE_W-1:0] depth;        // logical page being spilled
     logic [PAGE_W-1:0]         page;
     logic                      cancelled;
-    logic                      four_needed;  // a victim of choice 4
-    logic                      held;         // a victim of choice 4 down to three pages, its clear held
+    logic                      four_needed;  // chosen at four or more pages
+    logic                      held;         // down to three pages, its clear held
   } spill_slot_t;
 
   typedef struct packed {
@@ -1050,7 +1050,8 @@ module svu_spill
   end
 
   // SPILL SLOTS
-  // A victim of four pages that pops leave with three is not spilled, or it would be filled back.
+  // A spill chosen at four or more pages (own or victim) that pops leave with three is not
+  // spilled, or it would be filled back.
   // Before its burst goes out the spill is cancelled. Once the burst is out, the clear waits until
   // the context has four pages again, a page is needed, or every spill slot is taken, since a
   // cancelled burst would write the same page a second time when the context is spilled later.
@@ -1144,7 +1145,7 @@ module svu_spill
         if ((setup_state == S_SPILL_START) && (setup_slot == SLOT_W'(j))) begin
           spill_q[j].valid <= 1'b1;
           spill_q[j].phase <= SP_SETUP;
-          spill_q[j].four_needed <= setup_source == FROM_VICTIM;
+          spill_q[j].four_needed <= (setup_source == FROM_OWN) || (setup_source == FROM_VICTIM);
           spill_q[j].ctx <= setup_ctx;
           spill_q[j].depth <= setup_depth;
           spill_q[j].cancelled <= setup_cancel ||
