@@ -30,6 +30,8 @@ if {[dict size $changed] == 0} {
 # untouched net becomes special here, its wires held as special shapes, and
 # only the changed nets are routed. make splices their wires into the edited
 # DEF, which keeps every other wire as it was.
+# The pass's top is MECO_TOP_LAYER or the highest layer of an extended
+# net's wires, if that is higher.
 set held 0
 set shapes 0
 set top_level [[[ord::get_db_tech] findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]
@@ -44,8 +46,8 @@ foreach net [$block getNets] {
     } elseif {$wire ne "NULL"} {
       $itr begin $wire
       while {[$itr next $shape]} {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          utl::error FLW 144 "meco route: $name has wire on [[$shape getTechLayer] getName], above $::env(MECO_TOP_LAYER)"
+        if {![$shape isVia]} {
+          set top_level [expr {max($top_level, [[$shape getTechLayer] getRoutingLevel])}]
         }
       }
     }
@@ -76,7 +78,8 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $changed] nets to route"
+set top_layer [[[ord::get_db_tech] findRoutingLayer $top_level] getName]
+utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $changed] nets to route up to $top_layer"
 
 # KEEP-OUTS ABOVE THE FIX'S LAYERS
 # A pass whose top lies above the fix's layers would let new wires onto
@@ -173,7 +176,7 @@ if {$obstructions > 0} {
 # its wires.
 set_routing_layers -signal $::env(MECO_LAYERS)
 global_route -verbose
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $::env(MECO_TOP_LAYER) \
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top_layer \
   -verbose 1
 # Held wires against the keep-outs are no concern of this pass: only the
 # violations that name a routed net count.
