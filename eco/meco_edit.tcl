@@ -233,34 +233,6 @@ for {set bit 0} {$bit < 10} {incr bit} {
 }
 note "tap: [llength [concat {*}[dict values $count_candidates]]] of the [llength $cone] nets behind the count_ahead flops follow a bit of the free count in all $cases cases"
 
-# THE REQUEST FLOP
-# Where D carries the request and its driver is an AND, the term goes on the
-# driver input whose net has the fewest loads, so that the D net keeps its
-# wires. Otherwise the D pin leaves the old cone for the new gate: AND with
-# the term where D carries the request, OR with the blocking condition where
-# it carries the complement.
-set request_d [$request_flop findITerm D]
-set old_d [$request_d getNet]
-set driver [driver_of $old_d]
-set driver_inst [$driver getInst]
-set cut $request_d
-if {$request_polarity eq "true" && [regexp {^AND[2-5]x} [[$driver_inst getMaster] getName]]} {
-  foreach iterm [$driver_inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
-        ($cut eq $request_d || [llength [[$iterm getNet] getITerms]] < [llength [[$cut getNet] getITerms]])} {
-      set cut $iterm
-    }
-  }
-}
-# TAPS
-# A bit of SPILL_LOW is taken from its flop's QN net or from a net behind up
-# to three inverters or buffers on it, and a bit of the free count from a net
-# that follows it, the nearest to the request flop. A tapped net
-# only gains a pin, so it keeps its wires and the router adds the branch to
-# the new pin. A net with wires above M4 is taken only if no other serves,
-# since it must be extended in a pass of its own. So is a net with a scan
-# input or a hold buffer among its loads, although the added load slows
-# such a net and never speeds it.
 proc wire_top_layer {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -277,6 +249,41 @@ proc wire_top_layer {net} {
   }
   return $top
 }
+
+# THE REQUEST FLOP
+# Where D carries the request and its driver is an AND, the term goes on the
+# driver input whose net has the fewest loads among those wired on M1 to M4
+# only, or else on any input, so that the D net keeps its wires and the net
+# that loses the pin is routed again on the fix's layers. Otherwise the D pin
+# leaves the old cone for the new gate: AND with the term where D carries the
+# request, OR with the blocking condition where it carries the complement.
+set request_d [$request_flop findITerm D]
+set old_d [$request_d getNet]
+set driver [driver_of $old_d]
+set driver_inst [$driver getInst]
+set cut $request_d
+if {$request_polarity eq "true" && [regexp {^AND[2-5]x} [[$driver_inst getMaster] getName]]} {
+  foreach iterm [$driver_inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set rank [list [expr {[wire_top_layer [$iterm getNet]] > 4}] [llength [[$iterm getNet] getITerms]]]
+    if {$cut eq $request_d || [lindex $rank 0] < [lindex $cut_rank 0] ||
+        ([lindex $rank 0] == [lindex $cut_rank 0] && [lindex $rank 1] < [lindex $cut_rank 1])} {
+      set cut $iterm
+      set cut_rank $rank
+    }
+  }
+}
+# TAPS
+# A bit of SPILL_LOW is taken from its flop's QN net or from a net behind up
+# to three inverters or buffers on it, and a bit of the free count from a net
+# that follows it, the nearest to the request flop. A tapped net
+# only gains a pin, so it keeps its wires and the router adds the branch to
+# the new pin. A net with wires above M4 is taken only if no other serves,
+# since it must be extended in a pass of its own. So is a net with a scan
+# input or a hold buffer among its loads, although the added load slows
+# such a net and never speeds it.
 
 proc sensitive_net {net} {
   foreach iterm [$net getITerms] {

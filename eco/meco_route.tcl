@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 
 # A changed net of this pass is routed again whole, or only extended to its
 # new pins. Changed nets of the other pass are held with the rest.
+# MECO_KINDS names the kinds of this pass.
 set changed [dict create]
 set file [open $::env(MECO_CHANGED_NETS)]
 foreach line [split [string trim [read $file]] "\n"] {
@@ -30,56 +31,109 @@ if {[dict size $changed] == 0} {
 # untouched net becomes special here, its wires held as special shapes, and
 # only the changed nets are routed. make splices their wires into the edited
 # DEF, which keeps every other wire as it was.
-# The pass's top is MECO_TOP_LAYER or the highest layer of an extended
-# net's wires, if that is higher.
 set held 0
 set shapes 0
 set top_level [[[ord::get_db_tech] findLayer $::env(MECO_TOP_LAYER)] getRoutingLevel]
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
+
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  $::itr begin $wire
+  while {[$::itr next $::shape]} {
+    if {[$::shape isVia]} {
+      lassign [$::shape getViaXY] x y
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$::shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$::shape getTechLayer] [$::shape xMin] [$::shape yMin] [$::shape xMax] [$::shape yMax] NONE
+    }
+    incr count
+  }
+  odb::dbWire_destroy $wire
+  return $count
+}
+
+# BRANCHES
+# The router reroutes the upper wires of a net that it extends, so a tapped
+# net with wires above the fix's layers (extend_high) keeps all of its wires
+# as held shapes. Its new pins are joined by a branch from the old pin
+# nearest to them, and its other old pins leave the net in this session
+# only. splice_nets.py adds the branch to the net's old wiring.
+set branch_pins [dict create]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $changed $name]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [dict get $changed $name] eq "reroute"} {
-      odb::dbWire_destroy $wire
-    } elseif {$wire ne "NULL"} {
-      $itr begin $wire
-      while {[$itr next $shape]} {
-        if {![$shape isVia]} {
-          set top_level [expr {max($top_level, [[$shape getTechLayer] getRoutingLevel])}]
-        }
-      }
-    }
-    continue
-  }
-  if {[$net isSpecial]} {
+  if {![dict exists $changed $name]} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
+  set kind [dict get $changed $name]
+  if {$wire ne "NULL" && $kind eq "reroute"} {
+    odb::dbWire_destroy $wire
+  } elseif {$wire ne "NULL" && $kind eq "extend_high"} {
+    set new_pins {}
+    set old_pins {}
+    foreach iterm [$net getITerms] {
+      if {[string match spare_* [[$iterm getInst] getName]]} {
+        lappend new_pins $iterm
+      } else {
+        lappend old_pins $iterm
+      }
+    }
+    if {[llength $new_pins] == 0 || [llength $old_pins] == 0} {
+      utl::error FLW 146 "meco route: $name has [llength $new_pins] spare pins and [llength $old_pins] others"
+    }
+    set cx 0.0
+    set cy 0.0
+    foreach iterm $new_pins {
+      lassign [$iterm getAvgXY] found x y
+      set cx [expr {$cx + $x / double([llength $new_pins])}]
+      set cy [expr {$cy + $y / double([llength $new_pins])}]
+    }
+    set anchor {}
+    foreach iterm $old_pins {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {hypot($x - $cx, $y - $cy)}]
+      if {$anchor eq "" || $distance < $anchor_distance} {
+        set anchor $iterm
+        set anchor_distance $distance
+      }
+    }
+    foreach iterm $old_pins {
+      if {$iterm ne $anchor} {
+        set box [$iterm getBBox]
+        dict lappend branch_pins $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $iterm disconnect
+      }
+    }
+    set count [hold_wire $net]
+    utl::info FLW 147 "meco route: $name keeps its $count shapes, branch from [[$anchor getInst] getName]/[[$anchor getMTerm] getName]"
+  } elseif {$wire ne "NULL"} {
     $itr begin $wire
     while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        utl::error FLW 144 "meco route: $name has wire on [[$shape getTechLayer] getName], above $::env(MECO_TOP_LAYER)"
       }
-      incr shapes
     }
-    odb::dbWire_destroy $wire
+  }
+}
+
+foreach net [$block getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr shapes [hold_wire $net]
   }
   $net setSpecial
   incr held
 }
-set top_layer [[[ord::get_db_tech] findRoutingLayer $top_level] getName]
-utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $changed] nets to route up to $top_layer"
+utl::info FLW 140 "meco route: $held nets held with $shapes shapes, [dict size $changed] nets to route"
 
 # KEEP-OUTS ABOVE THE FIX'S LAYERS
 # A pass whose top lies above the fix's layers would let new wires onto
@@ -171,28 +225,58 @@ if {$obstructions > 0} {
 
 # ROUTING OF THE CHANGED NETS
 # The detailed router routes anew every net with wire above its top layer.
-# So the first pass keeps to the fix's layers, and a tapped net with wires
-# above them is extended in a second pass whose top is the highest layer of
-# its wires.
+# So the first pass keeps to the fix's layers, and the branches of tapped
+# nets with wires above them go in a second pass.
 set_routing_layers -signal $::env(MECO_LAYERS)
 global_route -verbose
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top_layer \
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $::env(MECO_TOP_LAYER) \
   -verbose 1
 # Held wires against the keep-outs are no concern of this pass: only the
-# violations that name a routed net count.
+# violations that name a routed net count. A branch net's violations on the
+# box of an old pin that left it here are counted apart, since that pin is on
+# the net again in the spliced DEF.
+set dbu [$block getDbUnitsPerMicron]
 set violations 0
+set scratch_only 0
+set names {}
 set file [open $out/route_drc.rpt]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^\s*srcs:} $line]} {
-    foreach word [lrange $line 1 end] {
+    set names {}
+    foreach word [regexp -all -inline {\S+} $line] {
       if {[regexp {^net:(.*)$} $word -> name] && [dict exists $changed $name]} {
-        incr violations
-        break
+        lappend names $name
       }
     }
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    if {[llength $names] == 0} {
+      continue
+    }
+    set at_left_pin 1
+    foreach name $names {
+      set on_pin 0
+      if {[dict exists $branch_pins $name]} {
+        foreach box [dict get $branch_pins $name] {
+          lassign $box bx1 by1 bx2 by2
+          if {$x1 * $dbu <= $bx2 && $x2 * $dbu >= $bx1 && $y1 * $dbu <= $by2 && $y2 * $dbu >= $by1} {
+            set on_pin 1
+          }
+        }
+      }
+      set at_left_pin [expr {$at_left_pin && $on_pin}]
+    }
+    if {$at_left_pin} {
+      incr scratch_only
+    } else {
+      incr violations
+    }
+    set names {}
   }
 }
 close $file
+if {$scratch_only > 0} {
+  utl::info FLW 148 "meco route: $scratch_only violations on old pins that left a branch net in this session only"
+}
 utl::info FLW 141 "meco route: $violations violations left on the routed nets, [detailed_route_num_drvs] in all"
 write_def $out/routed_scratch.def
 if {$violations > 0} {

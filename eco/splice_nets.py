@@ -30,6 +30,19 @@ def net_entries(lines):
     raise ValueError("no END NETS")
 
 
+def with_branch(edit_entry, routed_entry, name):
+    """The edited entry, with its pins and wires, and the routed entry's wires added to them."""
+    routed_text = "".join(routed_entry)
+    start = routed_text.find("+ ROUTED")
+    if start < 0:
+        raise ValueError(f"net {name}: the scratch route gave its branch no wires")
+    branch = "NEW" + routed_text[start + len("+ ROUTED"):].rstrip()
+    edit_text = "".join(edit_entry).rstrip()
+    if "+ ROUTED" not in edit_text or not edit_text.endswith(";") or not branch.endswith(";"):
+        raise ValueError(f"net {name}: an entry without wires or without its end")
+    return [edit_text[:-1].rstrip() + "\n      " + branch + "\n"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--edit", required=True, help="DEF of the edit, with every wire of the base")
@@ -39,8 +52,10 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
+    # An extend_high net keeps its wires, and the scratch route gave it a branch to its new pins.
     with open(args.nets) as file:
-        changed = {line.split()[0] for line in file if line.strip() and line.split()[1] in args.kinds}
+        kinds = dict(line.split()[:2] for line in file if line.strip())
+    changed = {name for name, kind in kinds.items() if kind in args.kinds}
     with open(args.routed) as file:
         routed_lines = file.readlines()
     routed = {}
@@ -60,7 +75,10 @@ def main():
         if name not in changed:
             continue
         output.extend(edit_lines[position:first])
-        output.extend(routed[name])
+        if kinds[name] == "extend_high":
+            output.extend(with_branch(edit_lines[first:last + 1], routed[name], name))
+        else:
+            output.extend(routed[name])
         position = last + 1
         done.add(name)
     output.extend(edit_lines[position:])
