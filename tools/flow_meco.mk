@@ -50,10 +50,10 @@ meco-edit-equiv: $(MECO_EDIT)/placed.v
 	$(MAKE) --no-print-directory equiv FLOW_RESULTS=$(MECO_EDIT) EQUIV_DIR=$(MECO_BUILD)/checks/edit_equiv $(MECO_EQUIV)
 
 # ROUTING OF THE CHANGED NETS
-# Two passes: the new and rerouted nets and the tapped nets with wires on
-# M4 and below, on M2 to M4, and then the tapped nets with wires on M5,
-# with the first pass's wires held.
-MECO_HIGH_TOP = M5
+# Two passes on M2 to M4: the new and rerouted nets and the tapped nets with
+# wires on M4 and below, and then the branches of the tapped nets with wires
+# above M4, with every other wire held.
+MECO_HIGH_TOP = M4
 
 # $(1) the pass's folder, $(2) its DEF, $(3) the kinds of changed net it routes, $(4) its top layer
 define meco_route_pass
