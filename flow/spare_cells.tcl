@@ -108,6 +108,7 @@ proc percentile {values fraction} {
   return [lindex $sorted $index]
 }
 set unit_boxes {}
+set control_cells {}
 foreach pattern {u_ctrl.u_spill.* u_ctrl.u_allocator.* u_regs.*} {
   set xs {}
   set ys {}
@@ -116,6 +117,7 @@ foreach pattern {u_ctrl.u_spill.* u_ctrl.u_allocator.* u_regs.*} {
       set box [$inst getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend control_cells [list [lindex $xs end] [lindex $ys end]]
     }
   }
   if {[llength $xs] < 20} {
@@ -178,6 +180,28 @@ foreach point $points {
   }
   if {!$near} {
     lappend kept [list $x $y $kind]
+  }
+}
+
+# Control cells outside the boxes, such as the register port's address flops
+# at its pins, may lie between the grids. A control cell farther than half
+# the row grid's diagonal from every group gets a group of its own at the
+# nearest spot that serves.
+set cover_reach [expr {$pitch / sqrt(2.0)}]
+foreach cell $control_cells {
+  lassign $cell x y
+  set far 1
+  foreach other $kept {
+    if {hypot($x - [lindex $other 0], $y - [lindex $other 1]) <= $cover_reach} {
+      set far 0
+      break
+    }
+  }
+  if {$far} {
+    set spot [nearest_usable $x $y [expr {round($pitch / 2.0)}]]
+    if {$spot ne ""} {
+      lappend kept [list {*}$spot cover]
+    }
   }
 }
 
@@ -256,11 +280,9 @@ foreach inst [$block getInsts] {
     incr total
   }
 }
-set fine 0
+set kinds [dict create fine 0 coarse 0 cover 0]
 foreach point $kept {
-  if {[lindex $point 2] eq "fine"} {
-    incr fine
-  }
+  dict incr kinds [lindex $point 2]
 }
-utl::info FLW 123 [format "spare cells: %d groups (%d on the control grid, %d on the row grid), %d cells, %.2f%% of %d standard cells" \
-  $group $fine [expr {$group - $fine}] $spare_count [expr {100.0 * $spare_count / $total}] $total]
+utl::info FLW 123 [format "spare cells: %d groups (%d on the control grid, %d on the row grid, %d beside outlying control cells), %d cells, %.2f%% of %d standard cells" \
+  $group [dict get $kinds fine] [dict get $kinds coarse] [dict get $kinds cover] $spare_count [expr {100.0 * $spare_count / $total}] $total]
