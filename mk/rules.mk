@@ -4,18 +4,15 @@
 RULES_DIR = $(BUILD)/rules
 RULES_TB = tb/svu_rules_tb.sv
 RULES_TB_FILES = $(RULES_TB) tb/svu_rules_fabric.sv
-RULES_TESTS = spill_high rsp_reset fill_wait_slots fill_wait_copy victim_shrink
+RULES_TESTS = spill_high rsp_reset fill_wait_slots fill_wait_copy victim_shrink own_shrink
 RULES_SETS = svu svu_b16 svu_lp svu_lp_meco
 RULES_JOBS ?= 4
 RULES_TIMEOUT ?= 120
 RULES_SEED ?= 1
 
 # Listed misses, set:test. Each still runs and prints FAIL, but only a pass
-# of a listed miss, or a failure of any other run, fails the target. A
-# waiting pop whose fill finds all eight fill staging slots held by
-# background fills waits for one of their read bursts, since the locked
-# bench holds eight background fills at once (signoff/pending).
-RULES_MISSES = svu:fill_wait_slots svu_b16:fill_wait_slots svu_lp:fill_wait_slots svu_lp_meco:fill_wait_slots
+# of a listed miss, or a failure of any other run, fails the target.
+RULES_MISSES =
 
 # Prerequisites name the files themselves, since mk/sim.mk, mk/lp.mk and mk/meco.mk may be read after this file.
 RULES_SOURCES = $(RULES_TB_FILES) $(wildcard rtl/*.sv) $(wildcard models/*.sv)

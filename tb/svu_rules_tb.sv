@@ -15,6 +15,8 @@ module svu_rules_tb;
   localparam logic [5:0] SPILL_LOW = 6'h04;
   localparam logic [5:0] SPILL_HIGH = 6'h05;
   localparam logic [5:0] FREE_PAGES = 6'h07;
+  localparam logic [5:0] SPILL_COUNT = 6'h08;
+  localparam logic [5:0] FILL_COUNT = 6'h09;
   localparam logic [5:0] CONFIG = 6'h0A;
 
   // Bound of a pop that waits for its fill, in clk_core cycles beside the two bursts
@@ -499,6 +501,7 @@ module svu_rules_tb;
   logic [47:0]   write_addr [8];
   real           read_issued [8];
   logic [47:0]   read_addr [8];
+  bit            read_pending [8];
   real           write_handshakes [$];
   int            write_bursts = 0;
   int            read_bursts = 0;
@@ -508,12 +511,15 @@ module svu_rules_tb;
   real           last_address_valid = 0.0;
   bit            crossings_on = 1'b0;
   int            crossings [logic [47:0]];
+  real           write_offered [logic [47:0]];  // first AWVALID of each address
   logic [26:0]   region [NUM_PIPES];
 
   always @(posedge clk_axi) begin
     if (rst_axi_n) begin
       if (axi_awvalid || axi_arvalid)
         last_address_valid = $realtime;
+      if (axi_awvalid && !write_offered.exists(axi_awaddr))
+        write_offered[axi_awaddr] = $realtime;
       if (axi_awvalid && axi_awready) begin
         write_bursts++;
         writes_open++;
@@ -539,6 +545,7 @@ module svu_rules_tb;
         reads_open++;
         read_issued[axi_arid] = $realtime;
         read_addr[axi_arid] = axi_araddr;
+        read_pending[axi_arid] = 1'b1;
         if (crossings_on)
           crossings[axi_araddr] = crossings.exists(axi_araddr) ? crossings[axi_araddr] + 1 : 1;
         last_handshake = $realtime;
@@ -550,6 +557,7 @@ module svu_rules_tb;
         record.issued = read_issued[axi_rid];
         record.done = $realtime;
         bursts.push_back(record);
+        read_pending[axi_rid] = 1'b0;
         reads_open--;
         last_handshake = $realtime;
       end
@@ -602,14 +610,42 @@ module svu_rules_tb;
     return -1;
   endfunction
 
+  // Reads of other pages that hold all eight IDs, the fill staging slots, at a moment delay a fill that needs a slot
+  // until the first of them ends. Returns that delay, or -1 if a slot was free.
+  function automatic real slot_wait(logic [47:0] addr, real moment);
+    int  held;
+    real first_end;
+    held = 0;
+    first_end = -1.0;
+    foreach (bursts[index])
+      if (!bursts[index].write && bursts[index].addr != addr && bursts[index].issued <= moment
+          && bursts[index].done > moment) begin
+        held++;
+        if (first_end < 0.0 || bursts[index].done < first_end)
+          first_end = bursts[index].done;
+      end
+    for (int id = 0; id < 8; id++)
+      if (read_pending[id] && read_addr[id] != addr && read_issued[id] <= moment)
+        held++;
+    if (held < 8 || first_end < 0.0)
+      return -1.0;
+    return first_end - moment;
+  endfunction
+
+  // Quiet counts from the later of the call and the last handshake, so a transfer that starts soon after the call
+  // is still waited for.
   task automatic wait_port_quiet(int quiet_cycles, int limit, string what);
     int waited;
+    real called;
+    real since;
+    called = $realtime;
     waited = 0;
     do begin
       @(posedge clk_core);
       waited++;
+      since = $realtime - (last_handshake > called ? last_handshake : called);
     end while (!(writes_open == 0 && reads_open == 0 && !axi_awvalid && !axi_arvalid
-                 && $realtime - last_handshake > quiet_cycles * core_period) && waited < limit);
+                 && since > quiet_cycles * core_period) && waited < limit);
     if (waited >= limit)
       fail($sformatf("%s: AXI port still busy after %0d cycles", what, limit));
   endtask
@@ -667,8 +703,10 @@ module svu_rules_tb;
     read_bursts = 0;
     writes_open = 0;
     reads_open = 0;
+    read_pending = '{default: 1'b0};
     crossings.delete();
     crossings_on = 1'b0;
+    write_offered.delete();
   endfunction
 
   task automatic start_up();
@@ -823,7 +861,8 @@ module svu_rules_tb;
 
   // WAITING POPS
   // The pop of the top entry of a page in memory is timed against the bound, with the longest write burst of the
-  // run and the read burst of that page.
+  // run and the read burst of that page. When background fills hold every fill staging slot at the acceptance, the
+  // bound also takes the rest of the first of their reads to end and its bank copy.
   task automatic check_waiting_pop(int ctx, int page, int copies, string name);
     int found;
     found = -1;
@@ -840,6 +879,9 @@ module svu_rules_tb;
       int read;
       real write_ns;
       real read_ns;
+      real slot_ns;
+      string slot_text;
+      int copy_cycles;
       longint latency;
       real bound;
       record = answered_pops[found];
@@ -853,11 +895,21 @@ module svu_rules_tb;
       end
       write_ns = longest_write();
       read_ns = bursts[read].done - bursts[read].issued;
+      slot_ns = slot_wait(addr, record.accepted_time);
+      copy_cycles = copies * COPY_BOUND;
+      slot_text = "no slot wait";
+      if (slot_ns >= 0.0) begin
+        copy_cycles += COPY_BOUND;
+        slot_text = $sformatf("slot wait %0.1f ns", slot_ns);
+      end
+      else begin
+        slot_ns = 0.0;
+      end
       latency = record.answered - record.accepted - 1;
-      bound = real'(WAIT_BOUND + copies * COPY_BOUND) + (write_ns + read_ns) / core_period;
+      bound = real'(WAIT_BOUND + copy_cycles) + (write_ns + read_ns + slot_ns) / core_period;
       $display("FIGURE %s_pop_latency_ns %0.1f (%0d cycles)", name, real'(latency) * core_period, latency);
-      $display("FIGURE %s_bound_ns %0.1f (%0d + %0d cycles, write burst %0.1f ns, read burst %0.1f ns)", name,
-               bound * core_period, WAIT_BOUND, copies * COPY_BOUND, write_ns, read_ns);
+      $display("FIGURE %s_bound_ns %0.1f (%0d + %0d cycles, write burst %0.1f ns, read burst %0.1f ns, %s)", name,
+               bound * core_period, WAIT_BOUND, copy_cycles, write_ns, read_ns, slot_text);
       $display("%s: read of the page issued %0.1f ns after the pop's acceptance", name,
                bursts[read].issued - record.accepted_time);
       if (real'(latency) > bound)
@@ -867,13 +919,13 @@ module svu_rules_tb;
   endtask
 
   // Case of the staging slots: 24 contexts with four pages in memory each fall to two pages on chip while reads take
-  // 600 to 800 cycles, and context 5 comes last and then pops into its page 3. One trial runs at the thresholds
-  // 32/64 and one at 0/0.
-  task automatic fill_wait_slots_trial(int low, int high);
+  // a fixed time, and context 5 comes last and then pops into its page 3. Reads take 600 to 800 clk_axi cycles at
+  // the thresholds 32/64 and 0/0, and 2,000 to 2,400 at 32/64.
+  task automatic fill_wait_slots_trial(string name, int low, int high, int read_shortest, int read_longest);
     int read_latency;
     int last_reads;
     int steady;
-    read_latency = 600 + below(201);
+    read_latency = read_shortest + below(read_longest - read_shortest + 1);
     u_fabric.write_min = 1;
     u_fabric.write_max = 10;
     u_fabric.read_min = read_latency;
@@ -907,13 +959,14 @@ module svu_rules_tb;
 
     move_to(0, 5, 1, 4 * PAGE + 9);
     move_to(0, 5, 1, 4 * PAGE - 1);
-    wait_pipes_idle("pops of context 5", 5000);
-    check_waiting_pop(5, 3, 0, $sformatf("fill_wait_slots_%0d_%0d", low, high));
+    wait_pipes_idle("pops of context 5", 10000);
+    check_waiting_pop(5, 3, 0, name);
   endtask
 
   task automatic test_fill_wait_slots();
-    fill_wait_slots_trial(32, 64);
-    fill_wait_slots_trial(0, 0);
+    fill_wait_slots_trial("fill_wait_slots_32_64", 32, 64, 600, 800);
+    fill_wait_slots_trial("fill_wait_slots_0_0", 0, 0, 600, 800);
+    fill_wait_slots_trial("fill_wait_slots_32_64_long_reads", 32, 64, 2000, 2400);
   endtask
 
   // Case of the bank copies: the other pipes keep group 2's banks busy while pipe 2 starts seven background fills and
@@ -1030,6 +1083,229 @@ module svu_rules_tb;
     $display("FIGURE victim_shrink_most_crossings %0d (pop %0d cycles after the threshold writes)", worst, after_delay);
   endtask
 
+  // SHRUNK OWN SPILL
+  // X is pushed to seven pages, so its own spill of page 0 is due, and is then popped down to three pages and its
+  // spare. Crossings count from the cycle after the last pop's response. Afterwards X is popped empty, which must need
+  // no burst.
+
+  // Port kept quiet, crossings, counters and X popped empty, once the port has been quiet
+  task automatic own_shrink_finish(string name, int ctx, int free_start, int writes, int reads, string detail);
+    int pipe;
+    int worst;
+    int free_shrunk;
+    int free_empty;
+    int spills;
+    int fills;
+    int bursts_before;
+    real quiet_from;
+    logic [47:0] page0;
+    pipe = ctx / 32;
+    page0 = page_address(ctx, 0);
+    quiet_from = $realtime;
+    wait_core(2000);
+    if (last_address_valid > quiet_from)
+      fail($sformatf("port not quiet: an address valid at %0.1f ns, after the port had been quiet from %0.1f ns",
+                     last_address_valid, quiet_from));
+
+    worst = 0;
+    foreach (crossings[addr]) begin
+      $display("%s: %s crossed the port %0d times", name, page_name(addr), crossings[addr]);
+      if (crossings[addr] > worst)
+        worst = crossings[addr];
+      if (crossings[addr] > 1)
+        fail($sformatf("%s crossed the port %0d times after the last pipe response, expected at most once",
+                       page_name(addr), crossings[addr]));
+    end
+
+    // Three pages and the spare on chip
+    reg_read_word(FREE_PAGES, free_shrunk);
+    reg_read_word(SPILL_COUNT, spills);
+    reg_read_word(FILL_COUNT, fills);
+    if (free_shrunk != free_start - 4)
+      fail($sformatf("FREE_PAGES %0d with X at three pages and its spare, expected %0d", free_shrunk, free_start - 4));
+    if (spills != writes || write_bursts != writes)
+      fail($sformatf("SPILL_COUNT %0d and %0d write bursts, expected %0d", spills, write_bursts, writes));
+    if (fills != reads || read_bursts != reads)
+      fail($sformatf("FILL_COUNT %0d and %0d read bursts, expected %0d", fills, read_bursts, reads));
+
+    // X popped empty from chip
+    bursts_before = write_bursts + read_bursts;
+    move_to(pipe, ctx, 1, 0);
+    wait_pipes_idle("pops of X to empty");
+    wait_core(500);
+    reg_read_word(FREE_PAGES, free_empty);
+    if (write_bursts + read_bursts != bursts_before || last_address_valid > quiet_from)
+      fail($sformatf("%0d bursts while X was popped empty, expected none", write_bursts + read_bursts - bursts_before));
+    if (free_empty != free_start - 1)
+      fail($sformatf("FREE_PAGES %0d with X empty and its spare, expected %0d", free_empty, free_start - 1));
+
+    $display("FIGURE %s_x_page0_crossings %0d (%s)", name, crossings.exists(page0) ? crossings[page0] : 0, detail);
+    $display("FIGURE %s_most_crossings %0d", name, worst);
+    $display("FIGURE %s_counts SPILL_COUNT %0d FILL_COUNT %0d FREE_PAGES %0d at three pages, %0d empty (F %0d)", name,
+             spills, fills, free_shrunk, free_empty, free_start);
+  endtask
+
+  function automatic string after_pop(real moment, real first_pop);
+    if (moment < 0.0)
+      return "none";
+    return $sformatf("%0.1f ns", moment - first_pop);
+  endfunction
+
+  // AWREADY is low from the pushes until after the pops, so the spill waits at the write address channel
+  task automatic own_shrink_held();
+    int ctx;
+    int pipe;
+    int pushes;
+    int delay;
+    int target;
+    int free_start;
+    int waited;
+    logic [47:0] page0;
+    u_fabric.write_min = 1;
+    u_fabric.write_max = 11;
+    u_fabric.read_min = 1;
+    u_fabric.read_max = 8;
+    start_up();
+    program_regions();
+    set_thresholds(32, 64);
+    ctx = below(NUM_CTX);
+    pipe = ctx / 32;
+    pushes = 49 + below(7);
+    delay = 10 + below(191);
+    target = 17 + below(8);
+    page0 = page_address(ctx, 0);
+    $display("own_shrink: ctx %0d, %0d pushes, pops %0d cycles after AWVALID, down to %0d entries", ctx, pushes,
+             delay, target);
+    reg_read_word(FREE_PAGES, free_start);
+
+    // Own spill held at the address channel
+    u_fabric.hold_aw = 1'b1;
+    move_to(pipe, ctx, 1, pushes);
+    waited = 0;
+    while (axi_awvalid !== 1'b1 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_core(delay);
+    wait_pipes_idle("pushes of X");
+    if (axi_awvalid !== 1'b1 || axi_awaddr !== page0 || write_bursts != 0 || bursts.size() != 0)
+      fail($sformatf("set-up: AWVALID %b at %s and %0d write bursts before the pops, expected AWVALID 1 at %s and none",
+                     axi_awvalid, page_name(axi_awaddr), write_bursts, page_name(page0)));
+
+    // Pops to three pages, then the channel opens
+    move_to(pipe, ctx, 1, target);
+    wait_pipes_idle("pops of X");
+    crossings_on = 1'b1;
+    wait_core(20);
+    u_fabric.hold_aw = 1'b0;
+    wait_port_quiet(1000, 8000, "traffic after AWREADY");
+    own_shrink_finish("own_shrink", ctx, free_start, 1, 0,
+                      $sformatf("ctx %0d, %0d pushes, pops %0d cycles after AWVALID to %0d", ctx, pushes, delay,
+                                target));
+  endtask
+
+  // The pops follow the pushes at once with AWREADY high. The spill may be cancelled before its burst, or its
+  // burst may go out and leave the page on chip. Page 0 may be spilled and filled back only if its write response
+  // came before the pop that left X with three pages.
+  task automatic own_shrink_open();
+    int ctx;
+    int pipe;
+    int pushes;
+    int target;
+    int free_start;
+    int writes;
+    int reads;
+    real first_pop;
+    real three_pages;
+    real offered;
+    real written;
+    string branch;
+    logic [47:0] page0;
+    u_fabric.hold_aw = 1'b0;
+    u_fabric.write_min = 1;
+    u_fabric.write_max = 12;
+    u_fabric.read_min = 1;
+    u_fabric.read_max = 8;
+    start_up();
+    program_regions();
+    set_thresholds(32, 64);
+    ctx = below(NUM_CTX);
+    pipe = ctx / 32;
+    // At 49 entries X holds seven pages for one cycle only, too short for any spill to start
+    pushes = 50 + below(6);
+    target = 17 + below(8);
+    page0 = page_address(ctx, 0);
+    $display("own_shrink_open: ctx %0d, %0d pushes, then at once down to %0d entries", ctx, pushes, target);
+    reg_read_word(FREE_PAGES, free_start);
+
+    move_to(pipe, ctx, 1, pushes);
+    move_to(pipe, ctx, 1, target);
+    wait_pipes_idle("pushes and pops of X");
+    crossings_on = 1'b1;
+
+    // Moments of the first pop, the pop of position 24 and page 0 at the port
+    first_pop = -1.0;
+    three_pages = -1.0;
+    foreach (answered_pops[index])
+      if (answered_pops[index].ctx == ctx) begin
+        if (answered_pops[index].position == pushes - 1)
+          first_pop = answered_pops[index].accepted_time;
+        if (answered_pops[index].position == 3 * PAGE)
+          three_pages = answered_pops[index].accepted_time;
+      end
+    if (first_pop < 0.0 || three_pages < 0.0)
+      fail("no answer to the first pop of X or to its pop to three pages");
+    wait_port_quiet(1000, 8000, "traffic after the pops");
+    offered = write_offered.exists(page0) ? write_offered[page0] : -1.0;
+    written = -1.0;
+    writes = 0;
+    reads = 0;
+    foreach (bursts[index]) begin
+      if (bursts[index].addr != page0)
+        fail($sformatf("burst of %s, expected none but of page 0 of X", page_name(bursts[index].addr)));
+      else if (bursts[index].write) begin
+        writes++;
+        written = bursts[index].done;
+      end
+      else
+        reads++;
+    end
+    if (writes > 1 || reads > 1)
+      fail($sformatf("%0d write and %0d read bursts of page 0, expected at most one each", writes, reads));
+    if (reads != 0 && !in_memory(page0, three_pages))
+      fail($sformatf("page 0 filled back, its write answered at %0.1f ns, after the pop to three pages at %0.1f ns",
+                     written, three_pages));
+    branch = writes == 0 ? "before the burst, no write burst"
+           : reads == 0 ? "after the burst, page kept on chip" : "after the burst, page spilled and filled back";
+
+    $display("FIGURE own_shrink_open_page0 %s before the first pop, %0d write bursts",
+             offered >= 0.0 && offered < first_pop ? "AWVALID" : "no AWVALID", writes);
+    $display("FIGURE own_shrink_open_branch %s (from the first pop: three pages %s, AWVALID %s, write response %s)",
+             branch, after_pop(three_pages, first_pop), after_pop(offered, first_pop), after_pop(written, first_pop));
+    own_shrink_finish("own_shrink_open", ctx, free_start, writes, reads,
+                      $sformatf("ctx %0d, %0d pushes, pops at once to %0d", ctx, pushes, target));
+  endtask
+
+  // A trial runs alone with +trial=held or +trial=open
+  task automatic test_own_shrink();
+    string trial;
+    int errors_before;
+    trial = "";
+    void'($value$plusargs("trial=%s", trial));
+    if (trial != "" && trial != "held" && trial != "open")
+      fail($sformatf("unknown trial %s", trial));
+    if (trial == "" || trial == "held") begin
+      errors_before = error_count;
+      own_shrink_held();
+      $display("own_shrink held: %0d errors", error_count - errors_before);
+    end
+    if (trial == "" || trial == "open") begin
+      errors_before = error_count;
+      own_shrink_open();
+      $display("own_shrink open: %0d errors", error_count - errors_before);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(100_000.0);
@@ -1051,6 +1327,7 @@ module svu_rules_tb;
       "fill_wait_slots": test_fill_wait_slots();
       "fill_wait_copy":  test_fill_wait_copy();
       "victim_shrink":   test_victim_shrink();
+      "own_shrink":      test_own_shrink();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     error_count += u_fabric.error_count;
