@@ -283,7 +283,8 @@ threshold reads the free count of its own cycle.
 
 1. Fill of a context whose pop waits for its page in memory, only while a
    page is held and a fill slot is free.
-2. Own spill: a context with seven or more pages on chip and not busy.
+2. Own spill: a context with seven or more pages on chip and not busy. It is
+   checked again until its spill takes effect (*Spill*).
 3. While spilling is wanted, reclaim of a spare page.
 4. While spilling is wanted, a victim with four or more pages on chip, round
    robin. It is checked again until its spill takes effect (*Spill*).
@@ -359,15 +360,16 @@ Spill
    writes ``S + 1`` to the depth table and sets the spilled flag, all in one
    cycle.
 
-A spill slot records whether its victim was taken by choice 4
-(``four_needed``), and such a victim is checked again in every cycle. Once
-pops leave its context with three pages on chip, the spill is cancelled if
-its write burst has not gone out. After the burst a cancel would not do, because the page would be written a
-second time when the context is spilled again. The slot then holds its clear
-(``held``) until the context has four pages again, a pipe or fill waits for
-a page, or every spill slot is in use. A pop that reaches the page meanwhile
-cancels the spill through its refill, as for any spill, and the clear then
-frees nothing. Own spills and three-page victims are not checked again.
+A spill slot records whether its context was chosen at four or more pages,
+by choice 2 or 4 (``four_needed``), and such a spill is checked again in
+every cycle. Once pops leave its context with three pages on chip, the spill
+is cancelled if its write burst has not gone out. After the burst a cancel
+would not do, because the page would be written a second time when the
+context is spilled again. The slot then holds its clear (``held``) until the
+context has four pages again, a pipe or fill waits for a page, or every
+spill slot is in use. A pop that reaches the page meanwhile cancels the
+spill through its refill, as for any spill, and the clear then frees
+nothing. Three-page victims (choice 5) are not checked again.
 
 Fill
 ~~~~
@@ -398,9 +400,10 @@ spills when both wait, except that spill copies go first while a pop waits
 for a fill that has a free fill slot but no page, since one of the spills may
 free that page. Without a free fill slot the fills keep their turns, because
 only a fill that lands frees a slot. No fill slot is kept back for a waiting
-fill, because the runs of the locked bench hold eight background fills at
-once. A pop whose fill finds all eight slots held by background fills
-therefore waits for one of their read bursts.
+fill, and none can be taken over, since the AXI ID is the slot and an ID has
+at most one read outstanding. A pop whose fill finds all eight slots held by
+background fills therefore waits until the first of them has landed, as the
+interface's bound allows.
 
 While the pipes use its bank, each of the 8 bank accesses of a page copy
 waits up to 16 cycles for its grant, so a copy takes up to

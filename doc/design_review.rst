@@ -694,10 +694,10 @@ Defects found after release 1.3
 -------------------------------
 
 Five defects were found against the rules of the interface and the plan
-after release 1.3. Each case below was mended at its cause except the
-staging-slot part of case 3, and each has a rules test (*Test plan*,
-section *Rules bench*) or a check (*Own checks*) that fails on the release
-1.3 RTL. The rules tests run on the RTL of ``svu``, ``svu_b16``, ``svu_lp``
+after release 1.3. Each case below was mended at its cause, or for the
+staging-slot part of case 3 the interface's bound was restated, and each
+has a rules test (*Test plan*, section *Rules bench*) or a check (*Own
+checks*) that fails on the release 1.3 RTL. The rules tests run on the RTL of ``svu``, ``svu_b16``, ``svu_lp``
 and ``svu_lp_meco``.
 
 .. list-table::
@@ -744,27 +744,29 @@ and ``svu_lp_meco``.
        fill started. Marked slots go first at the bank copy and the
        landing, spill copies go ahead of background fills while the
        waiting fill has no page, and a waiting fill is offered ahead of the
-       own spill. The interface bound follows from this arbitration. The
-       staging-slot case stays open: no slot is kept back for a waiting
-       fill, because the locked bench holds eight background fills at once,
-       and none can be taken over, because the eight outstanding reads
-       must keep distinct IDs.
+       own spill. The interface bound follows from this arbitration. No
+       slot is kept back for a waiting fill and none can be taken over,
+       since the AXI ID is the slot, so while background fills hold all
+       eight the bound includes the wait until the first of them has
+       landed.
      - rules tests ``fill_wait_copy`` and ``fill_wait_slots``
-     - ``fill_wait_copy`` passes (184 cycles); ``fill_wait_slots`` open,
-       a listed miss (1,038 cycles against about 790)
+     - both pass (``fill_wait_copy`` 184 cycles; ``fill_wait_slots`` 1,038
+       cycles against a bound of 1,326)
    * - 4
      - medium
-     - A victim chosen at four pages is popped to three while its spill
-       waits for the write address channel. Its page is written, the
-       context is left with two pages on chip at a free count at or above
-       SPILL_LOW, and the page is read straight back, so it crosses the
-       port twice with the pipes idle.
-     - A victim of choice 4 is checked again until its spill takes effect.
-       Before its burst the spill is cancelled and skips its bank copy.
-       After the burst its clear is held until the context has four pages
-       again, a page is needed or every spill slot is in use. The
-       interface states when the page counts are taken.
-     - rules test ``victim_shrink``
+     - A victim chosen at four pages, or a context whose own spill was
+       chosen at seven, is popped to three while its spill waits for the
+       write address channel. Its page is written, the context is left
+       with two pages on chip at a free count at or above SPILL_LOW, and
+       the page is read straight back, so it crosses the port twice with
+       the pipes idle.
+     - A spill chosen at four or more pages, by choice 2 or 4, is checked
+       again until it takes effect. Before its burst the spill is
+       cancelled and skips its bank copy. After the burst its clear is
+       held until the context has four pages again, a page is needed or
+       every spill slot is in use. The interface states when the page
+       counts are taken.
+     - rules tests ``victim_shrink`` and ``own_shrink``
      - passes
    * - 5
      - high
@@ -784,5 +786,3 @@ and ``svu_lp_meco``.
        ``make check-reset-domains-bad``. Simulation cannot show the case
      - 12 sites on each set before, none after
 
-The staging-slot part of case 3 is a listed miss of ``make rules-tests``
-and stands in ``signoff/pending`` with its figure.

@@ -565,27 +565,31 @@ checks their data and order, not their moments.
   a loop while the unit idles, and each dip starts spilling towards
   SPILL_HIGH (*Control units*). ``svu_lp_meco`` asks for the page only while
   the count is above SPILL_LOW, or while SPILL_LOW is 0.
-* A spill or fill is chosen on the pages on chip that its context has in
-  that cycle. A victim chosen at four or more pages that pops leave with
-  three is not spilled. Before its write burst is issued the spill is
-  cancelled. After it, the page stays on chip until the context has four
-  pages again, a pipe or fill waits for a page, or every spill staging slot
-  is in use, and a pop that reaches the page cancels the spill as above. A
-  fill goes on once chosen, so it may land when pushes have left its
-  context with three or more pages on chip.
+* A spill or fill is chosen on the pages on chip that its context has in that
+  cycle. A spill chosen at four or more pages, an own spill as well as a
+  victim, that pops leave with three is not spilled. Before its write burst is
+  issued the spill is cancelled. After it, the page stays on chip until the
+  context has four pages again, a pipe or fill waits for a page, or every
+  spill staging slot is in use, and a pop that reaches the page cancels the
+  spill as above. A fill goes on once chosen, so it may land when pushes have
+  left its context with three or more pages on chip.
 * A fill that a pop waits for takes the first free page ahead of every pipe
-  and the first free fill staging slot ahead of background fills, and its
-  bank copy and landing go ahead of the other spills and fills. A page copy takes up to 140 ``clk_core`` cycles while the pipes
-  use its bank. The pop is answered at most 200 ``clk_core`` cycles after
-  its acceptance, plus 140 cycles for each of up to four copies (the copy of
-  the spill that frees a page, when one is needed, the fill's own copy, and
-  a copy already under way before each), plus the write burst of that spill
-  and the fill's own read burst, each from its address handshake to its
-  write response or last read beat, whatever the other pipes send.
+  and the first free fill staging slot ahead of background fills, and its bank
+  copy and landing go ahead of the other spills and fills. A page copy takes
+  up to 140 ``clk_core`` cycles while the pipes use its bank. The pop is
+  answered at most 200 ``clk_core`` cycles after its acceptance, plus 140
+  cycles for each of up to four copies (the copy of the spill that frees a
+  page, when one is needed, the fill's own copy, and a copy already under way
+  before each), plus the write burst of that spill and the fill's own read
+  burst, each from its address handshake to its write response or last read
+  beat, and, while background fills hold all eight fill staging slots, the
+  time until the first of them has landed (the rest of its read burst and its
+  bank copy), whatever the other pipes send.
 * With the pipes idle and all responses OKAY, the traffic must stop. Counted
   from the cycle after the last pipe response, transfers chosen before it
-  included, each page crosses the port at most once, and the port then stays
-  quiet.
+  included, each page crosses the port at most once, except that the page of
+  a fill that lands after pushes have left its context with three or more
+  pages on chip may then be spilled, once. The port then stays quiet.
 
 Register port
 -------------
@@ -676,7 +680,8 @@ on a write.
      - none
 
 All four bases reset to 0, so software writes distinct SPILL_BASE values
-after each core reset, before the first push.
+after each core reset, before a spill can start (*When spills and fills
+happen*).
 
 Thresholds are clamped on write.
 

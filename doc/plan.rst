@@ -239,12 +239,12 @@ fill one bank after another. The following case, with thresholds 0 and 0 so
 that nothing spills or fills, falls well below random borrowing:
 
 1. Pipes 0, 1 and 2 push 46 entries (six pages) on each of their first 16
-   contexts, which fills their home groups at 12 banks (22 contexts at 16
+   contexts, which fills their home groups at 12 banks (21 contexts at 16
    banks).
-2. Each of the three pipes then offers a request in every cycle on seven
-   empty contexts of its own (16 to 22 at 12 banks), with pushes and pops
-   mixed at random and at most 16 entries on a context. Credits return one
-   cycle after each response.
+2. Each of the four pipes then offers a request in every cycle on seven
+   empty contexts of its own (16 to 22 at 12 banks, 21 to 27 at 16 banks),
+   with pushes and pops mixed at random and at most 16 entries on a context.
+   Credits return one cycle after each response.
 3. Every new page comes from group 3, and the unit accepts 2.13 operations a
    cycle at 12 banks. At 16 banks, with the home groups filled in the same
    way, it accepts 2.31.
@@ -330,15 +330,16 @@ Spill and fill
   pages on chip. A victim with three is accepted only when no page is free,
   no context has four, and a pipe waits for a page, directly or through the
   fill of one of its pops while that fill waits for a page.
-* A four-page victim that pops leave with three pages before its spill takes
-  effect is not spilled. Before its write burst the spill is cancelled. After
-  the burst its page stays on chip until the context has four pages again, a
-  pipe or fill waits for a page, or every spill staging slot is in use.
 * A context with seven or more pages on chip and no spill or fill in flight
   spills its own oldest page ahead of the round robin and behind only a fill
-  that a pop waits for, whatever the thresholds. The condition is a level and is checked again when the spill
-  starts, so a spill that failed is tried again. A push that needs the ring
-  slot first holds its pipe.
+  that a pop waits for, whatever the thresholds. The condition is a level and
+  is checked again when the spill starts, so a spill that failed is tried
+  again. A push that needs the ring slot first holds its pipe.
+* A spill chosen at four or more pages, an own spill as well as a victim,
+  that pops leave with three pages before it takes effect is not spilled.
+  Before its write burst the spill is cancelled. After the burst its page
+  stays on chip until the context has four pages again, a pipe or fill waits
+  for a page, or every spill staging slot is in use.
 * The oldest page is read from its bank into the spill staging macro and sent
   as one 64-byte write burst. The page is freed only after an OKAY write
   response. An error response keeps the page on chip and sets
@@ -367,9 +368,13 @@ Spill and fill
   read therefore does not pass a write to its address, and two writes to one
   address are not outstanding together. The AXI ID is the staging slot.
 
-Four-page victims keep at least three pages, since one that shrinks to three
-is not spilled, and fills start at two or fewer and stop at three, so the contexts that spill and the contexts that fill are
-distinct once no pipe waits, and from then on each page moves at most once.
+A spill chosen at four or more pages leaves its context with at least three
+pages, since one that shrinks to three is not spilled, and fills start at two
+or fewer, so the contexts that spill and the contexts that fill are distinct
+once no pipe waits, and from then on each page moves at most once. The one
+exception is a fill that pushes have left with three or more pages on chip
+before it lands, since a fill goes on once chosen. Its page may then be
+spilled, once.
 A three-page victim is taken only while a pipe waits. It drops to two pages,
 so it can be filled back later, once. The number of three-page victims that
 one wait takes is not bounded by the rule. Spilling stays wanted until the

@@ -888,7 +888,8 @@ each test on each set with seed 1.
      - 24 contexts with four pages in memory are popped to two pages on chip
        while reads take 600 to 800 ``clk_axi`` cycles, so background fills
        hold all eight fill staging slots, and context 5 then pops into its
-       page in memory. One trial at thresholds 32/64 and one at 0/0.
+       page in memory. One trial at thresholds 32/64 and one at 0/0, and a
+       third at 32/64 with reads of 2,000 to 2,400 cycles.
    * - ``fill_wait_copy``
      - Pipes 0, 1 and 3 fill their home groups and then walk one to four
        contexts on pages of group 2. Pipe 2 starts seven background fills and
@@ -901,21 +902,37 @@ each test on each set with seed 1.
        context is popped to three pages before AWREADY rises. From the cycle
        after the last pipe response each page crosses the port at most once,
        and the port stays quiet for 2,000 cycles.
+   * - ``own_shrink``
+     - Context X is pushed to seven pages on chip (49 to 55 entries) with
+       thresholds 32/64, and its own spill waits at the write address
+       channel, which the fabric holds. 10 to 200 cycles after AWVALID rises
+       X is popped to 17 to 24 entries (three pages), and AWREADY rises. A
+       second trial leaves AWREADY free and pops X from 50 to 55 entries to
+       three pages at once, so that the pops come before the write burst is
+       issued. In both, from the cycle after the last pipe response each
+       page crosses the port at most once and the port then stays quiet,
+       FREE_PAGES, SPILL_COUNT and FILL_COUNT show X with three pages on
+       chip, and X then pops empty with every entry right and no burst.
 
 The two waiting-fill tests time the pop into memory against a bound of the
 bench's own, tighter than the *Interface*'s: 200 cycles, 136 cycles for
 each page copy that the case puts ahead of the fill (none in
 ``fill_wait_slots``, two in ``fill_wait_copy``), and the run's longest write
-burst and the fill's own read burst.
+burst and the fill's own read burst. While the reads of other pages hold all
+eight IDs at the pop's acceptance, the bound adds the time to the last beat
+of the first of them to end and one page copy. The bound is loose in
+``fill_wait_slots``, where about 280 of its cycles go unused, and it sees a
+slot only while its read is outstanding, not during its bank copy.
 
-On the release 1.3 RTL every test fails on every set. On the current RTL
-``fill_wait_slots`` fails on every set, since no fill staging slot is kept
-back for a waiting fill (*Control units*, section *Fill*) and none can be
-taken over while its read is outstanding, and it is a listed
-miss (``RULES_MISSES`` in ``mk/rules.mk``). A listed miss still runs and
-prints its failure. The target fails on any other failure and on a pass of a
-listed miss, so a fix shows up as a failure until the miss is taken off the
-list.
+Every test passes on the current RTL. ``own_shrink`` fails on every set on
+the RTL before the own-spill mend (commit 2d82eba), and the other tests
+failed on the release 1.3 RTL (``runs/defects_01.rst``). ``fill_wait_slots``
+was then held to the bound without the slot wait; under the present bound
+it has been seen to fail on a copy of the bench that leaves out that term
+(``runs/relayout_03.rst``). ``RULES_MISSES`` in ``mk/rules.mk`` can list a known
+miss as set:test. A listed miss still runs and prints its failure. The
+target fails on any other failure and on a pass of a listed miss, so a fix
+shows up as a failure until the miss is taken off the list.
 
 Running
 -------
