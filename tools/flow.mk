@@ -87,11 +87,35 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# Sign-off reads the layout as final.def and final.gds.
+# REPAIR AFTER ROUTING
+# flow/route_eco.tcl repairs hold once more on the extracted routed layout,
+# as for the revision, and the flow's GDS step streams its result. Sign-off,
+# the ECO, the checks and the hand-off views read final.* in the results
+# folder.
+FLOW_ROUTE_ECO = $(FLOW_BUILD)/route_eco
+FLOW_ROUTE_HOLD_MARGIN ?= 5
+FLOW_ROUTE_CLOCK_SLEW ?= 85
+
+$(FLOW_ROUTE_ECO)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/route_eco.tcl flow/padding.tcl flow/timing_report.tcl \
+  flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics.tcl
+	mkdir -p $(FLOW_ROUTE_ECO)
+	ROUTE_ECO_START=$(FLOW_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(FLOW_ROUTE_ECO) \
+	ROUTE_ECO_SLOW_LIBS="$(SYNTH_LIBS)" ROUTE_ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	ROUTE_ECO_RCX_RULES=$(ASAP7)/rcx_patterns.rules ROUTE_ECO_THREADS=$(FLOW_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
+	ROUTE_ECO_MARGIN=$(FLOW_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(FLOW_ROUTE_CLOCK_SLEW) \
+	LAYER_PARASITICS_FILE=flow/parasitics.tcl SVU_FLOW_SCRIPTS=flow/ \
+	REPORTS_DIR=$(FLOW_ROUTE_ECO) \
+	  $(LAYPNR) -exit flow/route_eco.tcl > $(FLOW_ROUTE_ECO)/route_eco.log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)' $(FLOW_ROUTE_ECO)/route_eco.log | tail -n 20; exit 1; }
+	grep 'FLW-022' $(FLOW_ROUTE_ECO)/route_eco.log
+
 final: route
 	$(ORFS) finish
-	cp $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.def
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/final.gds
+	$(MAKE) --no-print-directory $(FLOW_ROUTE_ECO)/6_final.def
+	mkdir -p $(FLOW_ROUTE_ECO)/logs $(FLOW_ROUTE_ECO)/reports $(FLOW_ROUTE_ECO)/objects
+	$(ORFS) RESULTS_DIR=$(abspath $(FLOW_ROUTE_ECO)) LOG_DIR=$(abspath $(FLOW_ROUTE_ECO)/logs) \
+	  REPORTS_DIR=$(abspath $(FLOW_ROUTE_ECO)/reports) OBJECTS_DIR=$(abspath $(FLOW_ROUTE_ECO)/objects) do-gds
+	for kind in def gds odb v sdc; do cp $(FLOW_ROUTE_ECO)/6_final.$$kind $(FLOW_RESULTS)/final.$$kind; done
 
 # The sign-off configuration holds these points under [power].
 feed-points: $(FLOW_RESULTS)/final.def

@@ -26,8 +26,8 @@ $(ECO_RESULTS)/withdrawn.txt: $(KIT)/notes.txt scripts/eco_check.py
 	python3 scripts/eco_check.py withdrawn --installed $(INSTALLED_CELL_LEFS) \
 	  --updated $(KIT_CELL_LEFS) > $@
 
-$(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/withdrawn.txt $(ECO_SCRIPTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_KIT=$(KIT) \
+$(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/final.odb $(ECO_RESULTS)/withdrawn.txt $(ECO_SCRIPTS)
+	ECO_START=$(FLOW_RESULTS)/final.odb ECO_SDC=$(FLOW_RESULTS)/final.sdc ECO_KIT=$(KIT) \
 	ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" \
 	ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
 	ECO_WITHDRAWN=$(ECO_RESULTS)/withdrawn.txt ECO_OUT=$(ECO_RESULTS) ECO_SCRIPTS=eco \
@@ -62,7 +62,7 @@ ECO_EQUIV_DIR = $(ECO_BUILD)/equiv
 eco-equiv: $(ECO_RESULTS)/6_final.def
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/in
-	cp $(FLOW_RESULTS)/6_final.v $(ECO_EQUIV_DIR)/in/frozen.v
+	cp $(FLOW_RESULTS)/final.v $(ECO_EQUIV_DIR)/in/frozen.v
 	cp $(ECO_RESULTS)/6_final.v $(ECO_EQUIV_DIR)/in/eco.v
 	{ echo "input_paths: ['in/frozen.v', 'in/eco.v']"; \
 	  echo "verilog_design1_top: svu"; \

@@ -5,7 +5,7 @@
 # simulation run and both are reported.
 SCAN_DIR = $(BUILD)/scan
 SCAN_TIMEOUT ?= 900
-SCAN_NETLIST = $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST = $(FLOW_RESULTS)/final.v
 SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.txt
 SCAN_SIM = timeout $(SCAN_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --threads 1 --cache $(SCAN_DIR)/cache
 
