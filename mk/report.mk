@@ -19,7 +19,7 @@ worst-paths:
 	python3 scripts/worst_paths.py --setup $(BUILD)/signoff/svu_b16/timing/func/SS/sta.tsv \
 	  --hold $(BUILD)/signoff/svu_b16/timing/func/FF/sta.tsv --banks 16 --pipes 0,1,2,3 \
 	  > $(BUILD)/signoff/svu_b16/worst_paths.rst
-	PORT_LIBS="$(REPORT_LIBS)" PORT_NETLIST=$(BUILD)/flow/results/svu/6_final.v \
+	PORT_LIBS="$(REPORT_LIBS)" PORT_NETLIST=$(BUILD)/flow/results/svu/final.v \
 	PORT_SPEF=$(BUILD)/signoff/svu/parasitics/SS.spef PORT_PIPES="$(REPORT_PIPES)" \
 	  sta -no_splash -exit scripts/port_paths.tcl > $(BUILD)/signoff/svu/port_paths.log 2>&1
 	PORT_LIBS="$(wildcard $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)" \

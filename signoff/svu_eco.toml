@@ -4,7 +4,7 @@ name = "svu_eco"
 # The ECO netlist is compared with the frozen routed netlist, which already
 # holds the scan chains.
 [files]
-synth = "build/flow/results/svu/6_final.v"
+synth = "build/flow/results/svu/final.v"
 def = "build/eco/results/final.def"
 gds = "build/eco/results/final.gds"
 
