@@ -103,7 +103,7 @@ $(FLOW_ROUTE_ECO)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/route_eco.tcl fl
 	ROUTE_ECO_SLOW_LIBS="$(SYNTH_LIBS)" ROUTE_ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
 	ROUTE_ECO_RCX_RULES=$(ASAP7)/rcx_patterns.rules ROUTE_ECO_THREADS=$(FLOW_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
 	ROUTE_ECO_MARGIN=$(FLOW_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(FLOW_ROUTE_CLOCK_SLEW) \
-	LAYER_PARASITICS_FILE=flow/parasitics.tcl SVU_FLOW_SCRIPTS=flow/ \
+	LAYER_PARASITICS_FILE=flow/parasitics.tcl PLATFORM_DIR=$(ASAP7) SVU_FLOW_SCRIPTS=flow/ \
 	REPORTS_DIR=$(FLOW_ROUTE_ECO) \
 	  $(LAYPNR) -exit flow/route_eco.tcl > $(FLOW_ROUTE_ECO)/route_eco.log 2>&1 \
 	  || { grep -E '^\[(ERROR|WARNING FLW)' $(FLOW_ROUTE_ECO)/route_eco.log | tail -n 20; exit 1; }
