@@ -164,27 +164,41 @@ utl::info FLW 229 "route eco: [llength $split_nets] clock leaves split"
 
 # DATA DRIVE
 # A buffer whose output or load is above 300 ps of slew at the slow corner,
-# against the kit's 320 ps at the output, takes the next larger buffer. On
-# the mended RTL a hold buffer in front of eleven table pins read 345 ps at
-# its output and 259 ps at the pins.
+# against the kit's 320 ps at the output, takes larger buffers until it
+# reads 300 ps or less. On the mended RTL a hold buffer in front of eleven
+# table pins read 498 ps as BUFx2, and the one step to BUFx3 still read
+# 336.5 ps at sign-off.
 set data_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set data_resized 0
+
+proc output_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set step [lsearch -exact $data_buffers $master]
   if {[string match clkbuf* [$inst getName]] || $step < 0 || $step == [llength $data_buffers] - 1} {
     continue
   }
-  set worst 0.0
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+  set worst [output_slew $inst]
+  if {$worst <= 300} {
+    continue
   }
-  if {$worst > 300} {
-    set bigger [lindex $data_buffers [expr {$step + 1}]]
-    utl::info FLW 226 [format "route eco: %s %s to %s, slew %.1f ps" [$inst getName] $master $bigger $worst]
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    incr data_resized
+  while {$worst > 300 && $step < [llength $data_buffers] - 1} {
+    incr step
+    $inst swapMaster [[ord::get_db] findMaster [lindex $data_buffers $step]]
+    set now [output_slew $inst]
+    utl::info FLW 226 [format "route eco: %s %s to %s, slew %.1f to %.1f ps" [$inst getName] $master \
+      [lindex $data_buffers $step] $worst $now]
+    set master [lindex $data_buffers $step]
+    set worst $now
   }
+  incr data_resized
 }
 utl::info FLW 227 "route eco: $data_resized data buffers resized"
 
