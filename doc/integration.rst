@@ -13,14 +13,13 @@ The block exists as two databases with the same outline, pins and logic:
 the frozen database ``svu`` on the installed kit, and the ECO database
 ``svu_eco``, which re-closes it on the updated kit (*Kit update*). A third
 database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
-and a layout of its own (*Speed grade svu_1g*). Measured
-figures come from the sign-off runs of the current layouts, relayout_01
-for ``svu`` and relayout_02 for ``svu_eco``, ``svu_1g``, ``svu_b16``,
-``svu_lp`` and ``svu_lp_meco``. Every level passed except
-``svu_lp_meco``, which ends open and is not signed off (*Metal-only ECO
-svu_lp_meco*).
-Each figure names its run, and a figure of ``svu`` holds for ``svu_eco``
-unless the ECO's own figure is given beside it.
+and a layout of its own (*Speed grade svu_1g*). Each measured figure
+names its run. The current layouts are those of relayout_03, on the RTL
+with the own-spill mend, and their sign-off figures are in the README and
+in ``runs/relayout_03.rst``. The figures below that name relayout_01 or
+relayout_02 were measured on the layouts before it and were not measured
+again. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
+figure is given beside it.
 
 Outline and notch
 -----------------

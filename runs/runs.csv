@@ -59,3 +59,11 @@ relayout_02,5664890,whole sign-off of svu_lp_meco on the mended RTL with --recor
 relayout_02,9f353ec,whole sign-off of svu_lp with its spare cells on an 18 um control grid with --record (PASS),90.4,0.0,3.2,,0,13317,90431,53.3,relayout_02.rst
 relayout_02,9f353ec,whole sign-off of svu_lp_meco on the new svu_lp with --record (OPEN: tool row for the gate-level directed test),90.4,0.0,3.2,,0,13317,90431,53.3,relayout_02.rst
 open_items_01,1207d53,sign-off gatesim group of svu_lp_meco retried with signoff 1.6d (OPEN: same tool row),,,,,,,,,open_items_01.rst
+relayout_03,f23a320,whole sign-off of svu on the layout with the own-spill mend (FAIL: hold at FF -3.1 ps at a spill staging macro input),99.4,0.0,-3.1,,0,12925,,,relayout_03.rst
+relayout_03,288723b,whole sign-off of svu_1g with its ECO stage with --record (PASS),48.6,0.0,1.6,,0,13123,87860,52.8,relayout_03.rst
+relayout_03,73e8700,whole sign-off of svu with its repair after routing with --record (PASS),99.9,0.0,6.2,,0,12925,85745,52.4,relayout_03.rst
+relayout_03,73e8700,whole sign-off of svu_b16 with --record (PASS),62.5,0.0,0.5,,0,13825,93766,51.6,relayout_03.rst
+relayout_03,6e032c8,whole sign-off of svu_lp with a cover group beside outlying control cells (FAIL: max slew at SS 336.5 ps on one hold buffer; ended),,,,,,,,,relayout_03.rst
+relayout_03,8b3b898,whole sign-off of svu_eco on the new svu with --record (PASS),88.2,0.0,6.9,,0,12938,85907,52.4,relayout_03.rst
+relayout_03,8b3b898,whole sign-off of svu_lp with the data buffer resized to 300 ps with --record (PASS),95.1,0.0,4.1,,0,13169,87904,52.9,relayout_03.rst
+relayout_03,8b3b898,whole sign-off of svu_lp_meco on the new svu_lp with --record (OPEN: tool row for the gate-level directed test),95.0,0.0,3.5,,0,13169,87904,52.9,relayout_03.rst
