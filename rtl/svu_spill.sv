@@ -268,10 +268,11 @@ module svu_spill
   logic                    below_high;
   logic                    spill_wanted;
 
+  // A held spill leaves its page on chip, so it is not counted until its hold ends
   always_comb begin
     spills_pending = '0;
     for (int j = 0; j < NUM_SLOTS; j++) begin
-      spills_pending = spills_pending + 4'(spill_q[j].valid && !spill_q[j].cancelled);
+      spills_pending = spills_pending + 4'(spill_q[j].valid && !spill_q[j].cancelled && !spill_q[j].held);
     end
   end
 
