@@ -4,7 +4,7 @@
 RULES_DIR = $(BUILD)/rules
 RULES_TB = tb/svu_rules_tb.sv
 RULES_TB_FILES = $(RULES_TB) tb/svu_rules_fabric.sv
-RULES_TESTS = spill_high rsp_reset fill_wait_slots fill_wait_copy victim_shrink own_shrink
+RULES_TESTS = spill_high rsp_reset fill_wait_slots fill_wait_copy victim_shrink own_shrink held_spill_idle
 RULES_SETS = svu svu_b16 svu_lp svu_lp_meco
 RULES_JOBS ?= 4
 RULES_TIMEOUT ?= 120

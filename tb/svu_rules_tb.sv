@@ -1306,6 +1306,232 @@ module svu_rules_tb;
     end
   endtask
 
+  // HELD SPILL ON AN IDLE UNIT
+  // A spill whose page stays on chip after its burst is no spill in flight, so an idle unit below SPILL_LOW goes on
+  // reclaiming spare pages or spilling four-page contexts until the free count reaches SPILL_HIGH.
+
+  // A spare is reclaimed with no burst. A spill of another page needs at most the 200 cycles and two 140-cycle page
+  // copies of the waiting-pop bound, one write burst and a register read, about 600 cycles, so 2,000 leave ample room.
+  localparam int IDLE_BOUND = 2000;
+
+  // FREE_PAGES is read until it reaches target or IDLE_BOUND cycles have passed since start
+  task automatic wait_free_pages(int target, longint start, output int free, output int cycles);
+    do begin
+      reg_read_word(FREE_PAGES, free);
+      cycles = int'(core_cycle - start);
+    end while (free < target && cycles < IDLE_BOUND);
+  endtask
+
+  task automatic wait_address_valid(string trial, int limit);
+    int waited;
+    waited = 0;
+    while (axi_awvalid !== 1'b1 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (axi_awvalid !== 1'b1)
+      fail($sformatf("%s: set-up: no AWVALID within %0d cycles", trial, limit));
+  endtask
+
+  // The one write burst of the trial went out for page, got its response and was counted, and nothing was read
+  task automatic check_one_spill(string trial, logic [47:0] page);
+    int spills;
+    reg_read_word(SPILL_COUNT, spills);
+    if (write_bursts != 1 || read_bursts != 0 || bursts.size() != 1 || !bursts[0].write || bursts[0].addr != page
+        || spills != 1)
+      fail($sformatf("%s: set-up: %0d write and %0d read bursts, SPILL_COUNT %0d, first burst %s, expected one answered write of %s",
+                     trial, write_bursts, read_bursts, spills, bursts.size() != 0 ? page_name(bursts[0].addr) : "none",
+                     page_name(page)));
+  endtask
+
+  // Own spill of X (seven pages) held at the address channel while X is popped to three pages, A at four or five
+  // pages on another pipe, then both thresholds one page above the free count
+  task automatic held_spill_own();
+    string trial;
+    int ctx_x;
+    int pipe_x;
+    int ctx_a;
+    int pipe_a;
+    int pushes_x;
+    int pushes_a;
+    int pages_a;
+    int delay;
+    int target;
+    int free_before_x;
+    int free;
+    int reached;
+    int settled;
+    int cycles;
+    longint start;
+    logic [47:0] page0;
+    trial = "trial own_spill";
+    u_fabric.hold_aw = 1'b0;
+    u_fabric.write_min = 1;
+    u_fabric.write_max = 12;
+    u_fabric.read_min = 1;
+    u_fabric.read_max = 8;
+    start_up();
+    program_regions();
+    set_thresholds(32, 64);
+    ctx_x = below(NUM_CTX);
+    pipe_x = ctx_x / 32;
+    pipe_a = (pipe_x + 1 + below(NUM_PIPES - 1)) % NUM_PIPES;
+    ctx_a = pipe_a * 32 + below(32);
+    pushes_a = 25 + below(16);
+    pushes_x = 49 + below(7);
+    delay = 10 + below(191);
+    target = 17 + below(8);
+    pages_a = (pushes_a + PAGE - 1) / PAGE;
+    page0 = page_address(ctx_x, 0);
+    $display("held_spill_idle %s: A ctx %0d at %0d entries, X ctx %0d at %0d entries, pops %0d cycles after AWVALID to %0d",
+             trial, ctx_a, pushes_a, ctx_x, pushes_x, delay, target);
+
+    // A at four or five pages
+    move_to(pipe_a, ctx_a, 1, pushes_a);
+    wait_pipes_idle("pushes of A");
+    wait_port_quiet(200, 5000, "pushes of A");
+    reg_read_word(FREE_PAGES, free_before_x);
+    if (free_before_x != pages - 8 - pages_a || write_bursts + read_bursts != 0)
+      fail($sformatf("%s: set-up: FREE_PAGES %0d and %0d bursts after the pushes of A, expected %0d and none", trial,
+                     free_before_x, write_bursts + read_bursts, pages - 8 - pages_a));
+
+    // Own spill of X held at the address channel
+    u_fabric.hold_aw = 1'b1;
+    move_to(pipe_x, ctx_x, 1, pushes_x);
+    wait_address_valid(trial, 2000);
+    wait_core(delay);
+    wait_pipes_idle("pushes of X");
+    if (axi_awvalid !== 1'b1 || axi_awaddr !== page0 || write_bursts != 0)
+      fail($sformatf("%s: set-up: AWVALID %b at %s and %0d write bursts before the pops, expected AWVALID 1 at %s and none",
+                     trial, axi_awvalid, page_name(axi_awaddr), write_bursts, page_name(page0)));
+
+    // X popped to three pages, then the burst goes out and page 0 stays on chip
+    move_to(pipe_x, ctx_x, 1, target);
+    wait_pipes_idle("pops of X");
+    wait_core(20);
+    u_fabric.hold_aw = 1'b0;
+    wait_port_quiet(200, 8000, "burst of X page 0");
+    check_one_spill(trial, page0);
+    reg_read_word(FREE_PAGES, free);
+    if (free != free_before_x - 4)
+      fail($sformatf("%s: set-up: FREE_PAGES %0d after the burst, expected %0d with X at three pages and its spare", trial,
+                     free, free_before_x - 4));
+
+    // Both thresholds at F + 1
+    reg_write_word(SPILL_HIGH, free + 1);
+    start = core_cycle;
+    reg_write_word(SPILL_LOW, free + 1);
+    wait_free_pages(free + 1, start, reached, cycles);
+    $display("FIGURE held_spill_idle_own F %0d, FREE_PAGES %0d read %0d cycles after the SPILL_LOW write began, %0d write bursts",
+             free, reached, cycles, write_bursts - 1);
+    if (reached != free + 1)
+      fail($sformatf("%s: FREE_PAGES %0d %0d cycles after the SPILL_LOW write, expected F + 1 = %0d within %0d cycles",
+                     trial, reached, cycles, free + 1, IDLE_BOUND));
+    wait_port_quiet(200, 8000, "spilling to F + 1");
+    reg_read_word(FREE_PAGES, settled);
+    if (reached == free + 1 && settled != free + 1)
+      fail($sformatf("%s: FREE_PAGES %0d once the port was quiet, expected F + 1 = %0d", trial, settled, free + 1));
+
+    // Pushed entries back
+    move_to(pipe_x, ctx_x, 1, 0);
+    move_to(pipe_a, ctx_a, 1, 0);
+    wait_pipes_idle("pops of X and A to empty");
+  endtask
+
+  // V, alone at four pages, is chosen as victim while the address channel is held, and is popped to three pages
+  task automatic held_spill_victim();
+    string trial;
+    int ctx;
+    int pipe;
+    int pushes;
+    int target;
+    int free;
+    int free_held;
+    int low;
+    int reached;
+    int settled;
+    int cycles;
+    longint start;
+    logic [47:0] page0;
+    trial = "trial victim";
+    u_fabric.hold_aw = 1'b0;
+    u_fabric.write_min = 1;
+    u_fabric.write_max = 12;
+    u_fabric.read_min = 1;
+    u_fabric.read_max = 8;
+    start_up();
+    program_regions();
+    set_thresholds(32, 64);
+    ctx = below(NUM_CTX);
+    pipe = ctx / 32;
+    pushes = 25 + below(8);
+    target = 17 + below(8);
+    page0 = page_address(ctx, 0);
+    $display("held_spill_idle %s: V ctx %0d at %0d entries, then popped to %0d", trial, ctx, pushes, target);
+
+    move_to(pipe, ctx, 1, pushes);
+    wait_pipes_idle("pushes of V");
+    wait_port_quiet(200, 5000, "pushes of V");
+    reg_read_word(FREE_PAGES, free);
+    if (free != pages - 8 - 4 || write_bursts + read_bursts != 0)
+      fail($sformatf("%s: set-up: FREE_PAGES %0d and %0d bursts after the pushes, expected %0d and none", trial, free,
+                     write_bursts + read_bursts, pages - 8 - 4));
+
+    // V chosen as victim with the address channel held
+    u_fabric.hold_aw = 1'b1;
+    set_thresholds(free + 1, free + 1);
+    wait_address_valid(trial, 2000);
+    if (axi_awaddr !== page0)
+      fail($sformatf("%s: set-up: AWVALID at %s, expected %s", trial, page_name(axi_awaddr), page_name(page0)));
+
+    // V popped to three pages and its spare, then the burst goes out
+    move_to(pipe, ctx, 1, target);
+    wait_pipes_idle("pops of V");
+    wait_core(20);
+    reg_read_word(FREE_PAGES, free_held);
+    u_fabric.hold_aw = 1'b0;
+    start = core_cycle;
+    wait_free_pages(free + 1, start, reached, cycles);
+    wait_port_quiet(200, 8000, "burst of V page 0");
+    check_one_spill(trial, page0);
+    reg_read_word(SPILL_LOW, low);
+    $display("FIGURE held_spill_idle_victim F %0d, FREE_PAGES %0d with AWREADY low, %0d read %0d cycles after AWREADY rose",
+             free, free_held, reached, cycles);
+    if (low != free + 1)
+      fail($sformatf("%s: set-up: SPILL_LOW reads %0d, expected %0d", trial, low, free + 1));
+    if (reached != free + 1)
+      fail($sformatf("%s: FREE_PAGES %0d %0d cycles after AWREADY rose, expected SPILL_LOW = F + 1 = %0d within %0d cycles",
+                     trial, reached, cycles, free + 1, IDLE_BOUND));
+    reg_read_word(FREE_PAGES, settled);
+    if (reached == free + 1 && settled != free + 1)
+      fail($sformatf("%s: FREE_PAGES %0d after the write response, expected F + 1 = %0d with page 0 of V on chip", trial,
+                     settled, free + 1));
+
+    // Pushed entries back
+    move_to(pipe, ctx, 1, 0);
+    wait_pipes_idle("pops of V to empty");
+  endtask
+
+  // A trial runs alone with +trial=own_spill or +trial=victim
+  task automatic test_held_spill_idle();
+    string trial;
+    int errors_before;
+    trial = "";
+    void'($value$plusargs("trial=%s", trial));
+    if (trial != "" && trial != "own_spill" && trial != "victim")
+      fail($sformatf("unknown trial %s", trial));
+    if (trial == "" || trial == "own_spill") begin
+      errors_before = error_count;
+      held_spill_own();
+      $display("held_spill_idle own_spill: %0d errors", error_count - errors_before);
+    end
+    if (trial == "" || trial == "victim") begin
+      errors_before = error_count;
+      held_spill_victim();
+      $display("held_spill_idle victim: %0d errors", error_count - errors_before);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(100_000.0);
@@ -1328,6 +1554,7 @@ module svu_rules_tb;
       "fill_wait_copy":  test_fill_wait_copy();
       "victim_shrink":   test_victim_shrink();
       "own_shrink":      test_own_shrink();
+      "held_spill_idle": test_held_spill_idle();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     error_count += u_fabric.error_count;
