@@ -296,8 +296,8 @@ threshold reads the free count of its own cycle.
    held page, is at least SPILL_LOW.
 
 Spilling is wanted from the moment the free count falls below SPILL_LOW
-until the free count plus the spills in flight that are not cancelled
-reaches SPILL_HIGH. It is also wanted, whatever the thresholds, in every
+until the free count plus the spills in flight that are neither cancelled
+nor held reaches SPILL_HIGH. It is also wanted, whatever the thresholds, in every
 cycle in which a pipe waits for a page or a fill asks for one while no page
 is free. In the grant cycle the fill's request is still up but the count no
 longer holds the granted page, so that cycle does not count as a wait. Both
@@ -367,7 +367,10 @@ is cancelled if its write burst has not gone out. After the burst a cancel
 would not do, because the page would be written a second time when the
 context is spilled again. The slot then holds its clear (``held``) until the
 context has four pages again, a pipe or fill waits for a page, or every
-spill slot is in use. A pop that reaches the page meanwhile cancels the
+spill slot is in use. A held slot leaves its page on chip, so it does not
+count towards SPILL_HIGH, and an idle unit below SPILL_LOW goes on spilling
+other contexts. When the hold ends the page is freed, which can take the free
+count past SPILL_HIGH. A pop that reaches the page meanwhile cancels the
 spill through its refill, as for any spill, and the clear then frees
 nothing. Three-page victims (choice 5) are not checked again.
 

@@ -693,11 +693,11 @@ and a spare budget of about 1% of the cells.
 Defects found after release 1.3
 -------------------------------
 
-Five defects were found against the rules of the interface and the plan
+Six defects were found against the rules of the interface and the plan
 after release 1.3. Each case below was mended at its cause, or for the
 staging-slot part of case 3 the interface's bound was restated, and each
 has a rules test (*Test plan*, section *Rules bench*) or a check (*Own
-checks*) that fails on the release 1.3 RTL. The rules tests run on the RTL of ``svu``, ``svu_b16``, ``svu_lp``
+checks*) that fails on the RTL before its mend. The rules tests run on the RTL of ``svu``, ``svu_b16``, ``svu_lp``
 and ``svu_lp_meco``.
 
 .. list-table::
@@ -785,4 +785,15 @@ and ``svu_lp_meco``.
      - ``make check-reset-domains`` on the four RTL sets and
        ``make check-reset-domains-bad``. Simulation cannot show the case
      - 12 sites on each set before, none after
+   * - 6
+     - medium
+     - A spill of case 4 whose clear is held still counted as a spill in
+       flight. With a held slot the unit stopped spilling one page short
+       of SPILL_HIGH, so an idle unit stayed below SPILL_LOW with spare
+       pages and contexts of four or more pages on chip.
+     - A held slot is left out of the spills in flight until its hold
+       ends. The interface states that its page, once freed, can take the
+       free count past SPILL_HIGH.
+     - rules test ``held_spill_idle`` (an own spill and a victim)
+     - passes
 

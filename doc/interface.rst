@@ -571,7 +571,9 @@ checks their data and order, not their moments.
   issued the spill is cancelled. After it, the page stays on chip until the
   context has four pages again, a pipe or fill waits for a page, or every
   spill staging slot is in use, and a pop that reaches the page cancels the
-  spill as above. A fill goes on once chosen, so it may land when pushes have
+  spill as above. Such a spill is not in flight while its page stays on chip,
+  so spilling goes on below SPILL_LOW. Once it takes effect its page is
+  freed, which can take the free count past SPILL_HIGH. A fill goes on once chosen, so it may land when pushes have
   left its context with three or more pages on chip.
 * A fill that a pop waits for takes the first free page ahead of every pipe
   and the first free fill staging slot ahead of background fills, and its bank

@@ -913,6 +913,16 @@ each test on each set with seed 1.
        page crosses the port at most once and the port then stays quiet,
        FREE_PAGES, SPILL_COUNT and FILL_COUNT show X with three pages on
        chip, and X then pops empty with every entry right and no burst.
+   * - ``held_spill_idle``
+     - Two trials of a spill whose page stays on chip. In the first, context
+       A is pushed to 25 to 40 entries, X's own spill waits at the held
+       write address channel, and X is popped to 17 to 24 entries 10 to 200
+       cycles after AWVALID rises. In the second, V alone is pushed to 25 to
+       32 entries and chosen as victim with both thresholds at FREE_PAGES +
+       1, and popped to 17 to 24 entries while AWREADY is held. After the
+       one write burst, with both thresholds one page above the free count
+       F, FREE_PAGES must read F + 1 within 2,000 cycles and stay there, and
+       every context then pops empty with every entry right.
 
 The two waiting-fill tests time the pop into memory against a bound of the
 bench's own, tighter than the *Interface*'s: 200 cycles, 136 cycles for
@@ -924,7 +934,15 @@ of the first of them to end and one page copy. The bound is loose in
 ``fill_wait_slots``, where about 280 of its cycles go unused, and it sees a
 slot only while its read is outstanding, not during its bank copy.
 
-Every test passes on the current RTL. ``own_shrink`` fails on every set on
+``held_spill_idle`` reads FREE_PAGES through the register port, about 72
+core cycles a read, so its cycle counts are that coarse. In every seed run
+so far (1 to 10) the first trial reaches F + 1 by freeing X's spare page, so
+the other outcome that the rule allows, a spill of A's oldest page, is not
+exercised.
+
+Every test passes on the current RTL. ``held_spill_idle`` fails on every
+set on the RTL before the held-spill mend (commit 3f4af03), where FREE_PAGES
+stays at F for 20,000 cycles. ``own_shrink`` fails on every set on
 the RTL before the own-spill mend (commit 2d82eba), and the other tests
 failed on the release 1.3 RTL (``runs/defects_01.rst``). ``fill_wait_slots``
 was then held to the bound without the slot wait; under the present bound
