@@ -36,13 +36,81 @@ proc route_eco_report {name} {
   source $::env(SVU_FLOW_SCRIPTS)timing_report.tcl
 }
 
+proc placement_snapshot {} {
+  set routed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $routed
+}
+
+# LEGALIZATION AND ROUTING
+# Only the resized drivers, the new buffers and the cells that they displace
+# move. Every other cell is locked, and only the nets on moved cells and the
+# split leaves are routed again.
+proc route_changes {routed split_nets} {
+  set block [ord::get_db_block]
+  set out $::env(ROUTE_ECO_OUT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} {
+      continue
+    }
+    if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(SVU_FLOW_SCRIPTS)padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTING
+  set touched_nets [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net $split_nets {
+    dict set touched_nets [$net getName] $net
+  }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 220 "route eco: $changed cells new, resized or moved, [dict size $touched_nets] nets to route again"
+
+  global_route -end_incremental
+  set ::all_args [list -output_drc $out/route_eco_route_drc.rpt -verbose 1]
+  detailed_route {*}$::all_args
+  source $::env(SVU_FLOW_SCRIPTS)detail_route_hook.tcl
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 221 "route eco: detailed routing left $violations violations, see $out/route_eco_route_drc.rpt"
+  }
+}
+
 route_eco_extract routed
 route_eco_report route_eco_routed
 
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set routed [placement_snapshot]
 
 # CLOCK LEAF DRIVE
 # A tree buffer whose routed net leaves a sink above the slew bound at the
@@ -202,6 +270,20 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 227 "route eco: $data_resized data buffers resized"
 
+# ROUTING BEFORE HOLD
+# With ROUTE_ECO_HOLD_REROUTE at 1 the resized tree buffers and drivers are
+# routed and extracted before hold is read. On svu hold read -9.8 ps at the
+# fast corner on the old wires and -12.4 ps once the seven resized tree
+# buffers were routed again, and sign-off found 30 endpoints up to 7 ps
+# short, most of them scan inputs in pipe 2.
+if {[info exists ::env(ROUTE_ECO_HOLD_REROUTE)] && $::env(ROUTE_ECO_HOLD_REROUTE) eq "1"} {
+  route_changes $routed $split_nets
+  route_eco_extract resized
+  set routed [placement_snapshot]
+  set split_nets {}
+  global_route -start_incremental
+}
+
 # HOLD
 # One buffer at a time in front of each endpoint below the margin at the
 # fast corner. The resizer's own hold repair went after every endpoint near
@@ -222,64 +304,7 @@ for {set round 0} {$round < 6} {incr round} {
 }
 utl::info FLW 223 "route eco: $added buffers"
 
-# LEGALIZATION
-# Only the resized drivers, the new buffers and the cells that they displace
-# move. Every other cell is locked, and only the nets on moved cells are
-# routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} {
-    continue
-  }
-  if {[lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-source $::env(SVU_FLOW_SCRIPTS)padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING
-set touched_nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] $net
-    }
-  }
-}
-foreach net $split_nets {
-  dict set touched_nets [$net getName] $net
-}
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 220 "route eco: $changed cells new, resized or moved, [dict size $touched_nets] nets to route again"
-
-global_route -end_incremental
-set ::all_args [list -output_drc $out/route_eco_route_drc.rpt -verbose 1]
-detailed_route {*}$::all_args
-source $::env(SVU_FLOW_SCRIPTS)detail_route_hook.tcl
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 221 "route eco: detailed routing left $violations violations, see $out/route_eco_route_drc.rpt"
-}
+route_changes $routed $split_nets
 
 # FILL AND SUPPLY
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
