@@ -91,10 +91,11 @@ route: grt
 # flow/route_eco.tcl repairs hold once more on the extracted routed layout,
 # as for the revision, and the flow's GDS step streams its result. Sign-off,
 # the ECO, the checks and the hand-off views read final.* in the results
-# folder.
+# folder. svu routes its resized tree buffers before it reads hold.
 FLOW_ROUTE_ECO = $(FLOW_BUILD)/route_eco
 FLOW_ROUTE_HOLD_MARGIN ?= 5
 FLOW_ROUTE_CLOCK_SLEW ?= 85
+FLOW_ROUTE_HOLD_REROUTE ?= 1
 
 $(FLOW_ROUTE_ECO)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/route_eco.tcl flow/padding.tcl flow/timing_report.tcl \
   flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics.tcl
@@ -102,7 +103,7 @@ $(FLOW_ROUTE_ECO)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/route_eco.tcl fl
 	ROUTE_ECO_START=$(FLOW_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(FLOW_ROUTE_ECO) \
 	ROUTE_ECO_SLOW_LIBS="$(SYNTH_LIBS)" ROUTE_ECO_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
 	ROUTE_ECO_RCX_RULES=$(ASAP7)/rcx_patterns.rules ROUTE_ECO_THREADS=$(FLOW_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	ROUTE_ECO_MARGIN=$(FLOW_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(FLOW_ROUTE_CLOCK_SLEW) \
+	ROUTE_ECO_MARGIN=$(FLOW_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(FLOW_ROUTE_CLOCK_SLEW) ROUTE_ECO_HOLD_REROUTE=$(FLOW_ROUTE_HOLD_REROUTE) \
 	LAYER_PARASITICS_FILE=flow/parasitics.tcl PLATFORM_DIR=$(ASAP7) SVU_FLOW_SCRIPTS=flow/ \
 	REPORTS_DIR=$(FLOW_ROUTE_ECO) \
 	  $(LAYPNR) -exit flow/route_eco.tcl > $(FLOW_ROUTE_ECO)/route_eco.log 2>&1 \
