@@ -68,7 +68,26 @@ eco_remap_withdrawn $::env(ECO_WITHDRAWN)
 # first, since a slew fixed by sizing also moves the delays that follow.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# One buffer at a time in front of each endpoint below the hold margin at the
+# fast corner. The resizer's hold repair also pads endpoints that meet hold:
+# on the svu of relayout_04 it found no miss and added 888 buffers, which
+# took the cell area past its goal of 13,000 um2.
+set hold_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set short [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+    -group_path_count 200 -endpoint_path_count 1]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach path_end $short {
+    set pin [get_full_name [$path_end pin]]
+    utl::info FLW 213 [format "eco: %s at %.1f ps, buffered" $pin [expr {[$path_end slack] * 1e12}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name hold_eco -net_name hold_eco
+    incr hold_buffers
+  }
+}
+utl::info FLW 214 "eco: $hold_buffers hold buffers"
 
 # LEGALIZATION
 # Only new and resized cells may move. Every other cell is locked while the
