@@ -15,9 +15,10 @@ ECO_SCRIPTS = eco/eco.tcl eco/remap.tcl eco/parasitics.tcl flow/global_route_lay
 
 # Setup margin over the ECO's own extraction, and hold margin over the
 # constraints' uncertainty, in ps. The frozen constraints already hold the
-# macro clock pins 10 ps above sign-off's hold uncertainty.
+# macro clock pins 10 ps above sign-off's hold uncertainty. Endpoints under
+# the hold margin get one buffer each, as in svu's repair after routing.
 ECO_SETUP_MARGIN ?= 20
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
 
 .PHONY: eco eco-final
 
