@@ -14,11 +14,11 @@ the frozen database ``svu`` on the installed kit, and the ECO database
 ``svu_eco``, which re-closes it on the updated kit (*Kit update*). A third
 database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
 and a layout of its own (*Speed grade svu_1g*). Each measured figure
-names its run. The current layouts are those of relayout_03, on the RTL
-with the own-spill mend, and their sign-off figures are in the README and
-in ``runs/relayout_03.rst``. The figures below that name relayout_01 or
-relayout_02 were measured on the layouts before it and were not measured
-again. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
+names its run. The current layouts are those of relayout_04, on the RTL
+with the held-spill mend, and their sign-off figures are in the README and
+in ``runs/relayout_04.rst``. The figures below that name relayout_01,
+relayout_02 or relayout_03 were measured on earlier layouts and were not
+measured again. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
 figure is given beside it.
 
 Outline and notch
@@ -630,8 +630,9 @@ reads the copy for its own logic must gate with LVT or RVT cells too.
 The frozen layout held no withdrawn cell, because its flow already keeps
 out every xp33 drive and every SLVT sequential cell. The ECO therefore
 swapped and rebuilt nothing, and its work was to recover the added wire
-capacitance. Setup needed no repair, and every added or resized cell is a
-hold buffer for the fast corner.
+capacitance. Setup needed no repair. On the ``svu`` of relayout_04 the ECO
+added 10 hold buffers for the fast corner, one at each endpoint under its
+5 ps margin, and resized one cell for a drive limit.
 
 .. list-table:: ECO database against the frozen one
    :header-rows: 1
@@ -1171,17 +1172,17 @@ svu_lp_meco*). One spilling episode can still start when a prefetch takes a
 page in the same cycles as the fill's page. The other five levels keep the
 loop.
 
-The level is laid out on the routed layout of ``svu_lp`` of relayout_02
-and is not signed off. Its sign-off run (relayout_02) ends SIGNOFF OPEN on
+The level is laid out on the routed layout of ``svu_lp`` of relayout_04
+and is not signed off. Its sign-off run (relayout_04) ends SIGNOFF OPEN on
 one item: in the sign-off command's gate-level run of the routed netlist,
 the locked directed test does not reach its starved-fill case from any
 start state, while the other eleven tests pass and its run of the
 synthesized netlist passes. The project's own netlist simulation of the
 routed netlist passes all twelve locked runs (``make bench-meco-routed``),
 so the item is a tool row in ``signoff/pending``. Its frozen, equiv, rtl,
-slack, electrical, clocks, IR and power checks passed, with setup +90.4 ps
-at SS, hold +3.2 ps at FF, 71.74 mW and a drop of 0.76 / 0.80%, the
-figures of ``svu_lp``. The parent should not take this level until it
+slack, electrical, clocks, IR and power checks passed, with setup +78.4 ps
+at SS, hold +5.6 ps at FF, 71.99 mW and a drop of 0.54 / 0.79%, within
+0.1 ps and 0.01 mW of ``svu_lp``'s figures. The parent should not take this level until it
 signs off.
 
 The fix is a 10-bit equality of the free count and SPILL_LOW, a zero test
@@ -1189,11 +1190,11 @@ of SPILL_LOW and the blocking term, ANDed into the logic that drives the D
 pin of ``u_ctrl.u_spill.fill_page_request``, which carries the request. The
 free count is not a register on this base, so each of its bits is tapped
 from a net behind the allocator's count registers that follows it. The fix
-uses 29 spare cells from 6 groups (7 XNOR2x1, 3 XOR2x1, 5 AND4x1, 2 AND2x2,
-a NOR3x1, a NAND3x1 and 10 INVx2) and no spare flop. Every other cell,
+uses 26 spare cells from 8 groups (5 XNOR2x1, 5 XOR2x1, 5 AND4x1, 2 AND2x2,
+a NOR3x1, a NAND3x1 and 7 INVx2) and no spare flop. Every other cell,
 fill, tap and decap keeps its place, and the clock tree, ports, pins and
-outline are ``svu_lp``'s. 62 nets have new wiring: 29 new nets between
-spare cells and 33 nets of the base, among them the 21 that gained a branch
+outline are ``svu_lp``'s. 60 nets have new wiring: 26 new nets between
+spare cells and 34 nets of the base, among them the 21 that gained a branch
 to a spare input (the free count, SPILL_LOW and the waiting fill). The
 wires are on M1 to M4 with vias V1 to V3, so the fix changes seven masks,
 M1, V1, M2, V2, M3, V3 and M4, and leaves V4 and every layer above
@@ -1201,7 +1202,7 @@ unchanged. Sign-off's frozen check holds those layers and the base layers
 against ``svu_lp``'s final DEF. ``make meco-change-list`` writes the full
 list of instances, connections, nets and layers into
 ``build/svu_lp_meco/change_list.rst``, and ``runs/meco_change_list.rst``
-is the copy of the list for the layout of relayout_02.
+is the copy of the list for the layout of relayout_04.
 
 .. image:: layout_meco.png
    :width: 400

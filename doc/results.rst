@@ -23,24 +23,26 @@ recorded figure with ``runs/signoff.csv``.
   of 43,283 um2. The sign-off command's own figure (47.2% for ``svu``)
   divides by the whole core rectangle.
 * The placed cells are the logic cells of the final DEF without fill, taps,
-  decap and macros, tie and spare cells included. Synthesis gave 64,881
-  cells for ``svu`` and 65,068 for ``svu_1g``.
-* The kit-update ECO made 187 cells new, resized or moved and routed 364
-  nets again on the present ``svu``, and the grade's ECO stage buffered
-  three endpoints within 5 ps of hold at FF (``runs/relayout_03.rst``). The
+  decap and macros, tie and spare cells included. Synthesis gave 64,557
+  cells for ``svu`` and 65,235 for ``svu_1g``.
+* The kit-update ECO made 11 cells new, resized or moved and routed 22
+  nets again on the present ``svu``, with one buffer at each of the 10
+  endpoints under 5 ps of hold at FF. The grade's ECO stage buffered one
+  input port and 16 endpoints and resized 13 tree buffers
+  (``runs/relayout_04.rst``). The
   grade's timing per part against ``svu_eco`` at 800 MHz is in
   ``runs/grade_03.rst``.
 * The derivative's outline was fixed from its first routed layout
   (``runs/b16_01.rst``) and joined the locked limits as a goal on the die
   area (*Plan of the stack virtualization unit*, section *Derivative with 16
   page banks*).
-* Every column comes from the whole sign-off of relayout_03, not from a
+* Every column comes from the whole sign-off of relayout_04, not from a
   release run, and the ``svu_lp_meco`` run ended open on the tool row of
   ``signoff/pending``. The power of ``svu_lp`` and ``svu_lp_meco`` is that of the
   same workload at 3.103 operations a cycle, so it compares with ``svu``'s
   directly. The spare cells of ``svu_lp`` count among its placed cells and
-  its utilization, which is 52.9%, above the 52% that the plan derives for
+  its utilization, which is 53.8%, above the 52% that the plan derives for
   ``svu``.
 * ``svu_lp_meco`` adds, removes, moves and resizes no cell. Its placed
-  cells, cell area and utilization are ``svu_lp``'s, and its 29 used spare
+  cells, cell area and utilization are ``svu_lp``'s, and its 26 used spare
   cells count among them.

@@ -67,3 +67,11 @@ relayout_03,6e032c8,whole sign-off of svu_lp with a cover group beside outlying 
 relayout_03,8b3b898,whole sign-off of svu_eco on the new svu with --record (PASS),88.2,0.0,6.9,,0,12938,85907,52.4,relayout_03.rst
 relayout_03,8b3b898,whole sign-off of svu_lp with the data buffer resized to 300 ps with --record (PASS),95.1,0.0,4.1,,0,13169,87904,52.9,relayout_03.rst
 relayout_03,8b3b898,whole sign-off of svu_lp_meco on the new svu_lp with --record (OPEN: tool row for the gate-level directed test),95.0,0.0,3.5,,0,13169,87904,52.9,relayout_03.rst
+relayout_04,c8285cd,whole sign-off of svu_b16 with --record (PASS),99.0,0.0,3.5,,0,13801,93906,51.6,relayout_04.rst
+relayout_04,c8285cd,whole sign-off of svu_1g with its ECO stage with --record (PASS),30.8,0.0,3.3,,0,13284,90284,53.2,relayout_04.rst
+relayout_04,c8285cd,whole sign-off of svu_lp with --record (PASS),78.4,0.0,5.5,,0,13568,92905,53.8,relayout_04.rst
+relayout_04,c8285cd,whole sign-off of svu on the layout with the held-spill mend (FAIL: hold at FF -7.0 ps on 30 endpoints and at TT -2.6 ps),62.9,0.0,-7.0,,0,12936,86066,52.4,relayout_04.rst
+relayout_04,c8285cd,whole sign-off of svu_lp_meco on the new svu_lp with --record (OPEN: tool row for the gate-level directed test),78.4,0.0,5.6,,0,13568,92905,53.8,relayout_04.rst
+relayout_04,e9911e7,whole sign-off of svu with its tree buffers routed before hold with --record (PASS),62.9,0.0,3.1,,0,12947,86212,52.4,relayout_04.rst
+relayout_04,e9911e7,kit-update ECO on the new svu with the resizer's hold repair (stopped before sign-off ended: cell area 13020 um2 over its goal of 13000),,,,,,13020,87100,,relayout_04.rst
+relayout_04,37b8801,whole sign-off of svu_eco on the new svu with hold buffers at endpoints under 5 ps with --record (PASS),50.0,0.0,3.0,,0,12948,86222,52.4,relayout_04.rst

@@ -15,19 +15,19 @@ svu,bench_staging_reuse_fills,4
 svu,bench_starved_fill_wait_cycles,83
 svu,bench_waiting_push_spills,5
 svu,bench_workload_stall_share,0.2243
-svu,cell_area_um2,12925.2
+svu,cell_area_um2,12947
 svu,core_area_um2,48037
 svu,die_area_um2,49047.1
 svu,excepted_endpoints,4778
 svu,exceptions,24
-svu,hold_slack_ns,0.006226
+svu,hold_slack_ns,0.00314
 svu,max_delays_ns,13.05
 svu,period_ns,1.25
-svu,power_mw,118.013
-svu,setup_slack_ns,0.099874
-svu,synth_cells,64881
+svu,power_mw,118.181
+svu,setup_slack_ns,0.062948
+svu,synth_cells,64557
 svu,timed_endpoints,68478
-svu,wire_length_um,890201
+svu,wire_length_um,930950
 svu_1g,bench_abandoned_bursts_reissued,2
 svu_1g,bench_borrowed_op_share,0.49
 svu_1g,bench_disjoint_ops_per_cycle,4
@@ -44,19 +44,19 @@ svu_1g,bench_staging_reuse_fills,4
 svu_1g,bench_starved_fill_wait_cycles,83
 svu_1g,bench_waiting_push_spills,5
 svu_1g,bench_workload_stall_share,0.2243
-svu_1g,cell_area_um2,13123.3
+svu_1g,cell_area_um2,13283.9
 svu_1g,core_area_um2,48037
 svu_1g,die_area_um2,49047.1
 svu_1g,excepted_endpoints,4778
 svu_1g,exceptions,24
-svu_1g,hold_slack_ns,0.00161
+svu_1g,hold_slack_ns,0.003339
 svu_1g,max_delays_ns,11.8
 svu_1g,period_ns,1
-svu_1g,power_mw,145.701
-svu_1g,setup_slack_ns,0.048614
-svu_1g,synth_cells,65068
+svu_1g,power_mw,145.888
+svu_1g,setup_slack_ns,0.030775
+svu_1g,synth_cells,65235
 svu_1g,timed_endpoints,68478
-svu_1g,wire_length_um,952927
+svu_1g,wire_length_um,934049
 svu_b16,bench_abandoned_bursts_reissued,2
 svu_b16,bench_borrowed_op_share,0.491
 svu_b16,bench_disjoint_ops_per_cycle,4
@@ -72,19 +72,19 @@ svu_b16,bench_spill_errors_kept,2
 svu_b16,bench_staging_reuse_fills,4
 svu_b16,bench_starved_fill_wait_cycles,81
 svu_b16,bench_workload_stall_share,0.159
-svu_b16,cell_area_um2,13824.5
+svu_b16,cell_area_um2,13800.6
 svu_b16,core_area_um2,56770.4
 svu_b16,die_area_um2,57868
 svu_b16,excepted_endpoints,5034
 svu_b16,exceptions,24
-svu_b16,hold_slack_ns,0.000532
+svu_b16,hold_slack_ns,0.003518
 svu_b16,max_delays_ns,13.05
 svu_b16,period_ns,1.25
-svu_b16,power_mw,142.08
-svu_b16,setup_slack_ns,0.062498
-svu_b16,synth_cells,68681
+svu_b16,power_mw,141.896
+svu_b16,setup_slack_ns,0.099032
+svu_b16,synth_cells,68217
 svu_b16,timed_endpoints,70918
-svu_b16,wire_length_um,1.00159e+06
+svu_b16,wire_length_um,1.00457e+06
 svu_eco,bench_abandoned_bursts_reissued,2
 svu_eco,bench_borrowed_op_share,0.49
 svu_eco,bench_disjoint_ops_per_cycle,4
@@ -101,19 +101,19 @@ svu_eco,bench_staging_reuse_fills,4
 svu_eco,bench_starved_fill_wait_cycles,83
 svu_eco,bench_waiting_push_spills,5
 svu_eco,bench_workload_stall_share,0.2243
-svu_eco,cell_area_um2,12937.8
+svu_eco,cell_area_um2,12947.7
 svu_eco,core_area_um2,48037
 svu_eco,die_area_um2,49047.1
 svu_eco,excepted_endpoints,4778
 svu_eco,exceptions,24
-svu_eco,hold_slack_ns,0.006891
+svu_eco,hold_slack_ns,0.003046
 svu_eco,max_delays_ns,13.05
 svu_eco,period_ns,1.25
-svu_eco,power_mw,118.198
-svu_eco,setup_slack_ns,0.088239
-svu_eco,synth_cells,85745
+svu_eco,power_mw,118.371
+svu_eco,setup_slack_ns,0.049968
+svu_eco,synth_cells,86212
 svu_eco,timed_endpoints,68478
-svu_eco,wire_length_um,890346
+svu_eco,wire_length_um,930955
 svu_lp,bench_abandoned_bursts_reissued,2
 svu_lp,bench_borrowed_op_share,0.49
 svu_lp,bench_disjoint_ops_per_cycle,4
@@ -130,19 +130,19 @@ svu_lp,bench_staging_reuse_fills,4
 svu_lp,bench_starved_fill_wait_cycles,83
 svu_lp,bench_waiting_push_spills,5
 svu_lp,bench_workload_stall_share,0.2243
-svu_lp,cell_area_um2,13168.7
+svu_lp,cell_area_um2,13567.8
 svu_lp,core_area_um2,48037
 svu_lp,die_area_um2,49047.1
 svu_lp,excepted_endpoints,4778
 svu_lp,exceptions,24
-svu_lp,hold_slack_ns,0.004071
+svu_lp,hold_slack_ns,0.005524
 svu_lp,max_delays_ns,13.05
 svu_lp,period_ns,1.25
-svu_lp,power_mw,71.6592
-svu_lp,setup_slack_ns,0.095079
-svu_lp,synth_cells,64348
+svu_lp,power_mw,71.9832
+svu_lp,setup_slack_ns,0.078436
+svu_lp,synth_cells,64624
 svu_lp,timed_endpoints,68554
-svu_lp,wire_length_um,946247
+svu_lp,wire_length_um,932237
 svu_lp_meco,bench_abandoned_bursts_reissued,2
 svu_lp_meco,bench_borrowed_op_share,0.49
 svu_lp_meco,bench_disjoint_ops_per_cycle,4
@@ -159,16 +159,16 @@ svu_lp_meco,bench_staging_reuse_fills,4
 svu_lp_meco,bench_starved_fill_wait_cycles,84
 svu_lp_meco,bench_waiting_push_spills,5
 svu_lp_meco,bench_workload_stall_share,0.2243
-svu_lp_meco,cell_area_um2,13168.7
+svu_lp_meco,cell_area_um2,13567.8
 svu_lp_meco,core_area_um2,48037
 svu_lp_meco,die_area_um2,49047.1
 svu_lp_meco,excepted_endpoints,4778
 svu_lp_meco,exceptions,24
-svu_lp_meco,hold_slack_ns,0.003545
+svu_lp_meco,hold_slack_ns,0.005557
 svu_lp_meco,max_delays_ns,13.05
 svu_lp_meco,period_ns,1.25
-svu_lp_meco,power_mw,71.661
-svu_lp_meco,setup_slack_ns,0.095003
-svu_lp_meco,synth_cells,64528
+svu_lp_meco,power_mw,71.9847
+svu_lp_meco,setup_slack_ns,0.078448
+svu_lp_meco,synth_cells,64337
 svu_lp_meco,timed_endpoints,68554
-svu_lp_meco,wire_length_um,948065
+svu_lp_meco,wire_length_um,933113
