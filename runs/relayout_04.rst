@@ -226,8 +226,9 @@ must, except:
 ``make handoff`` wrote the views of all six levels, each after its sign-off
 run, and their manifests name 37b8801 with the recorded figures and the new
 pictures as local changes. ``make handoff-check`` passed 15 of 15 items on
-each of the six levels. ``make handoff-check-bad`` had not ended when this
-record was written. ``make worst-paths``,
+each of the six levels, and ``make handoff-check-bad`` passed 15 of 15
+cases on each of ``svu``, ``svu_b16``, ``svu_lp`` and ``svu_lp_meco``.
+``make worst-paths``,
 ``timing-compare``, ``power-groups``, ``macro-clock-arrivals``,
 ``lp-power`` and ``macro-hold`` ran on the sign-off runs above, and
 ``doc/power_groups.rst`` was written anew from them. ``power-groups-bad``,
