@@ -794,6 +794,7 @@ and ``svu_lp_meco``.
      - A held slot is left out of the spills in flight until its hold
        ends. The interface states that its page, once freed, can take the
        free count past SPILL_HIGH.
-     - rules test ``held_spill_idle`` (an own spill and a victim)
+     - rules test ``held_spill_idle`` (an own spill, a victim, and a
+       spill of another context while an own spill is held)
      - passes
 

@@ -914,15 +914,21 @@ each test on each set with seed 1.
        FREE_PAGES, SPILL_COUNT and FILL_COUNT show X with three pages on
        chip, and X then pops empty with every entry right and no burst.
    * - ``held_spill_idle``
-     - Two trials of a spill whose page stays on chip. In the first, context
+     - Three trials of a spill whose page stays on chip. In the first, context
        A is pushed to 25 to 40 entries, X's own spill waits at the held
        write address channel, and X is popped to 17 to 24 entries 10 to 200
        cycles after AWVALID rises. In the second, V alone is pushed to 25 to
        32 entries and chosen as victim with both thresholds at FREE_PAGES +
        1, and popped to 17 to 24 entries while AWREADY is held. After the
        one write burst, with both thresholds one page above the free count
-       F, FREE_PAGES must read F + 1 within 2,000 cycles and stay there, and
-       every context then pops empty with every entry right.
+       F, FREE_PAGES must read F + 1 within 2,000 cycles and stay there. The
+       third trial sets up X and A as the first does and writes both
+       thresholds two pages above F. Exactly one more write burst must go
+       out, at A's page 0 address with A's entries 0 to 7, and FREE_PAGES
+       must read F + 2 within the bound given below and still read it once
+       the port has been quiet for 1,000 cycles, with SPILL_COUNT at 2. In
+       every trial each context then pops empty with every entry right, and
+       in the third A's page 0 is read back exactly once.
 
 The two waiting-fill tests time the pop into memory against a bound of the
 bench's own, tighter than the *Interface*'s: 200 cycles, 136 cycles for
@@ -935,14 +941,40 @@ of the first of them to end and one page copy. The bound is loose in
 slot only while its read is outstanding, not during its bank copy.
 
 ``held_spill_idle`` reads FREE_PAGES through the register port, about 72
-core cycles a read, so its cycle counts are that coarse. In every seed run
-so far (1 to 10) the first trial reaches F + 1 by freeing X's spare page, so
-the other outcome that the rule allows, a spill of A's oldest page, is not
-exercised.
+core cycles a read, so its cycle counts are that coarse. The first trial
+reaches F + 1 by freeing X's spare page in every seed run so far, and never
+by a spill of A. The third trial takes that choice away. X's spare gives
+only F + 1, A is the one context with four or more pages on chip, and X
+keeps three, so the second page must come from a spill of A's oldest page
+while page 0 of X stays on chip. A count of F + 3 would show that the held
+page was freed as well.
 
-Every test passes on the current RTL. ``held_spill_idle`` fails on every
-set on the RTL before the held-spill mend (commit 3f4af03), where FREE_PAGES
-stays at F for 20,000 cycles. ``own_shrink`` fails on every set on
+The third trial's bound is the bench's own, since the *Interface* bounds no
+idle spill. It takes the 200 cycles and one 140-cycle page copy of the
+waiting-pop bound for the reclaim and the spill of A up to its burst, the
+run's longest write burst, and 32 cycles for the freed page to be counted.
+To that it adds 34 ``clk_reg`` periods, 8 for the SPILL_LOW write to take
+effect and 13 for each of two FREE_PAGES reads, because the read under way
+when the page is freed may return the old count. This came to 655 to 661
+cycles in the runs of seeds 1 to 5, and every set read F + 2 at the first
+read, 144 cycles after the SPILL_LOW write began, so the bound catches only
+a gross delay.
+
+These cases are still not exercised by this test:
+
+* the order of the reclaim and the spill of A, which reads this coarse
+  cannot see;
+* a held spill with no spare page held anywhere, and a choice among several
+  victims;
+* the end of a hold (X back at four pages, a pipe or fill waiting for a page,
+  or every spill staging slot in use), whose freed page may take the count
+  past SPILL_HIGH.
+
+Every test passes on the current RTL. ``held_spill_idle`` fails in all three
+trials on every set on the RTL before the held-spill mend (commit 3f4af03,
+seeds 1 to 3). FREE_PAGES stays at F in the first two trials and at F + 1 in
+the third, with no write burst of A, for the 2,000 cycles that the bench
+waits. ``own_shrink`` fails on every set on
 the RTL before the own-spill mend (commit 2d82eba), and the other tests
 failed on the release 1.3 RTL (``runs/defects_01.rst``). ``fill_wait_slots``
 was then held to the bound without the slot wait; under the present bound

@@ -503,6 +503,8 @@ module svu_rules_tb;
   logic [47:0]   read_addr [8];
   bit            read_pending [8];
   real           write_handshakes [$];
+  logic [47:0]   write_order [$];                // address of each write burst, in handshake order
+  logic [127:0]  write_beats [$];                // every write beat, in handshake order
   int            write_bursts = 0;
   int            read_bursts = 0;
   int            writes_open = 0;
@@ -524,6 +526,7 @@ module svu_rules_tb;
         write_bursts++;
         writes_open++;
         write_handshakes.push_back($realtime);
+        write_order.push_back(axi_awaddr);
         write_issued[axi_awid] = $realtime;
         write_addr[axi_awid] = axi_awaddr;
         if (crossings_on)
@@ -561,6 +564,8 @@ module svu_rules_tb;
         reads_open--;
         last_handshake = $realtime;
       end
+      if (axi_wvalid && axi_wready)
+        write_beats.push_back(axi_wdata);
       if ((axi_wvalid && axi_wready) || (axi_rvalid && axi_rready))
         last_handshake = $realtime;
     end
@@ -575,6 +580,23 @@ module svu_rules_tb;
       if (addr[47:21] == region[pipe])
         return $sformatf("ctx %0d page %0d", pipe * 32 + int'(addr[20:16]), int'(addr[15:6]));
     return $sformatf("address %h", addr);
+  endfunction
+
+  // Write data follow the order of the write addresses, so burst n carries beats 4n to 4n + 3. Returns "" when
+  // they hold entries 0 to 7 of the page in the stack model.
+  function automatic string write_data_fault(int burst, int ctx, int page);
+    logic [127:0] expected;
+    if (write_beats.size() < 4 * (burst + 1))
+      return $sformatf("%0d write beats, too few for write burst %0d", write_beats.size(), burst);
+    if (stacks[ctx].size() < PAGE * (page + 1))
+      return $sformatf("ctx %0d holds %0d entries, too few for page %0d", ctx, stacks[ctx].size(), page);
+    for (int beat = 0; beat < 4; beat++) begin
+      expected = {stacks[ctx][PAGE * page + 2 * beat + 1], stacks[ctx][PAGE * page + 2 * beat]};
+      if (write_beats[4 * burst + beat] !== expected)
+        return $sformatf("beat %0d of write burst %0d is %h, expected %h", beat, burst, write_beats[4 * burst + beat],
+                         expected);
+    end
+    return "";
   endfunction
 
   function automatic real longest_write();
@@ -699,6 +721,8 @@ module svu_rules_tb;
     answered_pops.delete();
     bursts.delete();
     write_handshakes.delete();
+    write_order.delete();
+    write_beats.delete();
     write_bursts = 0;
     read_bursts = 0;
     writes_open = 0;
@@ -1314,6 +1338,13 @@ module svu_rules_tb;
   // copies of the waiting-pop bound, one write burst and a register read, about 600 cycles, so 2,000 leave ample room.
   localparam int IDLE_BOUND = 2000;
 
+  // The third trial is held to a bound of its own. The SPILL_LOW write is in effect 8 clk_reg periods after it
+  // begins, and two FREE_PAGES reads of 13 periods each follow the freed page, the first of which may read the old
+  // count. Between them the spare is reclaimed and A's page spilled within the 200 cycles and one 140-cycle page
+  // copy of the waiting-pop bound, the write burst itself, and 32 cycles for the freed page to be counted.
+  localparam int OTHER_BOUND = 200 + 140 + 32;
+  localparam int OTHER_REGISTER_PERIODS = 8 + 2 * 13;
+
   // FREE_PAGES is read until it reaches target or IDLE_BOUND cycles have passed since start
   task automatic wait_free_pages(int target, longint start, output int free, output int cycles);
     do begin
@@ -1345,26 +1376,17 @@ module svu_rules_tb;
   endtask
 
   // Own spill of X (seven pages) held at the address channel while X is popped to three pages, A at four or five
-  // pages on another pipe, then both thresholds one page above the free count
-  task automatic held_spill_own();
-    string trial;
-    int ctx_x;
+  // pages on another pipe. Ends with the burst answered, page 0 of X on chip and free holding the count F.
+  task automatic held_spill_set_up(string trial, output int ctx_x, output int ctx_a, output int pages_a,
+                                   output int free);
     int pipe_x;
-    int ctx_a;
     int pipe_a;
     int pushes_x;
     int pushes_a;
-    int pages_a;
     int delay;
     int target;
     int free_before_x;
-    int free;
-    int reached;
-    int settled;
-    int cycles;
-    longint start;
     logic [47:0] page0;
-    trial = "trial own_spill";
     u_fabric.hold_aw = 1'b0;
     u_fabric.write_min = 1;
     u_fabric.write_max = 12;
@@ -1416,6 +1438,21 @@ module svu_rules_tb;
     if (free != free_before_x - 4)
       fail($sformatf("%s: set-up: FREE_PAGES %0d after the burst, expected %0d with X at three pages and its spare", trial,
                      free, free_before_x - 4));
+  endtask
+
+  // Both thresholds one page above the free count F once the own spill of X is held
+  task automatic held_spill_own();
+    string trial;
+    int ctx_x;
+    int ctx_a;
+    int pages_a;
+    int free;
+    int reached;
+    int settled;
+    int cycles;
+    longint start;
+    trial = "trial own_spill";
+    held_spill_set_up(trial, ctx_x, ctx_a, pages_a, free);
 
     // Both thresholds at F + 1
     reg_write_word(SPILL_HIGH, free + 1);
@@ -1433,9 +1470,82 @@ module svu_rules_tb;
       fail($sformatf("%s: FREE_PAGES %0d once the port was quiet, expected F + 1 = %0d", trial, settled, free + 1));
 
     // Pushed entries back
-    move_to(pipe_x, ctx_x, 1, 0);
-    move_to(pipe_a, ctx_a, 1, 0);
+    move_to(ctx_x / 32, ctx_x, 1, 0);
+    move_to(ctx_a / 32, ctx_a, 1, 0);
     wait_pipes_idle("pops of X and A to empty");
+  endtask
+
+  // Both thresholds two pages above F once the own spill of X is held. X's spare gives one page, and the other can
+  // only come from a spill of the oldest page of A, the one context with four or more pages on chip, while page 0 of
+  // X stays on chip.
+  task automatic held_spill_other();
+    string trial;
+    string fault;
+    string written;
+    int ctx_x;
+    int ctx_a;
+    int pages_a;
+    int free;
+    int reached;
+    int settled;
+    int spills;
+    int fills;
+    int reads_of_a;
+    int cycles;
+    int bound;
+    int writes_before;
+    longint start;
+    logic [47:0] page_a;
+    trial = "trial other_victim";
+    held_spill_set_up(trial, ctx_x, ctx_a, pages_a, free);
+    page_a = page_address(ctx_a, 0);
+    writes_before = write_bursts;
+
+    // Both thresholds at F + 2
+    reg_write_word(SPILL_HIGH, free + 2);
+    start = core_cycle;
+    reg_write_word(SPILL_LOW, free + 2);
+    wait_free_pages(free + 2, start, reached, cycles);
+    wait_port_quiet(1000, 8000, "spilling to F + 2");
+    bound = OTHER_BOUND + int'($ceil((OTHER_REGISTER_PERIODS * 10.0 + longest_write()) / core_period));
+    reg_read_word(FREE_PAGES, settled);
+    reg_read_word(SPILL_COUNT, spills);
+
+    // The one write burst since the thresholds, of A's page 0 with its entries
+    fault = "";
+    if (write_bursts - writes_before != 1 || read_bursts != 0)
+      fault = $sformatf("%0d write and %0d read bursts since the threshold writes, expected one write",
+                        write_bursts - writes_before, read_bursts);
+    else if (write_order[writes_before] != page_a)
+      fault = $sformatf("write burst of %s at %h, expected %s at %h", page_name(write_order[writes_before]),
+                        write_order[writes_before], page_name(page_a), page_a);
+    else
+      fault = write_data_fault(writes_before, ctx_a, 0);
+    written = write_bursts > writes_before ? page_name(write_order[writes_before]) : "none";
+    $display("FIGURE held_spill_idle_other F %0d, FREE_PAGES %0d read %0d cycles after the SPILL_LOW write began (bound %0d), %0d write bursts (%s), A at %0d pages",
+             free, reached, cycles, bound, write_bursts - writes_before, written, pages_a);
+    if (fault != "")
+      fail($sformatf("%s: %s", trial, fault));
+    if (reached != free + 2 || cycles > bound)
+      fail($sformatf("%s: FREE_PAGES %0d %0d cycles after the SPILL_LOW write, expected F + 2 = %0d within %0d cycles",
+                     trial, reached, cycles, free + 2, bound));
+    if (settled != free + 2 || spills != 2)
+      fail($sformatf("%s: FREE_PAGES %0d and SPILL_COUNT %0d once the port was quiet, expected F + 2 = %0d and 2 with page 0 of X on chip",
+                     trial, settled, spills, free + 2));
+
+    // Pushed entries back, A's page 0 read once from memory
+    move_to(ctx_x / 32, ctx_x, 1, 0);
+    move_to(ctx_a / 32, ctx_a, 1, 0);
+    wait_pipes_idle("pops of X and A to empty");
+    wait_port_quiet(200, 8000, "pops of X and A");
+    reg_read_word(FILL_COUNT, fills);
+    reads_of_a = 0;
+    foreach (bursts[index])
+      if (!bursts[index].write && bursts[index].addr == page_a)
+        reads_of_a++;
+    if (write_bursts - writes_before != 1 || read_bursts != 1 || reads_of_a != 1 || fills != 1)
+      fail($sformatf("%s: %0d write and %0d read bursts and FILL_COUNT %0d after the pops, expected the one write and one read of %s",
+                     trial, write_bursts - writes_before, read_bursts, fills, page_name(page_a)));
   endtask
 
   // V, alone at four pages, is chosen as victim while the address channel is held, and is popped to three pages
@@ -1512,13 +1622,13 @@ module svu_rules_tb;
     wait_pipes_idle("pops of V to empty");
   endtask
 
-  // A trial runs alone with +trial=own_spill or +trial=victim
+  // A trial runs alone with +trial=own_spill, +trial=victim or +trial=other_victim
   task automatic test_held_spill_idle();
     string trial;
     int errors_before;
     trial = "";
     void'($value$plusargs("trial=%s", trial));
-    if (trial != "" && trial != "own_spill" && trial != "victim")
+    if (trial != "" && trial != "own_spill" && trial != "victim" && trial != "other_victim")
       fail($sformatf("unknown trial %s", trial));
     if (trial == "" || trial == "own_spill") begin
       errors_before = error_count;
@@ -1529,6 +1639,11 @@ module svu_rules_tb;
       errors_before = error_count;
       held_spill_victim();
       $display("held_spill_idle victim: %0d errors", error_count - errors_before);
+    end
+    if (trial == "" || trial == "other_victim") begin
+      errors_before = error_count;
+      held_spill_other();
+      $display("held_spill_idle other_victim: %0d errors", error_count - errors_before);
     end
   endtask
 
