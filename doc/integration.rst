@@ -16,9 +16,8 @@ database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
 and a layout of its own (*Speed grade svu_1g*). Each measured figure
 names its run. The current layouts are those of relayout_04, on the RTL
 with the held-spill mend, and their sign-off figures are in the README and
-in ``runs/relayout_04.rst``. The figures below that name relayout_01,
-relayout_02 or relayout_03 were measured on earlier layouts and were not
-measured again. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
+in ``runs/relayout_04.rst``. Every figure below was measured on these
+layouts. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
 figure is given beside it.
 
 Outline and notch
@@ -49,15 +48,17 @@ supply mesh.
 
 * The floorplan puts a placement blockage and a routing blockage on every
   layer over the notch, and removes the row just below it. The floorplan
-  check holds the placed layout to this. The routed DEF of ``svu``
-  (relayout_01) keeps only the placement blockage, and that of ``svu_eco``
-  (relayout_02) keeps the routing blockages as well. In neither does any wire, via or cell enter the notch.
+  check holds the placed layout to this. The routed DEFs of ``svu`` and
+  ``svu_eco`` (relayout_04) keep the placement blockage and the routing
+  blockages on every layer. In neither does any wire, via or cell enter the
+  notch.
 * The block's shapes come close to both notch edges. In the routed DEF of
-  relayout_01 signal wires on M2 and M3 end within about 0.06 um of the notch's west edge, the
-  M1 and M2 rails within 0.02 um of it, and the M9 straps under the notch stop
-  1.0 um below it. The intersection unit must therefore keep the kit's
-  spacing on its own side, or the parent's DRC must run across the boundary.
-  The wires of ``svu_eco`` keep the same distances (relayout_02).
+  relayout_04 signal wires on M2 and M3 end within 0.13 um of the notch's
+  west edge and within 0.04 um of its south edge, the M1 and M2 rails within
+  0.02 um of the west edge, and the M9 straps under the notch stop 1.0 um
+  below it. The intersection unit must therefore keep the kit's spacing on
+  its own side, or the parent's DRC must run across the boundary. The wires
+  of ``svu_eco`` keep the same distances (relayout_04).
 * Bank ``g_bank[11]`` (the third bank of pipe 3) stands against the notch's
   west edge, with its pin channel between it and the notch.
 * The notch edges carry no pin. The intersection unit has no signal to or
@@ -79,7 +80,7 @@ layers of their edge, with the first pin on the lower layer. Buses are placed
 most significant bit first, that is, from the west on the south and north
 edges and from the south on the west and east edges.
 
-.. list-table:: Pin groups by edge, from the routed DEF of relayout_01
+.. list-table:: Pin groups by edge, from the routed DEF of relayout_04
    :header-rows: 1
 
    * - edge
@@ -160,7 +161,7 @@ The pitch is about 0.5 um on the south edge, 0.29 um on the west edge,
 0.64 um on the north edge and 2.7 um on the east edge. The supply pins
 ``VDD`` and ``VSS`` are the block's M9 straps (*Supply*). Every pin is
 placed by the floorplan script and fixed, and the sign-off of ``svu_eco``
-(relayout_02) found no change of pin, pin order or outline against the
+(relayout_04) found no change of pin, pin order or outline against the
 frozen layout.
 
 Clocks
@@ -221,45 +222,45 @@ matter for shifting.
      - TT
      - FF
    * - ``clk_core``
-     - ``svu``, relayout_01
-     - 266 ps
-     - 193 ps
-     - 152 ps
+     - ``svu``, relayout_04
+     - 286 ps
+     - 207 ps
+     - 164 ps
    * -
-     - ``svu_eco``, relayout_02
-     - 272 ps
-     - 197 ps
-     - 155 ps
+     - ``svu_eco``, relayout_04
+     - 293 ps
+     - 212 ps
+     - 168 ps
    * - ``clk_axi``
-     - ``svu``, relayout_01
-     - 118 ps
-     - 86 ps
-     - 68 ps
+     - ``svu``, relayout_04
+     - 149 ps
+     - 111 ps
+     - 90 ps
    * -
-     - ``svu_eco``, relayout_02
-     - 120 ps
-     - 87 ps
-     - 69 ps
+     - ``svu_eco``, relayout_04
+     - 152 ps
+     - 113 ps
+     - 92 ps
    * - ``clk_reg``
-     - ``svu``, relayout_01
-     - 78 ps
-     - 56 ps
-     - 43 ps
+     - ``svu``, relayout_04
+     - 74 ps
+     - 52 ps
+     - 39 ps
    * -
-     - ``svu_eco``, relayout_02
-     - 80 ps
-     - 57 ps
-     - 43 ps
+     - ``svu_eco``, relayout_04
+     - 76 ps
+     - 53 ps
+     - 40 ps
 
 The port budgets below count from these mean arrivals and not from the clock
 pin. The parent's registers on each interface must be clocked at the same
 mean arrival as the database that it integrates, or the difference comes
 out of the parent's side of the budget. The added wire capacitance of the
-updated kit delays the ECO database's trees by up to 5.8 ps (``clk_core`` at
-SS). The block's port registers lie within 22.7 ps of the mean
-(``clk_core`` at SS), and the clock-pin slew is 48.1 ps at TT
-(relayout_01). On ``svu_eco`` these are 23.0 ps and 49.4 ps
-(relayout_02).
+updated kit delays the ECO database's trees by up to 7.0 ps (``clk_core`` at
+SS). The block's port registers lie within 24.0 ps of the mean
+(``clk_core`` at SS), and the clock-pin slew is 51.2 ps at TT
+(relayout_04). On ``svu_eco`` these are 24.7 ps and 52.9 ps
+(relayout_04).
 
 Port budgets
 ------------
@@ -346,10 +347,10 @@ driven by ``BUFx2_ASAP7_75t_R``.
   the synchronized core reset, so the worst output path of every pipe starts
   at the release flop of the core reset synchronizer and not at a port
   register. Inside the block it
-  keeps +175.5 ps of setup slack at SS, and the worst input path, from
-  ``pipe3_rsp_credit``, keeps +153.1 ps (``scripts/port_paths.tcl`` on the
-  layout of relayout_01). On ``svu_eco`` the script gives +160.1 ps at the
-  outputs and +138.6 ps from ``pipe3_rsp_credit`` (relayout_02).
+  keeps +181.1 ps of setup slack at SS, and the worst input path, from
+  ``pipe0_rsp_credit``, keeps +202.9 ps (``scripts/port_paths.tcl`` on the
+  layout of relayout_04). On ``svu_eco`` the script gives +168.8 ps at the
+  outputs and +185.7 ps from ``pipe0_req_ctx[4]`` (relayout_04).
 
 Resets
 ------
@@ -432,7 +433,7 @@ The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 and M9 that carries no signal. The M9 straps run north to south, 1.6 um wide
 at a pitch of 5.4 um for each rail, with the VSS straps 2.7 um off the VDD
 straps. These straps are the pins ``VDD`` and ``VSS`` (57 and 58 shapes in
-the routed DEF of relayout_01).
+the routed DEF of relayout_04).
 
 The parent feeds each rail through 16 um landings on these straps, every
 40 um in x and y, with the VSS landings half a pitch off the VDD landings in
@@ -440,7 +441,7 @@ both. Until the parent fixes the phase, both patterns are centred on the
 die. Landings that would leave the die or enter the notch are left out.
 Sign-off places a source point every 4 um along each strap under a landing.
 
-.. list-table:: Feed points, relayout_01 and relayout_02 (``signoff/svu.design.toml``, ``[power]``)
+.. list-table:: Feed points, relayout_04 (``signoff/svu.design.toml``, ``[power]``)
    :header-rows: 1
 
    * - rail
@@ -468,7 +469,7 @@ add. The drop is judged at the typical corner, where 3% of 0.7 V is 21 mV.
 The block's own drop is measured from the feed points down, and the parent
 keeps the rest from its supply to the landings.
 
-.. list-table:: IR budget, relayout_01
+.. list-table:: IR budget, relayout_04
    :header-rows: 1
 
    * - rail
@@ -477,18 +478,18 @@ keeps the rest from its supply to the landings.
      - left to the parent
    * - VDD
      - 3%, 21 mV
-     - 1.31%, 9.16 mV
-     - 1.69%, 11.84 mV
+     - 1.31%, 9.17 mV
+     - 1.69%, 11.83 mV
    * - VSS
      - 3%, 21 mV
-     - 2.18%, 15.24 mV
-     - 0.82%, 5.76 mV
+     - 2.18%, 15.26 mV
+     - 0.82%, 5.74 mV
 
-* The figures are for the bench workload at 118.3 mW (TT), with the macro
+* The figures are for the bench workload at 118.2 mW (TT), with the macro
   powers of the specification. Power and drop rest on typical-only SRAM
   views and are estimates.
 * The ECO database draws 118.4 mW on the same workload, and its drop is the
-  same to within 0.001% on both rails (relayout_02), so the budget holds for
+  same to within 0.001% on both rails (relayout_04), so the budget holds for
   both databases.
 * The worst point of both rails is at the spill staging macro near the
   north-west corner (19.5, 141.4 um), which lies far from the nearest
@@ -525,7 +526,7 @@ with ``scan_mode`` at 0.
 The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain mixes clocks.
 
-.. list-table:: Chains, relayout_01
+.. list-table:: Chains, relayout_04
    :header-rows: 1
 
    * - chains
@@ -566,7 +567,7 @@ The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
   for.
 * No chain ends on the first stage of a synchronizer.
 * ``make scan-shift`` traced every chain of the routed netlist of
-  relayout_01 and shifted a random stream through all 16 at once. It runs
+  relayout_04 and shifted a random stream through all 16 at once. It runs
   without cell delays, and hold in ``shift`` is judged by the sign-off
   timing. It was not run on the ECO netlist.
 
@@ -583,17 +584,18 @@ its own drivers.
 
 * The SRAM macros have a typical view only (0.7 V, 25 C), which the block's
   timing derates by 10% at every corner. The SRAM paths inside the block
-  are therefore estimates at SS and FF, among them the worst hold path of
-  ``svu`` (into the spill staging macro) and the worst setup path of
-  ``svu_eco`` (into the spilled-depth table). The traversal and AXI ports are registered next to
-  their pins, so no port arc runs through a macro.
+  are therefore estimates at SS and FF, among them the worst setup paths
+  of ``svu`` and ``svu_eco`` (into the spilled-depth table). The worst hold
+  paths of both databases now run between two flops and touch no macro,
+  while the worst hold slack at a macro input of ``svu`` is +9.8 ps, into
+  the spill staging macro. The traversal and AXI ports are registered next
+  to their pins, so no port arc runs through a macro.
 * Each kit has one set of extraction rules, so the SPEF files of the three
   corners carry the same parasitics. The updated rules raise the extracted
-  wire capacitance of the block from 167.3 pF (relayout_01) to 178.4 pF
-  (relayout_02).
+  wire capacitance of the block from 167.6 pF to 181.0 pF (relayout_04).
 * The model leaves out the block's internal paths. These were timed flat by
-  sign-off, with +101.6 ps setup slack at SS and +1.9 ps hold slack at FF
-  (relayout_01), and +89.9 ps and +7.7 ps on ``svu_eco`` (relayout_02). The
+  sign-off, with +62.9 ps setup slack at SS and +3.1 ps hold slack at FF
+  (relayout_04), and +50.0 ps and +3.0 ps on ``svu_eco`` (relayout_04). The
   parent's timing on the model holds only while the budgets above hold.
 
 Kit update
@@ -638,17 +640,17 @@ added 10 hold buffers for the fast corner, one at each endpoint under its
    :header-rows: 1
 
    * - figure
-     - ``svu`` (relayout_01)
-     - ``svu_eco`` (relayout_02)
+     - ``svu`` (relayout_04)
+     - ``svu_eco`` (relayout_04)
    * - sign-off run
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - instances changed
      - not applicable
-     - 87 buffers added, 28 cells resized, none removed or moved
+     - 10 buffers added, 1 cell resized, none removed or moved
    * - nets changed
      - not applicable
-     - 220 routed again
+     - 22 routed again
    * - withdrawn instances left
      - 0
      - 0 in the netlist and the layout
@@ -656,33 +658,33 @@ added 10 hold buffers for the fast corner, one at each endpoint under its
      - not applicable
      - EQUIVALENT, register by register
    * - setup slack, ``func``, SS
-     - +101.6 ps
-     - +89.9 ps
+     - +62.9 ps
+     - +50.0 ps
    * - hold slack, ``func``, FF
-     - +1.9 ps
-     - +7.7 ps
+     - +3.1 ps
+     - +3.0 ps
    * - IR drop, VDD and VSS
      - 1.31%, 2.18%
      - 1.31%, 2.18%
    * - cell area
-     - 12,958 um2
-     - 12,965 um2
+     - 12,947 um2
+     - 12,948 um2
 
 * The instance and net counts are those of the sign-off command, which
   compares the two routed DEFs. ``make eco-changes`` names every changed
   instance and net in ``build/eco/changes.txt`` and splits the nets into
-  87 added, 85 reconnected and 48 rerouted with the same pins.
+  10 added, 10 reconnected and 2 rerouted with the same pins.
 * The sign-off of ``svu_eco`` found no change of ports or logic against
   the frozen layout, and ``make eco-check`` holds the macro places and
   orientations to it.
 * The specification names the crossbar to the far banks and the
   same-context forwarding as the paths that the added capacitance hits.
-  They lose 21.2 and 19.0 ps of setup slack and keep +184.2 and +126.4 ps
-  at SS (relayout_02, by part from ``scripts/timing_compare.py``).
-* The worst hold path of ``svu_eco`` is a scan path between two stack
-  registers of pipe 1 (+7.7 ps at FF). The worst from a port is as close,
-  +7.7 ps from ``axi_rdata[61]``, and relies on the minimum outside delay
-  of 0 in the port budgets.
+  They lose 25.5 and 20.1 ps of setup slack and keep +192.2 and +132.8 ps
+  at SS (relayout_04, by part from ``scripts/timing_compare.py``).
+* The worst hold path of ``svu_eco`` is a scan path from an address
+  register of bank 2 into a stack register of pipe 2 (+3.0 ps at FF). The
+  worst from a port is no longer as close: +9.8 ps from ``reg_wdata[18]``,
+  which relies on the minimum outside delay of 0 in the port budgets.
 
 Speed grade svu_1g
 ------------------
@@ -692,7 +694,7 @@ is built from synthesis on the updated kit, with the RTL of ``svu``,
 and it drops into the place of ``svu``: its outline, notch, pins, pin
 order and M9 supply straps are those of ``svu``, and its sign-off holds
 pins, pin order and outline against ``svu``'s routed layout. Its figures
-come from its sign-off run relayout_02 (SIGNOFF PASS, commit dfa9107).
+come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
 
 .. list-table:: What differs from svu_eco
    :header-rows: 1
@@ -715,9 +717,9 @@ come from its sign-off run relayout_02 (SIGNOFF PASS, commit dfa9107).
      - 1,000 ps
    * - netlist
      - the frozen netlist, resized and buffered in place
-     - synthesized anew at 1.0 GHz (65,098 cells), 89,348 placed cells,
-       cell area 13,243 um2, with an ECO stage that adds two hold buffers
-       and upsizes one clock tree buffer
+     - synthesized anew at 1.0 GHz (65,235 cells), 90,284 placed cells,
+       cell area 13,284 um2, with an ECO stage that buffers one input port
+       and 16 endpoints for hold and resizes 13 clock tree buffers
    * - macro places
      - as ``svu``
      - as ``svu``
@@ -729,13 +731,13 @@ come from its sign-off run relayout_02 (SIGNOFF PASS, commit dfa9107).
      - 118.4 mW
      - 145.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +89.9 ps / +7.7 ps
-     - +28.8 ps / +5.3 ps
+     - +50.0 ps / +3.0 ps
+     - +30.8 ps / +3.3 ps
    * - kit files
      - ``build/kit``
      - ``build/kit``, the same copy
 
-.. list-table:: Clock arrival at the port registers, mean, svu_1g (relayout_02)
+.. list-table:: Clock arrival at the port registers, mean, svu_1g (relayout_04)
    :header-rows: 1
 
    * - clock
@@ -744,30 +746,30 @@ come from its sign-off run relayout_02 (SIGNOFF PASS, commit dfa9107).
      - FF
      - port skew at SS
    * - ``clk_core``
-     - 261.3 ps
-     - 191.2 ps
-     - 152.9 ps
-     - 15.7 ps of 50
+     - 265.2 ps
+     - 192.7 ps
+     - 152.5 ps
+     - 21.3 ps of 50
    * - ``clk_axi``
-     - 120.9 ps
-     - 88.0 ps
-     - 69.5 ps
-     - 4.3 ps of 50
+     - 127.4 ps
+     - 93.4 ps
+     - 74.5 ps
+     - 5.9 ps of 50
    * - ``clk_reg``
-     - 81.1 ps
-     - 59.2 ps
-     - 47.1 ps
-     - 0.5 ps of 500
+     - 72.4 ps
+     - 49.6 ps
+     - 37.3 ps
+     - 1.5 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``. The
-clock pin slew is 56.9 ps at TT (at most 60). Hold at FF is +5.3 ps, on
-the scan input of a bank register inside the block. The worst hold from a
-port is +8.3 ps, from ``reg_wdata[24]``, and the worst from a scan input
-+20.2 ps, from ``scan_in[11]`` (both at FF in ``func``, from the sign-off
-timing). The parent's hold margin at the ports must be taken from the
+clock pin slew is 52.4 ps at TT (at most 60). Hold at FF is +3.3 ps, on
+a scan path from a bank register into a stack register of pipe 2 inside
+the block. The worst hold from a port is +7.1 ps, from ``reg_wdata[6]``,
+and the worst from a scan input +10.3 ps, from ``scan_in[13]`` (both at FF
+in ``func``, from the sign-off timing). The parent's hold margin at the ports must be taken from the
 hand-off views.
 
-.. list-table:: IR budget, svu_1g (relayout_02)
+.. list-table:: IR budget, svu_1g (relayout_04)
    :header-rows: 1
 
    * - rail
@@ -778,22 +780,22 @@ hand-off views.
    * - VDD
      - 3%, 21 mV
      - 1.31%, ``make ir-share-1g``
-     - 1.27%, 8.87 mV
-     - 1.69%, 11.84 mV
+     - 1.07%, 7.45 mV
+     - 1.69%, 11.83 mV
    * - VSS
      - 3%, 21 mV
      - 2.17%, the grade's sign-off limit
-     - 1.61%, 11.3 mV
-     - 0.83%, 5.78 mV
+     - 1.63%, 11.4 mV
+     - 0.83%, 5.81 mV
 
 * The grade takes no more of either rail than ``svu`` does, so a parent
   built for ``svu`` keeps its own share with either block in place. The
   parent must still carry the grade's higher current (145.9 mW against
-  118.3 mW on the workload) through its own grid to the same landings.
+  118.2 mW on the workload) through its own grid to the same landings.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 * The worst points are clock buffers, ``clkbuf_macro_15`` at (13.8, 153.4)
-  for VSS and ``clkbuf_macro_19`` at (160.2, 81.8) for VDD.
+  for VSS and ``clkbuf_macro_19`` at (160.2, 81.3) for VDD.
 
 The grade's hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_1g``, with the updated kit's files as for ``svu_eco``
@@ -809,8 +811,8 @@ and port budgets of ``svu``, and is built from synthesis on the updated
 kit. It goes into a new part, so it has an outline of its own, 340.2 by
 170.1 um, with the same notch (``W/4`` by ``2H/5``, from x 255.15 um and
 y 102.06 um). Its pins keep the edges, order and layers of ``svu``, spread
-over the longer edges. Its figures come from its sign-off run relayout_02
-(SIGNOFF PASS, commit 5664890).
+over the longer edges. Its figures come from its sign-off run relayout_04
+(SIGNOFF PASS, commit c8285cd).
 
 .. list-table:: What differs from svu
    :header-rows: 1
@@ -828,26 +830,26 @@ over the longer edges. Its figures come from its sign-off run relayout_02
      - installed
      - updated (``build/kit``)
    * - cells, routed (logic only)
-     - 86,510, 12,958 um2
-     - 94,969, 13,914 um2
+     - 86,212, 12,947 um2
+     - 93,906, 13,801 um2
    * - power at TT on the bench workload
-     - 118.3 mW
+     - 118.2 mW
      - 141.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +101.6 ps / +1.9 ps
-     - +90.5 ps / +3.3 ps
+     - +62.9 ps / +3.1 ps
+     - +99.0 ps / +3.5 ps
    * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
      - as in *Clocks*
-     - 250.7 / 178.4 / 139.0 ps, port skew 21.7 ps at SS
+     - 255.8 / 186.2 / 147.9 ps, port skew 17.1 ps at SS
 
 The parent's landing pattern of ``svu`` (16 um landings every 40 um, VSS
 half a pitch off VDD) is centred on the new die, which gives 28 landings of
 each rail. ``signoff/svu_b16.feed_points.toml`` holds the 360 VDD and 370
 VSS source points, written by ``make feed-points-b16`` from the routed DEF.
-``flow/feed_points.py`` on the routed DEF of relayout_02 gives the same
+``flow/feed_points.py`` on the routed DEF of relayout_04 gives the same
 points.
 
-.. list-table:: IR budget, svu_b16 (relayout_02)
+.. list-table:: IR budget, svu_b16 (relayout_04)
    :header-rows: 1
 
    * - rail
@@ -860,20 +862,20 @@ points.
      - 1.27%, 8.9 mV
    * - VSS
      - 3%, 21 mV
-     - 1.50%, 10.5 mV
-     - 1.50%, 10.5 mV
+     - 1.49%, 10.5 mV
+     - 1.51%, 10.5 mV
 
 * The worst point of both rails is the spill staging macro at the
   north-west corner (19.5, 154.3 um). The top arm's banks stay under
   5 mV, at 2.7 to 3.6 mV on VDD and 3.4 to 4.8 mV on VSS (read from the
-  voltage maps of the relayout_02 run).
+  voltage maps of the relayout_04 run).
 * The new part's grid must be sized for these shares, which differ from
   those of ``svu``. A parent built for ``svu`` leaves only 0.83% of VSS,
   and the derivative does not fit that budget by design.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 
-.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of relayout_02
+.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of relayout_04
    :header-rows: 1
 
    * - edge
@@ -927,7 +929,7 @@ alternation, bus order and group order of ``svu`` (*Pins*). The coordinate
 of every pin is in the routed DEF and in the LEF abstract of the hand-off
 views.
 
-.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of relayout_02
+.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of relayout_04
    :header-rows: 1
 
    * - instance
@@ -960,7 +962,7 @@ Each pipe has one bank pair in the middle band and one in the top arm
 (pipe ``p`` owns banks ``4p`` to ``4p+3``). No macro lies in the notch,
 and bank 15, the east end of the top arm, ends 8.4 um west of it.
 
-.. list-table:: Mean clock arrival at the port registers, svu_b16 (relayout_02)
+.. list-table:: Mean clock arrival at the port registers, svu_b16 (relayout_04)
    :header-rows: 1
 
    * - clock
@@ -969,35 +971,36 @@ and bank 15, the east end of the top arm, ends 8.4 um west of it.
      - FF
      - port skew at SS
    * - ``clk_core``
-     - 250.7 ps
-     - 178.4 ps
-     - 139.0 ps
-     - 21.7 ps of 62.5
+     - 255.8 ps
+     - 186.2 ps
+     - 147.9 ps
+     - 17.1 ps of 62.5
    * - ``clk_axi``
-     - 121.6 ps
-     - 86.0 ps
-     - 66.7 ps
-     - 4.1 ps of 50
+     - 151.6 ps
+     - 112.7 ps
+     - 91.3 ps
+     - 5.1 ps of 50
    * - ``clk_reg``
-     - 89.1 ps
+     - 88.5 ps
      - 62.0 ps
-     - 46.9 ps
-     - 0.8 ps of 500
+     - 47.1 ps
+     - 1.3 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``, and the
-``shift`` mode has the same arrivals. The clock-pin slew is 52.7 ps at TT
+``shift`` mode has the same arrivals. The clock-pin slew is 50.9 ps at TT
 (at most 60). The trees reach 16,504 clock pins.
 
-Hold at FF is +3.3 ps, from the port ``pipe0_req_entry[53]`` into its
-input register, so the worst hold path of the level starts at a port and
-relies on the minimum outside delay of 0. The worst from a scan-input port
-is +28.5 ps, from ``scan_in[5]`` (both at FF in ``func``, from the sign-off
-timing of relayout_02). Under the hand-off constraints every register pin keeps
+Hold at FF is +3.5 ps, on a scan path between two stack registers of
+pipe 2. The worst hold path of the level no longer starts at a port. The
+worst from a port is +8.5 ps, from ``reg_wdata[18]`` into its input
+register, and relies on the minimum outside delay of 0. The worst from a
+scan-input port is +9.5 ps, from ``scan_in[13]`` (all at FF in ``func``,
+from the sign-off timing of relayout_04). Under the hand-off constraints every register pin keeps
 the project's slack within 0.5 ps on this layout (``make handoff-check``). The
 parent's hold margin at the ports must be taken from
 the hand-off views, as for ``svu_1g``.
 
-.. list-table:: Scan chains of svu_b16, from the chain list of the relayout_02 layout
+.. list-table:: Scan chains of svu_b16, from the chain list of the relayout_04 layout
    :header-rows: 1
 
    * - chains
@@ -1023,7 +1026,7 @@ the hand-off views, as for ``svu_1g``.
   (``build/svu_b16/results/scan_chains.txt``).
 * ``make scan-shift-b16`` traces every chain of the routed netlist and
   shifts a random stream through all 16 at once, without cell delays. It
-  passes on the routed netlist of relayout_02.
+  passes on the routed netlist of relayout_04.
 
 Its hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_b16``, the same set as for ``svu_1g`` (*Hand-off
@@ -1047,7 +1050,7 @@ orientation. It is built on the updated kit. The parent takes it in place
 of ``svu`` with no physical change. Only the views change: the netlists,
 LEF abstract, timing models and hand-off SDCs of ``build/handoff/svu_lp``.
 Its layout holds spare cells (*Spare cells* below), and its figures come
-from its sign-off run relayout_02 (SIGNOFF PASS, commit 9f353ec).
+from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
 
 .. image:: layout_lp.png
    :width: 400
@@ -1069,57 +1072,59 @@ conditions too.
    :header-rows: 1
 
    * - figure
-     - ``svu`` (relayout_01)
-     - ``svu_lp`` (relayout_02)
+     - ``svu`` (relayout_04)
+     - ``svu_lp`` (relayout_04)
    * - power at TT on the workload, one unit
-     - 118.25 mW
-     - 71.74 mW
+     - 118.18 mW
+     - 71.98 mW
    * - power of 84 units
      - 9.93 W
-     - 6.03 W
+     - 6.05 W
    * - setup at SS, hold at FF
-     - +101.6 ps, +1.9 ps
-     - +90.4 ps, +3.2 ps
+     - +62.9 ps, +3.1 ps
+     - +78.4 ps, +5.5 ps
    * - static IR drop, VDD / VSS
      - 1.31 / 2.18%
-     - 0.76 / 0.80%
+     - 0.54 / 0.79%
    * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
-     - 266 / 193 / 152 ps
-     - 258 / 188 / 150 ps
+     - 286 / 207 / 164 ps
+     - 262 / 190 / 151 ps
    * - mean ``clk_axi`` arrival at the port registers, SS / TT / FF
-     - 118 / 86 / 68 ps
-     - 138 / 101 / 80 ps
+     - 149 / 111 / 90 ps
+     - 151 / 112 / 90 ps
    * - mean ``clk_reg`` arrival at the port registers, SS / TT / FF
-     - 78 / 56 / 43 ps
-     - 81 / 56 / 42 ps
+     - 74 / 52 / 39 ps
+     - 88 / 60 / 45 ps
    * - ``clk_core`` arrival at the 20 macro clock pins of that clock, SS
-     - 257.0 to 343.2 ps
-     - 216.0 to 350.4 ps
+     - 219.2 to 371.3 ps
+     - 235.5 to 373.0 ps
    * - ``clk_axi`` arrival at the 2 macro clock pins of that clock, SS
-     - 179.9 to 182.4 ps
-     - 210.7 to 214.8 ps
+     - 213.5 to 218.5 ps
+     - 230.1 to 232.3 ps
    * - worst macro clock pin slew, SS / TT / FF
-     - 44.7 / 30.5 / 23.0 ps
-     - 54.2 / 36.7 / 27.7 ps
+     - 44.1 / 29.9 / 22.5 ps
+     - 54.5 / 36.9 / 27.8 ps
 
 The port budgets count from these mean arrivals, so a parent that times
 the block from its hand-off SDCs needs no change. The macro rows come from
 ``make macro-clock-arrivals`` on each level's hand-off netlist and
 parasitics, one corner a session. Each gate takes the tree leaf nearest to
 its macro, so the arrivals differ from those of ``svu`` pin by pin. At SS
-the depth table's two clock pins and the fill staging macro's
-``clk_core`` pin are clocked 98 to 119 ps earlier than in ``svu``, and
-the two ``clk_axi`` pins 31 to 32 ps later. Their hold at FF is part of the macro-input figure
+the fill staging macro's ``clk_core`` pin is clocked 121 ps earlier than in
+``svu``, the clock pins of banks 6, 9 and 10 are 115 to 141 ps later, and
+the two ``clk_axi`` pins 14 to 17 ps later. The depth table's two clock
+pins, which were clocked about 100 ps early on the earlier layouts, are now
+within 12 ps of ``svu``. Their hold at FF is part of the macro-input figure
 below.
 
-The clock-pin slew of the level is 53.4 ps at TT against the limit of
-60 ps. The worst hold slack at a macro input is +21.2 ps at FF (relayout_02),
-against +1.9 ps in ``svu`` (relayout_01, ``make macro-hold``).
+The clock-pin slew of the level is 55.4 ps at TT against the limit of
+60 ps. The worst hold slack at a macro input is +20.4 ps at FF, against a
+worst of +9.8 ps in ``svu`` (relayout_04, ``make macro-hold``).
 
 The power saving rests on the kit's SRAM views, which charge 1.345 pJ on
 every clock edge whether or not the macro is selected, and which are
-typical-only. Of the 46.5 mW saved, 43.9 mW is macro clock power
-(``make lp-power``, relayout_02 against relayout_01). Product
+typical-only. Of the 46.2 mW saved, 43.8 mW is macro clock power
+(``make lp-power``, relayout_04). Product
 memories usually charge a deselected cycle far less, and on them the saving
 is the deselected-cycle energy that their views give plus the load of the
 clock pins. Every macro figure here is an estimate.
@@ -1138,24 +1143,25 @@ are estimates from the views, not from a power run.
 Spare cells
 ~~~~~~~~~~~
 
-``svu_lp`` holds 57 groups of 20 spare cells, 1,140 cells or 1.26% of its
-90,431 standard cells, for fixes made in metal only (``make
-check-spares-lp`` on the routed DEF of relayout_02). Each group has two
+``svu_lp`` holds 62 groups of 20 spare cells, 1,240 cells or 1.33% of its
+92,905 standard cells, for fixes made in metal only (``make
+check-spares-lp`` on the routed DEF of relayout_04). Each group has two
 XNOR2x1, an XOR2x1, two NAND2x1, two NOR2x1, a NAND3x1, a NOR3x1, an
 AND4x1, an AND2x2, an OR2x2, an AOI22x1, an OAI22x1, two INVx2, a BUFx4f,
 an SDFHx1 and its own TIELOx1 and TIEHIx1. Every input is tied to the
 group's tie cells, every output is open, and the combinational cells are
 ``dont_touch``. The spare flop's clock is tied low and it is on no scan
 chain, so an ECO that uses it must stitch it into a chain. The groups
-stand on a grid over the rows and on a denser grid over the spill engine,
-the allocator and the register port, and no cell of those units lies more
-than 22.2 um from a group (13.1 um for 95% of them). The grid over those
+stand on a grid over the rows, on a denser grid over the spill engine,
+the allocator and the register port, and beside the few cells of those
+units that lie far from both grids (41, 18 and 3 groups). No cell of those
+units lies more than 20.3 um from a group (11.2 um for 95% of them). The grid over those
 units has an 18 um pitch, so that the count stays within 1.00 to 1.50% of
 the cells. The picture above shows them.
 
-The spare cells take 139.6 um2, 1.05% of the standard-cell area (``make
-check-spares-lp``), and leak 1.6 uW at TT, 0.07% of the level's
-2.33 mW (summed from the per-instance power table of the relayout_02
+The spare cells take 151.9 um2, 1.12% of the standard-cell area (``make
+check-spares-lp``), and leak 1.7 uW at TT, 0.07% of the level's
+2.34 mW (summed from the per-instance power table of the relayout_04
 sign-off run).
 
 Metal-only ECO svu_lp_meco
@@ -1208,7 +1214,7 @@ is the copy of the list for the layout of relayout_04.
    :width: 400
 
 The routed layout of ``svu_lp_meco`` with its spare cells in white and the
-29 that the fix uses in red (drawn by ``flow/layout_image.py``).
+26 that the fix uses in red (drawn by ``flow/layout_image.py``).
 
 Once it signs off, the parent takes ``svu_lp_meco`` in place of
 ``svu_lp`` with no physical change: outline, pins, pin order, layers, macros, grid, feed points and
@@ -1226,9 +1232,8 @@ of each level's sign-off power run (the bench workload, mode ``func``, TT,
 with the activity of a run without cell delays) into the groups of the
 sign-off report. ``scripts/power_groups.py``, the script of
 ``make power-groups``, wrote them from the power reports
-(``power/instances.tsv`` and ``report.json`` of each level's run): those
-of ``svu`` from relayout_01, and those of the other five levels from
-relayout_02. The power run of ``svu_lp_meco`` passed, but its sign-off run
+(``power/instances.tsv`` and ``report.json`` of each level's run), all
+six from relayout_04. The power run of ``svu_lp_meco`` passed, but its sign-off run
 as a whole ended open. The script fails unless each group sums to
 the report's own figure.
 
@@ -1295,7 +1300,5 @@ under an SDC differs from that of the project's constraints.
 requires the check to fail on exactly the item that each case names.
 ``make signoff`` writes the views and runs both checks. On the current
 layouts ``make handoff-check`` passed 15 of 15 items for each of the six
-levels (``svu`` from relayout_01, the others from relayout_02).
-``make handoff-check-bad`` passed 15 of 15 cases on each of ``svu``,
-``svu_b16``, ``svu_lp`` and ``svu_lp_meco`` of these layouts, the last two
-in open_items_01.
+levels, and ``make handoff-check-bad`` passed 15 of 15 cases on each of
+``svu``, ``svu_b16``, ``svu_lp`` and ``svu_lp_meco`` (relayout_04).
