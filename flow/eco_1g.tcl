@@ -124,12 +124,13 @@ for {set round 0} {$round < 3} {incr round} {
 utl::info FLW 227 "eco: $resized tree buffers resized"
 
 # HOLD
-# One buffer at a time in front of each endpoint within 5 ps of hold at the
-# fast corner, as in the revision's repair after routing. The routed grade
-# on the mended RTL missed hold by 1.8 ps at FF at the spill staging macro.
+# One buffer at a time in front of each endpoint within ECO_HOLD_MARGIN ps
+# of hold at the fast corner, as in the revision's repair after routing. The
+# routed grade on the mended RTL missed hold by 1.8 ps at FF at the spill
+# staging macro.
 set hold_added 0
 for {set round 0} {$round < 6} {incr round} {
-  set short [find_timing_paths -path_delay min -corner fast -slack_max 5 \
+  set short [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
     -group_path_count 200 -endpoint_path_count 1]
   if {[llength $short] == 0} {
     break
