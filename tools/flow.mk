@@ -93,7 +93,11 @@ route: grt
 # the ECO, the checks and the hand-off views read final.* in the results
 # folder. svu routes its resized tree buffers before it reads hold.
 FLOW_ROUTE_ECO = $(FLOW_BUILD)/route_eco
-FLOW_ROUTE_HOLD_MARGIN ?= 5
+# The hold margin stands over the constraints' uncertainty at the fast
+# corner. At 5 ps, sign-off read +3.0 to +3.5 ps on svu, svu_1g and svu_b16,
+# and the parent's flat timing can read a block's inner hold some picoseconds
+# worse than the block alone, so the margin is 10 ps.
+FLOW_ROUTE_HOLD_MARGIN ?= 10
 FLOW_ROUTE_CLOCK_SLEW ?= 85
 FLOW_ROUTE_HOLD_REROUTE ?= 1
 

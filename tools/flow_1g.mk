@@ -87,12 +87,14 @@ G1_ECO_SCRIPTS = flow/eco_1g.tcl flow/parasitics_1g.tcl flow/global_route_layers
 
 .PHONY: eco-1g eco-final-1g
 
+G1_ECO_HOLD_MARGIN ?= 10
+
 $(G1_ECO)/6_final.def: $(G1_RESULTS)/6_final.odb $(G1_ECO_SCRIPTS)
 	mkdir -p $(G1_ECO)
 	ECO_START=$(G1_RESULTS)/6_final.odb ECO_SDC=$(G1_RESULTS)/6_final.sdc ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
 	ECO_SLOW_LIBS="$$(ls $(KIT_DIR)/lib/*_SS_*) $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)" \
 	ECO_FAST_LIBS="$$(ls $(KIT_DIR)/lib/*_FF_*) $(foreach macro,$(SVU_MACROS),$(NLDM)/$(macro).lib)" \
-	ECO_OUT=$(G1_ECO) ECO_THREADS=$(G1_THREADS) ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L \
+	ECO_OUT=$(G1_ECO) ECO_THREADS=$(G1_THREADS) ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_PORT_BUFFER=BUFx4_ASAP7_75t_L ECO_HOLD_MARGIN=$(G1_ECO_HOLD_MARGIN) \
 	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT_DIR) SVU_FLOW_SCRIPTS=flow/ REPORTS_DIR=$(G1_ECO) \
 	  $(LAYPNR) -exit flow/eco_1g.tcl > $(G1_BUILD)/eco.log 2>&1 \
 	  || { grep -E '^\[(ERROR|WARNING FLW)' $(G1_BUILD)/eco.log | tail -n 20; exit 1; }

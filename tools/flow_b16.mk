@@ -51,11 +51,14 @@ route-b16: grt-b16
 # The drive bound of 82 ps takes the next leaf, a BUFx6f that read 84.8 ps
 # at SS and 59.3 ps at TT, one size up. The
 # flow's GDS step streams its result. Sign-off, the checks and the hand-off
-# views read final.* in the results folder.
+# views read final.* in the results folder. As on svu, the resized tree
+# buffers are routed before hold is read: with the 10 ps margin and the old
+# wires, 42 buffers left 4.7 ps at the fast corner once routed.
 B16_ROUTE_ECO = $(B16_BUILD)/route_eco
-B16_ROUTE_HOLD_MARGIN ?= 5
+B16_ROUTE_HOLD_MARGIN ?= 10
 B16_ROUTE_CLOCK_SLEW ?= 82
 B16_ROUTE_CLOCK_SPLIT ?= 75
+B16_ROUTE_HOLD_REROUTE ?= 1
 
 $(B16_ROUTE_ECO)/6_final.def: $(B16_RESULTS)/6_final.odb flow/route_eco.tcl flow/padding.tcl flow/timing_report.tcl \
   flow/detail_route_hook.tcl flow/global_route_layers.tcl flow/parasitics_1g.tcl
@@ -63,7 +66,7 @@ $(B16_ROUTE_ECO)/6_final.def: $(B16_RESULTS)/6_final.odb flow/route_eco.tcl flow
 	ROUTE_ECO_START=$(B16_RESULTS)/6_final.odb ROUTE_ECO_SDC=$(B16_RESULTS)/6_final.sdc ROUTE_ECO_OUT=$(B16_ROUTE_ECO) \
 	ROUTE_ECO_SLOW_LIBS="$$(ls $(KIT)/lib/*_SS_*) $(ECO_MACRO_LIBS)" ROUTE_ECO_FAST_LIBS="$$(ls $(KIT)/lib/*_FF_*) $(ECO_MACRO_LIBS)" \
 	ROUTE_ECO_RCX_RULES=$(KIT)/rcx_patterns.rules ROUTE_ECO_THREADS=$(B16_THREADS) ROUTE_ECO_DONT_USE="$(FLOW_DONT_USE)" \
-	ROUTE_ECO_MARGIN=$(B16_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(B16_ROUTE_CLOCK_SLEW) ROUTE_ECO_CLOCK_SPLIT=$(B16_ROUTE_CLOCK_SPLIT) \
+	ROUTE_ECO_MARGIN=$(B16_ROUTE_HOLD_MARGIN) ROUTE_ECO_CLOCK_SLEW=$(B16_ROUTE_CLOCK_SLEW) ROUTE_ECO_CLOCK_SPLIT=$(B16_ROUTE_CLOCK_SPLIT) ROUTE_ECO_HOLD_REROUTE=$(B16_ROUTE_HOLD_REROUTE) \
 	LAYER_PARASITICS_FILE=flow/parasitics_1g.tcl SVU_KIT=$(KIT) SVU_FLOW_SCRIPTS=flow/ \
 	REPORTS_DIR=$(B16_ROUTE_ECO) \
 	  $(LAYPNR) -exit flow/route_eco.tcl > $(B16_ROUTE_ECO)/route_eco.log 2>&1 \

@@ -18,7 +18,7 @@ ECO_SCRIPTS = eco/eco.tcl eco/remap.tcl eco/parasitics.tcl flow/global_route_lay
 # macro clock pins 10 ps above sign-off's hold uncertainty. Endpoints under
 # the hold margin get one buffer each, as in svu's repair after routing.
 ECO_SETUP_MARGIN ?= 20
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 10
 
 .PHONY: eco eco-final
 
