@@ -14,11 +14,13 @@ the frozen database ``svu`` on the installed kit, and the ECO database
 ``svu_eco``, which re-closes it on the updated kit (*Kit update*). A third
 database, the 1.0 GHz grade ``svu_1g``, has the same outline, pins and RTL
 and a layout of its own (*Speed grade svu_1g*). Each measured figure
-names its run. The current layouts are those of relayout_04, on the RTL
-with the held-spill mend, and their sign-off figures are in the README and
-in ``runs/relayout_04.rst``. Every figure below was measured on these
-layouts. A figure of ``svu`` holds for ``svu_eco`` unless the ECO's own
-figure is given beside it.
+names its run. The current layouts of ``svu``, ``svu_eco``, ``svu_1g`` and
+``svu_b16`` are those of relayout_05, which repairs hold after routing and
+in the ECOs to a margin of 10 ps in place of 5 ps, and they are recorded in
+``runs/relayout_05.rst``. The layouts of ``svu_lp`` and ``svu_lp_meco``
+are unchanged from relayout_04 (``runs/relayout_04.rst``). All six are on
+the RTL with the held-spill mend. A figure of ``svu`` holds for
+``svu_eco`` unless the ECO's own figure is given beside it.
 
 Outline and notch
 -----------------
@@ -49,16 +51,16 @@ supply mesh.
 * The floorplan puts a placement blockage and a routing blockage on every
   layer over the notch, and removes the row just below it. The floorplan
   check holds the placed layout to this. The routed DEFs of ``svu`` and
-  ``svu_eco`` (relayout_04) keep the placement blockage and the routing
+  ``svu_eco`` (relayout_05) keep the placement blockage and the routing
   blockages on every layer. In neither does any wire, via or cell enter the
   notch.
 * The block's shapes come close to both notch edges. In the routed DEF of
-  relayout_04 signal wires on M2 and M3 end within 0.13 um of the notch's
+  relayout_05 signal wires on M2 and M3 end within 0.13 um of the notch's
   west edge and within 0.04 um of its south edge, the M1 and M2 rails within
   0.02 um of the west edge, and the M9 straps under the notch stop 1.0 um
   below it. The intersection unit must therefore keep the kit's spacing on
   its own side, or the parent's DRC must run across the boundary. The wires
-  of ``svu_eco`` keep the same distances (relayout_04).
+  of ``svu_eco`` keep the same distances (relayout_05).
 * Bank ``g_bank[11]`` (the third bank of pipe 3) stands against the notch's
   west edge, with its pin channel between it and the notch.
 * The notch edges carry no pin. The intersection unit has no signal to or
@@ -80,7 +82,7 @@ layers of their edge, with the first pin on the lower layer. Buses are placed
 most significant bit first, that is, from the west on the south and north
 edges and from the south on the west and east edges.
 
-.. list-table:: Pin groups by edge, from the routed DEF of relayout_04
+.. list-table:: Pin groups by edge, from the routed DEF of relayout_05
    :header-rows: 1
 
    * - edge
@@ -161,7 +163,7 @@ The pitch is about 0.5 um on the south edge, 0.29 um on the west edge,
 0.64 um on the north edge and 2.7 um on the east edge. The supply pins
 ``VDD`` and ``VSS`` are the block's M9 straps (*Supply*). Every pin is
 placed by the floorplan script and fixed, and the sign-off of ``svu_eco``
-(relayout_04) found no change of pin, pin order or outline against the
+(relayout_05) found no change of pin, pin order or outline against the
 frozen layout.
 
 Clocks
@@ -222,32 +224,32 @@ matter for shifting.
      - TT
      - FF
    * - ``clk_core``
-     - ``svu``, relayout_04
+     - ``svu``, relayout_05
      - 286 ps
      - 207 ps
      - 164 ps
    * -
-     - ``svu_eco``, relayout_04
+     - ``svu_eco``, relayout_05
      - 293 ps
      - 212 ps
      - 168 ps
    * - ``clk_axi``
-     - ``svu``, relayout_04
+     - ``svu``, relayout_05
      - 149 ps
      - 111 ps
      - 90 ps
    * -
-     - ``svu_eco``, relayout_04
+     - ``svu_eco``, relayout_05
      - 152 ps
      - 113 ps
      - 92 ps
    * - ``clk_reg``
-     - ``svu``, relayout_04
+     - ``svu``, relayout_05
      - 74 ps
      - 52 ps
      - 39 ps
    * -
-     - ``svu_eco``, relayout_04
+     - ``svu_eco``, relayout_05
      - 76 ps
      - 53 ps
      - 40 ps
@@ -259,8 +261,8 @@ out of the parent's side of the budget. The added wire capacitance of the
 updated kit delays the ECO database's trees by up to 7.0 ps (``clk_core`` at
 SS). The block's port registers lie within 24.0 ps of the mean
 (``clk_core`` at SS), and the clock-pin slew is 51.2 ps at TT
-(relayout_04). On ``svu_eco`` these are 24.7 ps and 52.9 ps
-(relayout_04).
+(relayout_05). On ``svu_eco`` these are 24.7 ps and 52.9 ps
+(relayout_05).
 
 Port budgets
 ------------
@@ -347,10 +349,10 @@ driven by ``BUFx2_ASAP7_75t_R``.
   the synchronized core reset, so the worst output path of every pipe starts
   at the release flop of the core reset synchronizer and not at a port
   register. Inside the block it
-  keeps +181.1 ps of setup slack at SS, and the worst input path, from
+  keeps +181.0 ps of setup slack at SS, and the worst input path, from
   ``pipe0_rsp_credit``, keeps +202.9 ps (``scripts/port_paths.tcl`` on the
-  layout of relayout_04). On ``svu_eco`` the script gives +168.8 ps at the
-  outputs and +185.7 ps from ``pipe0_req_ctx[4]`` (relayout_04).
+  layout of relayout_05). On ``svu_eco`` the script gives +165.7 ps at the
+  outputs and +188.6 ps from ``pipe0_req_ctx[4]`` (relayout_05).
 
 Resets
 ------
@@ -433,7 +435,7 @@ The grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8
 and M9 that carries no signal. The M9 straps run north to south, 1.6 um wide
 at a pitch of 5.4 um for each rail, with the VSS straps 2.7 um off the VDD
 straps. These straps are the pins ``VDD`` and ``VSS`` (57 and 58 shapes in
-the routed DEF of relayout_04).
+the routed DEF of relayout_05).
 
 The parent feeds each rail through 16 um landings on these straps, every
 40 um in x and y, with the VSS landings half a pitch off the VDD landings in
@@ -441,7 +443,7 @@ both. Until the parent fixes the phase, both patterns are centred on the
 die. Landings that would leave the die or enter the notch are left out.
 Sign-off places a source point every 4 um along each strap under a landing.
 
-.. list-table:: Feed points, relayout_04 (``signoff/svu.design.toml``, ``[power]``)
+.. list-table:: Feed points, relayout_05 (``signoff/svu.design.toml``, ``[power]``)
    :header-rows: 1
 
    * - rail
@@ -469,7 +471,7 @@ add. The drop is judged at the typical corner, where 3% of 0.7 V is 21 mV.
 The block's own drop is measured from the feed points down, and the parent
 keeps the rest from its supply to the landings.
 
-.. list-table:: IR budget, relayout_04
+.. list-table:: IR budget, relayout_05
    :header-rows: 1
 
    * - rail
@@ -489,7 +491,7 @@ keeps the rest from its supply to the landings.
   powers of the specification. Power and drop rest on typical-only SRAM
   views and are estimates.
 * The ECO database draws 118.4 mW on the same workload, and its drop is the
-  same to within 0.001% on both rails (relayout_04), so the budget holds for
+  same to within 0.001% on both rails (relayout_05), so the budget holds for
   both databases.
 * The worst point of both rails is at the spill staging macro near the
   north-west corner (19.5, 141.4 um), which lies far from the nearest
@@ -526,7 +528,7 @@ with ``scan_mode`` at 0.
 The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``, and no chain mixes clocks.
 
-.. list-table:: Chains, relayout_04
+.. list-table:: Chains, relayout_05
    :header-rows: 1
 
    * - chains
@@ -567,7 +569,7 @@ The flops are stitched into 16 chains after synthesis. Chain ``n`` runs from
   for.
 * No chain ends on the first stage of a synchronizer.
 * ``make scan-shift`` traced every chain of the routed netlist of
-  relayout_04 and shifted a random stream through all 16 at once. It runs
+  relayout_05 and shifted a random stream through all 16 at once. It runs
   without cell delays, and hold in ``shift`` is judged by the sign-off
   timing. It was not run on the ECO netlist.
 
@@ -587,15 +589,17 @@ its own drivers.
   are therefore estimates at SS and FF, among them the worst setup paths
   of ``svu`` and ``svu_eco`` (into the spilled-depth table). The worst hold
   paths of both databases now run between two flops and touch no macro,
-  while the worst hold slack at a macro input of ``svu`` is +9.8 ps, into
-  the spill staging macro. The traversal and AXI ports are registered next
+  while the worst hold slack at a macro input of ``svu`` is +16.2 ps, into
+  a write data pin of bank 2 (relayout_05, ``make macro-hold``). The spill
+  staging macro, which had the worst of the earlier layouts, now keeps
+  +17.0 ps. The traversal and AXI ports are registered next
   to their pins, so no port arc runs through a macro.
 * Each kit has one set of extraction rules, so the SPEF files of the three
   corners carry the same parasitics. The updated rules raise the extracted
-  wire capacitance of the block from 167.6 pF to 181.0 pF (relayout_04).
+  wire capacitance of the block from 167.6 pF to 181.1 pF (relayout_05).
 * The model leaves out the block's internal paths. These were timed flat by
-  sign-off, with +62.9 ps setup slack at SS and +3.1 ps hold slack at FF
-  (relayout_04), and +50.0 ps and +3.0 ps on ``svu_eco`` (relayout_04). The
+  sign-off, with +62.9 ps setup slack at SS and +8.6 ps hold slack at FF
+  (relayout_05), and +49.9 ps and +8.7 ps on ``svu_eco`` (relayout_05). The
   parent's timing on the model holds only while the budgets above hold.
 
 Kit update
@@ -632,25 +636,25 @@ reads the copy for its own logic must gate with LVT or RVT cells too.
 The frozen layout held no withdrawn cell, because its flow already keeps
 out every xp33 drive and every SLVT sequential cell. The ECO therefore
 swapped and rebuilt nothing, and its work was to recover the added wire
-capacitance. Setup needed no repair. On the ``svu`` of relayout_04 the ECO
-added 10 hold buffers for the fast corner, one at each endpoint under its
-5 ps margin, and resized one cell for a drive limit.
+capacitance. Setup needed no repair. On the ``svu`` of relayout_05 the ECO
+added 28 hold buffers for the fast corner, one at each endpoint under its
+10 ps margin, and resized one cell for a drive limit.
 
 .. list-table:: ECO database against the frozen one
    :header-rows: 1
 
    * - figure
-     - ``svu`` (relayout_04)
-     - ``svu_eco`` (relayout_04)
+     - ``svu`` (relayout_05)
+     - ``svu_eco`` (relayout_05)
    * - sign-off run
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
    * - instances changed
      - not applicable
-     - 10 buffers added, 1 cell resized, none removed or moved
+     - 28 buffers added, 1 cell resized, none removed or moved
    * - nets changed
      - not applicable
-     - 22 routed again
+     - 58 routed again
    * - withdrawn instances left
      - 0
      - 0 in the netlist and the layout
@@ -659,32 +663,32 @@ added 10 hold buffers for the fast corner, one at each endpoint under its
      - EQUIVALENT, register by register
    * - setup slack, ``func``, SS
      - +62.9 ps
-     - +50.0 ps
+     - +49.9 ps
    * - hold slack, ``func``, FF
-     - +3.1 ps
-     - +3.0 ps
+     - +8.6 ps
+     - +8.7 ps
    * - IR drop, VDD and VSS
      - 1.31%, 2.18%
      - 1.31%, 2.18%
    * - cell area
-     - 12,947 um2
-     - 12,948 um2
+     - 12,967 um2
+     - 12,969 um2
 
 * The instance and net counts are those of the sign-off command, which
   compares the two routed DEFs. ``make eco-changes`` names every changed
   instance and net in ``build/eco/changes.txt`` and splits the nets into
-  10 added, 10 reconnected and 2 rerouted with the same pins.
+  28 added, 28 reconnected and 2 rerouted with the same pins (relayout_05).
 * The sign-off of ``svu_eco`` found no change of ports or logic against
   the frozen layout, and ``make eco-check`` holds the macro places and
   orientations to it.
 * The specification names the crossbar to the far banks and the
   same-context forwarding as the paths that the added capacitance hits.
-  They lose 25.5 and 20.1 ps of setup slack and keep +192.2 and +132.8 ps
-  at SS (relayout_04, by part from ``scripts/timing_compare.py``).
-* The worst hold path of ``svu_eco`` is a scan path from an address
-  register of bank 2 into a stack register of pipe 2 (+3.0 ps at FF). The
-  worst from a port is no longer as close: +9.8 ps from ``reg_wdata[18]``,
-  which relies on the minimum outside delay of 0 in the port budgets.
+  They lose 25.5 and 20.0 ps of setup slack and keep +192.3 and +132.8 ps
+  at SS (relayout_05, by part from ``scripts/timing_compare.py``).
+* The worst hold path of ``svu_eco`` is a scan path between two registers
+  of the spill engine (+8.7 ps at FF, relayout_05). The worst from a port
+  is +10.3 ps from ``reg_wdata[19]``, which relies on the minimum outside
+  delay of 0 in the port budgets.
 
 Speed grade svu_1g
 ------------------
@@ -694,7 +698,7 @@ is built from synthesis on the updated kit, with the RTL of ``svu``,
 and it drops into the place of ``svu``: its outline, notch, pins, pin
 order and M9 supply straps are those of ``svu``, and its sign-off holds
 pins, pin order and outline against ``svu``'s routed layout. Its figures
-come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
+come from its sign-off run relayout_05 (SIGNOFF PASS, commit 1800eba).
 
 .. list-table:: What differs from svu_eco
    :header-rows: 1
@@ -717,9 +721,9 @@ come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
      - 1,000 ps
    * - netlist
      - the frozen netlist, resized and buffered in place
-     - synthesized anew at 1.0 GHz (65,235 cells), 90,284 placed cells,
-       cell area 13,284 um2, with an ECO stage that buffers one input port
-       and 16 endpoints for hold and resizes 13 clock tree buffers
+     - synthesized anew at 1.0 GHz (65,235 cells), 90,404 placed cells,
+       cell area 13,293 um2, with an ECO stage that buffers one input port
+       and 136 endpoints for hold and resizes 13 clock tree buffers
    * - macro places
      - as ``svu``
      - as ``svu``
@@ -731,13 +735,13 @@ come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
      - 118.4 mW
      - 145.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +50.0 ps / +3.0 ps
-     - +30.8 ps / +3.3 ps
+     - +49.9 ps / +8.7 ps
+     - +30.8 ps / +7.3 ps
    * - kit files
      - ``build/kit``
      - ``build/kit``, the same copy
 
-.. list-table:: Clock arrival at the port registers, mean, svu_1g (relayout_04)
+.. list-table:: Clock arrival at the port registers, mean, svu_1g (relayout_05)
    :header-rows: 1
 
    * - clock
@@ -747,9 +751,9 @@ come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
      - port skew at SS
    * - ``clk_core``
      - 265.2 ps
-     - 192.7 ps
+     - 192.8 ps
      - 152.5 ps
-     - 21.3 ps of 50
+     - 21.4 ps of 50
    * - ``clk_axi``
      - 127.4 ps
      - 93.4 ps
@@ -762,14 +766,16 @@ come from its sign-off run relayout_04 (SIGNOFF PASS, commit c8285cd).
      - 1.5 ps of 500
 
 The port budgets count from these mean arrivals, as for ``svu``. The
-clock pin slew is 52.4 ps at TT (at most 60). Hold at FF is +3.3 ps, on
+clock pin slew is 52.4 ps at TT (at most 60). Hold at FF is +7.3 ps, on
 a scan path from a bank register into a stack register of pipe 2 inside
-the block. The worst hold from a port is +7.1 ps, from ``reg_wdata[6]``,
-and the worst from a scan input +10.3 ps, from ``scan_in[13]`` (both at FF
-in ``func``, from the sign-off timing). The parent's hold margin at the ports must be taken from the
-hand-off views.
+the block. The worst hold from a port is now close behind it: +7.4 ps,
+from ``pipe0_req_entry[63]`` into its skid register. The worst from a scan
+input is +9.7 ps, from ``scan_in[13]`` (all at FF in ``func``, from the
+sign-off timing of relayout_05). The port paths rely on the minimum outside
+delay of 0, and the parent's hold margin at the ports must be taken from
+the hand-off views.
 
-.. list-table:: IR budget, svu_1g (relayout_04)
+.. list-table:: IR budget, svu_1g (relayout_05)
    :header-rows: 1
 
    * - rail
@@ -811,8 +817,8 @@ and port budgets of ``svu``, and is built from synthesis on the updated
 kit. It goes into a new part, so it has an outline of its own, 340.2 by
 170.1 um, with the same notch (``W/4`` by ``2H/5``, from x 255.15 um and
 y 102.06 um). Its pins keep the edges, order and layers of ``svu``, spread
-over the longer edges. Its figures come from its sign-off run relayout_04
-(SIGNOFF PASS, commit c8285cd).
+over the longer edges. Its figures come from its sign-off run relayout_05
+(SIGNOFF PASS, commit 1800eba).
 
 .. list-table:: What differs from svu
    :header-rows: 1
@@ -830,14 +836,14 @@ over the longer edges. Its figures come from its sign-off run relayout_04
      - installed
      - updated (``build/kit``)
    * - cells, routed (logic only)
-     - 86,212, 12,947 um2
-     - 93,906, 13,801 um2
+     - 86,481, 12,967 um2
+     - 93,968, 13,805 um2
    * - power at TT on the bench workload
      - 118.2 mW
      - 141.9 mW
    * - setup, ``func`` at SS / hold, ``func`` at FF
-     - +62.9 ps / +3.1 ps
-     - +99.0 ps / +3.5 ps
+     - +62.9 ps / +8.6 ps
+     - +99.0 ps / +8.4 ps
    * - mean ``clk_core`` arrival at the port registers, SS / TT / FF
      - as in *Clocks*
      - 255.8 / 186.2 / 147.9 ps, port skew 17.1 ps at SS
@@ -846,10 +852,10 @@ The parent's landing pattern of ``svu`` (16 um landings every 40 um, VSS
 half a pitch off VDD) is centred on the new die, which gives 28 landings of
 each rail. ``signoff/svu_b16.feed_points.toml`` holds the 360 VDD and 370
 VSS source points, written by ``make feed-points-b16`` from the routed DEF.
-``flow/feed_points.py`` on the routed DEF of relayout_04 gives the same
+``flow/feed_points.py`` on the routed DEF of relayout_05 gives the same
 points.
 
-.. list-table:: IR budget, svu_b16 (relayout_04)
+.. list-table:: IR budget, svu_b16 (relayout_05)
    :header-rows: 1
 
    * - rail
@@ -868,14 +874,14 @@ points.
 * The worst point of both rails is the spill staging macro at the
   north-west corner (19.5, 154.3 um). The top arm's banks stay under
   5 mV, at 2.7 to 3.6 mV on VDD and 3.4 to 4.8 mV on VSS (read from the
-  voltage maps of the relayout_04 run).
+  voltage maps of the relayout_05 run).
 * The new part's grid must be sized for these shares, which differ from
   those of ``svu``. A parent built for ``svu`` leaves only 0.83% of VSS,
   and the derivative does not fit that budget by design.
 * The drop depends on where the landings fall and on the workload, as for
   ``svu``.
 
-.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of relayout_04
+.. list-table:: Pin groups of svu_b16 by edge, from the routed DEF of relayout_05
    :header-rows: 1
 
    * - edge
@@ -929,7 +935,7 @@ alternation, bus order and group order of ``svu`` (*Pins*). The coordinate
 of every pin is in the routed DEF and in the LEF abstract of the hand-off
 views.
 
-.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of relayout_04
+.. list-table:: Macros of svu_b16, lower-left corner of the placed macro, from the routed DEF of relayout_05
    :header-rows: 1
 
    * - instance
@@ -962,7 +968,7 @@ Each pipe has one bank pair in the middle band and one in the top arm
 (pipe ``p`` owns banks ``4p`` to ``4p+3``). No macro lies in the notch,
 and bank 15, the east end of the top arm, ends 8.4 um west of it.
 
-.. list-table:: Mean clock arrival at the port registers, svu_b16 (relayout_04)
+.. list-table:: Mean clock arrival at the port registers, svu_b16 (relayout_05)
    :header-rows: 1
 
    * - clock
@@ -990,17 +996,17 @@ The port budgets count from these mean arrivals, as for ``svu``, and the
 ``shift`` mode has the same arrivals. The clock-pin slew is 50.9 ps at TT
 (at most 60). The trees reach 16,504 clock pins.
 
-Hold at FF is +3.5 ps, on a scan path between two stack registers of
-pipe 2. The worst hold path of the level no longer starts at a port. The
-worst from a port is +8.5 ps, from ``reg_wdata[18]`` into its input
+Hold at FF is +8.4 ps, on a scan path between two stack registers of
+pipe 3. The worst hold path of the level does not start at a port. The
+worst from a port is +9.4 ps, from ``axi_bresp[1]`` into its input
 register, and relies on the minimum outside delay of 0. The worst from a
-scan-input port is +9.5 ps, from ``scan_in[13]`` (all at FF in ``func``,
-from the sign-off timing of relayout_04). Under the hand-off constraints every register pin keeps
-the project's slack within 0.5 ps on this layout (``make handoff-check``). The
-parent's hold margin at the ports must be taken from
-the hand-off views, as for ``svu_1g``.
+scan-input port is +18.0 ps, from ``scan_in[9]`` (all at FF in ``func``,
+from the sign-off timing of relayout_05). Under the hand-off constraints
+every register pin kept the project's slack within 0.5 ps on the layout of
+relayout_05 (``make handoff-check``). The parent's hold margin at the ports must be taken from the
+hand-off views, as for ``svu_1g``.
 
-.. list-table:: Scan chains of svu_b16, from the chain list of the relayout_04 layout
+.. list-table:: Scan chains of svu_b16, from the chain list of the relayout_05 layout
    :header-rows: 1
 
    * - chains
@@ -1026,7 +1032,7 @@ the hand-off views, as for ``svu_1g``.
   (``build/svu_b16/results/scan_chains.txt``).
 * ``make scan-shift-b16`` traces every chain of the routed netlist and
   shifts a random stream through all 16 at once, without cell delays. It
-  passes on the routed netlist of relayout_04.
+  passes on the routed netlist of relayout_05.
 
 Its hand-off views are written by ``make handoff`` into
 ``build/handoff/svu_b16``, the same set as for ``svu_1g`` (*Hand-off
@@ -1072,16 +1078,16 @@ conditions too.
    :header-rows: 1
 
    * - figure
-     - ``svu`` (relayout_04)
+     - ``svu`` (relayout_05)
      - ``svu_lp`` (relayout_04)
    * - power at TT on the workload, one unit
-     - 118.18 mW
+     - 118.19 mW
      - 71.98 mW
    * - power of 84 units
      - 9.93 W
      - 6.05 W
    * - setup at SS, hold at FF
-     - +62.9 ps, +3.1 ps
+     - +62.9 ps, +8.6 ps
      - +78.4 ps, +5.5 ps
    * - static IR drop, VDD / VSS
      - 1.31 / 2.18%
@@ -1118,13 +1124,15 @@ within 12 ps of ``svu``. Their hold at FF is part of the macro-input figure
 below.
 
 The clock-pin slew of the level is 55.4 ps at TT against the limit of
-60 ps. The worst hold slack at a macro input is +20.4 ps at FF, against a
-worst of +9.8 ps in ``svu`` (relayout_04, ``make macro-hold``).
+60 ps. The worst hold slack at a macro input is +20.4 ps at FF
+(relayout_04), against a worst of +16.2 ps in ``svu`` (relayout_05), both
+from ``make macro-hold``.
 
 The power saving rests on the kit's SRAM views, which charge 1.345 pJ on
 every clock edge whether or not the macro is selected, and which are
 typical-only. Of the 46.2 mW saved, 43.8 mW is macro clock power
-(``make lp-power``, relayout_04). Product
+(``make lp-power`` on ``svu`` of relayout_05 and ``svu_lp`` of
+relayout_04). Product
 memories usually charge a deselected cycle far less, and on them the saving
 is the deselected-cycle energy that their views give plus the load of the
 clock pins. Every macro figure here is an estimate.
@@ -1232,8 +1240,10 @@ of each level's sign-off power run (the bench workload, mode ``func``, TT,
 with the activity of a run without cell delays) into the groups of the
 sign-off report. ``scripts/power_groups.py``, the script of
 ``make power-groups``, wrote them from the power reports
-(``power/instances.tsv`` and ``report.json`` of each level's run), all
-six from relayout_04. The power run of ``svu_lp_meco`` passed, but its sign-off run
+(``power/instances.tsv`` and ``report.json`` of each level's run), those
+of ``svu``, ``svu_eco``, ``svu_1g`` and ``svu_b16`` from relayout_05 and
+those of ``svu_lp`` and ``svu_lp_meco`` from relayout_04. The power run of
+``svu_lp_meco`` passed, but its sign-off run
 as a whole ended open. The script fails unless each group sums to
 the report's own figure.
 
@@ -1298,7 +1308,9 @@ under an SDC differs from that of the project's constraints.
 ``make handoff-check-bad`` spoils copies of the views of ``svu``,
 ``svu_b16``, ``svu_lp`` and ``svu_lp_meco``, 15 cases each and at least one for every kind of view, and
 requires the check to fail on exactly the item that each case names.
-``make signoff`` writes the views and runs both checks. On the current
-layouts ``make handoff-check`` passed 15 of 15 items for each of the six
-levels, and ``make handoff-check-bad`` passed 15 of 15 cases on each of
-``svu``, ``svu_b16``, ``svu_lp`` and ``svu_lp_meco`` (relayout_04).
+``make signoff`` writes the views and runs both checks. On the views of
+relayout_05 ``make handoff-check`` passed 15 of 15 items for each of
+``svu``, ``svu_eco``, ``svu_1g`` and ``svu_b16``, and ``make
+handoff-check-bad`` passed 15 of 15 cases on ``svu`` and ``svu_b16``. The
+views of ``svu_lp`` and ``svu_lp_meco`` are those of relayout_04, where
+both checks passed in the same way.

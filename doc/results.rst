@@ -20,24 +20,25 @@ recorded figure with ``runs/signoff.csv``.
   ``fill_wait_copy``), within the bound of the *Interface of the stack
   virtualization unit* (section *When spills and fills happen*).
 * The utilization is the routed cell and macro area over the L-shaped core
-  of 43,283 um2. The sign-off command's own figure (47.2% for ``svu``)
+  of 43,283 um2. The sign-off command's own figure (47.7% for ``svu`` in relayout_05)
   divides by the whole core rectangle.
 * The placed cells are the logic cells of the final DEF without fill, taps,
   decap and macros, tie and spare cells included. Synthesis gave 64,557
   cells for ``svu`` and 65,235 for ``svu_1g``.
-* The kit-update ECO made 11 cells new, resized or moved and routed 22
-  nets again on the present ``svu``, with one buffer at each of the 10
-  endpoints under 5 ps of hold at FF. The grade's ECO stage buffered one
-  input port and 16 endpoints and resized 13 tree buffers
-  (``runs/relayout_04.rst``). The
+* The kit-update ECO made 29 cells new, resized or moved and routed 58
+  nets again on the present ``svu``, with one buffer at each of the 28
+  endpoints under 10 ps of hold at FF. The grade's ECO stage buffered one
+  input port and 136 endpoints and resized 13 tree buffers
+  (``runs/relayout_05.rst``). The
   grade's timing per part against ``svu_eco`` at 800 MHz is in
   ``runs/grade_03.rst``.
 * The derivative's outline was fixed from its first routed layout
   (``runs/b16_01.rst``) and joined the locked limits as a goal on the die
   area (*Plan of the stack virtualization unit*, section *Derivative with 16
   page banks*).
-* Every column comes from the whole sign-off of relayout_04, not from a
-  release run, and the ``svu_lp_meco`` run ended open on the tool row of
+* The columns of ``svu``, ``svu_eco``, ``svu_1g`` and ``svu_b16`` come
+  from the whole sign-off of relayout_05 and those of ``svu_lp`` and
+  ``svu_lp_meco`` from that of relayout_04, not from a release run, and the ``svu_lp_meco`` run ended open on the tool row of
   ``signoff/pending``. The power of ``svu_lp`` and ``svu_lp_meco`` is that of the
   same workload at 3.103 operations a cycle, so it compares with ``svu``'s
   directly. The spare cells of ``svu_lp`` count among its placed cells and

@@ -75,3 +75,8 @@ relayout_04,c8285cd,whole sign-off of svu_lp_meco on the new svu_lp with --recor
 relayout_04,e9911e7,whole sign-off of svu with its tree buffers routed before hold with --record (PASS),62.9,0.0,3.1,,0,12947,86212,52.4,relayout_04.rst
 relayout_04,e9911e7,kit-update ECO on the new svu with the resizer's hold repair (stopped before sign-off ended: cell area 13020 um2 over its goal of 13000),,,,,,13020,87100,,relayout_04.rst
 relayout_04,37b8801,whole sign-off of svu_eco on the new svu with hold buffers at endpoints under 5 ps with --record (PASS),50.0,0.0,3.0,,0,12948,86222,52.4,relayout_04.rst
+relayout_05,1800eba,whole sign-off of svu with a hold margin of 10 ps after routing with --record (PASS),62.9,0.0,8.6,,0,12967,86481,52.5,relayout_05.rst
+relayout_05,1800eba,whole sign-off of svu_eco on the new svu with hold buffers at endpoints under 10 ps with --record (PASS),49.9,0.0,8.7,,0,12969,86509,52.5,relayout_05.rst
+relayout_05,1800eba,whole sign-off of svu_1g with its ECO stage at a hold margin of 10 ps with --record (PASS),30.8,0.0,7.3,,0,13293,90404,53.2,relayout_05.rst
+relayout_05,1800eba without B16_ROUTE_HOLD_REROUTE,repair after routing of svu_b16 at a hold margin of 10 ps (flow's own extraction: hold 4.7 ps at the fast corner; not signed off),85.8,0.0,4.7,,0,,,,relayout_05.rst
+relayout_05,1800eba,whole sign-off of svu_b16 with its tree buffers routed before hold with --record (PASS),99.0,0.0,8.4,,0,13805,93968,51.6,relayout_05.rst

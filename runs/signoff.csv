@@ -15,19 +15,19 @@ svu,bench_staging_reuse_fills,4
 svu,bench_starved_fill_wait_cycles,83
 svu,bench_waiting_push_spills,5
 svu,bench_workload_stall_share,0.2243
-svu,cell_area_um2,12947
+svu,cell_area_um2,12966.6
 svu,core_area_um2,48037
 svu,die_area_um2,49047.1
 svu,excepted_endpoints,4778
 svu,exceptions,24
-svu,hold_slack_ns,0.00314
+svu,hold_slack_ns,0.00858
 svu,max_delays_ns,13.05
 svu,period_ns,1.25
-svu,power_mw,118.181
-svu,setup_slack_ns,0.062948
+svu,power_mw,118.193
+svu,setup_slack_ns,0.062927
 svu,synth_cells,64557
 svu,timed_endpoints,68478
-svu,wire_length_um,930950
+svu,wire_length_um,931183
 svu_1g,bench_abandoned_bursts_reissued,2
 svu_1g,bench_borrowed_op_share,0.49
 svu_1g,bench_disjoint_ops_per_cycle,4
@@ -44,19 +44,19 @@ svu_1g,bench_staging_reuse_fills,4
 svu_1g,bench_starved_fill_wait_cycles,83
 svu_1g,bench_waiting_push_spills,5
 svu_1g,bench_workload_stall_share,0.2243
-svu_1g,cell_area_um2,13283.9
+svu_1g,cell_area_um2,13292.7
 svu_1g,core_area_um2,48037
 svu_1g,die_area_um2,49047.1
 svu_1g,excepted_endpoints,4778
 svu_1g,exceptions,24
-svu_1g,hold_slack_ns,0.003339
+svu_1g,hold_slack_ns,0.007342
 svu_1g,max_delays_ns,11.8
 svu_1g,period_ns,1
-svu_1g,power_mw,145.888
+svu_1g,power_mw,145.89
 svu_1g,setup_slack_ns,0.030775
 svu_1g,synth_cells,65235
 svu_1g,timed_endpoints,68478
-svu_1g,wire_length_um,934049
+svu_1g,wire_length_um,934118
 svu_b16,bench_abandoned_bursts_reissued,2
 svu_b16,bench_borrowed_op_share,0.491
 svu_b16,bench_disjoint_ops_per_cycle,4
@@ -72,19 +72,19 @@ svu_b16,bench_spill_errors_kept,2
 svu_b16,bench_staging_reuse_fills,4
 svu_b16,bench_starved_fill_wait_cycles,81
 svu_b16,bench_workload_stall_share,0.159
-svu_b16,cell_area_um2,13800.6
+svu_b16,cell_area_um2,13805.1
 svu_b16,core_area_um2,56770.4
 svu_b16,die_area_um2,57868
 svu_b16,excepted_endpoints,5034
 svu_b16,exceptions,24
-svu_b16,hold_slack_ns,0.003518
+svu_b16,hold_slack_ns,0.008433
 svu_b16,max_delays_ns,13.05
 svu_b16,period_ns,1.25
-svu_b16,power_mw,141.896
+svu_b16,power_mw,141.897
 svu_b16,setup_slack_ns,0.099032
 svu_b16,synth_cells,68217
 svu_b16,timed_endpoints,70918
-svu_b16,wire_length_um,1.00457e+06
+svu_b16,wire_length_um,1.00463e+06
 svu_eco,bench_abandoned_bursts_reissued,2
 svu_eco,bench_borrowed_op_share,0.49
 svu_eco,bench_disjoint_ops_per_cycle,4
@@ -101,19 +101,19 @@ svu_eco,bench_staging_reuse_fills,4
 svu_eco,bench_starved_fill_wait_cycles,83
 svu_eco,bench_waiting_push_spills,5
 svu_eco,bench_workload_stall_share,0.2243
-svu_eco,cell_area_um2,12947.7
+svu_eco,cell_area_um2,12968.6
 svu_eco,core_area_um2,48037
 svu_eco,die_area_um2,49047.1
 svu_eco,excepted_endpoints,4778
 svu_eco,exceptions,24
-svu_eco,hold_slack_ns,0.003046
+svu_eco,hold_slack_ns,0.008719
 svu_eco,max_delays_ns,13.05
 svu_eco,period_ns,1.25
-svu_eco,power_mw,118.371
-svu_eco,setup_slack_ns,0.049968
-svu_eco,synth_cells,86212
+svu_eco,power_mw,118.385
+svu_eco,setup_slack_ns,0.04994
+svu_eco,synth_cells,86481
 svu_eco,timed_endpoints,68478
-svu_eco,wire_length_um,930955
+svu_eco,wire_length_um,931202
 svu_lp,bench_abandoned_bursts_reissued,2
 svu_lp,bench_borrowed_op_share,0.49
 svu_lp,bench_disjoint_ops_per_cycle,4
